@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assert, two-flop release
+module jd_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic meta;
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      released <= meta;
+    end
+  end
+
+  // In scan the pin drives the reset tree directly, so the tester controls it.
+  assign rst_sync_n = scan_mode ? rst_n : released;
+
+endmodule
