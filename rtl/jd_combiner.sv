@@ -1,0 +1,86 @@
+// Code combiner: sixteen window samples, each rotated by one code chip, summed in two stages
+module jd_combiner (
+  input  logic         clk,
+  input  logic [511:0] samples,
+  input  logic [31:0]  code,
+  output logic [19:0]  sum_re,
+  output logic [19:0]  sum_im
+);
+
+  // rotation by chip c: 0 = +1, 1 = +j, 2 = -1, 3 = -j
+  // A negated part enters as its ones' complement, and the number of negated
+  // parts is added once per sum, to avoid sixteen incrementers.
+  logic [15:0] term_re [16];
+  logic [15:0] term_im [16];
+  logic [15:0] neg_re;
+  logic [15:0] neg_im;
+
+  for (genvar q = 0; q < 16; q++) begin : g_rotate
+    logic [15:0] sample_re;
+    logic [15:0] sample_im;
+    logic [1:0]  chip;
+
+    assign sample_re = samples[32*q+31 -: 16];
+    assign sample_im = samples[32*q+15 -: 16];
+    assign chip = code[2*q+1 -: 2];
+    assign neg_re[q] = (chip == 2'd1) | (chip == 2'd2);
+    assign neg_im[q] = chip[1];
+
+    always_comb begin
+      case (chip)
+        2'd0: begin
+          term_re[q] = sample_re;
+          term_im[q] = sample_im;
+        end
+        2'd1: begin
+          term_re[q] = ~sample_im;
+          term_im[q] = sample_re;
+        end
+        2'd2: begin
+          term_re[q] = ~sample_re;
+          term_im[q] = ~sample_im;
+        end
+        default: begin
+          term_re[q] = sample_im;
+          term_im[q] = ~sample_re;
+        end
+      endcase
+    end
+  end
+
+  logic [4:0] negated_re;
+  logic [4:0] negated_im;
+
+  always_comb begin
+    negated_re = '0;
+    negated_im = '0;
+    for (int q = 0; q < 16; q++) begin
+      negated_re = negated_re + 5'(neg_re[q]);
+      negated_im = negated_im + 5'(neg_im[q]);
+    end
+  end
+
+  // first stage: four sums of four terms
+  logic signed [17:0] part_re [4];
+  logic signed [17:0] part_im [4];
+  logic        [4:0]  ones_re;
+  logic        [4:0]  ones_im;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      part_re[g] <= 18'($signed(term_re[4*g])) + 18'($signed(term_re[4*g+1]))
+                  + 18'($signed(term_re[4*g+2])) + 18'($signed(term_re[4*g+3]));
+      part_im[g] <= 18'($signed(term_im[4*g])) + 18'($signed(term_im[4*g+1]))
+                  + 18'($signed(term_im[4*g+2])) + 18'($signed(term_im[4*g+3]));
+    end
+    ones_re <= negated_re;
+    ones_im <= negated_im;
+  end
+
+  // second stage: total
+  always_ff @(posedge clk) begin
+    sum_re <= 20'(part_re[0]) + 20'(part_re[1]) + 20'(part_re[2]) + 20'(part_re[3]) + 20'(ones_re);
+    sum_im <= 20'(part_im[0]) + 20'(part_im[1]) + 20'(part_im[2]) + 20'(part_im[3]) + 20'(ones_im);
+  end
+
+endmodule
