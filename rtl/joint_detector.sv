@@ -64,15 +64,20 @@ module joint_detector
   // memory request bundles
   // Each unit drives zeros while it does not own a memory, so the bundles of
   // one memory are simply ORed in front of its input flops.
-  localparam logic [SOURCES-1:0] RAM_SOURCES [RAMS] = '{default: '0};
+  function automatic bit drives(input int ram, input int source);
+    case (source)
+      SRC_OUT: return (ram == RAM_MF) || (ram == RAM_CORR) || (ram == RAM_SYM);
+      default: return 1'b0;
+    endcase
+  endfunction
 
   ram_req_t [RAMS-1:0][SOURCES-1:0] ram_req;
   ram_req_t [RAMS-1:0]              ram_merged;
   logic     [RAMS-1:0][31:0]        ram_rdata;
 
   for (genvar m = 0; m < RAMS; m++) begin : g_ram_merge
-    for (genvar s = 0; s < SOURCES; s++) begin : g_unused
-      if (!RAM_SOURCES[m][s]) begin : g_tie
+    for (genvar s = 0; s < SOURCES; s++) begin : g_source
+      if (!drives(m, s)) begin : g_tie
         assign ram_req[m][s] = '0;
       end
     end
@@ -186,15 +191,254 @@ module joint_detector
     .rdata (ram_rdata[RAM_SYM])
   );
 
-  // interfaces not yet connected
-  assign smp_ready = 1'b0;
-  assign est_ready = 1'b0;
-  assign sym_valid = 1'b0;
-  assign sym_last = 1'b0;
-  assign sym_data = '0;
-  assign apb_prdata = '0;
-  assign apb_pready = 1'b0;
-  assign apb_pslverr = 1'b0;
-  assign irq = 1'b0;
+  // input streams
+  logic         est_open;
+  logic         smp_open;
+  logic         start;
+  logic         est_beat_valid;
+  logic [63:0]  est_beat_data;
+  logic         est_take;
+  logic         smp_beat_valid;
+  logic [191:0] smp_beat_data;
+  logic         smp_take;
+  logic         est_discard;
+  logic         smp_discard;
+  logic         est_framing;
+  logic         smp_framing;
+
+  jd_stream_in #(
+    .WIDTH (SMP_WIDTH)
+  ) u_smp_if (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .in_valid      (smp_valid),
+    .in_first      (smp_first),
+    .in_data       (smp_data),
+    .in_ready      (smp_ready),
+    .open          (smp_open),
+    .arm           (start),
+    .beat_valid    (smp_beat_valid),
+    .beat_data     (smp_beat_data),
+    .beat_take     (smp_take),
+    .discard_event (smp_discard),
+    .framing_event (smp_framing)
+  );
+
+  jd_stream_in #(
+    .WIDTH (EST_WIDTH)
+  ) u_est_if (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .in_valid      (est_valid),
+    .in_first      (est_first),
+    .in_data       (est_data),
+    .in_ready      (est_ready),
+    .open          (est_open),
+    .arm           (start),
+    .beat_valid    (est_beat_valid),
+    .beat_data     (est_beat_data),
+    .beat_take     (est_take),
+    .discard_event (est_discard),
+    .framing_event (est_framing)
+  );
+
+  // register access
+  logic         reg_valid;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_error;
+  logic         irq_core;
+
+  jd_apb_bridge u_bridge (
+    .pclk        (pclk),
+    .rst_apb_n   (rst_apb_n),
+    .rst_core_n  (rst_core_n),
+    .scan_mode   (scan_mode),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .clk         (clk),
+    .reg_valid   (reg_valid),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .reg_error   (reg_error),
+    .irq_core    (irq_core)
+  );
+
+  logic         busy;
+  logic [3:0]   phase;
+  logic         drain;
+  logic [31:0]  slot_cycles;
+  logic         solved;
+  logic         drained_event;
+  logic [4:0]   cfg_users;
+  logic [15:0]  cfg_loading;
+  logic [511:0] cfg_codes;
+
+  // The pivot floor arrives with the B stepping.
+  logic         floor_event;
+
+  assign floor_event = 1'b0;
+
+  jd_regfile #(
+    .LANES (LANES)
+  ) u_regs (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .reg_valid     (reg_valid),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .reg_error     (reg_error),
+    .busy          (busy),
+    .phase         (phase),
+    .wait_smp      (smp_open & ~smp_beat_valid),
+    .wait_est      (est_open & ~est_beat_valid),
+    .drain         (drain),
+    .slot_cycles   (slot_cycles),
+    .solved_event  (solved),
+    .drained_event (drained_event),
+    .discard_event (smp_discard | est_discard),
+    .floor_event   (floor_event),
+    .framing_event ({smp_framing, est_framing}),
+    .start         (start),
+    .cfg_users     (cfg_users),
+    .cfg_loading   (cfg_loading),
+    .cfg_codes     (cfg_codes),
+    .irq_core      (irq_core)
+  );
+
+  // phase control
+  logic resload_go;
+  logic cov_go;
+  logic chan_go;
+  logic corr_go;
+  logic bfact_go;
+  logic mf_go;
+  logic subst_go;
+  logic resload_done;
+  logic cov_done;
+  logic chan_done;
+  logic corr_done;
+  logic bfact_done;
+  logic mf_done;
+  logic subst_done;
+  logic hold;
+  logic mf_drained;
+  logic corr_drained;
+
+  jd_sequencer u_seq (
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .start        (start),
+    .resload_done (resload_done),
+    .cov_done     (cov_done),
+    .chan_done    (chan_done),
+    .corr_done    (corr_done),
+    .bfact_done   (bfact_done),
+    .mf_done      (mf_done),
+    .subst_done   (subst_done),
+    .mf_drained   (mf_drained),
+    .corr_drained (corr_drained),
+    .resload_go   (resload_go),
+    .cov_go       (cov_go),
+    .chan_go      (chan_go),
+    .corr_go      (corr_go),
+    .bfact_go     (bfact_go),
+    .mf_go        (mf_go),
+    .subst_go     (subst_go),
+    .solved       (solved),
+    .busy         (busy),
+    .hold         (hold),
+    .phase        (phase),
+    .est_open     (est_open),
+    .smp_open     (smp_open),
+    .slot_cycles  (slot_cycles)
+  );
+
+  // compute units
+  assign est_take = 1'b0;
+  assign smp_take = 1'b0;
+  assign resload_done = 1'b0;
+  assign cov_done = 1'b0;
+  assign chan_done = 1'b0;
+  assign corr_done = 1'b0;
+  assign bfact_done = 1'b0;
+  assign mf_done = 1'b0;
+  assign subst_done = 1'b0;
+
+  // output engine and symbol port
+  logic        out_mf_en;
+  logic [8:0]  out_mf_addr;
+  logic        out_corr_en;
+  logic [8:0]  out_corr_addr;
+  logic        out_sym_en;
+  logic        out_sym_we;
+  logic [7:0]  out_sym_addr;
+  logic [31:0] out_sym_wdata;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_last;
+  logic        word_slot_end;
+  logic        word_pop;
+  logic        port_busy;
+
+  jd_out_engine u_out (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .go            (solved),
+    .cfg_users     (cfg_users),
+    .mf_en         (out_mf_en),
+    .mf_addr       (out_mf_addr),
+    .mf_rdata      (ram_rdata[RAM_MF]),
+    .corr_en       (out_corr_en),
+    .corr_addr     (out_corr_addr),
+    .corr_rdata    (ram_rdata[RAM_CORR]),
+    .sym_en        (out_sym_en),
+    .sym_we        (out_sym_we),
+    .sym_addr      (out_sym_addr),
+    .sym_wdata     (out_sym_wdata),
+    .sym_rdata     (ram_rdata[RAM_SYM]),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .word_slot_end (word_slot_end),
+    .word_pop      (word_pop),
+    .port_busy     (port_busy),
+    .mf_drained    (mf_drained),
+    .corr_drained  (corr_drained),
+    .drain         (drain)
+  );
+
+  assign ram_req[RAM_MF][SRC_OUT] = {out_mf_en, 1'b0, out_mf_addr, 32'd0};
+  assign ram_req[RAM_CORR][SRC_OUT] = {out_corr_en, 1'b0, out_corr_addr, 32'd0};
+  assign ram_req[RAM_SYM][SRC_OUT] = {out_sym_en, out_sym_we, 1'b0, out_sym_addr, out_sym_wdata};
+
+  jd_stream_out u_sym_if (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .word_slot_end (word_slot_end),
+    .word_pop      (word_pop),
+    .sym_valid     (sym_valid),
+    .sym_last      (sym_last),
+    .sym_data      (sym_data),
+    .sym_ready     (sym_ready),
+    .busy          (port_busy),
+    .drained_event (drained_event)
+  );
 
 endmodule
