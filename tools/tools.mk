@@ -1,0 +1,22 @@
+# Tools and their option sets, one group per flow step
+
+# Synthesis
+SYNTH         := gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT  := tools/synth.tcl
+
+# Place and route
+PNR         := laypnr
+PNR_THREADS ?= 8
+PNR_FLAGS   := -no_splash -exit -threads $(PNR_THREADS)
+
+# Simulation
+# Four-state runs at the bench's own time scale.
+SIM       := poppy sim
+SIM_FLAGS := --timescale 1ns/1ps
+
+# Equivalence
+EQUIV         := eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 3600
+EQUIV_RUN     := tools/equiv.py
