@@ -55,9 +55,16 @@ def rnd(x, s):
     return _join(rnd_real(re, s), rnd_real(im, s))
 
 
-def sat(x, bits):
+SATURATED = {}
+
+
+def sat(x, bits, point=None):
     re, im = _parts(x)
-    return _join(sat_real(re, bits), sat_real(im, bits))
+    out = _join(sat_real(re, bits), sat_real(im, bits))
+    if point is not None:
+        count = int(np.count_nonzero(out != np.asarray(x)))
+        SATURATED[point] = SATURATED.get(point, 0) + count
+    return out
 
 
 def op(word):
@@ -74,8 +81,8 @@ def check_acc(acc, where):
 
 def scale(acc, r, t):
     """Q9: accumulator times a reciprocal (r, t), rounded to a word."""
-    operand = sat(rnd(acc, 4 + t), 12)
-    return sat(rnd(operand * r, 6), 16)
+    operand = sat(rnd(acc, 4 + t), 12, "Q9 operand")
+    return sat(rnd(operand * r, 6), 16, "Q9 word")
 
 
 def rot(w, c):
@@ -147,7 +154,10 @@ def cholesky(get, n, g, floor=False):
             rows = op(factor[j:n, :j])
             acc = acc - rows @ np.conj(op(factor[j, :j]))
         check_acc(acc, f"factor column {j}")
-        pivot = int(min(max(np.floor(acc[0].real / 64.0), 0), 65535))
+        raw = np.floor(acc[0].real / 64.0)
+        if raw > 65535:
+            SATURATED["Q8 pivot"] = SATURATED.get("Q8 pivot", 0) + 1
+        pivot = int(min(max(raw, 0), 65535))
         r, t, floored = rsqrt(pivot, floor)
         floors += int(floored)
         pivots[j] = pivot
@@ -160,7 +170,7 @@ def cholesky(get, n, g, floor=False):
 
 # Phases
 
-def phase_covariance(residual):
+def phase_covariance(residual, rule="largest"):
     """Residual load and covariance. residual: (64, 8) complex words, chip by chip."""
     operands = op(residual)
     cov = np.zeros((ANTENNAS, ANTENNAS), dtype=np.complex128)
@@ -169,11 +179,13 @@ def phase_covariance(residual):
             cov[i, j] = np.sum(operands[:, i] * np.conj(operands[:, j]))
     check_acc(cov, "covariance")
     largest = int(max(cov[i, i].real for i in range(ANTENNAS)))
+    if rule == "first":
+        largest = int(cov[0, 0].real)
     exponent = math.ceil((bitlen(largest) - 16) / 2)
     words = np.zeros_like(cov)
     for i in range(ANTENNAS):
         for j in range(i + 1):
-            words[i, j] = sat(rnd(cov[i, j], 2 * exponent + 1), 16)
+            words[i, j] = sat(rnd(cov[i, j], 2 * exponent + 1), 16, "Q4")
     return {"acc": cov, "exponent": exponent, "words": words}
 
 
@@ -195,7 +207,7 @@ def whiten(inverse, exponent, operands):
     coefficients = op(np.tril(inverse))
     acc = operands @ coefficients.T
     check_acc(acc, "whitening")
-    return sat(rnd(acc, 3 + exponent), 16)
+    return sat(rnd(acc, 3 + exponent), 16, "Q5")
 
 
 def phase_channel(taps, inverse, exponent):
@@ -213,7 +225,7 @@ def combined_responses(whitened, codes):
         for tau in range(TAPS):
             chips = rot(np.ones(SPREAD), codes[l])
             responses[l, :, tau:tau + SPREAD] += taps[l, :, tau:tau + 1] * chips[None, :]
-    return sat(responses, 12)
+    return sat(responses, 12, "Q3 response")
 
 
 def despread(signal, code, length):
@@ -225,21 +237,23 @@ def despread(signal, code, length):
     return out
 
 
-def phase_correlation(whitened, codes, loading):
+def phase_correlation(whitened, codes, loading, rule="largest"):
     users = whitened.shape[0]
     responses = combined_responses(whitened, codes)
     taps = op(whitened)
     blocks = np.zeros((2, users, users), dtype=np.complex128)
     for k in range(users):
-        summed = sat(despread(responses, codes[k], 32), 12)
+        summed = sat(despread(responses, codes[k], 32), 12, "Q3 correlation")
         for d in range(2):
             window = summed[:, :, 16 * d:16 * d + TAPS]
             blocks[d, k, :] = np.sum(np.conj(taps[k])[None, :, :] * window, axis=(1, 2))
     check_acc(blocks, "correlation blocks")
-    words = sat(rnd(blocks, 5), 16)
+    words = sat(rnd(blocks, 5), 16, "Q6")
     for k in range(users):
         words[0, k, k] = float(sat_real(rnd_real(blocks[0, k, k].real, 5) + loading, 16))
     largest = int(max(words[0, k, k].real for k in range(users)))
+    if rule == "first":
+        largest = int(words[0, 0, 0].real)
     return {"acc": blocks, "t0": words[0], "t1": words[1], "responses": responses,
             "largest": largest, "g": 16 - bitlen(largest)}
 
@@ -274,12 +288,12 @@ def phase_matched_filter(data, whitened, codes):
     operands = op(data)
     out = np.zeros((SYMBOLS, users), dtype=np.complex128)
     for k in range(users):
-        summed = sat(rnd(despread(operands, codes[k], HALF_CHIPS), 4), 12)
+        summed = sat(rnd(despread(operands, codes[k], HALF_CHIPS), 4), 12, "Q3 matched filter")
         for n in range(SYMBOLS):
             window = summed[:, SPREAD * n:SPREAD * n + TAPS]
             out[n, k] = np.sum(np.conj(taps[k]) * window)
     check_acc(out, "matched filter")
-    return sat(rnd(out, 2), 16)
+    return sat(rnd(out, 2), 16, "Q7")
 
 
 def phase_substitution(y, factor):
@@ -314,7 +328,7 @@ def phase_substitution(y, factor):
 
 def soft_symbols(solution):
     """Q10 on every solution word."""
-    return sat(rnd(solution, 7), 8)
+    return sat(rnd(solution, 7), 8, "Q10")
 
 
 def output_words(soft_halves):
@@ -351,18 +365,18 @@ def unpack_word(word):
 
 # Whole slot
 
-def run_slot(residual, taps, samples, codes, loading, floor=False):
+def run_slot(residual, taps, samples, codes, loading, floor=False, rule="largest"):
     """One timeslot. residual (64, 8) and taps (K, 16, 8) complex words, samples (2, 352, 8)
     complex 12-bit values, codes (K, 16) chip values 0..3. Returns every intermediate result."""
     users = taps.shape[0]
     codes = np.asarray(codes)[:users]
-    slot = {"users": users, "loading": loading}
-    cov = phase_covariance(residual)
+    slot = {"users": users, "loading": loading, "residual": residual}
+    cov = phase_covariance(residual, rule)
     slot["cov"] = cov
     slot["cov_factor"] = phase_covariance_factor(cov["words"], floor)
     inverse = slot["cov_factor"]["inverse"]
     slot["whitened"] = phase_channel(taps, inverse, cov["exponent"])
-    slot["corr"] = phase_correlation(slot["whitened"], codes, loading)
+    slot["corr"] = phase_correlation(slot["whitened"], codes, loading, rule)
     slot["block"] = phase_block_factor(slot["corr"]["t0"], slot["corr"]["t1"], slot["corr"]["g"], floor)
     slot["data"] = []
     slot["mf"] = []
@@ -378,4 +392,5 @@ def run_slot(residual, taps, samples, codes, loading, floor=False):
         slot["solution"].append(solution)
     slot["soft"] = [soft_symbols(s) for s in slot["solution"]]
     slot["words"], slot["last"] = output_words(slot["soft"])
+    slot["saturated"] = dict(SATURATED)
     return slot
