@@ -45,7 +45,8 @@ module jd_apb_bridge (
   logic        pending;
   logic        request;
   logic        ack_seen;
-  logic        setup;
+  logic [1:0]  fresh;
+  logic        begin_access;
 
   // core side
   logic        request_seen;
@@ -103,11 +104,14 @@ module jd_apb_bridge (
     .q     (ack_seen)
   );
 
-  assign setup = psel_q & ~penable_q;
+  // A transfer begins at its setup cycle. Right after the APB reset a transfer
+  // may already be in its access phase, because the master left reset two edges
+  // earlier, so in that first cycle an access phase also begins one.
+  assign begin_access = psel_q & ~pending & (~penable_q | fresh[1]);
 
   // held request
   always_ff @(posedge pclk) begin
-    if (setup & ~pending) begin
+    if (begin_access) begin
       held_write <= pwrite_q;
       held_addr <= paddr_q;
       held_wdata <= pwdata_q;
@@ -119,18 +123,20 @@ module jd_apb_bridge (
     if (!rst_apb_n) begin
       pending <= 1'b0;
       request <= 1'b0;
+      fresh <= 2'b11;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
+      fresh <= {fresh[0], 1'b0};
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
       if (~pending) begin
-        if (setup & ~core_up_q) begin
+        if (begin_access & ~core_up_q) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
-        end else if (setup) begin
+        end else if (begin_access) begin
           pending <= 1'b1;
         end
       end else if (~core_up_q) begin

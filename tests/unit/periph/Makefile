@@ -1,0 +1,30 @@
+# Unit tests of the interface blocks (Verilator)
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/periph/unit
+RTL   := $(ROOT)/rtl
+SEEDS ?= 1 2 3 4
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
+
+APB_FILES := $(RTL)/jd_pkg.sv $(RTL)/jd_sync2.sv $(RTL)/jd_reset_sync.sv $(RTL)/jd_apb_bridge.sv \
+             $(RTL)/jd_regfile.sv tb_apb.sv
+STREAM_FILES := $(RTL)/jd_stream_in.sv $(RTL)/jd_stream_out.sv tb_streams.sv
+
+.PHONY: all apb streams
+
+all: apb streams
+
+$(BUILD)/apb/Vtb_apb: $(APB_FILES)
+	verilator $(VERILATOR_FLAGS) --top-module tb_apb -Mdir $(BUILD)/apb $(APB_FILES)
+
+$(BUILD)/streams/Vtb_streams: $(STREAM_FILES)
+	verilator $(VERILATOR_FLAGS) --top-module tb_streams -Mdir $(BUILD)/streams $(STREAM_FILES)
+
+# each seed starts from another random state of every flop
+apb: $(BUILD)/apb/Vtb_apb
+	@for seed in $(SEEDS); do $< +verilator+rand+reset+2 +verilator+seed+$$seed | grep -E 'PASS|FAIL' ; done | tee $(BUILD)/apb.log
+	@! grep -q FAIL $(BUILD)/apb.log
+
+streams: $(BUILD)/streams/Vtb_streams
+	@for seed in $(SEEDS); do $< +verilator+rand+reset+2 +verilator+seed+$$seed | grep -E 'PASS|FAIL' ; done | tee $(BUILD)/streams.log
+	@! grep -q FAIL $(BUILD)/streams.log
