@@ -168,9 +168,9 @@ The unit takes a pivot ``P`` (16 bits, unsigned) with a valid bit and returns th
    * - table
      - ``y0 = TABLE[i]``
    * - Newton 1
-     - ``s1 = y0 * y0`` (22 bits, unsigned)
+     - ``s1 = (y0 * y0) >> 6`` (truncated to 16 bits, unsigned)
    * - Newton 2
-     - ``s2 = (P * s1) >> (2t + 8)`` (truncated, fits 16 bits)
+     - ``s2 = (P * s1) >> (2t + 2)`` (a 16 x 16 product, truncated, fits 15 bits)
    * - Newton 3
      - ``r = min((y0 * (3 * 2^14 - s2) + 2^14) >> 15, 2047)``
 

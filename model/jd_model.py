@@ -129,8 +129,8 @@ def rsqrt(pivot, floor=False):
     index = pivot >> 8
     t = _exponent(index)
     y0 = TABLE[index]
-    s1 = y0 * y0
-    s2 = (pivot * s1) >> (2 * t + 8)
+    s1 = (y0 * y0) >> 6
+    s2 = (pivot * s1) >> (2 * t + 2)
     r = min((y0 * (3 * 2 ** 14 - s2) + 2 ** 14) >> 15, 2047)
     return r, t, floored
 
@@ -367,7 +367,11 @@ def unpack_word(word):
 
 def run_slot(residual, taps, samples, codes, loading, floor=False, rule="largest"):
     """One timeslot. residual (64, 8) and taps (K, 16, 8) complex words, samples (2, 352, 8)
-    complex 12-bit values, codes (K, 16) chip values 0..3. Returns every intermediate result."""
+    complex 12-bit values, codes (K, 16) chip values 0..3. Returns every intermediate result.
+    floor=True models the B stepping. rule="first" takes each pivot scale from the first diagonal
+    instead of the largest, which the specification forbids; the model test uses it to show the
+    clipping that the largest-diagonal rule removes."""
+    SATURATED.clear()
     users = taps.shape[0]
     codes = np.asarray(codes)[:users]
     slot = {"users": users, "loading": loading, "residual": residual}

@@ -101,6 +101,34 @@ def check_pivot_rule():
     return []
 
 
+INTERFERENCE_BASE_DB = 12.0
+INTERFERENCE_FLOOR_DB = 20.0
+
+
+def check_interference():
+    """A strong interferer: the base revision within its range, the B stepping beyond it."""
+    failures = []
+    for interference, floor in [(INTERFERENCE_BASE_DB, False), (INTERFERENCE_FLOOR_DB, False),
+                                (INTERFERENCE_FLOOR_DB, True)]:
+        slot = scenario.make_slot(100, 16, [0.0] * 16, interference)
+        result = m.run_slot(slot["residual"], slot["taps"], slot["samples"], slot["codes"], gen_cases.LOADING,
+                            floor=floor)
+        reference = scenario.reference(slot)
+        soft = np.array(result["soft"])
+        with np.errstate(divide="ignore"):
+            loss = float(np.mean(scenario.sinr_db(reference["exact"], slot["symbols"])
+                                 - scenario.sinr_db(soft, slot["symbols"])))
+        smallest = int(result["cov_factor"]["pivots"].min())
+        revision = "B stepping" if floor else "base"
+        print(f"interference {interference:.0f} dB, {revision}: smallest covariance pivot {smallest},"
+              f" floors {result['cov_factor']['floors']}, SINR loss {loss:.2f} dB")
+        if interference == INTERFERENCE_FLOOR_DB and not floor:
+            continue
+        if loss > MAX_SINR_LOSS_DB:
+            failures.append(f"interference {interference:.0f} dB, {revision}: SINR loss {loss:.2f} dB")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default=CASES)
@@ -115,6 +143,7 @@ def main():
             failures.append(f"{name}: {error}")
     if not args.names:
         failures += check_pivot_rule()
+        failures += check_interference()
     for failure in failures:
         print(f"FAIL {failure}")
     print("MODEL TEST " + ("FAIL" if failures else "PASS"))
