@@ -13,7 +13,7 @@ SRAM_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 MACRO_LIBS := $(SRAM_VIEW)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
               $(SRAM_VIEW)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: synth kit equiv equiv-bad synth-eco
+.PHONY: synth kit equiv equiv-bad synth-eco equiv-eco
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt
 
@@ -42,14 +42,20 @@ equiv: $(NETLIST_UNDER_TEST)
 		--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(RTL_FILES)
 
 # Trial synthesis of the B stepping: the patches of eco/ applied to a copy of the RTL
-ECO_DIR := $(SYNTH_DIR)/eco
+ECO_DIR ?= $(SYNTH_DIR)/eco
+ECO_RTL = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 
 synth-eco: $(RTL_FILES) $(wildcard eco/*.patch)
 	rm -rf $(ECO_DIR)/src
 	mkdir -p $(ECO_DIR)/src
 	cp -r rtl $(ECO_DIR)/src/
 	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_DIR) RTL_FILES="$(addprefix $(ECO_DIR)/src/,$(RTL_FILES))"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
+
+# Equivalence of a B-stepping netlist with the patched RTL, the trial netlist unless NETLIST_UNDER_TEST names another
+equiv-eco: synth-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv SYNTH_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
+		NETLIST_UNDER_TEST=$(or $(filter-out $(SYNTH_NETLIST),$(NETLIST_UNDER_TEST)),$(ECO_DIR)/$(DESIGN).synth.v)
 
 # The check must refuse a netlist with one gate swapped, so this target passes only when it fails.
 EQUIV_BAD := $(SYNTH_DIR)/bad/$(DESIGN).swapped.v
