@@ -36,21 +36,21 @@ module jd_out_engine (
   output logic        drain
 );
 
-  // solution word address of one symbol of one user
-  function automatic logic [8:0] solution_address(input logic [4:0] user, input logic [4:0] symbol);
-    return {1'b0, user[3:0], 4'd0} + {2'd0, user[3:0], 2'd0} + {3'd0, user[3:0], 1'b0} + {4'd0, symbol};
+  // solution word of symbol n of user k sits at 16 n + k
+  function automatic logic [8:0] solution_address(input logic [3:0] user, input logic [4:0] symbol);
+    return {symbol, user};
   endfunction
 
-  // one 16-bit solution part to an 8-bit soft value
+  // Q10: sat8(rnd(w, 7)) on one word part
   function automatic logic [7:0] quantize_part(input logic [15:0] part);
-    logic signed [16:0] rounded;
-    rounded = $signed({part[15], part}) + 17'sd128;
-    if (rounded[16:15] == 2'b01) begin
+    logic [16:0] rounded;
+    rounded = {part[15], part} + 17'd64;
+    if (!rounded[16] && (rounded[15:14] != 2'b00)) begin
       return 8'h7F;
-    end else if (rounded[16:15] == 2'b10) begin
+    end else if (rounded[16] && (rounded[15:14] != 2'b11)) begin
       return 8'h80;
     end else begin
-      return rounded[15:8];
+      return rounded[14:7];
     end
   endfunction
 
@@ -165,7 +165,7 @@ module jd_out_engine (
   end
 
   always_ff @(posedge clk) begin
-    read_address <= solution_address(fetch_user, fetch_symbol);
+    read_address <= solution_address(fetch_user[3:0], fetch_symbol);
   end
 
   // bundles are zero while idle

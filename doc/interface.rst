@@ -1,0 +1,373 @@
+Joint detector interface
+========================
+
+The joint detector is seen from outside as three valid/ready streams and an APB register port. The
+estimate stream (residuals and channel taps) and the sample stream (one chip of eight antennas a beat)
+come in on the core clock ``clk``, the soft symbols go out on it, and software programs and starts each
+slot through APB on ``pclk``, which is asynchronous to ``clk``. Every input pin goes straight into a
+flip-flop and every output pin comes straight from one, so each stream has a small queue behind its
+pins and the APB port answers through a clock-crossing bridge with wait states.
+
+A slot runs like this. Software writes USERS, LOADING and the sixteen CODE words, then writes
+CTRL.START. The block takes the slot's 256 + 64 K estimate beats and 704 sample beats as its phases need
+them, raises IRQ_STATUS.SOLVED when back substitution ends, and then sends 22 K output words, with
+``sym_last`` on the last word of each half. Software can start the next slot as soon as SOLVED is set,
+while the previous slot's symbols still drain.
+
+The arithmetic, the contents of each word and the output order are given in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 10 59
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 13.333 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``smp_valid``, ``smp_first``
+     - in
+     - 1, 1
+     - clk
+     - Sample beat valid, first beat of a slot's sample stream
+   * - ``smp_data``
+     - in
+     - 192
+     - clk
+     - Antenna ``a`` in [24a+23:24a], real part in the upper 12 bits, imaginary in the lower 12, two's complement
+   * - ``smp_ready``
+     - out
+     - 1
+     - clk
+     - Sample beat accepted when high together with ``smp_valid``
+   * - ``est_valid``, ``est_first``
+     - in
+     - 1, 1
+     - clk
+     - Estimate beat valid, first beat of a slot's estimate stream
+   * - ``est_data``
+     - in
+     - 64
+     - clk
+     - Two words, the earlier one in [31:0], each word real [31:16] and imaginary [15:0]
+   * - ``est_ready``
+     - out
+     - 1
+     - clk
+     - Estimate beat accepted when high together with ``est_valid``
+   * - ``sym_valid``, ``sym_last``
+     - out
+     - 1, 1
+     - clk
+     - Output word valid, last word of a half
+   * - ``sym_data``
+     - out
+     - 32
+     - clk
+     - Two soft symbols, the earlier in [15:0], each real [15:8] and imaginary [7:0]
+   * - ``sym_ready``
+     - in
+     - 1
+     - clk
+     - Output word taken when high together with ``sym_valid``
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 20 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - pclk
+     - Write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - Transfer end and error
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - Level interrupt, OR of the enabled IRQ_STATUS bits
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static, shift
+     - Both low in functional mode, both high in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - shift
+     - Scan chains 0 to 6 on ``clk``, chain 7 on ``pclk``. ``scan_out`` is low in the RTL and the chains are stitched in layout.
+
+Input streams
+-------------
+
+Both input streams use the usual rule: a beat moves in a cycle where valid and ready are both high, and
+the source holds valid and data until then. The ready pins come from flip-flops. They are low after
+reset and until CTRL.START, and afterwards high only while the phase that consumes the stream runs and
+the interface queue has room for two more beats. A source therefore sees ready fall one or two cycles
+after the block stops taking beats, and no beat is ever lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Stream
+     - Ready may be high in
+     - Beats
+   * - estimate
+     - residual load (PHASE 1) and channel load (PHASE 3)
+     - 256 residual beats, then 64 K channel beats, with ``est_first`` on beat 0
+   * - sample
+     - matched filter (PHASE 6), after its hold
+     - 704 beats, with ``smp_first`` on beat 0
+
+Each queue holds two beats, so up to two beats may be accepted ahead of the phase that uses them. For
+example, the first two channel beats usually arrive during the residual load and wait in the queue
+through the covariance phase.
+
+CTRL.START makes each interface wait for a first flag. While it waits, every beat at the head of its
+queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. The first flagged beat
+starts the slot's stream. A flagged beat that arrives after that, in the middle of the stream, is a
+framing error. The beat is used as ordinary data, STATUS.FRAMING counts it (saturating at 255) and
+IRQ_STATUS.FRAMING is set. The slot completes, but its symbols are undefined.
+
+Output stream
+-------------
+
+``sym_ready`` goes straight into a flip-flop, so the block learns of a transfer one cycle after it. To
+avoid sending a word twice, ``sym_valid`` is never high in two cycles in a row. A word is shown for one
+cycle and followed by a cycle with ``sym_valid`` low. If ``sym_ready`` was low in the shown cycle, the
+same word is shown again after the gap. ``sym_data`` and ``sym_last`` do not change between the cycle a
+word is first shown and the cycle it is taken, gaps included. The output rate is at most one word every
+two cycles, which sends a 16-user slot (352 words) in 704 cycles.
+
+Words leave in the order of the specification: half 1, then half 2, each user by user and each user's
+symbols in order. ``sym_last`` marks word ``11 K - 1`` of each half. IRQ_STATUS.DRAINED is set when the
+last word of a slot has been taken.
+
+A decoder that holds ``sym_ready`` low stalls the block without losing symbols. The output queue holds
+256 words, and the next slot may run its residual load, covariance and channel phases but waits before
+its correlation phase until every solution of the previous slot has moved into the queue. The output
+of a slot also starts only after every word of the previous slot has been taken.
+
+APB port
+--------
+
+The port is an APB slave with wait states. Only aligned 32-bit accesses are supported. The bridge
+registers the APB pins, sends each access into the core domain through a four-phase handshake and
+answers with ``apb_pready`` high for exactly one cycle. ``apb_prdata`` is zero in every cycle except the
+one where ``apb_pready`` is high on a read without error, and ``apb_pslverr`` is high only in the
+``apb_pready`` cycle of a failed transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Wait states (``apb_pready`` low cycles in the access phase)
+   * - normal read or write
+     - 6 or 7, and 8 when it follows the previous transfer at once
+   * - first transfer after an APB reset
+     - up to 10
+   * - core in reset
+     - exactly 1, with ``apb_pslverr``
+
+A transfer ends with ``apb_pslverr``, no register changes and read data 0 when:
+
+* the address is not in the register map or is not a multiple of four;
+* it writes ID, STATUS or SLOT_CYCLES;
+* it writes USERS with K = 0 or K > 16;
+* it writes USERS, LOADING, CODE or CTRL with START set while a slot runs (STATUS.BUSY);
+* the core is in reset, or its reset has ended less than about 90 ns before the transfer.
+
+A write of CTRL with bit 0 clear does nothing and ends without error. A read of CTRL returns 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4A44_010L
+     - [31:16] 0x4A44, [15:8] version 0x01, [7:4] 0, [3:0] LANES (L)
+   * - 0x004
+     - CTRL
+     - WO
+     -
+     - [0] START, write 1 to start a slot
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] DRAIN, [2] WAIT_SMP, [3] WAIT_EST, [7:4] PHASE, [15:8] FRAMING, [31:16] SLOTS
+   * - 0x00C
+     - USERS
+     - RW
+     - 16
+     - [4:0] K, 1 to 16
+   * - 0x010
+     - LOADING
+     - RW
+     - 0
+     - [15:0] MMSE loading on the real part of T0's diagonal, unsigned
+   * - 0x014
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] SOLVED, [1] DRAINED, [2] DISCARD, [3] FLOOR, [4] FRAMING
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [4:0], one enable for each IRQ_STATUS bit
+   * - 0x01C
+     - SLOT_CYCLES
+     - RO
+     - 0
+     - Clock cycles with BUSY set in the last solved slot
+   * - 0x100 + 4k
+     - CODE[k]
+     - RW
+     - 0
+     - User k's chip c in [2c+1:2c]: 0 = +1, 1 = +j, 2 = -1, 3 = -j
+
+Unused bits read 0 and are ignored on writes. The STATUS fields are:
+
+* BUSY is set from CTRL.START until back substitution ends. It falls in the cycle that
+  IRQ_STATUS.SOLVED is set.
+* DRAIN is set while the output engine still holds symbols of a solved slot, that is until the slot's
+  last word has been taken at the port.
+* WAIT_SMP and WAIT_EST are set while the phase that consumes the stream runs and the interface has no
+  beat ready for it.
+* PHASE is 0 idle, 1 residual load, 2 covariance, 3 channel, 4 correlation, 5 block factor, 6 matched
+  filter and 7 substitution. While a slot waits before its correlation or matched filter phase for the
+  previous slot's symbols, PHASE already shows 4 or 6, and DRAIN is set.
+* FRAMING counts mid-stream first flags of both streams since the core reset, saturating at 255.
+* SLOTS counts solved slots since the core reset and wraps.
+
+USERS, LOADING and CODE can't change while BUSY is set, so the slot uses the values they hold at
+CTRL.START. The output engine keeps its own copy of K, so the registers may be reprogrammed for the next
+slot as soon as SOLVED is set. IRQ_STATUS.FLOOR is reserved in this revision and reads 0. Its write-one
+clear and enable work like the other bits.
+
+Interrupt
+---------
+
+``irq`` is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. It is the output of a
+two-flop synchronizer in the ``pclk`` domain. It rises within 3 ``pclk`` cycles after the status bit
+is set, and after a write-one clear it is low by the end of the second ``pclk`` cycle after that
+write's ``apb_pready``.
+
+Clocks and resets
+-----------------
+
+Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain. In
+scan mode the synchronizers are bypassed and the reset pins drive the flip-flops directly. The SRAM
+contents are never reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Minimum low
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 60 ns
+     - Every core register returns to its reset value (USERS 16, LOADING 0, CODE 0, IRQ_STATUS and
+       IRQ_ENABLE 0, counters 0), a running slot is abandoned, both input readies and ``sym_valid`` go
+       low and queued symbols are lost. The APB side stays up: a transfer in flight ends with
+       ``apb_pslverr`` unless the core had already answered it, and every new transfer ends with ``apb_pslverr`` after one wait state. ``irq``
+       falls within 3 ``pclk`` cycles.
+   * - ``presetn``
+     - 20 ns
+     - The bridge returns to idle and ``irq`` is low. A transfer in flight is abandoned. If its request
+       had already reached the core, that one register access still completes (so a write may land),
+       but nothing is returned. The core and a running slot carry on.
+
+The core reset minimum comes from the bridge. A core reset sets the core-in-reset flag in the ``pclk``
+domain at once, the bridge takes the flag through one more flip-flop to keep a metastable sample away
+from its controls, and on the next edge it drops the request to the core and answers the transfer in
+flight with ``apb_pslverr``. The master sees that answer at the latest on the third ``pclk`` edge after
+``rst_n`` falls, so with 60 ns the transfer has ended, and the request is low, before the core domain
+leaves reset. Nothing else in the core needs clock edges during reset, because every control flip-flop
+there has an asynchronous reset, and the release takes two ``clk`` edges after ``rst_n`` rises on its
+own. The APB reset needs no more than one ``pclk`` period. Its request flip-flop clears at once and stays
+low for at least two ``pclk`` cycles after the release, and the acknowledge synchronizer resets to one,
+so a new request waits until the core has dropped any acknowledge left over from before the reset.
+
+After ``rst_n`` rises, the core domain leaves reset on the second ``clk`` edge and the flag clears two
+``pclk`` edges later. A transfer whose setup cycle is the first ``pclk`` cycle after ``rst_n`` rises always
+ends with ``apb_pslverr``, and one that starts 90 ns or more after the rise is served normally. After
+``presetn`` rises, the bridge leaves reset on the second ``pclk`` edge. A transfer that the master starts
+in the first cycle after the rise is picked up then, even if it is already in its access phase, and is
+served normally with up to 10 wait states.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Write of USERS, LOADING or CODE while BUSY
+     - Refused with ``apb_pslverr``, the register keeps its value
+   * - CTRL.START while BUSY
+     - Refused with ``apb_pslverr``, the running slot is not affected
+   * - CTRL.START while DRAIN is set but BUSY is low
+     - Accepted. The new slot runs and holds before its correlation phase if the previous slot's
+       solutions have not all moved into the output queue
+   * - IRQ_STATUS write-one clear in the cycle a bit is set
+     - The set wins and the bit stays set
+   * - Mid-stream first flags on both streams in one cycle
+     - FRAMING counts both
+   * - Access in the first ``pclk`` cycle after a reset ends
+     - See above: ``apb_pslverr`` after a core reset, a normal answer after an APB reset
+   * - ``sym_ready`` low across a slot boundary
+     - The block stalls as described under Output stream and never loses a symbol
+   * - First flag in the middle of a stream
+     - Framing error, the beat is used as data and counted
+   * - A beat without a flag while a slot waits for its first beat
+     - Accepted and dropped, DISCARD is set
