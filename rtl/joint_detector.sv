@@ -367,7 +367,133 @@ module joint_detector
     .slot_cycles  (slot_cycles)
   );
 
+  // shared lanes, window and reciprocal square root
+  // Each unit drives its bundle to zero while it does not own the resource, so
+  // the bundles are ORed in front of the resource's input registers.
+  localparam int UNITS = 4;
+
+  typedef struct packed {
+    logic [LANES-1:0]    valid;
+    logic [LANES-1:0]    clear;
+    logic [LANES-1:0]    negate;
+    logic [LANES-1:0]    load;
+    logic [LANES-1:0]    diag;
+    logic [LANES-1:0]    comb;
+    logic [LANES-1:0]    pivot;
+    logic [LANES-1:0]    conj_a;
+    logic [LANES-1:0]    conj_b;
+    logic [3*LANES-1:0]  entry;
+    logic [5*LANES-1:0]  shift;
+    logic [32*LANES-1:0] a;
+    logic [32*LANES-1:0] b;
+    logic [32*LANES-1:0] code;
+    logic [LANES-1:0]    rd_valid;
+    logic [3*LANES-1:0]  rd_entry;
+    logic [5*LANES-1:0]  rd_shift;
+  } lane_req_t;
+
+  typedef struct packed {
+    logic        shift;
+    logic [31:0] shift_word;
+    logic        swap;
+    logic [1:0]  load_valid;
+    logic [9:0]  load_index;
+    logic [63:0] load_word;
+  } window_req_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] lane;
+    logic [4:0] shift;
+  } rsqrt_req_t;
+
+  lane_req_t   [UNITS-1:0] lane_req;
+  window_req_t [UNITS-1:0] window_req;
+  rsqrt_req_t  [UNITS-1:0] rsqrt_req;
+  lane_req_t               lane_merged;
+  window_req_t             window_merged;
+  rsqrt_req_t              rsqrt_merged;
+
+  always_comb begin
+    lane_merged = '0;
+    window_merged = '0;
+    rsqrt_merged = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      lane_merged = lane_merged | lane_req[u];
+      window_merged = window_merged | window_req[u];
+      rsqrt_merged = rsqrt_merged | rsqrt_req[u];
+    end
+  end
+
+  logic [64*LANES-1:0] lane_acc;
+  logic [32*LANES-1:0] lane_word;
+  logic [32*LANES-1:0] lane_diag;
+  logic [1023:0]       window;
+  logic                pivot_valid;
+  logic [15:0]         pivot;
+
+  jd_lane_array #(
+    .LANES (LANES)
+  ) u_lanes (
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .op_valid    (lane_merged.valid),
+    .op_clear    (lane_merged.clear),
+    .op_negate   (lane_merged.negate),
+    .op_load     (lane_merged.load),
+    .op_diag     (lane_merged.diag),
+    .op_comb     (lane_merged.comb),
+    .op_pivot    (lane_merged.pivot),
+    .op_conj_a   (lane_merged.conj_a),
+    .op_conj_b   (lane_merged.conj_b),
+    .op_entry    (lane_merged.entry),
+    .op_shift    (lane_merged.shift),
+    .op_a        (lane_merged.a),
+    .op_b        (lane_merged.b),
+    .op_code     (lane_merged.code),
+    .rd_valid    (lane_merged.rd_valid),
+    .rd_entry    (lane_merged.rd_entry),
+    .rd_shift    (lane_merged.rd_shift),
+    .window      (window),
+    .pivot_valid (pivot_valid),
+    .pivot       (pivot),
+    .res_acc     (lane_acc),
+    .res_word    (lane_word),
+    .diag        (lane_diag)
+  );
+
+  jd_window u_window (
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .shift      (window_merged.shift),
+    .shift_word (window_merged.shift_word),
+    .swap       (window_merged.swap),
+    .load_valid (window_merged.load_valid),
+    .load_index (window_merged.load_index),
+    .load_word  (window_merged.load_word),
+    .window     (window)
+  );
+
+  jd_rsqrt #(
+    .LANES (LANES)
+  ) u_rsqrt (
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .req_valid   (rsqrt_merged.valid),
+    .req_lane    (rsqrt_merged.lane),
+    .req_shift   (rsqrt_merged.shift),
+    .lane_diag   (lane_diag),
+    .pivot_valid (pivot_valid),
+    .pivot       (pivot)
+  );
+
   // compute units
+  assign lane_req = '0;
+  assign window_req = '0;
+  assign rsqrt_req = '0;
   assign est_take = 1'b0;
   assign smp_take = 1'b0;
   assign resload_done = 1'b0;
