@@ -20,8 +20,9 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Cells
 # Only plain rising-edge flops with a Q output are mapped, because layout swaps each one for its
-# scan twin. Enable flops are barred as well, since their scan twin is 0.4 ns slower than a mux
-# ahead of sdfxtp. Latches are barred, and the only clock gates are those the RTL instantiates.
+# scan twin. Enable flops are barred as well. Their scan twin costs a path about 0.4 ns at the slow
+# corner against 0.2 ns for sdfxtp, and a mux ahead of the flop keeps that delay in sight here.
+# Latches are barred, and the only clock gates are those the RTL instantiates.
 set_dont_use {
   sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow_*
