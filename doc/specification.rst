@@ -12,6 +12,119 @@ responses, factors it and solves it for both data halves. It is one flat hard bl
 This document owns every arithmetic rule. The reference model in ``model/`` follows it bit for bit,
 and every unit of the RTL must give the same memory contents and the same soft symbols.
 
+Design
+======
+
+Units
+-----
+
+The block is one flat level, ``joint_detector``. Four compute units own no arithmetic of their own.
+They drive one shared array of complex multiply-accumulate lanes, one 32-chip window and one
+reciprocal-square-root unit through address generators and operand selects, and they reach the
+memories through request bundles that ``joint_detector`` ORs together in front of each shared
+resource (a unit drives zeros while it does not own the resource).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_cov_unit``
+     - ``jd_cov_unit``
+     - Residual load, covariance, its Cholesky factor and the inverse factor
+   * - ``u_whiten``
+     - ``jd_whiten_unit``
+     - Channel load and whitening into the four channel banks, data whitening into the ring
+   * - ``u_sysmat``
+     - ``jd_sysmat_unit``
+     - Combined responses, T0 and T1, and the matched filter of both halves
+   * - ``u_bchol``
+     - ``jd_bchol_unit``
+     - Block factor of rows 0 and 1, forward and back substitution
+   * - ``u_seq``, ``u_regs``
+     - ``jd_sequencer``, ``jd_regfile``
+     - Phase control, register file, working copies of the settings, status and interrupt
+   * - ``u_out``
+     - ``jd_out_engine``
+     - Copies the solutions into the output queue in output order
+   * - ``u_lanes``, ``u_window``, ``u_rsqrt``
+     - ``jd_lane_array``, ``jd_window``, ``jd_rsqrt``
+     - The shared arithmetic
+
+Lanes and pairs
+---------------
+
+``LANES`` is a top-level parameter, 6 in the base design, and 5 to 7 are accepted. Each lane has a
+12 x 12 complex multiplier with conjugate controls, a code combiner in front of it and an accumulator
+file. In the correlation blocks and the matched filter the lanes work in pairs: both lanes of a pair
+take the same whitened tap from one bank read, and the even lane gives symbol ``n`` (or block offset
+0) while the odd lane gives symbol ``n + 1`` (or offset 1). There are ``floor(LANES / 2)`` pairs, and
+with an odd lane count the last lane is idle in these two phases. Three pairs read three banks a
+cycle, and since user ``k`` lies in bank ``k mod 4``, three consecutive users never share a bank.
+
+The accumulator file holds one entry per user round, ``ceil(16 / floor(LANES / 2))`` entries (6 at
+six lanes, 8 at five, 6 at seven), so one window position serves every user before the window moves.
+The same files hold all 36 covariance entries at any lane count, which lets the covariance unit find
+its exponent before it writes a word. In the factorizations each lane takes rows of the current
+column, and in the substitutions each lane takes one right-hand side or one row, as the unit
+chooses. Because every accumulation is exact, the assignment of products to lanes and cycles is free.
+
+Window and shadow
+-----------------
+
+The window is one register of 32 samples beside the lanes, shared by all pairs. It shifts by one
+chip for each delay step and takes the next chip at its end. A shadow window is loaded while the
+current one is in use and replaces it in one cycle. In the matched filter the shadow is loaded from
+the data ring in ``u_res`` (32 chips and the 15 that the delay steps shift in), and in the
+correlation phase the lanes form the combined response of the next user and antenna straight into
+it, so the responses never pass through a memory. Only operands are ever used from the window
+(``op(X)`` or ``b``), so it may hold 12-bit parts.
+
+Pivot loop
+----------
+
+Each column of a factorization needs its pivot's reciprocal at every lane before the next column
+can start. The loop is eight registers long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Stage
+     - Register
+     - Work before it
+   * - 1
+     - diagonal register at the lane
+     - last product of the diagonal accumulation
+   * - 2
+     - transport
+     - the lane's diagonal reaches the unit
+   * - 3
+     - scaled pivot
+     - Q8
+   * - 4
+     - table
+     - index and exponent, table lookup (the B stepping's floor is in front of the lookup)
+   * - 5
+     - Newton 1
+     - ``s1``
+   * - 6
+     - Newton 2
+     - ``s2``
+   * - 7
+     - result
+     - ``r`` with rounding and clamp
+   * - 8
+     - broadcast register at every lane
+     - transport to the lanes
+
+A column therefore costs at least eight cycles, plus the products of its longest accumulation
+divided over the lanes. The layout reserves 3 ns of setup slack on the paths into stage 4 and into
+IRQ_STATUS, which the B stepping touches.
+
+
 Arithmetic
 ==========
 
@@ -482,3 +595,334 @@ Every macro is used through port 0 only. Addresses not listed are never written.
      - output
      - queue of packed soft symbols
      - circular, 256 words
+
+Cycle budget
+============
+
+The counts below are for ``K = 16`` at six lanes, with one complex multiply-accumulate per lane per
+cycle and one access per cycle on each memory port. ``U = ceil(K / floor(LANES / 2))`` is the number
+of user rounds (6 at six and seven lanes, 8 at five). Only the terms in ``U`` scale with the lane
+count. The other phases are bound by memory ports or by the pivot loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Phase
+     - Count
+     - Cycles
+     - Bound by
+   * - Residual load and covariance
+     - 256 beats, 2,304 products over the lanes alongside, 36 writes
+     - 700
+     - stream
+   * - Covariance factor and inverse
+     - 8 pivot loops, 28 inverse entries
+     - 500
+     - pivot loop
+   * - Channel load and whitening
+     - ``16 K`` tap vectors of 8 bank writes each
+     - 2,100
+     - port
+   * - Combined responses, T0 and T1
+     - ``8 K`` user and antenna steps of ``16 + 16 U``
+     - 14,400
+     - lanes
+   * - Block factor
+     - ``2K`` columns, reads of ``u_corr`` and ``u_fact``
+     - 4,500
+     - port
+   * - Matched filter with data whitening
+     - 22 symbol pairs of ``128 U + 192``, and a 47-chip fill at the start of each half
+     - 21,900
+     - lanes
+   * - Forward and back substitution
+     - 22 block rows each way, both halves at once
+     - 18,000
+     - port
+   * - Total
+     -
+     - 62,100
+     -
+
+The target is 80,000 cycles at six lanes, which leaves about 22% for control. The testbench prints
+the measured slot time and the lane count, and the limit is ``slot_cycles * LANES / 6``. At five lanes
+the two lane-bound phases grow to 18,400 and 27,500 cycles, so the slot takes about 71,800 cycles and
+the scaled figure is about 59,800. At seven lanes the seventh lane only idles in the paired phases, so
+the slot takes as long as at six and the scaled figure is about 72,500.
+
+Output queue and slot overlap
+=============================
+
+A slot gives ``22 K`` output words (352 at 16 users) and ``u_sym`` holds 256, so the solutions stay in
+``u_mf`` and ``u_corr`` until the output engine has copied them. The output engine starts after back
+substitution, copies half 1 from ``u_mf`` and then half 2 from ``u_corr``, and keeps its own copy of
+``K``. Software may therefore program and start the next slot while the previous slot drains. The
+sequencer holds the next slot before its correlation phase until every word of ``u_corr`` has been
+read, and before its matched filter until every word of ``u_mf`` has been read. A decoder that stalls
+thus stalls the block, and no symbol is lost. With a decoder that takes a word every cycle the queue
+drains in about 350 cycles, well inside the 3,300 cycles of the next slot's first three phases, so the
+hold never acts in steady state.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Function
+     - Shift
+     - Notes
+   * - ``clk``
+     - 13.333 ns
+     - 40 ns
+     - Core, every unit, the memories and the register file
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - APB side of the bridge and the interrupt output, asynchronous to ``clk``
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns for both clocks in both modes. The only
+crossings are the bridge's four-phase handshake, the interrupt and the core-in-reset flag, each
+through two-flop synchronizers. The held address, data and read-data registers of the bridge have no
+reset and are stable whenever the other side samples them.
+
+The core reset ``rst_n`` alone clears every ``clk`` flop with a reset: the sequencer, the units'
+control, the register file (registers to their reset values, the working copies and IRQ_STATUS), the
+stream interfaces (both readies fall) and the output engine, whose symbols still in the queue are
+lost. Memory contents stay but are never read before the next slot writes them. On the APB side the
+core-in-reset flag is set at once, so the bridge ends every access with ``apb_pslverr``, drops a
+request in flight and changes no register, and ``irq`` falls two ``pclk`` edges after IRQ_STATUS
+clears. The APB reset ``presetn`` alone clears the bridge's ``pclk`` side, the interrupt synchronizer
+and ``irq``. The core keeps running, a slot in progress completes, and an acknowledge that arrives for
+a request from before the reset is ignored.
+
+Both resets are asserted asynchronously and released through two flops of their own clock, and
+``scan_mode`` bypasses both synchronizers. The minimum lengths follow from what each reset must clear:
+
+* Core reset, 100 ns. The bridge needs three ``pclk`` periods (60 ns) to see the flag, end the access
+  in flight and return to idle, and the acknowledge synchronizer needs two more (40 ns) to show the
+  core's acknowledge low while the flag is still set, so that no request starts against a stale
+  acknowledge.
+* APB reset, 60 ns. The core's request synchronizer needs two ``clk`` edges and one register (40 ns)
+  to see the request fall, and one more ``pclk`` period covers the asynchronous sampling of the
+  reset's release.
+
+In the ``func`` mode ``scan_mode`` and ``scan_en`` are low. In the ``shift`` mode both are high, both
+clocks run at 40 ns and the flops form eight scan chains. Seven chains are on ``clk`` and one on
+``pclk``, so no chain crosses clocks. The chains are stitched by location in layout, and the RTL ties
+``scan_out`` low.
+
+Clock gating uses ``jd_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp`` with ``SCE`` on ``scan_en``:
+one gate for each lane, one for the reciprocal-square-root pipeline, one for the window and its
+shadow, and one for each unit's register groups. The spare flops sit on ungated leaves of both clocks
+and on the chains.
+
+Floorplan
+=========
+
+The ten macros take most of the outline, so the floorplan is built around the data flow between them
+and a centre column of logic. The first outline is 3,090 x 1,540 um. Each 512 x 32 macro is
+683.1 x 416.54 um and the 256 x 32 macro 479.78 x 397.5 um. The macros stand in three rows, 15 um
+inside the core edge so that a ring there carries the port-1 tie-offs of the outer macros, in
+orientations that turn port 0 toward the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Row
+     - West outer
+     - West inner
+     - Centre
+     - East
+   * - North, facing channel A
+     - ``u_corr``
+     - ``u_mf``
+     - pin opening, then ``u_sym``
+     - ``u_fact``
+   * - Middle, facing channel B
+     - ``u_res``
+     - ``u_chan0``
+     - logic
+     - ``u_chan1``
+   * - South, facing channel B
+     - ``u_cov``
+     - ``u_chan2``
+     - logic and the input pins
+     - ``u_chan3``
+
+Across, the outline is 15 + 683.1 + 60 + 683.1 + 950 + 683.1 + 15 = 3,089 um, with a 60 um gap between
+the two west macros and the 950 um centre column. Up, it is 15 + 416.54 + 160 + 416.54 + 100 +
+416.54 + 15 = 1,540 um, with channel B (160 um) between the south and middle rows and channel A
+(100 um) between the middle and north rows. The four channel banks face channel B beside the centre
+column, so the bank-to-lane paths are short, and the lanes lie in the centre column on both sides of
+channel B with the window, the reciprocal square root and the register file between them. The input
+interfaces and the whitening unit sit at the south end, and the sequencer, the bridge and the output
+interface at the north end.
+
+Every signal runs on met1 to met4 and met5 carries the grid, so signals between a macro and the
+centre column run horizontally in the channels on met1 (0.34 um pitch) and met3 (0.68 um pitch). We
+count 85% of the raw tracks as usable. Each macro's port 0 brings 75 signals from its interface
+registers to the column (enable, write enable, 9 address bits, 32 write-data and 32 read-data bits),
+and we add 25 tracks in each channel half for clock, scan, reset and repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 26 18
+
+   * - Channel half
+     - Raw tracks
+     - Usable
+     - Demand
+     - Use
+   * - B west (160 um)
+     - 470 + 235
+     - 600
+     - 4 macros, 300 + 25
+     - 54%
+   * - B east (160 um)
+     - 470 + 235
+     - 600
+     - 2 macros, 150 + 25
+     - 29%
+   * - A west (100 um)
+     - 294 + 147
+     - 375
+     - 2 macros, 150 + 25
+     - 47%
+   * - A east (100 um)
+     - 294 + 147
+     - 375
+     - 1 macro, 75 + 25
+     - 27%
+
+The middle row's port 1 faces channel A and its tie cells sit at its pins. The centre column has
+2,065 met2 and 1,032 met4 vertical tracks, which is far more than the column's north-south traffic.
+
+The channels are routing area under soft blockages, apart from the macros' interface registers, so
+utilization is counted over the placeable area: the centre column below the north row
+(950 x 1,093.5 um) and the pin opening beside ``u_sym`` (470.2 x 416.5 um), 1,235,000 um² in all.
+After the first synthesis the column width ``W`` is set so that the cell area ``A`` starts placement at
+45%:
+
+``W = (A / 0.45 + 479.78 * 416.54) / 1,510``
+
+For example, 445,000 um² of cells gives ``W`` of about 787 um and an outline about 2,927 um wide.
+The sample and estimate pins, ``clk``, ``rst_n`` and the scan pins are on the south edge of the
+column, and the symbol, APB and interrupt pins, ``pclk`` and ``presetn`` on the north edge in the
+opening. The sample bus has under 5 ns left after its input delay, so its registers sit within about
+100 um of its pins.
+
+Power grid
+==========
+
+The grid has met1 rails in the standard-cell rows, met4 straps over the standard-cell areas and met5
+straps across the whole block that meet each macro's met4 supply bars. It is fed at its met5 pins.
+The static IR drop must stay within 3% of the supply on each rail (48 mV at 1.60 V), with 5 mW taken
+for each macro as an estimate, since the macros have no power views.
+
+Spare cells and the B stepping
+==============================
+
+Spare groups of an inverter, a NAND2, a NOR2, an AOI21, a MUX2 and a scan flop make up at least 3% of
+the standard-cell area, with a group within 150 um of every flop. Three groups sit within 50 um of
+the table stage of the reciprocal square root and two beside the register file, with their flops on
+an ungated leaf of ``clk``.
+
+The B stepping is a metal-only change that uses only spare cells already placed. It adds the pivot
+floor in front of the table lookup (a valid pivot with ``P[15:8] = 0`` reads entry 1 and enters the
+Newton stages as 256) and the sticky flag IRQ_STATUS.FLOOR, set when the floor acts on a valid pivot,
+cleared by writing one, with a set in the same cycle as a clear winning. The base revision has the
+flag's write strobe and read select, and the bit reads 0. The RTL change is a patch in ``eco/`` and
+the model runs it with ``floor=True``.
+
+Fixed-point performance
+=======================
+
+The model test (``make model-test``) solves every case again in double precision, with the exact
+banded system and with the reuse of block row 1, and compares the soft symbols. The SINR is measured
+for each user against the symbols that were sent, after the best complex gain, and averaged over the
+users. The loss is the exact double-precision SINR minus that of the soft symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 26 18 17 17
+
+   * - Case
+     - K
+     - Users' chip SNR (dB)
+     - Soft symbols against double precision (dB)
+     - SINR (dB)
+     - Loss (dB)
+   * - ``k16_a``
+     - 16
+     - -6 to 3
+     - 30.7
+     - 16.72
+     - 0.10
+   * - ``k16_b``
+     - 16
+     - 3 to -6
+     - 32.1
+     - 16.47
+     - 0.06
+   * - ``k1``
+     - 1
+     - 0
+     - 36.4
+     - 18.11
+     - 0.06
+   * - ``k5``
+     - 5
+     - -6 to 2
+     - 32.0
+     - 15.92
+     - 0.12
+   * - ``spread``
+     - 8
+     - user 0 at -12, user 1 at 0
+     - 29.5
+     - 13.67
+     - 0.05
+
+The chip SNR is each user's power on one antenna against the thermal noise, with an interferer 8 to
+12 dB above the noise. The reuse of block row 1 alone costs nothing measurable (its solution is 49 dB
+or more from the exact one), so the loss is the fixed-point loss. The 8-bit output alone would allow
+about 41 dB, and the rest comes from the 12-bit operands inside. The test fails when a case loses more than 0.5 dB or comes closer than 24 dB to the double-precision
+symbols, and it fails on a case file with one flipped bit (``make model-test`` runs that check first).
+
+In the ``spread`` case antenna 0 is 20 dB down on every signal and on the interferer, so the first
+covariance diagonal is the smallest, and user 0 is 12 dB below user 1, so T0's first diagonal is the
+smallest too. With the largest-diagonal scale nothing saturates anywhere. A scale taken from the first
+diagonal, run in the model for comparison, clips 9 pivots and saturates 630 scaling operands.
+
+The arithmetic covers these ranges in the base revision:
+
+* A user's chip SNR up to about +9 dB with 16 users. Above that T0's diagonal words saturate (Q6).
+  Weak users down to -15 dB lose about 0.3 dB.
+* Interference up to about 12 dB above the thermal noise. A stronger interferer leaves covariance
+  pivots below 256 at the covariance's scale, because the pivot range is only eight bits below the
+  largest diagonal, and the base revision then zeroes whole whitening rows. The model test shows a
+  loss of 0.10 dB at 12 dB. At 20 dB the base revision loses 13.5 dB and the B stepping's floor
+  brings that back to 0.28 dB, which makes the floor worth its respin.
+
+Corrections to the first architecture
+=====================================
+
+Writing this specification found four faults in the first architecture. Each is fixed here and has a
+row in the design review.
+
+* The data ring's refill for symbol pair ``p`` lands on 15 chips that pair ``p - 1`` still reads, so a
+  fill may start only after the previous pair has loaded its last window (see `Matched filter and
+  data whitening`_).
+* Channel B west carries 300 port-0 signals (four macros of 75), not about 280. The track budget
+  above uses 300.
+* The covariance scale cannot put its largest diagonal in the top bit of the pivot range, because the
+  whitening needs the square root of the scale, so the covariance uses an even shift and its largest
+  diagonal lies in ``[2^14, 2^16)`` at the pivot's scale.
+* With an eight-bit table index, an interferer more than about 12 dB above the noise drives covariance
+  pivots to entry 0 and the base revision drops antennas from the whitening. The B stepping's floor
+  is the fix, and the base revision's range is stated above.
