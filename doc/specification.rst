@@ -694,21 +694,21 @@ control, the register file (registers to their reset values, the working copies 
 stream interfaces (both readies fall) and the output engine, whose symbols still in the queue are
 lost. Memory contents stay but are never read before the next slot writes them. On the APB side the
 core-in-reset flag is set at once, so the bridge ends every access with ``apb_pslverr``, drops a
-request in flight and changes no register, and ``irq`` falls two ``pclk`` edges after IRQ_STATUS
-clears. The APB reset ``presetn`` alone clears the bridge's ``pclk`` side, the interrupt synchronizer
-and ``irq``. The core keeps running, a slot in progress completes, and an acknowledge that arrives for
-a request from before the reset is ignored.
+request in flight and changes no register, and ``irq`` falls once the cleared status has crossed
+into ``pclk``. The APB reset ``presetn`` alone clears the bridge's ``pclk`` side, the interrupt
+synchronizer and ``irq``. The core keeps running and a slot in progress completes. A register access
+whose request had already reached the core still completes there, but its answer is dropped.
 
 Both resets are asserted asynchronously and released through two flops of their own clock, and
-``scan_mode`` bypasses both synchronizers. The minimum lengths follow from what each reset must clear:
-
-* Core reset, 100 ns. The bridge needs three ``pclk`` periods (60 ns) to see the flag, end the access
-  in flight and return to idle, and the acknowledge synchronizer needs two more (40 ns) to show the
-  core's acknowledge low while the flag is still set, so that no request starts against a stale
-  acknowledge.
-* APB reset, 60 ns. The core's request synchronizer needs two ``clk`` edges and one register (40 ns)
-  to see the request fall, and one more ``pclk`` period covers the asynchronous sampling of the
-  reset's release.
+``scan_mode`` bypasses both synchronizers. Every control flop has an asynchronous reset, so no
+pipeline needs clock edges during a reset, and the minimum lengths come from the bridge alone. The
+core reset must last three ``pclk`` periods: the core-in-reset flag is set at once but passes one more
+flop in the ``pclk`` domain, the next edge drops the request and answers the transfer in flight with
+``apb_pslverr``, and the master sees that answer by the third edge, before the core domain leaves
+reset two ``clk`` edges after the release. The APB reset needs one ``pclk`` period, because its request
+flop clears at once and the acknowledge synchronizer resets to one, so a new request waits until the
+core has dropped an acknowledge left from before the reset. *Joint detector interface* gives these
+lengths in nanoseconds together with what is seen at the ports.
 
 In the ``func`` mode ``scan_mode`` and ``scan_en`` are low. In the ``shift`` mode both are high, both
 clocks run at 40 ns and the flops form eight scan chains. Seven chains are on ``clk`` and one on
