@@ -228,6 +228,9 @@ the products of one accumulation never changes a result.
    * - Q10
      - Solution word to soft symbol
      - ``sat8(rnd(w, 7))``
+   * - Q11
+     - Word to accumulator preload
+     - ``w << s`` clamped to ``[-2^30, 2^30]``, with the shift ``s`` of each phase
 
 Q9 is the only operation that multiplies by a reciprocal. The lane turns its accumulator into an
 operand with a shift of ``4 + t``, multiplies it by the real operand ``r`` on its own multiplier and
@@ -244,8 +247,8 @@ A lane multiplies two complex operands and adds the product into one accumulator
 
 where ``ca`` and ``cb`` are the identity or the complex conjugate, chosen by the conjugate controls of
 the op. A product part is at most ``2 * 2048^2 = 2^23`` in magnitude. An op may instead load an entry
-with a preload value (a shifted word, given for each phase below), and the first product then adds to
-it. The lane's first operand comes from the op or from the code combiner, the second from the op or
+with a preload value (Q11, a shifted word with the shift given for each phase below), and the first
+product then adds to it. The lane's first operand comes from the op or from the code combiner, the second from the op or
 from the broadcast reciprocal ``(r, 0)``.
 
 Code combiner
@@ -323,7 +326,7 @@ where ``bitlen(0) = 0``. We call ``A' = A * 2^g`` the normalized matrix. Its fac
 (``A' = L' L'^H``) has off-diagonal entries below 256 in magnitude, and these are stored as words
 ``L = L' * 2^7``, so ``op(L) = L' * 8``. For column ``j = 0 .. n-1``:
 
-1. The lanes load ``A(i, j) << (g + 6)`` for every ``i >= j`` and subtract
+1. The lanes load ``A(i, j)`` with shift ``g + 6`` (Q11) for every ``i >= j`` and subtract
    ``op(L(i, m)) * conj(op(L(j, m)))`` for ``m < j``. Each accumulator is then ``64`` times the
    Schur-complement entry ``S(i, j)`` of the normalized matrix.
 2. Q8 turns the diagonal accumulator into the pivot ``P_j``. Because no pivot exceeds its own
@@ -347,11 +350,13 @@ stepping floors it instead.
 Headroom
 --------
 
-An accumulation holds one preload and at most 128 products. Every preload is below ``2^30`` in
-magnitude and every product part below ``2^23``, so every accumulator stays below
+An accumulation holds one preload and at most 128 products. Every preload is at most ``2^30`` in
+magnitude (Q11) and every product part below ``2^23``, so every accumulator stays below
 ``2^30 + 128 * 2^23 = 2^31`` and never wraps. The longest sums are the correlation blocks and the
-matched filter (8 antennas times 16 taps). The forward and back substitutions have at most 31
-products and a preload that is clamped to ``2^30`` (never reached with a loading of one or more).
+matched filter (8 antennas times 16 taps), and the factorizations and substitutions have at most 31
+products. The clamp of Q11 is reached only by a forward-substitution preload with a very small T0
+(largest diagonal below 128, which a loading of 16 already excludes). The Cholesky preloads stay
+near ``2^22`` because no entry exceeds the largest diagonal.
 
 Processing phases
 =================
@@ -382,7 +387,7 @@ Covariance factor and inverse
 -----------------------------
 
 The covariance unit factors ``R`` as in `Factorization scale`_ with ``g = 1`` (preload
-``R(i, j) << 7``) and writes the off-diagonal factor words ``F(i, j)`` and the reciprocals
+shift 7) and writes the off-diagonal factor words ``F(i, j)`` and the reciprocals
 ``(r_j, t_j)``. It then forms the inverse factor ``V = L'^-1``, stored as words ``V * 2^19``:
 
 * diagonal: ``V(j, j) = r_j << (8 - t_j)``, exact;
@@ -502,7 +507,7 @@ matched-filter words at the same addresses.
 Forward, for block rows ``n = 0 .. 21`` and ``j = 0 .. K-1`` in order, with ``L = L0`` in row 0 and
 ``L = L1`` otherwise:
 
-* preload ``min(max(y(n, j) << (g + 5), -2^30), 2^30)``;
+* preload ``y(n, j)`` with shift ``g + 5`` (Q11);
 * for ``n >= 1``, subtract ``op(B1(j, m)) * op(z(n - 1, m))`` for ``m = 0 .. K-1``;
 * subtract ``op(L(j, m)) * op(z(n, m))`` for ``m < j``;
 * write ``z(n, j) = scale(acc, r_j, t_j)`` with the reciprocal of ``L``.
@@ -510,7 +515,7 @@ Forward, for block rows ``n = 0 .. 21`` and ``j = 0 .. K-1`` in order, with ``L 
 Back, for ``n = 21`` down to 0 and ``j = K-1`` down to 0, with ``L = L0`` in row 0 and ``L1``
 otherwise:
 
-* preload ``z(n, j) << 6``;
+* preload ``z(n, j)`` with shift 6;
 * for ``n <= 20``, subtract ``conj(op(B1(m, j))) * op(s(n + 1, m))`` for ``m = 0 .. K-1``;
 * subtract ``conj(op(L(m, j))) * op(s(n, m))`` for ``m > j``;
 * write ``s(n, j) = scale(acc, r_j, t_j)``.

@@ -79,6 +79,13 @@ def check_acc(acc, where):
     return acc
 
 
+def preload(word, shift):
+    """Q11: word shifted into an accumulator, clamped to 2^30."""
+    shifted = rnd(word, -shift)
+    re, im = _parts(shifted)
+    return _join(np.clip(re, -2.0 ** 30, 2.0 ** 30), np.clip(im, -2.0 ** 30, 2.0 ** 30))
+
+
 def scale(acc, r, t):
     """Q9: accumulator times a reciprocal (r, t), rounded to a word."""
     operand = sat(rnd(acc, 4 + t), 12, "Q9 operand")
@@ -149,7 +156,7 @@ def cholesky(get, n, g, floor=False):
     floors = 0
     for j in range(n):
         column = np.array([get(i, j) for i in range(j, n)], dtype=np.complex128)
-        acc = rnd(column, -(g + 6))
+        acc = preload(column, g + 6)
         if j > 0:
             rows = op(factor[j:n, :j])
             acc = acc - rows @ np.conj(op(factor[j, :j]))
@@ -305,8 +312,7 @@ def phase_substitution(y, factor):
         lower, r, t = (factor["l0"], factor["r0"], factor["t0"]) if n == 0 else \
                       (factor["l1"], factor["r1"], factor["t1"])
         for j in range(users):
-            acc = rnd(y[n, j], -(g + 5))
-            acc = np.clip(acc.real, -2.0 ** 30, 2.0 ** 30) + 1j * np.clip(acc.imag, -2.0 ** 30, 2.0 ** 30)
+            acc = preload(y[n, j], g + 5)
             if n > 0:
                 acc -= np.sum(op(factor["b1"][j, :]) * op(forward[n - 1, :]))
             acc -= np.sum(op(lower[j, :j]) * op(forward[n, :j]))
@@ -317,7 +323,7 @@ def phase_substitution(y, factor):
         lower, r, t = (factor["l0"], factor["r0"], factor["t0"]) if n == 0 else \
                       (factor["l1"], factor["r1"], factor["t1"])
         for j in range(users - 1, -1, -1):
-            acc = rnd(forward[n, j], -6)
+            acc = preload(forward[n, j], 6)
             if n < SYMBOLS - 1:
                 acc -= np.sum(np.conj(op(factor["b1"][:, j])) * op(solution[n + 1, :]))
             acc -= np.sum(np.conj(op(lower[j + 1:, j])) * op(solution[n, j + 1:]))
