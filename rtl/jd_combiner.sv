@@ -1,29 +1,29 @@
-// Code combiner: sixteen window samples, each rotated by one code chip, summed in two stages
+// Code combiner: sixteen window operands, each rotated by one code chip, summed exactly in two stages
 module jd_combiner (
-  input  logic         clk,
-  input  logic [511:0] samples,
-  input  logic [31:0]  code,
-  output logic [19:0]  sum_re,
-  output logic [19:0]  sum_im
+  input  logic               clk,
+  input  logic [383:0]       samples,
+  input  logic [31:0]        code,
+  output logic signed [16:0] sum_re,
+  output logic signed [16:0] sum_im
 );
 
-  // rotation by chip c: 0 = +1, 1 = +j, 2 = -1, 3 = -j
+  // rotation by j^c: 0 = +1, 1 = +j, 2 = -1, 3 = -j
   // A negated part enters as its ones' complement, and the number of negated
   // parts is added once per sum, to avoid sixteen incrementers.
-  logic [15:0] term_re [16];
-  logic [15:0] term_im [16];
+  logic [11:0] term_re [16];
+  logic [11:0] term_im [16];
   logic [15:0] neg_re;
   logic [15:0] neg_im;
 
   for (genvar q = 0; q < 16; q++) begin : g_rotate
-    logic [15:0] sample_re;
-    logic [15:0] sample_im;
+    logic [11:0] sample_re;
+    logic [11:0] sample_im;
     logic [1:0]  chip;
 
-    assign sample_re = samples[32*q+31 -: 16];
-    assign sample_im = samples[32*q+15 -: 16];
+    assign sample_re = samples[24*q+23 -: 12];
+    assign sample_im = samples[24*q+11 -: 12];
     assign chip = code[2*q+1 -: 2];
-    assign neg_re[q] = (chip == 2'd1) | (chip == 2'd2);
+    assign neg_re[q] = chip[0] ^ chip[1];
     assign neg_im[q] = chip[1];
 
     always_comb begin
@@ -61,17 +61,17 @@ module jd_combiner (
   end
 
   // first stage: four sums of four terms
-  logic signed [17:0] part_re [4];
-  logic signed [17:0] part_im [4];
+  logic signed [13:0] part_re [4];
+  logic signed [13:0] part_im [4];
   logic        [4:0]  ones_re;
   logic        [4:0]  ones_im;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      part_re[g] <= 18'($signed(term_re[4*g])) + 18'($signed(term_re[4*g+1]))
-                  + 18'($signed(term_re[4*g+2])) + 18'($signed(term_re[4*g+3]));
-      part_im[g] <= 18'($signed(term_im[4*g])) + 18'($signed(term_im[4*g+1]))
-                  + 18'($signed(term_im[4*g+2])) + 18'($signed(term_im[4*g+3]));
+      part_re[g] <= 14'($signed(term_re[4*g])) + 14'($signed(term_re[4*g+1]))
+                  + 14'($signed(term_re[4*g+2])) + 14'($signed(term_re[4*g+3]));
+      part_im[g] <= 14'($signed(term_im[4*g])) + 14'($signed(term_im[4*g+1]))
+                  + 14'($signed(term_im[4*g+2])) + 14'($signed(term_im[4*g+3]));
     end
     ones_re <= negated_re;
     ones_im <= negated_im;
@@ -79,8 +79,8 @@ module jd_combiner (
 
   // second stage: total
   always_ff @(posedge clk) begin
-    sum_re <= 20'(part_re[0]) + 20'(part_re[1]) + 20'(part_re[2]) + 20'(part_re[3]) + 20'(ones_re);
-    sum_im <= 20'(part_im[0]) + 20'(part_im[1]) + 20'(part_im[2]) + 20'(part_im[3]) + 20'(ones_im);
+    sum_re <= 17'(part_re[0]) + 17'(part_re[1]) + 17'(part_re[2]) + 17'(part_re[3]) + 17'(ones_re);
+    sum_im <= 17'(part_im[0]) + 17'(part_im[1]) + 17'(part_im[2]) + 17'(part_im[3]) + 17'(ones_im);
   end
 
 endmodule

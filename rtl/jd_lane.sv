@@ -1,9 +1,9 @@
 // One multiply-accumulate lane: code combiner, complex multiplier and accumulator file.
-// An op is registered at the lane, its first operand comes from the op word or from the combiner over
-// this lane's half of the window, its second from the op word or from the broadcast pivot, and the
-// product is added into (or written over) one accumulator entry six cycles after the op register.
-// A read op picks one entry, which leaves as a raw accumulator pair and, two cycles later, as a
-// rounded and saturated memory word. Everything behind the op register runs on the lane's own gated clock.
+// An op is registered at the lane. Its first operand is an op word, the combiner sum over this
+// lane's half of the window, or one of the lane's own entries scaled down for a reciprocal; its
+// second is an op word or the broadcast reciprocal. The product is added into (or written over) one
+// entry six cycles after the op register, and a read op returns one entry raw and as a rounded word.
+// Everything behind the op and read registers runs on the lane's own gated clock.
 module jd_lane #(
   parameter int ENTRIES = 6
 ) (
@@ -17,7 +17,9 @@ module jd_lane #(
   input  logic         op_load,
   input  logic         op_diag,
   input  logic         op_comb,
-  input  logic         op_pivot,
+  input  logic         op_spread,
+  input  logic         op_scale,
+  input  logic         op_recip,
   input  logic         op_conj_a,
   input  logic         op_conj_b,
   input  logic [2:0]   op_entry,
@@ -27,27 +29,32 @@ module jd_lane #(
   input  logic [31:0]  op_code,
 
   input  logic         rd_valid,
+  input  logic         rd_loading,
   input  logic [2:0]   rd_entry,
-  input  logic [4:0]   rd_shift,
+  input  logic [5:0]   rd_shift,
+  input  logic [15:0]  loading,
 
-  input  logic [511:0] samples,
+  input  logic [383:0] samples,
 
-  input  logic         pivot_valid,
-  input  logic [15:0]  pivot,
+  input  logic         recip_valid,
+  input  logic [11:0]  recip_r,
+  input  logic [2:0]   recip_t,
 
   output logic [63:0]  res_acc,
   output logic [31:0]  res_word,
   output logic [31:0]  diag
 );
 
-  // op register at the lane
+  // op and read registers
   logic        s0_valid;
   logic        s0_clear;
   logic        s0_negate;
   logic        s0_load;
   logic        s0_diag;
   logic        s0_comb;
-  logic        s0_pivot;
+  logic        s0_spread;
+  logic        s0_scale;
+  logic        s0_recip;
   logic        s0_conj_a;
   logic        s0_conj_b;
   logic [2:0]  s0_entry;
@@ -56,8 +63,9 @@ module jd_lane #(
   logic [31:0] s0_b;
   logic [31:0] s0_code;
   logic        r0_valid;
+  logic        r0_loading;
   logic [2:0]  r0_entry;
-  logic [4:0]  r0_shift;
+  logic [5:0]  r0_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +83,9 @@ module jd_lane #(
     s0_load <= op_load;
     s0_diag <= op_diag;
     s0_comb <= op_comb;
-    s0_pivot <= op_pivot;
+    s0_spread <= op_spread;
+    s0_scale <= op_scale;
+    s0_recip <= op_recip;
     s0_conj_a <= op_conj_a;
     s0_conj_b <= op_conj_b;
     s0_entry <= op_entry;
@@ -83,6 +93,7 @@ module jd_lane #(
     s0_a <= op_a;
     s0_b <= op_b;
     s0_code <= op_code;
+    r0_loading <= rd_loading;
     r0_entry <= rd_entry;
     r0_shift <= rd_shift;
   end
@@ -99,7 +110,7 @@ module jd_lane #(
   logic r2_valid;
 
   assign lane_busy = s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid
-                   | r0_valid | r1_valid | r2_valid | pivot_valid;
+                   | r0_valid | r1_valid | r2_valid | recip_valid;
 
   jd_clock_gate u_gate (
     .clk       (clk),
@@ -108,7 +119,6 @@ module jd_lane #(
     .gated_clk (lane_clk)
   );
 
-  // valid pipeline
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -129,78 +139,104 @@ module jd_lane #(
     end
   end
 
-  // broadcast pivot register
-  logic [15:0] pivot_q;
+  // reciprocal register
+  logic [11:0] recip_r_q;
+  logic [2:0]  recip_t_q;
 
   always_ff @(posedge lane_clk) begin
-    if (pivot_valid) begin
-      pivot_q <= pivot;
+    if (recip_valid) begin
+      recip_r_q <= recip_r;
+      recip_t_q <= recip_t;
     end
   end
 
+  // accumulator file
+  logic [31:0] acc_re [ENTRIES];
+  logic [31:0] acc_im [ENTRIES];
+
   // combiner, stages 1 and 2
-  logic [19:0] comb_re;
-  logic [19:0] comb_im;
+  logic        [31:0] chips;
+  logic signed [16:0] comb_re;
+  logic signed [16:0] comb_im;
+
+  // Despreading rotates by the conjugate chip, j^-c, which is chip -c mod 4.
+  for (genvar q = 0; q < 16; q++) begin : g_chip
+    assign chips[2*q+1] = s0_code[2*q+1] ^ (s0_code[2*q] & ~s0_spread);
+    assign chips[2*q] = s0_code[2*q];
+  end
 
   jd_combiner u_combiner (
     .clk     (lane_clk),
     .samples (samples),
-    .code    (s0_code),
+    .code    (chips),
     .sum_re  (comb_re),
     .sum_im  (comb_im)
   );
 
-  // word operands, stage 1
+  // stage 1: word operands, own entry for scaling
   logic [11:0] s1_a_re;
   logic [11:0] s1_a_im;
   logic [11:0] s1_b_re;
   logic [11:0] s1_b_im;
+  logic [31:0] s1_own_re;
+  logic [31:0] s1_own_im;
   logic [31:0] s1_a;
   logic [5:0]  s1_ctrl;
+  logic [3:0]  s1_mode;
   logic [2:0]  s1_entry;
   logic [4:0]  s1_shift;
-  logic        s1_comb;
-  logic        s1_pivot;
 
   always_ff @(posedge lane_clk) begin
     s1_a_re <= word_operand(s0_a[31:16]);
     s1_a_im <= word_operand(s0_a[15:0]);
     s1_b_re <= word_operand(s0_b[31:16]);
     s1_b_im <= word_operand(s0_b[15:0]);
+    if (s0_scale) begin
+      s1_own_re <= acc_re[s0_entry];
+      s1_own_im <= acc_im[s0_entry];
+    end
     s1_a <= s0_a;
     s1_ctrl <= {s0_clear, s0_negate, s0_load, s0_diag, s0_conj_a, s0_conj_b};
+    s1_mode <= {s0_comb, s0_scale, s0_recip, s0_shift[2]};
     s1_entry <= s0_entry;
     s1_shift <= s0_shift;
-    s1_comb <= s0_comb;
-    s1_pivot <= s0_pivot;
   end
 
-  // stage 2
+  // stage 2: scaled own entry
+  // An entry that is multiplied by a reciprocal (r, t) enters as sat12(rnd(acc, 4 + t)). The
+  // exponent comes from the reciprocal register for reciprocal ops and from op_shift otherwise.
+  logic [2:0]  scale_t;
+  logic [11:0] s2_own_re;
+  logic [11:0] s2_own_im;
   logic [11:0] s2_a_re;
   logic [11:0] s2_a_im;
   logic [11:0] s2_b_re;
   logic [11:0] s2_b_im;
   logic [31:0] s2_a;
   logic [5:0]  s2_ctrl;
+  logic [3:0]  s2_mode;
   logic [2:0]  s2_entry;
   logic [4:0]  s2_shift;
-  logic        s2_comb;
-  logic        s2_pivot;
+
+  assign scale_t = s1_mode[1] ? recip_t_q : s1_shift[2:0];
 
   always_ff @(posedge lane_clk) begin
+    if (s1_mode[2]) begin
+      s2_own_re <= scaled_operand(s1_own_re, scale_t[1:0]);
+      s2_own_im <= scaled_operand(s1_own_im, scale_t[1:0]);
+    end
     s2_a_re <= s1_a_re;
     s2_a_im <= s1_a_im;
     s2_b_re <= s1_b_re;
     s2_b_im <= s1_b_im;
     s2_a <= s1_a;
     s2_ctrl <= s1_ctrl;
+    s2_mode <= s1_mode;
     s2_entry <= s1_entry;
     s2_shift <= s1_shift;
-    s2_comb <= s1_comb;
-    s2_pivot <= s1_pivot;
   end
 
-  // operand select, stage 3
+  // stage 3: operand select
   logic signed [11:0] s3_a_re;
   logic signed [11:0] s3_a_im;
   logic signed [11:0] s3_b_re;
@@ -211,15 +247,18 @@ module jd_lane #(
   logic        [4:0]  s3_shift;
 
   always_ff @(posedge lane_clk) begin
-    if (s2_comb) begin
-      s3_a_re <= combiner_operand(comb_re);
-      s3_a_im <= combiner_operand(comb_im);
+    if (s2_mode[3]) begin
+      s3_a_re <= combiner_operand(comb_re, s2_mode[0]);
+      s3_a_im <= combiner_operand(comb_im, s2_mode[0]);
+    end else if (s2_mode[2]) begin
+      s3_a_re <= s2_own_re;
+      s3_a_im <= s2_own_im;
     end else begin
       s3_a_re <= s2_a_re;
       s3_a_im <= s2_a_im;
     end
-    if (s2_pivot) begin
-      s3_b_re <= pivot_operand(pivot_q);
+    if (s2_mode[1]) begin
+      s3_b_re <= recip_r_q;
       s3_b_im <= '0;
     end else begin
       s3_b_re <= s2_b_re;
@@ -264,13 +303,11 @@ module jd_lane #(
     s4_shift <= s3_shift;
     s5_ctrl <= s4_ctrl;
     s5_entry <= s4_entry;
-    s5_load_re <= 32'($signed(s4_a[31:16])) <<< s4_shift;
-    s5_load_im <= 32'($signed(s4_a[15:0])) <<< s4_shift;
+    s5_load_re <= preload(s4_a[31:16], s4_shift);
+    s5_load_im <= preload(s4_a[15:0], s4_shift);
   end
 
-  // accumulator file, stage 6
-  logic        [31:0] acc_re [ENTRIES];
-  logic        [31:0] acc_im [ENTRIES];
+  // stage 6: accumulate
   logic        [31:0] sum_re;
   logic        [31:0] sum_im;
   logic        [31:0] next_re;
@@ -309,25 +346,30 @@ module jd_lane #(
   end
 
   // readout
-  logic [4:0]  r1_shift;
-  logic [32:0] r2_re;
-  logic [32:0] r2_im;
+  logic        [5:0]  r1_shift;
+  logic               r1_loading;
+  logic signed [20:0] r2_re;
+  logic signed [20:0] r2_im;
+  logic               r2_loading;
 
   always_ff @(posedge lane_clk) begin
     if (r0_valid) begin
       res_acc <= {acc_re[r0_entry], acc_im[r0_entry]};
       r1_shift <= r0_shift;
+      r1_loading <= r0_loading;
     end
     if (r1_valid) begin
       r2_re <= shift_round(res_acc[63:32], r1_shift);
       r2_im <= shift_round(res_acc[31:0], r1_shift);
+      r2_loading <= r1_loading;
     end
     if (r2_valid) begin
-      res_word <= {saturate(r2_re), saturate(r2_im)};
+      res_word[31:16] <= word_part(r2_re, r2_loading ? loading : 16'd0);
+      res_word[15:0] <= r2_loading ? 16'd0 : word_part(r2_im, 16'd0);
     end
   end
 
-  // number formats
+  // Q1: word part to operand
   function automatic logic [11:0] word_operand(input logic [15:0] part);
     logic signed [16:0] rounded;
     rounded = $signed({part[15], part}) + 17'sd8;
@@ -338,37 +380,74 @@ module jd_lane #(
     end
   endfunction
 
-  function automatic logic [11:0] combiner_operand(input logic [19:0] sum);
-    logic signed [20:0] rounded;
-    rounded = $signed({sum[19], sum}) + 21'sd128;
-    if (rounded > 21'sd524287) begin
+  // Q3: combiner sum to operand, rounding shift 4 or 0
+  function automatic logic [11:0] combiner_operand(input logic signed [16:0] sum, input logic by16);
+    logic signed [17:0] rounded;
+    logic signed [17:0] value;
+    rounded = 18'(sum) + (by16 ? 18'sd8 : 18'sd0);
+    value = by16 ? (rounded >>> 4) : rounded;
+    if (value > 18'sd2047) begin
       combiner_operand = 12'h7FF;
+    end else if (value < -18'sd2048) begin
+      combiner_operand = 12'h800;
     end else begin
-      combiner_operand = rounded[19:8];
+      combiner_operand = value[11:0];
     end
   endfunction
 
-  function automatic logic [11:0] pivot_operand(input logic [15:0] value);
-    pivot_operand = value[15:4];
-  endfunction
-
-  // Returns the value shifted right by amount, with the last bit shifted out
-  // appended as the rounding bit.
-  function automatic logic [32:0] shift_round(input logic [31:0] value, input logic [4:0] amount);
-    logic signed [32:0] wide;
-    wide = $signed({value, 1'b0});
-    shift_round = 33'(wide >>> amount);
-  endfunction
-
-  function automatic logic [15:0] saturate(input logic [32:0] shifted);
+  // Q9, first half: sat12(rnd(acc, 4 + t)) for t = 4 to 7
+  function automatic logic [11:0] scaled_operand(input logic [31:0] value, input logic [1:0] t);
     logic signed [32:0] rounded;
-    rounded = $signed(shifted[32:1]) + $signed({32'b0, shifted[0]});
-    if (rounded > 33'sd32767) begin
-      saturate = 16'h7FFF;
-    end else if (rounded < -33'sd32768) begin
-      saturate = 16'h8000;
+    logic signed [32:0] shifted;
+    rounded = $signed({value[31], value}) + (33'sd128 <<< t);
+    shifted = rounded >>> (5'd8 + 5'(t));
+    if (shifted > 33'sd2047) begin
+      scaled_operand = 12'h7FF;
+    end else if (shifted < -33'sd2048) begin
+      scaled_operand = 12'h800;
     end else begin
-      saturate = rounded[15:0];
+      scaled_operand = shifted[11:0];
+    end
+  endfunction
+
+  // preload: part << shift, clamped to plus or minus 2^30
+  function automatic logic [31:0] preload(input logic [15:0] part, input logic [4:0] shift);
+    logic signed [47:0] shifted;
+    shifted = 48'($signed(part)) <<< shift;
+    if (shifted > 48'sh4000_0000) begin
+      preload = 32'h4000_0000;
+    end else if (shifted < -48'sh4000_0000) begin
+      preload = 32'hC000_0000;
+    end else begin
+      preload = shifted[31:0];
+    end
+  endfunction
+
+  // Readout shift s (-16 to 15): twice rnd's floor term plus the rounding bit, clamped far
+  // outside the word range so the saturation that follows is unchanged.
+  function automatic logic [20:0] shift_round(input logic [31:0] value, input logic [5:0] s);
+    logic signed [47:0] wide;
+    logic signed [47:0] shifted;
+    wide = $signed({value, 16'b0});
+    shifted = wide >>> (6'($signed(s)) + 6'd15);
+    if (shifted > 48'sd1048575) begin
+      shift_round = 21'h0FFFFF;
+    end else if (shifted < -48'sd1048576) begin
+      shift_round = 21'h100000;
+    end else begin
+      shift_round = shifted[20:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] word_part(input logic signed [20:0] shifted, input logic [15:0] bias);
+    logic signed [21:0] rounded;
+    rounded = 22'(shifted >>> 1) + 22'(shifted[0]) + $signed({6'b0, bias});
+    if (rounded > 22'sd32767) begin
+      word_part = 16'h7FFF;
+    end else if (rounded < -22'sd32768) begin
+      word_part = 16'h8000;
+    end else begin
+      word_part = rounded[15:0];
     end
   endfunction
 

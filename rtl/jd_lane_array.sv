@@ -1,20 +1,21 @@
-// The shared lanes. Every unit drives the op and read bundles below (all zeros while it does
-// not own the lanes), and the top ORs the bundles in front of this array, which registers them at
-// each lane. Lane l takes field l of every bundle. Even lanes combine window samples 0 to 15 and odd
-// lanes samples 16 to 31, so a pair gives symbols n and n + 1 (or block offsets 0 and 1) from one
-// tap. Results and diagonals are broadcast back to all units.
+// The shared lanes. Every unit drives the op and read bundles below (all zeros while it does not
+// own the lanes), the top ORs the bundles in front of this array, and each lane registers field l
+// of every bundle. Even lanes combine window operands 0 to 15 and odd lanes operands 16 to 31, so a
+// pair gives symbols n and n + 1 (or block offsets 0 and 1) from one tap. Results, diagonals and
+// the reciprocal are broadcast back to all units.
 //
-// Latency: an op presented in cycle t has updated its entry (and the lane's diagonal register) at
-// the end of cycle t + 6, and a read presented in cycle t + 6 or later sees it. A read presented in
-// cycle t gives res_acc from cycle t + 2 and res_word from cycle t + 4, held until the next read.
-// An op presented in cycle t sees every window change presented before cycle t, and the last
-// pivot broadcast with pivot_valid high in cycle t + 2 or earlier.
+// An op presented in cycle t has updated its entry, and the lane's diagonal register if op_diag
+// is set, at the end of cycle t + 6, so a read or a scaling op presented in cycle t + 6 or later
+// sees it. A read presented in cycle t gives res_acc from cycle t + 2 and res_word from cycle
+// t + 4, each held until the next read of that lane. An op presented in cycle t sees every window
+// change presented before cycle t, and the last reciprocal with recip_valid high in cycle t + 1
+// or earlier.
 module jd_lane_array #(
   parameter int LANES = 6
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
   // op bundle
   input  logic [LANES-1:0]    op_valid,
@@ -23,7 +24,9 @@ module jd_lane_array #(
   input  logic [LANES-1:0]    op_load,
   input  logic [LANES-1:0]    op_diag,
   input  logic [LANES-1:0]    op_comb,
-  input  logic [LANES-1:0]    op_pivot,
+  input  logic [LANES-1:0]    op_spread,
+  input  logic [LANES-1:0]    op_scale,
+  input  logic [LANES-1:0]    op_recip,
   input  logic [LANES-1:0]    op_conj_a,
   input  logic [LANES-1:0]    op_conj_b,
   input  logic [3*LANES-1:0]  op_entry,
@@ -34,13 +37,16 @@ module jd_lane_array #(
 
   // read bundle
   input  logic [LANES-1:0]    rd_valid,
+  input  logic [LANES-1:0]    rd_loading,
   input  logic [3*LANES-1:0]  rd_entry,
-  input  logic [5*LANES-1:0]  rd_shift,
+  input  logic [6*LANES-1:0]  rd_shift,
+  input  logic [15:0]         loading,
 
-  input  logic [1023:0]       window,
+  input  logic [767:0]        window,
 
-  input  logic                pivot_valid,
-  input  logic [15:0]         pivot,
+  input  logic                recip_valid,
+  input  logic [11:0]         recip_r,
+  input  logic [2:0]          recip_t,
 
   output logic [64*LANES-1:0] res_acc,
   output logic [32*LANES-1:0] res_word,
@@ -63,7 +69,9 @@ module jd_lane_array #(
       .op_load     (op_load[l]),
       .op_diag     (op_diag[l]),
       .op_comb     (op_comb[l]),
-      .op_pivot    (op_pivot[l]),
+      .op_spread   (op_spread[l]),
+      .op_scale    (op_scale[l]),
+      .op_recip    (op_recip[l]),
       .op_conj_a   (op_conj_a[l]),
       .op_conj_b   (op_conj_b[l]),
       .op_entry    (op_entry[3*l +: 3]),
@@ -72,11 +80,14 @@ module jd_lane_array #(
       .op_b        (op_b[32*l +: 32]),
       .op_code     (op_code[32*l +: 32]),
       .rd_valid    (rd_valid[l]),
+      .rd_loading  (rd_loading[l]),
       .rd_entry    (rd_entry[3*l +: 3]),
-      .rd_shift    (rd_shift[5*l +: 5]),
-      .samples     (window[512*(l%2) +: 512]),
-      .pivot_valid (pivot_valid),
-      .pivot       (pivot),
+      .rd_shift    (rd_shift[6*l +: 6]),
+      .loading     (loading),
+      .samples     (window[384*(l%2) +: 384]),
+      .recip_valid (recip_valid),
+      .recip_r     (recip_r),
+      .recip_t     (recip_t),
       .res_acc     (res_acc[64*l +: 64]),
       .res_word    (res_word[32*l +: 32]),
       .diag        (diag[32*l +: 32])

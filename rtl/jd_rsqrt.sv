@@ -1,32 +1,41 @@
 // Reciprocal square root of a factorization pivot. The requesting unit names the lane whose
-// diagonal register holds the pivot and the scale shift of its factorization. The pivot travels
-// through transport, scaling, the table stage and three Newton stages with its valid bit, and the
-// result is registered here and again at every lane, so the loop from the lane's diagonal register
-// to the lanes' pivot registers is eight registers long.
+// diagonal register holds the pivot's accumulator. The value crosses to this unit (transport),
+// becomes the 16-bit pivot P and its exponent t (index stage), reads the table, and takes one
+// Newton step in three stages, with its valid bit alongside. The reciprocal (r, t) is registered
+// here and again at every lane, so the loop from the lane's diagonal register to the lanes'
+// reciprocal registers is eight registers long.
 //
-// Latency: a request presented in cycle t reads the lane's diagonal in cycle t and gives
-// pivot_valid with the result in cycle t + 6, for one cycle. The request bundle is OR-merged, so a
-// unit drives all zeros while it does not own this unit.
+// A request presented in cycle t reads the diagonal in cycle t and gives recip_valid, r and t in
+// cycle t + 6. recip_valid is high for one cycle, and r and t hold until the next result. The
+// request bundle is OR-merged, so a unit drives all zeros while it does not own this unit.
 module jd_rsqrt #(
   parameter int LANES = 6
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
-  input  logic               req_valid,
-  input  logic [2:0]         req_lane,
-  input  logic [4:0]         req_shift,
+  input  logic                req_valid,
+  input  logic [2:0]          req_lane,
   input  logic [32*LANES-1:0] lane_diag,
 
-  output logic               pivot_valid,
-  output logic [15:0]        pivot
+  output logic                recip_valid,
+  output logic [11:0]         recip_r,
+  output logic [2:0]          recip_t
 );
+
+  // table of initial estimates
+  logic [10:0] estimate_table [256];
+  logic [21:0] square_table [256];
+
+  for (genvar i = 0; i < 256; i++) begin : g_table
+    assign estimate_table[i] = table_entry(i);
+    assign square_table[i] = 22'(table_entry(i)) * 22'(table_entry(i));
+  end
 
   // transport
   logic        valid_transport;
   logic [31:0] diag_transport;
-  logic [4:0]  shift_transport;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -37,12 +46,13 @@ module jd_rsqrt #(
   end
 
   always_ff @(posedge clk) begin
-    diag_transport <= lane_diag[32*req_lane +: 32];
-    shift_transport <= req_shift;
+    if (req_valid) begin
+      diag_transport <= lane_diag[32*req_lane +: 32];
+    end
   end
 
   // pipeline clock gate
-  logic valid_scaled;
+  logic valid_index;
   logic valid_table;
   logic valid_newton1;
   logic valid_newton2;
@@ -50,89 +60,140 @@ module jd_rsqrt #(
 
   jd_clock_gate u_gate (
     .clk       (clk),
-    .enable    (valid_transport | valid_scaled | valid_table | valid_newton1 | valid_newton2),
+    .enable    (valid_transport | valid_index | valid_table | valid_newton1 | valid_newton2),
     .scan_en   (scan_en),
     .gated_clk (rsqrt_clk)
   );
 
   always_ff @(posedge rsqrt_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_scaled <= 1'b0;
+      valid_index <= 1'b0;
       valid_table <= 1'b0;
       valid_newton1 <= 1'b0;
       valid_newton2 <= 1'b0;
     end else begin
-      valid_scaled <= valid_transport;
-      valid_table <= valid_scaled;
+      valid_index <= valid_transport;
+      valid_table <= valid_index;
       valid_newton1 <= valid_table;
       valid_newton2 <= valid_newton1;
     end
   end
 
-  // scaling
-  logic [31:0] diag_shifted;
-  logic [15:0] magnitude;
+  // index stage: Q8 and the exponent
+  // This stage is kept shallow on purpose, because a later metal fix may
+  // insert a floor on the pivot here.
+  logic [15:0] pivot;
+  logic [15:0] pivot_index;
+  logic [2:0]  exponent_index;
 
-  assign diag_shifted = $signed(diag_transport) >>> shift_transport;
+  always_comb begin
+    if (diag_transport[31]) begin
+      pivot = '0;
+    end else if (|diag_transport[30:22]) begin
+      pivot = 16'hFFFF;
+    end else begin
+      pivot = diag_transport[21:6];
+    end
+  end
 
   always_ff @(posedge rsqrt_clk) begin
-    if (diag_shifted[31]) begin
-      magnitude <= '0;
-    end else if (|diag_shifted[30:16]) begin
-      magnitude <= 16'hFFFF;
+    pivot_index <= pivot;
+    if (pivot[15:10] == '0) begin
+      exponent_index <= 3'd4;
+    end else if (pivot[15:12] == '0) begin
+      exponent_index <= 3'd5;
+    end else if (pivot[15:14] == '0) begin
+      exponent_index <= 3'd6;
     end else begin
-      magnitude <= diag_shifted[15:0];
+      exponent_index <= 3'd7;
     end
   end
 
   // table stage
-  // The index is the upper byte of the pivot magnitude itself, not of a
-  // normalized mantissa, and this stage is kept shallow for a later floor.
-  logic [7:0]  index;
-  logic [15:0] estimate;
-  logic [15:0] operand;
-
-  assign index = magnitude[15:8];
+  logic [15:0] pivot_table;
+  logic [2:0]  exponent_table;
+  logic [10:0] estimate_table_q;
+  logic [21:0] square_table_q;
 
   always_ff @(posedge rsqrt_clk) begin
-    estimate <= table_entry(index);
-    operand <= magnitude;
+    pivot_table <= pivot_index;
+    exponent_table <= exponent_index;
+    estimate_table_q <= estimate_table[pivot_index[15:8]];
+    square_table_q <= square_table[pivot_index[15:8]];
   end
 
-  // Newton step, three stages
-  logic [31:0] estimate_squared;
-  logic [15:0] estimate_newton1;
-  logic [15:0] operand_newton1;
-  logic [31:0] correction;
-  logic [15:0] estimate_newton2;
+  // Newton 1: P * y0^2 in two halves of the square
+  logic [26:0] product_low;
+  logic [26:0] product_high;
+  logic [10:0] estimate_newton1;
+  logic [2:0]  exponent_newton1;
 
   always_ff @(posedge rsqrt_clk) begin
-    estimate_squared <= estimate * estimate;
-    estimate_newton1 <= estimate;
-    operand_newton1 <= operand;
+    product_low <= 27'(pivot_table) * 27'(square_table_q[10:0]);
+    product_high <= 27'(pivot_table) * 27'(square_table_q[21:11]);
+    estimate_newton1 <= estimate_table_q;
+    exponent_newton1 <= exponent_table;
   end
 
+  // Newton 2: s2 = (P * y0^2) >> (2t + 8), then 3 * 2^14 - s2
+  logic [37:0] product;
+  logic [37:0] product_shifted;
+  logic [15:0] factor_newton2;
+  logic [10:0] estimate_newton2;
+  logic [2:0]  exponent_newton2;
+
+  assign product = 38'(product_low) + (38'(product_high) << 11);
+  assign product_shifted = product >> (6'd8 + 6'({exponent_newton1, 1'b0}));
+
   always_ff @(posedge rsqrt_clk) begin
-    correction <= 32'((48'(operand_newton1) * 48'(estimate_squared)) >> 30);
+    factor_newton2 <= 16'd49152 - product_shifted[15:0];
     estimate_newton2 <= estimate_newton1;
+    exponent_newton2 <= exponent_newton1;
   end
+
+  // Newton 3: r = min((y0 * (3 * 2^14 - s2) + 2^14) >> 15, 2047)
+  logic [26:0] refined;
+
+  assign refined = 27'(estimate_newton2) * 27'(factor_newton2) + 27'd16384;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pivot_valid <= 1'b0;
+      recip_valid <= 1'b0;
     end else begin
-      pivot_valid <= valid_newton2;
+      recip_valid <= valid_newton2;
     end
   end
 
   always_ff @(posedge rsqrt_clk) begin
     if (valid_newton2) begin
-      pivot <= 16'((48'(estimate_newton2) * 48'(32'h3000_0000 - correction)) >> 29);
+      recip_r <= (refined[26:15] > 12'd2047) ? 12'd2047 : refined[26:15];
+      recip_t <= exponent_newton2;
     end
   end
 
-  function automatic logic [15:0] table_entry(input logic [7:0] i);
-    table_entry = (i == 8'd0) ? 16'hFFFF : 16'(32'h00FF_FFFF / (32'(i) * 32'(i) + 32'd1));
+  // TABLE[i] = round(2^(t + 11) / sqrt(256 i + 128)), found as the largest y with
+  // (2y - 1)^2 (256 i + 128) <= 2^(2t + 24). Entry 0 is 0.
+  function automatic logic [10:0] table_entry(input int i);
+    longint unsigned centre;
+    longint unsigned limit;
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned middle;
+    int t;
+    t = (i < 4) ? 4 : (i < 16) ? 5 : (i < 64) ? 6 : 7;
+    centre = 64'(256 * i + 128);
+    limit = 64'd1 << (2 * t + 24);
+    low = 0;
+    high = 4096;
+    for (int step = 0; step < 13; step++) begin
+      middle = (low + high) / 2;
+      if ((2 * middle - 1) * (2 * middle - 1) * centre <= limit) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    table_entry = (i == 0) ? 11'd0 : 11'(low);
   endfunction
 
 endmodule

@@ -1,5 +1,7 @@
-// The 32-chip window beside the lanes and its shadow. Word q of the window (window[32q+31:32q])
-// feeds every even lane for q below 16 and every odd lane otherwise. A shift moves every word down
+// The 32-chip window beside the lanes and its shadow. Both hold lane operands, 12 bits per part,
+// and every word that enters is turned into an operand (Q1) on the way in. Operand q of the window
+// (window[24q+23:24q], real part on top) feeds every even lane for q below 16 and every odd lane
+// otherwise. A shift moves every word down
 // by one (word q takes word q + 1) and puts shift_word into word 31. A swap copies the whole shadow
 // into the window. The shadow is written a word at a time by two load ports, so it can be filled
 // while the window is in use. All controls are OR-merged bundles, registered here.
@@ -20,7 +22,7 @@ module jd_window (
   input  logic [9:0]    load_index,
   input  logic [63:0]   load_word,
 
-  output logic [1023:0] window
+  output logic [767:0]  window
 );
 
   // control registers
@@ -67,28 +69,36 @@ module jd_window (
     .gated_clk (shadow_clk)
   );
 
+  // operands of the incoming words
+  logic [23:0] load_operand [2];
+  logic [23:0] shift_operand;
+
+  assign load_operand[0] = word_operand(load_word_q[31:0]);
+  assign load_operand[1] = word_operand(load_word_q[63:32]);
+  assign shift_operand = word_operand(shift_word_q);
+
   // shadow
-  logic [31:0] shadow [32];
+  logic [23:0] shadow [32];
 
   always_ff @(posedge shadow_clk) begin
     for (int q = 0; q < 32; q++) begin
       if (load_valid_q[1] && load_index_q[9:5] == 5'(q)) begin
-        shadow[q] <= load_word_q[63:32];
+        shadow[q] <= load_operand[1];
       end else if (load_valid_q[0] && load_index_q[4:0] == 5'(q)) begin
-        shadow[q] <= load_word_q[31:0];
+        shadow[q] <= load_operand[0];
       end
     end
   end
 
   // window
-  logic [31:0] current [32];
+  logic [23:0] current [32];
 
   always_ff @(posedge window_clk) begin
     for (int q = 0; q < 32; q++) begin
       if (swap_q) begin
         current[q] <= shadow[q];
       end else if (q == 31) begin
-        current[q] <= shift_word_q;
+        current[q] <= shift_operand;
       end else begin
         current[q] <= current[q+1];
       end
@@ -96,7 +106,17 @@ module jd_window (
   end
 
   for (genvar q = 0; q < 32; q++) begin : g_out
-    assign window[32*q +: 32] = current[q];
+    assign window[24*q +: 24] = current[q];
   end
+
+  // Q1: sat12(rnd(part, 4)) on both parts
+  function automatic logic [23:0] word_operand(input logic [31:0] word);
+    logic signed [16:0] rounded_re;
+    logic signed [16:0] rounded_im;
+    rounded_re = $signed({word[31], word[31:16]}) + 17'sd8;
+    rounded_im = $signed({word[15], word[15:0]}) + 17'sd8;
+    word_operand[23:12] = (rounded_re > 17'sd32767) ? 12'h7FF : rounded_re[15:4];
+    word_operand[11:0] = (rounded_im > 17'sd32767) ? 12'h7FF : rounded_im[15:4];
+  endfunction
 
 endmodule
