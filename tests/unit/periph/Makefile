@@ -13,15 +13,18 @@ SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 OUT_FILES := $(RTL)/jd_sram512.sv $(RTL)/jd_sram256.sv $(RTL)/jd_out_engine.sv $(RTL)/jd_stream_out.sv \
              $(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v tb_out.sv
 
-.PHONY: all apb streams out
+.PHONY: all apb streams out seq
 
-all: apb streams out
+all: apb streams out seq
 
 $(BUILD)/apb/Vtb_apb: $(APB_FILES)
 	verilator $(VERILATOR_FLAGS) --top-module tb_apb -Mdir $(BUILD)/apb $(APB_FILES)
 
 $(BUILD)/streams/Vtb_streams: $(STREAM_FILES)
 	verilator $(VERILATOR_FLAGS) --top-module tb_streams -Mdir $(BUILD)/streams $(STREAM_FILES)
+
+$(BUILD)/seq/Vtb_seq: $(RTL)/jd_sequencer.sv tb_seq.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_seq -Mdir $(BUILD)/seq $^
 
 $(BUILD)/out/Vtb_out: $(OUT_FILES)
 	verilator $(VERILATOR_FLAGS) --top-module tb_out -Mdir $(BUILD)/out $(OUT_FILES)
@@ -39,3 +42,7 @@ streams: $(BUILD)/streams/Vtb_streams
 out: $(BUILD)/out/Vtb_out
 	@for seed in $(SEEDS); do $< +verilator+rand+reset+2 +verilator+seed+$$seed | grep -E 'PASS|FAIL' ; done | tee $(BUILD)/out.log
 	@! grep -q FAIL $(BUILD)/out.log
+
+seq: $(BUILD)/seq/Vtb_seq
+	@for seed in $(SEEDS); do $< +verilator+rand+reset+2 +verilator+seed+$$seed | grep -E 'PASS|FAIL' ; done | tee $(BUILD)/seq.log
+	@! grep -q FAIL $(BUILD)/seq.log
