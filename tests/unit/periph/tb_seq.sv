@@ -79,11 +79,11 @@ module tb_seq;
         errors++;
       end
       if (go[3] && !corr_drained) begin
-        $display("FAIL correlation started solved_before u_corr drained");
+        $display("FAIL correlation started before u_corr drained");
         errors++;
       end
       if (go[5] && !mf_drained) begin
-        $display("FAIL matched filter started solved_before u_mf drained");
+        $display("FAIL matched filter started before u_mf drained");
         errors++;
       end
     end
@@ -131,7 +131,7 @@ module tb_seq;
     run_slot();
     run_slot();
 
-    // hold solved_before the correlation phase until u_corr drains
+    // hold before the correlation phase until u_corr drains
     corr_drained = 1'b0;
     mf_drained = 1'b0;
     fork
@@ -140,7 +140,7 @@ module tb_seq;
         wait (phase == 4'd4 && hold);
         repeat (300) @(posedge clk);
         if (!(phase == 4'd4 && hold && busy)) begin
-          $display("FAIL no hold solved_before correlation");
+          $display("FAIL no hold before correlation");
           errors++;
         end
         mf_drained = 1'b1;
@@ -153,7 +153,7 @@ module tb_seq;
       end
     join
 
-    // hold solved_before the matched filter until u_mf drains
+    // hold before the matched filter until u_mf drains
     mf_drained = 1'b0;
     fork
       run_slot();
@@ -161,7 +161,7 @@ module tb_seq;
         wait (phase == 4'd6 && hold);
         repeat (100) @(posedge clk);
         if (!(phase == 4'd6 && hold)) begin
-          $display("FAIL no hold solved_before the matched filter");
+          $display("FAIL no hold before the matched filter");
           errors++;
         end
         mf_drained = 1'b1;
