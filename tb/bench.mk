@@ -1,0 +1,65 @@
+# Top-level testbench in Verilator (bench) and in the simulator (bench-sim)
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_TOP     := jd_tb
+BENCH_PERIOD  := 13.333
+BENCH_THREADS := 2
+
+# Sources and runs come from design.json, so the runs here are the ones sign-off makes.
+BENCH_JSON    := python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_RTL     := $(shell $(BENCH_JSON) '" ".join(d["files"])')
+BENCH_FILES   := $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])')
+BENCH_RUNS    := $(shell $(BENCH_JSON) '" ".join(a.replace(" ", ",").replace("+", "") for a in d["bench"]["plusargs"])')
+
+# Kit models for the memories and the clock gate cell, read from the PDK at run time
+BENCH_KIT     := $(PDK_ROOT)/sky130A/libs.ref
+BENCH_MODELS  := $(BENCH_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+                 $(BENCH_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+BENCH_CELLS   := $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+                 $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -DFUNCTIONAL -DUNIT_DELAY= -j $(BENCH_THREADS) --top-module $(BENCH_TOP)
+
+.PHONY: bench bench-build bench-sim
+
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) design.json
+	mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/verilator $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) \
+	    > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+# Every run is kept in build/bench/logs. A run passes when its last own line is BENCH PASS and it printed no
+# BENCH FAIL or error; the simulator's closing lines start with a dash and are skipped.
+bench: bench-build
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/logs/$$run.log; \
+	    t0=$$(date +%s.%N); \
+	    $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    t1=$$(date +%s.%N); \
+	    last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then verdict=pass; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-20s %-5s %6.1f s  %s\n' $$run $$verdict $$(echo "$$t1 - $$t0" | bc) "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
+	done | tee $(BENCH_DIR)/summary.txt; \
+	end=$$(date +%s.%N); \
+	printf 'total %.1f s\n' $$(echo "$$end - $$start" | bc) | tee -a $(BENCH_DIR)/summary.txt; \
+	grep -h '^FIGURE' $(BENCH_DIR)/logs/*.log | tee -a $(BENCH_DIR)/summary.txt; \
+	! grep -q ' FAIL ' $(BENCH_DIR)/summary.txt
+
+# Four-state runs in the simulator, same runs and verdict rule
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim
+	@for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/sim/$$run.log; \
+	    $(SIM) $(SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --top $(BENCH_TOP) $(BENCH_MODELS) -v $(BENCH_CELLS) \
+	        $(BENCH_RTL) $(BENCH_FILES) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    code=$$?; \
+	    last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; fi; \
+	    printf '%-20s %-5s %s\n' $$run $$verdict "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
+	done | tee $(BENCH_DIR)/sim-summary.txt; \
+	! grep -q ' FAIL ' $(BENCH_DIR)/sim-summary.txt

@@ -1,0 +1,1351 @@
+// Joint detector top-level testbench
+`timescale 1ns/1ps
+
+module jd_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_USERS       = 12'h00C;
+  localparam logic [11:0] ADDR_LOADING     = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_STATUS  = 12'h014;
+  localparam logic [11:0] ADDR_IRQ_ENABLE  = 12'h018;
+  localparam logic [11:0] ADDR_SLOT_CYCLES = 12'h01C;
+  localparam logic [11:0] ADDR_CODE        = 12'h100;
+
+  localparam int IRQ_SOLVED  = 0;
+  localparam int IRQ_DRAINED = 1;
+  localparam int IRQ_DISCARD = 2;
+  localparam int IRQ_FLOOR   = 3;
+  localparam int IRQ_FRAMING = 4;
+  localparam logic [31:0] IRQ_BITS = 32'h1F;
+
+  localparam logic [15:0] ID_MAGIC   = 16'h4A44;
+  localparam logic [7:0]  ID_VERSION = 8'h01;
+
+  // Reset lengths and handshake bounds
+  localparam realtime CORE_RESET_MIN_NS = 100.0;
+  localparam realtime APB_RESET_MIN_NS  = 60.0;
+  localparam int      APB_WAIT_LIMIT    = 40;
+  localparam int      IRQ_LATENCY_PCLK  = 6;
+  localparam int      SLOT_CYCLES_SLACK = 64;
+
+  // Case images
+  localparam int CASES         = 5;
+  localparam int CASE_K16_A    = 0;
+  localparam int CASE_K16_B    = 1;
+  localparam int CASE_K1       = 2;
+  localparam int CASE_K5       = 3;
+  localparam int CASE_SPREAD   = 4;
+  localparam int EST_MAX       = 256 + 64 * 16;
+  localparam int SMP_MAX       = 704;
+  localparam int OUT_MAX       = 352;
+  localparam int SETTINGS_MAX  = 18;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real  clk_period_ns;
+  real  pclk_phase_ns;
+
+  // Streams
+  logic         smp_valid;
+  logic         smp_first;
+  logic [191:0] smp_data;
+  logic         smp_ready;
+  logic         est_valid;
+  logic         est_first;
+  logic [63:0]  est_data;
+  logic         est_ready;
+  logic         sym_valid;
+  logic         sym_last;
+  logic [31:0]  sym_data;
+  logic         sym_ready;
+
+  // APB and interrupt
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+
+  // Scan held in functional mode
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
+  logic [7:0]   scan_out;
+
+  joint_detector dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_valid   (smp_valid),
+    .smp_first   (smp_first),
+    .smp_data    (smp_data),
+    .smp_ready   (smp_ready),
+    .est_valid   (est_valid),
+    .est_first   (est_first),
+    .est_data    (est_data),
+    .est_ready   (est_ready),
+    .sym_valid   (sym_valid),
+    .sym_last    (sym_last),
+    .sym_data    (sym_data),
+    .sym_ready   (sym_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Core clock from +period_ns
+  // The half periods are split at a whole picosecond so that 13.333 ns stays exact.
+  initial begin
+    real high_ns;
+    clk_period_ns = 13.333;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(clk_period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // APB clock, asynchronous to clk
+  // 20 ns against 13.333 ns slides the edges by 1 ps every 40 ns, and the start phase moves with the seed.
+  initial begin
+    int phase_seed;
+    phase_seed = 0;
+    void'($value$plusargs("seed=%d", phase_seed));
+    pclk_phase_ns = 7.389 + 0.913 * (phase_seed % 11);
+    #(pclk_phase_ns);
+    forever begin
+      pclk = 1'b1;
+      #10.0;
+      pclk = 1'b0;
+      #10.0;
+    end
+  end
+
+  // Cycle counters
+  longint clk_cycles = 0;
+  longint pclk_cycles = 0;
+
+  always @(posedge clk) clk_cycles <= clk_cycles + 1;
+  always @(posedge pclk) pclk_cycles <= pclk_cycles + 1;
+
+  // Run state and reporting
+  string test_name;
+  int    seed;
+  int    errors = 0;
+  int    error_prints = 0;
+  longint watchdog_cycles = 400000;
+  bit    core_live = 1'b0;
+  bit    apb_live = 1'b0;
+
+  bit    finished = 1'b0;
+
+  function automatic void fail(string what);
+    if (finished) return;
+    errors++;
+    if (error_prints < 25) begin
+      $display("ERROR %t (clk %0d): %s", $realtime, clk_cycles, what);
+      error_prints++;
+    end
+  endfunction
+
+  function automatic void note(string what);
+    if (!finished) $display("INFO %t: %s", $realtime, what);
+  endfunction
+
+  // The verdict is printed once and is the last line, so the calling process stops here for good.
+  task automatic finish_bench();
+    if (!finished) begin
+      finished = 1'b1;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d check(s) failed", test_name, errors);
+      end
+      $finish;
+    end
+    forever @(posedge finished);
+  endtask
+
+  task automatic fatal(string what);
+    fail(what);
+    finish_bench();
+  endtask
+
+  always @(posedge clk) begin
+    if (clk_cycles > watchdog_cycles) begin
+      fatal($sformatf("watchdog: %s still running after %0d core cycles", test_name, watchdog_cycles));
+    end
+  end
+
+  // Random numbers, one xorshift state per stimulus source
+  localparam int RNG_EST  = 0;
+  localparam int RNG_SMP  = 1;
+  localparam int RNG_SYM  = 2;
+  localparam int RNG_APB  = 3;
+  localparam int RNG_TEST = 4;
+  logic [31:0] rng_state [5];
+
+  function automatic logic [31:0] random32(int source);
+    logic [31:0] x;
+    x = rng_state[source];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng_state[source] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int source, int limit);
+    return int'(random32(source) % limit);
+  endfunction
+
+  function automatic logic [191:0] random_wide(int source);
+    logic [191:0] word;
+    for (int i = 0; i < 6; i++) begin
+      word[32 * i +: 32] = random32(source);
+    end
+    return word;
+  endfunction
+
+  // Case images
+  // Every image word carries a marker bit above the data, set before loading and cleared by each line of the
+  // file, so the loaded length is the index of the first marked word and a missing file shows as length 0.
+  string       case_name [CASES] = '{"k16_a", "k16_b", "k1", "k5", "spread"};
+  logic [65:0]  est_image [CASES * EST_MAX];
+  logic [193:0] smp_image [CASES * SMP_MAX];
+  logic [33:0]  out_image [CASES * OUT_MAX];
+  logic [32:0]  settings_image [CASES * SETTINGS_MAX];
+  int          case_est_beats [CASES];
+  int          case_smp_beats [CASES];
+  int          case_out_words [CASES];
+  int          case_users [CASES];
+  logic [15:0] case_loading [CASES];
+  logic [31:0] case_code [CASES][16];
+  bit          case_loaded [CASES];
+
+  task automatic load_case(int c);
+    string folder;
+    if (case_loaded[c]) return;
+    folder = {"tests/cases/", case_name[c], "/"};
+    for (int i = 0; i < EST_MAX; i++) est_image[c * EST_MAX + i] = {2'b10, 64'h0};
+    for (int i = 0; i < SMP_MAX; i++) smp_image[c * SMP_MAX + i] = {2'b10, 192'h0};
+    for (int i = 0; i < OUT_MAX; i++) out_image[c * OUT_MAX + i] = {2'b10, 32'h0};
+    for (int i = 0; i < SETTINGS_MAX; i++) settings_image[c * SETTINGS_MAX + i] = {1'b1, 32'h0};
+    $readmemh({folder, "est.hex"}, est_image, c * EST_MAX, c * EST_MAX + EST_MAX - 1);
+    $readmemh({folder, "smp.hex"}, smp_image, c * SMP_MAX, c * SMP_MAX + SMP_MAX - 1);
+    $readmemh({folder, "out.hex"}, out_image, c * OUT_MAX, c * OUT_MAX + OUT_MAX - 1);
+    $readmemh({folder, "regs.hex"}, settings_image, c * SETTINGS_MAX, c * SETTINGS_MAX + SETTINGS_MAX - 1);
+
+    case_est_beats[c] = 0;
+    while (case_est_beats[c] < EST_MAX && est_image[c * EST_MAX + case_est_beats[c]][65] == 1'b0) case_est_beats[c]++;
+    case_smp_beats[c] = 0;
+    while (case_smp_beats[c] < SMP_MAX && smp_image[c * SMP_MAX + case_smp_beats[c]][193] == 1'b0) case_smp_beats[c]++;
+    case_out_words[c] = 0;
+    while (case_out_words[c] < OUT_MAX && out_image[c * OUT_MAX + case_out_words[c]][33] == 1'b0) case_out_words[c]++;
+    for (int i = 0; i < SETTINGS_MAX; i++) begin
+      if (settings_image[c * SETTINGS_MAX + i][32] !== 1'b0) fatal($sformatf("case %s: settings file is short", case_name[c]));
+    end
+
+    case_users[c] = int'(settings_image[c * SETTINGS_MAX][4:0]);
+    case_loading[c] = settings_image[c * SETTINGS_MAX + 1][15:0];
+    for (int k = 0; k < 16; k++) case_code[c][k] = settings_image[c * SETTINGS_MAX + 2 + k][31:0];
+
+    if (case_users[c] < 1 || case_users[c] > 16) fatal($sformatf("case %s: user count %0d", case_name[c], case_users[c]));
+    if (case_est_beats[c] != 256 + 64 * case_users[c]) fatal($sformatf("case %s: %0d estimate beats", case_name[c], case_est_beats[c]));
+    if (case_smp_beats[c] != SMP_MAX) fatal($sformatf("case %s: %0d sample beats", case_name[c], case_smp_beats[c]));
+    if (case_out_words[c] != 22 * case_users[c]) fatal($sformatf("case %s: %0d output words", case_name[c], case_out_words[c]));
+    if (est_image[c * EST_MAX][64] !== 1'b1 || smp_image[c * SMP_MAX][192] !== 1'b1) fatal($sformatf("case %s: beat 0 has no first flag", case_name[c]));
+    case_loaded[c] = 1'b1;
+    note($sformatf("case %s: K %0d, %0d estimate beats, %0d sample beats, %0d output words",
+                   case_name[c], case_users[c], case_est_beats[c], case_smp_beats[c], case_out_words[c]));
+  endtask
+
+  // Estimate stream source
+  // The source holds a beat until it is taken and drives random data while idle. Credits count the beats that
+  // the block may take after a START, so a beat taken before START or past the end of a slot's stream fails.
+  logic [64:0] est_queue [$];
+  int  est_gap_percent = 0;
+  int  est_credit = 0;
+  int  est_taken = 0;
+  bit  est_holding = 1'b0;
+  bit  est_paused = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_live && est_holding && est_ready === 1'b1) begin
+      if (est_credit <= 0) begin
+        fail($sformatf("estimate beat taken with no slot open (beat %h)", est_queue[0]));
+      end
+      est_credit--;
+      est_taken++;
+      void'(est_queue.pop_front());
+      est_holding = 1'b0;
+    end
+    if (!est_holding && !est_paused && est_queue.size() > 0 && random_below(RNG_EST, 100) >= est_gap_percent) begin
+      est_holding = 1'b1;
+    end
+    est_valid <= est_holding;
+    if (est_holding) begin
+      est_first <= est_queue[0][64];
+      est_data <= est_queue[0][63:0];
+    end else begin
+      est_first <= random32(RNG_EST) > 32'h8000_0000;
+      est_data <= {random32(RNG_EST), random32(RNG_EST)};
+    end
+  end
+
+  // Sample stream source
+  logic [192:0] smp_queue [$];
+  int  smp_gap_percent = 0;
+  int  smp_credit = 0;
+  int  smp_taken = 0;
+  bit  smp_holding = 1'b0;
+  bit  smp_paused = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_live && smp_holding && smp_ready === 1'b1) begin
+      if (smp_credit <= 0) begin
+        fail("sample beat taken with no slot open");
+      end
+      smp_credit--;
+      smp_taken++;
+      void'(smp_queue.pop_front());
+      smp_holding = 1'b0;
+    end
+    if (!smp_holding && !smp_paused && smp_queue.size() > 0 && random_below(RNG_SMP, 100) >= smp_gap_percent) begin
+      smp_holding = 1'b1;
+    end
+    smp_valid <= smp_holding;
+    if (smp_holding) begin
+      smp_first <= smp_queue[0][192];
+      smp_data <= smp_queue[0][191:0];
+    end else begin
+      smp_first <= random32(RNG_SMP) > 32'h8000_0000;
+      smp_data <= random_wide(RNG_SMP);
+    end
+  end
+
+  // Symbol sink and checker
+  // Every word is compared with the model in order. A word offered while sym_ready is low must stay
+  // unchanged until it is taken.
+  logic [32:0] sym_expect [$];
+  string       sym_label [$];
+  bit          sym_care [$];
+  int  sym_ready_percent = 100;
+  bit  sym_hold_low = 1'b0;
+  int  sym_taken = 0;
+  int  sym_mismatches = 0;
+  bit  sym_stalled = 1'b0;
+  logic [32:0] sym_stalled_word;
+
+  always @(posedge clk) begin
+    if (core_live) begin
+      if ($isunknown(sym_valid)) fail("sym_valid unknown");
+      if (sym_stalled && (sym_valid !== 1'b1 || {sym_last, sym_data} !== sym_stalled_word)) begin
+        fail($sformatf("symbol word %h withdrawn or changed while sym_ready was low (now valid %b, %h)",
+                       sym_stalled_word, sym_valid, {sym_last, sym_data}));
+      end
+      if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
+        sym_taken++;
+        if (sym_expect.size() == 0) begin
+          fail($sformatf("unexpected symbol word %h last %b", sym_data, sym_last));
+        end else begin
+          if (sym_care[0] ? ({sym_last, sym_data} !== sym_expect[0]) : (sym_last !== sym_expect[0][32])) begin
+            sym_mismatches++;
+            fail($sformatf("%s: expected %h last %b, seen %h last %b", sym_label[0],
+                           sym_expect[0][31:0], sym_expect[0][32], sym_data, sym_last));
+          end
+          void'(sym_expect.pop_front());
+          void'(sym_label.pop_front());
+          void'(sym_care.pop_front());
+        end
+      end
+      sym_stalled = sym_valid === 1'b1 && sym_ready !== 1'b1;
+      sym_stalled_word = {sym_last, sym_data};
+    end else begin
+      sym_stalled = 1'b0;
+    end
+    sym_ready <= !sym_hold_low && random_below(RNG_SYM, 100) < sym_ready_percent;
+  end
+
+  // Port checks in the core domain
+  bit inputs_closed = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_live) begin
+        if (sym_valid !== 1'b0) fail("sym_valid high during core reset");
+        if (est_ready !== 1'b0) fail("est_ready high during core reset");
+        if (smp_ready !== 1'b0) fail("smp_ready high during core reset");
+      end
+    end else if (core_live) begin
+      if ($isunknown({est_ready, smp_ready})) fail("input ready unknown");
+      if (sym_valid === 1'b1 && $isunknown({sym_last, sym_data})) fail("symbol word unknown while valid");
+      if (inputs_closed && est_ready === 1'b1) fail("est_ready high before START");
+      if (inputs_closed && smp_ready === 1'b1) fail("smp_ready high before START");
+    end
+  end
+
+  // APB master
+  int apb_wait_max = 0;
+  bit apb_busy = 1'b0;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    sym_ready = 1'b0;
+    est_valid = 1'b0;
+    est_first = 1'b0;
+    est_data = 64'h0;
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
+    smp_data = 192'h0;
+  end
+
+  always @(negedge presetn) begin
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  end
+
+  // One transfer from the next pclk edge. aborted is set when presetn falls during the transfer.
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error, output bit aborted,
+                              output int waits);
+    apb_busy = 1'b1;
+    aborted = 1'b0;
+    waits = 0;
+    rdata = 32'h0;
+    error = 1'b1;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= write ? wdata : random32(RNG_APB);
+    @(posedge pclk);
+    if (presetn !== 1'b1) begin
+      aborted = 1'b1;
+    end else begin
+      apb_penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (presetn !== 1'b1) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) break;
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown, address %h", addr));
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fatal($sformatf("APB %s at %h: no pready after %0d wait states", write ? "write" : "read", addr, waits));
+        end
+      end
+    end
+    if (!aborted) begin
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      if (waits > apb_wait_max) apb_wait_max = waits;
+      if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown, address %h", addr));
+      if (!write && !apb_pslverr && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown, address %h", addr));
+      if (!write && apb_pslverr === 1'b1 && apb_prdata !== 32'h0) begin
+        fail($sformatf("read of %h with pslverr returned %h, not 0", addr, apb_prdata));
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= random32(RNG_APB) > 32'h8000_0000;
+    apb_paddr <= random32(RNG_APB);
+    apb_pwdata <= random32(RNG_APB);
+    apb_busy = 1'b0;
+  endtask
+
+  // Register model
+  logic [4:0]  model_users;
+  logic [15:0] model_loading;
+  logic [31:0] model_code [16];
+  logic [4:0]  model_irq_enable;
+  int          model_slots;
+
+  task automatic model_reset();
+    model_users = 5'd16;
+    model_loading = 16'h0;
+    for (int k = 0; k < 16; k++) model_code[k] = 32'h0;
+    model_irq_enable = 5'h0;
+    model_slots = 0;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b1, addr, data, rdata, error, aborted, waits);
+    if (aborted) fail($sformatf("write %h to %h cut by APB reset", data, addr));
+    else if (error !== 1'b0) fail($sformatf("write %h to %h: pslverr", data, addr));
+    else if (addr == ADDR_USERS) model_users = data[4:0];
+    else if (addr == ADDR_LOADING) model_loading = data[15:0];
+    else if (addr == ADDR_IRQ_ENABLE) model_irq_enable = data[4:0];
+    else if (addr >= ADDR_CODE && addr < ADDR_CODE + 64) model_code[(addr - ADDR_CODE) / 4] = data;
+  endtask
+
+  task automatic apb_write_refused(logic [11:0] addr, logic [31:0] data, string why);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b1, addr, data, rdata, error, aborted, waits);
+    if (!aborted && error !== 1'b1) fail($sformatf("write %h to %h (%s): no pslverr", data, addr, why));
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b0, addr, 32'h0, data, error, aborted, waits);
+    if (aborted) fail($sformatf("read of %h cut by APB reset", addr));
+    else if (error !== 1'b0) fail($sformatf("read of %h: pslverr", addr));
+  endtask
+
+  task automatic apb_read_refused(logic [11:0] addr, string why);
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b0, addr, 32'h0, data, error, aborted, waits);
+    if (!aborted && error !== 1'b1) fail($sformatf("read of %h (%s): no pslverr", addr, why));
+  endtask
+
+  task automatic expect_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%h): expected %h, read %h (mask %h)", name, addr, expected & mask, data & mask, mask));
+    end
+  endtask
+
+  task automatic check_settings();
+    expect_register(ADDR_USERS, {27'h0, model_users}, 32'hFFFF_FFFF, "USERS");
+    expect_register(ADDR_LOADING, {16'h0, model_loading}, 32'hFFFF_FFFF, "LOADING");
+    expect_register(ADDR_IRQ_ENABLE, {27'h0, model_irq_enable}, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    for (int k = 0; k < 16; k++) begin
+      expect_register(ADDR_CODE + 12'(4 * k), model_code[k], 32'hFFFF_FFFF, $sformatf("CODE[%0d]", k));
+    end
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    model_reset();
+    apb_read(ADDR_ID, data);
+    if (data[31:4] !== {ID_MAGIC, ID_VERSION, 4'h0} || data[3:0] < 4'd5 || data[3:0] > 4'd7) begin
+      fail($sformatf("ID reads %h", data));
+    end
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+    expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
+    expect_register(ADDR_SLOT_CYCLES, 32'h0, 32'hFFFF_FFFF, "SLOT_CYCLES");
+    check_settings();
+  endtask
+
+  // Interrupt checks in the pclk domain
+  int irq_quiet = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_live && pclk_cycles > 0 && irq !== 1'b0) fail("irq high during APB reset");
+      irq_quiet = 0;
+    end else if (apb_live) begin
+      if ($isunknown({irq, apb_pready})) fail("irq or apb_pready unknown");
+      if (model_irq_enable == 5'h0 && rst_n) begin
+        if (irq_quiet >= IRQ_LATENCY_PCLK && irq !== 1'b0) fail("irq high with every enable clear");
+        irq_quiet++;
+      end else begin
+        irq_quiet = 0;
+      end
+    end
+  end
+
+  // Waits
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  task automatic wait_irq(int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (irq !== 1'b1) begin
+      @(posedge pclk);
+      waited++;
+      if (waited > limit_cycles) fatal($sformatf("no irq for %s after %0d pclk cycles", what, waited));
+    end
+  endtask
+
+  // Resets
+  // Both resets are asserted and released between clock edges, as an asynchronous source would.
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    est_credit = 0;
+    smp_credit = 0;
+    inputs_closed = 1'b1;
+    sym_expect.delete();
+    sym_label.delete();
+    sym_care.delete();
+    model_reset();
+  endtask
+
+  task automatic core_reset(realtime length);
+    core_reset_begin();
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(realtime length);
+    presetn = 1'b0;
+    #(length);
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    model_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #1.0;
+    core_live = 1'b1;
+    apb_live = 1'b1;
+    #(231.7);
+    presetn = 1'b1;
+    #(19.9);
+    rst_n = 1'b1;
+    wait_until_ready();
+  endtask
+
+  // Polls ID until the bridge answers without pslverr.
+  task automatic wait_until_ready();
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    int waits;
+    for (int tries = 0; tries < 20; tries++) begin
+      apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
+      if (!aborted && error === 1'b0) return;
+    end
+    fatal("bridge still answers pslverr 20 accesses after reset");
+  endtask
+
+  // Slots
+  int slot_count = 0;
+
+  task automatic program_case(int c);
+    apb_write(ADDR_USERS, case_users[c]);
+    apb_write(ADDR_LOADING, {16'h0, case_loading[c]});
+    for (int k = 0; k < 16; k++) apb_write(ADDR_CODE + 12'(4 * k), case_code[c][k]);
+  endtask
+
+  task automatic queue_est(int c, int from_beat);
+    for (int i = from_beat; i < case_est_beats[c]; i++) est_queue.push_back(est_image[c * EST_MAX + i][64:0]);
+  endtask
+
+  task automatic queue_smp(int c, int from_beat);
+    for (int i = from_beat; i < case_smp_beats[c]; i++) smp_queue.push_back(smp_image[c * SMP_MAX + i][192:0]);
+  endtask
+
+  task automatic queue_junk(int est_beats, int smp_beats);
+    for (int i = 0; i < est_beats; i++) est_queue.push_back({1'b0, random32(RNG_TEST), random32(RNG_TEST)});
+    for (int i = 0; i < smp_beats; i++) smp_queue.push_back({1'b0, random_wide(RNG_TEST)});
+  endtask
+
+  task automatic expect_outputs(int c, bit care);
+    slot_count++;
+    for (int i = 0; i < case_out_words[c]; i++) begin
+      sym_expect.push_back(out_image[c * OUT_MAX + i][32:0]);
+      sym_label.push_back($sformatf("slot %0d (%s) word %0d", slot_count, case_name[c], i));
+      sym_care.push_back(care);
+    end
+  endtask
+
+  // Writes START and opens the inputs for the given number of beats.
+  task automatic start_slot(int est_beats, int smp_beats);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    int waits;
+    est_credit += est_beats;
+    smp_credit += smp_beats;
+    inputs_closed = 1'b0;
+    apb_transfer(1'b1, ADDR_CTRL, 32'h1, rdata, error, aborted, waits);
+    if (aborted || error !== 1'b0) fail("START refused");
+  endtask
+
+  task automatic run_case(int c);
+    program_case(c);
+    queue_est(c, 0);
+    queue_smp(c, 0);
+    expect_outputs(c, 1'b1);
+    start_slot(case_est_beats[c], case_smp_beats[c]);
+  endtask
+
+  // Waits for the end of back substitution, checking STATUS on the way: BUSY stays set and PHASE never
+  // steps back. Returns the clk cycle at which irq (SOLVED enabled) or a STATUS read showed the end.
+  task automatic wait_solved(int limit_pclk, string what, output longint end_cycle);
+    logic [31:0] status;
+    int last_phase;
+    int waited;
+    last_phase = 0;
+    waited = 0;
+    forever begin
+      for (int i = 0; i < 48; i++) begin
+        if (model_irq_enable[IRQ_SOLVED] && irq === 1'b1) begin
+          end_cycle = clk_cycles;
+          return;
+        end
+        @(posedge pclk);
+      end
+      waited += 48;
+      apb_read(ADDR_STATUS, status);
+      if (status[0] == 1'b0) begin
+        end_cycle = clk_cycles;
+        if (model_irq_enable[IRQ_SOLVED]) fail($sformatf("%s: BUSY fell but irq stayed low", what));
+        return;
+      end
+      if (status[7:4] == 4'd0 || status[7:4] > 4'd7) fail($sformatf("%s: PHASE %0d while BUSY", what, status[7:4]));
+      if (int'(status[7:4]) < last_phase) fail($sformatf("%s: PHASE went from %0d back to %0d", what, last_phase, status[7:4]));
+      last_phase = int'(status[7:4]);
+      if (waited > limit_pclk) fatal($sformatf("%s: no SOLVED after %0d pclk cycles (STATUS %h)", what, waited, status));
+    end
+  endtask
+
+  // Reads IRQ_STATUS after a slot, checks SOLVED and the expected error bits, and clears them.
+  task automatic close_slot(string what, bit discard_expected, bit framing_expected);
+    logic [31:0] status;
+    apb_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_SOLVED] !== 1'b1) fail($sformatf("%s: IRQ_STATUS %h without SOLVED", what, status));
+    if (status[IRQ_DISCARD] !== discard_expected) fail($sformatf("%s: IRQ_STATUS %h, DISCARD should be %b", what, status, discard_expected));
+    if (status[IRQ_FRAMING] !== framing_expected) fail($sformatf("%s: IRQ_STATUS %h, FRAMING should be %b", what, status, framing_expected));
+    if (status[IRQ_FLOOR] !== 1'b0 || status[31:5] !== 27'h0) fail($sformatf("%s: IRQ_STATUS %h has reserved bits set", what, status));
+    apb_write(ADDR_IRQ_STATUS, status & ~(32'h1 << IRQ_DRAINED));
+    model_slots++;
+    expect_register(ADDR_STATUS, {16'(model_slots), 16'h0}, 32'hFFFF_0001, $sformatf("STATUS after %s", what));
+  endtask
+
+  // Waits until every expected word has left the block, then checks DRAINED and DRAIN and clears DRAINED.
+  task automatic wait_drained(int limit_cycles, string what);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    while (sym_expect.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fatal($sformatf("%s: %0d symbol words missing after %0d cycles (next: %s)", what, sym_expect.size(), waited, sym_label[0]));
+      end
+    end
+    wait_clk(8);
+    apb_read(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_DRAINED] !== 1'b1) fail($sformatf("%s: IRQ_STATUS %h without DRAINED", what, status));
+    apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_DRAINED);
+    apb_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b0) fail($sformatf("%s: STATUS %h still shows DRAIN", what, status));
+  endtask
+
+  task automatic single_slot(int c, string what);
+    longint end_cycle;
+    run_case(c);
+    wait_solved(400000, what, end_cycle);
+    close_slot(what, 1'b0, 1'b0);
+    wait_drained(20000, what);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    longint start_a;
+    longint start_b;
+    longint end_a;
+    longint end_b;
+    int first_period;
+    int second_period;
+    logic [31:0] id;
+    logic [31:0] measured;
+    load_case(CASE_K16_A);
+    load_case(CASE_K16_B);
+    watchdog_cycles = 200000;
+    apb_read(ADDR_ID, id);
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+
+    program_case(CASE_K16_A);
+    queue_est(CASE_K16_A, 0);
+    queue_smp(CASE_K16_A, 0);
+    expect_outputs(CASE_K16_A, 1'b1);
+    start_a = clk_cycles;
+    start_slot(case_est_beats[CASE_K16_A], case_smp_beats[CASE_K16_A]);
+
+    // The second slot's beats wait at the inputs, which must stay closed until its START.
+    queue_est(CASE_K16_B, 0);
+    queue_smp(CASE_K16_B, 0);
+    wait_solved(200000, "slot 1", end_a);
+    close_slot("slot 1", 1'b0, 1'b0);
+    program_case(CASE_K16_B);
+    expect_outputs(CASE_K16_B, 1'b1);
+    start_b = clk_cycles;
+    start_slot(case_est_beats[CASE_K16_B], case_smp_beats[CASE_K16_B]);
+    wait_solved(200000, "slot 2", end_b);
+    apb_read(ADDR_SLOT_CYCLES, measured);
+    close_slot("slot 2", 1'b0, 1'b0);
+    wait_drained(20000, "workload");
+
+    first_period = int'(end_a - start_a);
+    second_period = int'(end_b - start_b);
+    note($sformatf("slot 1 START to SOLVED seen: %0d cycles, slot 2: %0d cycles, SLOT_CYCLES %0d",
+                   first_period, second_period, measured));
+    if (int'(measured) > second_period || int'(measured) < second_period - SLOT_CYCLES_SLACK) begin
+      fail($sformatf("SLOT_CYCLES %0d does not fit the %0d cycles seen from START to SOLVED", measured, second_period));
+    end
+    $display("FIGURE slot_cycles %0d", second_period > first_period ? second_period : first_period);
+    $display("FIGURE lanes %0d", id[3:0]);
+  endtask
+
+  task automatic test_one_user();
+    load_case(CASE_K1);
+    watchdog_cycles = 60000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    single_slot(CASE_K1, "one user");
+  endtask
+
+  task automatic test_fewer_users();
+    longint end_cycle;
+    load_case(CASE_K16_A);
+    load_case(CASE_K5);
+    watchdog_cycles = 200000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    run_case(CASE_K16_A);
+    wait_solved(200000, "16 users", end_cycle);
+    close_slot("16 users", 1'b0, 1'b0);
+    run_case(CASE_K5);
+    wait_solved(200000, "5 users", end_cycle);
+    close_slot("5 users", 1'b0, 1'b0);
+    wait_drained(20000, "fewer users");
+    check_settings();
+  endtask
+
+  task automatic test_backpressure();
+    longint end_cycle;
+    load_case(CASE_K5);
+    load_case(CASE_K1);
+    watchdog_cycles = 200000;
+    est_gap_percent = 35;
+    smp_gap_percent = 35;
+    sym_ready_percent = 45;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    run_case(CASE_K5);
+    wait_solved(200000, "5 users", end_cycle);
+    close_slot("5 users", 1'b0, 1'b0);
+    run_case(CASE_K1);
+    wait_solved(200000, "1 user", end_cycle);
+    close_slot("1 user", 1'b0, 1'b0);
+    wait_drained(40000, "backpressure");
+  endtask
+
+  task automatic test_sym_stall();
+    longint end_cycle;
+    logic [31:0] status;
+    load_case(CASE_K16_A);
+    load_case(CASE_K16_B);
+    watchdog_cycles = 220000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    sym_hold_low = 1'b1;
+    run_case(CASE_K16_A);
+    wait_solved(200000, "slot 1", end_cycle);
+    close_slot("slot 1", 1'b0, 1'b0);
+    run_case(CASE_K16_B);
+
+    // Hold the decoder off well past the next slot's load, covariance and channel phases.
+    wait_clk(12000);
+    apb_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b1) fail($sformatf("STATUS %h under stall: BUSY and DRAIN should be set", status));
+    if (status[7:4] > 4'd4) fail($sformatf("STATUS %h: slot 2 passed the correlation phase with slot 1 undrained", status));
+    if (sym_taken != 0) fail($sformatf("%0d words taken under stall", sym_taken));
+    sym_hold_low = 1'b0;
+    sym_ready_percent = 100;
+    wait_solved(200000, "slot 2", end_cycle);
+    close_slot("slot 2", 1'b0, 1'b0);
+    wait_drained(20000, "sym stall");
+  endtask
+
+  task automatic test_spread();
+    load_case(CASE_SPREAD);
+    watchdog_cycles = 200000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    single_slot(CASE_SPREAD, "spread");
+  endtask
+
+  task automatic expect_irq(bit level, string what);
+    wait_pclk(IRQ_LATENCY_PCLK);
+    if (irq !== level) fail($sformatf("irq %b, expected %b (%s)", irq, level, what));
+  endtask
+
+  task automatic flush_sources();
+    est_queue.delete();
+    smp_queue.delete();
+    est_holding = 1'b0;
+    smp_holding = 1'b0;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint end_cycle;
+    logic [11:0] unmapped [6] = '{12'h020, 12'h024, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+    logic [11:0] unaligned [5] = '{12'h001, 12'h00E, 12'h013, 12'h102, 12'h13F};
+    load_case(CASE_K1);
+    watchdog_cycles = 80000;
+    check_reset_values();
+
+    // Settings read back
+    for (int k = 1; k <= 16; k++) begin
+      apb_write(ADDR_USERS, k);
+      expect_register(ADDR_USERS, k, 32'hFFFF_FFFF, "USERS");
+    end
+    apb_write_refused(ADDR_USERS, 0, "zero users");
+    apb_write_refused(ADDR_USERS, 17, "17 users");
+    apb_write_refused(ADDR_USERS, 31, "31 users");
+    foreach (case_code[0][k]) begin
+      apb_write(ADDR_CODE + 12'(4 * k), 32'hA5C3_0F00 ^ (32'h0101_0101 * k) ^ (k << 28));
+    end
+    apb_write(ADDR_LOADING, 32'h0000_A55A);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_BITS);
+    check_settings();
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    apb_write(ADDR_LOADING, 32'h0000_FFFF);
+    expect_register(ADDR_LOADING, 32'hFFFF, 32'hFFFF_FFFF, "LOADING");
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+
+    // Unmapped and unaligned addresses
+    foreach (unmapped[i]) begin
+      apb_read_refused(unmapped[i], "unmapped");
+      apb_write_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped");
+    end
+    foreach (unaligned[i]) begin
+      apb_read_refused(unaligned[i], "unaligned");
+      apb_write_refused(unaligned[i], 32'h0000_0003, "unaligned");
+    end
+    check_settings();
+
+    // Refused writes while BUSY
+    // The estimate source is held back so the slot waits in the residual load with BUSY set.
+    program_case(CASE_K1);
+    est_paused = 1'b1;
+    queue_junk(1, 0);
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1] + 1, case_smp_beats[CASE_K1]);
+    wait_clk(40);
+    apb_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[7:4] !== 4'd1 || status[3] !== 1'b1) begin
+      fail($sformatf("STATUS %h waiting for residuals: expected BUSY, PHASE 1, WAIT_EST", status));
+    end
+    apb_write_refused(ADDR_USERS, 32'd7, "BUSY");
+    apb_write_refused(ADDR_LOADING, 32'h1234, "BUSY");
+    apb_write_refused(ADDR_CODE + 12'h00C, 32'hFFFF_0000, "BUSY");
+    apb_write_refused(ADDR_CTRL, 32'h1, "START while BUSY");
+    check_settings();
+    est_paused = 1'b0;
+
+    // Interrupt status, enable and irq
+    wait_solved(40000, "one user", end_cycle);
+    wait_drained(20000, "one user");
+    apb_read(ADDR_IRQ_STATUS, status);
+    if (status !== 32'h0000_0005) fail($sformatf("IRQ_STATUS %h after the slot, expected SOLVED and DISCARD", status));
+    expect_irq(1'b0, "every enable clear");
+    for (int b = 0; b < 5; b++) begin
+      apb_write(ADDR_IRQ_ENABLE, 32'h1 << b);
+      expect_irq(b == IRQ_SOLVED || b == IRQ_DISCARD, $sformatf("enable bit %0d alone", b));
+    end
+    apb_write(ADDR_IRQ_ENABLE, IRQ_BITS);
+    expect_irq(1'b1, "every enable set");
+    apb_write(ADDR_IRQ_STATUS, 32'h0000_0000);
+    expect_register(ADDR_IRQ_STATUS, 32'h5, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
+    apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_DISCARD);
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after clearing DISCARD");
+    expect_irq(1'b1, "SOLVED still set");
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing all");
+    expect_irq(1'b0, "every status bit clear");
+
+    // Read-only registers keep their values
+    apb_read(ADDR_SLOT_CYCLES, data);
+    if (data == 32'h0) fail("SLOT_CYCLES reads 0 after a slot");
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_SLOT_CYCLES, 32'h0);
+    expect_register(ADDR_ID, {ID_MAGIC, ID_VERSION, 8'h0}, 32'hFFFF_FFF0, "ID after a write");
+    expect_register(ADDR_STATUS, 32'h0001_0000, 32'hFFFF_FFFF, "STATUS after a write");
+    expect_register(ADDR_SLOT_CYCLES, data, 32'hFFFF_FFFF, "SLOT_CYCLES after a write");
+    model_irq_enable = 5'h0;
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    check_settings();
+  endtask
+
+  task automatic test_framing();
+    longint end_cycle;
+    logic [31:0] status;
+    int consumed;
+    load_case(CASE_K1);
+    watchdog_cycles = 200000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+
+    // Beats ahead of the first flag after reset
+    program_case(CASE_K1);
+    queue_junk(3, 2);
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    expect_outputs(CASE_K1, 1'b1);
+    wait_clk(50);
+    start_slot(case_est_beats[CASE_K1] + 3, case_smp_beats[CASE_K1] + 2);
+    wait_solved(40000, "discard after reset", end_cycle);
+    close_slot("discard after reset", 1'b1, 1'b0);
+    wait_drained(20000, "discard after reset");
+
+    // Estimate source resumes mid-stream after a core reset
+    run_case(CASE_K1);
+    consumed = est_taken;
+    while (est_taken < consumed + 100) @(posedge clk);
+    core_reset(1.5 * CORE_RESET_MIN_NS);
+    smp_queue.delete();
+    smp_holding = 1'b0;
+    wait_until_ready();
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(CASE_K1);
+    consumed = est_queue.size();
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    expect_outputs(CASE_K1, 1'b1);
+    model_slots = 0;
+    start_slot(consumed + case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, "estimates re-framed", end_cycle);
+    close_slot("estimates re-framed", 1'b1, 1'b0);
+    wait_drained(20000, "estimates re-framed");
+
+    // Sample source resumes mid-stream after a core reset
+    run_case(CASE_K1);
+    consumed = smp_taken;
+    while (smp_taken < consumed + 300) @(posedge clk);
+    core_reset(1.5 * CORE_RESET_MIN_NS);
+    est_queue.delete();
+    est_holding = 1'b0;
+    wait_until_ready();
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(CASE_K1);
+    consumed = smp_queue.size();
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1], consumed + case_smp_beats[CASE_K1]);
+    wait_solved(40000, "samples re-framed", end_cycle);
+    close_slot("samples re-framed", 1'b1, 1'b0);
+    wait_drained(20000, "samples re-framed");
+
+    // A first flag in the middle of each stream
+    program_case(CASE_K1);
+    queue_est(CASE_K1, 0);
+    est_queue[est_queue.size() - 40][64] = 1'b1;
+    queue_smp(CASE_K1, 0);
+    smp_queue[smp_queue.size() - 200][192] = 1'b1;
+    expect_outputs(CASE_K1, 1'b0);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, "mid-stream flags", end_cycle);
+    close_slot("mid-stream flags", 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after two mid-stream flags");
+    wait_drained(20000, "mid-stream flags");
+
+    // A clean slot afterwards
+    single_slot(CASE_K1, "after framing errors");
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after a clean slot");
+  endtask
+
+  task automatic test_settings();
+    longint end_cycle;
+    logic [31:0] status;
+    load_case(CASE_K16_A);
+    load_case(CASE_K5);
+    watchdog_cycles = 220000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    sym_ready_percent = 15;
+    run_case(CASE_K16_A);
+    wait_clk(100);
+    apb_write_refused(ADDR_USERS, 32'd5, "BUSY");
+    apb_write_refused(ADDR_CODE, ~case_code[CASE_K16_A][0], "BUSY");
+    apb_write_refused(ADDR_LOADING, {16'h0, ~case_loading[CASE_K16_A]}, "BUSY");
+    check_settings();
+    wait_solved(200000, "16 users", end_cycle);
+    close_slot("16 users", 1'b0, 1'b0);
+
+    // Reprogram while the first slot still drains
+    program_case(CASE_K5);
+    queue_est(CASE_K5, 0);
+    queue_smp(CASE_K5, 0);
+    expect_outputs(CASE_K5, 1'b1);
+    apb_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b1) fail($sformatf("STATUS %h: DRAIN should be set before the second START", status));
+    start_slot(case_est_beats[CASE_K5], case_smp_beats[CASE_K5]);
+    sym_ready_percent = 70;
+    wait_solved(200000, "5 users", end_cycle);
+    close_slot("5 users", 1'b0, 1'b0);
+    wait_drained(20000, "settings");
+    check_settings();
+  endtask
+
+  task automatic test_core_reset();
+    longint end_cycle;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    int waits;
+    int consumed;
+    load_case(CASE_K5);
+    watchdog_cycles = 200000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    sym_ready_percent = 20;
+    run_case(CASE_K5);
+    wait_solved(200000, "first slot", end_cycle);
+    close_slot("first slot", 1'b0, 1'b0);
+    run_case(CASE_K5);
+    consumed = est_taken;
+    while (est_taken < consumed + 150) @(posedge clk);
+    if (sym_expect.size() == 0) fail("first slot drained before the reset; no output traffic under reset");
+
+    // Reset lands in the middle of a STATUS read
+    @(posedge pclk);
+    fork
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, aborted, waits);
+      begin
+        #(20.0 + 4.3);
+        core_reset_begin();
+      end
+    join
+    apb_transfer(1'b0, ADDR_USERS, 32'h0, data, error, aborted, waits);
+    if (error !== 1'b1) fail("read during core reset: no pslverr");
+    if (waits > 2) fail($sformatf("read during core reset took %0d wait states", waits));
+    #(1.5 * CORE_RESET_MIN_NS);
+    rst_n = 1'b1;
+
+    // Access in the first pclk cycle after the release
+    apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
+    note($sformatf("access right after core reset: pslverr %b, %0d wait states", error, waits));
+    flush_sources();
+    wait_until_ready();
+    check_reset_values();
+    expect_irq(1'b0, "after core reset");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    sym_ready_percent = 100;
+    model_slots = 0;
+    single_slot(CASE_K5, "slot after core reset");
+  endtask
+
+  task automatic test_apb_reset();
+    longint end_cycle;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    int waits;
+    load_case(CASE_K5);
+    watchdog_cycles = 200000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    sym_ready_percent = 60;
+    run_case(CASE_K5);
+    while (est_taken < 200) @(posedge clk);
+
+    // Reset lands in the middle of an IRQ_ENABLE write
+    @(posedge pclk);
+    fork
+      apb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'h3, data, error, aborted, waits);
+      begin
+        #(20.0 + 7.1);
+        apb_reset(1.5 * APB_RESET_MIN_NS);
+      end
+    join
+    if (!aborted) fail("IRQ_ENABLE write finished across the APB reset");
+
+    // Access in the first pclk cycle after the release
+    apb_transfer(1'b0, ADDR_USERS, 32'h0, data, error, aborted, waits);
+    note($sformatf("access right after APB reset: pslverr %b, %0d wait states", error, waits));
+    if (!error && data !== 32'd5) fail($sformatf("USERS reads %h right after APB reset", data));
+    wait_until_ready();
+    apb_read(ADDR_IRQ_ENABLE, data);
+    if (data !== 32'h1 && data !== 32'h3) fail($sformatf("IRQ_ENABLE %h after a write cut by APB reset", data));
+    model_irq_enable = data[4:0];
+    check_settings();
+
+    // The core slot goes on
+    wait_solved(200000, "slot across APB reset", end_cycle);
+    close_slot("slot across APB reset", 1'b0, 1'b0);
+    wait_drained(20000, "slot across APB reset");
+  endtask
+
+  // Brings the block into an arbitrary state: random settings, and a slot started and left at a random point.
+  task automatic random_traffic();
+    apb_write(ADDR_IRQ_ENABLE, random32(RNG_TEST) & IRQ_BITS);
+    apb_write(ADDR_LOADING, random32(RNG_TEST) & 32'hFFFF);
+    for (int k = 0; k < 16; k++) apb_write(ADDR_CODE + 12'(4 * k), random32(RNG_TEST));
+    apb_write(ADDR_USERS, 32'd1);
+    sym_ready_percent = random_below(RNG_TEST, 100);
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    expect_outputs(CASE_K1, 1'b0);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_clk(random_below(RNG_TEST, 6000));
+  endtask
+
+  // kind: 0 core alone, 1 APB alone, 2 both
+  task automatic reset_pulse(int kind, realtime offset);
+    #(offset);
+    case (kind)
+      0: core_reset(CORE_RESET_MIN_NS);
+      1: apb_reset(APB_RESET_MIN_NS);
+      default: begin
+        fork
+          core_reset(CORE_RESET_MIN_NS);
+          apb_reset(APB_RESET_MIN_NS);
+        join
+      end
+    endcase
+  endtask
+
+  task automatic test_reset_min();
+    string kind_name [3] = '{"core reset", "APB reset", "both resets"};
+    logic [31:0] data;
+    logic [31:0] old_loading;
+    logic [31:0] new_loading;
+    logic error;
+    bit aborted;
+    int waits;
+    int transfer_cycles;
+    longint end_cycle;
+    load_case(CASE_K1);
+    watchdog_cycles = 300000;
+
+    // Minimum resets from a random state
+    for (int kind = 0; kind < 3; kind++) begin
+      random_traffic();
+      @(posedge clk);
+      reset_pulse(kind, 0.1 + 0.37 * random_below(RNG_TEST, 30));
+      wait_until_ready();
+      if (kind == 1) begin
+        check_settings();
+        apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+        wait_solved(40000, "slot across minimum APB reset", end_cycle);
+        wait_drained(20000, "slot across minimum APB reset");
+        apb_write(ADDR_IRQ_STATUS, IRQ_BITS);
+        model_slots++;
+      end else begin
+        flush_sources();
+        check_reset_values();
+      end
+      note($sformatf("%s at minimum length from a random state: checked", kind_name[kind]));
+    end
+
+    // Transfer length without reset
+    apb_transfer(1'b1, ADDR_LOADING, 32'h1111, data, error, aborted, waits);
+    transfer_cycles = waits + 2;
+    model_loading = 16'h1111;
+
+    // Minimum resets in each pclk cycle of a write and of a read
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int cycle = 0; cycle <= transfer_cycles; cycle++) begin
+        for (int write = 0; write < 2; write++) begin
+          old_loading = {16'h0, model_loading};
+          new_loading = {16'h0, random32(RNG_TEST) & 32'hFFFF};
+          @(posedge pclk);
+          fork
+            apb_transfer(write[0], write ? ADDR_LOADING : ADDR_ID, new_loading, data, error, aborted, waits);
+            reset_pulse(kind, 20.0 * cycle + 1.3 + 0.9 * random_below(RNG_TEST, 20));
+          join
+          if (!aborted && !error && !write && data[31:16] !== ID_MAGIC) begin
+            fail($sformatf("%s in cycle %0d of a read: ID read %h without pslverr", kind_name[kind], cycle, data));
+          end
+          wait_until_ready();
+          apb_read(ADDR_LOADING, data);
+          if (kind != 1 && data !== 32'h0) begin
+            fail($sformatf("%s in cycle %0d of a write: LOADING %h after reset", kind_name[kind], cycle, data));
+          end
+          if (kind == 1 && data !== old_loading && !(write && data === new_loading)) begin
+            fail($sformatf("APB reset in cycle %0d of a write: LOADING %h, neither %h nor %h", cycle, data, old_loading, new_loading));
+          end
+          if (kind == 1 && write && !aborted && !error && data !== new_loading) begin
+            fail($sformatf("APB reset after cycle %0d of a write: LOADING %h, written %h", cycle, data, new_loading));
+          end
+          model_loading = data[15:0];
+          if (kind != 1) model_reset();
+          apb_write(ADDR_LOADING, 32'h1111 ^ cycle);
+        end
+      end
+      note($sformatf("%s at minimum length in each of %0d cycles of a transfer: checked", kind_name[kind], transfer_cycles + 1));
+    end
+    check_settings();
+
+    // Recovery
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    model_slots = 0;
+    flush_sources();
+    single_slot(CASE_K1, "slot after minimum resets");
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    for (int s = 0; s < 5; s++) rng_state[s] = 32'h9E37_79B9 ^ (32'h0101_0101 * (s + 1));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int s = 0; s < 5; s++) begin
+      rng_state[s] = rng_state[s] ^ (32'h2545_F491 * (seed + 1));
+      if (rng_state[s] == 0) rng_state[s] = 32'h1;
+    end
+    power_on_reset();
+    note($sformatf("run %s, seed %0d, clk %0.3f ns, pclk 20 ns from %0.3f ns", test_name, seed, clk_period_ns, pclk_phase_ns));
+    case (test_name)
+      "workload":     test_workload();
+      "one_user":     test_one_user();
+      "fewer_users":  test_fewer_users();
+      "backpressure": test_backpressure();
+      "sym_stall":    test_sym_stall();
+      "spread":       test_spread();
+      "registers":    test_registers();
+      "framing":      test_framing();
+      "settings":     test_settings();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "reset_min":    test_reset_min();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    note($sformatf("%0d symbol words taken, APB wait states up to %0d", sym_taken, apb_wait_max));
+    finish_bench();
+  end
+
+endmodule
