@@ -379,7 +379,9 @@ module joint_detector
     logic [LANES-1:0]    load;
     logic [LANES-1:0]    diag;
     logic [LANES-1:0]    comb;
-    logic [LANES-1:0]    pivot;
+    logic [LANES-1:0]    spread;
+    logic [LANES-1:0]    scale;
+    logic [LANES-1:0]    recip;
     logic [LANES-1:0]    conj_a;
     logic [LANES-1:0]    conj_b;
     logic [3*LANES-1:0]  entry;
@@ -388,8 +390,9 @@ module joint_detector
     logic [32*LANES-1:0] b;
     logic [32*LANES-1:0] code;
     logic [LANES-1:0]    rd_valid;
+    logic [LANES-1:0]    rd_loading;
     logic [3*LANES-1:0]  rd_entry;
-    logic [5*LANES-1:0]  rd_shift;
+    logic [6*LANES-1:0]  rd_shift;
   } lane_req_t;
 
   typedef struct packed {
@@ -404,7 +407,6 @@ module joint_detector
   typedef struct packed {
     logic       valid;
     logic [2:0] lane;
-    logic [4:0] shift;
   } rsqrt_req_t;
 
   lane_req_t   [UNITS-1:0] lane_req;
@@ -428,9 +430,10 @@ module joint_detector
   logic [64*LANES-1:0] lane_acc;
   logic [32*LANES-1:0] lane_word;
   logic [32*LANES-1:0] lane_diag;
-  logic [1023:0]       window;
-  logic                pivot_valid;
-  logic [15:0]         pivot;
+  logic [767:0]        window;
+  logic                recip_valid;
+  logic [11:0]         recip_r;
+  logic [2:0]          recip_t;
 
   jd_lane_array #(
     .LANES (LANES)
@@ -444,7 +447,9 @@ module joint_detector
     .op_load     (lane_merged.load),
     .op_diag     (lane_merged.diag),
     .op_comb     (lane_merged.comb),
-    .op_pivot    (lane_merged.pivot),
+    .op_spread   (lane_merged.spread),
+    .op_scale    (lane_merged.scale),
+    .op_recip    (lane_merged.recip),
     .op_conj_a   (lane_merged.conj_a),
     .op_conj_b   (lane_merged.conj_b),
     .op_entry    (lane_merged.entry),
@@ -453,11 +458,14 @@ module joint_detector
     .op_b        (lane_merged.b),
     .op_code     (lane_merged.code),
     .rd_valid    (lane_merged.rd_valid),
+    .rd_loading  (lane_merged.rd_loading),
     .rd_entry    (lane_merged.rd_entry),
     .rd_shift    (lane_merged.rd_shift),
+    .loading     (cfg_loading),
     .window      (window),
-    .pivot_valid (pivot_valid),
-    .pivot       (pivot),
+    .recip_valid (recip_valid),
+    .recip_r     (recip_r),
+    .recip_t     (recip_t),
     .res_acc     (lane_acc),
     .res_word    (lane_word),
     .diag        (lane_diag)
@@ -484,10 +492,10 @@ module joint_detector
     .scan_en     (scan_en),
     .req_valid   (rsqrt_merged.valid),
     .req_lane    (rsqrt_merged.lane),
-    .req_shift   (rsqrt_merged.shift),
     .lane_diag   (lane_diag),
-    .pivot_valid (pivot_valid),
-    .pivot       (pivot)
+    .recip_valid (recip_valid),
+    .recip_r     (recip_r),
+    .recip_t     (recip_t)
   );
 
   // compute units
