@@ -9,6 +9,7 @@ module jd_regfile
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         reg_valid,
   input  logic         reg_write,
@@ -147,7 +148,6 @@ module jd_regfile
       start <= 1'b0;
       cfg_users <= 5'd16;
       cfg_loading <= 16'd0;
-      cfg_codes <= '0;
       irq_enable <= 5'd0;
     end else begin
       start <= reg_valid & write_ctrl;
@@ -157,13 +157,35 @@ module jd_regfile
       if (reg_valid & write_loading) begin
         cfg_loading <= reg_wdata[15:0];
       end
-      if (reg_valid & write_code) begin
-        cfg_codes[32 * code_index +: 32] <= reg_wdata;
-      end
       if (reg_valid & write_irq_enable) begin
         irq_enable <= reg_wdata[4:0];
       end
     end
+  end
+
+  // code table
+  // Each code word has its own clock gate, because the table is written a few
+  // times a slot and would otherwise spend a feedback mux on every bit.
+  for (genvar k = 0; k < MAX_USERS; k++) begin : g_code
+    logic        code_clk;
+    logic [31:0] code_word;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reg_valid & write_code & (code_index == 4'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (code_clk)
+    );
+
+    always_ff @(posedge code_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        code_word <= 32'd0;
+      end else begin
+        code_word <= reg_wdata;
+      end
+    end
+
+    assign cfg_codes[32 * k +: 32] = code_word;
   end
 
   // interrupt status

@@ -295,6 +295,7 @@ module joint_detector
   ) u_regs (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -4,10 +4,12 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/periph/unit
 RTL   := $(ROOT)/rtl
 SEEDS ?= 1 2 3 4
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DFUNCTIONAL -DUNIT_DELAY=
+CELL_MODELS := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+               -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
 APB_FILES := $(RTL)/jd_pkg.sv $(RTL)/jd_sync2.sv $(RTL)/jd_reset_sync.sv $(RTL)/jd_apb_bridge.sv \
-             $(RTL)/jd_regfile.sv tb_apb.sv
+             $(RTL)/jd_clock_gate.sv $(RTL)/jd_regfile.sv tb_apb.sv
 STREAM_FILES := $(RTL)/jd_stream_in.sv $(RTL)/jd_stream_out.sv tb_streams.sv
 SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 OUT_FILES := $(RTL)/jd_sram512.sv $(RTL)/jd_sram256.sv $(RTL)/jd_out_engine.sv $(RTL)/jd_stream_out.sv \
@@ -18,7 +20,7 @@ OUT_FILES := $(RTL)/jd_sram512.sv $(RTL)/jd_sram256.sv $(RTL)/jd_out_engine.sv $
 all: apb streams out seq
 
 $(BUILD)/apb/Vtb_apb: $(APB_FILES)
-	verilator $(VERILATOR_FLAGS) --top-module tb_apb -Mdir $(BUILD)/apb $(APB_FILES)
+	verilator $(VERILATOR_FLAGS) --top-module tb_apb -Mdir $(BUILD)/apb $(CELL_MODELS) $(APB_FILES)
 
 $(BUILD)/streams/Vtb_streams: $(STREAM_FILES)
 	verilator $(VERILATOR_FLAGS) --top-module tb_streams -Mdir $(BUILD)/streams $(STREAM_FILES)

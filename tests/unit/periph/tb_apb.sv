@@ -55,7 +55,7 @@ module tb_apb;
   );
 
   jd_regfile #(.LANES(6)) u_regs (
-    .clk(clk), .rst_n(rst_core_n),
+    .clk(clk), .rst_n(rst_core_n), .scan_en(1'b0),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata), .reg_error(reg_error),
     .busy(busy), .phase(4'd5), .wait_smp(1'b0), .wait_est(1'b1), .drain(1'b1),
