@@ -1,0 +1,32 @@
+# Joint detector build
+#
+# make test      what CI runs on every landing (bench, flow through global placement, equivalence, early sign-off)
+# make signoff   rebuild from a clean checkout to GDS and run the whole sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+DESIGN   := joint_detector
+BUILD    := build
+THREADS  ?= 8
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: test signoff signoff-function signoff-early check-floorplan
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+signoff-early: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_1_place_gp.def --out $(BUILD)/signoff/early
+
+test: signoff-function place-global equiv-placed signoff-early check-floorplan
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
