@@ -735,8 +735,12 @@ module jd_bchol_unit
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      rd_entry[3*l +: 3] <= read_tap.entry;
-      rd_shift[6*l +: 6] <= SHIFT_SCALED;
+      rd_entry[3*l +: 3] <= '0;
+      rd_shift[6*l +: 6] <= '0;
+      if (read_tap.valid && (l == int'(read_tap.lane) || (read_tap.dual && l == int'(read_tap.lane) + 1))) begin
+        rd_entry[3*l +: 3] <= read_tap.entry;
+        rd_shift[6*l +: 6] <= SHIFT_SCALED;
+      end
     end
   end
 
