@@ -48,8 +48,10 @@ module jd_combiner (
     end
   end
 
-  logic [4:0] negated_re;
-  logic [4:0] negated_im;
+  logic [4:0]         negated_re;
+  logic [4:0]         negated_im;
+  logic signed [16:0] sum_re_next;
+  logic signed [16:0] sum_im_next;
 
   always_comb begin
     negated_re = '0;
@@ -60,27 +62,36 @@ module jd_combiner (
     end
   end
 
-  // first stage: four sums of four terms
-  logic signed [13:0] part_re [4];
-  logic signed [13:0] part_im [4];
+  // first stage: eight sums of two terms
+  // The window reaches every lane over a long route, so only the rotation and
+  // one add follow it before the first register.
+  logic signed [12:0] pair_re [8];
+  logic signed [12:0] pair_im [8];
   logic        [4:0]  ones_re;
   logic        [4:0]  ones_im;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      part_re[g] <= 14'($signed(term_re[4*g])) + 14'($signed(term_re[4*g+1]))
-                  + 14'($signed(term_re[4*g+2])) + 14'($signed(term_re[4*g+3]));
-      part_im[g] <= 14'($signed(term_im[4*g])) + 14'($signed(term_im[4*g+1]))
-                  + 14'($signed(term_im[4*g+2])) + 14'($signed(term_im[4*g+3]));
+    for (int g = 0; g < 8; g++) begin
+      pair_re[g] <= 13'($signed(term_re[2*g])) + 13'($signed(term_re[2*g+1]));
+      pair_im[g] <= 13'($signed(term_im[2*g])) + 13'($signed(term_im[2*g+1]));
     end
     ones_re <= negated_re;
     ones_im <= negated_im;
   end
 
   // second stage: total
+  always_comb begin
+    sum_re_next = 17'(ones_re);
+    sum_im_next = 17'(ones_im);
+    for (int g = 0; g < 8; g++) begin
+      sum_re_next = sum_re_next + 17'(pair_re[g]);
+      sum_im_next = sum_im_next + 17'(pair_im[g]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    sum_re <= 17'(part_re[0]) + 17'(part_re[1]) + 17'(part_re[2]) + 17'(part_re[3]) + 17'(ones_re);
-    sum_im <= 17'(part_im[0]) + 17'(part_im[1]) + 17'(part_im[2]) + 17'(part_im[3]) + 17'(ones_im);
+    sum_re <= sum_re_next;
+    sum_im <= sum_im_next;
   end
 
 endmodule

@@ -192,8 +192,8 @@ module jd_lane #(
     s1_b_re <= word_operand(s0_b[31:16]);
     s1_b_im <= word_operand(s0_b[15:0]);
     if (s0_scale) begin
-      s1_own_re <= acc_re[s0_entry];
-      s1_own_im <= acc_im[s0_entry];
+      s1_own_re <= entry_value(acc_re, s0_entry);
+      s1_own_im <= entry_value(acc_im, s0_entry);
     end
     s1_a <= s0_a;
     s1_ctrl <= {s0_clear, s0_negate, s0_load, s0_diag, s0_conj_a, s0_conj_b};
@@ -287,27 +287,33 @@ module jd_lane #(
     .p_im   (product_im)
   );
 
-  logic [31:0] s4_a;
-  logic [2:0]  s4_ctrl;
-  logic [2:0]  s4_entry;
-  logic [4:0]  s4_shift;
-  logic [2:0]  s5_ctrl;
-  logic [2:0]  s5_entry;
-  logic [31:0] s5_load_re;
-  logic [31:0] s5_load_im;
+  logic [31:0]        s4_a;
+  logic [2:0]         s4_ctrl;
+  logic [2:0]         s4_entry;
+  logic [4:0]         s4_shift;
+  logic [2:0]         s5_ctrl;
+  logic [ENTRIES-1:0] s5_select;
+  logic [31:0]        s5_load_re;
+  logic [31:0]        s5_load_im;
 
+  // The entry select is decoded a stage early, so the accumulate stage holds
+  // only the one-hot read, the add and the write.
   always_ff @(posedge lane_clk) begin
     s4_a <= s3_a;
     s4_ctrl <= {s3_ctrl[5], s3_ctrl[3], s3_ctrl[2]};
     s4_entry <= s3_entry;
     s4_shift <= s3_shift;
     s5_ctrl <= s4_ctrl;
-    s5_entry <= s4_entry;
+    for (int e = 0; e < ENTRIES; e++) begin
+      s5_select[e] <= (s4_entry == 3'(e));
+    end
     s5_load_re <= preload(s4_a[31:16], s4_shift);
     s5_load_im <= preload(s4_a[15:0], s4_shift);
   end
 
   // stage 6: accumulate
+  logic        [31:0] entry_re;
+  logic        [31:0] entry_im;
   logic        [31:0] sum_re;
   logic        [31:0] sum_im;
   logic        [31:0] next_re;
@@ -319,8 +325,18 @@ module jd_lane #(
   assign s5_clear = s5_ctrl[2];
   assign s5_load = s5_ctrl[1];
   assign s5_diag = s5_ctrl[0];
-  assign sum_re = acc_re[s5_entry] + 32'(product_re);
-  assign sum_im = acc_im[s5_entry] + 32'(product_im);
+
+  always_comb begin
+    entry_re = '0;
+    entry_im = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_re = entry_re | (acc_re[e] & {32{s5_select[e]}});
+      entry_im = entry_im | (acc_im[e] & {32{s5_select[e]}});
+    end
+  end
+
+  assign sum_re = entry_re + 32'(product_re);
+  assign sum_im = entry_im + 32'(product_im);
 
   always_comb begin
     if (s5_load) begin
@@ -336,9 +352,11 @@ module jd_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (s5_valid) begin
-      acc_re[s5_entry] <= next_re;
-      acc_im[s5_entry] <= next_im;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (s5_valid && s5_select[e]) begin
+        acc_re[e] <= next_re;
+        acc_im[e] <= next_im;
+      end
     end
     if (s5_valid & s5_diag) begin
       diag <= next_re;
@@ -354,7 +372,7 @@ module jd_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (r0_valid) begin
-      res_acc <= {acc_re[r0_entry], acc_im[r0_entry]};
+      res_acc <= {entry_value(acc_re, r0_entry), entry_value(acc_im, r0_entry)};
       r1_shift <= r0_shift;
       r1_loading <= r0_loading;
     end
@@ -368,6 +386,16 @@ module jd_lane #(
       res_word[15:0] <= r2_loading ? 16'd0 : word_part(r2_im, 16'd0);
     end
   end
+
+  // An index past the last entry reads zero.
+  function automatic logic [31:0] entry_value(input logic [31:0] file [ENTRIES], input logic [2:0] index);
+    entry_value = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (index == 3'(e)) begin
+        entry_value = file[e];
+      end
+    end
+  endfunction
 
   // Q1: word part to operand
   function automatic logic [11:0] word_operand(input logic [15:0] part);

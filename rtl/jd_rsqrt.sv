@@ -1,7 +1,7 @@
 // Reciprocal square root of a factorization pivot. The requesting unit names the lane whose
 // diagonal register holds the pivot's accumulator. The value crosses to this unit (transport),
-// becomes the 16-bit pivot P and its exponent t (index stage), reads the table, and takes one
-// Newton step in three stages, with its valid bit alongside. The reciprocal (r, t) is registered
+// becomes the 16-bit pivot P and its exponent t (Q8), reads the tables at the upper byte of P, and
+// takes one Newton step in three stages, with its valid bit alongside. The reciprocal (r, t) is registered
 // here and again at every lane, so the loop from the lane's diagonal register to the lanes'
 // reciprocal registers is eight registers long.
 //
@@ -24,13 +24,15 @@ module jd_rsqrt #(
   output logic [2:0]          recip_t
 );
 
-  // table of initial estimates
+  // tables of the initial estimate y0 and of s1 = (y0 * y0) >> 6
+  // Holding s1 in a table beside y0 leaves the three Newton stages for the
+  // two products, each split over the stages where it is wide.
   logic [10:0] estimate_table [256];
-  logic [21:0] square_table [256];
+  logic [15:0] square_table [256];
 
   for (genvar i = 0; i < 256; i++) begin : g_table
     assign estimate_table[i] = table_entry(i);
-    assign square_table[i] = 22'(table_entry(i)) * 22'(table_entry(i));
+    assign square_table[i] = 16'((22'(table_entry(i)) * 22'(table_entry(i))) >> 6);
   end
 
   // transport
@@ -47,12 +49,17 @@ module jd_rsqrt #(
 
   always_ff @(posedge clk) begin
     if (req_valid) begin
-      diag_transport <= lane_diag[32*req_lane +: 32];
+      diag_transport <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (req_lane == 3'(l)) begin
+          diag_transport <= lane_diag[32*l +: 32];
+        end
+      end
     end
   end
 
   // pipeline clock gate
-  logic valid_index;
+  logic valid_scaled;
   logic valid_table;
   logic valid_newton1;
   logic valid_newton2;
@@ -60,31 +67,29 @@ module jd_rsqrt #(
 
   jd_clock_gate u_gate (
     .clk       (clk),
-    .enable    (valid_transport | valid_index | valid_table | valid_newton1 | valid_newton2),
+    .enable    (valid_transport | valid_scaled | valid_table | valid_newton1 | valid_newton2),
     .scan_en   (scan_en),
     .gated_clk (rsqrt_clk)
   );
 
   always_ff @(posedge rsqrt_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_index <= 1'b0;
+      valid_scaled <= 1'b0;
       valid_table <= 1'b0;
       valid_newton1 <= 1'b0;
       valid_newton2 <= 1'b0;
     end else begin
-      valid_index <= valid_transport;
-      valid_table <= valid_index;
+      valid_scaled <= valid_transport;
+      valid_table <= valid_scaled;
       valid_newton1 <= valid_table;
       valid_newton2 <= valid_newton1;
     end
   end
 
-  // index stage: Q8 and the exponent
-  // This stage is kept shallow on purpose, because a later metal fix may
-  // insert a floor on the pivot here.
+  // scaled pivot: Q8 and the exponent
   logic [15:0] pivot;
-  logic [15:0] pivot_index;
-  logic [2:0]  exponent_index;
+  logic [15:0] pivot_scaled;
+  logic [2:0]  exponent_scaled;
 
   always_comb begin
     if (diag_transport[31]) begin
@@ -97,53 +102,58 @@ module jd_rsqrt #(
   end
 
   always_ff @(posedge rsqrt_clk) begin
-    pivot_index <= pivot;
+    pivot_scaled <= pivot;
     if (pivot[15:10] == '0) begin
-      exponent_index <= 3'd4;
+      exponent_scaled <= 3'd4;
     end else if (pivot[15:12] == '0) begin
-      exponent_index <= 3'd5;
+      exponent_scaled <= 3'd5;
     end else if (pivot[15:14] == '0) begin
-      exponent_index <= 3'd6;
+      exponent_scaled <= 3'd6;
     end else begin
-      exponent_index <= 3'd7;
+      exponent_scaled <= 3'd7;
     end
   end
 
   // table stage
+  // The index is the upper byte of the pivot itself. Keep this stage shallow,
+  // because the pivot floor of a later metal fix goes in front of the lookup.
+  logic [7:0]  index;
   logic [15:0] pivot_table;
   logic [2:0]  exponent_table;
-  logic [10:0] estimate_table_q;
-  logic [21:0] square_table_q;
+  logic [10:0] estimate;
+  logic [15:0] square;
+
+  assign index = pivot_scaled[15:8];
 
   always_ff @(posedge rsqrt_clk) begin
-    pivot_table <= pivot_index;
-    exponent_table <= exponent_index;
-    estimate_table_q <= estimate_table[pivot_index[15:8]];
-    square_table_q <= square_table[pivot_index[15:8]];
+    pivot_table <= pivot_scaled;
+    exponent_table <= exponent_scaled;
+    estimate <= estimate_table[index];
+    square <= square_table[index];
   end
 
-  // Newton 1: P * y0^2 in two halves of the square
-  logic [26:0] product_low;
-  logic [26:0] product_high;
+  // Newton 1: P * s1 in two halves of s1
+  logic [23:0] product_low;
+  logic [23:0] product_high;
   logic [10:0] estimate_newton1;
   logic [2:0]  exponent_newton1;
 
   always_ff @(posedge rsqrt_clk) begin
-    product_low <= 27'(pivot_table) * 27'(square_table_q[10:0]);
-    product_high <= 27'(pivot_table) * 27'(square_table_q[21:11]);
-    estimate_newton1 <= estimate_table_q;
+    product_low <= 24'(pivot_table) * 24'(square[7:0]);
+    product_high <= 24'(pivot_table) * 24'(square[15:8]);
+    estimate_newton1 <= estimate;
     exponent_newton1 <= exponent_table;
   end
 
-  // Newton 2: s2 = (P * y0^2) >> (2t + 8), then 3 * 2^14 - s2
-  logic [37:0] product;
-  logic [37:0] product_shifted;
+  // Newton 2: s2 = (P * s1) >> (2t + 2), then 3 * 2^14 - s2
+  logic [31:0] product;
+  logic [31:0] product_shifted;
   logic [15:0] factor_newton2;
   logic [10:0] estimate_newton2;
   logic [2:0]  exponent_newton2;
 
-  assign product = 38'(product_low) + (38'(product_high) << 11);
-  assign product_shifted = product >> (6'd8 + 6'({exponent_newton1, 1'b0}));
+  assign product = 32'(product_low) + (32'(product_high) << 8);
+  assign product_shifted = product >> (5'd2 + 5'({exponent_newton1, 1'b0}));
 
   always_ff @(posedge rsqrt_clk) begin
     factor_newton2 <= 16'd49152 - product_shifted[15:0];

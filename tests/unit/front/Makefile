@@ -1,0 +1,63 @@
+# Unit tests of the lanes, reciprocal square root and covariance and whitening units (Verilator)
+
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/front/unit
+RTL    := $(ROOT)/rtl
+CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CASES  := k16_a k1 spread
+LANE_COUNTS := 5 6 7
+
+# The kit's cell models give the clock gates their latch.
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DFUNCTIONAL -DUNIT_DELAY=
+CELL_FILES := $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
+LANE_FILES := $(RTL)/jd_clock_gate.sv $(RTL)/jd_cmul.sv $(RTL)/jd_combiner.sv $(RTL)/jd_lane.sv \
+              $(RTL)/jd_lane_array.sv $(RTL)/jd_rsqrt.sv
+COV_FILES := $(LANE_FILES) $(RTL)/jd_cov_unit.sv tb_cov.sv
+MODEL_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
+
+.PHONY: all rsqrt cov broken
+
+all: rsqrt cov broken
+
+# expected values from the reference model
+$(BUILD)/rsqrt.hex: vectors.py $(ROOT)/model/jd_model.py
+	mkdir -p $(BUILD)
+	$(MODEL_ENV) python3 vectors.py $(BUILD)
+
+$(BUILD)/images.done: $(ROOT)/model/jd_model.py $(ROOT)/model/case_io.py $(ROOT)/model/gen_cases.py
+	mkdir -p $(BUILD)
+	$(MODEL_ENV) python3 $(ROOT)/model/gen_cases.py --cases $(BUILD)/cases --images $(BUILD)/images $(CASES)
+	touch $@
+
+# reciprocal square root, every pivot
+$(BUILD)/rsqrt/Vtb_rsqrt: $(RTL)/jd_clock_gate.sv $(RTL)/jd_rsqrt.sv tb_rsqrt.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_rsqrt -Mdir $(BUILD)/rsqrt $(CELL_FILES) $^
+
+rsqrt: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/rsqrt.hex
+	$< +vectors=$(BUILD)/rsqrt.hex | grep -E 'PASS|FAIL|mismatch' | tee $(BUILD)/rsqrt.log
+	grep -q PASS $(BUILD)/rsqrt.log
+
+# covariance unit at every accepted lane count
+$(BUILD)/cov%/Vtb_cov: $(COV_FILES)
+	verilator $(VERILATOR_FLAGS) -GLANES=$* --top-module tb_cov -Mdir $(BUILD)/cov$* $(CELL_FILES) $(COV_FILES)
+
+cov: $(foreach l,$(LANE_COUNTS),$(BUILD)/cov$(l)/Vtb_cov) $(BUILD)/images.done
+	rm -f $(BUILD)/cov.log
+	for lanes in $(LANE_COUNTS); do for name in $(CASES); do \
+	    $(BUILD)/cov$$lanes/Vtb_cov +case=$(BUILD)/cases/$$name +images=$(BUILD)/images/$$name \
+	        | grep -E 'PASS|FAIL|cycles|\]' | sed "s/^/$$name: /" ; done; done | tee $(BUILD)/cov.log
+	! grep -q FAIL $(BUILD)/cov.log
+
+# Each test must fail on a wrong expectation: one flipped bit in the reciprocal
+# vectors and in the u_cov image.
+broken: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/cov6/Vtb_cov $(BUILD)/rsqrt.hex $(BUILD)/images.done
+	rm -rf $(BUILD)/broken
+	mkdir -p $(BUILD)/broken
+	sed '2000s/.$$/7/' $(BUILD)/rsqrt.hex > $(BUILD)/broken/rsqrt.hex
+	! cmp -s $(BUILD)/rsqrt.hex $(BUILD)/broken/rsqrt.hex
+	$(BUILD)/rsqrt/Vtb_rsqrt +vectors=$(BUILD)/broken/rsqrt.hex | grep -q FAIL
+	cp -r $(BUILD)/images/k1 $(BUILD)/broken/k1
+	sed -i '20s/^\(@... .......\)./\19/' $(BUILD)/broken/k1/2_covariance.u_cov.hex
+	! cmp -s $(BUILD)/images/k1/2_covariance.u_cov.hex $(BUILD)/broken/k1/2_covariance.u_cov.hex
+	$(BUILD)/cov6/Vtb_cov +case=$(BUILD)/cases/k1 +images=$(BUILD)/broken/k1 | grep -q FAIL
+	@echo "both tests rejected a wrong expectation, as they must"
