@@ -148,6 +148,11 @@ module jd_sysmat_unit
   logic       loader_start;
   logic [3:0] loader_user;
   logic [2:0] loader_antenna;
+  logic [5:0] loader_from;
+  logic [5:0] loader_to;
+  logic       loader_ring;
+  logic [5:0] load_end;
+  logic       load_ring;
   logic       loader_active;
   logic [3:0] load_user;
   logic [2:0] load_antenna;
@@ -159,7 +164,7 @@ module jd_sysmat_unit
   logic [1:0] load_bank;
 
   assign load_bank = load_user[1:0];
-  assign load_issue = loader_active && (load_count != (mode_corr ? 6'd16 : 6'd32))
+  assign load_issue = loader_active && (load_count != load_end)
                     && (mode_corr ? !bank_busy[load_bank] : !shift_now);
   assign zero_issue = loader_active && mode_corr && (zero_count != 5'd16);
   assign loader_done = !loader_active;
@@ -170,12 +175,16 @@ module jd_sysmat_unit
       load_user <= '0;
       load_antenna <= '0;
       load_count <= '0;
+      load_end <= '0;
+      load_ring <= 1'b0;
       zero_count <= '0;
     end else if (loader_start) begin
       loader_active <= 1'b1;
       load_user <= loader_user;
       load_antenna <= loader_antenna;
-      load_count <= '0;
+      load_count <= loader_from;
+      load_end <= loader_to;
+      load_ring <= loader_ring;
       zero_count <= '0;
     end else if (loader_active) begin
       if (load_issue) begin
@@ -184,22 +193,27 @@ module jd_sysmat_unit
       if (zero_issue) begin
         zero_count <= zero_count + 5'd1;
       end
-      if ((load_count + 6'(load_issue) == (mode_corr ? 6'd16 : 6'd32))
+      if ((load_count + 6'(load_issue) == load_end)
           && (!mode_corr || zero_count + 5'(zero_issue) == 5'd16)) begin
         loader_active <= 1'b0;
       end
     end
   end
 
-  // readout of the accumulators, one round at a time
+  // readout of the accumulators: one round read every 2 * PAIRS cycles, its words written while
+  // the lanes hold it
+  localparam logic [3:0] ROUND_SLOTS = 4'(2 * PAIRS);
+
   logic       readout_start;
   logic       readout_active;
   logic [2:0] readout_round;
   logic [4:0] readout_base;
   logic [3:0] readout_slot;
+  logic [4:0] write_start;
+  logic       write_active;
+  logic [4:0] write_base;
+  logic [3:0] write_slot;
   logic       readout_done;
-
-  localparam logic [3:0] READOUT_SLOTS = 4'(2 * PAIRS + 5);
 
   // phase control
   logic [2:0] next_antenna;
@@ -252,9 +266,11 @@ module jd_sysmat_unit
         end
 
         S_FILL: begin
-          fill_req <= 1'b1;
-          fill_first <= (symbol_pair == 4'd0);
-          state <= S_FILL_WAIT;
+          if (loader_done) begin
+            fill_req <= 1'b1;
+            fill_first <= (symbol_pair == 4'd0);
+            state <= S_FILL_WAIT;
+          end
         end
 
         S_FILL_WAIT: begin
@@ -367,19 +383,25 @@ module jd_sysmat_unit
   assign corr_start = (state == S_IDLE) && corr_go;
   assign readout_start = (state == S_DRAIN) && (settle == 4'd0);
 
-  // The loader starts for the first step of a phase or a symbol pair, and at every swap into the
-  // despreading window for the step after it.
+  // The loader starts for the first step of a phase, and at every swap into the despreading window
+  // for the step after it. In the matched filter the last antenna's swap also starts the first 15
+  // words of the next symbol pair, which the next fill leaves in place.
   always_comb begin
     loader_start = 1'b0;
     loader_user = corr_user;
     loader_antenna = next_antenna;
+    loader_from = '0;
+    loader_to = mode_corr ? 6'd16 : 6'd32;
+    loader_ring = symbol_pair[0];
     if (corr_start) begin
       loader_start = 1'b1;
       loader_user = '0;
       loader_antenna = '0;
+      loader_to = 6'd16;
     end else if (state == S_FILL_WAIT && fill_done) begin
       loader_start = 1'b1;
       loader_antenna = '0;
+      loader_from = (symbol_pair == 4'd0) ? 6'd0 : 6'd15;
     end else if (state == S_SWAP) begin
       if (antenna != 3'd7) begin
         loader_start = 1'b1;
@@ -387,6 +409,11 @@ module jd_sysmat_unit
         loader_start = 1'b1;
         loader_user = corr_user + 4'd1;
         loader_antenna = '0;
+      end else if (!mode_corr && symbol_pair != 4'd10) begin
+        loader_start = 1'b1;
+        loader_antenna = '0;
+        loader_to = 6'd15;
+        loader_ring = ~symbol_pair[0];
       end
     end
   end
@@ -423,7 +450,7 @@ module jd_sysmat_unit
         res_req.addr <= {~symbol_pair[0], 1'b0, tau, antenna};
       end else if (load_issue && !mode_corr) begin
         res_req.en <= 1'b1;
-        res_req.addr <= {symbol_pair[0], load_count[4:0], load_antenna};
+        res_req.addr <= {load_ring, load_count[4:0], load_antenna};
       end
     end
   end
@@ -614,7 +641,6 @@ module jd_sysmat_unit
   // accumulator reads and result writes
   logic [LANES-1:0] readout_lanes;
   logic             readout_read;
-  logic [3:0]       write_slot;
   logic [4:0]       write_user;
   logic             write_odd;
   logic             write_valid;
@@ -629,8 +655,8 @@ module jd_sysmat_unit
   end
 
   assign readout_read = readout_active && (readout_slot == 4'd0);
-  assign readout_done = readout_active && (readout_slot == READOUT_SLOTS - 4'd1)
-                      && (readout_base + 5'(PAIRS) >= users);
+  assign readout_done = write_active && (write_slot == ROUND_SLOTS - 4'd1)
+                      && (write_base + 5'(PAIRS) >= users);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -645,12 +671,38 @@ module jd_sysmat_unit
       readout_slot <= '0;
     end else if (readout_active) begin
       readout_slot <= readout_slot + 4'd1;
-      if (readout_slot == READOUT_SLOTS - 4'd1) begin
+      if (readout_slot == ROUND_SLOTS - 4'd1) begin
         readout_slot <= '0;
         readout_round <= readout_round + 3'd1;
         readout_base <= readout_base + 5'(PAIRS);
         if (readout_base + 5'(PAIRS) >= users) begin
           readout_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A round's words leave from the fifth cycle after its read, when res_word holds it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_start <= '0;
+      write_active <= 1'b0;
+      write_base <= '0;
+      write_slot <= '0;
+    end else begin
+      write_start <= {write_start[3:0], readout_start};
+      if (write_start[4]) begin
+        write_active <= 1'b1;
+        write_base <= '0;
+        write_slot <= '0;
+      end else if (write_active) begin
+        write_slot <= write_slot + 4'd1;
+        if (write_slot == ROUND_SLOTS - 4'd1) begin
+          write_slot <= '0;
+          write_base <= write_base + 5'(PAIRS);
+          if (write_base + 5'(PAIRS) >= users) begin
+            write_active <= 1'b0;
+          end
         end
       end
     end
@@ -687,11 +739,9 @@ module jd_sysmat_unit
     end
   end
 
-  // Words leave in lane order from the fifth slot, when res_word holds the round just read.
-  assign write_slot = readout_slot - 4'd5;
-  assign write_user = readout_base + 5'(write_slot[3:1]);
+  assign write_user = write_base + 5'(write_slot[3:1]);
   assign write_odd = write_slot[0];
-  assign write_valid = readout_active && (readout_slot >= 4'd5) && (write_user < users);
+  assign write_valid = write_active && (write_user < users);
   assign write_word = res_word[32*write_slot +: 32];
   assign write_symbol = {symbol_pair, write_odd};
 

@@ -5,7 +5,7 @@
 module tb_back;
   import jd_pkg::*;
 
-  localparam int LANES = 6;
+  parameter int LANES = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
