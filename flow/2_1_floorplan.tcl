@@ -1,0 +1,129 @@
+# Floorplan: outline, macros, channels, fences, pins and taps
+
+source flow/load.tcl
+source flow/checks.tcl
+source flow/netlist.tcl
+
+check_constraints
+
+source flow/scan_swap.tcl
+
+# outline from the cell area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set geometry $flow_dir/floorplan.tcl
+set floorplan_args [list --cell-area $cell_area --tcl $geometry --json $flow_dir/floorplan.json]
+if {$::env(COLUMN_WIDTH) ne ""} {
+  lappend floorplan_args --column-width $::env(COLUMN_WIDTH)
+}
+puts [exec python3 flow/floorplan.py {*}$floorplan_args]
+source $geometry
+
+initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
+make_tracks
+
+# macros
+foreach place $macro_places {
+  lassign $place name master x y orient
+  set inst [find_macro $name $master]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+check_macros $macro_places
+
+# routing channels
+# The channels between macros are hard blockages until the first legal placement,
+# because the global placer treats soft ones only as a density target and left
+# logic deep inside them. Global placement turns them soft for repair buffers.
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  odb::dbBlockage_create $block \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# interface register fences
+proc interface_cells {macro} {
+  set cells {}
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^(csb0|web0|addr0|din0|wmask0|dout0)} $pin]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      lappend cells $inst
+      if {![is_flop $inst] && [llength [input_nets $inst]] == 1} {
+        set upstream [[lindex [input_nets $inst] 0] getFirstOutput]
+        if {$upstream ne "NULL" && [is_flop [$upstream getInst]]} {
+          lappend cells [$upstream getInst]
+        }
+      }
+    } else {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || ![$load isInputSignal]} {
+          continue
+        }
+        lappend cells $inst
+        if {![is_flop $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              foreach next [[$output getNet] getITerms] {
+                if {[$next isInputSignal] && [is_flop [$next getInst]]} {
+                  lappend cells [$next getInst]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+foreach fence $fences {
+  lassign $fence fence_name macro_name box
+  set master [lindex [lsearch -index 0 -inline $macro_places $macro_name] 1]
+  set macro [find_macro $macro_name $master]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $fence_name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $fence_name]
+  set members 0
+  foreach inst [interface_cells $macro] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$fence_name: $members interface cells"
+}
+
+# pins
+foreach region $pin_regions {
+  lassign $region edge low high patterns
+  set_io_pin_constraint -region $edge:$low-$high -pin_names [get_ports $patterns]
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
+  -halo_width_x [lindex $halo 0] -halo_width_y [lindex $halo 1]
+
+write_db $flow_dir/2_1_floorplan.odb

@@ -1,0 +1,72 @@
+# Global placement, spare cells and scan chains
+
+set stage_input $::env(FLOW_DIR)/2_2_pdn.odb
+source flow/load.tcl
+source flow/checks.tcl
+source flow/netlist.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+source $flow_dir/floorplan.tcl
+source flow/spares.tcl
+source flow/scan_stitch.tcl
+global_connect
+
+# pins again, now that the cells have places
+foreach region $pin_regions {
+  lassign $region edge low high patterns
+  set_io_pin_constraint -region $edge:$low-$high -pin_names [get_ports $patterns]
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# The global placer leaves some cells in the channels, halos and fences, most of them buffers and gates
+# in front of the interface registers. Those near a fence join it, and the legalizer
+# sees the channels as hard, so the rest move to the column beside them. From here
+# on the channels are soft, open to repair buffers.
+proc distance_to_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {hypot(max(0.0, max($x0 - $x, $x - $x1)), max(0.0, max($y0 - $y, $y - $y1)))}]
+}
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set outside 1
+  foreach area $placeable {
+    if {[distance_to_box $x $y $area] == 0.0} {
+      set outside 0
+      break
+    }
+  }
+  if {!$outside} {
+    continue
+  }
+  foreach fence $fences {
+    lassign $fence name macro box
+    if {[distance_to_box $x $y $box] <= $::env(FENCE_JOIN_DISTANCE)} {
+      [$block findGroup $name] addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "cells joining a fence: $joined"
+
+detailed_placement
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+  [odb::dbBlockage_create $block {*}$bounds] setSoft
+}
+check_placement -verbose
+
+check_constraints
+check_supplies
+
+write_db $flow_dir/3_1_place_gp.odb
+write_def $flow_dir/3_1_place_gp.def
+write_verilog $flow_dir/3_1_place_gp.v

@@ -1,0 +1,39 @@
+# Placement with timing repair at the slow and fast corners
+
+set stage_input $::env(FLOW_DIR)/3_1_place_gp.odb
+source flow/load.tcl
+source flow/checks.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+check_constraints
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+set reports $flow_dir/reports
+file mkdir $reports
+foreach clock {clk pclk} {
+  report_checks -path_delay max -corner slow -path_group $clock -format full_clock_expanded \
+    > $reports/3_setup_$clock.rpt
+  report_checks -path_delay min -corner fast -path_group $clock -format full_clock_expanded \
+    > $reports/3_hold_$clock.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v

@@ -1,0 +1,71 @@
+# Layout settings by stage
+
+# kit views
+SC_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_DIR  ?= $(BUILD)/kit
+SRAMS    := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export TECH_LEF  := $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF  := $(SC_DIR)/lef/sky130_fd_sc_hd.lef
+export SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
+SRAM_LIBS        := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
+export SLOW_LIBS := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIBS := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export DONT_USE  := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+
+# inputs
+export DESIGN   := joint_detector
+export FLOW_DIR ?= $(BUILD)/flow
+export NETLIST  ?= $(BUILD)/synth/$(DESIGN).synth.v
+export SDC_FILE ?= $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
+
+# routing layers
+# met5 is left to the power grid and to the chip's own routes over the block.
+export MIN_ROUTING_LAYER := met1
+export MAX_ROUTING_LAYER := met4
+export SIGNAL_RC_LAYER   := met2
+export CLOCK_RC_LAYER    := met3
+
+# floorplan
+# An empty COLUMN_WIDTH sizes the centre column from the netlist's cell area.
+export COLUMN_WIDTH         ?=
+export PLACE_SITE           := unithd
+export PIN_LAYER_HORIZONTAL := met3
+export PIN_LAYER_VERTICAL   := met2
+export TAP_CELL             := sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE         := 14
+
+# power grid
+export RAIL_WIDTH       := 0.48
+export CORE_STRAP_WIDTH := 1.6
+export CORE_STRAP_PITCH := 54.28
+export TOP_STRAP_WIDTH  := 3.2
+export TOP_STRAP_PITCH  := 54.4
+
+# global placement
+export PLACE_DENSITY       ?= 0.55
+export PLACE_SEED          ?= 1
+export FENCE_JOIN_DISTANCE := 40
+
+# spare cells
+export SPARE_CELLS         := sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nor2_4 \
+                              sky130_fd_sc_hd__a21oi_4 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__sdfxtp_2
+export SPARE_TIE_CELL      := sky130_fd_sc_hd__conb_1
+export SPARE_REACH         := 140
+export SPARE_SHARE         := 0.031
+export SPARE_PIVOT_PATTERN ?= ^u_rsqrt\.(magnitude|estimate|operand)
+export SPARE_PIVOT_GROUPS  := 3
+export SPARE_PIVOT_REACH   := 45
+export SPARE_IRQ_PATTERN   ?= ^u_regs\.irq_status
+export SPARE_IRQ_GROUPS    := 2
+
+# scan chains
+export SCAN_CHAINS        := 8
+export SCAN_PCLK_CHAIN    := 7
+export SCAN_STRIPE        := 60
+export SYNC_FIRST_PATTERN := (^|\.)(meta)(\$$|\[|$$)
+
+# placement timing repair
+export SETUP_MARGIN := 0.1
+export HOLD_MARGIN  := 0.15

@@ -1,0 +1,56 @@
+# Layout stages: floorplan, power grid, global placement, placement with timing repair
+
+include flow/config.mk
+
+PNR       ?= openroad
+PNR_FLAGS ?= -no_splash -exit -threads 8
+PICTURE   ?= openroad
+
+FLOW_LOGS := $(FLOW_DIR)/logs
+
+# Run one stage script, keep its log, and fail on any constraint that matched nothing.
+define run_stage
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
+	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(FLOW_LOGS)/$(2).log
+endef
+
+.PHONY: floorplan pdn place-global place picture check-floorplan check-floorplan-bad equiv-placed
+
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+pdn: $(FLOW_DIR)/2_2_pdn.odb
+place-global: $(FLOW_DIR)/3_1_place_gp.def
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(KIT_DIR)/.done flow/2_1_floorplan.tcl \
+		flow/floorplan.py flow/scan_swap.tcl flow/load.tcl flow/checks.tcl flow/netlist.tcl flow/config.mk
+	$(call run_stage,flow/2_1_floorplan.tcl,2_1_floorplan)
+
+$(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/2_2_pdn.tcl
+	$(call run_stage,flow/2_2_pdn.tcl,2_2_pdn)
+
+$(FLOW_DIR)/3_1_place_gp.def: $(FLOW_DIR)/2_2_pdn.odb flow/3_1_place_gp.tcl flow/scan_stitch.tcl flow/spares.tcl
+	$(call run_stage,flow/3_1_place_gp.tcl,3_1_place_gp)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def flow/3_place.tcl
+	$(call run_stage,flow/3_place.tcl,3_place)
+	$(MAKE) picture
+
+# The picture comes from the open tool, which cannot read the router's database.
+picture: $(FLOW_DIR)/3_place.odb
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(abspath $(FLOW_DIR))/3_place.png PICTURE_WIDTH=1600 \
+	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture.log
+
+check-floorplan: $(FLOW_DIR)/3_1_place_gp.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_1_place_gp.def --plan $(FLOW_DIR)/floorplan.json \
+		--config flow/config.mk
+
+# The bad case must be refused, so this target passes only when the check fails.
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/bad.def \
+		--plan tests/cases/floorplan_bad/floorplan.json --config flow/config.mk
+
+equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
+	$(MAKE) equiv NETLIST_UNDER_TEST=$(FLOW_DIR)/3_1_place_gp.v
+
+-include flow/route.mk

@@ -1,0 +1,36 @@
+# Views, netlist or database, and constraints for every stage
+
+set design $::env(DESIGN)
+set flow_dir $::env(FLOW_DIR)
+
+if {[info exists stage_input]} {
+  read_db $stage_input
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+  }
+}
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+if {![info exists stage_input]} {
+  read_verilog $::env(NETLIST)
+  link_design $design
+}
+
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE)
+
+set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]

@@ -1,0 +1,188 @@
+# Spare cell groups
+
+set db [ord::get_db]
+set spare_masters {}
+set group_area 0.0
+foreach name [concat $::env(SPARE_CELLS) $::env(SPARE_TIE_CELL)] {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "spare master $name not found"
+  }
+  lappend spare_masters $master
+  set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# flops and the logic area
+set flops {}
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isPhysicalOnly] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[is_flop $inst]} {
+    lassign [center $inst] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+
+proc nearest_flop {x y {ungated_clock ""}} {
+  global flops
+  set best ""
+  set best_distance 1e12
+  foreach flop $flops {
+    lassign $flop inst fx fy
+    if {$ungated_clock ne ""} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne $ungated_clock} {
+        continue
+      }
+    }
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc centroid {pattern} {
+  global block
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lassign [center $inst] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no instance matches $pattern"
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+# Each seed is {x y clock_rule}; clock_rule names a port whose ungated net must clock the spare flop.
+set seeds {}
+
+# Three groups at the pivot index stage and two at the interrupt status register,
+# ahead of the B stepping's pivot floor and sticky flag.
+lassign [centroid $::env(SPARE_PIVOT_PATTERN)] px py
+set step [expr {$::env(SPARE_PIVOT_REACH) / 2.0}]
+for {set i 0} {$i < $::env(SPARE_PIVOT_GROUPS)} {incr i} {
+  lappend seeds [list [expr {$px + ($i - 1) * $step}] [expr {$py + $step / 2}] ""]
+}
+lassign [centroid $::env(SPARE_IRQ_PATTERN)] ix iy
+for {set i 0} {$i < $::env(SPARE_IRQ_GROUPS)} {incr i} {
+  lappend seeds [list [expr {$ix + ($i - 0.5) * 20.0}] [expr {$iy + 10.0}] clk]
+}
+
+# distance from every flop to its nearest group
+set reach $::env(SPARE_REACH)
+set gaps {}
+foreach flop $flops {
+  lassign $flop inst fx fy
+  set gap 1e12
+  foreach seed $seeds {
+    lassign $seed sx sy
+    set gap [expr {min($gap, hypot($fx - $sx, $fy - $sy))}]
+  }
+  lappend gaps $gap
+}
+
+proc add_seed {x y} {
+  global seeds flops gaps
+  lappend seeds [list $x $y ""]
+  set updated {}
+  foreach flop $flops gap $gaps {
+    lassign $flop inst fx fy
+    lappend updated [expr {min($gap, hypot($fx - $x, $fy - $y))}]
+  }
+  set gaps $updated
+}
+
+# Cover every flop, then add groups at the flops furthest from one until the share is met.
+for {set index 0} {$index < [llength $flops]} {incr index} {
+  if {[lindex $gaps $index] > $reach} {
+    set flop [lindex $flops $index]
+    add_seed [lindex $flop 1] [lindex $flop 2]
+  }
+}
+while {[llength $seeds] * $group_area < $::env(SPARE_SHARE) * $logic_area} {
+  set worst_index 0
+  set worst_gap -1
+  set index 0
+  foreach gap $gaps {
+    if {$gap > $worst_gap} {
+      set worst_gap $gap
+      set worst_index $index
+    }
+    incr index
+  }
+  set flop [lindex $flops $worst_index]
+  add_seed [lindex $flop 1] [lindex $flop 2]
+}
+
+# cells
+set scan_enable [[$block findBTerm scan_en] getNet]
+# A group that serves the registers in a fence joins the fence, or the legalizer
+# would push it out into the channel.
+proc fence_group {x y} {
+  global fences block
+  foreach fence $fences {
+    lassign $fence name macro box
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return [$block findGroup $name]
+    }
+  }
+  return ""
+}
+
+set number 0
+foreach seed $seeds {
+  lassign $seed x y clock_rule
+  set prefix spare_$number
+  set group [fence_group $x $y]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set offset 0
+  foreach master $spare_masters {
+    set inst [odb::dbInst_create $block $master ${prefix}_[regsub {^sky130_fd_sc_hd__} [$master getName] {}]]
+    $inst setLocation [expr {round($x * $dbu) + $offset}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [$master getWidth]}]
+    if {$group ne ""} {
+      $group addInst $inst
+    }
+    if {[$master getName] eq $::env(SPARE_TIE_CELL)} {
+      [$inst findITerm LO] connect $tie_net
+      $inst setDoNotTouch 1
+      continue
+    }
+    if {[is_flop $inst]} {
+      set neighbour [nearest_flop $x $y $clock_rule]
+      [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm SCD] connect $tie_net
+      [$inst findITerm SCE] connect $scan_enable
+      [$inst findITerm Q] connect [odb::dbNet_create $block ${prefix}_q]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  incr number
+}
+
+set spare_area [expr {$number * $group_area}]
+puts [format "spares: %d groups, %.0f um2, %.2f%% of %.0f um2 of logic" \
+  $number $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
