@@ -13,11 +13,13 @@ CELL_FILES := $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 LANE_FILES := $(RTL)/jd_clock_gate.sv $(RTL)/jd_cmul.sv $(RTL)/jd_combiner.sv $(RTL)/jd_lane.sv \
               $(RTL)/jd_lane_array.sv $(RTL)/jd_rsqrt.sv
 COV_FILES := $(LANE_FILES) $(RTL)/jd_cov_unit.sv tb_cov.sv
+WHITEN_FILES := $(RTL)/jd_clock_gate.sv $(RTL)/jd_cmul.sv $(RTL)/jd_combiner.sv $(RTL)/jd_lane.sv \
+                $(RTL)/jd_lane_array.sv $(RTL)/jd_whiten_unit.sv tb_whiten.sv
 MODEL_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 
-.PHONY: all rsqrt cov broken
+.PHONY: all rsqrt cov whiten broken
 
-all: rsqrt cov broken
+all: rsqrt cov whiten broken
 
 # expected values from the reference model
 $(BUILD)/rsqrt.hex: vectors.py $(ROOT)/model/jd_model.py
@@ -27,6 +29,7 @@ $(BUILD)/rsqrt.hex: vectors.py $(ROOT)/model/jd_model.py
 $(BUILD)/images.done: $(ROOT)/model/jd_model.py $(ROOT)/model/case_io.py $(ROOT)/model/gen_cases.py
 	mkdir -p $(BUILD)
 	$(MODEL_ENV) python3 $(ROOT)/model/gen_cases.py --cases $(BUILD)/cases --images $(BUILD)/images $(CASES)
+	$(MODEL_ENV) python3 vectors.py $(BUILD) --cases $(addprefix $(BUILD)/cases/,$(CASES))
 	touch $@
 
 # reciprocal square root, every pivot
@@ -48,9 +51,20 @@ cov: $(foreach l,$(LANE_COUNTS),$(BUILD)/cov$(l)/Vtb_cov) $(BUILD)/images.done
 	        | grep -E 'PASS|FAIL|cycles|\]' | sed "s/^/$$name: /" ; done; done | tee $(BUILD)/cov.log
 	! grep -q FAIL $(BUILD)/cov.log
 
-# Each test must fail on a wrong expectation: one flipped bit in the reciprocal
-# vectors and in the u_cov image.
-broken: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/cov6/Vtb_cov $(BUILD)/rsqrt.hex $(BUILD)/images.done
+# whitening unit at every accepted lane count
+$(BUILD)/whiten%/Vtb_whiten: $(WHITEN_FILES)
+	verilator $(VERILATOR_FLAGS) -GLANES=$* --top-module tb_whiten -Mdir $(BUILD)/whiten$* $(CELL_FILES) $(WHITEN_FILES)
+
+whiten: $(foreach l,$(LANE_COUNTS),$(BUILD)/whiten$(l)/Vtb_whiten) $(BUILD)/images.done
+	rm -f $(BUILD)/whiten.log
+	for lanes in $(LANE_COUNTS); do for name in $(CASES); do \
+	    $(BUILD)/whiten$$lanes/Vtb_whiten +case=$(BUILD)/cases/$$name +images=$(BUILD)/images/$$name \
+	        | grep -E 'PASS|FAIL|cycles|expected' | sed "s/^/$$name: /" ; done; done | tee $(BUILD)/whiten.log
+	! grep -q FAIL $(BUILD)/whiten.log
+
+# Each test must fail on a wrong expectation: one changed digit in the reciprocal
+# vectors, in the u_cov image and in the data ring.
+broken: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/cov6/Vtb_cov $(BUILD)/whiten6/Vtb_whiten $(BUILD)/rsqrt.hex $(BUILD)/images.done
 	rm -rf $(BUILD)/broken
 	mkdir -p $(BUILD)/broken
 	sed '2000s/.$$/7/' $(BUILD)/rsqrt.hex > $(BUILD)/broken/rsqrt.hex
@@ -60,4 +74,8 @@ broken: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/cov6/Vtb_cov $(BUILD)/rsqrt.hex $(BUIL
 	sed -i '20s/^\(@... .......\)./\19/' $(BUILD)/broken/k1/2_covariance.u_cov.hex
 	! cmp -s $(BUILD)/images/k1/2_covariance.u_cov.hex $(BUILD)/broken/k1/2_covariance.u_cov.hex
 	$(BUILD)/cov6/Vtb_cov +case=$(BUILD)/cases/k1 +images=$(BUILD)/broken/k1 | grep -q FAIL
-	@echo "both tests rejected a wrong expectation, as they must"
+	cp -r $(BUILD)/cases/k1 $(BUILD)/broken/k1_case
+	sed -i '3000s/^./9/' $(BUILD)/broken/k1_case/ring.hex
+	! cmp -s $(BUILD)/cases/k1/ring.hex $(BUILD)/broken/k1_case/ring.hex
+	$(BUILD)/whiten6/Vtb_whiten +case=$(BUILD)/broken/k1_case +images=$(BUILD)/images/k1 | grep -q FAIL
+	@echo "every test rejected a wrong expectation, as it must"
