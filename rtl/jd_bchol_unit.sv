@@ -32,6 +32,8 @@ module jd_bchol_unit
   input  logic [31:0]         cov_rdata,
   output ram_req_t            mf_req,
   input  logic [31:0]         mf_rdata,
+  output ram_req_t            res_req,
+  input  logic [31:0]         res_rdata,
 
   // lane op and read bundles
   output logic [LANES-1:0]    op_valid,
@@ -66,9 +68,10 @@ module jd_bchol_unit
   localparam int LINE_READ = 9;
   localparam int LINE_WRITE = 14;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SRC_CORR,
     SRC_FACT,
+    SRC_RES,
     SRC_HALF,
     SRC_COLUMN
   } source_t;
@@ -86,6 +89,9 @@ module jd_bchol_unit
     logic [4:0] shift;
     source_t    source_a;
     source_t    source_b;
+    logic       second;
+    logic [2:0] second_lane;
+    logic [2:0] second_entry;
   } issue_t;
 
   typedef struct packed {
@@ -105,6 +111,21 @@ module jd_bchol_unit
   // triangular offsets i (i - 1) / 2
   function automatic logic [6:0] triangle(input logic [3:0] i);
     triangle = 7'((32'(i) * (32'(i) - 1)) / 2);
+  endfunction
+
+  // address of factor word (i, m), i > m, of the 2K x 2K factor: L0, B1 or L1
+  function automatic logic [8:0] factor_word(input logic [4:0] i, input logic [4:0] m, input logic [4:0] k);
+    logic [3:0] row_part;
+    logic [3:0] column_part;
+    row_part = (i < k) ? i[3:0] : 4'(i - k);
+    column_part = (m < k) ? m[3:0] : 4'(m - k);
+    if (i < k) begin
+      factor_word = 9'd256 + 9'(triangle(row_part)) + 9'(column_part);
+    end else if (m < k) begin
+      factor_word = {1'b0, row_part, column_part};
+    end else begin
+      factor_word = 9'd384 + 9'(triangle(row_part)) + 9'(column_part);
+    end
   endfunction
 
   typedef enum logic [3:0] {
@@ -159,6 +180,7 @@ module jd_bchol_unit
   ram_req_t   fact_next;
   ram_req_t   mf_next;
   ram_req_t   cov_next;
+  ram_req_t   res_next;
   logic       request_now;
   logic       scale_issue;
   logic       advance;
@@ -168,16 +190,18 @@ module jd_bchol_unit
   logic       column_low;
   logic [3:0] row_rel;
   logic [3:0] column_rel;
-  logic [3:0] sweep_rel;
   logic [8:0] corr_address;
   logic [8:0] sweep_address;
+  logic [8:0] second_address;
   logic [8:0] factor_address;
 
   assign row_low = (row < users);
   assign column_low = (column < users);
   assign row_rel = row_low ? row[3:0] : 4'(row - users);
   assign column_rel = column_low ? column[3:0] : 4'(column - users);
-  assign sweep_rel = (sweep < users) ? sweep[3:0] : 4'(sweep - users);
+  assign sweep_address = factor_word(row, sweep, users);
+  assign second_address = factor_word(row + 5'd1, sweep, users);
+  assign factor_address = factor_word(row, column, users);
 
   always_comb begin
     if (row_low) begin
@@ -186,15 +210,6 @@ module jd_bchol_unit
       corr_address = {1'b1, row_rel, column_rel};
     end else begin
       corr_address = {1'b0, row_rel, column_rel};
-    end
-    if (row_low) begin
-      sweep_address = 9'd256 + 9'(triangle(row_rel)) + 9'(sweep_rel);
-      factor_address = 9'd256 + 9'(triangle(row_rel)) + 9'(column_rel);
-    end else begin
-      sweep_address = (sweep < users) ? {1'b0, row_rel, sweep_rel}
-                                      : 9'd384 + 9'(triangle(row_rel)) + 9'(sweep_rel);
-      factor_address = column_low ? {1'b0, row_rel, column_rel}
-                                  : 9'd384 + 9'(triangle(row_rel)) + 9'(column_rel);
     end
   end
 
@@ -261,6 +276,7 @@ module jd_bchol_unit
     fact_next = '0;
     mf_next = '0;
     cov_next = '0;
+    res_next = '0;
     readout_next = '0;
     request_now = 1'b0;
     advance = 1'b0;
@@ -280,17 +296,24 @@ module jd_bchol_unit
         corr_next.addr = corr_address;
       end
 
+      // Two rows a cycle, the second read from the copy in u_res, once the last column's
+      // words have been written.
       S_SWEEP: begin
-        advance = 1'b1;
-        issue.valid = 1'b1;
+        advance = !line_busy;
+        issue.valid = advance;
         issue.lane = row_lane;
         issue.entry = row_entry;
         issue.diag = (row == column);
         issue.negate = 1'b1;
         issue.source_a = SRC_FACT;
         issue.source_b = (row == column) ? SRC_FACT : SRC_COLUMN;
-        fact_next.en = 1'b1;
+        issue.second = advance && !row_last;
+        issue.second_lane = row_lane_next;
+        issue.second_entry = row_entry_next;
+        fact_next.en = advance;
         fact_next.addr = sweep_address;
+        res_next.en = issue.second;
+        res_next.addr = second_address;
       end
 
       S_PIVOT: begin
@@ -316,6 +339,7 @@ module jd_bchol_unit
       S_DRAIN: begin
         advance = !line_busy && !recip_pending;
       end
+
 
       S_ROW: begin
         advance = !write_stall;
@@ -421,9 +445,24 @@ module jd_bchol_unit
     end
   end
 
+  logic [2:0] row_lane_skip;
+  logic [2:0] row_entry_skip;
+
+  always_comb begin
+    if (32'(row_lane_next) == LANES - 1) begin
+      row_lane_skip = '0;
+      row_entry_skip = row_entry_next + 3'd1;
+    end else begin
+      row_lane_skip = row_lane_next + 3'd1;
+      row_entry_skip = row_entry_next;
+    end
+  end
+
   logic row_last;
+  logic sweep_row_last;
 
   assign row_last = (6'(row) == size - 6'd1);
+  assign sweep_row_last = (6'(row) + 6'd2 >= size);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -487,13 +526,15 @@ module jd_bchol_unit
         end
 
         S_SWEEP: begin
-          row <= row_last ? column : row + 5'd1;
-          row_lane <= row_last ? column_lane : row_lane_next;
-          row_entry <= row_last ? column_entry : row_entry_next;
-          if (row_last) begin
-            sweep <= sweep + 5'd1;
-            if (sweep + 5'd1 == column) begin
-              state <= S_PIVOT;
+          if (advance) begin
+            row <= sweep_row_last ? column : row + 5'd2;
+            row_lane <= sweep_row_last ? column_lane : row_lane_skip;
+            row_entry <= sweep_row_last ? column_entry : row_entry_skip;
+            if (sweep_row_last) begin
+              sweep <= sweep + 5'd1;
+              if (sweep + 5'd1 == column) begin
+                state <= S_PIVOT;
+              end
             end
           end
         end
@@ -507,29 +548,27 @@ module jd_bchol_unit
           end
         end
 
+        // The next column's preloads follow the scaling ops at once. Each lands after its row's
+        // readout, which the line issues ten cycles after the row's scaling op.
         S_SCALE: begin
           row <= row + 5'd1;
           row_lane <= row_lane_next;
           row_entry <= row_entry_next;
           if (row_last) begin
-            state <= S_DRAIN;
+            state <= S_PRELOAD;
+            column <= column + 5'd1;
+            column_lane <= column_lane_next;
+            column_entry <= column_entry_next;
+            row <= column + 5'd1;
+            row_lane <= column_lane_next;
+            row_entry <= column_entry_next;
           end
         end
 
         S_DRAIN: begin
           if (advance) begin
-            if (6'(column) == size - 6'd1) begin
-              state <= S_IDLE;
-              bfact_done <= 1'b1;
-            end else begin
-              state <= S_PRELOAD;
-              column <= column + 5'd1;
-              column_lane <= column_lane_next;
-              column_entry <= column_entry_next;
-              row <= column + 5'd1;
-              row_lane <= column_lane_next;
-              row_entry <= column_entry_next;
-            end
+            state <= S_IDLE;
+            bfact_done <= 1'b1;
           end
         end
 
@@ -662,16 +701,22 @@ module jd_bchol_unit
       fact_req <= '0;
       mf_req <= '0;
       cov_req <= '0;
+      res_req <= '0;
     end else begin
       corr_req <= corr_next;
       fact_req <= fact_next;
       mf_req <= mf_next;
       cov_req <= cov_next;
+      res_req <= res_next;
       if (write_tap.valid && write_tap.write) begin
         fact_req.en <= 1'b1;
         fact_req.we <= 1'b1;
         fact_req.addr <= write_tap.address;
         fact_req.wdata <= res_word[32*write_tap.lane +: 32];
+        res_req.en <= 1'b1;
+        res_req.we <= 1'b1;
+        res_req.addr <= write_tap.address;
+        res_req.wdata <= res_word[32*write_tap.lane +: 32];
       end
       if (recip_pending && recip_valid) begin
         cov_req.en <= 1'b1;
@@ -793,6 +838,7 @@ module jd_bchol_unit
     case (source)
       SRC_CORR: source_word = corr_rdata;
       SRC_FACT: source_word = fact_rdata;
+      SRC_RES:  source_word = res_rdata;
       SRC_HALF: source_word = half ? corr_rdata : mf_rdata;
       default:  source_word = column_value;
     endcase
@@ -808,6 +854,9 @@ module jd_bchol_unit
       present_lanes[present.lane] = 1'b1;
       if (present.dual) begin
         present_lanes[present.lane + 3'd1] = 1'b1;
+      end
+      if (present.second) begin
+        present_lanes[present.second_lane] = 1'b1;
       end
     end
     if (present_scale.valid) begin
@@ -851,6 +900,11 @@ module jd_bchol_unit
         op_shift[5*l +: 5] <= present.shift;
         op_a[32*l +: 32] <= source_word(present.source_a, 1'(l - 32'(present.lane)), column_word);
         op_b[32*l +: 32] <= source_word(present.source_b, 1'(l - 32'(present.lane)), column_word);
+      end
+      if (present.valid && present.second && l == int'(present.second_lane)) begin
+        op_diag[l] <= 1'b0;
+        op_entry[3*l +: 3] <= present.second_entry;
+        op_a[32*l +: 32] <= res_rdata;
       end
       if (scale_lanes[l]) begin
         op_clear[l] <= 1'b1;

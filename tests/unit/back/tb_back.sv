@@ -72,6 +72,7 @@ module tb_back;
   ram_req_t bc_fact;
   ram_req_t bc_cov;
   ram_req_t bc_mf;
+  ram_req_t bc_res;
   ram_req_t fill_res;
 
   logic fill_req;
@@ -113,7 +114,7 @@ module tb_back;
   logic [11:0] recip_r;
   logic [2:0]  recip_t;
 
-  assign merged[M_RES] = sm_res | fill_res;
+  assign merged[M_RES] = sm_res | fill_res | bc_res;
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign merged[M_CHAN+b] = sm_chan[b];
   end
@@ -145,6 +146,7 @@ module tb_back;
     .fact_req(bc_fact), .fact_rdata(rdata[M_FACT]),
     .cov_req(bc_cov), .cov_rdata(rdata[M_COV]),
     .mf_req(bc_mf), .mf_rdata,
+    .res_req(bc_res), .res_rdata(rdata[M_RES]),
     .op_valid(bc_op_valid), .op_clear(bc_op_clear), .op_negate(bc_op_negate), .op_load(bc_op_load),
     .op_diag(bc_op_diag), .op_scale(bc_op_scale), .op_recip(bc_op_recip), .op_conj_a(bc_op_conj_a),
     .op_conj_b(bc_op_conj_b), .op_entry(bc_op_entry), .op_shift(bc_op_shift), .op_a(bc_op_a),
