@@ -17,9 +17,9 @@ WHITEN_FILES := $(RTL)/jd_clock_gate.sv $(RTL)/jd_cmul.sv $(RTL)/jd_combiner.sv 
                 $(RTL)/jd_lane_array.sv $(RTL)/jd_whiten_unit.sv tb_whiten.sv
 MODEL_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 
-.PHONY: all rsqrt cov whiten broken
+.PHONY: all rsqrt cov whiten floor broken
 
-all: rsqrt cov whiten broken
+all: rsqrt cov whiten floor broken
 
 # expected values from the reference model
 $(BUILD)/rsqrt.hex: vectors.py $(ROOT)/model/jd_model.py
@@ -61,6 +61,22 @@ whiten: $(foreach l,$(LANE_COUNTS),$(BUILD)/whiten$(l)/Vtb_whiten) $(BUILD)/imag
 	    $(BUILD)/whiten$$lanes/Vtb_whiten +case=$(BUILD)/cases/$$name +images=$(BUILD)/images/$$name \
 	        | grep -E 'PASS|FAIL|cycles|expected' | sed "s/^/$$name: /" ; done; done | tee $(BUILD)/whiten.log
 	! grep -q FAIL $(BUILD)/whiten.log
+
+# B stepping: the reciprocal square root with the patches of eco/ applied to a copy
+$(BUILD)/eco/rtl/jd_rsqrt.sv: $(RTL)/jd_rsqrt.sv $(ROOT)/eco/01_pivot_floor.patch
+	rm -rf $(BUILD)/eco/rtl
+	mkdir -p $(BUILD)/eco/rtl
+	cp $(RTL)/jd_rsqrt.sv $(BUILD)/eco/rtl/
+	patch -p1 -d $(BUILD)/eco < $(ROOT)/eco/01_pivot_floor.patch
+
+$(BUILD)/floor/Vtb_rsqrt_floor: $(RTL)/jd_clock_gate.sv $(BUILD)/eco/rtl/jd_rsqrt.sv tb_rsqrt_floor.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_rsqrt_floor -Mdir $(BUILD)/floor $(CELL_FILES) $^
+
+floor: $(BUILD)/floor/Vtb_rsqrt_floor $(BUILD)/rsqrt.hex
+	$< +vectors=$(BUILD)/rsqrt_floor.hex | grep -E 'PASS|FAIL|mismatch|floor event' | tee $(BUILD)/floor.log
+	grep -q PASS $(BUILD)/floor.log
+	$< +vectors=$(BUILD)/rsqrt.hex | grep -q FAIL
+	@echo "the floored unit differs from the base on the unfloored vectors, as it must"
 
 # Each test must fail on a wrong expectation: one changed digit in the reciprocal
 # vectors, in the u_cov image and in the data ring.
