@@ -9,10 +9,12 @@ PICTURE   ?= openroad
 FLOW_LOGS := $(FLOW_DIR)/logs
 
 # Run one stage script, keep its log, and fail on any constraint that matched nothing.
+# A failed check removes the stage's database, so the next run repeats the stage.
 define run_stage
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
-	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(FLOW_LOGS)/$(2).log
+	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(FLOW_LOGS)/$(2).log \
+		|| { rm -f $@; exit 1; }
 endef
 
 .PHONY: floorplan pdn place-global place picture check-floorplan check-floorplan-bad equiv-placed
