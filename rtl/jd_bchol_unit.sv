@@ -145,6 +145,7 @@ module jd_bchol_unit
     R_BLOCK,
     R_LOWER,
     R_WRITE,
+    R_CARRY,
     R_LOWER_LAST
   } slot_t;
 
@@ -216,6 +217,10 @@ module jd_bchol_unit
   // substitution helpers
   logic [3:0] previous;
   logic       has_block;
+  logic [3:0] block_first;
+  logic [3:0] block_last;
+  logic [3:0] block_next;
+  logic       carry;
   logic       has_previous;
   logic       has_lower;
   logic [3:0] lower_first;
@@ -232,6 +237,9 @@ module jd_bchol_unit
   assign lower_last = backward ? user + 4'd2 : user - 4'd2;
   assign has_lower = backward ? (5'(user) + 5'd2 <= 5'(user_last)) : (user >= 4'd2);
   assign block_symbol = backward ? symbol + 5'd1 : symbol - 5'd1;
+  assign block_first = backward ? user_last : 4'd0;
+  assign block_last = backward ? 4'd0 : user_last;
+  assign block_next = backward ? term - 4'd1 : term + 4'd1;
   assign lower_base = (symbol == 5'd0) ? 9'd256 : 9'd384;
   assign user_lane = pair_lane(user);
   assign user_entry = 3'(32'(user) / PAIRS);
@@ -239,6 +247,7 @@ module jd_bchol_unit
   // scaling of a finished substitution row, beside the next row
   logic       scale_pending;
   logic [3:0] scale_user;
+  logic       scale_first_row;
   logic [3:0] scale_wait;
   logic       result_pending;
   logic [3:0] result_user;
@@ -267,8 +276,13 @@ module jd_bchol_unit
   // decision stage
   logic row_end;
   logic write_stall;
+  logic lane_conflict;
 
-  assign write_stall = (slot == R_WRITE) && !result_ready;
+  assign write_stall = (slot == R_WRITE || slot == R_CARRY) && !result_ready;
+
+  // The scaling op of the last row of a block row can meet the first row of the next on the
+  // same lanes, and then goes first.
+  assign lane_conflict = scale_issue && (slot != R_WRITE) && (slot != R_CARRY) && (user_lane == scale_lane);
 
   always_comb begin
     issue = '0;
@@ -342,7 +356,7 @@ module jd_bchol_unit
 
 
       S_ROW: begin
-        advance = !write_stall;
+        advance = !write_stall && !lane_conflict;
         issue.lane = user_lane;
         issue.dual = 1'b1;
         issue.entry = user_entry;
@@ -366,7 +380,7 @@ module jd_bchol_unit
             fact_next.addr = backward ? {1'b0, term, user} : {1'b0, user, term};
             mf_next.en = 1'b1;
             mf_next.addr = {block_symbol, term};
-            row_end = (term == user_last) && !has_previous;
+            row_end = (term == block_last) && !has_previous;
           end
           R_LOWER, R_LOWER_LAST: begin
             issue.valid = 1'b1;
@@ -377,18 +391,32 @@ module jd_bchol_unit
             mf_next.addr = {symbol, term};
             row_end = (slot == R_LOWER_LAST);
           end
+          // The last result of the block row before is written just before the one product
+          // that reads it.
+          R_CARRY: begin
+            mf_next.en = 1'b1;
+            mf_next.we = 1'b1;
+            mf_next.addr = {block_symbol, result_user};
+            mf_next.wdata = res_word[32*int'(pair_lane(result_user)) +: 32];
+            corr_next.wdata = res_word[32*(int'(pair_lane(result_user)) + 1) +: 32];
+          end
           default: begin
-            mf_next.en = result_ready;
-            mf_next.we = result_ready;
+            mf_next.en = 1'b1;
+            mf_next.we = 1'b1;
             mf_next.addr = {symbol, previous};
             mf_next.wdata = res_word[32*int'(pair_lane(previous)) +: 32];
+            corr_next.wdata = res_word[32*(int'(pair_lane(previous)) + 1) +: 32];
           end
         endcase
         corr_next.en = mf_next.en;
         corr_next.we = mf_next.we;
         corr_next.addr = mf_next.addr;
-        if (slot == R_WRITE) begin
-          corr_next.wdata = res_word[32*(int'(pair_lane(previous)) + 1) +: 32];
+        if (!advance) begin
+          issue.valid = 1'b0;
+          fact_next = '0;
+          mf_next = '0;
+          corr_next = '0;
+          row_end = 1'b0;
         end
       end
 
@@ -409,7 +437,7 @@ module jd_bchol_unit
     // The substitution's result read is started by the scaling op and feeds the write slot.
     if (scale_issue) begin
       cov_next.en = 1'b1;
-      cov_next.addr = {1'b0, 3'b110, symbol != 5'd0, scale_user};
+      cov_next.addr = {1'b0, 3'b110, !scale_first_row, scale_user};
       readout_next.valid = 1'b1;
       readout_next.lane = scale_lane;
       readout_next.dual = 1'b1;
@@ -484,6 +512,7 @@ module jd_bchol_unit
       user <= '0;
       term <= '0;
       slot <= R_PRELOAD;
+      carry <= 1'b0;
       bfact_done <= 1'b0;
       subst_done <= 1'b0;
     end else begin
@@ -505,6 +534,7 @@ module jd_bchol_unit
           symbol <= '0;
           user <= '0;
           slot <= R_PRELOAD;
+          carry <= 1'b0;
           if (bfact_go) begin
             state <= S_PRELOAD;
             factor_mode <= 1'b1;
@@ -577,15 +607,25 @@ module jd_bchol_unit
           if (advance) begin
             case (slot)
               R_PRELOAD: begin
-                term <= has_block ? 4'd0 : lower_first;
-                slot <= has_block ? R_BLOCK : has_lower ? R_LOWER : R_WRITE;
-              end
-              R_BLOCK: begin
-                term <= term + 4'd1;
-                if (term == user_last) begin
-                  term <= lower_first;
+                term <= has_block ? block_first : lower_first;
+                if (has_block) begin
+                  slot <= (carry && block_first == block_last) ? R_CARRY : R_BLOCK;
+                end else begin
                   slot <= has_lower ? R_LOWER : R_WRITE;
                 end
+              end
+              R_BLOCK: begin
+                term <= block_next;
+                if (term == block_last) begin
+                  term <= lower_first;
+                  slot <= has_lower ? R_LOWER : R_WRITE;
+                end else if (carry && block_next == block_last) begin
+                  slot <= R_CARRY;
+                end
+              end
+              R_CARRY: begin
+                slot <= R_BLOCK;
+                carry <= 1'b0;
               end
               R_LOWER: begin
                 term <= backward ? term - 4'd1 : term + 4'd1;
@@ -603,15 +643,20 @@ module jd_bchol_unit
             endcase
             if (row_end) begin
               slot <= R_PRELOAD;
-              if (user == (backward ? 4'd0 : user_last)) begin
+              if (user != (backward ? 4'd0 : user_last)) begin
+                user <= backward ? user - 4'd1 : user + 4'd1;
+              end else if (symbol == (backward ? 5'd0 : 5'd21) || user_last == 4'd0) begin
                 state <= S_FINAL_WRITE;
               end else begin
-                user <= backward ? user - 4'd1 : user + 4'd1;
+                symbol <= backward ? symbol - 5'd1 : symbol + 5'd1;
+                user <= backward ? user_last : 4'd0;
+                carry <= 1'b1;
               end
             end
           end
         end
 
+        // A single user writes its result here before the next preload of its entry.
         S_FINAL_WRITE: begin
           if (advance) begin
             state <= S_ROW;
@@ -621,14 +666,11 @@ module jd_bchol_unit
                 state <= S_FINISH;
               end else begin
                 symbol <= symbol - 5'd1;
-                user <= user_last;
               end
             end else if (symbol == 5'd21) begin
               backward <= 1'b1;
-              user <= user_last;
             end else begin
               symbol <= symbol + 5'd1;
-              user <= '0;
             end
           end
         end
@@ -662,6 +704,7 @@ module jd_bchol_unit
     if (!rst_n) begin
       scale_pending <= 1'b0;
       scale_user <= '0;
+      scale_first_row <= 1'b0;
       scale_wait <= '0;
       result_pending <= 1'b0;
       result_user <= '0;
@@ -682,9 +725,10 @@ module jd_bchol_unit
       if (state == S_ROW && advance && row_end) begin
         scale_pending <= 1'b1;
         scale_user <= user;
+        scale_first_row <= (symbol == 5'd0);
         scale_wait <= 4'd5;
       end
-      if ((state == S_ROW && slot == R_WRITE && advance) || (state == S_FINAL_WRITE && advance)) begin
+      if ((state == S_ROW && (slot == R_WRITE || slot == R_CARRY) && advance) || (state == S_FINAL_WRITE && advance)) begin
         result_pending <= 1'b0;
       end
     end
