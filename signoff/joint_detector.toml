@@ -45,6 +45,15 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# Scan ports carry 30% of their clock's period in both modes
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 30.0]
+
 # Memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
