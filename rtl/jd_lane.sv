@@ -173,9 +173,8 @@ module jd_lane #(
     .sum_im  (comb_im)
   );
 
-  // stage 1: word operands, own entry for scaling
-  logic [11:0] s1_a_re;
-  logic [11:0] s1_a_im;
+  // stage 1: second operand, own entry for scaling
+  // The first op word stays raw until stage 3, because a preload needs all of it.
   logic [11:0] s1_b_re;
   logic [11:0] s1_b_im;
   logic [31:0] s1_own_re;
@@ -187,8 +186,6 @@ module jd_lane #(
   logic [4:0]  s1_shift;
 
   always_ff @(posedge lane_clk) begin
-    s1_a_re <= word_operand(s0_a[31:16]);
-    s1_a_im <= word_operand(s0_a[15:0]);
     s1_b_re <= word_operand(s0_b[31:16]);
     s1_b_im <= word_operand(s0_b[15:0]);
     if (s0_scale) begin
@@ -208,8 +205,6 @@ module jd_lane #(
   logic [2:0]  scale_t;
   logic [11:0] s2_own_re;
   logic [11:0] s2_own_im;
-  logic [11:0] s2_a_re;
-  logic [11:0] s2_a_im;
   logic [11:0] s2_b_re;
   logic [11:0] s2_b_im;
   logic [31:0] s2_a;
@@ -225,8 +220,6 @@ module jd_lane #(
       s2_own_re <= scaled_operand(s1_own_re, scale_t[1:0]);
       s2_own_im <= scaled_operand(s1_own_im, scale_t[1:0]);
     end
-    s2_a_re <= s1_a_re;
-    s2_a_im <= s1_a_im;
     s2_b_re <= s1_b_re;
     s2_b_im <= s1_b_im;
     s2_a <= s1_a;
@@ -254,8 +247,8 @@ module jd_lane #(
       s3_a_re <= s2_own_re;
       s3_a_im <= s2_own_im;
     end else begin
-      s3_a_re <= s2_a_re;
-      s3_a_im <= s2_a_im;
+      s3_a_re <= word_operand(s2_a[31:16]);
+      s3_a_im <= word_operand(s2_a[15:0]);
     end
     if (s2_mode[1]) begin
       s3_b_re <= recip_r_q;
