@@ -5,8 +5,8 @@
 // root, scale the column and write it back. In the substitutions every factor word read feeds the
 // same op on two lanes, one per half, and the scaling of a finished row runs beside the next row.
 //
-// Decisions are presented to the lanes five cycles later, when the words read in the decision
-// cycle have arrived, the same as in the system-matrix unit.
+// Decisions are presented to the lanes six cycles later, when the words read for them have
+// arrived: the factor addresses take a cycle of their own after the decision.
 module jd_bchol_unit
   import jd_pkg::*;
 #(
@@ -64,9 +64,9 @@ module jd_bchol_unit
 
   localparam int PAIRS = LANES / 2;
   localparam logic [5:0] SHIFT_SCALED = 6'd6;
-  localparam int LINE = 15;
-  localparam int LINE_READ = 9;
-  localparam int LINE_WRITE = 14;
+  localparam int LINE = 16;
+  localparam int LINE_READ = 10;
+  localparam int LINE_WRITE = 15;
 
   typedef enum logic [2:0] {
     SRC_CORR,
@@ -94,15 +94,6 @@ module jd_bchol_unit
     logic [2:0] second_entry;
   } issue_t;
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] lane;
-    logic       dual;
-    logic [2:0] entry;
-    logic       write;
-    logic [8:0] address;
-  } readout_t;
-
   // lane of half 0 for a user in the substitutions
   function automatic logic [2:0] pair_lane(input logic [3:0] index);
     pair_lane = 3'(2 * (32'(index) % PAIRS));
@@ -113,19 +104,48 @@ module jd_bchol_unit
     triangle = 7'((32'(i) * (32'(i) - 1)) / 2);
   endfunction
 
-  // address of factor word (i, m), i > m, of the 2K x 2K factor: L0, B1 or L1
-  function automatic logic [8:0] factor_word(input logic [4:0] i, input logic [4:0] m, input logic [4:0] k);
-    logic [3:0] row_part;
-    logic [3:0] column_part;
-    row_part = (i < k) ? i[3:0] : 4'(i - k);
-    column_part = (m < k) ? m[3:0] : 4'(m - k);
+  // A factor word is named in the decision cycle by its block and its row and column within the
+  // block, and its address is formed in the next cycle.
+  typedef enum logic [1:0] {
+    BLOCK_B1,
+    BLOCK_L0,
+    BLOCK_L1
+  } block_t;
+
+  typedef struct packed {
+    block_t     block;
+    logic [3:0] row;
+    logic [3:0] column;
+  } word_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] lane;
+    logic       dual;
+    logic [2:0] entry;
+    logic       write;
+    word_t      word;
+  } readout_t;
+
+  // factor word (i, m), i > m, of the 2K x 2K factor
+  function automatic word_t factor_word(input logic [4:0] i, input logic [4:0] m, input logic [4:0] k);
+    factor_word.row = (i < k) ? i[3:0] : 4'(i - k);
+    factor_word.column = (m < k) ? m[3:0] : 4'(m - k);
     if (i < k) begin
-      factor_word = 9'd256 + 9'(triangle(row_part)) + 9'(column_part);
+      factor_word.block = BLOCK_L0;
     end else if (m < k) begin
-      factor_word = {1'b0, row_part, column_part};
+      factor_word.block = BLOCK_B1;
     end else begin
-      factor_word = 9'd384 + 9'(triangle(row_part)) + 9'(column_part);
+      factor_word.block = BLOCK_L1;
     end
+  endfunction
+
+  function automatic logic [8:0] word_address(input word_t word);
+    case (word.block)
+      BLOCK_B1: word_address = {1'b0, word.row, word.column};
+      BLOCK_L0: word_address = 9'd256 + 9'(triangle(word.row)) + 9'(word.column);
+      default:  word_address = 9'd384 + 9'(triangle(word.row)) + 9'(word.column);
+    endcase
   endfunction
 
   typedef enum logic [3:0] {
@@ -182,6 +202,8 @@ module jd_bchol_unit
   ram_req_t   mf_next;
   ram_req_t   cov_next;
   ram_req_t   res_next;
+  word_t      fact_word;
+  word_t      res_word_name;
   logic       request_now;
   logic       scale_issue;
   logic       advance;
@@ -192,17 +214,17 @@ module jd_bchol_unit
   logic [3:0] row_rel;
   logic [3:0] column_rel;
   logic [8:0] corr_address;
-  logic [8:0] sweep_address;
-  logic [8:0] second_address;
-  logic [8:0] factor_address;
+  word_t      sweep_word;
+  word_t      second_word;
+  word_t      column_word_name;
 
   assign row_low = (row < users);
   assign column_low = (column < users);
   assign row_rel = row_low ? row[3:0] : 4'(row - users);
   assign column_rel = column_low ? column[3:0] : 4'(column - users);
-  assign sweep_address = factor_word(row, sweep, users);
-  assign second_address = factor_word(row + 5'd1, sweep, users);
-  assign factor_address = factor_word(row, column, users);
+  assign sweep_word = factor_word(row, sweep, users);
+  assign second_word = factor_word(row + 5'd1, sweep, users);
+  assign column_word_name = factor_word(row, column, users);
 
   always_comb begin
     if (row_low) begin
@@ -228,7 +250,6 @@ module jd_bchol_unit
   logic [2:0] user_lane;
   logic [2:0] user_entry;
   logic [4:0] block_symbol;
-  logic [8:0] lower_base;
 
   assign previous = backward ? user + 4'd1 : user - 4'd1;
   assign has_block = backward ? (symbol != 5'd21) : (symbol != 5'd0);
@@ -240,7 +261,6 @@ module jd_bchol_unit
   assign block_first = backward ? user_last : 4'd0;
   assign block_last = backward ? 4'd0 : user_last;
   assign block_next = backward ? term - 4'd1 : term + 4'd1;
-  assign lower_base = (symbol == 5'd0) ? 9'd256 : 9'd384;
   assign user_lane = pair_lane(user);
   assign user_entry = 3'(32'(user) / PAIRS);
 
@@ -291,6 +311,8 @@ module jd_bchol_unit
     mf_next = '0;
     cov_next = '0;
     res_next = '0;
+    fact_word = '0;
+    res_word_name = '0;
     readout_next = '0;
     request_now = 1'b0;
     advance = 1'b0;
@@ -325,13 +347,13 @@ module jd_bchol_unit
         issue.second_lane = row_lane_next;
         issue.second_entry = row_entry_next;
         fact_next.en = advance;
-        fact_next.addr = sweep_address;
+        fact_word = sweep_word;
         res_next.en = issue.second;
-        res_next.addr = second_address;
+        res_word_name = second_word;
       end
 
       S_PIVOT: begin
-        if (since_diag >= 4'd10) begin
+        if (since_diag >= 4'd11) begin
           advance = 1'b1;
           request_now = 1'b1;
         end
@@ -347,7 +369,7 @@ module jd_bchol_unit
         readout_next.lane = row_lane;
         readout_next.entry = row_entry;
         readout_next.write = 1'b1;
-        readout_next.address = factor_address;
+        readout_next.word = column_word_name;
       end
 
       S_DRAIN: begin
@@ -377,7 +399,7 @@ module jd_bchol_unit
           R_BLOCK: begin
             issue.valid = 1'b1;
             fact_next.en = 1'b1;
-            fact_next.addr = backward ? {1'b0, term, user} : {1'b0, user, term};
+            fact_word = backward ? '{BLOCK_B1, term, user} : '{BLOCK_B1, user, term};
             mf_next.en = 1'b1;
             mf_next.addr = {block_symbol, term};
             row_end = (term == block_last) && !has_previous;
@@ -385,8 +407,9 @@ module jd_bchol_unit
           R_LOWER, R_LOWER_LAST: begin
             issue.valid = 1'b1;
             fact_next.en = 1'b1;
-            fact_next.addr = backward ? lower_base + 9'(triangle(term)) + 9'(user)
-                                      : lower_base + 9'(triangle(user)) + 9'(term);
+            fact_word.block = (symbol == 5'd0) ? BLOCK_L0 : BLOCK_L1;
+            fact_word.row = backward ? term : user;
+            fact_word.column = backward ? user : term;
             mf_next.en = 1'b1;
             mf_next.addr = {symbol, term};
             row_end = (slot == R_LOWER_LAST);
@@ -411,11 +434,14 @@ module jd_bchol_unit
         corr_next.en = mf_next.en;
         corr_next.we = mf_next.we;
         corr_next.addr = mf_next.addr;
+        // A stalled slot keeps its address and data but does not access the memories.
         if (!advance) begin
           issue.valid = 1'b0;
-          fact_next = '0;
-          mf_next = '0;
-          corr_next = '0;
+          fact_next.en = 1'b0;
+          mf_next.en = 1'b0;
+          mf_next.we = 1'b0;
+          corr_next.en = 1'b0;
+          corr_next.we = 1'b0;
           row_end = 1'b0;
         end
       end
@@ -688,7 +714,7 @@ module jd_bchol_unit
   end
 
   // pivot timing: the request reads the diagonal register, which holds the last diagonal op
-  // eleven cycles after its decision
+  // twelve cycles after its decision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_diag <= '0;
@@ -720,7 +746,7 @@ module jd_bchol_unit
         scale_pending <= 1'b0;
         result_pending <= 1'b1;
         result_user <= scale_user;
-        result_wait <= 4'd14;
+        result_wait <= 4'd15;
       end
       if (state == S_ROW && advance && row_end) begin
         scale_pending <= 1'b1;
@@ -734,7 +760,36 @@ module jd_bchol_unit
     end
   end
 
-  // memory requests, presented one cycle after the decision
+  // memory requests, presented two cycles after the decision
+  ram_req_t corr_stage;
+  ram_req_t fact_stage;
+  ram_req_t mf_stage;
+  ram_req_t cov_stage;
+  ram_req_t res_stage;
+  word_t    fact_stage_word;
+  word_t    res_stage_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_stage <= '0;
+      fact_stage <= '0;
+      mf_stage <= '0;
+      cov_stage <= '0;
+      res_stage <= '0;
+    end else begin
+      corr_stage <= corr_next;
+      fact_stage <= fact_next;
+      mf_stage <= mf_next;
+      cov_stage <= cov_next;
+      res_stage <= res_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fact_stage_word <= fact_word;
+    res_stage_word <= res_word_name;
+  end
+
   readout_t write_tap;
 
   assign write_tap = line[LINE_WRITE];
@@ -747,19 +802,21 @@ module jd_bchol_unit
       cov_req <= '0;
       res_req <= '0;
     end else begin
-      corr_req <= corr_next;
-      fact_req <= fact_next;
-      mf_req <= mf_next;
-      cov_req <= cov_next;
-      res_req <= res_next;
+      corr_req <= corr_stage;
+      fact_req <= fact_stage;
+      fact_req.addr <= word_address(fact_stage_word);
+      mf_req <= mf_stage;
+      cov_req <= cov_stage;
+      res_req <= res_stage;
+      res_req.addr <= word_address(res_stage_word);
       if (write_tap.valid && write_tap.write) begin
         fact_req.en <= 1'b1;
         fact_req.we <= 1'b1;
-        fact_req.addr <= write_tap.address;
+        fact_req.addr <= word_address(write_tap.word);
         fact_req.wdata <= res_word[32*write_tap.lane +: 32];
         res_req.en <= 1'b1;
         res_req.we <= 1'b1;
-        res_req.addr <= write_tap.address;
+        res_req.addr <= word_address(write_tap.word);
         res_req.wdata <= res_word[32*write_tap.lane +: 32];
       end
       if (recip_pending && recip_valid) begin
@@ -841,21 +898,21 @@ module jd_bchol_unit
   } scale_t;
 
   scale_t scale_next;
-  issue_t issue_line [4];
-  scale_t scale_line [4];
+  issue_t issue_line [5];
+  scale_t scale_line [5];
 
   assign scale_next = '{valid: scale_issue, lane: scale_lane, entry: scale_entry};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         issue_line[i] <= '0;
         scale_line[i] <= '0;
       end
     end else begin
       issue_line[0] <= issue;
       scale_line[0] <= scale_next;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 5; i++) begin
         issue_line[i] <= issue_line[i-1];
         scale_line[i] <= scale_line[i-1];
       end
@@ -867,8 +924,8 @@ module jd_bchol_unit
   scale_t      present_scale;
   logic [31:0] column_word;
 
-  assign present = issue_line[3];
-  assign present_scale = scale_line[3];
+  assign present = issue_line[4];
+  assign present_scale = scale_line[4];
 
   // The diagonal op of each sweep brings the column's word, which the rest of the sweep reuses.
   always_ff @(posedge clk) begin

@@ -101,6 +101,7 @@ module jd_sysmat_unit
   } state_t;
 
   state_t     state;
+  logic       corr_end;
   logic       mode_corr;
   logic [4:0] users;
   logic [3:0] user_last;
@@ -122,23 +123,42 @@ module jd_sysmat_unit
   logic                  shift_now;
   logic [3:0]            bank_busy;
 
-  always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      pair_user[p] = round_base + 5'(p);
-      pair_valid[p] = despread_now && (pair_user[p] < users);
-    end
-  end
+  // The users of a round, which of them exist, their banks and whether the round is the last of
+  // its delay are registered with the round, to keep the decision shallow.
+  typedef struct packed {
+    logic [PAIRS-1:0][4:0] user;
+    logic [PAIRS-1:0]      valid;
+    logic [3:0]            banks;
+    logic                  last;
+  } round_t;
 
-  assign despread_now = (state == S_DESPREAD);
-  assign round_last = (round_base + 5'(PAIRS) >= users);
-  assign shift_now = despread_now && round_last && (tau != 4'd15);
+  round_t round_now;
+  round_t round_first;
+  round_t round_next;
 
-  always_comb begin
-    bank_busy = '0;
+  function automatic round_t round_of(input logic [4:0] base, input logic [4:0] count);
+    round_of = '0;
     for (int p = 0; p < PAIRS; p++) begin
-      if (pair_valid[p]) begin
-        bank_busy[pair_user[p][1:0]] = 1'b1;
+      round_of.user[p] = base + 5'(p);
+      round_of.valid[p] = (base + 5'(p) < count);
+      if (base + 5'(p) < count) begin
+        round_of.banks[2'(base + 5'(p))] = 1'b1;
       end
+    end
+    round_of.last = (base + 5'(PAIRS) >= count);
+  endfunction
+
+  assign round_first = round_of(5'd0, users);
+  assign round_next = round_of(round_base + 5'(PAIRS), users);
+  assign despread_now = (state == S_DESPREAD);
+  assign round_last = round_now.last;
+  assign shift_now = despread_now && round_last && (tau != 4'd15);
+  assign bank_busy = despread_now ? round_now.banks : 4'd0;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_user[p] = round_now.user[p];
+      pair_valid[p] = despread_now && round_now.valid[p];
     end
   end
 
@@ -232,16 +252,17 @@ module jd_sysmat_unit
       tau <= '0;
       round_base <= '0;
       round <= '0;
+      round_now <= '0;
       step <= '0;
       settle <= '0;
       half <= 1'b0;
       symbol_pair <= '0;
-      corr_done <= 1'b0;
+      corr_end <= 1'b0;
       mf_done <= 1'b0;
       fill_req <= 1'b0;
       fill_first <= 1'b0;
     end else begin
-      corr_done <= 1'b0;
+      corr_end <= 1'b0;
       mf_done <= 1'b0;
       fill_req <= 1'b0;
       fill_first <= 1'b0;
@@ -311,12 +332,14 @@ module jd_sysmat_unit
           tau <= '0;
           round_base <= '0;
           round <= '0;
+          round_now <= round_first;
         end
 
         S_DESPREAD: begin
           if (round_last) begin
             round_base <= '0;
             round <= '0;
+            round_now <= round_first;
             tau <= tau + 4'd1;
             if (tau == 4'd15) begin
               if (antenna == 3'd7) begin
@@ -330,6 +353,7 @@ module jd_sysmat_unit
           end else begin
             round_base <= round_base + 5'(PAIRS);
             round <= round + 3'd1;
+            round_now <= round_next;
           end
         end
 
@@ -352,7 +376,7 @@ module jd_sysmat_unit
             if (mode_corr) begin
               if (corr_user == user_last) begin
                 state <= S_IDLE;
-                corr_done <= 1'b1;
+                corr_end <= 1'b1;
               end else begin
                 state <= S_WAIT_LOADER;
                 corr_user <= corr_user + 4'd1;
@@ -775,20 +799,27 @@ module jd_sysmat_unit
   end
 
   // largest diagonal of T0 after the loading, which sets the block factor's pivot scale
+  // The diagonal word is compared a cycle after it is written, from the write register, so the
+  // phase ends a cycle after its last write.
   logic signed [15:0] diag_largest;
   logic               diag_write;
+  logic               diag_check;
 
   assign diag_write = write_valid && mode_corr && !write_odd && (write_user[3:0] == corr_user);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diag_largest <= '0;
+      diag_check <= 1'b0;
+      corr_done <= 1'b0;
       pivot_scale <= 5'd16;
     end else begin
+      diag_check <= diag_write;
+      corr_done <= corr_end;
       if (corr_start) begin
         diag_largest <= '0;
-      end else if (diag_write && $signed(write_word[31:16]) > diag_largest) begin
-        diag_largest <= $signed(write_word[31:16]);
+      end else if (diag_check && $signed(corr_req.wdata[31:16]) > diag_largest) begin
+        diag_largest <= $signed(corr_req.wdata[31:16]);
       end
       if (corr_done) begin
         pivot_scale <= 5'd16 - bit_length(diag_largest);
