@@ -15,13 +15,22 @@ FILES := $(RTL)/jd_pkg.sv $(RTL)/jd_clock_gate.sv $(RTL)/jd_sram512.sv sram_mode
          $(RTL)/jd_cmul.sv $(RTL)/jd_combiner.sv $(RTL)/jd_lane.sv $(RTL)/jd_lane_array.sv \
          $(RTL)/jd_window.sv $(RTL)/jd_rsqrt.sv $(RTL)/jd_sysmat_unit.sv $(RTL)/jd_bchol_unit.sv tb_back.sv
 
-.PHONY: all images bad lanes
+.PHONY: all images bad lanes fewer check
+
+# everything below, at six lanes
+check: all fewer bad
 
 all: $(BENCH) images
 	@cd $(ROOT) && for case in $(CASES); do for test in $(TESTS); do \
 	    $(BENCH) +test=$$test +case=$$case +images=$(BUILD)/images/$$case | grep -E 'PASS|FAIL|MISMATCH|FIGURE'; \
 	done; done | tee $(BUILD)/back_lanes$(LANES).log
 	@! grep -q -E 'FAIL|MISMATCH' $(BUILD)/back_lanes$(LANES).log
+
+# a 5-user slot on the memories that a 16-user slot left
+fewer: $(BENCH) $(BUILD)/images/k16_a/params.hex $(BUILD)/images/k5/params.hex
+	@cd $(ROOT) && $(BENCH) +test=slot +case=k16_a +images=$(BUILD)/images/k16_a \
+	    +next=k5 +next_images=$(BUILD)/images/k5 | grep -E 'PASS|FAIL|MISMATCH' | tee $(BUILD)/fewer.log
+	@! grep -q -E 'FAIL|MISMATCH' $(BUILD)/fewer.log
 
 # the other accepted lane counts
 lanes:

@@ -349,16 +349,31 @@ module tb_back;
     compare("7_substitution", "u_corr");
   endtask
 
-  initial begin
-    string test;
-    string case_name;
-    if (!$value$plusargs("test=%s", test)) test = "slot";
-    if (!$value$plusargs("case=%s", case_name)) case_name = "k5";
-    if (!$value$plusargs("images=%s", folder)) folder = {"build/back/images/", case_name};
+  task automatic load_case(input string case_name);
     $readmemh({"tests/cases/", case_name, "/regs.hex"}, registers);
     $readmemh({folder, "/params.hex"}, params);
     $readmemh({folder, "/data.hex"}, data_words);
     scale_forced = 5'(params[1]);
+    fill_half = -1;
+  endtask
+
+  task automatic run_slot();
+    preload("2_covariance", "u_cov");
+    run_correlation();
+    run_block_factor();
+    run_matched_filter();
+    run_substitution();
+  endtask
+
+  initial begin
+    string test;
+    string case_name;
+    string next_case;
+    string next_folder;
+    if (!$value$plusargs("test=%s", test)) test = "slot";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "k5";
+    if (!$value$plusargs("images=%s", folder)) folder = {"build/back/images/", case_name};
+    load_case(case_name);
 
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
@@ -391,13 +406,18 @@ module tb_back;
         run_substitution();
       end
       default: begin
-        preload("2_covariance", "u_cov");
-        run_correlation();
-        run_block_factor();
-        run_matched_filter();
-        run_substitution();
+        run_slot();
       end
     endcase
+
+    // A second slot on the memories as the first left them, so a slot with fewer users must
+    // ignore every word of the users it does not have.
+    if ($value$plusargs("next=%s", next_case) && $value$plusargs("next_images=%s", next_folder)) begin
+      folder = next_folder;
+      load_case(next_case);
+      run_slot();
+      case_name = {case_name, " then ", next_case};
+    end
 
     if (errors == 0) begin
       $display("PASS %s %s", test, case_name);
