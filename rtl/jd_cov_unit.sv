@@ -79,13 +79,10 @@ module jd_cov_unit #(
     PIVOT_WAIT,
     RECIP_WAIT,
     SCALE,
-    SCALE_WAIT,
-    FACTOR_READ,
     FACTOR_WAIT,
     UPDATE,
     RECIP_LAST,
     ROW_READ,
-    ROW_WAIT,
     PRODUCT,
     PRODUCT_WAIT,
     INVERSE_SCALE,
@@ -220,6 +217,25 @@ module jd_cov_unit #(
     end
   end
 
+  // scaling ops waiting for their factor word reads
+  logic [WAIT_MAC:1] factor_pipe_valid;
+  logic [2:0]        factor_pipe_row [WAIT_MAC:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_pipe_valid <= '0;
+    end else begin
+      factor_pipe_valid <= {factor_pipe_valid[WAIT_MAC-1:1], state == SCALE};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    factor_pipe_row[1] <= row;
+    for (int s = 2; s <= WAIT_MAC; s++) begin
+      factor_pipe_row[s] <= factor_pipe_row[s-1];
+    end
+  end
+
   // reciprocal writes: r and t in the factor's diagonal slot, then V(j, j)
   // The reciprocal result is broadcast to every unit, so only the one we
   // asked for is taken.
@@ -294,6 +310,15 @@ module jd_cov_unit #(
       ram_data = {16'(recip_r_file[recip_column]) << (3'd4 - recip_t_file[recip_column][1:0]), 16'b0};
     end
 
+    // factor words, WAIT_MAC after their scaling ops
+    if (factor_pipe_valid[WAIT_MAC]) begin
+      read_valid = 1'b1;
+      read_index = packed_index(factor_pipe_row[WAIT_MAC], column);
+      read_shift = 6'd6;
+      read_kind = KIND_FACTOR;
+      read_address = 9'(64 + packed_index(factor_pipe_row[WAIT_MAC], column));
+    end
+
     case (state)
       DIAG_READ: begin
         read_valid = 1'b1;
@@ -313,13 +338,6 @@ module jd_cov_unit #(
         single_scale = 1'b1;
         single_recip = 1'b1;
         single_clear = 1'b1;
-      end
-      FACTOR_READ: begin
-        read_valid = 1'b1;
-        read_index = packed_index(row, column);
-        read_shift = 6'd6;
-        read_kind = KIND_FACTOR;
-        read_address = 9'(64 + packed_index(row, column));
       end
       UPDATE: begin
         single_valid = 1'b1;
@@ -499,26 +517,14 @@ module jd_cov_unit #(
           end
         end
 
+        // Each factor word is read WAIT_MAC after its scaling op, and the updates
+        // start as the first word returns: they take the rows in the order the
+        // words come back.
         SCALE: begin
           row <= row + 3'd1;
           if (row == 3'd7) begin
-            state <= SCALE_WAIT;
-            timer <= 4'(WAIT_MAC - 1);
-          end
-        end
-
-        SCALE_WAIT: begin
-          if (timer == 4'd0 && recip_write == 2'd0) begin
-            state <= FACTOR_READ;
-            row <= column + 3'd1;
-          end
-        end
-
-        FACTOR_READ: begin
-          row <= row + 3'd1;
-          if (row == 3'd7) begin
             state <= FACTOR_WAIT;
-            timer <= 4'(WORD_DELAY);
+            timer <= 4'(2 * WAIT_MAC - 1 - (7 - int'(column)));
           end
         end
 
@@ -552,16 +558,11 @@ module jd_cov_unit #(
           end
         end
 
+        // Each product is issued when its inverse word returns, which is after
+        // the factor word of the same index has returned, so no wait is needed.
         ROW_READ: begin
           inner <= inner + 3'd1;
           if (inner == row - 3'd1) begin
-            state <= ROW_WAIT;
-            timer <= 4'(RAM_DELAY);
-          end
-        end
-
-        ROW_WAIT: begin
-          if (timer == 4'd0) begin
             state <= PRODUCT;
             column <= '0;
             inner <= '0;
@@ -603,11 +604,14 @@ module jd_cov_unit #(
           end
         end
 
+        // The next row's reads start once this row's words are written, so the
+        // u_cov port is never asked twice in a cycle. After the last row we also
+        // wait until the last word is in the array.
         INVERSE_READ: begin
           column <= column + 3'd1;
           if (column == row - 3'd1) begin
             state <= INVERSE_WAIT;
-            timer <= 4'(WORD_DELAY + 3);
+            timer <= (row == 3'd7) ? 4'(WORD_DELAY + 3) : 4'(WORD_DELAY - 1);
           end
         end
 
