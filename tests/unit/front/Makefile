@@ -4,7 +4,7 @@ ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/front/unit
 RTL    := $(ROOT)/rtl
 CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-CASES  := k16_a k1 spread
+CASES  := k16_a k1 k5 spread
 LANE_COUNTS := 5 6 7
 
 # The kit's cell models give the clock gates their latch.
