@@ -18,16 +18,22 @@ check-spares: $(SPARES_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/check_spares.py --def $(SPARES_DEF) --verbose | tee $(CHECKS_DIR)/spares.log
 
-# The same DEF without the two groups beside the interrupt status register must fail
-# on exactly that rule, which the DEF itself passes.
+# A copy of the DEF with four planted faults must fail on each of their rules, which the
+# DEF itself passes.
+SPARES_BAD := $(CHECKS_DIR)/spares_bad
+SPARES_FAULTS := 'groups within 50 um of the interrupt status register' 'every group holds' \
+                 'every spare flop sits on an existing leaf' 'every spare flop is a link of a scan chain'
+
 check-spares-bad: $(SPARES_DEF)
-	@mkdir -p $(CHECKS_DIR)/spares_bad
-	python3 tests/spares/drop_groups.py --def $(SPARES_DEF) --out $(CHECKS_DIR)/spares_bad/bad.def
-	-python3 scripts/check_spares.py --def $(SPARES_DEF) > $(CHECKS_DIR)/spares_bad/good.log
-	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/spares_bad/bad.def > $(CHECKS_DIR)/spares_bad/bad.log
-	cat $(CHECKS_DIR)/spares_bad/bad.log
-	! grep -q 'FAIL  2 groups within 50 um of the interrupt status register' $(CHECKS_DIR)/spares_bad/good.log
-	grep -q 'FAIL  2 groups within 50 um of the interrupt status register: 0 found' $(CHECKS_DIR)/spares_bad/bad.log
+	@mkdir -p $(SPARES_BAD)
+	python3 tests/spares/plant_faults.py --def $(SPARES_DEF) --out $(SPARES_BAD)/bad.def
+	-python3 scripts/check_spares.py --def $(SPARES_DEF) > $(SPARES_BAD)/good.log
+	! python3 scripts/check_spares.py --def $(SPARES_BAD)/bad.def > $(SPARES_BAD)/bad.log
+	cat $(SPARES_BAD)/bad.log
+	for fault in $(SPARES_FAULTS); do \
+		grep -q "^FAIL .*$$fault" $(SPARES_BAD)/bad.log || { echo "not found: $$fault"; exit 1; }; \
+		! grep -q "^FAIL .*$$fault" $(SPARES_BAD)/good.log || { echo "the DEF itself fails: $$fault"; exit 1; }; \
+	done
 
 # scan shift
 SCAN_NETLIST ?= $(BUILD)/flow/3_1_place_gp.v
