@@ -35,7 +35,7 @@ KINDS = {
 }
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df[a-z]*_\d+$")
 SCAN_FLOP = KINDS["scan flop"]
-PHYSICAL = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)")
+PHYSICAL = re.compile(r"^sky130_(fd|ef)_sc_hd__(tapvpwrvgnd|fill|decap|diode)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 MACRO = re.compile(r"^sky130_sram_")
@@ -217,7 +217,7 @@ def check(netlist, cells, options, checker):
     unplaced = [n for n, c in components.items() if c["place"] is None]
     checker.expect(not unplaced, "every component is placed", f"{len(unplaced)}, e.g. {unplaced[:3]}")
     unknown = sorted({c["master"] for c in components.values()
-                      if c["master"] not in cells and not MACRO.match(c["master"])})
+                      if c["master"] not in cells and not MACRO.match(c["master"]) and not PHYSICAL.match(c["master"])})
     if unknown:
         raise InputError(f"masters missing from the LEF: {unknown[:5]}")
 
