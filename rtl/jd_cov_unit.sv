@@ -1,10 +1,9 @@
 // Covariance unit: residual load, covariance, its Cholesky factor and the inverse factor.
-// During the residual load we write each estimate word to u_res and, once a chip's eight words are
-// in, spread its 36 covariance products over the lanes, entry (i, j) living at packed index
-// i (i + 1) / 2 + j (lane index mod LANES, entry index div LANES). The covariance phase then reads
-// the diagonals for the exponent, writes R and preloads it into the same entries, factors it
-// column by column with the reciprocal unit, and forms the inverse factor row by row from u_cov.
-// Every op, read and memory request leaves a register, and the waits below count from those.
+// While the residuals go to u_res, the lanes accumulate the 36 covariance entries, entry (i, j) at
+// packed index i (i + 1) / 2 + j, on lane index mod LANES and entry index div LANES. The covariance
+// phase reads the diagonals for the exponent, writes R and preloads it into the same entries, then
+// factors it column by column with the reciprocal unit and forms the inverse factor row by row from
+// u_cov. Every op, read and memory request leaves a register, and the waits below count from those.
 module jd_cov_unit #(
   parameter int LANES = 6
 ) (

@@ -1,9 +1,9 @@
-// One multiply-accumulate lane: code combiner, complex multiplier and accumulator file.
-// An op is registered at the lane. Its first operand is an op word, the combiner sum over this
-// lane's half of the window, or one of the lane's own entries scaled down for a reciprocal; its
-// second is an op word or the broadcast reciprocal. The product is added into (or written over) one
-// entry six cycles after the op register, and a read op returns one entry raw and as a rounded word.
-// Everything behind the op and read registers runs on the lane's own gated clock.
+// One multiply-accumulate lane with its code combiner, complex multiplier and accumulator file.
+// The first operand is an op word, the combiner sum over this lane's half of the window, or one of
+// the lane's own entries scaled for a reciprocal, and the second is an op word or the broadcast
+// reciprocal. Each product lands in its entry six cycles after the op register, and a read returns
+// an entry raw and as a rounded word. Everything behind the op and read registers runs on the
+// lane's gated clock.
 module jd_lane #(
   parameter int ENTRIES = 6
 ) (
@@ -444,7 +444,7 @@ module jd_lane #(
     end
   endfunction
 
-  // Readout shift s (-16 to 15): twice rnd's floor term plus the rounding bit, clamped far
+  // Readout shift s (-15 to 15): twice rnd's floor term plus the rounding bit, clamped far
   // outside the word range so the saturation that follows is unchanged.
   function automatic logic [20:0] shift_round(input logic [31:0] value, input logic [5:0] s);
     logic signed [47:0] wide;

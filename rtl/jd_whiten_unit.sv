@@ -1,10 +1,9 @@
-// Whitening unit: applies the inverse covariance factor to every channel tap vector and every data
-// chip. At the start of the channel phase we read the 36 coefficients from u_cov and keep them as
-// operands. Each eight-antenna vector then takes eight issue cycles on the lanes, with the long rows
-// 7 down to 8 - LANES alone on lanes 0 upward and the short rows sharing the lanes 1 upward, and its
-// eight results are read and written one a cycle, so a vector leaves every eight cycles. Taps come
-// from the estimate stream and go to the channel banks, chips come from the sample stream on a ring
-// fill request and go to the data ring in u_res, with zero chips past the end of a half.
+// Whitening unit: applies the inverse covariance factor to every channel tap vector and data chip.
+// The 36 coefficients are read from u_cov at the start of the channel phase and kept as operands.
+// An eight-antenna vector takes eight issue cycles on the lanes (the long rows 7 down to 8 - LANES
+// alone on lanes 0 upward, the short rows after them on lanes 1 upward), and its eight results are
+// written one a cycle. Taps go to the channel banks, and chips, taken on a ring fill request, go to
+// the data ring in u_res, with zero chips past the end of a half.
 module jd_whiten_unit #(
   parameter int LANES = 6
 ) (
