@@ -52,13 +52,14 @@ export FENCE_JOIN_DISTANCE := 40
 export SPARE_CELLS         := sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nor2_4 \
                               sky130_fd_sc_hd__a21oi_4 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__sdfxtp_2
 export SPARE_TIE_CELL      := sky130_fd_sc_hd__conb_1
-export SPARE_REACH         := 140
+export SPARE_REACH         := 120
 export SPARE_SHARE         := 0.031
 export SPARE_PIVOT_PATTERN ?= ^u_rsqrt\.(pivot_scaled|pivot_table|estimate|square)\[
 export SPARE_PIVOT_GROUPS  := 3
 export SPARE_PIVOT_REACH   := 45
 export SPARE_IRQ_PATTERN   ?= ^u_regs\.irq_status\[
 export SPARE_IRQ_GROUPS    := 2
+export SPARE_PCLK_GROUPS   := 2
 
 # scan chains
 export SCAN_CHAINS        := 8

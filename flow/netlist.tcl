@@ -49,3 +49,8 @@ proc clock_source {inst} {
   }
   return ""
 }
+
+# Instance name as written in the RTL, without the netlist's escapes
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}

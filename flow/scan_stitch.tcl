@@ -38,7 +38,7 @@ proc stitch {index members} {
   # A chain must not end on a synchronizer's first stage, so the nearest other flop
   # moves to the end.
   for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-    if {![regexp $sync_first [[lindex $members $last] getName]]} {
+    if {![regexp $sync_first [plain_name [lindex $members $last]]]} {
       break
     }
   }

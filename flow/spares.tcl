@@ -54,7 +54,7 @@ proc centroid {pattern} {
   set ys 0.0
   set count 0
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
+    if {[regexp $pattern [plain_name $inst]]} {
       lassign [center $inst] x y
       set xs [expr {$xs + $x}]
       set ys [expr {$ys + $y}]
@@ -80,6 +80,25 @@ for {set i 0} {$i < $::env(SPARE_PIVOT_GROUPS)} {incr i} {
 lassign [centroid $::env(SPARE_IRQ_PATTERN)] ix iy
 for {set i 0} {$i < $::env(SPARE_IRQ_GROUPS)} {incr i} {
   lappend seeds [list [expr {$ix + ($i - 0.5) * 20.0}] [expr {$iy + 10.0}] clk]
+}
+
+# Two groups among the APB flops, so that spare flops sit on pclk leaves as well.
+set apb_xs 0.0
+set apb_ys 0.0
+set apb_count 0
+foreach flop $flops {
+  lassign $flop inst fx fy
+  if {[clock_source $inst] eq "pclk"} {
+    set apb_xs [expr {$apb_xs + $fx}]
+    set apb_ys [expr {$apb_ys + $fy}]
+    incr apb_count
+  }
+}
+if {$apb_count == 0} {
+  error "no flop is clocked by pclk"
+}
+for {set i 0} {$i < $::env(SPARE_PCLK_GROUPS)} {incr i} {
+  lappend seeds [list [expr {$apb_xs / $apb_count + ($i - 0.5) * 40.0}] [expr {$apb_ys / $apb_count}] pclk]
 }
 
 # distance from every flop to its nearest group
