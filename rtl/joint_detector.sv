@@ -66,6 +66,10 @@ module joint_detector
   // one memory are simply ORed in front of its input flops.
   function automatic bit drives(input int ram, input int source);
     case (source)
+      SRC_COV: return (ram == RAM_RES) || (ram == RAM_COV);
+      SRC_WHITEN: return (ram == RAM_RES) || (ram == RAM_COV) || (ram >= RAM_CHAN0 && ram <= RAM_CHAN3);
+      SRC_SYSMAT: return (ram == RAM_RES) || (ram >= RAM_CHAN0 && ram <= RAM_CHAN3) || (ram == RAM_CORR) || (ram == RAM_MF);
+      SRC_BCHOL: return (ram == RAM_RES) || (ram == RAM_COV) || (ram == RAM_CORR) || (ram == RAM_FACT) || (ram == RAM_MF);
       SRC_OUT: return (ram == RAM_MF) || (ram == RAM_CORR) || (ram == RAM_SYM);
       default: return 1'b0;
     endcase
@@ -500,18 +504,234 @@ module joint_detector
   );
 
   // compute units
-  assign lane_req = '0;
-  assign window_req = '0;
-  assign rsqrt_req = '0;
-  assign est_take = 1'b0;
-  assign smp_take = 1'b0;
-  assign resload_done = 1'b0;
-  assign cov_done = 1'b0;
-  assign chan_done = 1'b0;
-  assign corr_done = 1'b0;
-  assign bfact_done = 1'b0;
-  assign mf_done = 1'b0;
-  assign subst_done = 1'b0;
+  logic       cov_est_take;
+  logic       whiten_est_take;
+  logic [3:0] exponent;
+  logic [4:0] pivot_scale;
+  logic       fill_req;
+  logic       fill_first;
+  logic       fill_done;
+
+  assign est_take = cov_est_take | whiten_est_take;
+
+  // fields a unit leaves out of its lane bundle stay zero
+  assign lane_req[SRC_WHITEN].negate = '0;
+  assign lane_req[SRC_WHITEN].load = '0;
+  assign lane_req[SRC_WHITEN].diag = '0;
+  assign lane_req[SRC_WHITEN].comb = '0;
+  assign lane_req[SRC_WHITEN].spread = '0;
+  assign lane_req[SRC_WHITEN].scale = '0;
+  assign lane_req[SRC_WHITEN].recip = '0;
+  assign lane_req[SRC_WHITEN].conj_a = '0;
+  assign lane_req[SRC_WHITEN].conj_b = '0;
+  assign lane_req[SRC_WHITEN].shift = '0;
+  assign lane_req[SRC_WHITEN].code = '0;
+  assign lane_req[SRC_WHITEN].rd_loading = '0;
+  assign lane_req[SRC_COV].comb = '0;
+  assign lane_req[SRC_COV].spread = '0;
+  assign lane_req[SRC_COV].conj_a = '0;
+  assign lane_req[SRC_COV].code = '0;
+  assign lane_req[SRC_COV].rd_loading = '0;
+  assign lane_req[SRC_SYSMAT].negate = '0;
+  assign lane_req[SRC_SYSMAT].load = '0;
+  assign lane_req[SRC_SYSMAT].diag = '0;
+  assign lane_req[SRC_SYSMAT].scale = '0;
+  assign lane_req[SRC_SYSMAT].recip = '0;
+  assign lane_req[SRC_SYSMAT].conj_a = '0;
+  assign lane_req[SRC_SYSMAT].a = '0;
+  assign lane_req[SRC_BCHOL].comb = '0;
+  assign lane_req[SRC_BCHOL].spread = '0;
+  assign lane_req[SRC_BCHOL].code = '0;
+  assign lane_req[SRC_BCHOL].rd_loading = '0;
+
+  assign window_req[SRC_COV] = '0;
+  assign window_req[SRC_WHITEN] = '0;
+  assign window_req[SRC_BCHOL] = '0;
+  assign rsqrt_req[SRC_WHITEN] = '0;
+  assign rsqrt_req[SRC_SYSMAT] = '0;
+
+  jd_cov_unit #(
+    .LANES (LANES)
+  ) u_cov_unit (
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .resload_go   (resload_go),
+    .resload_done (resload_done),
+    .cov_go       (cov_go),
+    .cov_done     (cov_done),
+    .est_valid    (est_beat_valid),
+    .est_data     (est_beat_data),
+    .est_take     (cov_est_take),
+    .res_en       (ram_req[RAM_RES][SRC_COV].en),
+    .res_we       (ram_req[RAM_RES][SRC_COV].we),
+    .res_addr     (ram_req[RAM_RES][SRC_COV].addr),
+    .res_wdata    (ram_req[RAM_RES][SRC_COV].wdata),
+    .cov_en       (ram_req[RAM_COV][SRC_COV].en),
+    .cov_we       (ram_req[RAM_COV][SRC_COV].we),
+    .cov_addr     (ram_req[RAM_COV][SRC_COV].addr),
+    .cov_wdata    (ram_req[RAM_COV][SRC_COV].wdata),
+    .cov_rdata    (ram_rdata[RAM_COV]),
+    .op_valid     (lane_req[SRC_COV].valid),
+    .op_clear     (lane_req[SRC_COV].clear),
+    .op_negate    (lane_req[SRC_COV].negate),
+    .op_load      (lane_req[SRC_COV].load),
+    .op_diag      (lane_req[SRC_COV].diag),
+    .op_scale     (lane_req[SRC_COV].scale),
+    .op_recip     (lane_req[SRC_COV].recip),
+    .op_conj_b    (lane_req[SRC_COV].conj_b),
+    .op_entry     (lane_req[SRC_COV].entry),
+    .op_shift     (lane_req[SRC_COV].shift),
+    .op_a         (lane_req[SRC_COV].a),
+    .op_b         (lane_req[SRC_COV].b),
+    .rd_valid     (lane_req[SRC_COV].rd_valid),
+    .rd_entry     (lane_req[SRC_COV].rd_entry),
+    .rd_shift     (lane_req[SRC_COV].rd_shift),
+    .lane_acc     (lane_acc),
+    .lane_word    (lane_word),
+    .rsqrt_valid  (rsqrt_req[SRC_COV].valid),
+    .rsqrt_lane   (rsqrt_req[SRC_COV].lane),
+    .recip_valid  (recip_valid),
+    .recip_r      (recip_r),
+    .recip_t      (recip_t),
+    .exponent     (exponent)
+  );
+
+  jd_whiten_unit #(
+    .LANES (LANES)
+  ) u_whiten (
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .chan_go    (chan_go),
+    .chan_done  (chan_done),
+    .cfg_users  (cfg_users),
+    .exponent   (exponent),
+    .fill_req   (fill_req),
+    .fill_first (fill_first),
+    .fill_done  (fill_done),
+    .est_valid  (est_beat_valid),
+    .est_data   (est_beat_data),
+    .est_take   (whiten_est_take),
+    .smp_valid  (smp_beat_valid),
+    .smp_data   (smp_beat_data),
+    .smp_take   (smp_take),
+    .cov_en     (ram_req[RAM_COV][SRC_WHITEN].en),
+    .cov_addr   (ram_req[RAM_COV][SRC_WHITEN].addr),
+    .cov_rdata  (ram_rdata[RAM_COV]),
+    .bank_en    ({ram_req[RAM_CHAN3][SRC_WHITEN].en, ram_req[RAM_CHAN2][SRC_WHITEN].en,
+                  ram_req[RAM_CHAN1][SRC_WHITEN].en, ram_req[RAM_CHAN0][SRC_WHITEN].en}),
+    .bank_we    ({ram_req[RAM_CHAN3][SRC_WHITEN].we, ram_req[RAM_CHAN2][SRC_WHITEN].we,
+                  ram_req[RAM_CHAN1][SRC_WHITEN].we, ram_req[RAM_CHAN0][SRC_WHITEN].we}),
+    .bank_addr  ({ram_req[RAM_CHAN3][SRC_WHITEN].addr, ram_req[RAM_CHAN2][SRC_WHITEN].addr,
+                  ram_req[RAM_CHAN1][SRC_WHITEN].addr, ram_req[RAM_CHAN0][SRC_WHITEN].addr}),
+    .bank_wdata ({ram_req[RAM_CHAN3][SRC_WHITEN].wdata, ram_req[RAM_CHAN2][SRC_WHITEN].wdata,
+                  ram_req[RAM_CHAN1][SRC_WHITEN].wdata, ram_req[RAM_CHAN0][SRC_WHITEN].wdata}),
+    .res_en     (ram_req[RAM_RES][SRC_WHITEN].en),
+    .res_we     (ram_req[RAM_RES][SRC_WHITEN].we),
+    .res_addr   (ram_req[RAM_RES][SRC_WHITEN].addr),
+    .res_wdata  (ram_req[RAM_RES][SRC_WHITEN].wdata),
+    .op_valid   (lane_req[SRC_WHITEN].valid),
+    .op_clear   (lane_req[SRC_WHITEN].clear),
+    .op_entry   (lane_req[SRC_WHITEN].entry),
+    .op_a       (lane_req[SRC_WHITEN].a),
+    .op_b       (lane_req[SRC_WHITEN].b),
+    .rd_valid   (lane_req[SRC_WHITEN].rd_valid),
+    .rd_entry   (lane_req[SRC_WHITEN].rd_entry),
+    .rd_shift   (lane_req[SRC_WHITEN].rd_shift),
+    .lane_word  (lane_word)
+  );
+
+  // the whitening unit only reads u_cov
+  assign ram_req[RAM_COV][SRC_WHITEN].we = 1'b0;
+  assign ram_req[RAM_COV][SRC_WHITEN].wdata = '0;
+
+  jd_sysmat_unit #(
+    .LANES (LANES)
+  ) u_sysmat (
+    .clk            (clk),
+    .rst_n          (rst_core_n),
+    .corr_go        (corr_go),
+    .corr_done      (corr_done),
+    .mf_go          (mf_go),
+    .mf_done        (mf_done),
+    .cfg_users      (cfg_users),
+    .cfg_codes      (cfg_codes),
+    .pivot_scale    (pivot_scale),
+    .fill_req       (fill_req),
+    .fill_first     (fill_first),
+    .fill_done      (fill_done),
+    .chan_req       ({ram_req[RAM_CHAN3][SRC_SYSMAT], ram_req[RAM_CHAN2][SRC_SYSMAT],
+                      ram_req[RAM_CHAN1][SRC_SYSMAT], ram_req[RAM_CHAN0][SRC_SYSMAT]}),
+    .chan_rdata     ({ram_rdata[RAM_CHAN3], ram_rdata[RAM_CHAN2], ram_rdata[RAM_CHAN1], ram_rdata[RAM_CHAN0]}),
+    .res_req        (ram_req[RAM_RES][SRC_SYSMAT]),
+    .res_rdata      (ram_rdata[RAM_RES]),
+    .corr_req       (ram_req[RAM_CORR][SRC_SYSMAT]),
+    .mf_req         (ram_req[RAM_MF][SRC_SYSMAT]),
+    .op_valid       (lane_req[SRC_SYSMAT].valid),
+    .op_clear       (lane_req[SRC_SYSMAT].clear),
+    .op_comb        (lane_req[SRC_SYSMAT].comb),
+    .op_spread      (lane_req[SRC_SYSMAT].spread),
+    .op_conj_b      (lane_req[SRC_SYSMAT].conj_b),
+    .op_entry       (lane_req[SRC_SYSMAT].entry),
+    .op_shift       (lane_req[SRC_SYSMAT].shift),
+    .op_b           (lane_req[SRC_SYSMAT].b),
+    .op_code        (lane_req[SRC_SYSMAT].code),
+    .rd_valid       (lane_req[SRC_SYSMAT].rd_valid),
+    .rd_loading     (lane_req[SRC_SYSMAT].rd_loading),
+    .rd_entry       (lane_req[SRC_SYSMAT].rd_entry),
+    .rd_shift       (lane_req[SRC_SYSMAT].rd_shift),
+    .res_word       (lane_word),
+    .win_shift      (window_req[SRC_SYSMAT].shift),
+    .win_shift_word (window_req[SRC_SYSMAT].shift_word),
+    .win_swap       (window_req[SRC_SYSMAT].swap),
+    .win_load_valid (window_req[SRC_SYSMAT].load_valid),
+    .win_load_index (window_req[SRC_SYSMAT].load_index),
+    .win_load_word  (window_req[SRC_SYSMAT].load_word)
+  );
+
+  jd_bchol_unit #(
+    .LANES (LANES)
+  ) u_bchol (
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .bfact_go    (bfact_go),
+    .bfact_done  (bfact_done),
+    .subst_go    (subst_go),
+    .subst_done  (subst_done),
+    .cfg_users   (cfg_users),
+    .pivot_scale (pivot_scale),
+    .corr_req    (ram_req[RAM_CORR][SRC_BCHOL]),
+    .corr_rdata  (ram_rdata[RAM_CORR]),
+    .fact_req    (ram_req[RAM_FACT][SRC_BCHOL]),
+    .fact_rdata  (ram_rdata[RAM_FACT]),
+    .cov_req     (ram_req[RAM_COV][SRC_BCHOL]),
+    .cov_rdata   (ram_rdata[RAM_COV]),
+    .mf_req      (ram_req[RAM_MF][SRC_BCHOL]),
+    .mf_rdata    (ram_rdata[RAM_MF]),
+    .res_req     (ram_req[RAM_RES][SRC_BCHOL]),
+    .res_rdata   (ram_rdata[RAM_RES]),
+    .op_valid    (lane_req[SRC_BCHOL].valid),
+    .op_clear    (lane_req[SRC_BCHOL].clear),
+    .op_negate   (lane_req[SRC_BCHOL].negate),
+    .op_load     (lane_req[SRC_BCHOL].load),
+    .op_diag     (lane_req[SRC_BCHOL].diag),
+    .op_scale    (lane_req[SRC_BCHOL].scale),
+    .op_recip    (lane_req[SRC_BCHOL].recip),
+    .op_conj_a   (lane_req[SRC_BCHOL].conj_a),
+    .op_conj_b   (lane_req[SRC_BCHOL].conj_b),
+    .op_entry    (lane_req[SRC_BCHOL].entry),
+    .op_shift    (lane_req[SRC_BCHOL].shift),
+    .op_a        (lane_req[SRC_BCHOL].a),
+    .op_b        (lane_req[SRC_BCHOL].b),
+    .rd_valid    (lane_req[SRC_BCHOL].rd_valid),
+    .rd_entry    (lane_req[SRC_BCHOL].rd_entry),
+    .rd_shift    (lane_req[SRC_BCHOL].rd_shift),
+    .res_word    (lane_word),
+    .rsqrt_req   (rsqrt_req[SRC_BCHOL].valid),
+    .rsqrt_lane  (rsqrt_req[SRC_BCHOL].lane),
+    .recip_valid (recip_valid),
+    .recip_r     (recip_r),
+    .recip_t     (recip_t)
+  );
 
   // output engine and symbol port
   logic        out_mf_en;
