@@ -73,7 +73,8 @@ module jd_bchol_unit
     SRC_FACT,
     SRC_RES,
     SRC_HALF,
-    SRC_COLUMN
+    SRC_COLUMN,
+    SRC_RESULT
   } source_t;
 
   typedef struct packed {
@@ -92,6 +93,7 @@ module jd_bchol_unit
     logic       second;
     logic [2:0] second_lane;
     logic [2:0] second_entry;
+    logic [2:0] result_lane;
   } issue_t;
 
   // lane of half 0 for a user in the substitutions
@@ -165,6 +167,7 @@ module jd_bchol_unit
     R_BLOCK,
     R_LOWER,
     R_WRITE,
+    R_LOWER_OLD,
     R_CARRY,
     R_LOWER_LAST
   } slot_t;
@@ -237,49 +240,97 @@ module jd_bchol_unit
   end
 
   // substitution helpers
+  // In row j the previous row's result comes straight from the lanes, and the result of the row
+  // before that is written to memory just before the product that reads it. The last two results
+  // of a block row are carried into the next one and written before the products that read them.
   logic [3:0] previous;
+  logic [3:0] older;
   logic       has_block;
-  logic [3:0] block_first;
-  logic [3:0] block_last;
-  logic [3:0] block_next;
-  logic       carry;
   logic       has_previous;
+  logic       has_older;
   logic       has_lower;
   logic [3:0] lower_first;
   logic [3:0] lower_last;
+  logic [3:0] block_first;
+  logic [3:0] block_last;
+  logic [3:0] block_next;
+  logic [3:0] carry_older_user;
+  logic [3:0] carry_latest_user;
+  logic       carry_older;
+  logic       carry_latest;
+  logic [3:0] carry_user;
   logic [2:0] user_lane;
   logic [2:0] user_entry;
   logic [4:0] block_symbol;
+  slot_t      after_block;
 
-  assign previous = backward ? user + 4'd1 : user - 4'd1;
+  // These two follow the row a cycle late, which is early enough: every row starts with its
+  // preload, and neither is used in that slot.
+  always_ff @(posedge clk) begin
+    previous <= backward ? user + 4'd1 : user - 4'd1;
+    older <= backward ? user + 4'd2 : user - 4'd2;
+  end
+
   assign has_block = backward ? (symbol != 5'd21) : (symbol != 5'd0);
   assign has_previous = backward ? (user != user_last) : (user != 4'd0);
+  assign has_older = backward ? (5'(user) + 5'd2 <= 5'(user_last)) : (user >= 4'd2);
+  assign has_lower = backward ? (5'(user) + 5'd3 <= 5'(user_last)) : (user >= 4'd3);
   assign lower_first = backward ? user_last : 4'd0;
-  assign lower_last = backward ? user + 4'd2 : user - 4'd2;
-  assign has_lower = backward ? (5'(user) + 5'd2 <= 5'(user_last)) : (user >= 4'd2);
+  assign lower_last = backward ? user + 4'd3 : user - 4'd3;
   assign block_symbol = backward ? symbol + 5'd1 : symbol - 5'd1;
   assign block_first = backward ? user_last : 4'd0;
   assign block_last = backward ? 4'd0 : user_last;
   assign block_next = backward ? term - 4'd1 : term + 4'd1;
+  assign carry_older_user = backward ? 4'd1 : user_last - 4'd1;
+  assign carry_latest_user = backward ? 4'd0 : user_last;
+  assign carry_user = carry_older ? carry_older_user : carry_latest_user;
   assign user_lane = pair_lane(user);
   assign user_entry = 3'(32'(user) / PAIRS);
+
+  always_comb begin
+    if (has_lower) begin
+      after_block = R_LOWER;
+    end else if (has_older) begin
+      after_block = R_WRITE;
+    end else begin
+      after_block = R_LOWER_LAST;
+    end
+  end
 
   // scaling of a finished substitution row, beside the next row
   logic       scale_pending;
   logic [3:0] scale_user;
   logic       scale_first_row;
   logic [3:0] scale_wait;
-  logic       result_pending;
+  logic       result_valid;
   logic [3:0] result_user;
   logic [3:0] result_wait;
-  logic       result_ready;
+  logic       prior_valid;
+  logic [3:0] prior_user;
+  logic [3:0] prior_wait;
   logic [2:0] scale_lane;
   logic [2:0] scale_entry;
 
   assign scale_issue = scale_pending && (scale_wait == 4'd0);
-  assign result_ready = result_pending && (result_wait == 4'd0);
   assign scale_lane = pair_lane(scale_user);
   assign scale_entry = 3'(32'(scale_user) / PAIRS);
+
+  // The last two results are tracked, since a row writes the older one and multiplies by the
+  // newer. A result is ready to be written once the lanes hold it, and ready for a product five
+  // cycles earlier, since the product takes it from the lanes in its last cycle before it is
+  // presented. The newest result of a user is the one that counts, and a user whose scaling op is
+  // still pending is not ready, whatever an earlier block row left behind.
+  function automatic logic result_ready(input logic [3:0] index, input logic early);
+    logic [3:0] limit;
+    limit = early ? 4'd5 : 4'd0;
+    if (scale_pending && scale_user == index) begin
+      result_ready = 1'b0;
+    end else if (result_valid && result_user == index) begin
+      result_ready = (result_wait <= limit);
+    end else begin
+      result_ready = prior_valid && (prior_user == index) && (prior_wait <= limit);
+    end
+  endfunction
 
   // readout line: read at tap LINE_READ, write at tap LINE_WRITE
   readout_t readout_next;
@@ -295,10 +346,17 @@ module jd_bchol_unit
 
   // decision stage
   logic row_end;
-  logic write_stall;
+  logic slot_stall;
   logic lane_conflict;
 
-  assign write_stall = (slot == R_WRITE || slot == R_CARRY) && !result_ready;
+  always_comb begin
+    case (slot)
+      R_CARRY:      slot_stall = !result_ready(carry_user, 1'b0);
+      R_WRITE:      slot_stall = !result_ready(older, 1'b0);
+      R_LOWER_LAST: slot_stall = !result_ready(previous, 1'b1);
+      default:      slot_stall = 1'b0;
+    endcase
+  end
 
   // The scaling op of the last row of a block row can meet the first row of the next on the
   // same lanes, and then goes first.
@@ -378,7 +436,7 @@ module jd_bchol_unit
 
 
       S_ROW: begin
-        advance = !write_stall && !lane_conflict;
+        advance = !slot_stall && !lane_conflict;
         issue.lane = user_lane;
         issue.dual = 1'b1;
         issue.entry = user_entry;
@@ -386,6 +444,10 @@ module jd_bchol_unit
         issue.source_b = SRC_HALF;
         issue.conj_a = backward;
         issue.negate = 1'b1;
+        issue.result_lane = pair_lane(previous);
+        fact_word.block = (symbol == 5'd0) ? BLOCK_L0 : BLOCK_L1;
+        fact_word.row = backward ? term : user;
+        fact_word.column = backward ? user : term;
         case (slot)
           R_PRELOAD: begin
             issue.valid = 1'b1;
@@ -404,31 +466,31 @@ module jd_bchol_unit
             mf_next.addr = {block_symbol, term};
             row_end = (term == block_last) && !has_previous;
           end
-          R_LOWER, R_LOWER_LAST: begin
+          R_LOWER, R_LOWER_OLD: begin
             issue.valid = 1'b1;
             fact_next.en = 1'b1;
-            fact_word.block = (symbol == 5'd0) ? BLOCK_L0 : BLOCK_L1;
-            fact_word.row = backward ? term : user;
-            fact_word.column = backward ? user : term;
             mf_next.en = 1'b1;
             mf_next.addr = {symbol, term};
-            row_end = (slot == R_LOWER_LAST);
           end
-          // The last result of the block row before is written just before the one product
-          // that reads it.
+          R_LOWER_LAST: begin
+            issue.valid = 1'b1;
+            issue.source_b = SRC_RESULT;
+            fact_next.en = 1'b1;
+            row_end = 1'b1;
+          end
           R_CARRY: begin
             mf_next.en = 1'b1;
             mf_next.we = 1'b1;
-            mf_next.addr = {block_symbol, result_user};
-            mf_next.wdata = res_word[32*int'(pair_lane(result_user)) +: 32];
-            corr_next.wdata = res_word[32*(int'(pair_lane(result_user)) + 1) +: 32];
+            mf_next.addr = {block_symbol, carry_user};
+            mf_next.wdata = res_word[32*int'(pair_lane(carry_user)) +: 32];
+            corr_next.wdata = res_word[32*(int'(pair_lane(carry_user)) + 1) +: 32];
           end
           default: begin
             mf_next.en = 1'b1;
             mf_next.we = 1'b1;
-            mf_next.addr = {symbol, previous};
-            mf_next.wdata = res_word[32*int'(pair_lane(previous)) +: 32];
-            corr_next.wdata = res_word[32*(int'(pair_lane(previous)) + 1) +: 32];
+            mf_next.addr = {symbol, older};
+            mf_next.wdata = res_word[32*int'(pair_lane(older)) +: 32];
+            corr_next.wdata = res_word[32*(int'(pair_lane(older)) + 1) +: 32];
           end
         endcase
         corr_next.en = mf_next.en;
@@ -446,14 +508,15 @@ module jd_bchol_unit
         end
       end
 
+      // The last block row of a direction writes its last two results here.
       S_FINAL_WRITE: begin
-        advance = result_ready;
-        mf_next.en = result_ready;
-        mf_next.we = result_ready;
-        mf_next.addr = {symbol, result_user};
-        mf_next.wdata = res_word[32*int'(pair_lane(result_user)) +: 32];
+        advance = result_ready(carry_user, 1'b0);
+        mf_next.en = advance;
+        mf_next.we = advance;
+        mf_next.addr = {symbol, carry_user};
+        mf_next.wdata = res_word[32*int'(pair_lane(carry_user)) +: 32];
         corr_next = mf_next;
-        corr_next.wdata = res_word[32*(int'(pair_lane(result_user)) + 1) +: 32];
+        corr_next.wdata = res_word[32*(int'(pair_lane(carry_user)) + 1) +: 32];
       end
 
       default: begin
@@ -538,7 +601,8 @@ module jd_bchol_unit
       user <= '0;
       term <= '0;
       slot <= R_PRELOAD;
-      carry <= 1'b0;
+      carry_older <= 1'b0;
+      carry_latest <= 1'b0;
       bfact_done <= 1'b0;
       subst_done <= 1'b0;
     end else begin
@@ -560,7 +624,8 @@ module jd_bchol_unit
           symbol <= '0;
           user <= '0;
           slot <= R_PRELOAD;
-          carry <= 1'b0;
+          carry_older <= 1'b0;
+          carry_latest <= 1'b0;
           if (bfact_go) begin
             state <= S_PRELOAD;
             factor_mode <= 1'b1;
@@ -633,25 +698,30 @@ module jd_bchol_unit
           if (advance) begin
             case (slot)
               R_PRELOAD: begin
-                term <= has_block ? block_first : lower_first;
                 if (has_block) begin
-                  slot <= (carry && block_first == block_last) ? R_CARRY : R_BLOCK;
+                  term <= block_first;
+                  slot <= ((carry_older || carry_latest) && block_first == carry_user) ? R_CARRY : R_BLOCK;
                 end else begin
-                  slot <= has_lower ? R_LOWER : R_WRITE;
+                  term <= lower_first;
+                  slot <= after_block;
                 end
               end
               R_BLOCK: begin
                 term <= block_next;
                 if (term == block_last) begin
                   term <= lower_first;
-                  slot <= has_lower ? R_LOWER : R_WRITE;
-                end else if (carry && block_next == block_last) begin
+                  slot <= after_block;
+                end else if ((carry_older || carry_latest) && block_next == carry_user) begin
                   slot <= R_CARRY;
                 end
               end
               R_CARRY: begin
                 slot <= R_BLOCK;
-                carry <= 1'b0;
+                if (carry_older) begin
+                  carry_older <= 1'b0;
+                end else begin
+                  carry_latest <= 1'b0;
+                end
               end
               R_LOWER: begin
                 term <= backward ? term - 4'd1 : term + 4'd1;
@@ -660,6 +730,10 @@ module jd_bchol_unit
                 end
               end
               R_WRITE: begin
+                term <= older;
+                slot <= R_LOWER_OLD;
+              end
+              R_LOWER_OLD: begin
                 term <= previous;
                 slot <= R_LOWER_LAST;
               end
@@ -671,32 +745,41 @@ module jd_bchol_unit
               slot <= R_PRELOAD;
               if (user != (backward ? 4'd0 : user_last)) begin
                 user <= backward ? user - 4'd1 : user + 4'd1;
-              end else if (symbol == (backward ? 5'd0 : 5'd21) || user_last == 4'd0) begin
-                state <= S_FINAL_WRITE;
               end else begin
-                symbol <= backward ? symbol - 5'd1 : symbol + 5'd1;
-                user <= backward ? user_last : 4'd0;
-                carry <= 1'b1;
+                carry_older <= (user_last != 4'd0);
+                carry_latest <= 1'b1;
+                if (symbol == (backward ? 5'd0 : 5'd21) || user_last == 4'd0) begin
+                  state <= S_FINAL_WRITE;
+                end else begin
+                  symbol <= backward ? symbol - 5'd1 : symbol + 5'd1;
+                  user <= backward ? user_last : 4'd0;
+                end
               end
             end
           end
         end
 
-        // A single user writes its result here before the next preload of its entry.
+        // With a single user the only entry is preloaded again at once, so its result is
+        // written here first.
         S_FINAL_WRITE: begin
           if (advance) begin
-            state <= S_ROW;
-            slot <= R_PRELOAD;
-            if (backward) begin
-              if (symbol == 5'd0) begin
-                state <= S_FINISH;
-              end else begin
-                symbol <= symbol - 5'd1;
-              end
-            end else if (symbol == 5'd21) begin
-              backward <= 1'b1;
+            if (carry_older) begin
+              carry_older <= 1'b0;
             end else begin
-              symbol <= symbol + 5'd1;
+              carry_latest <= 1'b0;
+              state <= S_ROW;
+              slot <= R_PRELOAD;
+              if (backward) begin
+                if (symbol == 5'd0) begin
+                  state <= S_FINISH;
+                end else begin
+                  symbol <= symbol - 5'd1;
+                end
+              end else if (symbol == 5'd21) begin
+                backward <= 1'b1;
+              end else begin
+                symbol <= symbol + 5'd1;
+              end
             end
           end
         end
@@ -732,9 +815,12 @@ module jd_bchol_unit
       scale_user <= '0;
       scale_first_row <= 1'b0;
       scale_wait <= '0;
-      result_pending <= 1'b0;
+      result_valid <= 1'b0;
       result_user <= '0;
       result_wait <= '0;
+      prior_valid <= 1'b0;
+      prior_user <= '0;
+      prior_wait <= '0;
     end else begin
       if (scale_wait != 4'd0) begin
         scale_wait <= scale_wait - 4'd1;
@@ -742,9 +828,19 @@ module jd_bchol_unit
       if (result_wait != 4'd0) begin
         result_wait <= result_wait - 4'd1;
       end
+      if (prior_wait != 4'd0) begin
+        prior_wait <= prior_wait - 4'd1;
+      end
+      if (state == S_IDLE) begin
+        result_valid <= 1'b0;
+        prior_valid <= 1'b0;
+      end
       if (scale_issue) begin
         scale_pending <= 1'b0;
-        result_pending <= 1'b1;
+        prior_valid <= result_valid;
+        prior_user <= result_user;
+        prior_wait <= (result_wait != 4'd0) ? result_wait - 4'd1 : 4'd0;
+        result_valid <= 1'b1;
         result_user <= scale_user;
         result_wait <= 4'd15;
       end
@@ -753,9 +849,6 @@ module jd_bchol_unit
         scale_user <= user;
         scale_first_row <= (symbol == 5'd0);
         scale_wait <= 4'd5;
-      end
-      if ((state == S_ROW && (slot == R_WRITE || slot == R_CARRY) && advance) || (state == S_FINAL_WRITE && advance)) begin
-        result_pending <= 1'b0;
       end
     end
   end
@@ -945,24 +1038,36 @@ module jd_bchol_unit
     endcase
   endfunction
 
-  logic [LANES-1:0] present_lanes;
-  logic [LANES-1:0] scale_lanes;
+  // Which slot owns each lane, decoded a cycle ahead from the stage before presentation
+  typedef struct packed {
+    logic main;
+    logic half;
+    logic second;
+    logic scale;
+  } role_t;
+
+  role_t [LANES-1:0] role_next;
+  role_t [LANES-1:0] role;
+  issue_t            ahead;
+  scale_t            ahead_scale;
+
+  assign ahead = issue_line[3];
+  assign ahead_scale = scale_line[3];
 
   always_comb begin
-    present_lanes = '0;
-    scale_lanes = '0;
-    if (present.valid) begin
-      present_lanes[present.lane] = 1'b1;
-      if (present.dual) begin
-        present_lanes[present.lane + 3'd1] = 1'b1;
-      end
-      if (present.second) begin
-        present_lanes[present.second_lane] = 1'b1;
-      end
+    for (int l = 0; l < LANES; l++) begin
+      role_next[l].main = ahead.valid && (l == int'(ahead.lane) || (ahead.dual && l == int'(ahead.lane) + 1));
+      role_next[l].half = (l != int'(ahead.lane));
+      role_next[l].second = ahead.valid && ahead.second && (l == int'(ahead.second_lane));
+      role_next[l].scale = ahead_scale.valid && (l == int'(ahead_scale.lane) || l == int'(ahead_scale.lane) + 1);
     end
-    if (present_scale.valid) begin
-      scale_lanes[present_scale.lane] = 1'b1;
-      scale_lanes[present_scale.lane + 3'd1] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      role <= '0;
+    end else begin
+      role <= role_next;
     end
   end
 
@@ -970,7 +1075,9 @@ module jd_bchol_unit
     if (!rst_n) begin
       op_valid <= '0;
     end else begin
-      op_valid <= present_lanes | scale_lanes;
+      for (int l = 0; l < LANES; l++) begin
+        op_valid[l] <= role[l].main | role[l].second | role[l].scale;
+      end
     end
   end
 
@@ -988,26 +1095,24 @@ module jd_bchol_unit
       op_shift[5*l +: 5] <= '0;
       op_a[32*l +: 32] <= '0;
       op_b[32*l +: 32] <= '0;
-      if (present_lanes[l]) begin
+      if (role[l].main || role[l].second) begin
         op_clear[l] <= present.scale;
         op_negate[l] <= present.negate;
         op_load[l] <= present.load;
-        op_diag[l] <= present.diag;
+        op_diag[l] <= present.diag && !role[l].second;
         op_scale[l] <= present.scale;
         op_recip[l] <= present.scale;
         op_conj_a[l] <= present.conj_a;
         op_conj_b[l] <= factor_mode;
-        op_entry[3*l +: 3] <= present.entry;
+        op_entry[3*l +: 3] <= role[l].second ? present.second_entry : present.entry;
         op_shift[5*l +: 5] <= present.shift;
-        op_a[32*l +: 32] <= source_word(present.source_a, 1'(l - 32'(present.lane)), column_word);
-        op_b[32*l +: 32] <= source_word(present.source_b, 1'(l - 32'(present.lane)), column_word);
+        op_a[32*l +: 32] <= role[l].second ? res_rdata : source_word(present.source_a, role[l].half, column_word);
+        op_b[32*l +: 32] <= source_word(present.source_b, role[l].half, column_word);
+        if (present.source_b == SRC_RESULT) begin
+          op_b[32*l +: 32] <= res_word[32*(int'(present.result_lane) + (role[l].half ? 1 : 0)) +: 32];
+        end
       end
-      if (present.valid && present.second && l == int'(present.second_lane)) begin
-        op_diag[l] <= 1'b0;
-        op_entry[3*l +: 3] <= present.second_entry;
-        op_a[32*l +: 32] <= res_rdata;
-      end
-      if (scale_lanes[l]) begin
+      if (role[l].scale) begin
         op_clear[l] <= 1'b1;
         op_scale[l] <= 1'b1;
         op_entry[3*l +: 3] <= present_scale.entry;
