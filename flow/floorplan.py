@@ -26,6 +26,8 @@ RING = 15.0
 MACRO_GAP = 60.26
 CHANNEL_A = 100.0
 CHANNEL_B = 160.0
+MAX_ASPECT = 2.2
+CHANNEL_STEP = 2 * GCELL
 TARGET_UTILIZATION = 0.45
 DEFAULT_COLUMN_WIDTH = 950.0
 MIN_OPENING = 200.0
@@ -148,7 +150,20 @@ def subtract(rect, holes):
     return pieces
 
 
-def build(cell_area=None, column_width=None):
+def plan_outline(cell_area=None, column_width=None):
+    """The floorplan at the target utilization, with channels widened as far as the
+    outline needs to stay within MAX_ASPECT. A netlist larger than planned would else
+    stretch the die along x alone, since the macro rows fix its height."""
+    extra = 0.0
+    while True:
+        plan = build(cell_area, column_width, extra)
+        die = plan["die"]
+        if (die[2] - die[0]) / (die[3] - die[1]) <= MAX_ASPECT or column_width is not None:
+            return plan
+        extra += CHANNEL_STEP
+
+
+def build(cell_area=None, column_width=None, extra=0.0):
     lefs = {master: read_macro_lef(master) for master in (SRAM512, SRAM256)}
     big = lefs[SRAM512]
     sym = lefs[SRAM256]
@@ -157,8 +172,8 @@ def build(cell_area=None, column_width=None):
     core_x0 = snap(RING, SITE_WIDTH, "up")
     core_y0 = row_edge(RING, h)
     south_y = core_y0
-    middle_y = align_top(south_y + h + CHANNEL_B, h)
-    core_y1 = row_edge(middle_y + 2 * h + CHANNEL_A, 0.0)
+    middle_y = align_top(south_y + h + CHANNEL_B + extra / 2, h)
+    core_y1 = row_edge(middle_y + 2 * h + CHANNEL_A + extra / 2, 0.0)
     north_y = round(core_y1 - h, 3)
     channel_b = round(middle_y - (south_y + h), 3)
     channel_a = round(north_y - (middle_y + h), 3)
@@ -293,7 +308,7 @@ def main():
     parser.add_argument("--tcl", help="write the geometry as Tcl here")
     parser.add_argument("--json", help="write the geometry as JSON here")
     args = parser.parse_args()
-    plan = build(args.cell_area, args.column_width)
+    plan = plan_outline(args.cell_area, args.column_width)
     if args.tcl:
         write_tcl(plan, args.tcl)
     if args.json:

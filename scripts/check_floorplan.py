@@ -142,7 +142,8 @@ def check(design, plan, settings, sizes, checker):
     checker.expect(all(abs(a - b) < 0.01 for a, b in zip(die, plan["die"])),
                    "die matches the floorplan", f"{die} against {plan['die']}")
     width, height = die[2] - die[0], die[3] - die[1]
-    checker.expect(1.8 <= width / height <= 2.2, "outline is about 2:1", f"{width:.0f} x {height:.0f}")
+    checker.expect(1.8 <= width / height <= floorplan.MAX_ASPECT + 0.005, "outline is about 2:1",
+                   f"{width:.0f} x {height:.0f}")
     placed_macros = {name: c for name, c in components.items() if c["master"].startswith("sky130_sram_")}
     checker.expect(len(placed_macros) == len(plan["macros"]), "ten macros placed",
                    f"{len(placed_macros)} in the DEF")
