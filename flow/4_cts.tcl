@@ -1,0 +1,83 @@
+# Clock trees, scan enable tree and timing repair after the tree
+
+set stage_input $::env(PLACED_DB)
+source flow/load.tcl
+source flow/checks.tcl
+source flow/wire_rc.tcl
+
+# A tie cell that abuts some cells breaks npc.2 in the GDS, so it keeps a site free on both sides.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+estimate_parasitics -placement
+
+# scan enable tree
+# scan_en reaches every scan flop and clock gate. Functional timing leaves it free, so only its
+# slew would be repaired; a fanout bound on the port gives it a tree of its own.
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "scan_en: [llength [$scan_enable getITerms]] loads before buffering"
+set_max_fanout $::env(SCAN_EN_FANOUT) [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# clock trees
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# The builder may leave a clock with ten registers or fewer hanging straight off its port,
+# which sign-off reads as no tree. One root buffer mends it.
+foreach clock_port {clk pclk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {clkbuf|clkinv|__buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    puts "$clock_port has no tree buffer at its root, adding one"
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$net getName] \
+      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+  }
+}
+
+detailed_placement
+check_placement
+
+# constraints again, now against the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# repair at both corners
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 5
+report_checks -path_delay min -corner fast -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+check_supplies
+
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def

@@ -1,0 +1,188 @@
+# Timing ECO on the routed database
+
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_DIR)/6_final.odb
+source flow/load.tcl
+source flow/checks.tcl
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/6_final.$corner.spef
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# repair on extracted parasitics
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Hold repair can leave a few endpoints behind (RSZ-0064). Each gets a delay cell of its own
+# in front of its data pin.
+set number 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [get_pins $pin] \
+    -buffer_name eco_hold_$number -net_name eco_hold_$number
+  incr number
+}
+puts "delay cells for hold: $number"
+
+# antennas left by the route
+# Each gate pin that the sign-off check still finds gets diodes beside it, one for each time
+# its ratio goes into the limit, at most four.
+set report [open $flow_dir/6_final.antenna.rpt]
+set pin ""
+set worst {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    set pin [string map {\\ {}} $pin]
+    continue
+  }
+  if {[regexp {Partial area ratio:\s+([\d.]+)} $line -> ratio]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {Required ratio:\s+([\d.]+).*VIOLATED} $line -> required]} {
+    set count [expr {min(4, int(ceil($ratio / $required)))}]
+    if {![dict exists $worst $pin] || [dict get $worst $pin] < $count} {
+      dict set worst $pin $count
+    }
+  }
+}
+close $report
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diodes 0
+dict for {pin count} $worst {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    incr diodes
+  }
+}
+global_connect
+puts "antenna pins: [dict size $worst], diodes: $diodes"
+
+# Only new and resized cells may move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] &&
+      [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![$inst isFixed]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO cells: [llength $changed]"
+
+# The wires of every net on a new, resized or moved cell are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+
+filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+check_placement -verbose
+
+# route, with antenna rounds for the long nets that moved
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -or_seed $::env(ROUTE_SEED) \
+  -output_drc $flow_dir/7_eco_drc.rpt \
+  -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $::env(ROUTE_SEED) \
+    -output_drc $flow_dir/7_eco_drc.rpt \
+    -verbose 1
+}
+
+set report [open $flow_dir/7_eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "router violations: $violations"
+
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)] $flow_dir/7_eco.v
+write_verilog -include_pwr_gnd -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)] \
+  $flow_dir/7_eco.pg.v
+
+# parasitics and timing of the result
+foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $flow_dir/7_eco.$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_eco.$corner.spef
+}
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_sdc $flow_dir/7_eco.sdc

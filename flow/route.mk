@@ -1,0 +1,128 @@
+# Clock tree, routing, final views and the timing ECO
+
+PLACED_DB ?= $(FLOW_DIR)/3_place.odb
+export PLACED_DB
+
+# wire estimates, kohm/um and pF/um
+export LAYER_RC := met1 8.93e-4 1.87e-4 met2 8.93e-4 1.72e-4 met3 1.57e-4 1.89e-4 met4 1.57e-4 1.67e-4
+
+# legalization
+export TIE_CELL := sky130_fd_sc_hd__conb_1
+
+# clock tree
+export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE     := 20
+export CTS_CLUSTER_DIAMETER := 60
+# The builder spends skew on timing only up to this bound, which keeps the port registers
+# within 2% of the period (267 ps) of the mean arrival.
+export CTS_MAX_SKEW         := 0.25
+export SCAN_EN_FANOUT       := 24
+export SLEW_MARGIN          := 20
+export CAP_MARGIN           := 20
+
+# global route
+export CLOCK_MIN_LAYER      := met3
+export DIODE_CELL           := sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN       := 80
+export LAYER_ADJUSTMENTS    := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+# Overflowing gcell edges that detailed routing accepts from the global route
+export GRT_OVERFLOW_LIMIT   := 0
+
+# detailed route
+export ROUTE_SEED           := 1
+export DECAP_CELLS          := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+                               sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+export FILL_CELLS           := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
+                               sky130_fd_sc_hd__fill_1
+
+# extraction
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_SLOW := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_FAST := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# timing ECO
+# The routed design is repaired only toward zero, so that the ECO touches few cells.
+export ECO_SETUP_MARGIN := 0.0
+export ECO_HOLD_MARGIN  := 0.05
+export ECO_DELAY_CELL   := sky130_fd_sc_hd__dlygate4sd3_1
+
+# pictures and the antenna check, by the open tool, which reads the DEF
+PICTURE_WIDTH   ?= 1600
+ANTENNA_CHECKER ?= openroad
+
+# hand-off views, from the database after the timing ECO
+HANDOFF   ?= $(FLOW_DIR)/7_eco
+VIEWS_DIR := $(FLOW_DIR)/views
+export HANDOFF VIEWS_DIR
+
+.PHONY: cts route-global route final gds views eco-timing clock-report
+
+cts: $(FLOW_DIR)/4_cts.odb
+route-global: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/congestion.png
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt $(FLOW_DIR)/route.png
+gds: $(FLOW_DIR)/6_final.gds $(HANDOFF).gds
+views: $(VIEWS_DIR)/.done
+eco-timing: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.antenna.rpt
+
+$(FLOW_DIR)/4_cts.odb: $(PLACED_DB) flow/4_cts.tcl
+	$(call run_stage,flow/4_cts.tcl,4_cts)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/5_1_grt.tcl
+	$(call run_stage,flow/5_1_grt.tcl,5_1_grt)
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/5_1_grt.odb flow/congestion.py
+	set -o pipefail; $(PYTHON_EXE) flow/congestion.py --def $(FLOW_DIR)/5_1_grt.def \
+		--report $(FLOW_DIR)/5_1_congestion.rpt \
+		--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --png $@ --width $(PICTURE_WIDTH) \
+		2>&1 | tee $(FLOW_LOGS)/congestion.log
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/5_2_route.tcl
+	$(call run_stage,flow/5_2_route.tcl,5_2_route)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/6_1_final.tcl
+	$(call run_stage,flow/6_1_final.tcl,6_1_final)
+
+# Antennas as the sign-off check counts them, on the routed DEF
+$(FLOW_DIR)/%.antenna.rpt: $(FLOW_DIR)/%.odb flow/antenna_check.tcl
+	set -o pipefail; ANTENNA_DEF=$(FLOW_DIR)/$*.def ANTENNA_REPORT=$@ $(ANTENNA_CHECKER) -no_splash -exit \
+		flow/antenna_check.tcl 2>&1 | tee $(FLOW_LOGS)/$*_antenna.log
+
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/6_final.odb flow/6_2_picture.tcl
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE) -no_splash -exit \
+		flow/6_2_picture.tcl 2>&1 | tee $(FLOW_LOGS)/route_picture.log
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds.py
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/$*.def --out $@ --top $(DESIGN) \
+		--technology $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+		--gds $(SC_DIR)/gds/sky130_fd_sc_hd.gds \
+		$(foreach sram,$(SRAMS),--gds $(SRAM_DIR)/gds/$(sram).gds) 2>&1 | tee $(FLOW_LOGS)/$*_gds.log
+
+# Each corner's timing view is written in a session of its own, so that no other corner's
+# delays leak into it.
+define run_view
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; VIEW_CORNER=$(1) VIEW_LIBRARY=$(2) $(PNR) $(PNR_FLAGS) flow/6_3_views.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/6_3_views_$(1).log
+endef
+
+$(VIEWS_DIR)/.done: $(HANDOFF).odb $(HANDOFF).gds flow/6_3_views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' $(SDC_FILE) > $(VIEWS_DIR)/$(DESIGN).views.sdc
+	$(call run_view,slow,ss_100C_1v60)
+	$(call run_view,fast,ff_n40C_1v95)
+	cp $(HANDOFF).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(HANDOFF).v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(HANDOFF).sdc $(VIEWS_DIR)/$(DESIGN).sdc
+	cp $(HANDOFF).slow.spef $(VIEWS_DIR)/$(DESIGN).max.spef
+	cp $(HANDOFF).fast.spef $(VIEWS_DIR)/$(DESIGN).min.spef
+	touch $@
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt flow/7_eco.tcl
+	$(call run_stage,flow/7_eco.tcl,7_eco)
+
+clock-report: $(HANDOFF).odb
+	set -o pipefail; CLOCK_REPORT_DB=$(HANDOFF) $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/clock_report.log
