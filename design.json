@@ -21,6 +21,7 @@
     "rtl/jd_stream_out.sv",
     "rtl/jd_sync2.sv",
     "rtl/jd_sysmat_unit.sv",
+    "rtl/jd_whiten_unit.sv",
     "rtl/jd_window.sv",
     "rtl/joint_detector.sv"
   ],
