@@ -62,7 +62,13 @@ set_design_rules -same_polarity -keep_macros
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # High effort took the full top from 95,800 to 92,800 cells in about 30 s.
-synthesize -effort high -stages $out_dir/stages
+# A trial of a small RTL change builds its operators as the base run did, so that the netlists differ
+# only where the change is and the gate count of the change can be read off.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out_dir/stages {*}$like
 
 # Netlist and reports
 write_netlist -flat -paths $out_dir/$design.synth.v
@@ -71,3 +77,4 @@ report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+report_choices > $out_dir/choices.txt
