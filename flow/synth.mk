@@ -3,6 +3,7 @@
 SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_SDC     ?= constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+SYNTH_LIKE    ?=
 KIT_DIR       ?= $(BUILD)/kit
 
 # RTL files in the order of design.json, package first
@@ -19,7 +20,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
 	@mkdir -p $(SYNTH_DIR)
-	set -o pipefail; SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	set -o pipefail; SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 		2>&1 | tee $(SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/cell_count.txt: $(SYNTH_NETLIST) flow/cell_count.py
@@ -45,12 +46,15 @@ equiv: $(NETLIST_UNDER_TEST)
 ECO_DIR ?= $(SYNTH_DIR)/eco
 ECO_RTL = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 
-synth-eco: $(RTL_FILES) $(wildcard eco/*.patch)
+# The trial is built like the base netlist, so the count difference by unit is the change's own.
+synth-eco: $(SYNTH_NETLIST) $(wildcard eco/*.patch)
 	rm -rf $(ECO_DIR)/src
 	mkdir -p $(ECO_DIR)/src
 	cp -r rtl $(ECO_DIR)/src/
 	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
+		SYNTH_LIKE=$(abspath $(SYNTH_DIR)/choices.txt)
+	diff $(SYNTH_DIR)/cell_count.txt $(ECO_DIR)/cell_count.txt || true
 
 # Equivalence of a B-stepping netlist with the patched RTL, the trial netlist unless NETLIST_UNDER_TEST names another
 equiv-eco: synth-eco
