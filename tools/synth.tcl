@@ -61,14 +61,15 @@ set_design_rules -same_polarity -keep_macros
 # The SDC sources the sign-off helper for its port budgets.
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# High effort took the full top from 95,800 to 92,800 cells in about 30 s.
+# High effort took the full top from 95,800 to 92,800 cells in about 30 s. The goal speed then met the
+# clock by the estimate (a miss of 0.31 ns before) for 0.6% more cells.
 # A trial of a small RTL change builds its operators as the base run did, so that the netlists differ
 # only where the change is and the gate count of the change can be read off.
 set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   set like [list -like $::env(SYNTH_LIKE)]
 }
-synthesize -effort high -stages $out_dir/stages {*}$like
+synthesize -effort high -goal speed -stages $out_dir/stages {*}$like
 
 # Netlist and reports
 write_netlist -flat -paths $out_dir/$design.synth.v
