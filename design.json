@@ -64,16 +64,17 @@
       "+test=workload",
       "+test=one_user",
       "+test=fewer_users",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
       "+test=sym_stall",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_min",
+      "+test=reset_min +seed=1",
       "+test=registers",
       "+test=spread",
       "+test=framing",
       "+test=settings"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/jd_model.py",
