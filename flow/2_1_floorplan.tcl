@@ -93,6 +93,17 @@ proc interface_cells {macro} {
   return [lsort -unique $cells]
 }
 
+# Every cell of the macro's wrapper belongs beside it.
+proc wrapper_cells {wrapper macro} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ne $macro && [string first "$wrapper." [$inst getName]] == 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 foreach fence $fences {
   lassign $fence fence_name macro_name box
   set master [lindex [lsearch -index 0 -inline $macro_places $macro_name] 1]
@@ -105,7 +116,8 @@ foreach fence $fences {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $fence_name]
   set members 0
-  foreach inst [interface_cells $macro] {
+  set wrapper [string range [$macro getName] 0 end-[string length ".u_macro"]]
+  foreach inst [concat [interface_cells $macro] [wrapper_cells $wrapper $macro]] {
     if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
       incr members
@@ -113,6 +125,37 @@ foreach fence $fences {
   }
   puts "$fence_name: $members interface cells"
 }
+
+# pivot guide
+# The units named in GUIDE_UNITS are held to one inclusive region, a square at GUIDE_DENSITY
+# around the pivot centre, so the B stepping's flag register sits beside the pivot floor.
+set guide_cells {}
+set guide_area 0.0
+foreach inst [$block getInsts] {
+  foreach unit $::env(GUIDE_UNITS) {
+    if {[string first "$unit." [$inst getName]] == 0} {
+      lappend guide_cells $inst
+      set master [$inst getMaster]
+      set guide_area [expr {$guide_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      break
+    }
+  }
+}
+if {[llength $guide_cells] == 0} {
+  error "no cell of $::env(GUIDE_UNITS) found"
+}
+set half [expr {sqrt($guide_area / $::env(GUIDE_DENSITY)) / 2}]
+lassign $pivot_centre guide_x guide_y
+set region [odb::dbRegion_create $block guide_pivot]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {round(($guide_x - $half) * $dbu)}] [expr {round(($guide_y - $half) * $dbu)}] \
+  [expr {round(($guide_x + $half) * $dbu)}] [expr {round(($guide_y + $half) * $dbu)}]
+set group [odb::dbGroup_create $region guide_pivot]
+foreach inst $guide_cells {
+  $group addInst $inst
+}
+puts [format "guide_pivot: %d cells, %.0f um square" [llength $guide_cells] [expr {2 * $half}]]
 
 # pins
 foreach region $pin_regions {

@@ -5,12 +5,13 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/netlist.tcl
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# The placer adds no buffers of its own here. Those it added beside the far macros'
+# outer pins found no legal site nearer than the column, over 1 mm away; repair after
+# legalization buffers those nets in the channels instead.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
+  -keep_resize_below_overflow 0
 
 source $flow_dir/floorplan.tcl
-source flow/spares.tcl
-source flow/scan_stitch.tcl
-global_connect
 
 # pins again, now that the cells have places
 foreach region $pin_regions {
@@ -62,6 +63,12 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
   [odb::dbBlockage_create $block {*}$bounds] setSoft
 }
+
+# Spares go where the legal flops are, and the chains follow the final places.
+source flow/spares.tcl
+detailed_placement
+source flow/scan_stitch.tcl
+global_connect
 check_placement -verbose
 
 check_constraints

@@ -28,6 +28,11 @@ foreach clock {clk pclk} {
   report_checks -path_delay min -corner fast -path_group $clock -format full_clock_expanded \
     > $reports/3_hold_$clock.rpt
 }
+# The B stepping's gates need 3 ns of setup slack on the stages they touch.
+report_checks -path_delay max -corner slow -from [get_cells $::env(BSTEP_FROM)] -format end \
+  > $reports/3_bstep.rpt
+report_checks -path_delay max -corner slow -to [get_cells $::env(BSTEP_TO)] -format end \
+  >> $reports/3_bstep.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

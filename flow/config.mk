@@ -35,6 +35,8 @@ export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL   := met2
 export TAP_CELL             := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE         := 14
+export GUIDE_UNITS          := u_rsqrt u_regs
+export GUIDE_DENSITY        := 0.5
 
 # power grid
 export RAIL_WIDTH       := 0.48
@@ -52,7 +54,7 @@ export FENCE_JOIN_DISTANCE := 40
 export SPARE_CELLS         := sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nor2_4 \
                               sky130_fd_sc_hd__a21oi_4 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__sdfxtp_2
 export SPARE_TIE_CELL      := sky130_fd_sc_hd__conb_1
-export SPARE_REACH         := 120
+export SPARE_REACH         := 100
 export SPARE_SHARE         := 0.031
 export SPARE_PIVOT_PATTERN ?= ^u_rsqrt\.(pivot_scaled|pivot_table|estimate|square)\[
 export SPARE_PIVOT_GROUPS  := 3
@@ -70,3 +72,5 @@ export SYNC_FIRST_PATTERN := (^|\.)(meta)(\$$|\[|$$)
 # placement timing repair
 export SETUP_MARGIN := 0.1
 export HOLD_MARGIN  := 0.15
+export BSTEP_FROM   := u_rsqrt.pivot_scaled*
+export BSTEP_TO     := u_rsqrt.pivot_table* u_rsqrt.estimate* u_rsqrt.square* u_regs.irq_status*

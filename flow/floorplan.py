@@ -251,6 +251,10 @@ def build(cell_area=None, column_width=None, extra=0.0):
     channels = [tuple(round(v, 3) for v in piece) for piece in subtract(core, keep)]
     channels = [c for c in channels if (c[2] - c[0]) > 1.0 and (c[3] - c[1]) > 1.0]
 
+    # The reciprocal unit and the register file share a spot in the middle of the
+    # column at the height of channel B, so the B stepping's flag sits beside the pivot floor.
+    pivot_centre = (round((column_x0 + column_x1) / 2, 3), round(south_y + h + channel_b / 2, 3))
+
     pins = {
         "bottom": {"range": (column_x0 + 10.0, column_x1 - 10.0), "patterns": SOUTH_PIN_PATTERNS},
         "top": {"range": (opening[0] + 10.0, opening[2] - 10.0), "patterns": NORTH_PIN_PATTERNS},
@@ -260,7 +264,7 @@ def build(cell_area=None, column_width=None, extra=0.0):
         "die": die, "core": core, "column_width": column_width,
         "channel_a": channel_a, "channel_b": channel_b,
         "macros": macros, "placeable": placeable, "placeable_area": round(placeable_area, 1),
-        "fences": fences, "channels": channels, "pins": pins,
+        "fences": fences, "channels": channels, "pins": pins, "pivot_centre": pivot_centre,
         "halo": (HALO_X, HALO_Y), "ring": RING, "macro_gap": MACRO_GAP,
         "target_utilization": TARGET_UTILIZATION, "cell_area": cell_area,
     }
@@ -288,6 +292,7 @@ def write_tcl(plan, path):
     for c in plan["channels"]:
         lines.append(f"  {tcl_list(c)}")
     lines.append("}")
+    lines.append(f"set pivot_centre {tcl_list(plan['pivot_centre'])}")
     lines.append("set placeable {")
     for r in plan["placeable"]:
         lines.append(f"  {tcl_list(r)}")

@@ -42,6 +42,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def flow/3_place.tcl
 picture: $(FLOW_DIR)/3_place.odb
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(abspath $(FLOW_DIR))/3_place.png PICTURE_WIDTH=1600 \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture.log
+	python3 flow/unit_map.py --def $(FLOW_DIR)/3_place.def --png $(FLOW_DIR)/3_place_units.png
 
 check-floorplan: $(FLOW_DIR)/3_1_place_gp.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_1_place_gp.def --plan $(FLOW_DIR)/floorplan.json \

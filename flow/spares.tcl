@@ -149,15 +149,16 @@ while {[llength $seeds] * $group_area < $::env(SPARE_SHARE) * $logic_area} {
 
 # cells
 set scan_enable [[$block findBTerm scan_en] getNet]
-# A group that serves the registers in a fence joins the fence, or the legalizer
-# would push it out into the channel.
-proc fence_group {x y} {
-  global fences block
-  foreach fence $fences {
-    lassign $fence name macro box
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return [$block findGroup $name]
+# A group that lands in a fence or guide region joins it, or the legalizer would
+# push it out, into a channel or up to half a guide's width away.
+proc region_group {x y} {
+  global block dbu
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] &&
+          $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
     }
   }
   return ""
@@ -167,7 +168,7 @@ set number 0
 foreach seed $seeds {
   lassign $seed x y clock_rule
   set prefix spare_$number
-  set group [fence_group $x $y]
+  set group [region_group $x $y]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
   set offset 0
   foreach master $spare_masters {
