@@ -362,6 +362,7 @@ module jd_lane #(
   logic signed [20:0] r2_re;
   logic signed [20:0] r2_im;
   logic               r2_loading;
+  logic        [15:0] r2_bias;
 
   always_ff @(posedge lane_clk) begin
     if (r0_valid) begin
@@ -373,9 +374,10 @@ module jd_lane #(
       r2_re <= shift_round(res_acc[63:32], r1_shift);
       r2_im <= shift_round(res_acc[31:0], r1_shift);
       r2_loading <= r1_loading;
+      r2_bias <= r1_loading ? loading : 16'd0;
     end
     if (r2_valid) begin
-      res_word[31:16] <= word_part(r2_re, r2_loading ? loading : 16'd0);
+      res_word[31:16] <= word_part(r2_re, r2_bias);
       res_word[15:0] <= r2_loading ? 16'd0 : word_part(r2_im, 16'd0);
     end
   end
@@ -417,17 +419,19 @@ module jd_lane #(
   endfunction
 
   // Q9, first half: sat12(rnd(acc, 4 + t)) for t = 4 to 7
+  // We shift first, keeping the rounding bit, and decide saturation on the shifted value, so no
+  // full-width add sits behind the shift. With v = acc >>> (3 + t), rnd is (v + 1) >>> 1.
   function automatic logic [11:0] scaled_operand(input logic [31:0] value, input logic [1:0] t);
-    logic signed [32:0] rounded;
-    logic signed [32:0] shifted;
-    rounded = $signed({value[31], value}) + (33'sd128 <<< t);
-    shifted = rounded >>> (5'd8 + 5'(t));
-    if (shifted > 33'sd2047) begin
+    logic signed [31:0] shifted;
+    logic        [13:0] rounded;
+    shifted = $signed(value) >>> (5'd7 + 5'(t));
+    rounded = shifted[13:0] + 14'd1;
+    if (shifted >= 32'sd4095) begin
       scaled_operand = 12'h7FF;
-    end else if (shifted < -33'sd2048) begin
+    end else if (shifted <= -32'sd4098) begin
       scaled_operand = 12'h800;
     end else begin
-      scaled_operand = shifted[11:0];
+      scaled_operand = rounded[12:1];
     end
   endfunction
 
