@@ -1,6 +1,6 @@
 --- a/rtl/joint_detector.sv
 +++ b/rtl/joint_detector.sv
-@@ -285,11 +285,9 @@
+@@ -289,11 +289,9 @@
    logic [15:0]  cfg_loading;
    logic [511:0] cfg_codes;
  
@@ -13,7 +13,7 @@
    jd_regfile #(
      .LANES (LANES)
    ) u_regs (
-@@ -496,7 +494,8 @@
+@@ -500,7 +498,8 @@
      .lane_diag   (lane_diag),
      .recip_valid (recip_valid),
      .recip_r     (recip_r),
