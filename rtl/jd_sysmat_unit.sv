@@ -625,12 +625,19 @@ module jd_sysmat_unit
 
   always_ff @(posedge clk) begin
     win_shift_word <= present.shift_ring ? res_rdata : 32'd0;
+    win_load_index <= '0;
+    win_load_word <= '0;
     if (response_load) begin
       win_load_index <= {response_index + 5'd16, response_index};
       win_load_word <= {res_word[32*SPREAD_PARTNER +: 32], res_word[32*SPREAD_LANE +: 32]};
     end else begin
-      win_load_index <= {present.zero_index, present.load_index};
-      win_load_word <= {32'd0, present.load_ring ? res_rdata : chan_rdata[present.load_bank]};
+      if (present.zero) begin
+        win_load_index[9:5] <= present.zero_index;
+      end
+      if (present.load) begin
+        win_load_index[4:0] <= present.load_index;
+        win_load_word[31:0] <= present.load_ring ? res_rdata : chan_rdata[present.load_bank];
+      end
     end
   end
 

@@ -230,6 +230,45 @@ module tb_back;
     end
   end
 
+  // Each unit must drive all zeros while the other owns the lanes and memories, and the
+  // system-matrix unit while a ring fill runs.
+  logic sysmat_busy = 1'b0;
+  logic bchol_busy = 1'b0;
+  logic filling = 1'b0;
+  int   idle_errors = 0;
+
+  always @(posedge clk) begin
+    if (corr_go || mf_go) sysmat_busy <= 1'b1;
+    if (corr_done || mf_done) sysmat_busy <= 1'b0;
+    if (bfact_go || subst_go) bchol_busy <= 1'b1;
+    if (bfact_done || subst_done) bchol_busy <= 1'b0;
+    if (fill_req) filling <= 1'b1;
+    if (fill_done) filling <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && (!sysmat_busy || filling)) begin
+      if ((|sm_chan) || (|sm_res) || (|sm_corr) || (|sm_mf) || (|sm_op_valid) || (|sm_op_clear)
+          || (|sm_op_comb) || (|sm_op_spread) || (|sm_op_conj_b) || (|sm_op_entry) || (|sm_op_shift)
+          || (|sm_op_b) || (|sm_op_code) || (|sm_rd_valid) || (|sm_rd_loading) || (|sm_rd_entry)
+          || (|sm_rd_shift) || win_shift || (|win_shift_word) || win_swap || (|win_load_valid)
+          || (|win_load_index) || (|win_load_word)) begin
+        if (idle_errors < 4) $display("MISMATCH system-matrix unit drives a bundle while idle at cycle %0d", cycle);
+        idle_errors++;
+      end
+    end
+    if (rst_n && !bchol_busy) begin
+      if ((|bc_corr) || (|bc_fact) || (|bc_cov) || (|bc_mf) || (|bc_res) || (|bc_op_valid)
+          || (|bc_op_clear) || (|bc_op_negate) || (|bc_op_load) || (|bc_op_diag) || (|bc_op_scale)
+          || (|bc_op_recip) || (|bc_op_conj_a) || (|bc_op_conj_b) || (|bc_op_entry) || (|bc_op_shift)
+          || (|bc_op_a) || (|bc_op_b) || (|bc_rd_valid) || (|bc_rd_entry) || (|bc_rd_shift)
+          || rsqrt_req || (|rsqrt_lane)) begin
+        if (idle_errors < 4) $display("MISMATCH block-Cholesky unit drives a bundle while idle at cycle %0d", cycle);
+        idle_errors++;
+      end
+    end
+  end
+
   // checks
   string folder;
   int    errors = 0;
@@ -419,6 +458,7 @@ module tb_back;
       case_name = {case_name, " then ", next_case};
     end
 
+    errors += idle_errors;
     if (errors == 0) begin
       $display("PASS %s %s", test, case_name);
     end else begin
