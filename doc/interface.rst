@@ -295,8 +295,9 @@ Interrupt
 
 ``irq`` is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. It is the output of a
 two-flop synchronizer in the ``pclk`` domain. It rises within 3 ``pclk`` cycles after the status bit
-is set, and after a write-one clear it is low by the end of the second ``pclk`` cycle after that
-write's ``apb_pready``.
+is set. A write to IRQ_ENABLE or IRQ_STATUS takes effect in the core before the acknowledge travels
+back, so ``irq`` may already follow it during the write's wait states. It has settled by the end of the
+second ``pclk`` cycle after the write's ``apb_pready``.
 
 Clocks and resets
 -----------------
