@@ -96,6 +96,16 @@ module jd_bchol_unit
     logic [2:0] result_lane;
   } issue_t;
 
+  // result word of one lane, zero for an index past the last lane
+  function automatic logic [31:0] lane_result(input logic [32*LANES-1:0] words, input int index);
+    lane_result = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (l == index) begin
+        lane_result = words[32*l +: 32];
+      end
+    end
+  endfunction
+
   // lane of half 0 for a user in the substitutions
   function automatic logic [2:0] pair_lane(input logic [3:0] index);
     pair_lane = 3'(2 * (32'(index) % PAIRS));
@@ -482,15 +492,15 @@ module jd_bchol_unit
             mf_next.en = 1'b1;
             mf_next.we = 1'b1;
             mf_next.addr = {block_symbol, carry_user};
-            mf_next.wdata = res_word[32*int'(pair_lane(carry_user)) +: 32];
-            corr_next.wdata = res_word[32*(int'(pair_lane(carry_user)) + 1) +: 32];
+            mf_next.wdata = lane_result(res_word, int'(pair_lane(carry_user)));
+            corr_next.wdata = lane_result(res_word, int'(pair_lane(carry_user)) + 1);
           end
           default: begin
             mf_next.en = 1'b1;
             mf_next.we = 1'b1;
             mf_next.addr = {symbol, older};
-            mf_next.wdata = res_word[32*int'(pair_lane(older)) +: 32];
-            corr_next.wdata = res_word[32*(int'(pair_lane(older)) + 1) +: 32];
+            mf_next.wdata = lane_result(res_word, int'(pair_lane(older)));
+            corr_next.wdata = lane_result(res_word, int'(pair_lane(older)) + 1);
           end
         endcase
         corr_next.en = mf_next.en;
@@ -514,9 +524,9 @@ module jd_bchol_unit
         mf_next.en = advance;
         mf_next.we = advance;
         mf_next.addr = {symbol, carry_user};
-        mf_next.wdata = res_word[32*int'(pair_lane(carry_user)) +: 32];
+        mf_next.wdata = lane_result(res_word, int'(pair_lane(carry_user)));
         corr_next = mf_next;
-        corr_next.wdata = res_word[32*(int'(pair_lane(carry_user)) + 1) +: 32];
+        corr_next.wdata = lane_result(res_word, int'(pair_lane(carry_user)) + 1);
       end
 
       default: begin
@@ -906,11 +916,11 @@ module jd_bchol_unit
         fact_req.en <= 1'b1;
         fact_req.we <= 1'b1;
         fact_req.addr <= word_address(write_tap.word);
-        fact_req.wdata <= res_word[32*write_tap.lane +: 32];
+        fact_req.wdata <= lane_result(res_word, int'(write_tap.lane));
         res_req.en <= 1'b1;
         res_req.we <= 1'b1;
         res_req.addr <= word_address(write_tap.word);
-        res_req.wdata <= res_word[32*write_tap.lane +: 32];
+        res_req.wdata <= lane_result(res_word, int'(write_tap.lane));
       end
       if (recip_pending && recip_valid) begin
         cov_req.en <= 1'b1;
@@ -962,12 +972,8 @@ module jd_bchol_unit
     if (!rst_n) begin
       rd_valid <= '0;
     end else begin
-      rd_valid <= '0;
-      if (read_tap.valid) begin
-        rd_valid[read_tap.lane] <= 1'b1;
-        if (read_tap.dual) begin
-          rd_valid[read_tap.lane + 3'd1] <= 1'b1;
-        end
+      for (int l = 0; l < LANES; l++) begin
+        rd_valid[l] <= read_tap.valid && (l == int'(read_tap.lane) || (read_tap.dual && l == int'(read_tap.lane) + 1));
       end
     end
   end
@@ -1109,7 +1115,7 @@ module jd_bchol_unit
         op_a[32*l +: 32] <= role[l].second ? res_rdata : source_word(present.source_a, role[l].half, column_word);
         op_b[32*l +: 32] <= source_word(present.source_b, role[l].half, column_word);
         if (present.source_b == SRC_RESULT) begin
-          op_b[32*l +: 32] <= res_word[32*(int'(present.result_lane) + (role[l].half ? 1 : 0)) +: 32];
+          op_b[32*l +: 32] <= lane_result(res_word, int'(present.result_lane) + (role[l].half ? 1 : 0));
         end
       end
       if (role[l].scale) begin

@@ -82,6 +82,16 @@ module jd_sysmat_unit
   localparam logic [5:0] SHIFT_MF = 6'd2;
   localparam logic [5:0] SHIFT_RESPONSE = 6'b111100;
 
+  // result word of one lane, zero for an index past the last lane
+  function automatic logic [31:0] lane_result(input logic [32*LANES-1:0] words, input int index);
+    lane_result = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (l == index) begin
+        lane_result = words[32*l +: 32];
+      end
+    end
+  endfunction
+
   // operand 1 as a word
   localparam logic [31:0] WORD_ONE = 32'h0010_0000;
 
@@ -773,7 +783,7 @@ module jd_sysmat_unit
   assign write_user = write_base + 5'(write_slot[3:1]);
   assign write_odd = write_slot[0];
   assign write_valid = write_active && (write_user < users);
-  assign write_word = res_word[32*write_slot +: 32];
+  assign write_word = lane_result(res_word, int'(write_slot));
   assign write_symbol = {symbol_pair, write_odd};
 
   always_ff @(posedge clk or negedge rst_n) begin
