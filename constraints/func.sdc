@@ -87,10 +87,12 @@ set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# Both resets assert asynchronously and reach only their synchronizers here. Each pin gets a zero
-# delay on its own clock so that it is not unclocked, and we then bound it to half the core period
-# so that the assertion lands within a cycle, and drop its hold check.
-set_input_delay {*}$core_side 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_side 0.0 [get_ports presetn]
-set_max_delay 6.667 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Both resets assert asynchronously and reach only their synchronizers here. The pins get a plain
+# zero delay on their own clock, without the reference pin, because the bound below ignores clock
+# latency and an arrival that carried the tree's mean latency would eat into it. We bound the pins
+# to the registers' asynchronous pins at half the core period, so that the assertion lands within a
+# cycle, and drop the hold check.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock pclk [get_ports presetn]
+set_max_delay 6.667 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [all_registers -async_pins]

@@ -87,10 +87,12 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# With scan_mode high each reset pin drives its whole reset tree past the synchronizer. Each pin
-# gets a zero delay on its own clock so that it is not unclocked, and we then bound it to half the
-# core period and drop its hold check, since the tester holds the resets still during shift.
-set_input_delay {*}$core_side 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_side 0.0 [get_ports presetn]
+# With scan_mode high each reset pin drives its whole reset tree past the synchronizer, and through
+# it some data pins too (u_whiten reads the core reset). The pins get a plain zero delay on their own
+# clock, without the reference pin, because the bound below ignores clock latency and an arrival
+# that carried the tree's mean latency would eat into it. We bound every path from the pins at half
+# the shift period and drop the hold check, since the tester holds the resets still during shift.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock pclk [get_ports presetn]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
