@@ -11,9 +11,11 @@ PNR_THREADS ?= 8
 PNR_FLAGS   := -no_splash -exit -threads $(PNR_THREADS)
 
 # Simulation
-# Four-state runs at the bench's own time scale.
-SIM       := poppy sim
-SIM_FLAGS := --timescale 1ns/1ps
+# Four-state runs at the bench's own time scale. The simulator takes every core unless told.
+SIM              := poppy sim
+SIM_FLAGS        := --timescale 1ns/1ps
+SIM_THREADS      ?= 2
+SIM_THREAD_FLAGS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # Equivalence
 EQUIV         := eqcheck
