@@ -126,7 +126,15 @@ module jd_whiten_unit #(
   logic                 result_last;
 
   assign result_row = word_row[WORD_DELAY];
-  assign result_word = lane_word[32*int'(row_lane(result_row)) +: 32];
+  // a lane past the last one reads zero
+  always_comb begin
+    result_word = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (row_lane(result_row) == 3'(l)) begin
+        result_word = lane_word[32*l +: 32];
+      end
+    end
+  end
   assign result_last = word_pipe[WORD_DELAY] && result_row == 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,7 +373,7 @@ module jd_whiten_unit #(
       column = short_row ? 3'(int'(issue_cycle) - 8 + l) : issue_cycle;
       op_clear[l] <= active && column == 3'd0;
       op_entry[3*l +: 3] <= active ? {1'b0, parity, short_row} : 3'd0;
-      op_a[32*l +: 32] <= active ? operand_word(coefficient[packed_index(row, column)]) : 32'd0;
+      op_a[32*l +: 32] <= active ? operand_word(coefficient_at(packed_index(row, column))) : 32'd0;
       op_b[32*l +: 32] <= active ? operand_word(work[column]) : 32'd0;
       rd_entry[3*l +: 3] <= (reading && row_lane(read_row) == 3'(l)) ? {1'b0, read_parity, row_short(read_row)} : 3'd0;
       rd_shift[6*l +: 6] <= (reading && row_lane(read_row) == 3'(l)) ? word_shift : 6'd0;
@@ -387,6 +395,16 @@ module jd_whiten_unit #(
 
   function automatic logic [2:0] row_lane(input logic [2:0] row);
     row_lane = row_short(row) ? row + 3'd1 : 3'd7 - row;
+  endfunction
+
+  // an index past the last coefficient reads zero
+  function automatic logic [23:0] coefficient_at(input int index);
+    coefficient_at = '0;
+    for (int e = 0; e < 36; e++) begin
+      if (index == e) begin
+        coefficient_at = coefficient[e];
+      end
+    end
   endfunction
 
   function automatic int packed_index(input logic [2:0] i, input logic [2:0] j);
