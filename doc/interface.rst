@@ -134,9 +134,11 @@ Input streams
 
 Both input streams use the usual rule: a beat moves in a cycle where valid and ready are both high, and
 the source holds valid and data until then. The ready pins come from flip-flops. They are low after
-reset and until CTRL.START, and afterwards high only while the phase that consumes the stream runs and
-the interface queue has room for two more beats. A source therefore sees ready fall one or two cycles
-after the block stops taking beats, and no beat is ever lost.
+reset and until CTRL.START, and afterwards high only while the phase that consumes the stream runs, the
+interface queue has room for two more beats and the slot still needs them. A source therefore sees
+ready fall one or two cycles after the block stops taking beats, and no beat is ever lost. CTRL.START
+tells each interface how many beats the slot takes (256 + 64 K estimate beats with K from USERS, and
+704 sample beats), so a beat of the next slot is never accepted before that slot's own START.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +154,10 @@ after the block stops taking beats, and no beat is ever lost.
      - matched filter (PHASE 6), after its hold
      - 704 beats, with ``smp_first`` on beat 0
 
-Each queue holds two beats, so up to two beats may be accepted ahead of the phase that uses them. For
-example, the first two channel beats usually arrive during the residual load and wait in the queue
-through the covariance phase.
+Each queue holds two beats, so up to two beats of the same slot may be accepted ahead of the phase that
+uses them. For example, the first two channel beats usually arrive during the residual load and wait in
+the queue through the covariance phase. Beats dropped while the interface waits for a first flag do not
+count against the slot's total.
 
 CTRL.START makes each interface wait for a first flag. While it waits, every beat at the head of its
 queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. The first flagged beat

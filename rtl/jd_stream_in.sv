@@ -1,10 +1,13 @@
 // Input stream interface with pin registers, a two-beat queue and first-beat framing.
 // Every pin goes straight into a flop and the ready pin comes from a flop. Because
 // the ready flop only learns of a stall one cycle late, the queue has room for the
-// beat already in the pin register and the one arriving. While a slot waits for its
-// first beat, beats without the first flag are dropped at the queue head.
+// beat already in the pin register and the one arriving. START loads the number of
+// beats the slot will take, and ready never lets in more than that, so the next
+// slot's beats wait for their own START. While a slot waits for its first beat,
+// beats without the first flag are dropped at the queue head.
 module jd_stream_in #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int COUNT_WIDTH = 11
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,6 +19,7 @@ module jd_stream_in #(
 
   input  logic             open,
   input  logic             arm,
+  input  logic [COUNT_WIDTH-1:0] total,
 
   output logic             beat_valid,
   output logic [WIDTH-1:0] beat_data,
@@ -43,6 +47,9 @@ module jd_stream_in #(
   logic             pop;
   logic             drop;
   logic             take;
+  logic [COUNT_WIDTH-1:0] remaining;
+  logic [COUNT_WIDTH-1:0] remaining_next;
+  logic [1:0]       limit;
 
   // pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,16 +101,30 @@ module jd_stream_in #(
     end
   end
 
+  // beats the slot still takes
+  assign remaining_next = remaining - {{(COUNT_WIDTH-1){1'b0}}, take};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (arm) begin
+      remaining <= total;
+    end else begin
+      remaining <= remaining_next;
+    end
+  end
+
   // ready pin
   // The beat in the pin register and one more beat under the current ready may
-  // still arrive, so ready rises only when both fit.
+  // still arrive, so ready rises only when both fit in the queue and the slot
+  // still takes them all.
+  assign limit = (remaining_next > 2) ? 2'd2 : remaining_next[1:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
-    end else if (in_ready) begin
-      in_ready <= open & (count_next == 2'd0);
     end else begin
-      in_ready <= open & (count_next != 2'd2);
+      in_ready <= open & ({1'b0, count_next} + {2'd0, in_ready} + 3'd1 <= {1'b0, limit});
     end
   end
 

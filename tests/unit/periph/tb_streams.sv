@@ -15,6 +15,7 @@ module tb_streams;
   logic        in_ready;
   logic        open = 1'b0;
   logic        arm = 1'b0;
+  logic [10:0] total = '0;
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_take = 1'b0;
@@ -24,7 +25,7 @@ module tb_streams;
   jd_stream_in #(.WIDTH(64)) u_in (
     .clk(clk), .rst_n(rst_n),
     .in_valid(in_valid), .in_first(in_first), .in_data(in_data), .in_ready(in_ready),
-    .open(open), .arm(arm),
+    .open(open), .arm(arm), .total(total),
     .beat_valid(beat_valid), .beat_data(beat_data), .beat_take(beat_take),
     .discard_event(discard_event), .framing_event(framing_event)
   );
@@ -181,6 +182,7 @@ module tb_streams;
     end
 
     // three unflagged beats are dropped, the flag at 30 is a framing error
+    total <= 11'd47;
     @(posedge clk);
     arm <= 1'b1;
     @(posedge clk);
@@ -199,6 +201,7 @@ module tb_streams;
     first_at = '{0};
     valid_percent = 100;
     take_percent = 100;
+    total <= 11'd400;
     @(posedge clk);
     arm <= 1'b1;
     @(posedge clk);
@@ -208,13 +211,15 @@ module tb_streams;
     check_input(400, 0, 0, 0);
     $display("input stream: 400 beats in a full-rate run");
 
-    // a stall that closes the stream keeps every beat
+    // a stall that closes the stream keeps every beat, and the 20 beats past the
+    // slot's total stay at the source
     taken = {};
     sent = 0;
     source_total = 300;
     first_at = '{0};
     valid_percent = 80;
     take_percent = 30;
+    total <= 11'd280;
     @(posedge clk);
     arm <= 1'b1;
     @(posedge clk);
@@ -225,9 +230,13 @@ module tb_streams;
     repeat (50) @(posedge clk);
     take_percent = 40;
     open <= 1'b1;
-    wait (taken.size() == 300);
-    repeat (10) @(posedge clk);
-    check_input(300, 0, 0, 0);
+    wait (taken.size() == 280);
+    repeat (100) @(posedge clk);
+    check_input(280, 0, 0, 0);
+    if (sent != 280) begin
+      $display("FAIL %0d beats accepted for a slot of 280", sent);
+      errors++;
+    end
     open <= 1'b0;
     if (ready_while_closed != 0) begin
       $display("FAIL ready high while closed");
