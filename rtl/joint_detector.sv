@@ -195,6 +195,11 @@ module joint_detector
     .rdata (ram_rdata[RAM_SYM])
   );
 
+  // slot settings
+  logic [4:0]   cfg_users;
+  logic [15:0]  cfg_loading;
+  logic [511:0] cfg_codes;
+
   // input streams
   logic         est_open;
   logic         smp_open;
@@ -287,9 +292,6 @@ module joint_detector
   logic [31:0]  slot_cycles;
   logic         solved;
   logic         drained_event;
-  logic [4:0]   cfg_users;
-  logic [15:0]  cfg_loading;
-  logic [511:0] cfg_codes;
 
   // The pivot floor arrives with the B stepping.
   logic         floor_event;
