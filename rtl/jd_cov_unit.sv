@@ -106,6 +106,8 @@ module jd_cov_unit #(
   logic [11:0] recip_r_file [8];
   logic [2:0]  recip_t_file [8];
   logic [31:0] largest;
+  logic [31:0] diagonal;
+  logic        diagonal_valid;
 
   // residual intake
   logic [63:0] beat;
@@ -117,6 +119,31 @@ module jd_cov_unit #(
   logic        chip_first;
   logic [31:0] word_now;
   logic        write_now;
+
+  // The row and column of each lane's next covariance product are registered
+  // with the chip cycle, so the operand select starts from a register.
+  logic [2:0] chip_cycle_next;
+  logic [2:0] chip_row [LANES];
+  logic [2:0] chip_column [LANES];
+  logic       chip_product [LANES];
+
+  always_comb begin
+    if (write_now && word_count[2:0] == 3'd7) begin
+      chip_cycle_next = '0;
+    end else if (chip_busy) begin
+      chip_cycle_next = chip_cycle + 3'd1;
+    end else begin
+      chip_cycle_next = chip_cycle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      chip_row[l] <= row_of(6'(int'(chip_cycle_next) * LANES + l));
+      chip_column[l] <= column_of(6'(int'(chip_cycle_next) * LANES + l));
+      chip_product[l] <= int'(chip_cycle_next) * LANES + l < 36;
+    end
+  end
 
   assign est_take = (state == RESIDUAL) & est_valid & (pending <= 2'd1) & (beat_count != 9'd256);
   assign write_now = (pending != 2'd0);
@@ -172,8 +199,10 @@ module jd_cov_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe_valid <= '0;
+      diagonal_valid <= 1'b0;
     end else begin
       read_pipe_valid <= {read_pipe_valid[WORD_DELAY-1:1], read_valid};
+      diagonal_valid <= read_pipe_valid[ACC_DELAY] && read_pipe_kind[ACC_DELAY] == KIND_DIAG;
     end
   end
 
@@ -422,14 +451,11 @@ module jd_cov_unit #(
       // covariance products of one chip
       if (write_now && word_count[2:0] == 3'd7) begin
         chip_busy <= 1'b1;
-        chip_cycle <= '0;
         chip_first <= (word_count[8:3] == 6'd0);
-      end else if (chip_busy) begin
-        chip_cycle <= chip_cycle + 3'd1;
-        if (chip_cycle == 3'(CHIP_CYCLES - 1)) begin
-          chip_busy <= 1'b0;
-        end
+      end else if (chip_busy && chip_cycle == 3'(CHIP_CYCLES - 1)) begin
+        chip_busy <= 1'b0;
       end
+      chip_cycle <= chip_cycle_next;
 
       // reciprocal of the current column
       if (rsqrt_valid) begin
@@ -669,11 +695,13 @@ module jd_cov_unit #(
       recip_r_file[column] <= recip_r;
       recip_t_file[column] <= recip_t;
     end
+    // The diagonal is registered before the compare, because its select spans every lane.
+    diagonal <= result_acc_re;
     if (state == DIAG_READ && row == 3'd0) begin
       largest <= '0;
-    end else if (read_pipe_valid[ACC_DELAY] && read_pipe_kind[ACC_DELAY] == KIND_DIAG) begin
-      if ($signed(result_acc_re) > $signed(largest)) begin
-        largest <= result_acc_re;
+    end else if (diagonal_valid) begin
+      if ($signed(diagonal) > $signed(largest)) begin
+        largest <= diagonal;
       end
     end
     if (read_pipe_valid[WORD_DELAY] && read_pipe_kind[WORD_DELAY] == KIND_FACTOR) begin
@@ -699,7 +727,7 @@ module jd_cov_unit #(
       cov_en <= ram_valid;
       cov_we <= ram_write;
       for (int l = 0; l < LANES; l++) begin
-        op_valid[l] <= (chip_busy && chip_cycle * LANES + l < 36) || (single_valid && lane_of(single_index) == 3'(l));
+        op_valid[l] <= (chip_busy && chip_product[l]) || (single_valid && lane_of(single_index) == 3'(l));
         rd_valid[l] <= read_valid && lane_of(read_index) == 3'(l);
       end
     end
@@ -715,9 +743,7 @@ module jd_cov_unit #(
       logic       chip_lane;
       logic       single_lane;
       logic       read_lane;
-      logic [5:0] chip_index;
-      chip_index = 6'(chip_cycle * LANES + l);
-      chip_lane = chip_busy && chip_index < 6'd36;
+      chip_lane = chip_busy && chip_product[l];
       single_lane = single_valid && lane_of(single_index) == 3'(l);
       read_lane = read_valid && lane_of(read_index) == 3'(l);
       op_clear[l] <= (chip_lane && chip_first) || (single_lane && single_clear);
@@ -730,8 +756,8 @@ module jd_cov_unit #(
       if (chip_lane) begin
         op_entry[3*l +: 3] <= chip_cycle;
         op_shift[5*l +: 5] <= '0;
-        op_a[32*l +: 32] <= operand_word(chip_work[row_of(chip_index)]);
-        op_b[32*l +: 32] <= operand_word(chip_work[column_of(chip_index)]);
+        op_a[32*l +: 32] <= operand_word(chip_work[chip_row[l]]);
+        op_b[32*l +: 32] <= operand_word(chip_work[chip_column[l]]);
       end else if (single_lane) begin
         op_entry[3*l +: 3] <= 3'(single_index / LANES);
         op_shift[5*l +: 5] <= single_shift;

@@ -52,7 +52,6 @@ module jd_lane #(
   logic        s0_load;
   logic        s0_diag;
   logic        s0_comb;
-  logic        s0_spread;
   logic        s0_scale;
   logic        s0_recip;
   logic        s0_conj_a;
@@ -83,7 +82,6 @@ module jd_lane #(
     s0_load <= op_load;
     s0_diag <= op_diag;
     s0_comb <= op_comb;
-    s0_spread <= op_spread;
     s0_scale <= op_scale;
     s0_recip <= op_recip;
     s0_conj_a <= op_conj_a;
@@ -92,7 +90,7 @@ module jd_lane #(
     s0_shift <= op_shift;
     s0_a <= op_a;
     s0_b <= op_b;
-    s0_code <= op_code;
+    s0_code <= despread_code(op_code, op_spread);
     r0_loading <= rd_loading;
     r0_entry <= rd_entry;
     r0_shift <= rd_shift;
@@ -155,20 +153,13 @@ module jd_lane #(
   logic [31:0] acc_im [ENTRIES];
 
   // combiner, stages 1 and 2
-  logic        [31:0] chips;
   logic signed [16:0] comb_re;
   logic signed [16:0] comb_im;
-
-  // Despreading rotates by the conjugate chip, j^-c, which is chip -c mod 4.
-  for (genvar q = 0; q < 16; q++) begin : g_chip
-    assign chips[2*q+1] = s0_code[2*q+1] ^ (s0_code[2*q] & ~s0_spread);
-    assign chips[2*q] = s0_code[2*q];
-  end
 
   jd_combiner u_combiner (
     .clk     (lane_clk),
     .samples (samples),
-    .code    (chips),
+    .code    (s0_code),
     .sum_re  (comb_re),
     .sum_im  (comb_im)
   );
@@ -381,6 +372,15 @@ module jd_lane #(
       res_word[15:0] <= r2_loading ? 16'd0 : word_part(r2_im, 16'd0);
     end
   end
+
+  // Despreading rotates by the conjugate chip, j^-c, which is chip -c mod 4. The chips are
+  // mapped ahead of the op register, so the combiner's first stage starts from a register.
+  function automatic logic [31:0] despread_code(input logic [31:0] code, input logic spread);
+    for (int q = 0; q < 16; q++) begin
+      despread_code[2*q+1] = code[2*q+1] ^ (code[2*q] & ~spread);
+      despread_code[2*q] = code[2*q];
+    end
+  endfunction
 
   // An index past the last entry reads zero.
   function automatic logic [31:0] entry_value(input logic [31:0] file [ENTRIES], input logic [2:0] index);
