@@ -61,6 +61,7 @@ export SPARE_PIVOT_GROUPS  := 3
 export SPARE_PIVOT_REACH   := 45
 export SPARE_IRQ_PATTERN   ?= ^u_regs\.irq_status\[
 export SPARE_IRQ_GROUPS    := 2
+export SPARE_IRQ_REACH     := 70
 export SPARE_PCLK_GROUPS   := 2
 
 # scan chains

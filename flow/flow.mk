@@ -34,15 +34,20 @@ $(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/2_2_pdn.tcl
 $(FLOW_DIR)/3_1_place_gp.def: $(FLOW_DIR)/2_2_pdn.odb flow/3_1_place_gp.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(call run_stage,flow/3_1_place_gp.tcl,3_1_place_gp)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def flow/3_place.tcl
-	$(call run_stage,flow/3_place.tcl,3_place)
-	$(MAKE) picture
-
-# The picture comes from the open tool, which cannot read the router's database.
-picture: $(FLOW_DIR)/3_place.odb
+# The pictures come from the open tool, which cannot read the router's database, and
+# from the DEF by unit.
+define draw_pictures
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(abspath $(FLOW_DIR))/3_place.png PICTURE_WIDTH=1600 \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture.log
 	python3 flow/unit_map.py --def $(FLOW_DIR)/3_place.def --png $(FLOW_DIR)/3_place_units.png
+endef
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def flow/3_place.tcl
+	$(call run_stage,flow/3_place.tcl,3_place)
+	$(draw_pictures)
+
+picture: $(FLOW_DIR)/3_place.odb
+	$(draw_pictures)
 
 check-floorplan: $(FLOW_DIR)/3_1_place_gp.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_1_place_gp.def --plan $(FLOW_DIR)/floorplan.json \

@@ -167,6 +167,10 @@ proc region_group {x y} {
 set number 0
 foreach seed $seeds {
   lassign $seed x y clock_rule
+  # Every group near the status register keeps its flop on an ungated clk leaf.
+  if {hypot($x - $ix, $y - $iy) < $::env(SPARE_IRQ_REACH)} {
+    set clock_rule clk
+  }
   set prefix spare_$number
   set group [region_group $x $y]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
