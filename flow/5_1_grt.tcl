@@ -5,6 +5,7 @@ set stage_input $::env(FLOW_DIR)/4_cts.odb
 source flow/load.tcl
 source flow/checks.tcl
 source flow/wire_rc.tcl
+source flow/npc_spacing.tcl
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
@@ -17,8 +18,10 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 
 # first route
-# The congestion report of this route is the one drawn in congestion.png.
-global_route -congestion_report_file $flow_dir/5_1_congestion.rpt -allow_congestion -verbose
+# The router keeps writing its congestion report to the last file named, so the first route's
+# report, drawn in congestion.png, is copied away at once.
+global_route -congestion_report_file $flow_dir/5_1_congestion_latest.rpt -allow_congestion -verbose
+file copy -force $flow_dir/5_1_congestion_latest.rpt $flow_dir/5_1_congestion.rpt
 write_guides $flow_dir/5_1_first.guide
 
 estimate_parasitics -global_routing
@@ -35,13 +38,25 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
+
+# The repair buffers crowd the busiest gcells. Improving the placement on the global routes
+# halved the overflow of the final route and gained slack.
+improve_placement
+global_route -end_incremental
 
 # antennas
 # The router's check rates long met4 runs into a gate up to 4.5 times lower than the sign-off
 # check does, so the repair keeps a wide margin. Diodes alone keep the logic as it is.
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+
+separate_npc_pairs
 check_placement
+
+# final route
+# The incremental routes after repair stop with overflow that a full route with more rounds
+# clears, so the guides for detailed routing come from a route of every net.
+global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
+  -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
 check_antennas
 
 # results

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set stage_input $::env(FLOW_DIR)/5_1_grt.odb
 source flow/load.tcl
 source flow/checks.tcl
+source flow/npc_spacing.tcl
 
 # The global route must have left no overflow, or the detailed router only spends hours
 # shuffling wires around the same hot spots.
@@ -19,6 +20,7 @@ if {$overflow_edges > $::env(GRT_OVERFLOW_LIMIT)} {
 # Decap cells placed after routing can break spacing to the router's wires, so every gap is
 # filled now, with decap where it fits and plain fill in the rest.
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+clear_npc_decap $::env(DECAP_TWINS)
 global_connect
 check_placement
 

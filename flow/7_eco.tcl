@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set stage_input $::env(FLOW_DIR)/6_final.odb
 source flow/load.tcl
 source flow/checks.tcl
+source flow/npc_spacing.tcl
 
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/6_final.$corner.spef
@@ -105,6 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells: [llength $changed]"
+separate_npc_pairs
 
 # The wires of every net on a new, resized or moved cell are routed again.
 set touched {}
@@ -131,6 +133,7 @@ puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
 
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+clear_npc_decap $::env(DECAP_TWINS)
 global_connect
 check_placement -verbose
 

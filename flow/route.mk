@@ -7,7 +7,8 @@ export PLACED_DB
 export LAYER_RC := met1 8.93e-4 1.87e-4 met2 8.93e-4 1.72e-4 met3 1.57e-4 1.89e-4 met4 1.57e-4 1.67e-4
 
 # legalization
-export TIE_CELL := sky130_fd_sc_hd__conb_1
+export TIE_CELL  := sky130_fd_sc_hd__conb_1
+export NPC_PAIRS := $(FLOW_DIR)/npc_pairs.tcl
 
 # clock tree
 export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
@@ -25,16 +26,20 @@ export CAP_MARGIN           := 20
 export CLOCK_MIN_LAYER      := met3
 export DIODE_CELL           := sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN       := 80
-export LAYER_ADJUSTMENTS    := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export LAYER_ADJUSTMENTS    := met1 0.25 met2 0.2 met3 0.1 met4 0.1
+export GRT_ITERATIONS       := 100
 # Overflowing gcell edges that detailed routing accepts from the global route
 export GRT_OVERFLOW_LIMIT   := 0
 
 # detailed route
 export ROUTE_SEED           := 1
-export DECAP_CELLS          := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-                               sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-export FILL_CELLS           := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
-                               sky130_fd_sc_hd__fill_1
+# Each decap master has a fill master of its width, which replaces it where its npc clashes
+# with a neighbour.
+export DECAP_CELLS := sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_4
+export FILL_CELLS  := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
+                      sky130_fd_sc_hd__fill_1
+export DECAP_TWINS := sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__decap_4 \
+                      sky130_fd_sc_hd__fill_4
 
 # extraction
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -69,8 +74,12 @@ eco-timing: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.antenna.rpt
 $(FLOW_DIR)/4_cts.odb: $(PLACED_DB) flow/4_cts.tcl
 	$(call run_stage,flow/4_cts.tcl,4_cts)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/5_1_grt.tcl
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(NPC_PAIRS) flow/5_1_grt.tcl flow/npc_spacing.tcl
 	$(call run_stage,flow/5_1_grt.tcl,5_1_grt)
+
+$(NPC_PAIRS): flow/npc_pairs.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/npc_pairs.py --gds $(SC_DIR)/gds/sky130_fd_sc_hd.gds --out $@
 
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/5_1_grt.odb flow/congestion.py
 	set -o pipefail; $(PYTHON_EXE) flow/congestion.py --def $(FLOW_DIR)/5_1_grt.def \
@@ -78,7 +87,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/5_1_grt.odb flow/congestion.py
 		--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --png $@ --width $(PICTURE_WIDTH) \
 		2>&1 | tee $(FLOW_LOGS)/congestion.log
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/5_2_route.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/5_2_route.tcl flow/npc_spacing.tcl
 	$(call run_stage,flow/5_2_route.tcl,5_2_route)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/6_1_final.tcl
@@ -120,7 +129,8 @@ $(VIEWS_DIR)/.done: $(HANDOFF).odb $(HANDOFF).gds flow/6_3_views.tcl $(SDC_FILE)
 	cp $(HANDOFF).fast.spef $(VIEWS_DIR)/$(DESIGN).min.spef
 	touch $@
 
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt flow/7_eco.tcl
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt $(NPC_PAIRS) flow/7_eco.tcl \
+		flow/npc_spacing.tcl
 	$(call run_stage,flow/7_eco.tcl,7_eco)
 
 clock-report: $(HANDOFF).odb
