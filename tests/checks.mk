@@ -40,9 +40,11 @@ SCAN_NETLIST ?= $(BUILD)/flow/3_1_place_gp.v
 SCAN_REPORT  ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_SEED    ?= 1
 
+# The full netlist gives C++ files that take the compiler over 15 minutes each at its
+# default optimization, so the model is compiled without it. The run stays short.
 SCAN_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(CHECKS_THREADS) \
-                  --top-module scan_tb
+                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_tb
 
 # Build and run the scan testbench on netlist $(1) with chain report $(2) in folder $(3).
 # The memory models print every access, so those lines stay out of the log.
