@@ -78,9 +78,14 @@ set_output_delay {*}$apb_side -max 6.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[7]}]
 
 # Scan enable
-# It reaches every flop of both domains, and its pclk loads fall under the crossing bound below.
-# It gets a plain zero delay, without the reference pin, for the same reason as the resets.
-set_input_delay 0.0 -clock clk [get_ports scan_en]
+# It reaches every flop of both domains. It keeps the mean clock arrival, since a plain zero delay
+# left 3.8 ns of hold to repair on its loads behind a 4.6 ns tree.
+set_input_delay {*}$core_side -max 0.0 [get_ports scan_en]
+set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
+
+# scan_en changes only while the tester holds the clocks, so its pclk loads get one core period
+# in place of the crossing bound below, which would otherwise leave its tree under 2 ns.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Clock domain crossings
 # clk and pclk are asynchronous. Every crossing enters a two-flop synchronizer or a held register
