@@ -275,65 +275,67 @@ module jd_lane #(
   logic [2:0]         s4_ctrl;
   logic [2:0]         s4_entry;
   logic [4:0]         s4_shift;
-  logic [2:0]         s5_ctrl;
+  logic               s5_load;
+  logic               s5_diag;
   logic [ENTRIES-1:0] s5_select;
-  logic [31:0]        s5_load_re;
-  logic [31:0]        s5_load_im;
+  logic [31:0]        s5_base_re;
+  logic [31:0]        s5_base_im;
+  logic [31:0]        next_re;
+  logic [31:0]        next_im;
 
-  // The entry select is decoded a stage early, so the accumulate stage holds
-  // only the one-hot read, the add and the write.
   always_ff @(posedge lane_clk) begin
     s4_a <= s3_a;
     s4_ctrl <= {s3_ctrl[5], s3_ctrl[3], s3_ctrl[2]};
     s4_entry <= s3_entry;
     s4_shift <= s3_shift;
-    s5_ctrl <= s4_ctrl;
-    for (int e = 0; e < ENTRIES; e++) begin
-      s5_select[e] <= (s4_entry == 3'(e));
+  end
+
+  // stage 5: the value the product adds to
+  // The entry is read a stage ahead of the add. When the op ahead writes the
+  // same entry in this cycle, its new value is taken instead, so back-to-back
+  // ops on one entry still add up. A cleared op adds to zero and a preload
+  // takes its shifted word.
+  logic s4_clear;
+  logic s4_load;
+  logic s4_bypass;
+
+  assign s4_clear = s4_ctrl[2];
+  assign s4_load = s4_ctrl[1];
+  assign s4_bypass = s5_valid && (s5_select == one_hot(s4_entry));
+
+  // The new value enters at the last select, because it arrives last.
+  logic [31:0] stored_re;
+  logic [31:0] stored_im;
+
+  always_comb begin
+    if (s4_load) begin
+      stored_re = preload(s4_a[31:16], s4_shift);
+      stored_im = preload(s4_a[15:0], s4_shift);
+    end else if (s4_clear) begin
+      stored_re = '0;
+      stored_im = '0;
+    end else begin
+      stored_re = entry_value(acc_re, s4_entry);
+      stored_im = entry_value(acc_im, s4_entry);
     end
-    s5_load_re <= preload(s4_a[31:16], s4_shift);
-    s5_load_im <= preload(s4_a[15:0], s4_shift);
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (s4_bypass && !s4_load && !s4_clear) begin
+      s5_base_re <= next_re;
+      s5_base_im <= next_im;
+    end else begin
+      s5_base_re <= stored_re;
+      s5_base_im <= stored_im;
+    end
+    s5_load <= s4_load;
+    s5_diag <= s4_ctrl[0];
+    s5_select <= one_hot(s4_entry);
   end
 
   // stage 6: accumulate
-  logic        [31:0] entry_re;
-  logic        [31:0] entry_im;
-  logic        [31:0] sum_re;
-  logic        [31:0] sum_im;
-  logic        [31:0] next_re;
-  logic        [31:0] next_im;
-  logic               s5_clear;
-  logic               s5_load;
-  logic               s5_diag;
-
-  assign s5_clear = s5_ctrl[2];
-  assign s5_load = s5_ctrl[1];
-  assign s5_diag = s5_ctrl[0];
-
-  always_comb begin
-    entry_re = '0;
-    entry_im = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_re = entry_re | (acc_re[e] & {32{s5_select[e]}});
-      entry_im = entry_im | (acc_im[e] & {32{s5_select[e]}});
-    end
-  end
-
-  assign sum_re = entry_re + 32'(product_re);
-  assign sum_im = entry_im + 32'(product_im);
-
-  always_comb begin
-    if (s5_load) begin
-      next_re = s5_load_re;
-      next_im = s5_load_im;
-    end else if (s5_clear) begin
-      next_re = 32'(product_re);
-      next_im = 32'(product_im);
-    end else begin
-      next_re = sum_re;
-      next_im = sum_im;
-    end
-  end
+  assign next_re = s5_base_re + (s5_load ? 32'd0 : 32'(product_re));
+  assign next_im = s5_base_im + (s5_load ? 32'd0 : 32'(product_im));
 
   always_ff @(posedge lane_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -379,6 +381,12 @@ module jd_lane #(
     for (int q = 0; q < 16; q++) begin
       despread_code[2*q+1] = code[2*q+1] ^ (code[2*q] & ~spread);
       despread_code[2*q] = code[2*q];
+    end
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] one_hot(input logic [2:0] index);
+    for (int e = 0; e < ENTRIES; e++) begin
+      one_hot[e] = (index == 3'(e));
     end
   endfunction
 

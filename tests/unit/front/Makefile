@@ -34,6 +34,7 @@ $(BUILD)/images.done: $(ROOT)/model/jd_model.py $(ROOT)/model/case_io.py $(ROOT)
 
 # reciprocal square root, every pivot
 $(BUILD)/rsqrt/Vtb_rsqrt: $(RTL)/jd_clock_gate.sv $(RTL)/jd_rsqrt.sv tb_rsqrt.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_rsqrt -Mdir $(BUILD)/rsqrt $(CELL_FILES) $^
 
 rsqrt: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/rsqrt.hex
@@ -42,6 +43,7 @@ rsqrt: $(BUILD)/rsqrt/Vtb_rsqrt $(BUILD)/rsqrt.hex
 
 # covariance unit at every accepted lane count
 $(BUILD)/cov%/Vtb_cov: $(COV_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -GLANES=$* --top-module tb_cov -Mdir $(BUILD)/cov$* $(CELL_FILES) $(COV_FILES)
 
 cov: $(foreach l,$(LANE_COUNTS),$(BUILD)/cov$(l)/Vtb_cov) $(BUILD)/images.done
@@ -53,6 +55,7 @@ cov: $(foreach l,$(LANE_COUNTS),$(BUILD)/cov$(l)/Vtb_cov) $(BUILD)/images.done
 
 # whitening unit at every accepted lane count
 $(BUILD)/whiten%/Vtb_whiten: $(WHITEN_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -GLANES=$* --top-module tb_whiten -Mdir $(BUILD)/whiten$* $(CELL_FILES) $(WHITEN_FILES)
 
 whiten: $(foreach l,$(LANE_COUNTS),$(BUILD)/whiten$(l)/Vtb_whiten) $(BUILD)/images.done
@@ -70,6 +73,7 @@ $(BUILD)/eco/rtl/jd_rsqrt.sv: $(RTL)/jd_rsqrt.sv $(ROOT)/eco/01_pivot_floor.patc
 	patch -p1 -d $(BUILD)/eco < $(ROOT)/eco/01_pivot_floor.patch
 
 $(BUILD)/floor/Vtb_rsqrt_floor: $(RTL)/jd_clock_gate.sv $(BUILD)/eco/rtl/jd_rsqrt.sv tb_rsqrt_floor.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_rsqrt_floor -Mdir $(BUILD)/floor $(CELL_FILES) $^
 
 floor: $(BUILD)/floor/Vtb_rsqrt_floor $(BUILD)/rsqrt.hex
