@@ -11,10 +11,9 @@ BENCH_RTL     := $(shell $(BENCH_JSON) '" ".join(d["files"])')
 BENCH_FILES   := $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])')
 BENCH_RUNS    := $(shell $(BENCH_JSON) '" ".join(a.replace(" ", ",").replace("+", "") for a in d["bench"]["plusargs"])')
 
-# Kit models for the memories and the clock gate cell, read from the PDK at run time
+# Memory models of our own (the kit's print every access) and the kit's clock gate cell, read at run time
+BENCH_MODELS  := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 BENCH_KIT     := $(PDK_ROOT)/sky130A/libs.ref
-BENCH_MODELS  := $(BENCH_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-                 $(BENCH_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 BENCH_CELLS   := $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
                  $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
@@ -23,7 +22,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 .PHONY: bench bench-build bench-sim
 
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) design.json
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) design.json
 	mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/verilator $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }

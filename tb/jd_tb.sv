@@ -24,12 +24,17 @@ module jd_tb;
   localparam logic [15:0] ID_MAGIC   = 16'h4A44;
   localparam logic [7:0]  ID_VERSION = 8'h01;
 
-  // Reset lengths and handshake bounds
-  localparam realtime CORE_RESET_MIN_NS = 100.0;
-  localparam realtime APB_RESET_MIN_NS  = 60.0;
-  localparam int      APB_WAIT_LIMIT    = 40;
-  localparam int      IRQ_LATENCY_PCLK  = 6;
-  localparam int      SLOT_CYCLES_SLACK = 64;
+  // Reset lengths, wait states and latencies of the interface specification
+  localparam realtime CORE_RESET_MIN_NS   = 60.0;
+  localparam realtime APB_RESET_MIN_NS    = 20.0;
+  localparam realtime CORE_SETTLE_NS      = 90.0;
+  localparam int      WAITS_MIN           = 6;
+  localparam int      WAITS_MAX           = 7;
+  localparam int      WAITS_CHAINED_MAX   = 8;
+  localparam int      WAITS_FRESH_MAX     = 10;
+  localparam int      WAITS_HANG          = 40;
+  localparam int      IRQ_LATENCY_PCLK    = 3;
+  localparam int      SLOT_CYCLES_SLACK   = 64;
 
   // Case images
   localparam int CASES         = 5;
@@ -161,14 +166,30 @@ module jd_tb;
 
   bit    finished = 1'b0;
 
+  // Failures are queued and printed by one process, which keeps the inlined code at each check small.
+  string failures [$];
+
   function automatic void fail(string what);
-    if (finished) return;
-    errors++;
-    if (error_prints < 25) begin
-      $display("ERROR %t (clk %0d): %s", $realtime, clk_cycles, what);
-      error_prints++;
-    end
+    failures.push_back(what);
   endfunction
+
+  task automatic print_failures();
+    while (failures.size() > 0) begin
+      errors++;
+      if (error_prints < 25 && !finished) begin
+        $display("ERROR %t (clk %0d): %s", $realtime, clk_cycles, failures[0]);
+        error_prints++;
+      end
+      void'(failures.pop_front());
+    end
+  endtask
+
+  initial begin : failure_printer
+    forever begin
+      wait (failures.size() > 0);
+      print_failures();
+    end
+  end
 
   function automatic void note(string what);
     if (!finished) $display("INFO %t: %s", $realtime, what);
@@ -176,6 +197,7 @@ module jd_tb;
 
   // The verdict is printed once and is the last line, so the calling process stops here for good.
   task automatic finish_bench();
+    print_failures();
     if (!finished) begin
       finished = 1'b1;
       if (errors == 0) begin
@@ -253,10 +275,10 @@ module jd_tb;
     for (int i = 0; i < SMP_MAX; i++) smp_image[c * SMP_MAX + i] = {2'b10, 192'h0};
     for (int i = 0; i < OUT_MAX; i++) out_image[c * OUT_MAX + i] = {2'b10, 32'h0};
     for (int i = 0; i < SETTINGS_MAX; i++) settings_image[c * SETTINGS_MAX + i] = {1'b1, 32'h0};
-    $readmemh({folder, "est.hex"}, est_image, c * EST_MAX, c * EST_MAX + EST_MAX - 1);
-    $readmemh({folder, "smp.hex"}, smp_image, c * SMP_MAX, c * SMP_MAX + SMP_MAX - 1);
-    $readmemh({folder, "out.hex"}, out_image, c * OUT_MAX, c * OUT_MAX + OUT_MAX - 1);
-    $readmemh({folder, "regs.hex"}, settings_image, c * SETTINGS_MAX, c * SETTINGS_MAX + SETTINGS_MAX - 1);
+    $readmemh({folder, "est.hex"}, est_image, c * EST_MAX);
+    $readmemh({folder, "smp.hex"}, smp_image, c * SMP_MAX);
+    $readmemh({folder, "out.hex"}, out_image, c * OUT_MAX);
+    $readmemh({folder, "regs.hex"}, settings_image, c * SETTINGS_MAX);
 
     case_est_beats[c] = 0;
     while (case_est_beats[c] < EST_MAX && est_image[c * EST_MAX + case_est_beats[c]][65] == 1'b0) case_est_beats[c]++;
@@ -347,32 +369,37 @@ module jd_tb;
   end
 
   // Symbol sink and checker
-  // Every word is compared with the model in order. A word offered while sym_ready is low must stay
-  // unchanged until it is taken.
+  // Every word is compared with the model in order. The block shows a word for one cycle and then leaves
+  // a gap. A word not taken is shown again right after the gap, and sym_data and sym_last hold from its
+  // first showing until it is taken.
   logic [32:0] sym_expect [$];
   string       sym_label [$];
   bit          sym_care [$];
   int  sym_ready_percent = 100;
   bit  sym_hold_low = 1'b0;
   int  sym_taken = 0;
-  int  sym_mismatches = 0;
-  bit  sym_stalled = 1'b0;
-  logic [32:0] sym_stalled_word;
+  bit  sym_pending = 1'b0;
+  logic [32:0] sym_pending_word;
+  bit  sym_shown_1 = 1'b0;
+  bit  sym_shown_2 = 1'b0;
 
   always @(posedge clk) begin
-    if (core_live) begin
+    if (core_live && rst_n === 1'b1) begin
       if ($isunknown(sym_valid)) fail("sym_valid unknown");
-      if (sym_stalled && (sym_valid !== 1'b1 || {sym_last, sym_data} !== sym_stalled_word)) begin
-        fail($sformatf("symbol word %h withdrawn or changed while sym_ready was low (now valid %b, %h)",
-                       sym_stalled_word, sym_valid, {sym_last, sym_data}));
+      if (sym_valid === 1'b1 && sym_shown_1) fail("sym_valid high in two cycles in a row");
+      if (sym_pending && {sym_last, sym_data} !== sym_pending_word) begin
+        fail($sformatf("symbol word %h changed to %h before it was taken", sym_pending_word, {sym_last, sym_data}));
+      end
+      if (sym_pending && sym_shown_2 && !sym_shown_1 && sym_valid !== 1'b1) begin
+        fail("refused symbol word not shown again after the gap");
       end
       if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
         sym_taken++;
+        sym_pending = 1'b0;
         if (sym_expect.size() == 0) begin
           fail($sformatf("unexpected symbol word %h last %b", sym_data, sym_last));
         end else begin
           if (sym_care[0] ? ({sym_last, sym_data} !== sym_expect[0]) : (sym_last !== sym_expect[0][32])) begin
-            sym_mismatches++;
             fail($sformatf("%s: expected %h last %b, seen %h last %b", sym_label[0],
                            sym_expect[0][31:0], sym_expect[0][32], sym_data, sym_last));
           end
@@ -380,11 +407,16 @@ module jd_tb;
           void'(sym_label.pop_front());
           void'(sym_care.pop_front());
         end
+      end else if (sym_valid === 1'b1) begin
+        sym_pending = 1'b1;
+        sym_pending_word = {sym_last, sym_data};
       end
-      sym_stalled = sym_valid === 1'b1 && sym_ready !== 1'b1;
-      sym_stalled_word = {sym_last, sym_data};
+      sym_shown_2 = sym_shown_1;
+      sym_shown_1 = sym_valid === 1'b1;
     end else begin
-      sym_stalled = 1'b0;
+      sym_pending = 1'b0;
+      sym_shown_1 = 1'b0;
+      sym_shown_2 = 1'b0;
     end
     sym_ready <= !sym_hold_low && random_below(RNG_SYM, 100) < sym_ready_percent;
   end
@@ -407,9 +439,32 @@ module jd_tb;
     end
   end
 
+  // Register model
+  logic [4:0]  model_users;
+  logic [15:0] model_loading;
+  logic [31:0] model_code [16];
+  logic [4:0]  model_irq_enable;
+  int          model_slots;
+
+  task automatic model_reset();
+    model_users = 5'd16;
+    model_loading = 16'h0;
+    for (int k = 0; k < 16; k++) model_code[k] = 32'h0;
+    model_irq_enable = 5'h0;
+    model_slots = 0;
+  endtask
+
   // APB master
-  int apb_wait_max = 0;
-  bit apb_busy = 1'b0;
+  int      apb_wait_max = 0;
+  bit      apb_now = 1'b0;
+  realtime apb_last_end = -1.0;
+  bit      apb_fresh = 1'b1;
+  bit      apb_wait_reported = 1'b0;
+  realtime core_fall_time = -1.0;
+  realtime core_rise_time = 0.0;
+  int      pclk_edges_since_core_fall = 1000;
+
+  always @(posedge pclk) pclk_edges_since_core_fall <= pclk_edges_since_core_fall + 1;
 
   initial begin
     apb_psel = 1'b0;
@@ -427,127 +482,221 @@ module jd_tb;
   end
 
   always @(negedge presetn) begin
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   end
 
-  // One transfer from the next pclk edge. aborted is set when presetn falls during the transfer.
+  // One transfer. The master drives on the falling pclk edge and samples on the rising one. A task's
+  // nonblocking write on a rising edge reaches the design on that same edge in Verilator, so it is avoided.
+  // apb_now starts the setup phase at once instead of at the next falling edge: straight after another
+  // transfer, or at the moment a reset ends. aborted is set when presetn falls during the transfer.
+  // Wait states are held to the interface specification from the reset history: one with pslverr while
+  // the core is in reset, up to ten for the first transfer after an APB reset, otherwise six or seven,
+  // or up to eight straight after another transfer.
+  localparam int ANSWER_ANY     = 0;
+  localparam int ANSWER_OK      = 1;
+  localparam int ANSWER_REFUSED = 2;
+
+  bit          request_pending = 1'b0;
+  bit          request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  int          request_answer;
+  bit          request_compare;
+  logic [31:0] request_expected;
+  logic [31:0] request_mask;
+  string       request_name;
+  logic [31:0] answer_rdata;
+  logic        answer_error;
+  bit          answer_aborted;
+  int          answer_waits;
+
+  // Every call hands its transfer to this one process, which also checks the answer and keeps the
+  // register model, so that the code inlined at each call stays small.
+  task automatic apb_request(bit write, logic [11:0] addr, logic [31:0] wdata, int answer, string name);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_answer = answer;
+    request_name = name;
+    request_pending = 1'b1;
+    wait (request_pending == 1'b0);
+  endtask
+
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic error, output bit aborted,
                               output int waits);
-    apb_busy = 1'b1;
-    aborted = 1'b0;
-    waits = 0;
-    rdata = 32'h0;
-    error = 1'b1;
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= write ? wdata : random32(RNG_APB);
-    @(posedge pclk);
-    if (presetn !== 1'b1) begin
-      aborted = 1'b1;
-    end else begin
-      apb_penable <= 1'b1;
-      forever begin
-        @(posedge pclk);
-        if (presetn !== 1'b1) begin
-          aborted = 1'b1;
-          break;
-        end
-        if (apb_pready === 1'b1) break;
-        if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown, address %h", addr));
-        waits++;
-        if (waits > APB_WAIT_LIMIT) begin
-          fatal($sformatf("APB %s at %h: no pready after %0d wait states", write ? "write" : "read", addr, waits));
-        end
-      end
-    end
-    if (!aborted) begin
-      rdata = apb_prdata;
-      error = apb_pslverr;
-      if (waits > apb_wait_max) apb_wait_max = waits;
-      if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown, address %h", addr));
-      if (!write && !apb_pslverr && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown, address %h", addr));
-      if (!write && apb_pslverr === 1'b1 && apb_prdata !== 32'h0) begin
-        fail($sformatf("read of %h with pslverr returned %h, not 0", addr, apb_prdata));
-      end
-    end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= random32(RNG_APB) > 32'h8000_0000;
-    apb_paddr <= random32(RNG_APB);
-    apb_pwdata <= random32(RNG_APB);
-    apb_busy = 1'b0;
+    request_compare = 1'b0;
+    apb_request(write, addr, wdata, ANSWER_ANY, "");
+    rdata = answer_rdata;
+    error = answer_error;
+    aborted = answer_aborted;
+    waits = answer_waits;
   endtask
 
-  // Register model
-  logic [4:0]  model_users;
-  logic [15:0] model_loading;
-  logic [31:0] model_code [16];
-  logic [4:0]  model_irq_enable;
-  int          model_slots;
+  initial begin : apb_master
+    bit          chained;
+    realtime     setup_time;
+    int          limit;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    forever begin
+      wait (request_pending == 1'b1);
+      write = request_write;
+      addr = request_addr;
+      wdata = request_wdata;
+      chained = apb_now && $realtime == apb_last_end;
+      if (!apb_now) begin
+        @(negedge pclk);
+      end else if ($realtime - pclk_phase_ns - 20.0 * $floor(($realtime - pclk_phase_ns) / 20.0) > 19.5 ||
+                   $realtime - pclk_phase_ns - 20.0 * $floor(($realtime - pclk_phase_ns) / 20.0) < 0.5) begin
+        // A setup phase driven on a rising edge would race with the design's sampling of it.
+        #1.0;
+      end
+      apb_now = 1'b0;
+      aborted = 1'b0;
+      waits = 0;
+      rdata = 32'h0;
+      error = 1'b1;
+      setup_time = $realtime;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = write ? wdata : random32(RNG_APB);
+      @(posedge pclk);
+      if (presetn !== 1'b1) begin
+        aborted = 1'b1;
+      end else begin
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (presetn !== 1'b1) begin
+            aborted = 1'b1;
+            break;
+          end
+          if (apb_pready === 1'b1) break;
+          if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown, address %h", addr));
+          if (core_fall_time > setup_time && pclk_edges_since_core_fall >= 2) begin
+            fail($sformatf("transfer at %h not answered by the third pclk edge after rst_n fell", addr));
+          end
+          waits++;
+          if (waits > WAITS_HANG) begin
+            fatal($sformatf("APB %s at %h: no pready after %0d wait states", write ? "write" : "read", addr, waits));
+          end
+        end
+      end
 
-  task automatic model_reset();
-    model_users = 5'd16;
-    model_loading = 16'h0;
-    for (int k = 0; k < 16; k++) model_code[k] = 32'h0;
-    model_irq_enable = 5'h0;
-    model_slots = 0;
-  endtask
+      if (!aborted) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        if (waits > apb_wait_max) apb_wait_max = waits;
+        if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown, address %h", addr));
+        if (!write && !apb_pslverr && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown, address %h", addr));
+
+        // Wait states against the reset history
+        if (core_fall_time > setup_time) begin
+          limit = WAITS_HANG;
+        end else if (rst_n !== 1'b1 && setup_time - core_fall_time >= 40.0) begin
+          if (error !== 1'b1 || waits != 1) fail($sformatf("transfer at %h in core reset: pslverr %b after %0d wait states, expected pslverr after 1", addr, error, waits));
+        end else if (rst_n === 1'b1 && setup_time - core_rise_time < 1.0 && core_rise_time > 0.0) begin
+          if (error !== 1'b1) fail($sformatf("transfer at %h in the first pclk cycle after rst_n rose: no pslverr", addr));
+        end else if (rst_n === 1'b1 && setup_time - core_rise_time >= CORE_SETTLE_NS) begin
+          if (apb_fresh) limit = WAITS_FRESH_MAX;
+          else if (chained) limit = WAITS_CHAINED_MAX;
+          else limit = WAITS_MAX;
+          if ((waits > limit || (!apb_fresh && waits < WAITS_MIN)) && !apb_wait_reported) begin
+            apb_wait_reported = 1'b1;
+            fail($sformatf("transfer at %h took %0d wait states, expected %0d to %0d", addr, waits,
+                           apb_fresh ? 0 : WAITS_MIN, limit));
+          end
+        end
+        if (presetn === 1'b1) apb_fresh = 1'b0;
+      end
+
+      if (!aborted) @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = random32(RNG_APB) > 32'h8000_0000;
+      apb_paddr = 12'(random32(RNG_APB));
+      apb_pwdata = random32(RNG_APB);
+      apb_last_end = $realtime;
+      // Answer and register model
+      if (request_answer == ANSWER_OK && aborted) begin
+        fail($sformatf("%s %h: cut by APB reset", write ? "write to" : "read of", addr));
+      end else if (request_answer == ANSWER_OK && error !== 1'b0) begin
+        fail($sformatf("%s %h (%s): pslverr", write ? $sformatf("write of %h to", wdata) : "read of", addr, request_name));
+      end else if (request_answer == ANSWER_REFUSED && !aborted && error !== 1'b1) begin
+        fail($sformatf("%s %h (%s): no pslverr", write ? $sformatf("write of %h to", wdata) : "read of", addr, request_name));
+      end else if (request_answer == ANSWER_OK && write) begin
+        if (addr == ADDR_USERS) model_users = wdata[4:0];
+        else if (addr == ADDR_LOADING) model_loading = wdata[15:0];
+        else if (addr == ADDR_IRQ_ENABLE) model_irq_enable = wdata[4:0];
+        else if (addr >= ADDR_CODE && addr < ADDR_CODE + 64) model_code[(addr - ADDR_CODE) / 4] = wdata;
+      end
+      if (request_compare && !aborted && error === 1'b0 && (rdata & request_mask) !== (request_expected & request_mask)) begin
+        fail($sformatf("%s (%h): expected %h, read %h (mask %h)", request_name, addr,
+                       request_expected & request_mask, rdata & request_mask, request_mask));
+      end
+      request_compare = 1'b0;
+      answer_rdata = rdata;
+      answer_error = error;
+      answer_aborted = aborted;
+      answer_waits = waits;
+      request_pending = 1'b0;
+    end
+  end
+
+  // APB outputs in every cycle
+  bit apb_pready_before = 1'b0;
+
+  always @(posedge pclk) begin
+    if (apb_live) begin
+      if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1)) fail("apb_pready outside an access phase");
+      if (apb_pready === 1'b1 && apb_pready_before) fail("apb_pready high in two cycles in a row");
+      if (apb_pslverr !== 1'b0 && apb_pready !== 1'b1) fail("apb_pslverr high without apb_pready");
+      if (apb_prdata !== 32'h0 && !(apb_pready === 1'b1 && apb_pslverr === 1'b0 && apb_pwrite === 1'b0)) begin
+        fail($sformatf("apb_prdata %h outside the answer to a read", apb_prdata));
+      end
+      apb_pready_before = apb_pready === 1'b1;
+    end
+  end
 
   task automatic apb_write(logic [11:0] addr, logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    bit aborted;
-    int waits;
-    apb_transfer(1'b1, addr, data, rdata, error, aborted, waits);
-    if (aborted) fail($sformatf("write %h to %h cut by APB reset", data, addr));
-    else if (error !== 1'b0) fail($sformatf("write %h to %h: pslverr", data, addr));
-    else if (addr == ADDR_USERS) model_users = data[4:0];
-    else if (addr == ADDR_LOADING) model_loading = data[15:0];
-    else if (addr == ADDR_IRQ_ENABLE) model_irq_enable = data[4:0];
-    else if (addr >= ADDR_CODE && addr < ADDR_CODE + 64) model_code[(addr - ADDR_CODE) / 4] = data;
+    request_compare = 1'b0;
+    apb_request(1'b1, addr, data, ANSWER_OK, "");
   endtask
 
   task automatic apb_write_refused(logic [11:0] addr, logic [31:0] data, string why);
-    logic [31:0] rdata;
-    logic error;
-    bit aborted;
-    int waits;
-    apb_transfer(1'b1, addr, data, rdata, error, aborted, waits);
-    if (!aborted && error !== 1'b1) fail($sformatf("write %h to %h (%s): no pslverr", data, addr, why));
+    request_compare = 1'b0;
+    apb_request(1'b1, addr, data, ANSWER_REFUSED, why);
   endtask
 
   task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
-    logic error;
-    bit aborted;
-    int waits;
-    apb_transfer(1'b0, addr, 32'h0, data, error, aborted, waits);
-    if (aborted) fail($sformatf("read of %h cut by APB reset", addr));
-    else if (error !== 1'b0) fail($sformatf("read of %h: pslverr", addr));
+    request_compare = 1'b0;
+    apb_request(1'b0, addr, 32'h0, ANSWER_OK, "");
+    data = answer_rdata;
   endtask
 
   task automatic apb_read_refused(logic [11:0] addr, string why);
-    logic [31:0] data;
-    logic error;
-    bit aborted;
-    int waits;
-    apb_transfer(1'b0, addr, 32'h0, data, error, aborted, waits);
-    if (!aborted && error !== 1'b1) fail($sformatf("read of %h (%s): no pslverr", addr, why));
+    request_compare = 1'b0;
+    apb_request(1'b0, addr, 32'h0, ANSWER_REFUSED, why);
   endtask
 
   task automatic expect_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
-    logic [31:0] data;
-    apb_read(addr, data);
-    if ((data & mask) !== (expected & mask)) begin
-      fail($sformatf("%s (%h): expected %h, read %h (mask %h)", name, addr, expected & mask, data & mask, mask));
-    end
+    request_compare = 1'b1;
+    request_expected = expected;
+    request_mask = mask;
+    apb_request(1'b0, addr, 32'h0, ANSWER_OK, name);
   endtask
 
-  task automatic check_settings();
+  task automatic do_check_settings();
     expect_register(ADDR_USERS, {27'h0, model_users}, 32'hFFFF_FFFF, "USERS");
     expect_register(ADDR_LOADING, {16'h0, model_loading}, 32'hFFFF_FFFF, "LOADING");
     expect_register(ADDR_IRQ_ENABLE, {27'h0, model_irq_enable}, 32'hFFFF_FFFF, "IRQ_ENABLE");
@@ -556,7 +705,7 @@ module jd_tb;
     end
   endtask
 
-  task automatic check_reset_values();
+  task automatic do_check_reset_values();
     logic [31:0] data;
     model_reset();
     apb_read(ADDR_ID, data);
@@ -567,7 +716,7 @@ module jd_tb;
     expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
     expect_register(ADDR_SLOT_CYCLES, 32'h0, 32'hFFFF_FFFF, "SLOT_CYCLES");
-    check_settings();
+    do_check_settings();
   endtask
 
   // Interrupt checks in the pclk domain
@@ -579,7 +728,7 @@ module jd_tb;
       irq_quiet = 0;
     end else if (apb_live) begin
       if ($isunknown({irq, apb_pready})) fail("irq or apb_pready unknown");
-      if (model_irq_enable == 5'h0 && rst_n) begin
+      if (model_irq_enable == 5'h0 && rst_n && !(apb_psel && apb_pwrite && apb_paddr == ADDR_IRQ_ENABLE)) begin
         if (irq_quiet >= IRQ_LATENCY_PCLK && irq !== 1'b0) fail("irq high with every enable clear");
         irq_quiet++;
       end else begin
@@ -597,6 +746,11 @@ module jd_tb;
     repeat (cycles) @(posedge pclk);
   endtask
 
+  task automatic do_expect_irq(bit level, string what);
+    wait_pclk(IRQ_LATENCY_PCLK);
+    if (irq !== level) fail($sformatf("irq %b, expected %b (%s)", irq, level, what));
+  endtask
+
   task automatic wait_irq(int limit_cycles, string what);
     int waited;
     waited = 0;
@@ -611,6 +765,8 @@ module jd_tb;
   // Both resets are asserted and released between clock edges, as an asynchronous source would.
   task automatic core_reset_begin();
     rst_n = 1'b0;
+    core_fall_time = $realtime;
+    pclk_edges_since_core_fall = 0;
     est_credit = 0;
     smp_credit = 0;
     inputs_closed = 1'b1;
@@ -620,14 +776,20 @@ module jd_tb;
     model_reset();
   endtask
 
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
   task automatic core_reset(realtime length);
     core_reset_begin();
     #(length);
-    rst_n = 1'b1;
+    core_reset_end();
   endtask
 
   task automatic apb_reset(realtime length);
     presetn = 1'b0;
+    apb_fresh = 1'b1;
     #(length);
     presetn = 1'b1;
   endtask
@@ -642,27 +804,19 @@ module jd_tb;
     #(231.7);
     presetn = 1'b1;
     #(19.9);
-    rst_n = 1'b1;
+    core_reset_end();
     wait_until_ready();
   endtask
 
-  // Polls ID until the bridge answers without pslverr.
+  // Waits until the core reset ended at least 90 ns ago; from then on every transfer must be served.
   task automatic wait_until_ready();
-    logic [31:0] data;
-    logic error;
-    bit aborted;
-    int waits;
-    for (int tries = 0; tries < 20; tries++) begin
-      apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
-      if (!aborted && error === 1'b0) return;
-    end
-    fatal("bridge still answers pslverr 20 accesses after reset");
+    while ($realtime < core_rise_time + CORE_SETTLE_NS) @(posedge pclk);
   endtask
 
   // Slots
   int slot_count = 0;
 
-  task automatic program_case(int c);
+  task automatic do_program_case(int c);
     apb_write(ADDR_USERS, case_users[c]);
     apb_write(ADDR_LOADING, {16'h0, case_loading[c]});
     for (int k = 0; k < 16; k++) apb_write(ADDR_CODE + 12'(4 * k), case_code[c][k]);
@@ -691,7 +845,7 @@ module jd_tb;
   endtask
 
   // Writes START and opens the inputs for the given number of beats.
-  task automatic start_slot(int est_beats, int smp_beats);
+  task automatic do_start_slot(int est_beats, int smp_beats);
     logic [31:0] rdata;
     logic error;
     bit aborted;
@@ -703,17 +857,17 @@ module jd_tb;
     if (aborted || error !== 1'b0) fail("START refused");
   endtask
 
-  task automatic run_case(int c);
-    program_case(c);
+  task automatic do_run_case(int c);
+    do_program_case(c);
     queue_est(c, 0);
     queue_smp(c, 0);
     expect_outputs(c, 1'b1);
-    start_slot(case_est_beats[c], case_smp_beats[c]);
+    do_start_slot(case_est_beats[c], case_smp_beats[c]);
   endtask
 
   // Waits for the end of back substitution, checking STATUS on the way: BUSY stays set and PHASE never
   // steps back. Returns the clk cycle at which irq (SOLVED enabled) or a STATUS read showed the end.
-  task automatic wait_solved(int limit_pclk, string what, output longint end_cycle);
+  task automatic do_wait_solved(int limit_pclk, string what, output longint end_cycle);
     logic [31:0] status;
     int last_phase;
     int waited;
@@ -731,7 +885,7 @@ module jd_tb;
       apb_read(ADDR_STATUS, status);
       if (status[0] == 1'b0) begin
         end_cycle = clk_cycles;
-        if (model_irq_enable[IRQ_SOLVED]) fail($sformatf("%s: BUSY fell but irq stayed low", what));
+        if (model_irq_enable[IRQ_SOLVED]) do_expect_irq(1'b1, $sformatf("%s: BUSY fell", what));
         return;
       end
       if (status[7:4] == 4'd0 || status[7:4] > 4'd7) fail($sformatf("%s: PHASE %0d while BUSY", what, status[7:4]));
@@ -742,7 +896,7 @@ module jd_tb;
   endtask
 
   // Reads IRQ_STATUS after a slot, checks SOLVED and the expected error bits, and clears them.
-  task automatic close_slot(string what, bit discard_expected, bit framing_expected);
+  task automatic do_close_slot(string what, bit discard_expected, bit framing_expected);
     logic [31:0] status;
     apb_read(ADDR_IRQ_STATUS, status);
     if (status[IRQ_SOLVED] !== 1'b1) fail($sformatf("%s: IRQ_STATUS %h without SOLVED", what, status));
@@ -750,12 +904,13 @@ module jd_tb;
     if (status[IRQ_FRAMING] !== framing_expected) fail($sformatf("%s: IRQ_STATUS %h, FRAMING should be %b", what, status, framing_expected));
     if (status[IRQ_FLOOR] !== 1'b0 || status[31:5] !== 27'h0) fail($sformatf("%s: IRQ_STATUS %h has reserved bits set", what, status));
     apb_write(ADDR_IRQ_STATUS, status & ~(32'h1 << IRQ_DRAINED));
+    if (model_irq_enable == 5'h1 << IRQ_SOLVED) do_expect_irq(1'b0, $sformatf("%s: SOLVED cleared", what));
     model_slots++;
     expect_register(ADDR_STATUS, {16'(model_slots), 16'h0}, 32'hFFFF_0001, $sformatf("STATUS after %s", what));
   endtask
 
   // Waits until every expected word has left the block, then checks DRAINED and DRAIN and clears DRAINED.
-  task automatic wait_drained(int limit_cycles, string what);
+  task automatic do_wait_drained(int limit_cycles, string what);
     logic [31:0] status;
     int waited;
     waited = 0;
@@ -774,12 +929,105 @@ module jd_tb;
     if (status[1] !== 1'b0) fail($sformatf("%s: STATUS %h still shows DRAIN", what, status));
   endtask
 
-  task automatic single_slot(int c, string what);
+  task automatic do_single_slot(int c, string what);
     longint end_cycle;
-    run_case(c);
-    wait_solved(400000, what, end_cycle);
-    close_slot(what, 1'b0, 1'b0);
-    wait_drained(20000, what);
+    do_run_case(c);
+    do_wait_solved(400000, what, end_cycle);
+    do_close_slot(what, 1'b0, 1'b0);
+    do_wait_drained(20000, what);
+  endtask
+
+  // Slot steps run in one process for the same reason as the APB master: each call site then inlines
+  // only the hand-over.
+  localparam int STEP_PROGRAM        = 0;
+  localparam int STEP_SETTINGS       = 1;
+  localparam int STEP_RESET_VALUES   = 2;
+  localparam int STEP_IRQ            = 3;
+  localparam int STEP_START          = 4;
+  localparam int STEP_RUN_CASE       = 5;
+  localparam int STEP_WAIT_SOLVED    = 6;
+  localparam int STEP_CLOSE          = 7;
+  localparam int STEP_DRAINED        = 8;
+  localparam int STEP_SINGLE         = 9;
+
+  bit     step_pending = 1'b0;
+  int     step_code;
+  int     step_value;
+  int     step_value2;
+  bit     step_flag;
+  bit     step_flag2;
+  string  step_name;
+  longint step_result;
+
+  task automatic step(int code, int value, int value2, bit flag, bit flag2, string name);
+    step_code = code;
+    step_value = value;
+    step_value2 = value2;
+    step_flag = flag;
+    step_flag2 = flag2;
+    step_name = name;
+    step_pending = 1'b1;
+    wait (step_pending == 1'b0);
+  endtask
+
+  initial begin : step_runner
+    forever begin
+      wait (step_pending == 1'b1);
+      case (step_code)
+        STEP_PROGRAM:      do_program_case(step_value);
+        STEP_SETTINGS:     do_check_settings();
+        STEP_RESET_VALUES: do_check_reset_values();
+        STEP_IRQ:          do_expect_irq(step_flag, step_name);
+        STEP_START:        do_start_slot(step_value, step_value2);
+        STEP_RUN_CASE:     do_run_case(step_value);
+        STEP_WAIT_SOLVED:  do_wait_solved(step_value, step_name, step_result);
+        STEP_CLOSE:        do_close_slot(step_name, step_flag, step_flag2);
+        STEP_DRAINED:      do_wait_drained(step_value, step_name);
+        default:           do_single_slot(step_value, step_name);
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic program_case(int c);
+    step(STEP_PROGRAM, c, 0, 1'b0, 1'b0, "");
+  endtask
+
+  task automatic check_settings();
+    step(STEP_SETTINGS, 0, 0, 1'b0, 1'b0, "");
+  endtask
+
+  task automatic check_reset_values();
+    step(STEP_RESET_VALUES, 0, 0, 1'b0, 1'b0, "");
+  endtask
+
+  task automatic expect_irq(bit level, string what);
+    step(STEP_IRQ, 0, 0, level, 1'b0, what);
+  endtask
+
+  task automatic start_slot(int est_beats, int smp_beats);
+    step(STEP_START, est_beats, smp_beats, 1'b0, 1'b0, "");
+  endtask
+
+  task automatic run_case(int c);
+    step(STEP_RUN_CASE, c, 0, 1'b0, 1'b0, "");
+  endtask
+
+  task automatic wait_solved(int limit_pclk, string what, output longint end_cycle);
+    step(STEP_WAIT_SOLVED, limit_pclk, 0, 1'b0, 1'b0, what);
+    end_cycle = step_result;
+  endtask
+
+  task automatic close_slot(string what, bit discard_expected, bit framing_expected);
+    step(STEP_CLOSE, 0, 0, discard_expected, framing_expected, what);
+  endtask
+
+  task automatic wait_drained(int limit_cycles, string what);
+    step(STEP_DRAINED, limit_cycles, 0, 1'b0, 1'b0, what);
+  endtask
+
+  task automatic single_slot(int c, string what);
+    step(STEP_SINGLE, c, 0, 1'b0, 1'b0, what);
   endtask
 
   // Runs
@@ -793,8 +1041,6 @@ module jd_tb;
     int second_period;
     logic [31:0] id;
     logic [31:0] measured;
-    load_case(CASE_K16_A);
-    load_case(CASE_K16_B);
     watchdog_cycles = 200000;
     apb_read(ADDR_ID, id);
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
@@ -832,7 +1078,6 @@ module jd_tb;
   endtask
 
   task automatic test_one_user();
-    load_case(CASE_K1);
     watchdog_cycles = 60000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     single_slot(CASE_K1, "one user");
@@ -840,8 +1085,6 @@ module jd_tb;
 
   task automatic test_fewer_users();
     longint end_cycle;
-    load_case(CASE_K16_A);
-    load_case(CASE_K5);
     watchdog_cycles = 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     run_case(CASE_K16_A);
@@ -856,8 +1099,6 @@ module jd_tb;
 
   task automatic test_backpressure();
     longint end_cycle;
-    load_case(CASE_K5);
-    load_case(CASE_K1);
     watchdog_cycles = 200000;
     est_gap_percent = 35;
     smp_gap_percent = 35;
@@ -875,8 +1116,6 @@ module jd_tb;
   task automatic test_sym_stall();
     longint end_cycle;
     logic [31:0] status;
-    load_case(CASE_K16_A);
-    load_case(CASE_K16_B);
     watchdog_cycles = 220000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_hold_low = 1'b1;
@@ -889,7 +1128,7 @@ module jd_tb;
     wait_clk(12000);
     apb_read(ADDR_STATUS, status);
     if (status[0] !== 1'b1 || status[1] !== 1'b1) fail($sformatf("STATUS %h under stall: BUSY and DRAIN should be set", status));
-    if (status[7:4] > 4'd4) fail($sformatf("STATUS %h: slot 2 passed the correlation phase with slot 1 undrained", status));
+    if (status[7:4] !== 4'd4) fail($sformatf("STATUS %h: slot 2 should hold at the correlation phase (PHASE 4)", status));
     if (sym_taken != 0) fail($sformatf("%0d words taken under stall", sym_taken));
     sym_hold_low = 1'b0;
     sym_ready_percent = 100;
@@ -899,15 +1138,9 @@ module jd_tb;
   endtask
 
   task automatic test_spread();
-    load_case(CASE_SPREAD);
     watchdog_cycles = 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     single_slot(CASE_SPREAD, "spread");
-  endtask
-
-  task automatic expect_irq(bit level, string what);
-    wait_pclk(IRQ_LATENCY_PCLK);
-    if (irq !== level) fail($sformatf("irq %b, expected %b (%s)", irq, level, what));
   endtask
 
   task automatic flush_sources();
@@ -923,7 +1156,6 @@ module jd_tb;
     longint end_cycle;
     logic [11:0] unmapped [6] = '{12'h020, 12'h024, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
     logic [11:0] unaligned [5] = '{12'h001, 12'h00E, 12'h013, 12'h102, 12'h13F};
-    load_case(CASE_K1);
     watchdog_cycles = 80000;
     check_reset_values();
 
@@ -945,6 +1177,28 @@ module jd_tb;
     apb_write(ADDR_LOADING, 32'h0000_FFFF);
     expect_register(ADDR_LOADING, 32'hFFFF, 32'hFFFF_FFFF, "LOADING");
     expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after CTRL written without START");
+
+    // Unused bits read 0 and are ignored
+    apb_write(ADDR_USERS, 32'hFFFF_FFE5);
+    model_users = 5'd5;
+    apb_write(ADDR_LOADING, 32'hFFFF_1234);
+    model_loading = 16'h1234;
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFE0);
+    model_irq_enable = 5'h0;
+    apb_write_refused(ADDR_USERS, 32'hFFFF_FFE0, "K = 0 in the low bits");
+    apb_write_refused(ADDR_USERS, 32'h0000_0011, "K = 17");
+    check_settings();
+
+    // Transfers straight after one another
+    for (int i = 0; i < 4; i++) begin
+      apb_now = 1'b1;
+      expect_register(ADDR_CODE + 12'(8 * i), model_code[2 * i], 32'hFFFF_FFFF, "CODE, chained read");
+      apb_now = 1'b1;
+      apb_write(ADDR_CODE + 12'(8 * i + 4), ~model_code[2 * i + 1]);
+    end
+    check_settings();
 
     // Unmapped and unaligned addresses
     foreach (unmapped[i]) begin
@@ -999,16 +1253,16 @@ module jd_tb;
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing all");
     expect_irq(1'b0, "every status bit clear");
 
-    // Read-only registers keep their values
+    // Read-only registers refuse writes
     apb_read(ADDR_SLOT_CYCLES, data);
     if (data == 32'h0) fail("SLOT_CYCLES reads 0 after a slot");
-    apb_write(ADDR_ID, 32'h0);
-    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    apb_write(ADDR_SLOT_CYCLES, 32'h0);
+    apb_write_refused(ADDR_ID, 32'h0, "read-only ID");
+    apb_write_refused(ADDR_STATUS, 32'hFFFF_FFFF, "read-only STATUS");
+    apb_write_refused(ADDR_SLOT_CYCLES, 32'h0, "read-only SLOT_CYCLES");
     expect_register(ADDR_ID, {ID_MAGIC, ID_VERSION, 8'h0}, 32'hFFFF_FFF0, "ID after a write");
     expect_register(ADDR_STATUS, 32'h0001_0000, 32'hFFFF_FFFF, "STATUS after a write");
     expect_register(ADDR_SLOT_CYCLES, data, 32'hFFFF_FFFF, "SLOT_CYCLES after a write");
-    model_irq_enable = 5'h0;
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS at the end");
     apb_write(ADDR_IRQ_ENABLE, 32'h0);
     check_settings();
   endtask
@@ -1017,7 +1271,6 @@ module jd_tb;
     longint end_cycle;
     logic [31:0] status;
     int consumed;
-    load_case(CASE_K1);
     watchdog_cycles = 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
 
@@ -1093,8 +1346,6 @@ module jd_tb;
   task automatic test_settings();
     longint end_cycle;
     logic [31:0] status;
-    load_case(CASE_K16_A);
-    load_case(CASE_K5);
     watchdog_cycles = 220000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 15;
@@ -1129,10 +1380,9 @@ module jd_tb;
     bit aborted;
     int waits;
     int consumed;
-    load_case(CASE_K5);
     watchdog_cycles = 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
-    sym_ready_percent = 20;
+    sym_ready_percent = 10;
     run_case(CASE_K5);
     wait_solved(200000, "first slot", end_cycle);
     close_slot("first slot", 1'b0, 1'b0);
@@ -1146,19 +1396,18 @@ module jd_tb;
     fork
       apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, aborted, waits);
       begin
-        #(20.0 + 4.3);
+        #(60.0 + 4.3);
         core_reset_begin();
       end
     join
     apb_transfer(1'b0, ADDR_USERS, 32'h0, data, error, aborted, waits);
-    if (error !== 1'b1) fail("read during core reset: no pslverr");
-    if (waits > 2) fail($sformatf("read during core reset took %0d wait states", waits));
-    #(1.5 * CORE_RESET_MIN_NS);
-    rst_n = 1'b1;
+    apb_transfer(1'b1, ADDR_LOADING, 32'h5555, data, error, aborted, waits);
+    #(2.5 * CORE_RESET_MIN_NS);
+    core_reset_end();
 
     // Access in the first pclk cycle after the release
+    apb_now = 1'b1;
     apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
-    note($sformatf("access right after core reset: pslverr %b, %0d wait states", error, waits));
     flush_sources();
     wait_until_ready();
     check_reset_values();
@@ -1175,7 +1424,6 @@ module jd_tb;
     logic error;
     bit aborted;
     int waits;
-    load_case(CASE_K5);
     watchdog_cycles = 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 60;
@@ -1194,10 +1442,8 @@ module jd_tb;
     if (!aborted) fail("IRQ_ENABLE write finished across the APB reset");
 
     // Access in the first pclk cycle after the release
-    apb_transfer(1'b0, ADDR_USERS, 32'h0, data, error, aborted, waits);
-    note($sformatf("access right after APB reset: pslverr %b, %0d wait states", error, waits));
-    if (!error && data !== 32'd5) fail($sformatf("USERS reads %h right after APB reset", data));
-    wait_until_ready();
+    apb_now = 1'b1;
+    expect_register(ADDR_USERS, 32'd5, 32'hFFFF_FFFF, "USERS right after APB reset");
     apb_read(ADDR_IRQ_ENABLE, data);
     if (data !== 32'h1 && data !== 32'h3) fail($sformatf("IRQ_ENABLE %h after a write cut by APB reset", data));
     model_irq_enable = data[4:0];
@@ -1215,7 +1461,7 @@ module jd_tb;
     apb_write(ADDR_LOADING, random32(RNG_TEST) & 32'hFFFF);
     for (int k = 0; k < 16; k++) apb_write(ADDR_CODE + 12'(4 * k), random32(RNG_TEST));
     apb_write(ADDR_USERS, 32'd1);
-    sym_ready_percent = random_below(RNG_TEST, 100);
+    sym_ready_percent = 10 + random_below(RNG_TEST, 90);
     queue_est(CASE_K1, 0);
     queue_smp(CASE_K1, 0);
     expect_outputs(CASE_K1, 1'b0);
@@ -1246,9 +1492,11 @@ module jd_tb;
     logic error;
     bit aborted;
     int waits;
+    logic [31:0] swept_data;
+    logic swept_error;
+    bit swept_aborted;
     int transfer_cycles;
     longint end_cycle;
-    load_case(CASE_K1);
     watchdog_cycles = 300000;
 
     // Minimum resets from a random state
@@ -1256,6 +1504,8 @@ module jd_tb;
       random_traffic();
       @(posedge clk);
       reset_pulse(kind, 0.1 + 0.37 * random_below(RNG_TEST, 30));
+      apb_now = 1'b1;
+      apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
       wait_until_ready();
       if (kind == 1) begin
         check_settings();
@@ -1275,21 +1525,24 @@ module jd_tb;
     apb_transfer(1'b1, ADDR_LOADING, 32'h1111, data, error, aborted, waits);
     transfer_cycles = waits + 2;
     model_loading = 16'h1111;
+    if (aborted || error) fail("LOADING write before the reset sweep failed");
 
     // Minimum resets in each pclk cycle of a write and of a read
     for (int kind = 0; kind < 3; kind++) begin
-      for (int cycle = 0; cycle <= transfer_cycles; cycle++) begin
+      for (int cycle = 0; cycle <= transfer_cycles + 1; cycle++) begin
         for (int write = 0; write < 2; write++) begin
           old_loading = {16'h0, model_loading};
           new_loading = {16'h0, random32(RNG_TEST) & 32'hFFFF};
           @(posedge pclk);
           fork
-            apb_transfer(write[0], write ? ADDR_LOADING : ADDR_ID, new_loading, data, error, aborted, waits);
+            apb_transfer(write[0], write ? ADDR_LOADING : ADDR_ID, new_loading, swept_data, swept_error, swept_aborted, waits);
             reset_pulse(kind, 20.0 * cycle + 1.3 + 0.9 * random_below(RNG_TEST, 20));
           join
-          if (!aborted && !error && !write && data[31:16] !== ID_MAGIC) begin
-            fail($sformatf("%s in cycle %0d of a read: ID read %h without pslverr", kind_name[kind], cycle, data));
+          if (!swept_aborted && !swept_error && !write && swept_data[31:16] !== ID_MAGIC) begin
+            fail($sformatf("%s in cycle %0d of a read: ID read %h without pslverr", kind_name[kind], cycle, swept_data));
           end
+          apb_now = 1'b1;
+          apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
           wait_until_ready();
           apb_read(ADDR_LOADING, data);
           if (kind != 1 && data !== 32'h0) begin
@@ -1298,7 +1551,7 @@ module jd_tb;
           if (kind == 1 && data !== old_loading && !(write && data === new_loading)) begin
             fail($sformatf("APB reset in cycle %0d of a write: LOADING %h, neither %h nor %h", cycle, data, old_loading, new_loading));
           end
-          if (kind == 1 && write && !aborted && !error && data !== new_loading) begin
+          if (kind == 1 && write && !swept_aborted && !swept_error && data !== new_loading) begin
             fail($sformatf("APB reset after cycle %0d of a write: LOADING %h, written %h", cycle, data, new_loading));
           end
           model_loading = data[15:0];
@@ -1327,6 +1580,7 @@ module jd_tb;
       rng_state[s] = rng_state[s] ^ (32'h2545_F491 * (seed + 1));
       if (rng_state[s] == 0) rng_state[s] = 32'h1;
     end
+    for (int c = 0; c < CASES; c++) load_case(c);
     power_on_reset();
     note($sformatf("run %s, seed %0d, clk %0.3f ns, pclk 20 ns from %0.3f ns", test_name, seed, clk_period_ns, pclk_phase_ns));
     case (test_name)
