@@ -46,7 +46,7 @@ export TOP_STRAP_WIDTH  := 3.2
 export TOP_STRAP_PITCH  := 54.4
 
 # global placement
-export PLACE_DENSITY       ?= 0.55
+export PLACE_DENSITY       ?= 0.50
 export PLACE_SEED          ?= 1
 export FENCE_JOIN_DISTANCE := 40
 
@@ -61,7 +61,7 @@ export SPARE_PIVOT_GROUPS  := 3
 export SPARE_PIVOT_REACH   := 45
 export SPARE_IRQ_PATTERN   ?= ^u_regs\.irq_status\[
 export SPARE_IRQ_GROUPS    := 2
-export SPARE_IRQ_REACH     := 70
+export SPARE_IRQ_REACH     := 100
 export SPARE_PCLK_GROUPS   := 2
 
 # scan chains

@@ -78,6 +78,12 @@ for {set i 0} {$i < $::env(SPARE_PIVOT_GROUPS)} {incr i} {
   lappend seeds [list [expr {$px + ($i - 1) * $step}] [expr {$py + $step / 2}] ""]
 }
 lassign [centroid $::env(SPARE_IRQ_PATTERN)] ix iy
+set irq_places {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(SPARE_IRQ_PATTERN) [plain_name $inst]]} {
+    lappend irq_places [center $inst]
+  }
+}
 for {set i 0} {$i < $::env(SPARE_IRQ_GROUPS)} {incr i} {
   lappend seeds [list [expr {$ix + ($i - 0.5) * 20.0}] [expr {$iy + 10.0}] clk]
 }
@@ -168,18 +174,25 @@ set number 0
 foreach seed $seeds {
   lassign $seed x y clock_rule
   # Every group near the status register keeps its flop on an ungated clk leaf.
-  if {hypot($x - $ix, $y - $iy) < $::env(SPARE_IRQ_REACH)} {
-    set clock_rule clk
+  foreach status $irq_places {
+    if {hypot($x - [lindex $status 0], $y - [lindex $status 1]) < $::env(SPARE_IRQ_REACH)} {
+      set clock_rule clk
+    }
   }
   set prefix spare_$number
   set group [region_group $x $y]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
-  set offset 0
+  # The cells of a group stand in three rows, so that the group stays compact.
+  set offsets {0 0 0}
+  set index 0
   foreach master $spare_masters {
     set inst [odb::dbInst_create $block $master ${prefix}_[regsub {^sky130_fd_sc_hd__} [$master getName] {}]]
-    $inst setLocation [expr {round($x * $dbu) + $offset}] [expr {round($y * $dbu)}]
+    set row [expr {$index % 3}]
+    $inst setLocation [expr {round($x * $dbu) + [lindex $offsets $row]}] \
+      [expr {round($y * $dbu) + $row * [$master getHeight]}]
     $inst setPlacementStatus PLACED
-    set offset [expr {$offset + [$master getWidth]}]
+    lset offsets $row [expr {[lindex $offsets $row] + [$master getWidth]}]
+    incr index
     if {$group ne ""} {
       $group addInst $inst
     }
