@@ -284,15 +284,16 @@ def check(netlist, cells, options, checker):
         print(f"{label}: {len(stage)} flops, groups within {reach_um:.0f} um: "
               + (", ".join(f"spare_{n}" for n in near) or "none"))
         if ungated:
+            ready = []
             wrong = []
             for number in near:
-                for member in groups[number]:
-                    if SCAN_FLOP.match(components[member]["master"]):
-                        root, gated = netlist.clock_root(member)
-                        if root != "clk" or gated:
-                            wrong.append(f"{member} ({root}, {'gated' if gated else 'ungated'})")
-            checker.expect(near and not wrong, f"the spare flops beside {label} are on an ungated leaf of clk",
-                           ", ".join(wrong[:3]) or "no group")
+                roots = [netlist.clock_root(m) for m in groups[number] if SCAN_FLOP.match(components[m]["master"])]
+                if roots and all(root == "clk" and not gated for root, gated in roots):
+                    ready.append(number)
+                else:
+                    wrong.append(f"spare_{number} " + ", ".join(f"({r}, {'gated' if g else 'ungated'})" for r, g in roots))
+            checker.expect(len(ready) >= wanted, f"{wanted} of the groups beside {label} have their flops on an "
+                           "ungated leaf of clk", f"{len(ready)} found" + (", others: " + "; ".join(wrong[:3]) if wrong else ""))
 
     # spare flops on clock leaves and scan chains
     roots = {}
