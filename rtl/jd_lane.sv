@@ -107,8 +107,10 @@ module jd_lane #(
   logic r1_valid;
   logic r2_valid;
 
+  // The gate also opens during reset, so the gated valid flops see clock edges
+  // while reset is low even when it was low from the start.
   assign lane_busy = s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid
-                   | r0_valid | r1_valid | r2_valid | recip_valid;
+                   | r0_valid | r1_valid | r2_valid | recip_valid | ~rst_n;
 
   jd_clock_gate u_gate (
     .clk       (clk),

@@ -58,7 +58,7 @@ module jd_rsqrt #(
     end
   end
 
-  // pipeline clock gate
+  // pipeline clock gate, open during reset as in the lanes
   logic valid_scaled;
   logic valid_table;
   logic valid_newton1;
@@ -67,7 +67,7 @@ module jd_rsqrt #(
 
   jd_clock_gate u_gate (
     .clk       (clk),
-    .enable    (valid_transport | valid_scaled | valid_table | valid_newton1 | valid_newton2),
+    .enable    (valid_transport | valid_scaled | valid_table | valid_newton1 | valid_newton2 | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (rsqrt_clk)
   );
