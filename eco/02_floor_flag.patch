@@ -1,8 +1,8 @@
 --- a/rtl/joint_detector.sv
 +++ b/rtl/joint_detector.sv
-@@ -289,11 +289,9 @@
-   logic [15:0]  cfg_loading;
-   logic [511:0] cfg_codes;
+@@ -293,11 +293,9 @@
+   logic         solved;
+   logic         drained_event;
  
 -  // The pivot floor arrives with the B stepping.
 +  // pivot floor of the reciprocal square root
@@ -13,7 +13,7 @@
    jd_regfile #(
      .LANES (LANES)
    ) u_regs (
-@@ -500,7 +498,8 @@
+@@ -504,7 +502,8 @@
      .lane_diag   (lane_diag),
      .recip_valid (recip_valid),
      .recip_r     (recip_r),
