@@ -65,7 +65,8 @@ whiten: $(foreach l,$(LANE_COUNTS),$(BUILD)/whiten$(l)/Vtb_whiten) $(BUILD)/imag
 	        | grep -E 'PASS|FAIL|cycles|expected' | sed "s/^/$$name: /" ; done; done | tee $(BUILD)/whiten.log
 	! grep -q FAIL $(BUILD)/whiten.log
 
-# B stepping: the reciprocal square root with the patches of eco/ applied to a copy
+# B stepping: every patch of eco/ must apply to the current RTL without fuzz, and the
+# reciprocal square root is tested with the floor patch applied to a copy
 $(BUILD)/eco/rtl/jd_rsqrt.sv: $(RTL)/jd_rsqrt.sv $(ROOT)/eco/01_pivot_floor.patch
 	rm -rf $(BUILD)/eco/rtl
 	mkdir -p $(BUILD)/eco/rtl
@@ -77,6 +78,10 @@ $(BUILD)/floor/Vtb_rsqrt_floor: $(RTL)/jd_clock_gate.sv $(BUILD)/eco/rtl/jd_rsqr
 	verilator $(VERILATOR_FLAGS) --top-module tb_rsqrt_floor -Mdir $(BUILD)/floor $(CELL_FILES) $^
 
 floor: $(BUILD)/floor/Vtb_rsqrt_floor $(BUILD)/rsqrt.hex
+	rm -rf $(BUILD)/eco/all
+	mkdir -p $(BUILD)/eco/all
+	cp -r $(RTL) $(BUILD)/eco/all/rtl
+	for patch in $(sort $(wildcard $(ROOT)/eco/*.patch)); do patch -p1 -F0 -d $(BUILD)/eco/all < $$patch || exit 1; done
 	$< +vectors=$(BUILD)/rsqrt_floor.hex | grep -E 'PASS|FAIL|mismatch|floor event' | tee $(BUILD)/floor.log
 	grep -q PASS $(BUILD)/floor.log
 	$< +vectors=$(BUILD)/rsqrt.hex | grep -q FAIL
