@@ -95,10 +95,11 @@ the patches do not touch.
 Verification
 ------------
 
-``make -C tests/unit/front floor`` first applies both patches, without fuzz, to a copy of ``rtl/``. It then applies ``01_pivot_floor.patch`` to a copy of ``jd_rsqrt`` and
-checks every 16-bit pivot, and 64 accumulators that the scaling clamps, against the model's floored
-reciprocal. It also checks that ``floor_event`` rises for exactly the 288 floored pivots, four cycles
-ahead of their results, and that the patched unit fails the base vectors.
+``make -C tests/unit/front floor`` first applies both patches, without fuzz, to a copy of ``rtl/``. It
+then applies ``01_pivot_floor.patch`` to a copy of ``jd_rsqrt`` and checks every 16-bit pivot, and 64
+accumulators that the scaling clamps, against the model's floored reciprocal. It also checks that
+``floor_event`` rises for exactly the 288 floored pivots, four cycles ahead of their results, and that
+the patched unit fails the base vectors.
 
 ``make equiv-eco ECO_DIR=build/front/eco`` proved the trial netlist equivalent to the patched RTL.
 
