@@ -34,29 +34,26 @@ report_tns -min
 
 # repair on global routes
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 
 # The repair buffers crowd the busiest gcells. Improving the placement on the global routes
-# halved the overflow of the final route and gained slack.
+# halved the overflowing gcell edges of one full-netlist route (37 to 18) and gained 0.18 ns.
 improve_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
 
 # antennas
-# The router's check rates long met4 runs into a gate up to 4.5 times lower than the sign-off
-# check does, so the repair keeps a wide margin. Diodes alone keep the logic as it is.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+# The kit's LEF counts a diode's diffusion as gate area too, so the repair here can believe a
+# diode cured a net that the sign-off check still fails. It keeps a wide margin and may use
+# bridges and repeaters.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 
 separate_npc_pairs
 check_placement
 
-# final route
-# The incremental routes after repair stop with overflow that a full route with more rounds
-# clears, so the guides for detailed routing come from a route of every net.
-global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
-  -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+# The antenna repair routes its changes in the same way and keeps writing the last report
+# named, so 5_1_congestion_final.rpt ends as the overflow of the routes kept.
 check_antennas
 
 # results

@@ -1,9 +1,11 @@
 # Antenna check of a routed DEF by the open tool's own rules
 
-# The router's own antenna check counts gate area over the whole net and misses long met4
-# runs that the sign-off check finds, so the routed DEF is checked here as sign-off reads it.
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
+# The kit's cell LEF gives the diode a gate area as large as its diffusion, so every diode
+# that repair adds lowers the ratio that the router's check reads, while the sign-off check
+# reads the platform's LEF, in which the diode has diffusion only. The routed DEF is checked
+# here with the platform's views.
+read_lef $::env(PLATFORM_TECH_LEF)
+read_lef $::env(PLATFORM_CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }

@@ -19,15 +19,18 @@ export CTS_CLUSTER_DIAMETER := 60
 # within 2% of the period (267 ps) of the mean arrival.
 export CTS_MAX_SKEW         := 0.25
 export SCAN_EN_FANOUT       := 24
-export SLEW_MARGIN          := 20
-export CAP_MARGIN           := 20
+export SLEW_MARGIN          := 10
+export CAP_MARGIN           := 10
+export ROUTE_HOLD_MARGIN    := 0.08
 
 # global route
 export CLOCK_MIN_LAYER      := met3
 export DIODE_CELL           := sky130_fd_sc_hd__diode_2
-export ANTENNA_MARGIN       := 80
+export ANTENNA_MARGIN       := 50
+# Repair on global routes fixes setup and real hold misses only. Each buffer lands in the
+# busiest gcells, and the timing ECO mends the slews and hold that extraction shows.
+export GRT_HOLD_MARGIN      := 0.0
 export LAYER_ADJUSTMENTS    := met1 0.25 met2 0.2 met3 0.1 met4 0.1
-export GRT_ITERATIONS       := 100
 # Overflowing gcell edges that detailed routing accepts from the global route
 export GRT_OVERFLOW_LIMIT   := 0
 
@@ -55,6 +58,8 @@ export ECO_DELAY_CELL   := sky130_fd_sc_hd__dlygate4sd3_1
 # pictures and the antenna check, by the open tool, which reads the DEF
 PICTURE_WIDTH   ?= 1600
 ANTENNA_CHECKER ?= openroad
+export PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # hand-off views, from the database after the timing ECO
 HANDOFF   ?= $(FLOW_DIR)/7_eco
