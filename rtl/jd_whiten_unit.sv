@@ -342,42 +342,62 @@ module jd_whiten_unit #(
     end
   end
 
-  // Fields of an idle lane or memory are zero, because the bundles are ORed at the top.
+  // Fields of an idle lane or memory are zero, because the bundles are ORed at the top. The four
+  // banks share one address and data register, as we own all of them while we write any, and
+  // operands and entries keep only their variable bits in registers.
+  logic [8:0]  bank_address_q;
+  logic [31:0] bank_word_q;
+  logic [23:0] operand_a_q [LANES];
+  logic [23:0] operand_b_q [LANES];
+  logic [1:0]  op_entry_q [LANES];
+  logic [1:0]  rd_entry_q [LANES];
+
   always_ff @(posedge clk) begin
     logic [8:0] address;
+    logic       tap_write;
+    logic       chip_write;
+    tap_write = word_pipe[WORD_DELAY] && dest_taps[dest_read];
+    chip_write = word_pipe[WORD_DELAY] && !dest_taps[dest_read];
     cov_addr <= (state == COEFFICIENTS) ? 9'(128 + int'(coefficient_count)) : 9'd0;
     if (dest_taps[dest_read]) begin
       address = dest_base[dest_read] + {2'b0, result_row, 4'b0};
     end else begin
       address = dest_base[dest_read] + {6'b0, result_row};
     end
-    for (int b = 0; b < 4; b++) begin
-      if (word_pipe[WORD_DELAY] && dest_taps[dest_read] && dest_bank[dest_read] == 2'(b)) begin
-        bank_addr[9*b +: 9] <= address;
-        bank_wdata[32*b +: 32] <= result_word;
-      end else begin
-        bank_addr[9*b +: 9] <= '0;
-        bank_wdata[32*b +: 32] <= '0;
-      end
-    end
-    res_addr <= (word_pipe[WORD_DELAY] && !dest_taps[dest_read]) ? address : 9'd0;
-    res_wdata <= (word_pipe[WORD_DELAY] && !dest_taps[dest_read]) ? result_word : 32'd0;
+    bank_address_q <= tap_write ? address : 9'd0;
+    bank_word_q <= tap_write ? result_word : 32'd0;
+    res_addr <= chip_write ? address : 9'd0;
+    res_wdata <= chip_write ? result_word : 32'd0;
     for (int l = 0; l < LANES; l++) begin
       logic [2:0] row;
       logic [2:0] column;
       logic       short_row;
       logic       active;
+      logic       read_lane;
       active = issuing && issue_row_valid(l, issue_cycle);
       short_row = int'(issue_cycle) > 7 - l;
       row = short_row ? 3'(l - 1) : 3'(7 - l);
       column = short_row ? 3'(int'(issue_cycle) - 8 + l) : issue_cycle;
+      read_lane = reading && row_lane(read_row) == 3'(l);
       op_clear[l] <= active && column == 3'd0;
-      op_entry[3*l +: 3] <= active ? {1'b0, parity, short_row} : 3'd0;
-      op_a[32*l +: 32] <= active ? operand_word(coefficient_at(packed_index(row, column))) : 32'd0;
-      op_b[32*l +: 32] <= active ? operand_word(work[column]) : 32'd0;
-      rd_entry[3*l +: 3] <= (reading && row_lane(read_row) == 3'(l)) ? {1'b0, read_parity, row_short(read_row)} : 3'd0;
-      rd_shift[6*l +: 6] <= (reading && row_lane(read_row) == 3'(l)) ? word_shift : 6'd0;
+      op_entry_q[l] <= active ? {parity, short_row} : 2'd0;
+      operand_a_q[l] <= active ? coefficient_at(packed_index(row, column)) : 24'd0;
+      operand_b_q[l] <= active ? work[column] : 24'd0;
+      rd_entry_q[l] <= read_lane ? {read_parity, row_short(read_row)} : 2'd0;
+      rd_shift[6*l +: 6] <= read_lane ? word_shift : 6'd0;
     end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    assign bank_addr[9*b +: 9] = bank_address_q;
+    assign bank_wdata[32*b +: 32] = bank_word_q;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign op_entry[3*l +: 3] = {1'b0, op_entry_q[l]};
+    assign op_a[32*l +: 32] = operand_word(operand_a_q[l]);
+    assign op_b[32*l +: 32] = operand_word(operand_b_q[l]);
+    assign rd_entry[3*l +: 3] = {1'b0, rd_entry_q[l]};
   end
 
   // lane l issues its long row 7 - l first, then its short row l - 1 if it has one
