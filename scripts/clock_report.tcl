@@ -44,6 +44,7 @@ foreach clock [get_clocks *] {
     set worst_pin ""
     set count 0
     dict for {pin time} $pins {
+      set pin [get_full_name $pin]
       set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
       if {![dict exists $port_registers $cell]} {
         continue
