@@ -29,8 +29,9 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS
 
 bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-# Every run is kept in build/bench/logs. A run passes when its last own line is BENCH PASS and it printed no
-# BENCH FAIL or error; the simulator's closing lines start with a dash and are skipped.
+# Every run is kept in build/bench/logs. A run passes when the last line that the bench printed itself (INFO,
+# ERROR, FIGURE or BENCH) is BENCH PASS and nothing printed BENCH FAIL or an error. The simulators' own
+# closing lines and warnings are skipped.
 bench: bench-build
 	@mkdir -p $(BENCH_DIR)/logs
 	@failed=0; start=$$(date +%s.%N); \
@@ -39,7 +40,7 @@ bench: bench-build
 	    t0=$$(date +%s.%N); \
 	    $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    t1=$$(date +%s.%N); \
-	    last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	    last=$$(grep -E '^(INFO|ERROR|FIGURE|BENCH)' $$log | tail -1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then verdict=pass; \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-20s %-5s %6.1f s  %s\n' $$run $$verdict $$(echo "$$t1 - $$t0" | bc) "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
@@ -49,16 +50,22 @@ bench: bench-build
 	grep -h '^FIGURE' $(BENCH_DIR)/logs/*.log | tee -a $(BENCH_DIR)/summary.txt; \
 	! grep -q ' FAIL ' $(BENCH_DIR)/summary.txt
 
-# Four-state runs in the simulator, same runs and verdict rule
+# Four-state runs in the simulator, same runs and verdict rule. reset_min runs once more from the random
+# two-state start of the design that SIM_RANDOM_START selects.
+BENCH_SIM_FILES := $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES)
+
 bench-sim:
 	@mkdir -p $(BENCH_DIR)/sim
-	@for run in $(BENCH_RUNS); do \
+	@for run in $(BENCH_RUNS) random-start; do \
 	    log=$(BENCH_DIR)/sim/$$run.log; \
-	    $(SIM) $(SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --top $(BENCH_TOP) $(BENCH_MODELS) -v $(BENCH_CELLS) \
-	        $(BENCH_RTL) $(BENCH_FILES) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if [ $$run = random-start ]; then flags="$(SIM_RANDOM_START)"; args="+test=reset_min +seed=2"; \
+	    else flags=""; args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); fi; \
+	    $(SIM) $(SIM_FLAGS) $(SIM_THREAD_FLAGS) $$flags -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_SIM_FILES) $$args +period_ns=$(BENCH_PERIOD) \
+	        > $$log 2>&1; \
 	    code=$$?; \
-	    last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
-	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; fi; \
-	    printf '%-20s %-5s %s\n' $$run $$verdict "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
+	    last=$$(grep -E '^(INFO|ERROR|FIGURE|BENCH)' $$log | tail -1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	    else verdict=FAIL; fi; \
+	    printf '%-26s %-5s %s\n' $$run $$verdict "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
 	done | tee $(BENCH_DIR)/sim-summary.txt; \
 	! grep -q ' FAIL ' $(BENCH_DIR)/sim-summary.txt

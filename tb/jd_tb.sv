@@ -51,8 +51,8 @@ module jd_tb;
   // Clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   real  clk_period_ns;
   real  pclk_phase_ns;
 
@@ -794,14 +794,18 @@ module jd_tb;
     presetn = 1'b1;
   endtask
 
+  // Both resets fall just after time 0, so that flops with an asynchronous reset see an edge, and outputs
+  // are judged only once two edges of each clock have passed in reset.
   task automatic power_on_reset();
     model_reset();
+    #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #1.0;
+    repeat (2) @(posedge clk);
     core_live = 1'b1;
+    repeat (2) @(posedge pclk);
     apb_live = 1'b1;
-    #(231.7);
+    #(201.7);
     presetn = 1'b1;
     #(19.9);
     core_reset_end();
