@@ -14,7 +14,8 @@ import floorplan  # noqa: E402
 CELL_LEF = os.path.join(floorplan.PDK_ROOT, "sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df[a-z]+_\d+$")
 PHYSICAL = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp|conb)_\d+$")
+DELAY = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
 CLOCK_PASS = {"CLK": "GCLK", "A": ("X", "Y")}
 
@@ -220,7 +221,7 @@ def check(design, plan, settings, sizes, checker):
             if x0 < mx1 + halo_x - 0.01 and mx0 - halo_x + 0.01 < x1 and \
                     y0 < my1 + halo_y - 0.01 and my0 - halo_y + 0.01 < y1:
                 in_halo.append(name)
-    checker.expect(not in_channels, "no logic but buffers in the routing channels",
+    checker.expect(not in_channels, "no logic but buffers and ties in the routing channels",
                    f"{len(in_channels)} cells, e.g. {in_channels[:3]}")
     checker.expect(not in_halo, "no cell on a macro or its halo", f"{len(in_halo)} cells, e.g. {in_halo[:3]}")
     for fence in plan["fences"]:
@@ -277,6 +278,23 @@ def check(design, plan, settings, sizes, checker):
             net = by_term.get((source, "CLK")) or by_term.get((source, "A"))
         return None
 
+    # Repair puts hold and load buffers on the links, so a link is followed through them.
+    def behind_buffers(net, depth=6):
+        nets = [net]
+        frontier = [net]
+        for _ in range(depth):
+            frontier = [by_term.get((c, "X")) for n in frontier for c, p in loads.get(n, [])
+                        if p == "A" and c in components and DELAY.match(components[c]["master"])]
+            frontier = [n for n in frontier if n]
+            nets += frontier
+        return nets
+
+    def scan_loads(net):
+        return [c for n in behind_buffers(net) for c, p in loads.get(n, []) if p == "SCD"]
+
+    def reached_pins(net):
+        return [p for n in behind_buffers(net) for p in pin_of_net.get(n, [])]
+
     sync_first = re.compile(settings.get("SYNC_FIRST_PATTERN", r"(^|\.)(meta)(\$|\[|$)"))
     chain_count = int(settings.get("SCAN_CHAINS", 8))
     pclk_chain = int(settings.get("SCAN_PCLK_CHAIN", 7))
@@ -288,7 +306,9 @@ def check(design, plan, settings, sizes, checker):
         while net is not None:
             if f"scan_out[{index}]" in pin_of_net.get(net, []):
                 break
-            nxt = [c for c, p in loads.get(net, []) if p == "SCD" and c not in chain]
+            if f"scan_out[{index}]" in reached_pins(net):
+                break
+            nxt = [c for c in scan_loads(net) if c not in chain]
             if len(nxt) != 1:
                 chain = None
                 break
