@@ -103,5 +103,11 @@ the patched unit fails the base vectors.
 
 ``make equiv-eco ECO_DIR=build/front/eco`` proved the trial netlist equivalent to the patched RTL.
 
-Not run yet: a top-level run that floors a pivot in a slot and then sets, reads and clears FLOOR over
-APB, and the sign-off of the B stepping's layout.
+``make -C tests/unit/front floor-top`` runs the whole patched block on a one-user slot whose antenna 7
+has no residual, so that the last covariance pivot is 0. The symbols match the model with the floor,
+IRQ_STATUS reads 0x0B after the slot (SOLVED, DRAINED and FLOOR) and FLOOR clears on a write of one.
+The base block on the same slot matches the model without the floor and leaves FLOOR clear, and each
+revision fails the other's expectation.
+
+Not run yet: the top-level testbench's own runs on the B stepping, a floored pivot in the block
+factor, and the sign-off of the B stepping's layout.

@@ -17,9 +17,9 @@ WHITEN_FILES := $(RTL)/jd_clock_gate.sv $(RTL)/jd_cmul.sv $(RTL)/jd_combiner.sv 
                 $(RTL)/jd_lane_array.sv $(RTL)/jd_whiten_unit.sv tb_whiten.sv
 MODEL_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 
-.PHONY: all rsqrt cov whiten floor broken
+.PHONY: all rsqrt cov whiten floor floor-top broken
 
-all: rsqrt cov whiten floor broken
+all: rsqrt cov whiten floor floor-top broken
 
 # expected values from the reference model
 $(BUILD)/rsqrt.hex: vectors.py $(ROOT)/model/jd_model.py
@@ -77,15 +77,46 @@ $(BUILD)/floor/Vtb_rsqrt_floor: $(RTL)/jd_clock_gate.sv $(BUILD)/eco/rtl/jd_rsqr
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_rsqrt_floor -Mdir $(BUILD)/floor $(CELL_FILES) $^
 
-floor: $(BUILD)/floor/Vtb_rsqrt_floor $(BUILD)/rsqrt.hex
+$(BUILD)/eco/all.done: $(wildcard $(RTL)/*.sv) $(wildcard $(ROOT)/eco/*.patch)
 	rm -rf $(BUILD)/eco/all
 	mkdir -p $(BUILD)/eco/all
 	cp -r $(RTL) $(BUILD)/eco/all/rtl
 	for patch in $(sort $(wildcard $(ROOT)/eco/*.patch)); do patch -p1 -F0 -d $(BUILD)/eco/all < $$patch || exit 1; done
+	touch $@
+
+floor: $(BUILD)/floor/Vtb_rsqrt_floor $(BUILD)/rsqrt.hex $(BUILD)/eco/all.done
 	$< +vectors=$(BUILD)/rsqrt_floor.hex | grep -E 'PASS|FAIL|mismatch|floor event' | tee $(BUILD)/floor.log
 	grep -q PASS $(BUILD)/floor.log
 	$< +vectors=$(BUILD)/rsqrt.hex | grep -q FAIL
 	@echo "the floored unit differs from the base on the unfloored vectors, as it must"
+
+# The whole block, base and B stepping, on a slot whose last antenna has no residual. Each
+# must give its own model's symbols and FLOOR value and fail on the other's.
+TOP_FILES := $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := $(ROOT)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(ROOT)/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+TOP_FLAGS := $(VERILATOR_FLAGS) --timescale 1ns/1ps --top-module tb_floor_top $(SRAM_MODELS) \
+             -v $(CELLS)/primitives.v -v $(CELLS)/sky130_fd_sc_hd.v
+
+$(BUILD)/floor_cases.done: vectors.py $(BUILD)/images.done
+	$(MODEL_ENV) python3 vectors.py $(BUILD) --floor $(BUILD)/cases/k1 $(BUILD)/floor_cases
+	touch $@
+
+$(BUILD)/top_base/Vtb_floor_top: $(addprefix $(ROOT)/,$(TOP_FILES)) tb_floor_top.sv
+	mkdir -p $(@D)
+	verilator $(TOP_FLAGS) -Mdir $(@D) $(addprefix $(ROOT)/,$(TOP_FILES)) tb_floor_top.sv
+
+$(BUILD)/top_b/Vtb_floor_top: $(BUILD)/eco/all.done tb_floor_top.sv
+	mkdir -p $(@D)
+	verilator $(TOP_FLAGS) -Mdir $(@D) $(addprefix $(BUILD)/eco/all/,$(TOP_FILES)) tb_floor_top.sv
+
+floor-top: $(BUILD)/top_base/Vtb_floor_top $(BUILD)/top_b/Vtb_floor_top $(BUILD)/floor_cases.done
+	rm -f $(BUILD)/floor_top.log
+	$(BUILD)/top_base/Vtb_floor_top +case=$(BUILD)/floor_cases/base +floor=0 | grep -E 'PASS|FAIL' | tee -a $(BUILD)/floor_top.log
+	$(BUILD)/top_b/Vtb_floor_top +case=$(BUILD)/floor_cases/stepping_b +floor=1 | grep -E 'PASS|FAIL' | tee -a $(BUILD)/floor_top.log
+	! grep -q FAIL $(BUILD)/floor_top.log
+	$(BUILD)/top_base/Vtb_floor_top +case=$(BUILD)/floor_cases/stepping_b +floor=1 | grep -q FAIL
+	$(BUILD)/top_b/Vtb_floor_top +case=$(BUILD)/floor_cases/base +floor=0 | grep -q FAIL
+	@echo "each revision fails the other's expectation, as it must"
 
 # Each test must fail on a wrong expectation: one changed digit in the reciprocal
 # vectors, in the u_cov image and in the data ring.
