@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, channels, fences, pins and taps
+# Floorplan stage
 
 source flow/load.tcl
 source flow/checks.tcl

@@ -1,4 +1,4 @@
-# Global placement, spare cells and scan chains
+# Global placement stage
 
 set stage_input $::env(FLOW_DIR)/2_2_pdn.odb
 source flow/load.tcl
@@ -21,10 +21,10 @@ foreach region $pin_regions {
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
   -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
-# The global placer leaves some cells in the channels, halos and fences, most of them buffers and gates
-# in front of the interface registers. Those near a fence join it, and the legalizer
-# sees the channels as hard, so the rest move to the column beside them. From here
-# on the channels are soft, open to repair buffers.
+# The global placer leaves some cells in the channels, halos and fences, most of them
+# gates in front of the interface registers. Those near a fence join it, and the
+# legalizer sees the channels as hard, so the rest move to the column beside them.
+# From here on the channels are soft, open to repair buffers.
 proc distance_to_box {x y box} {
   lassign $box x0 y0 x1 y1
   return [expr {hypot(max(0.0, max($x0 - $x, $x - $x1)), max(0.0, max($y0 - $y, $y - $y1)))}]

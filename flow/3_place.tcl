@@ -1,4 +1,4 @@
-# Placement with timing repair at the slow and fast corners
+# Placement stage with timing repair
 
 set stage_input $::env(FLOW_DIR)/3_1_place_gp.odb
 source flow/load.tcl
