@@ -193,8 +193,26 @@ module jd_cov_unit #(
 
   assign result_index = read_pipe_index[WORD_DELAY];
   assign result_acc_index = read_pipe_index[ACC_DELAY];
-  assign result_word = lane_word[32*lane_of(result_index) +: 32];
-  assign result_acc_re = lane_acc[64*lane_of(result_acc_index) + 32 +: 32];
+  // The lane of each result is decoded a cycle early into a one-hot select, so the
+  // wide select across the lanes is a single AND-OR level.
+  logic [LANES-1:0] word_select;
+  logic [LANES-1:0] acc_select;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      word_select[l] <= lane_of(read_pipe_index[WORD_DELAY-1]) == 3'(l);
+      acc_select[l] <= lane_of(read_pipe_index[ACC_DELAY-1]) == 3'(l);
+    end
+  end
+
+  always_comb begin
+    result_word = '0;
+    result_acc_re = '0;
+    for (int l = 0; l < LANES; l++) begin
+      result_word = result_word | (lane_word[32*l +: 32] & {32{word_select[l]}});
+      result_acc_re = result_acc_re | (lane_acc[64*l + 32 +: 32] & {32{acc_select[l]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
