@@ -372,6 +372,10 @@ module jd_bchol_unit
   // same lanes, and then goes first.
   assign lane_conflict = scale_issue && (slot != R_WRITE) && (slot != R_CARRY) && (user_lane == scale_lane);
 
+  logic [2:0] row_lane_next;
+  logic [2:0] row_entry_next;
+  logic row_last;
+
   always_comb begin
     issue = '0;
     corr_next = '0;
@@ -546,8 +550,6 @@ module jd_bchol_unit
   end
 
   // state machine
-  logic [2:0] row_lane_next;
-  logic [2:0] row_entry_next;
 
   always_comb begin
     if (32'(row_lane) == LANES - 1) begin
@@ -585,7 +587,6 @@ module jd_bchol_unit
     end
   end
 
-  logic row_last;
   logic sweep_row_last;
 
   assign row_last = (6'(row) == size - 6'd1);
