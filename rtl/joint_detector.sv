@@ -2,7 +2,7 @@
 module joint_detector
   import jd_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
