@@ -31,6 +31,9 @@ set_dont_use $::env(DONT_USE)
 
 set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+if {[info exists stage_input]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
