@@ -55,13 +55,16 @@ name = "scan_out*"
 output_pct = [0.0, 30.0]
 
 # Memories
+# The kit's models print every access, so gate-level runs use the bench's quiet models, which keep its read timing
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
