@@ -63,16 +63,16 @@ ECO_DIR=build/front/eco``), and the base was synthesized from the same sources t
      - B stepping
      - Change
    * - ``u_rsqrt`` cells, whole-top synthesis
-     - 2,233
-     - 2,419
-     - +186
+     - 2,271
+     - 2,537
+     - +266
    * - ``u_regs`` cells, whole-top synthesis
-     - 1,152
-     - 1,142
-     - -10
+     - 1,158
+     - 1,167
+     - +9
    * - registers in the design
-     - 20,761
-     - 20,761
+     - 20,663
+     - 20,663
      - 0
    * - floor logic synthesized on its own
      -
@@ -84,13 +84,14 @@ ECO_DIR=build/front/eco``), and the base was synthesized from the same sources t
      - +1
 
 A whole-top synthesis is not a measure of the fix, because it rebuilds the table logic around the new
-index and moves every unit by up to about 1% (``u_bchol``, which the patches do not touch, moved by
-75 cells between the two runs). The metal fix itself is the floor, 13 gates (two OR4, a NOR2, eight
+index and moves every unit by a few percent (``u_bchol``, which the patches do not touch, moved by
+146 cells between the two runs, and an earlier pair of runs gave +186 cells for ``u_rsqrt``). The metal fix itself is the floor, 13 gates (two OR4, a NOR2, eight
 AND2 with an inverted input, an OR2 and an AND2), and the OR of the FLOOR set term, which spares make
 from a NOR2 and an inverter. That agrees with the plan of about 12 gates on the pivot loop, and the
 layout keeps three spare groups beside the table stage and two beside the interrupt status register.
-In the trial estimate the worst path of both netlists lies in the Newton stages of ``u_rsqrt``, which
-the patches do not touch.
+By the trial estimate the base misses the clock by 0.11 ns in the last Newton stage of ``u_rsqrt`` and
+the B stepping meets it with 0.04 ns to spare, its worst path in a lane multiplier, so neither worst
+path runs through the touched stage.
 
 Verification
 ------------
