@@ -84,11 +84,12 @@ ECO_DIR=build/front/eco``), and the base was synthesized from the same sources t
      - +1
 
 A whole-top synthesis is not a measure of the fix, because it rebuilds the table logic around the new
-index and moves every unit by a few percent (``u_bchol``, which the patches do not touch, moved by
-146 cells between the two runs, and an earlier pair of runs gave +186 cells for ``u_rsqrt``). The metal fix itself is the floor, 13 gates (two OR4, a NOR2, eight
-AND2 with an inverted input, an OR2 and an AND2), and the OR of the FLOOR set term, which spares make
-from a NOR2 and an inverter. The layout keeps three spare groups beside the table stage and two
-beside the interrupt status register for them.
+index and moves every unit by a few percent (``u_bchol``, which the patches do not touch, moved by 146
+cells between the two runs, and an earlier pair of runs gave +186 cells for ``u_rsqrt``). The metal fix
+itself is the floor, 13 gates (two OR4, a NOR2, eight AND2 with an inverted input, an OR2 and an AND2),
+and the OR of the FLOOR set term, which spares make from a NOR2 and an inverter. The layout keeps three
+spare groups beside the table stage and two beside the interrupt status register for them.
+
 By the trial estimate the base misses the clock by 0.11 ns in the last Newton stage of ``u_rsqrt`` and
 the B stepping meets it with 0.04 ns to spare, its worst path in a lane multiplier, so neither worst
 path runs through the touched stage.
