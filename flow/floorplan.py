@@ -13,7 +13,6 @@ SRAM_LEF_DIR = os.path.join(PDK_ROOT, "sky130A/libs.ref/sky130_sram_macros/lef")
 
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
-DBU = 1000
 
 # Global-route cells on sky130hd are 6.9 um square from the die origin. Each macro's
 # top edge is put 0.8 um (at most 1.6 um) above a cell boundary, because edges
@@ -22,7 +21,10 @@ GCELL = 6.9
 MACRO_TOP_OFFSET = 0.8
 TOP_OFFSET_RANGE = (0.6, 1.6)
 
+# The ring between the die edge and the core carries the port-1 tie-offs. Its width
+# is rounded up to whole sites in x and to rows in y.
 RING = 15.0
+# 60 um rounded up to 131 sites, so that the column and the east macros stay on the site grid
 MACRO_GAP = 60.26
 CHANNEL_A = 100.0
 CHANNEL_B = 160.0
