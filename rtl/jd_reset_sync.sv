@@ -19,7 +19,13 @@ module jd_reset_sync (
     end
   end
 
-  // In scan the pin drives the reset tree directly, so the tester controls it.
-  assign rst_sync_n = scan_mode ? rst_n : released;
+  // In scan the pin drives the reset tree directly, so the tester controls it. The bypass is a kit mux,
+  // because a synthesized form with a consensus term lets rst_n reach the tree with scan_mode held 0.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
