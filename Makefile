@@ -15,10 +15,18 @@ include flow/synth.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include tests/checks.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: test signoff signoff-function signoff-early check-floorplan
+.PHONY: test signoff signoff-function signoff-early unit
+
+# Unit tests of each group of units against the model's memory images
+unit:
+	$(MAKE) -C tests/unit/front
+	$(MAKE) -C tests/unit/back
+	$(MAKE) -C tests/unit/back lanes
+	$(MAKE) -C tests/unit/periph
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
@@ -26,7 +34,7 @@ signoff-function:
 signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_1_place_gp.def --out $(BUILD)/signoff/early
 
-test: signoff-function place-global equiv-placed signoff-early check-floorplan
+test: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares scan-sim xprop-sim
 
-signoff: gds
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG)
