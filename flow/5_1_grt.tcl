@@ -44,10 +44,10 @@ improve_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
 
 # antennas
-# The kit's LEF counts a diode's diffusion as gate area too, so the repair here can believe a
-# diode cured a net that the sign-off check still fails. It keeps a wide margin and may use
-# bridges and repeaters.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+# The kit's LEF counts a diode's diffusion as gate area too, so a diode cures a net for the
+# router's check and not for sign-off. The repair here uses bridges alone, and the ECO stage
+# buffers the gates that the sign-off check still lists.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
 
 separate_npc_pairs
 check_placement

@@ -25,12 +25,15 @@ global_connect
 check_placement
 
 # route
+# The router cures antennas with bridges alone, since its diodes count as gate area in the
+# kit's LEF and cure nothing for sign-off.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(ROUTE_SEED) \
+  -bridge_antennas \
   -output_drc $flow_dir/5_route_drc.rpt \
   -verbose 1
 

@@ -30,6 +30,36 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# antennas left by the route
+# Each gate pin that the sign-off check still finds gets a strong buffer right in front of it.
+# The long wire then ends on the buffer's wide input gate, which brings the ratio under the
+# limit, where a diode would add only diffusion.
+set report [open $flow_dir/6_final.antenna.rpt]
+set pins {}
+set pin ""
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    set pin [string map {\\ {}} $pin]
+  } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+    dict set pins $pin 1
+  }
+}
+close $report
+set number 0
+foreach pin [dict keys $pins] {
+  set slash [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] \
+    findITerm [string range $pin [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -load_pins [get_pins $pin] \
+    -location [list $x $y] -buffer_name eco_antenna_$number -net_name eco_antenna_$number]
+  set_dont_touch $buffer
+  incr number
+}
+puts "antenna pins: $number buffered"
+
 # repair on extracted parasitics
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
@@ -45,46 +75,6 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
   incr number
 }
 puts "delay cells for hold: $number"
-
-# antennas left by the route
-# Each gate pin that the sign-off check still finds gets diodes beside it, one for each time
-# its ratio goes into the limit, at most four.
-set report [open $flow_dir/6_final.antenna.rpt]
-set pin ""
-set worst {}
-foreach line [split [read $report] \n] {
-  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-    set pin [string map {\\ {}} $pin]
-    continue
-  }
-  if {[regexp {Partial area ratio:\s+([\d.]+)} $line -> ratio]} {
-    continue
-  }
-  if {$pin ne "" && [regexp {Required ratio:\s+([\d.]+).*VIOLATED} $line -> required]} {
-    set count [expr {min(4, int(ceil($ratio / $required)))}]
-    if {![dict exists $worst $pin] || [dict get $worst $pin] < $count} {
-      dict set worst $pin $count
-    }
-  }
-}
-close $report
-set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
-set diodes 0
-dict for {pin count} $worst {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  set box [$iterm getBBox]
-  for {set i 0} {$i < $count} {incr i} {
-    set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect [$iterm getNet]
-    incr diodes
-  }
-}
-global_connect
-puts "antenna pins: [dict size $worst], diodes: $diodes"
 
 # Only new and resized cells may move in legalization.
 set changed {}
@@ -142,14 +132,16 @@ detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(ROUTE_SEED) \
+  -bridge_antennas \
   -output_drc $flow_dir/7_eco_drc.rpt \
   -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
   detailed_route \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -or_seed $::env(ROUTE_SEED) \
+  -bridge_antennas \
     -output_drc $flow_dir/7_eco_drc.rpt \
     -verbose 1
 }

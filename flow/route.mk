@@ -54,6 +54,7 @@ export RCX_FAST := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export ECO_SETUP_MARGIN := 0.0
 export ECO_HOLD_MARGIN  := 0.05
 export ECO_DELAY_CELL   := sky130_fd_sc_hd__dlygate4sd3_1
+export ECO_ANTENNA_BUFFER := sky130_fd_sc_hd__buf_16
 
 # pictures and the antenna check, by the open tool, which reads the DEF
 PICTURE_WIDTH   ?= 1600
