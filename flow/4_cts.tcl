@@ -65,7 +65,7 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 
 # The tree and its repair leave the busiest gcells fuller than placement did. Improving the
-# placement here took the first global route of the full netlist from 224 to 165 overflowing
+# placement here took the first global route of the full netlist from 224 to 152 overflowing
 # gcell edges.
 improve_placement
 check_placement -verbose
