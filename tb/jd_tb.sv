@@ -34,7 +34,8 @@ module jd_tb;
   localparam int      WAITS_FRESH_MAX     = 10;
   localparam int      WAITS_HANG          = 40;
   localparam int      IRQ_LATENCY_PCLK    = 3;
-  localparam int      SLOT_CYCLES_SLACK   = 64;
+  localparam int      SLOT_LAG_MIN        = 4;
+  localparam int      SLOT_LAG_MAX        = 40;
 
   // Case images
   localparam int CASES         = 5;
@@ -136,7 +137,7 @@ module jd_tb;
   // 20 ns against 13.333 ns slides the edges by 1 ps every 40 ns, and the start phase moves with the seed.
   initial begin
     int phase_seed;
-    phase_seed = 0;
+    phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
     pclk_phase_ns = 7.389 + 0.913 * (phase_seed % 11);
     #(pclk_phase_ns);
@@ -163,7 +164,6 @@ module jd_tb;
   longint watchdog_cycles = 400000;
   bit    core_live = 1'b0;
   bit    apb_live = 1'b0;
-
   bit    finished = 1'b0;
 
   // Failures are queued and printed by one process, which keeps the inlined code at each check small.
@@ -1074,7 +1074,8 @@ module jd_tb;
     second_period = int'(end_b - start_b);
     note($sformatf("slot 1 START to SOLVED seen: %0d cycles, slot 2: %0d cycles, SLOT_CYCLES %0d",
                    first_period, second_period, measured));
-    if (int'(measured) > second_period || int'(measured) < second_period - SLOT_CYCLES_SLACK) begin
+    // The bench's count also holds START's way into the core and irq's synchronizer (16 cycles at 13.333 ns).
+    if (int'(measured) > second_period - SLOT_LAG_MIN || int'(measured) < second_period - SLOT_LAG_MAX) begin
       fail($sformatf("SLOT_CYCLES %0d does not fit the %0d cycles seen from START to SOLVED", measured, second_period));
     end
     $display("FIGURE slot_cycles %0d", second_period > first_period ? second_period : first_period);
@@ -1234,24 +1235,38 @@ module jd_tb;
     apb_write_refused(ADDR_CODE + 12'h00C, 32'hFFFF_0000, "BUSY");
     apb_write_refused(ADDR_CTRL, 32'h1, "START while BUSY");
     check_settings();
+
+    // Sample stream held back in the matched filter
+    smp_paused = 1'b1;
     est_paused = 1'b0;
+    status = 32'h0;
+    for (int polls = 0; polls < 2000 && status[7:4] != 4'd6; polls++) apb_read(ADDR_STATUS, status);
+    wait_clk(40);
+    apb_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[7:4] !== 4'd6 || status[2] !== 1'b1 || status[3] !== 1'b0) begin
+      fail($sformatf("STATUS %h waiting for samples: expected BUSY, PHASE 6, WAIT_SMP and no WAIT_EST", status));
+    end
+    smp_paused = 1'b0;
 
     // Interrupt status, enable and irq
     wait_solved(40000, "one user", end_cycle);
-    wait_drained(20000, "one user");
+    while (sym_expect.size() > 0) @(posedge clk);
+    wait_clk(8);
     apb_read(ADDR_IRQ_STATUS, status);
-    if (status !== 32'h0000_0005) fail($sformatf("IRQ_STATUS %h after the slot, expected SOLVED and DISCARD", status));
+    if (status !== 32'h0000_0007) fail($sformatf("IRQ_STATUS %h after the slot, expected SOLVED, DRAINED and DISCARD", status));
     expect_irq(1'b0, "every enable clear");
     for (int b = 0; b < 5; b++) begin
       apb_write(ADDR_IRQ_ENABLE, 32'h1 << b);
-      expect_irq(b == IRQ_SOLVED || b == IRQ_DISCARD, $sformatf("enable bit %0d alone", b));
+      expect_irq(b <= IRQ_DISCARD, $sformatf("enable bit %0d alone", b));
     end
     apb_write(ADDR_IRQ_ENABLE, IRQ_BITS);
     expect_irq(1'b1, "every enable set");
     apb_write(ADDR_IRQ_STATUS, 32'h0000_0000);
-    expect_register(ADDR_IRQ_STATUS, 32'h5, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
+    expect_register(ADDR_IRQ_STATUS, 32'h7, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
     apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_DISCARD);
-    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after clearing DISCARD");
+    expect_register(ADDR_IRQ_STATUS, 32'h3, 32'hFFFF_FFFF, "IRQ_STATUS after clearing DISCARD");
+    apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_DRAINED);
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after clearing DRAINED");
     expect_irq(1'b1, "SOLVED still set");
     apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing all");
@@ -1338,13 +1353,28 @@ module jd_tb;
     expect_outputs(CASE_K1, 1'b0);
     start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
     wait_solved(40000, "mid-stream flags", end_cycle);
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAMING);
+    expect_irq(1'b1, "FRAMING enabled alone");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     close_slot("mid-stream flags", 1'b0, 1'b1);
     expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after two mid-stream flags");
     wait_drained(20000, "mid-stream flags");
 
+    // Enough mid-stream flags to saturate the count
+    program_case(CASE_K1);
+    queue_est(CASE_K1, 0);
+    for (int i = 1; i < est_queue.size(); i++) est_queue[i][64] = 1'b1;
+    queue_smp(CASE_K1, 0);
+    expect_outputs(CASE_K1, 1'b0);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, "saturating flags", end_cycle);
+    close_slot("saturating flags", 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, 32'h0000_FF00, 32'h0000_FF00, "STATUS.FRAMING saturated");
+    wait_drained(20000, "saturating flags");
+
     // A clean slot afterwards
     single_slot(CASE_K1, "after framing errors");
-    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after a clean slot");
+    expect_register(ADDR_STATUS, 32'h0000_FF00, 32'h0000_FF00, "STATUS.FRAMING after a clean slot");
   endtask
 
   task automatic test_settings();
