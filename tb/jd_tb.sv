@@ -265,11 +265,9 @@ module jd_tb;
   int          case_users [CASES];
   logic [15:0] case_loading [CASES];
   logic [31:0] case_code [CASES][16];
-  bit          case_loaded [CASES];
 
   task automatic load_case(int c);
     string folder;
-    if (case_loaded[c]) return;
     folder = {"tests/cases/", case_name[c], "/"};
     for (int i = 0; i < EST_MAX; i++) est_image[c * EST_MAX + i] = {2'b10, 64'h0};
     for (int i = 0; i < SMP_MAX; i++) smp_image[c * SMP_MAX + i] = {2'b10, 192'h0};
@@ -299,7 +297,6 @@ module jd_tb;
     if (case_smp_beats[c] != SMP_MAX) fatal($sformatf("case %s: %0d sample beats", case_name[c], case_smp_beats[c]));
     if (case_out_words[c] != 22 * case_users[c]) fatal($sformatf("case %s: %0d output words", case_name[c], case_out_words[c]));
     if (est_image[c * EST_MAX][64] !== 1'b1 || smp_image[c * SMP_MAX][192] !== 1'b1) fatal($sformatf("case %s: beat 0 has no first flag", case_name[c]));
-    case_loaded[c] = 1'b1;
     note($sformatf("case %s: K %0d, %0d estimate beats, %0d sample beats, %0d output words",
                    case_name[c], case_users[c], case_est_beats[c], case_smp_beats[c], case_out_words[c]));
   endtask
