@@ -45,10 +45,10 @@ resource (a unit drives zeros while it does not own the resource).
      - Block factor of rows 0 and 1, forward and back substitution
    * - ``u_seq``, ``u_regs``
      - ``jd_sequencer``, ``jd_regfile``
-     - Phase control, register file, working copies of the settings, status and interrupt
+     - Phase control, register file with the slot's settings, status and interrupt
    * - ``u_out``
      - ``jd_out_engine``
-     - Copies the solutions into the output queue in output order
+     - Copies the solutions into the output queue in output order, with its own copy of ``K``
    * - ``u_lanes``, ``u_window``, ``u_rsqrt``
      - ``jd_lane_array``, ``jd_window``, ``jd_rsqrt``
      - The shared arithmetic
@@ -56,13 +56,14 @@ resource (a unit drives zeros while it does not own the resource).
 Lanes and pairs
 ---------------
 
-``LANES`` is a top-level parameter, 6 in the base design, and 5 to 7 are accepted. Each lane has a
-12 x 12 complex multiplier with conjugate controls, a code combiner in front of it and an accumulator
-file. In the correlation blocks and the matched filter the lanes work in pairs: both lanes of a pair
-take the same whitened tap from one bank read, and the even lane gives symbol ``n`` (or block offset
-0) while the odd lane gives symbol ``n + 1`` (or offset 1). There are ``floor(LANES / 2)`` pairs, and
-with an odd lane count the last lane is idle in these two phases. Three pairs read three banks a
-cycle, and since user ``k`` lies in bank ``k mod 4``, three consecutive users never share a bank.
+``LANES`` is a top-level parameter, 5 in the base design (see `Size and lane count`_), and 5 to 7 are
+accepted. Each lane has a 12 x 12 complex multiplier with conjugate controls, a code combiner in front
+of it and an accumulator file. In the correlation blocks and the matched filter the lanes work in
+pairs: both lanes of a pair take the same whitened tap from one bank read, and the even lane gives
+symbol ``n`` (or block offset 0) while the odd lane gives symbol ``n + 1`` (or offset 1). There are
+``floor(LANES / 2)`` pairs, and with an odd lane count the last lane is idle in the despreading of
+these two phases. The pairs read one bank each a cycle (two banks at five lanes, three at six and
+seven), and since user ``k`` lies in bank ``k mod 4``, three consecutive users never share a bank.
 
 The accumulator file holds one entry per user round, ``ceil(16 / floor(LANES / 2))`` entries (6 at
 six lanes, 8 at five, 6 at seven), so one window position serves every user before the window moves.
@@ -71,16 +72,92 @@ its exponent before it writes a word. In the factorizations each lane takes rows
 column, and in the substitutions each lane takes one right-hand side or one row, as the unit
 chooses. Because every accumulation is exact, the assignment of products to lanes and cycles is free.
 
+Size and lane count
+-------------------
+
+The first architecture estimated about 37,000 cells at six lanes and left the lane count to the first
+synthesis of the complete RTL, choosing between 5 and 6 whichever lands nearer 37,000. That synthesis
+gave 92,181 cells at six lanes, 9,219 of them in each lane, so the base design has five lanes. Nothing
+was added or removed to move the count. At five lanes synthesis gives the counts below (84,111
+standard cells, 19,370 of them flops, 867,682 um² of cell area, and the ten macros). The block is
+still 2.3 times the planned size, and this stays an open miss against the size target of about 37,000
+cells. A lane at five lanes is larger than at six (9,740 cells) because its accumulator file has eight
+entries instead of six.
+
+.. list-table:: Cells by unit at five lanes (slow corner, before the scan swap)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um²)
+   * - Lanes (five of 9,740 cells, and the array's glue)
+     - 48,894
+     - 8,615
+     - 472,835
+   * - Covariance unit
+     - 6,887
+     - 1,643
+     - 68,758
+   * - Whitening unit
+     - 5,802
+     - 1,846
+     - 64,242
+   * - Window and shadow
+     - 5,110
+     - 1,628
+     - 54,321
+   * - Block-Cholesky unit
+     - 4,867
+     - 1,509
+     - 56,912
+   * - System-matrix unit
+     - 3,609
+     - 1,153
+     - 42,672
+   * - Reciprocal square root
+     - 2,293
+     - 202
+     - 18,675
+   * - Stream interfaces (sample, estimate, symbol)
+     - 2,239
+     - 997
+     - 30,782
+   * - Register file, bridge, sequencer, output engine
+     - 2,529
+     - 1,038
+     - 35,294
+   * - SRAM wrappers (interface flops of ten macros)
+     - 1,083
+     - 735
+     - 17,835
+   * - Top (request merge, ties, reset synchronizers)
+     - 798
+     - 4
+     - 5,356
+   * - Total
+     - 84,111
+     - 19,370
+     - 867,682
+
+The lanes are 58% of the cells. The slot time grows with fewer lanes only in the lane-bound phases,
+so the testbench measures 79,136 cycles a slot at five lanes against 67,510 at six (see
+`Cycle budget`_).
+
 Window and shadow
 -----------------
 
 The window is one register of 32 samples beside the lanes, shared by all pairs. It shifts by one
 chip for each delay step and takes the next chip at its end. A shadow window is loaded while the
 current one is in use and replaces it in one cycle. In the matched filter the shadow is loaded from
-the data ring in ``u_res`` (32 chips and the 15 that the delay steps shift in), and in the
-correlation phase the lanes form the combined response of the next user and antenna straight into
-it, so the responses never pass through a memory. Only operands are ever used from the window
-(``op(X)`` or ``b``), so it may hold 12-bit parts.
+the data ring in ``u_res`` (32 chips and the 15 that the delay steps shift in). In the correlation
+phase the window first holds the user's sixteen taps while one lane pair (at five lanes the unpaired
+fifth lane alone) forms the combined response, and each response word returns through the lane
+readout into the shadow, so the responses never pass through a memory. A second swap then puts the
+response in the window for the despreading. Forming and despreading therefore take turns in this
+phase rather than overlap. Only operands are ever used from the window (``op(X)`` or ``b``), so it
+may hold 12-bit parts.
 
 Pivot loop
 ----------
@@ -100,29 +177,32 @@ can start. The loop is eight registers long:
      - last product of the diagonal accumulation
    * - 2
      - transport
-     - the lane's diagonal reaches the unit
+     - the requested lane's diagonal is selected and reaches the unit
    * - 3
      - scaled pivot
-     - Q8
+     - Q8 and the exponent ``t``
    * - 4
      - table
-     - index and exponent, table lookup (the B stepping's floor is in front of the lookup)
+     - index ``P[15:8]``, lookup of ``y0`` and of ``s1`` from a second table (the B stepping's floor
+       is in front of the lookup)
    * - 5
      - Newton 1
-     - ``s1``
+     - ``P * s1`` as two 16 x 8 products, one for each byte of ``s1``
    * - 6
      - Newton 2
-     - ``s2``
+     - sum of the two products, shift by ``2t + 2`` to ``s2``, and ``3 * 2^14 - s2``
    * - 7
      - result
-     - ``r`` with rounding and clamp
+     - ``y0 * (3 * 2^14 - s2)``, rounding and clamp to ``r``
    * - 8
      - broadcast register at every lane
      - transport to the lanes
 
-A column therefore costs at least eight cycles, plus the products of its longest accumulation
-divided over the lanes. The layout reserves 3 ns of setup slack on the paths into stage 4 and into
-IRQ_STATUS, which the B stepping touches.
+Neither Newton product fits a stage beside other work at the slow corner, so ``s1`` comes from a
+table beside ``y0`` and the products are spread over stages 5 to 7. Only the result is fixed, by the
+formulas under `Reciprocal square root`_. A column therefore costs at least eight cycles, plus the
+products of its longest accumulation divided over the lanes. The layout reserves 3 ns of setup slack
+on the paths into stage 4 and into IRQ_STATUS, which the B stepping touches.
 
 
 Arithmetic
@@ -248,8 +328,8 @@ A lane multiplies two complex operands and adds the product into one accumulator
 where ``ca`` and ``cb`` are the identity or the complex conjugate, chosen by the conjugate controls of
 the op. A product part is at most ``2 * 2048^2 = 2^23`` in magnitude. An op may instead load an entry
 with a preload value (Q11, a shifted word with the shift given for each phase below), and the first
-product then adds to it. The lane's first operand comes from the op or from the code combiner, the second from the op or
-from the broadcast reciprocal ``(r, 0)``.
+product then adds to it. The lane's first operand comes from the op or from the code combiner, the
+second from the op or from the broadcast reciprocal ``(r, 0)``.
 
 Code combiner
 -------------
@@ -365,6 +445,11 @@ The phases below give what each unit reads, computes and writes, as loop nests o
 user count ``K``. Every loop that names a user runs over ``0 .. K-1`` and never reads a word of a user
 ``K`` or above, so nothing left from an earlier slot with more users can reach a result.
 
+A slot starts with the APB write of CTRL.START. Its settings are the registers USERS, LOADING and
+CODE themselves, which refuse every write from START until back substitution ends, so each phase
+sees the values they held at START and no separate working copy is kept (see `Output queue and
+slot overlap`_ for the output engine's own copy of ``K``).
+
 A first-beat flag in the middle of a stream is a framing error. The beat is used as ordinary data
 (see *Joint detector interface*), so the slot runs to the end, but its memory contents and symbols
 are undefined and the model does not predict them.
@@ -379,8 +464,8 @@ address ``8 n + a`` unchanged. The covariance is accumulated for the 36 entries 
 ``C(i, j) = sum over n = 0..63 of op(res(i, n)) * conj(op(res(j, n)))``
 
 which is at most ``64 * 2^23 = 2^29`` per part. All 36 accumulators fit in the lane accumulator files
-at any lane count (36 entries at six lanes). The unit reads the eight diagonal accumulators first to
-find the largest, ``Dc``, and sets the covariance exponent
+at any lane count (36 entries at six lanes, 40 at five). The unit reads the eight diagonal
+accumulators first to find the largest, ``Dc``, and sets the covariance exponent
 
 ``e = ceil((bitlen(Dc) - 16) / 2)``
 
@@ -454,6 +539,13 @@ column Cholesky of the ``2K x 2K`` matrix
 (columns ``0 .. K-1``, rows ``K .. 2K-1``) and ``L1`` (columns and rows ``K .. 2K-1``). In the lower
 right block the preload is T0 again, and the products of ``B1`` and of the earlier columns of ``L1``
 are subtracted, at most 31. Every later block row reuses ``B1`` and ``L1``.
+
+Each column's sweep subtracts the products of the earlier columns, one factor word read per product,
+5,456 reads at ``K = 16``. On ``u_fact`` alone that is about 7,000 cycles, so every factor word is also
+written to ``u_res`` at its ``u_fact`` address, and the sweep reads two rows a cycle, the first from
+``u_fact`` and the second from the copy. ``u_res`` is free for this from the end of the covariance
+phase until the first ring fill of the matched filter, which overwrites the copy. The copy changes
+no result, and the model keeps no image of it.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +653,10 @@ Every macro is used through port 0 only. Addresses not listed are never written.
      - residuals ``res(a, n)``
      - ``8 n + a``
    * - ``u_res``
+     - block factor
+     - copy of ``B1``, ``L0`` and ``L1``, read by the block factor
+     - as in ``u_fact``
+   * - ``u_res``
      - matched filter
      - data ring ``X(a, i)``
      - ``8 (i mod 64) + a``
@@ -646,57 +742,100 @@ counts follow from ``K``: ``256 + 64 K`` estimate beats, 704 sample beats and ``
 Cycle budget
 ============
 
-The counts below are for ``K = 16`` at six lanes, with one complex multiply-accumulate per lane per
-cycle and one access per cycle on each memory port. ``U = ceil(K / floor(LANES / 2))`` is the number
-of user rounds (6 at six and seven lanes, 8 at five). Only the terms in ``U`` scale with the lane
-count. The other phases are bound by memory ports or by the pivot loop.
+The figures below are for ``K = 16``. The planned counts assume six lanes, one complex
+multiply-accumulate per lane per cycle and one access per cycle on each memory port.
+``U = ceil(K / floor(LANES / 2))`` is the number of user rounds (6 at six and seven lanes, 8 at five),
+and only the terms in ``U`` scale with the lane count. The measured counts are the core cycles spent
+at each STATUS.PHASE code during the testbench's workload run (case ``k16_a``), at the base design's
+five lanes and with the top's ``LANES`` set to six. A monitor on the sequencer's phase code counted
+them, because the testbench itself prints only the slot time. Each column adds up to SLOT_CYCLES,
+which the testbench checks, and the six-lane counts of phases 4, 5 and 7 agree with the FIGURE lines
+of the system-matrix and block-Cholesky unit tests.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 15 15
+   :widths: 26 34 10 10 10 10
 
-   * - Phase
-     - Count
-     - Cycles
+   * - Phase (PHASE code)
+     - Work
+     - Planned, six lanes
+     - Measured, six lanes
+     - Measured, five lanes
      - Bound by
-   * - Residual load and covariance
+   * - Residual load and covariance (1)
      - 256 beats, 2,304 products over the lanes alongside, 36 writes
      - 700
+     - 530
+     - 532
      - stream
-   * - Covariance factor and inverse
+   * - Covariance factor and inverse (2)
      - 8 pivot loops, 28 inverse entries
      - 500
+     - 652
+     - 652
      - pivot loop
-   * - Channel load and whitening
+   * - Channel load and whitening (3)
      - ``16 K`` tap vectors of 8 bank writes each
      - 2,100
+     - 2,112
+     - 2,112
      - port
-   * - Combined responses, T0 and T1
-     - ``8 K`` user and antenna steps of ``16 + 16 U``
+   * - Combined responses, T0 and T1 (4)
+     - ``8 K`` user and antenna steps of ``16 + 11 + 2 + 16 U`` cycles (``32 + 11 + 2 + 16 U`` at
+       five lanes), and the readout of each user's column
      - 14,400
+     - 16,964
+     - 23,044
      - lanes
-   * - Block factor
-     - ``2K`` columns, reads of ``u_corr`` and ``u_fact``
+   * - Block factor (5)
+     - ``2K`` columns, two factor rows read a cycle
      - 4,500
+     - 4,174
+     - 4,174
      - port
-   * - Matched filter with data whitening
-     - 22 symbol pairs of ``128 U + 192``, and a 47-chip fill at the start of each half
+   * - Matched filter with data whitening (6)
+     - 22 symbol pairs of ``128 U`` despreading cycles and a 32-chip ring fill, and a 47-chip fill at
+       the start of each half
      - 21,900
-     - lanes
-   * - Forward and back substitution
+     - 25,199
+     - 30,743
+     - lanes and port
+   * - Forward and back substitution (7)
      - 22 block rows each way, both halves at once
      - 18,000
+     - 17,863
+     - 17,863
      - port
-   * - Total
+   * - Total (SLOT_CYCLES)
      -
      - 62,100
+     - 67,494
+     - 79,120
      -
 
-The target is 80,000 cycles at six lanes, which leaves about 22% for control. The testbench prints
-the measured slot time and the lane count, and the limit is ``slot_cycles * LANES / 6``. At five lanes
-the two lane-bound phases grow to 18,400 and 27,500 cycles, so the slot takes about 71,800 cycles and
-the scaled figure is about 59,800. At seven lanes the seventh lane only idles in the paired phases, so
-the slot takes as long as at six and the scaled figure is about 72,500.
+Two phases run over their planned counts. In the correlation phase each word of a combined response is
+formed on a lane, read out and written into the shadow, and the last word arrives 11 cycles after its
+op. Every user and antenna step therefore waits those 11 cycles and two swaps before its despreading
+starts, which makes a step 125 cycles at six lanes against the planned 112, or about 1,700 cycles over
+the phase. About 60 more cycles a user go to reading out and writing its column of T0 and T1. Only a
+shorter path from the combiner into the shadow, which is a change to the window, would remove the
+wait. In the matched filter a ring fill writes 32 chips of eight antennas, 256 words, through the
+single port of ``u_res``. It cannot overlap the despreading, because it lands on chips that the
+previous pair still reads, so each symbol pair costs about 340 cycles beyond its ``128 U`` despreading
+cycles against the planned 192. The covariance factor takes 652 cycles against 500 because each column
+waits for its pivot loop and its readout, and each inverse row for its reads. The block factor comes
+in under its planned count only because of the factor copy in ``u_res`` (see `Block factor`_), without
+which it took about 7,000 cycles.
+
+The limit is 80,000 cycles at six lanes. The testbench prints ``FIGURE slot_cycles`` and ``FIGURE
+lanes`` in its workload run, and the limit holds ``slot_cycles * LANES / 6``. At five lanes the
+workload run gives 79,136 cycles from the START write to the interrupt (SLOT_CYCLES reads 79,120, and
+the other 16 cycles are the crossing of START and the interrupt synchronizer), which scales to 65,947.
+Note that the scaled figure understates a real six-lane slot, 67,510 cycles by the same run, because
+the port-bound phases (about 25,300 cycles) do not shrink with more lanes. Both figures are within
+the limit. At seven lanes the seventh lane only idles in the paired phases, and the run gives 67,510
+cycles, exactly as at six, which scales to 78,762. At 75 MHz a five-lane slot takes 1.06 ms, so three
+slots take 3.2 ms of a 5 ms subframe.
 
 Output queue and slot overlap
 =============================
@@ -707,9 +846,9 @@ substitution, copies half 1 from ``u_mf`` and then half 2 from ``u_corr``, and k
 ``K``. Software may therefore program and start the next slot while the previous slot drains. The
 sequencer holds the next slot before its correlation phase until every word of ``u_corr`` has been
 read, and before its matched filter until every word of ``u_mf`` has been read. A decoder that stalls
-thus stalls the block, and no symbol is lost. With a decoder that takes a word every cycle the queue
-drains in about 350 cycles, well inside the 3,300 cycles of the next slot's first three phases, so the
-hold never acts in steady state.
+thus stalls the block, and no symbol is lost. The output port sends at most one word every two
+cycles, so with a decoder that takes every word a 16-user slot leaves in about 704 cycles, well inside
+the 3,296 cycles of the next slot's first three phases, and the hold never acts in steady state.
 
 Clocks, resets and modes
 ========================
@@ -737,7 +876,7 @@ through two-flop synchronizers. The held address, data and read-data registers o
 reset and are stable whenever the other side samples them.
 
 The core reset ``rst_n`` alone clears every ``clk`` flop with a reset: the sequencer, the units'
-control, the register file (registers to their reset values, the working copies and IRQ_STATUS), the
+control, the register file (every register to its reset value, so the slot's settings too), the
 stream interfaces (both readies fall) and the output engine, whose symbols still in the queue are
 lost. Memory contents stay but are never read before the next slot writes them. On the APB side the
 core-in-reset flag is set at once, so the bridge ends every access with ``apb_pslverr``, drops a
@@ -747,8 +886,11 @@ synchronizer and ``irq``. The core keeps running and a slot in progress complete
 whose request had already reached the core still completes there, but its answer is dropped.
 
 Both resets are asserted asynchronously and released through two flops of their own clock, and
-``scan_mode`` bypasses both synchronizers. Every control flop has an asynchronous reset, so no
-pipeline needs clock edges during a reset, and the minimum lengths come from the bridge alone. The
+``scan_mode`` bypasses both synchronizers. The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``,
+because synthesis once built it with a consensus term that case analysis on ``scan_mode`` cannot
+cut, and the timers then saw ``rst_n`` reach the whole reset tree in the ``func`` mode. Every control
+flop has an asynchronous reset, so no pipeline needs clock edges during a reset, and the minimum
+lengths come from the bridge alone. The
 core reset must last three ``pclk`` periods: the core-in-reset flag is set at once but passes one more
 flop in the ``pclk`` domain, the next edge drops the request and answers the transfer in flight with
 ``apb_pslverr``, and the master sees that answer by the third edge, before the core domain leaves
@@ -763,18 +905,20 @@ clocks run at 40 ns and the flops form eight scan chains. Seven chains are on ``
 ``scan_out`` low.
 
 Clock gating uses ``jd_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp`` with ``SCE`` on ``scan_en``:
-one gate for each lane, one for the reciprocal-square-root pipeline, one for the window and its
-shadow, and one for each unit's register groups. The spare flops sit on ungated leaves of both clocks
+one gate for each lane, one for the reciprocal-square-root pipeline, one each for the window and its
+shadow, and one for each of the sixteen code words of the register file, 24 gates at five lanes. The
+compute units' own registers are not gated. The spare flops sit on ungated leaves of both clocks
 and on the chains.
 
 Floorplan
 =========
 
 The ten macros take most of the outline, so the floorplan is built around the data flow between them
-and a centre column of logic. The first outline is 3,090 x 1,540 um. Each 512 x 32 macro is
-683.1 x 416.54 um and the 256 x 32 macro 479.78 x 397.5 um. The macros stand in three rows, 15 um
-inside the core edge so that a ring there carries the port-1 tie-offs of the outer macros, in
-orientations that turn port 0 toward the logic.
+and a centre column of logic. The floorplan script (``flow/floorplan.py``) computes the outline from
+the standard-cell area that the floorplan stage measures after the scan swap. Each 512 x 32 macro is
+683.1 x 416.54 um and the 256 x 32 macro 479.78 x 397.5 um. The macros stand in three rows inside a
+ring of about 15 um (15.18 um on the site grid, 19.04 um on the row grid) that carries the port-1
+tie-offs of the outer macros, in orientations that turn port 0 toward the logic.
 
 .. list-table::
    :header-rows: 1
@@ -801,67 +945,100 @@ orientations that turn port 0 toward the logic.
      - logic and the input pins
      - ``u_chan3``
 
-Across, the outline is 15 + 683.1 + 60 + 683.1 + 950 + 683.1 + 15 = 3,089 um, with a 60 um gap between
-the two west macros and the 950 um centre column. Up, it is 15 + 416.54 + 160 + 416.54 + 100 +
-416.54 + 15 = 1,540 um, with channel B (160 um) between the south and middle rows and channel A
-(100 um) between the middle and north rows. The four channel banks face channel B beside the centre
-column, so the bank-to-lane paths are short, and the lanes lie in the centre column on both sides of
-channel B with the window, the reciprocal square root and the register file between them. The input
-interfaces and the whitening unit sit at the south end, and the sequencer, the bridge and the output
-interface at the north end.
+Across, the outline is 15.18 + 683.1 + 60.26 + 683.1 + ``W`` + 683.1 + 15.18 = 2,139.92 + ``W`` um,
+with a gap of 60.26 um (131 sites) between the two west macros and a centre column ``W`` wide. Up, it
+is 19.04 + 3 x 416.54 + ``B`` + ``A`` + 19.04 um, with channel B between the south and middle rows and
+channel A between the middle and north rows. The script starts from ``B`` = 160 um and ``A`` = 100 um
+and moves each row up until its top edge lies 0.6 to 1.6 um above a boundary of the 6.9 um
+global-route cells, because macro edges further into a cell left the cells along the macros
+overflowing.
+
+The four channel banks face channel B beside the centre column, so the bank-to-lane paths are short,
+and the lanes lie in the centre column on both sides of channel B. The reciprocal square root and the
+register file share a region about 290 um square at the centre of the column at the height of
+channel B, so that the B stepping's flag sits beside the pivot floor. The input interfaces and the
+whitening unit sit at the south end, and the sequencer, the bridge and the output interface at the
+north end. The sample and estimate pins, ``clk``, ``rst_n`` and the scan pins are on the south edge of
+the column, and the symbol, APB and interrupt pins, ``pclk`` and ``presetn`` on the north edge in the
+opening. The sample bus has under 5 ns left after its input delay, so its registers sit within about
+100 um of its pins.
+
+Outline and utilization
+-----------------------
+
+The channels are routing area. They are hard blockages during global placement and soft ones
+afterwards, so that repair buffers may stand there, and each macro's interface registers are fenced
+in a strip six rows deep along its port-0 edge. Utilization is therefore counted over the placeable
+area, which is the centre column below the north row (``W`` by 2 x 416.54 + ``A`` + ``B``), the pin
+opening beside ``u_sym`` (``W`` - 540.04 by 416.54, where 540.04 um is ``u_sym`` and its gap) and the
+19.04 um strip below ``u_sym``. The column width is solved so that the cell area ``S`` starts
+placement at 45% of the placeable area, and rounded up to whole sites:
+
+``W = (S / 0.45 + 540.04 * 416.54) / (1,249.62 + A + B)``
+
+The macro rows fix the height, so a netlist larger than planned stretches the die along x alone. The
+script keeps the outline within 2.2:1 by widening both channels together in steps of 13.8 um (two
+global-route cells), which adds column height and so shortens ``W``.
+
+For the five-lane netlist, synthesis gives 867,682 um² of cells and the scan swap makes it
+``S`` = 988,877 um². At the planned channels ``W`` would be 1,593 um and the die 3,733 x 1,559 um
+(2.40:1). After eight steps (110.4 um) the channels are ``A`` = 156.04 um and ``B`` = 218.18 um, and
+
+``W = (2,197,505 + 224,948) / 1,623.84 = 1,491.8``, rounded up to 1,492.24 um.
+
+The die is then 3,632.16 x 1,661.92 um (2.19:1) and the placeable area 2,207,346 um², so the cells
+start placement at 44.8%, before taps and spares. The first outline, 3,090 x 1,540 um with
+a 950 um column, would have held only about 548,000 um² of cells at 45%.
+
+Routing channels
+----------------
 
 Every signal runs on met1 to met4 and met5 carries the grid, so signals between a macro and the
 centre column run horizontally in the channels on met1 (0.34 um pitch) and met3 (0.68 um pitch). We
 count 85% of the raw tracks as usable. Each macro's port 0 brings 75 signals from its interface
 registers to the column (enable, write enable, 9 address bits, 32 write-data and 32 read-data bits),
-and we add 25 tracks in each channel half for clock, scan, reset and repeaters.
+and we add 25 tracks in each channel half for clock, scan, reset and repeaters. The table gives the
+budget at the narrowest channels that the script allows, and the last column the use at the
+five-lane outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 16 26 18
+   :widths: 20 16 12 22 14 16
 
    * - Channel half
      - Raw tracks
      - Usable
      - Demand
      - Use
+     - Use at five lanes
    * - B west (160 um)
      - 470 + 235
      - 600
      - 4 macros, 300 + 25
      - 54%
+     - 40%
    * - B east (160 um)
      - 470 + 235
      - 600
      - 2 macros, 150 + 25
      - 29%
+     - 21%
    * - A west (100 um)
      - 294 + 147
      - 375
      - 2 macros, 150 + 25
      - 47%
+     - 30%
    * - A east (100 um)
      - 294 + 147
      - 375
      - 1 macro, 75 + 25
      - 27%
+     - 17%
 
-The middle row's port 1 faces channel A and its tie cells sit at its pins. The centre column has
-2,065 met2 and 1,032 met4 vertical tracks, which is far more than the column's north-south traffic.
-
-The channels are routing area under soft blockages, apart from the macros' interface registers, so
-utilization is counted over the placeable area: the centre column below the north row
-(950 x 1,093.5 um) and the pin opening beside ``u_sym`` (470.2 x 416.5 um), 1,235,000 um² in all.
-After the first synthesis the column width ``W`` is set so that the cell area ``A`` starts placement at
-45%:
-
-``W = (A / 0.45 + 479.78 * 416.54) / 1,510``
-
-For example, 445,000 um² of cells gives ``W`` of about 787 um and an outline about 2,927 um wide.
-The sample and estimate pins, ``clk``, ``rst_n`` and the scan pins are on the south edge of the
-column, and the symbol, APB and interrupt pins, ``pclk`` and ``presetn`` on the north edge in the
-opening. The sample bus has under 5 ns left after its input delay, so its registers sit within about
-100 um of its pins.
+At five lanes channel B (218.18 um) has 817 usable tracks and channel A (156.04 um) 584. The middle
+row's port 1 faces channel A and its tie cells sit at its pins. The centre column at five lanes has
+3,244 met2 and 1,622 met4 vertical tracks, which is far more than the column's north-south traffic.
 
 Power grid
 ==========
@@ -935,11 +1112,12 @@ users. The loss is the exact double-precision SINR minus that of the soft symbol
      - 13.67
      - 0.05
 
-The chip SNR is each user's power on one antenna against the thermal noise, with an interferer 8 to
-12 dB above the noise. The reuse of block row 1 alone costs nothing measurable (its solution is 49 dB
-or more from the exact one), so the loss is the fixed-point loss. The 8-bit output alone would allow
-about 41 dB, and the rest comes from the 12-bit operands inside. The test fails when a case loses more than 0.5 dB or comes closer than 24 dB to the double-precision
-symbols, and it fails on a case file with one flipped bit (``make model-test`` runs that check first).
+The chip SNR is each user's power on one antenna against the thermal noise, with an interferer 8 to 12
+dB above the noise. The reuse of block row 1 alone costs nothing measurable (its solution is 49 dB or
+more from the exact one), so the loss is the fixed-point loss. The 8-bit output alone would allow
+about 41 dB, and the rest comes from the 12-bit operands inside. The test fails when a case loses more
+than 0.5 dB or comes closer than 24 dB to the double-precision symbols, and it fails on a case file
+with one flipped bit (``make model-test`` runs that check first).
 
 In the ``spread`` case antenna 0 is 20 dB down on every signal and on the interferer, so the first
 covariance diagonal is the smallest, and user 0 is 12 dB below user 1, so T0's first diagonal is the
@@ -973,3 +1151,15 @@ row in the design review.
 * With an eight-bit table index, an interferer more than about 12 dB above the noise drives covariance
   pivots to entry 0 and the base revision drops antennas from the whitening. The B stepping's floor
   is the fix, and the base revision's range is stated above.
+
+The first integration of the complete RTL changed four more things, and each has a row in the design
+review as well:
+
+* The first synthesis was 2.5 times the estimated size, so the base design has five lanes (see `Size
+  and lane count`_).
+* The block factor was port bound on ``u_fact``, so it reads half of its rows from a copy of the
+  factor in ``u_res`` (see `Block factor`_).
+* The correlation and matched-filter phases take longer than planned, for the reasons given under
+  `Cycle budget`_, and the slot still fits the limit.
+* The outline follows the netlist's area, and its channels widen to keep it within 2.2:1 (see
+  `Outline and utilization`_).
