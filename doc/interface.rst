@@ -160,10 +160,13 @@ the queue through the covariance phase. Beats dropped while the interface waits 
 count against the slot's total.
 
 CTRL.START makes each interface wait for a first flag. While it waits, every beat at the head of its
-queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. The first flagged beat
-starts the slot's stream. A flagged beat that arrives after that, in the middle of the stream, is a
-framing error. The beat is used as ordinary data, STATUS.FRAMING counts it (saturating at 255) and
-IRQ_STATUS.FRAMING is set. The slot completes, but its symbols are undefined.
+queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. This happens only
+while the phase that consumes the stream runs, because ready is low at other times. After a core
+reset, for example, a source that resumes in the middle of its stream is held until the next START
+and is then drained up to its next first flag. The first flagged beat starts the slot's stream. A
+flagged beat that arrives after that, in the middle of the stream, is a framing error. The beat is
+used as ordinary data, STATUS.FRAMING counts it (saturating at 255) and IRQ_STATUS.FRAMING is set.
+The slot completes, but its symbols are undefined.
 
 Output stream
 -------------
@@ -211,8 +214,8 @@ A transfer ends with ``apb_pslverr``, no register changes and read data 0 when:
 * the address is not in the register map or is not a multiple of four;
 * it writes ID, STATUS or SLOT_CYCLES;
 * it writes USERS with K = 0 or K > 16;
-* it writes USERS, LOADING, CODE or CTRL with START set while a slot runs (STATUS.BUSY);
-* the core is in reset, or its reset has ended less than about 90 ns before the transfer.
+* it writes USERS, LOADING, CODE or CTRL with START set from the START write until STATUS.BUSY falls;
+* the core is in reset, or left reset too recently (see `Clocks and resets`_).
 
 A write of CTRL with bit 0 clear does nothing and ends without error. A read of CTRL returns 0.
 
@@ -231,8 +234,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4A44_010L
-     - [31:16] 0x4A44, [15:8] version 0x01, [7:4] 0, [3:0] LANES (L)
+     - 0x4A44_0105
+     - [31:16] 0x4A44, [15:8] version 0x01, [7:4] 0, [3:0] LANES (5 in the base design)
    * - 0x004
      - CTRL
      - WO
@@ -276,7 +279,7 @@ Registers
 
 Unused bits read 0 and are ignored on writes. The STATUS fields are:
 
-* BUSY is set from CTRL.START until back substitution ends. It falls in the cycle that
+* BUSY is set from CTRL.START until back substitution ends. It falls one core cycle before
   IRQ_STATUS.SOLVED is set.
 * DRAIN is set while the output engine still holds symbols of a solved slot, that is until the slot's
   last word has been taken at the port.
@@ -288,10 +291,14 @@ Unused bits read 0 and are ignored on writes. The STATUS fields are:
 * FRAMING counts mid-stream first flags of both streams since the core reset, saturating at 255.
 * SLOTS counts solved slots since the core reset and wraps.
 
-USERS, LOADING and CODE can't change while BUSY is set, so the slot uses the values they hold at
-CTRL.START. The output engine keeps its own copy of K, so the registers may be reprogrammed for the next
-slot as soon as SOLVED is set. IRQ_STATUS.FLOOR is reserved in this revision and reads 0. Its write-one
-clear and enable work like the other bits.
+USERS, LOADING and CODE are the slot's settings themselves, and there are no separate working
+copies. Because writes to them are refused from the START write until BUSY falls, every phase of a
+slot uses the values they held at CTRL.START. The output engine takes its own copy of K when back
+substitution ends, so the registers may be reprogrammed, and the next slot started, as soon as
+SOLVED is set, while the previous slot's symbols still leave.
+
+IRQ_STATUS.FLOOR is reserved in this revision and reads 0. Its write-one clear and enable work like
+the other bits.
 
 Interrupt
 ---------
@@ -307,7 +314,8 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain. In
 scan mode the synchronizers are bypassed and the reset pins drive the flip-flops directly. The SRAM
-contents are never reset.
+contents are never reset. The minimum lengths below are derived in the specification (*Joint
+detector specification*, Clocks, resets and modes).
 
 .. list-table::
    :header-rows: 1
@@ -320,32 +328,22 @@ contents are never reset.
      - 60 ns
      - Every core register returns to its reset value (USERS 16, LOADING 0, CODE 0, IRQ_STATUS and
        IRQ_ENABLE 0, counters 0), a running slot is abandoned, both input readies and ``sym_valid`` go
-       low and queued symbols are lost. The APB side stays up: a transfer in flight ends with
-       ``apb_pslverr`` unless the core had already answered it, and every new transfer ends with ``apb_pslverr`` after one wait state. ``irq``
-       falls within 3 ``pclk`` cycles.
+       low and queued symbols are lost. The APB side stays up. A transfer in flight ends with
+       ``apb_pslverr`` unless the core had already answered it, every new transfer ends with
+       ``apb_pslverr``, and ``irq`` falls within 3 ``pclk`` cycles.
    * - ``presetn``
      - 20 ns
      - The bridge returns to idle and ``irq`` is low. A transfer in flight is abandoned. If its request
        had already reached the core, that one register access still completes (so a write may land),
        but nothing is returned. The core and a running slot carry on.
 
-The core reset minimum comes from the bridge. A core reset sets the core-in-reset flag in the ``pclk``
-domain at once, the bridge takes the flag through one more flip-flop to keep a metastable sample away
-from its controls, and on the next edge it drops the request to the core and answers the transfer in
-flight with ``apb_pslverr``. The master sees that answer at the latest on the third ``pclk`` edge after
-``rst_n`` falls, so with 60 ns the transfer has ended, and the request is low, before the core domain
-leaves reset. Nothing else in the core needs clock edges during reset, because every control flip-flop
-there has an asynchronous reset, and the release takes two ``clk`` edges after ``rst_n`` rises on its
-own. The APB reset needs no more than one ``pclk`` period. Its request flip-flop clears at once and stays
-low for at least two ``pclk`` cycles after the release, and the acknowledge synchronizer resets to one,
-so a new request waits until the core has dropped any acknowledge left over from before the reset.
-
-After ``rst_n`` rises, the core domain leaves reset on the second ``clk`` edge and the flag clears two
-``pclk`` edges later. A transfer whose setup cycle is the first ``pclk`` cycle after ``rst_n`` rises always
-ends with ``apb_pslverr``, and one that starts 90 ns or more after the rise is served normally. After
-``presetn`` rises, the bridge leaves reset on the second ``pclk`` edge. A transfer that the master starts
-in the first cycle after the rise is picked up then, even if it is already in its access phase, and is
-served normally with up to 10 wait states.
+After ``rst_n`` rises, the core domain leaves reset on the second ``clk`` edge and the core-in-reset
+flag clears two ``pclk`` edges later. A transfer whose setup cycle is the first ``pclk`` cycle after
+``rst_n`` rises always ends with ``apb_pslverr``, and one that starts 90 ns or more after the rise is
+served normally. Between the two either answer may come. After ``presetn`` rises, the bridge leaves
+reset on the second ``pclk`` edge. A transfer that the master starts in the first cycle after the rise
+is picked up then, even if it is already in its access phase, and is served normally with up to 10
+wait states.
 
 Requests that meet
 ------------------
@@ -356,22 +354,22 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Write of USERS, LOADING or CODE while BUSY
-     - Refused with ``apb_pslverr``, the register keeps its value
-   * - CTRL.START while BUSY
-     - Refused with ``apb_pslverr``, the running slot is not affected
+   * - Write of USERS, LOADING, CODE or CTRL.START from the START write until BUSY falls
+     - Refused with ``apb_pslverr``. The register keeps its value and the running slot is not
+       affected.
+   * - One of these writes in the core cycle where back substitution ends (BUSY low, SOLVED not yet
+       set)
+     - Accepted. The output of the slot that ends keeps the K it started with.
    * - CTRL.START while DRAIN is set but BUSY is low
-     - Accepted. The new slot runs and holds before its correlation phase if the previous slot's
-       solutions have not all moved into the output queue
-   * - IRQ_STATUS write-one clear in the cycle a bit is set
-     - The set wins and the bit stays set
-   * - Mid-stream first flags on both streams in one cycle
-     - FRAMING counts both
-   * - Access in the first ``pclk`` cycle after a reset ends
-     - See above: ``apb_pslverr`` after a core reset, a normal answer after an APB reset
+     - Accepted. The new slot runs and holds before its correlation phase until the previous slot's
+       solutions have all moved into the output queue.
+   * - Next slot's beats offered while the previous slot's last input phase runs
+     - Not accepted. Each START opens the stream for exactly that slot's beats.
    * - ``sym_ready`` low across a slot boundary
-     - The block stalls as described under Output stream and never loses a symbol
-   * - First flag in the middle of a stream
-     - Framing error, the beat is used as data and counted
-   * - A beat without a flag while a slot waits for its first beat
-     - Accepted and dropped, DISCARD is set
+     - The block stalls as described under `Output stream`_ and never loses a symbol.
+   * - IRQ_STATUS write-one clear in the cycle a bit is set
+     - The set wins and the bit stays set.
+   * - Mid-stream first flags on both streams in one cycle
+     - FRAMING counts both.
+   * - Access in the first ``pclk`` cycle after a reset ends
+     - ``apb_pslverr`` after a core reset, a normal answer after an APB reset.
