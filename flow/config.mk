@@ -6,8 +6,11 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_DIR  ?= $(BUILD)/kit
 SRAMS    := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-export TECH_LEF  := $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF  := $(SC_DIR)/lef/sky130_fd_sc_hd.lef
+# The layout reads the flow platform's LEFs, as sign-off does. The kit's own cell LEF gives
+# the antenna diode a gate area, so a diode would seem to cure a net that sign-off fails.
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
+export TECH_LEF  := $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
+export CELL_LEF  := $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
 SRAM_LIBS        := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 export SLOW_LIBS := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
@@ -36,7 +39,7 @@ export PIN_LAYER_VERTICAL   := met2
 export TAP_CELL             := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE         := 14
 export GUIDE_UNITS          := u_rsqrt u_regs
-export GUIDE_DENSITY        := 0.5
+export GUIDE_DENSITY        := 0.35
 
 # power grid
 export RAIL_WIDTH       := 0.48
@@ -46,7 +49,7 @@ export TOP_STRAP_WIDTH  := 3.2
 export TOP_STRAP_PITCH  := 54.4
 
 # global placement
-export PLACE_DENSITY       ?= 0.50
+export PLACE_DENSITY       ?= 0.45
 export PLACE_SEED          ?= 1
 export FENCE_JOIN_DISTANCE := 40
 
@@ -55,7 +58,7 @@ export SPARE_CELLS         := sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_4 sk
                               sky130_fd_sc_hd__a21oi_4 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__sdfxtp_2
 export SPARE_TIE_CELL      := sky130_fd_sc_hd__conb_1
 export SPARE_REACH         := 100
-export SPARE_SHARE         := 0.031
+export SPARE_SHARE         := 0.04
 export SPARE_PIVOT_PATTERN ?= ^u_rsqrt\.(pivot_scaled|pivot_table|estimate|square)\[
 export SPARE_PIVOT_GROUPS  := 3
 export SPARE_PIVOT_REACH   := 45

@@ -29,8 +29,7 @@ if {![info exists stage_input]} {
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 
-set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
-set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+source flow/wire_rc.tcl
 if {[info exists stage_input]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
