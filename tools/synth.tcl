@@ -1,5 +1,4 @@
 # Synthesis of the joint detector at the slow corner
-# Usage: gatesyn tools/synth.tcl OUT_DIR SDC_FILE RTL_FILES...
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
