@@ -749,8 +749,9 @@ and only the terms in ``U`` scale with the lane count. The measured counts are t
 at each STATUS.PHASE code during the testbench's workload run (case ``k16_a``), at the base design's
 five lanes and with the top's ``LANES`` set to six. A monitor on the sequencer's phase code counted
 them, because the testbench itself prints only the slot time. Each column adds up to SLOT_CYCLES,
-which the testbench checks, and the six-lane counts of phases 4, 5 and 7 agree with the FIGURE lines
-of the system-matrix and block-Cholesky unit tests.
+which the testbench checks. The counts of phases 4, 5 and 7 are those that the system-matrix and
+block-Cholesky unit tests print at both lane counts (``make -C tests/unit/back`` and its ``lanes``
+target), apart from the one cycle that the top spends in the hold state before the correlation phase.
 
 .. list-table::
    :header-rows: 1
