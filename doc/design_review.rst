@@ -3,9 +3,12 @@ Design review
 =============
 
 The architecture was reviewed before design work by working concrete cases through it, and reviewed
-again when three decisions changed it. Writing the specification found four more faults. Each row
-gives the failing case, its severity, the fix now in the specification and the run that covers it.
-Runs named ``test=...`` are testbench runs, and the model test is ``make model-test``.
+again when three decisions changed it (rows 14 to 16). Writing the specification found four more
+faults (rows 17 to 20), and the first integration of the complete RTL found the rest. Each row gives
+the failing case, its severity, the fix now in the design or the reason for none, and the test or run
+that covers it. Runs named ``test=...`` are the testbench runs of ``design.json``, the model test is
+``make model-test``, and a unit test is named by its folder under ``tests/unit`` and its target, so
+``front/whiten`` is ``make -C tests/unit/front whiten``.
 
 .. list-table::
    :header-rows: 1
@@ -22,42 +25,42 @@ Runs named ``test=...`` are testbench runs, and the model test is ``make model-t
      - blocking
      - Whitening is interleaved with the filter: 47 chips at the start of each half, then 32 before
        each further symbol pair, zeros past chip 351.
-     - ``test=workload``
+     - ``test=workload``, ``front/whiten`` (the ring after every fill)
    * - 2
      - A slot gives 352 output words and ``u_sym`` holds 256. Back substitution produces block row 21
        first, so in-order output deadlocked and a plain FIFO reversed and interleaved the symbols.
      - serious
      - The solutions stay in ``u_mf`` and ``u_corr``, and the output engine copies them in output
        order after back substitution.
-     - ``test=workload``
+     - ``test=workload`` (every word in order), ``periph/out``
    * - 3
      - With the decoder stalled over a slot boundary, the next slot wrote T0 over the half-2 solutions
        still waiting in ``u_corr``.
      - serious
      - The sequencer holds the next slot before its correlation phase until ``u_corr`` is drained, and
        before its matched filter until ``u_mf`` is drained.
-     - ``test=sym_stall``
+     - ``test=sym_stall``, ``periph/seq``
    * - 4
      - The cycle count left out window refills, responses passing through ``u_res`` and port-bound
        whitening. Recounted, a slot took about 73,900 cycles and left 7% for control.
      - serious
-     - A shadow window is filled while the window is in use, the responses are formed straight into
-       it, and the count is 62,100.
-     - ``test=workload`` (slot cycles)
+     - A shadow window is filled while the window is in use, the responses are formed through the
+       lanes into the shadow, and the count is 62,100 (67,494 measured at six lanes, see row 23).
+     - ``test=workload`` (``FIGURE slot_cycles``)
    * - 5
      - At seven lanes the seventh lane idles in the paired phases and the port-bound phases do not
        shrink, so the scaled slot time nears 80,000 before any control.
      - serious
      - The lane count is chosen between 5 and 6 from the cell count. Seven is taken only if the
-       workload run shows the scaled time within the limit.
-     - First synthesis count, then ``test=workload``
+       workload run shows the scaled time within the limit (78,762 measured).
+     - ``make synth`` (count by unit), then ``test=workload``
    * - 6
      - With one user only T0(0, 0) and T1(0, 0) were written, and the factor read the other 255 words
        of each block as stale data from an earlier slot.
      - serious
      - Every loop runs over the programmed user count, so blocks, factor and substitutions are
        ``K x K``.
-     - ``test=one_user``, ``test=fewer_users``
+     - ``test=one_user``, ``test=fewer_users``, ``back/fewer``
    * - 7
      - The table index came from a normalized mantissa, so forcing it moved the estimate by at most
        two while the shift still scaled the result. A pivot of 2^12 gave a reciprocal about 64 times
@@ -65,14 +68,14 @@ Runs named ``test=...`` are testbench runs, and the model test is ``make model-t
      - blocking
      - The index is the upper eight bits of the pivot at its factorization's scale. The B stepping's
        patch is synthesized with the trial netlist, which fixes its gates, slack and spares.
-     - Trial synthesis of the B-stepping patch, model test
+     - ``make synth-eco``, ``front/floor``, ``front/floor-top``
    * - 8
      - The APB side was not told that the core was in reset, so an access then waited forever. A core
        reset just after the acknowledge also cleared the read data under a live acknowledge.
      - serious
      - A core-in-reset flag, synchronized into ``pclk``, ends accesses with ``apb_pslverr``. The held
        registers have no reset. The core reset lasts at least three ``pclk`` periods.
-     - ``test=core_reset``, ``test=reset_min``
+     - ``test=core_reset``, ``test=reset_min``, ``periph/apb``
    * - 9
      - The sticky floor flag had no write strobe, read select or spares in the base revision, and its
        set signal crossed about 600 um from the pivot unit. A floored pivot left in a stage could keep
@@ -80,32 +83,33 @@ Runs named ``test=...`` are testbench runs, and the model test is ``make model-t
      - serious
      - The flag is a reserved bit of IRQ_STATUS, whose strobe and select exist. The register file sits
        beside the pivot unit with two spare groups, and a valid bit travels with each pivot.
-     - Trial synthesis of the B-stepping patch, floorplan check script
+     - ``front/floor-top`` (set, read and clear), ``make check-spares``
    * - 10
      - Channel B at 100 um had about 380 usable horizontal tracks west of the centre column for the
        port-0 signals of four macros plus clock, scan, reset and repeaters, and channel A at 70 um
        could not take the overflow.
      - serious
-     - Channel B is 160 um and channel A 100 um, with a track budget for each channel half.
-     - Global-route congestion map
+     - Channel B is at least 160 um and channel A at least 100 um, with a track budget for each
+       channel half.
+     - ``make route-global`` (congestion map and overflow)
    * - 11
      - The centre column held about 445,000 um² of logic in 636,500 um² (70%), while 45% had been
        quoted over all free area, so placement would push lanes into the routing channels.
      - serious
-     - The channels are routing area under soft blockages, utilization is counted over the placeable
-       area, and the centre column is about 950 um wide before the resize.
-     - Floorplan check script
+     - The channels are routing area, utilization is counted over the placeable area, and the column
+       width is derived from the netlist's cell area.
+     - ``make check-floorplan``
    * - 12
      - The macros stood flush with the outline, so the port-1 tie-offs of the outer macros had no
        route along the die edge.
      - serious
-     - Macros stand 15 um inside the core edge, and a ring there carries the tie-offs.
-     - Floorplan check script, global-route congestion map
+     - Macros stand about 15 um inside the core edge, and a ring there carries the tie-offs.
+     - ``make check-floorplan``, ``make route``
    * - 13
      - The channel phase was counted at 1,700 cycles, but each tap vector writes eight words into one
        bank, so it takes at least 2,048.
      - minor
-     - Counted at 2,100.
+     - Counted at 2,100 (2,112 measured).
      - ``test=workload``
    * - 14
      - A pivot scale taken from the first diagonal clipped the later pivots whenever a later diagonal
@@ -113,38 +117,39 @@ Runs named ``test=...`` are testbench runs, and the model test is ``make model-t
      - blocking
      - Each factorization takes its scale from its largest diagonal, found before or while the matrix
        is written, so no pivot can exceed the range.
-     - ``test=spread``, model test
+     - ``test=spread``, model test, ``front/cov`` and ``back/check`` on the ``spread`` case
    * - 15
      - Settings written while a slot ran changed the loop bounds and codes of that slot halfway, and
        nothing defined when a slot began.
      - serious
-     - A slot starts with CTRL.START, which latches USERS, LOADING and the codes. Writes to them and a
-       second START are refused with ``apb_pslverr`` until back substitution ends.
-     - ``test=settings``, ``test=registers``
+     - A slot starts with CTRL.START. Writes to USERS, LOADING, CODE and a second START are refused
+       with ``apb_pslverr`` until back substitution ends, so the registers are the slot's settings,
+       and the output engine keeps its own K.
+     - ``test=settings``, ``test=registers``, ``periph/apb``
    * - 16
      - After a core reset in mid-slot, a source that resumed in the middle of its stream was taken as
        the start of a new slot, and the block stayed out of step for good.
      - serious
      - Each stream has a first-beat flag. Beats before the first flag are discarded and counted in
        IRQ_STATUS.DISCARD, and a flag in mid-stream is counted in STATUS.FRAMING.
-     - ``test=framing``
+     - ``test=framing``, ``periph/streams``
    * - 17
      - The data ring's refill for symbol pair ``p`` lands on 15 chips that pair ``p - 1`` still reads.
      - serious
      - A fill starts only after the previous pair has loaded its last window.
-     - ``test=workload``, ``test=backpressure``
+     - ``test=workload``, ``test=backpressure``, ``front/whiten``
    * - 18
      - Channel B west carries 300 port-0 signals (four macros of 75), not about 280.
      - minor
-     - The track budget uses 300 and still leaves the channel half 54% full.
-     - Global-route congestion map
+     - The track budget uses 300 and still leaves the channel half 54% full at its narrowest.
+     - ``make route-global``
    * - 19
      - Normalizing the covariance to the top bit of the pivot range would give the whitening an odd
        power of two, whose square root is not a shift, and the loading would be off by a factor of two.
      - serious
      - The covariance is normalized by an even shift, so its largest diagonal lies in
        ``[2^14, 2^16)`` at the pivot's scale.
-     - Model test
+     - Model test, ``front/cov``
    * - 20
      - An interferer more than about 12 dB above the noise leaves covariance pivots below 256, which
        read table entry 0, so the base revision drops antennas from the whitening (13.5 dB loss at
@@ -152,4 +157,67 @@ Runs named ``test=...`` are testbench runs, and the model test is ``make model-t
      - serious
      - The base revision's range is stated in the specification. The B stepping's pivot floor brings
        the loss at 20 dB to 0.28 dB.
-     - Model test
+     - Model test, ``front/floor-top``
+   * - 21
+     - The first synthesis of the complete RTL gave 92,181 cells at six lanes against the estimated
+       37,000.
+     - serious
+     - Five lanes, by the rule of row 5, with nothing added or cut. The block is still 84,121 cells,
+       and the miss against the size target stays open.
+     - ``make synth`` (count by unit)
+   * - 22
+     - The block factor reads one factor word per product, 5,456 at ``K = 16``, all from ``u_fact``,
+       so it took about 7,000 cycles against the 4,500 counted.
+     - serious
+     - Every factor word is also written to ``u_res`` at its ``u_fact`` address, and each sweep reads
+       its second row from there (4,174 cycles).
+     - ``back/check`` (factor words and cycle count), ``test=workload``
+   * - 23
+     - Each formed response word returns through the lane readout into the shadow 11 cycles after its
+       op, and a ring fill is 256 writes on the single ``u_res`` port, so the correlation and the
+       matched filter take 16,964 and 25,199 cycles at six lanes against 14,400 and 21,900.
+     - minor
+     - None, because the slot stays within 80,000 cycles (79,136 at five lanes, 67,510 at six). Only a
+       change to the window would remove the 11 cycles.
+     - ``test=workload`` (``FIGURE slot_cycles``)
+   * - 24
+     - The limit scales the five-lane slot time by 5/6 to 65,947, below the 67,510 that six lanes
+       really take, because the port-bound phases do not shrink with more lanes.
+     - minor
+     - None, because both figures are within the limit. The specification gives both.
+     - ``test=workload`` at five and at six lanes
+   * - 25
+     - Each input queue let in up to two beats past the end of a slot's stream, so the next slot's
+       first beats slipped in during the previous slot's last channel and matched-filter cycles,
+       before their own START.
+     - serious
+     - START loads the slot's beat count into each input interface, and ready never admits more beats
+       than the slot still takes.
+     - ``test=workload`` (beat credits), ``periph/streams``
+   * - 26
+     - The block-Cholesky unit used three row selects before their declarations. Verilator accepted
+       it, but the Yosys front end rejected the file, which stopped every sign-off check that reads
+       the RTL.
+     - serious
+     - The declarations stand ahead of their first use.
+     - ``make signoff-function``
+   * - 27
+     - Synthesis built the reset synchronizers' scan bypass with a consensus term, which case analysis
+       on ``scan_mode`` cannot cut, so in the ``func`` mode ``rst_n`` was timed into the whole reset
+       tree and gave false paths of -2.7 ns.
+     - serious
+     - The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``.
+     - Placement timing (``make place``), not yet rerun on the change
+   * - 28
+     - The window's load index and word stayed non-zero after the shadow loads, so they would have
+       been ORed into the window requests of the next unit.
+     - serious
+     - Both return to zero after every load.
+     - ``back/check`` (every bundle zero while its unit is idle)
+   * - 29
+     - At the planned channel widths the five-lane netlist needs a 1,593 um column, which makes the
+       die 2.40:1 against a target of about 2:1.
+     - minor
+     - Both channels widen in steps of two global-route cells until the outline is within 2.2:1 (A
+       156 um, B 218 um, 2.19:1).
+     - ``make floorplan``, ``make check-floorplan``
