@@ -31,6 +31,33 @@ proc serpentine {flops} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+# Flops that share a clock leaf follow each other, leaf by leaf in the same stripe
+# order, so that few links cross between leaves where the tree's skew would need hold
+# buffers in shift.
+proc serpentine_by_leaf {flops} {
+  set leaves [dict create]
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $flop
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set xs 0.0
+    set ys 0.0
+    foreach flop $members {
+      set xs [expr {$xs + [lindex $flop 1]}]
+      set ys [expr {$ys + [lindex $flop 2]}]
+    }
+    set count [llength $members]
+    lappend centres [list $leaf [expr {$xs / $count}] [expr {$ys / $count}]]
+  }
+  set ordered {}
+  foreach leaf [serpentine $centres] {
+    set ordered [concat $ordered [serpentine [dict get $leaves $leaf]]]
+  }
+  return $ordered
+}
+
 proc stitch {index members} {
   global block
   set sync_first $::env(SYNC_FIRST_PATTERN)
@@ -87,7 +114,7 @@ proc stitch {index members} {
 }
 
 set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
-set ordered [serpentine $clock_flops]
+set ordered [serpentine_by_leaf $clock_flops]
 set length [expr {int(ceil([llength $ordered] / double($core_chains)))}]
 set report [open $flow_dir/scan_chains.txt w]
 for {set index 0} {$index < $core_chains} {incr index} {
@@ -95,7 +122,7 @@ for {set index 0} {$index < $core_chains} {incr index} {
   set members [stitch $index $members]
   puts $report "chain $index clk [llength $members] [lmap inst $members {$inst getName}]"
 }
-set members [stitch $::env(SCAN_PCLK_CHAIN) [serpentine $apb_flops]]
+set members [stitch $::env(SCAN_PCLK_CHAIN) [serpentine_by_leaf $apb_flops]]
 puts $report "chain $::env(SCAN_PCLK_CHAIN) pclk [llength $members] [lmap inst $members {$inst getName}]"
 close $report
 
