@@ -431,8 +431,8 @@ module jd_tb;
     end else if (core_live) begin
       if ($isunknown({est_ready, smp_ready})) fail("input ready unknown");
       if (sym_valid === 1'b1 && $isunknown({sym_last, sym_data})) fail("symbol word unknown while valid");
-      if (inputs_closed && est_ready === 1'b1) fail("est_ready high before START");
-      if (inputs_closed && smp_ready === 1'b1) fail("smp_ready high before START");
+      if (inputs_closed && est_ready === 1'b1) fail("est_ready high with no slot started since reset or SOLVED");
+      if (inputs_closed && smp_ready === 1'b1) fail("smp_ready high with no slot started since reset or SOLVED");
     end
   end
 
@@ -899,6 +899,7 @@ module jd_tb;
   // Reads IRQ_STATUS after a slot, checks SOLVED and the expected error bits, and clears them.
   task automatic do_close_slot(string what, bit discard_expected, bit framing_expected);
     logic [31:0] status;
+    inputs_closed = 1'b1;
     apb_read(ADDR_IRQ_STATUS, status);
     if (status[IRQ_SOLVED] !== 1'b1) fail($sformatf("%s: IRQ_STATUS %h without SOLVED", what, status));
     if (status[IRQ_DISCARD] !== discard_expected) fail($sformatf("%s: IRQ_STATUS %h, DISCARD should be %b", what, status, discard_expected));
@@ -907,7 +908,7 @@ module jd_tb;
     apb_write(ADDR_IRQ_STATUS, status & ~(32'h1 << IRQ_DRAINED));
     if (model_irq_enable == 5'h1 << IRQ_SOLVED) do_expect_irq(1'b0, $sformatf("%s: SOLVED cleared", what));
     model_slots++;
-    expect_register(ADDR_STATUS, {16'(model_slots), 16'h0}, 32'hFFFF_0001, $sformatf("STATUS after %s", what));
+    expect_register(ADDR_STATUS, {16'(model_slots), 16'h0}, 32'hFFFF_00FD, $sformatf("STATUS after %s", what));
   endtask
 
   // Waits until every expected word has left the block, then checks DRAINED and DRAIN and clears DRAINED.
