@@ -60,7 +60,12 @@ report_worst_slack -min
 
 # repair at both corners
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Sizing closes most misses without adding cells to the crowded gcells. Buffers follow only
+# where it falls short: a full repair put 16,868 buffers in for one failing endpoint.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup,swap
+if {[llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]] > 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 
