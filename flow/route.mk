@@ -27,9 +27,11 @@ export ROUTE_HOLD_MARGIN    := 0.08
 export CLOCK_MIN_LAYER      := met3
 export DIODE_CELL           := sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN       := 50
-# Repair on global routes fixes setup and real hold misses only. Each buffer lands in the
-# busiest gcells, and the timing ECO mends the slews and hold that extraction shows.
-export GRT_HOLD_MARGIN      := 0.0
+# Repair on global routes fixes only what misses. A hold margin just under zero stops the
+# repair from padding ends that meet hold narrowly: at zero it put 3,675 hold buffers into the
+# busiest gcells for 16 failing ends, at -0.001 ns 232. The timing ECO mends slews and what
+# extraction shows.
+export GRT_HOLD_MARGIN      := -0.001
 export LAYER_ADJUSTMENTS    := met1 0.25 met2 0.2 met3 0.1 met4 0.1
 # Overflowing gcell edges that detailed routing accepts from the global route
 export GRT_OVERFLOW_LIMIT   := 0
