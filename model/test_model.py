@@ -134,7 +134,7 @@ def main():
     parser.add_argument("--cases", default=CASES)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    names = args.names or sorted(os.listdir(args.cases))
+    names = args.names or list(gen_cases.CASES)
     failures = check_rsqrt()
     for name in names:
         try:
