@@ -81,8 +81,9 @@ gave 92,181 cells at six lanes, 9,219 of them in each lane, so the base design h
 was added or removed to move the count. At five lanes synthesis gives the counts below (84,111
 standard cells, 19,370 of them flops, 867,682 um² of cell area, and the ten macros). The block is
 still 2.3 times the planned size, and this stays an open miss against the size target of about 37,000
-cells. A lane at five lanes is larger than at six (9,740 cells) because its accumulator file has eight
-entries instead of six.
+cells. Each lane is larger at five lanes than at six (9,740 cells against 9,043 for the same RTL),
+because its accumulator file has eight entries instead of six, so going to five lanes saved 6,983
+cells (91,094 at six lanes) rather than a whole lane.
 
 .. list-table:: Cells by unit at five lanes (slow corner, before the scan swap)
    :header-rows: 1
@@ -1056,6 +1057,11 @@ Spare groups of an inverter, a NAND2, a NOR2, an AOI21, a MUX2 and a scan flop m
 the standard-cell area, with a group within 150 um of every flop. Three groups sit within 50 um of
 the table stage of the reciprocal square root and two beside the register file, with their flops on
 an ungated leaf of ``clk``.
+
+A group of the four-drive gates, the scan flop and one tie cell takes 91.34 um². For the five-lane
+netlist (988,877 um² after the scan swap) 3% needs at least 325 groups. The layout places more,
+because timing repair and the clock trees add cells after the spares are placed, and one earlier run
+fell to 2.67% after the clock trees.
 
 The B stepping is a metal-only change that uses only spare cells already placed. It adds the pivot
 floor in front of the table lookup (a valid pivot with ``P[15:8] = 0`` reads entry 1 and enters the
