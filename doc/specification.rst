@@ -847,10 +847,12 @@ A slot gives ``22 K`` output words (352 at 16 users) and ``u_sym`` holds 256, so
 substitution, copies half 1 from ``u_mf`` and then half 2 from ``u_corr``, and keeps its own copy of
 ``K``. Software may therefore program and start the next slot while the previous slot drains. The
 sequencer holds the next slot before its correlation phase until every word of ``u_corr`` has been
-read, and before its matched filter until every word of ``u_mf`` has been read. A decoder that stalls
-thus stalls the block, and no symbol is lost. The output port sends at most one word every two
-cycles, so with a decoder that takes every word a 16-user slot leaves in about 704 cycles, well inside
-the 3,296 cycles of the next slot's first three phases, and the hold never acts in steady state.
+read, and before its matched filter until every word of ``u_mf`` has been read. The engine reads
+``u_mf`` before ``u_corr``, so once the first hold has passed the second is always met, and it only
+costs its one cycle. A decoder that stalls thus stalls the block, and no symbol is lost. The output
+port sends at most one word every two cycles, so with a decoder that takes every word a 16-user slot
+leaves in about 704 cycles, well inside the 3,296 cycles of the next slot's first three phases, and
+the hold never acts in steady state.
 
 Clocks, resets and modes
 ========================
