@@ -196,8 +196,8 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
      - ``test=workload`` (beat credits), ``periph/streams``
    * - 26
      - The block-Cholesky unit used three row selects before their declarations. Verilator accepted
-       it, but the Yosys front end rejected the file, which stopped every sign-off check that reads
-       the RTL.
+       it, but the Yosys front end rejected the file, which stopped the sign-off checks that read the
+       RTL with it (mutants and equivalence).
      - serious
      - The declarations stand ahead of their first use.
      - ``make signoff-function``
