@@ -959,13 +959,13 @@ overflowing.
 
 The four channel banks face channel B beside the centre column, so the bank-to-lane paths are short,
 and the lanes lie in the centre column on both sides of channel B. The reciprocal square root and the
-register file share a region about 290 um square at the centre of the column at the height of
-channel B, so that the B stepping's flag sits beside the pivot floor. The input interfaces and the
-whitening unit sit at the south end, and the sequencer, the bridge and the output interface at the
-north end. The sample and estimate pins, ``clk``, ``rst_n`` and the scan pins are on the south edge of
-the column, and the symbol, APB and interrupt pins, ``pclk`` and ``presetn`` on the north edge in the
-opening. The sample bus has under 5 ns left after its input delay, so its registers sit within about
-100 um of its pins.
+register file share one placement region at the centre of the column at the height of channel B, so
+that the B stepping's flag sits beside the pivot floor. The input interfaces and the whitening unit
+sit at the south end, and the sequencer, the bridge and the output interface at the north end. The
+sample and estimate pins, ``clk``, ``rst_n`` and the scan pins are on the south edge of the column,
+and the symbol, APB and interrupt pins, ``pclk`` and ``presetn`` on the north edge in the opening. The
+sample bus has under 5 ns left after its input delay, so its registers sit within about 100 um of its
+pins.
 
 Outline and utilization
 -----------------------
@@ -1061,9 +1061,9 @@ the table stage of the reciprocal square root and two beside the register file, 
 an ungated leaf of ``clk``.
 
 A group of the four-drive gates, the scan flop and one tie cell takes 91.34 um². For the five-lane
-netlist (988,877 um² after the scan swap) 3% needs at least 325 groups. The layout places more,
-because timing repair and the clock trees add cells after the spares are placed, and one earlier run
-fell to 2.67% after the clock trees.
+netlist (988,877 um² after the scan swap) 3% needs at least 325 groups. The layout places 4% (about
+435 groups), because timing repair and the clock trees add cells after the spares are placed, and an
+earlier run at 3.1% fell to 2.67% after the clock trees.
 
 The B stepping is a metal-only change that uses only spare cells already placed. It adds the pivot
 floor in front of the table lookup (a valid pivot with ``P[15:8] = 0`` reads entry 1 and enters the
