@@ -3,7 +3,6 @@
 set stage_input $::env(PLACED_DB)
 source flow/load.tcl
 source flow/checks.tcl
-source flow/wire_rc.tcl
 
 # A tie cell that abuts some cells breaks npc.2 in the GDS, so it keeps a site free on both sides.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1

@@ -4,10 +4,38 @@ set ::clock_tree_built 1
 set stage_input $::env(FLOW_DIR)/4_cts.odb
 source flow/load.tcl
 source flow/checks.tcl
-source flow/wire_rc.tcl
 source flow/npc_spacing.tcl
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+proc overflow_boxes {report_file} {
+  set report [open $report_file]
+  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $report]]
+  close $report
+  return [lmap {all x0 y0 x1 y1} $boxes {list $x0 $y0 $x1 $y1}]
+}
+
+proc cells_in_boxes {boxes reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach hot $boxes {
+      lassign $hot x0 y0 x1 y1
+      if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return [get_cells [lmap inst $found {$inst getName}]]
+}
 
 # layers
 # met5 belongs to the grid and to the chip's own routes over the block.
@@ -57,8 +85,27 @@ repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MA
 separate_npc_pairs
 check_placement
 
-# The antenna repair routes its changes in the same way and keeps writing the last report
-# named, so 5_1_congestion_final.rpt ends as the overflow of the routes kept.
+# final route
+# The incremental routes stop after a few passes. A full route with more rounds clears most of
+# what is left, and the cells of each gcell still over capacity then get a free site on both
+# sides, so that their pins spread into the neighbouring gcells.
+global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
+  -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
+  set hot [overflow_boxes $flow_dir/5_1_congestion_final.rpt]
+  puts "overflowing gcell edges before spreading round $round: [llength $hot]"
+  if {[llength $hot] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set crowded [cells_in_boxes $hot $::env(GRT_SPREAD_REACH)]
+  set_placement_padding -instances $crowded -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $crowded -left 0 -right 0
+  separate_npc_pairs
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
+}
+check_placement
 check_antennas
 
 # results

@@ -33,6 +33,9 @@ export ANTENNA_MARGIN       := 50
 # extraction shows.
 export GRT_HOLD_MARGIN      := -0.001
 export LAYER_ADJUSTMENTS    := met1 0.25 met2 0.2 met3 0.1 met4 0.1
+export GRT_ITERATIONS       := 200
+export GRT_SPREAD_ROUNDS    := 3
+export GRT_SPREAD_REACH     := 7
 # Overflowing gcell edges that detailed routing accepts from the global route
 export GRT_OVERFLOW_LIMIT   := 0
 
