@@ -3,8 +3,15 @@
 set ::clock_tree_built 1
 set stage_input $::env(CLOCK_REPORT_DB).odb
 source flow/load.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(CLOCK_REPORT_DB).$corner.spef
+# Before routing there is no extraction, and the global routes stand in for it.
+if {[file exists $::env(CLOCK_REPORT_DB).slow.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CLOCK_REPORT_DB).$corner.spef
+  }
+  puts "parasitics: extracted"
+} else {
+  estimate_parasitics -global_routing
+  puts "parasitics: estimated on global routes"
 }
 
 # registers that a port's path starts or ends at
