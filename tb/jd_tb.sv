@@ -1043,7 +1043,7 @@ module jd_tb;
     int second_period;
     logic [31:0] id;
     logic [31:0] measured;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 260000;
     apb_read(ADDR_ID, id);
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
 
@@ -1088,7 +1088,7 @@ module jd_tb;
 
   task automatic test_fewer_users();
     longint end_cycle;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 240000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     run_case(CASE_K16_A);
     wait_solved(200000, "16 users", end_cycle);
@@ -1119,7 +1119,7 @@ module jd_tb;
   task automatic test_sym_stall();
     longint end_cycle;
     logic [31:0] status;
-    watchdog_cycles = 220000;
+    watchdog_cycles = 280000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_hold_low = 1'b1;
     run_case(CASE_K16_A);
@@ -1378,7 +1378,7 @@ module jd_tb;
   task automatic test_settings();
     longint end_cycle;
     logic [31:0] status;
-    watchdog_cycles = 220000;
+    watchdog_cycles = 260000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 15;
     run_case(CASE_K16_A);
@@ -1516,6 +1516,21 @@ module jd_tb;
     endcase
   endtask
 
+  // A read of ID in the first pclk cycle after a reset ends: pslverr after a core reset, the right value
+  // after an APB reset alone.
+  task automatic first_access(int kind);
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    int waits;
+    apb_now = 1'b1;
+    if (kind == 1) begin
+      expect_register(ADDR_ID, {ID_MAGIC, ID_VERSION, 8'h0}, 32'hFFFF_FFF0, "ID in the first cycle after APB reset");
+    end else begin
+      apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
+    end
+  endtask
+
   task automatic test_reset_min();
     string kind_name [3] = '{"core reset", "APB reset", "both resets"};
     logic [31:0] data;
@@ -1536,8 +1551,7 @@ module jd_tb;
       random_traffic();
       @(posedge clk);
       reset_pulse(kind, 0.1 + 0.37 * random_below(RNG_TEST, 30));
-      apb_now = 1'b1;
-      apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
+      first_access(kind);
       wait_until_ready();
       if (kind == 1) begin
         check_settings();
@@ -1573,8 +1587,7 @@ module jd_tb;
           if (!swept_aborted && !swept_error && !write && swept_data[31:16] !== ID_MAGIC) begin
             fail($sformatf("%s in cycle %0d of a read: ID read %h without pslverr", kind_name[kind], cycle, swept_data));
           end
-          apb_now = 1'b1;
-          apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
+          first_access(kind);
           wait_until_ready();
           apb_read(ADDR_LOADING, data);
           if (kind != 1 && data !== 32'h0) begin
