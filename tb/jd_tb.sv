@@ -1133,6 +1133,7 @@ module jd_tb;
     if (status[0] !== 1'b1 || status[1] !== 1'b1) fail($sformatf("STATUS %h under stall: BUSY and DRAIN should be set", status));
     if (status[7:4] !== 4'd4) fail($sformatf("STATUS %h: slot 2 should hold at the correlation phase (PHASE 4)", status));
     if (sym_taken != 0) fail($sformatf("%0d words taken under stall", sym_taken));
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h1 << IRQ_DRAINED, "IRQ_STATUS.DRAINED under stall");
     sym_hold_low = 1'b0;
     sym_ready_percent = 100;
     wait_solved(200000, "slot 2", end_cycle);
@@ -1397,6 +1398,7 @@ module jd_tb;
     expect_outputs(CASE_K5, 1'b1);
     apb_read(ADDR_STATUS, status);
     if (status[1] !== 1'b1) fail($sformatf("STATUS %h: DRAIN should be set before the second START", status));
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h1 << IRQ_DRAINED, "IRQ_STATUS.DRAINED while the first slot drains");
     start_slot(case_est_beats[CASE_K5], case_smp_beats[CASE_K5]);
     sym_ready_percent = 70;
     wait_solved(200000, "5 users", end_cycle);
@@ -1417,7 +1419,10 @@ module jd_tb;
     sym_ready_percent = 10;
     run_case(CASE_K5);
     wait_solved(200000, "first slot", end_cycle);
-    close_slot("first slot", 1'b0, 1'b0);
+
+    // SOLVED stays set, so irq is high when the reset comes and must fall with it.
+    inputs_closed = 1'b1;
+    expect_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_SOLVED, 32'h1 << IRQ_SOLVED, "IRQ_STATUS.SOLVED of the first slot");
     run_case(CASE_K5);
     consumed = est_taken;
     while (est_taken < consumed + 150) @(posedge clk);
