@@ -76,3 +76,63 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched by location after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+to = ["u_bridge.u_request_sync.meta"]
+reason = "request of the bridge's four-phase handshake, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_state[1]"]
+to = ["u_bridge.u_ack_sync.meta"]
+reason = "acknowledge of the handshake, a state bit that stays high until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_core"]
+to = ["u_bridge.u_irq_sync.meta"]
+reason = "interrupt level, which stays high until software clears its status bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata"]
+to = ["u_bridge.reg_write", "u_bridge.reg_addr", "u_bridge.reg_wdata"]
+reason = "held from the request's rise until the acknowledge returns, and sampled only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_rdata", "u_bridge.held_error"]
+to = ["u_bridge.apb_prdata", "u_bridge.apb_pslverr"]
+reason = "held from the core's access cycle until the next request, and read only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.meta", "u_rst_core.released"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.meta", "u_rst_apb.released"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.released"]
+to = ["u_bridge.u_core_flag.meta", "u_bridge.u_core_flag.released"]
+modes = ["func"]
+reason = "the core reset sets the core-in-reset flag at once, and two pclk flops release it"
+
+# In shift the reset pins pass the synchronizers and drive every flop, and the tester holds them still
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so the pins reach the reset trees directly"
