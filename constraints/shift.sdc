@@ -80,7 +80,7 @@ set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[7]}]
 
 # Clock domain crossings
 # The tester runs clk and pclk as unrelated clocks, and no chain crosses between them. The
-# functional crossings keep their bound of half the core period and lose their hold check.
+# functional crossings are bounded at half the shift period and lose their hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

@@ -94,7 +94,7 @@ reason = "acknowledge of the handshake, a state bit that stays high until the re
 scheme = "synchroniser"
 from = ["u_regs.irq_core"]
 to = ["u_bridge.u_irq_sync.meta"]
-reason = "interrupt level, which stays high until software clears its status bit"
+reason = "registered interrupt level, which changes only on a status event or a register write"
 
 [[crossing]]
 scheme = "qualified"
