@@ -22,3 +22,8 @@ EQUIV         := eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 3600
 EQUIV_RUN     := tools/equiv.py
+
+# Options of the router's own, beyond OpenROAD's commands. The tree builder spends skew on timing
+# only up to -max_skew, and the detailed router cures antennas with metal bridges.
+export CTS_TOOL_ARGS   = -max_skew $(CTS_MAX_SKEW)
+export ROUTE_TOOL_ARGS := -bridge_antennas
