@@ -23,7 +23,7 @@ clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  {*}$::env(CTS_TOOL_ARGS)
 
 # The builder may leave a clock with ten registers or fewer hanging straight off its port,
 # which sign-off reads as no tree. One root buffer mends it.

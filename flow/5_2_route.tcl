@@ -33,7 +33,7 @@ detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(ROUTE_SEED) \
-  -bridge_antennas \
+  {*}$::env(ROUTE_TOOL_ARGS) \
   -output_drc $flow_dir/5_route_drc.rpt \
   -verbose 1
 

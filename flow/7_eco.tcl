@@ -132,7 +132,7 @@ detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(ROUTE_SEED) \
-  -bridge_antennas \
+  {*}$::env(ROUTE_TOOL_ARGS) \
   -output_drc $flow_dir/7_eco_drc.rpt \
   -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
@@ -141,7 +141,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -or_seed $::env(ROUTE_SEED) \
-  -bridge_antennas \
+    {*}$::env(ROUTE_TOOL_ARGS) \
     -output_drc $flow_dir/7_eco_drc.rpt \
     -verbose 1
 }

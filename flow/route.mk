@@ -15,7 +15,7 @@ export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER := 60
-# The builder spends skew on timing only up to this bound, which keeps the port registers
+# Skew that the tree builder may spend on timing. This bound keeps the port registers
 # within 2% of the period (267 ps) of the mean arrival.
 export CTS_MAX_SKEW         := 0.25
 export SCAN_EN_FANOUT       := 24
