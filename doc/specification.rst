@@ -959,8 +959,10 @@ overflowing.
 
 The four channel banks face channel B beside the centre column, so the bank-to-lane paths are short,
 and the lanes lie in the centre column on both sides of channel B. The reciprocal square root and the
-register file share one placement region at the centre of the column at the height of channel B, so
-that the B stepping's flag sits beside the pivot floor. The input interfaces and the whitening unit
+interrupt status register share one placement region at the centre of the column at the height of
+channel B, so that the B stepping's flag sits beside the pivot floor. The rest of the register file
+is placed freely, because its settings fan out over the whole column. Held in the region too, its
+cells piled up against the region's east edge and the global route overflowed there. The input interfaces and the whitening unit
 sit at the south end, and the sequencer, the bridge and the output interface at the north end. The
 sample and estimate pins, ``clk``, ``rst_n`` and the scan pins are on the south edge of the column,
 and the symbol, APB and interrupt pins, ``pclk`` and ``presetn`` on the north edge in the opening. The

@@ -127,13 +127,13 @@ foreach fence $fences {
 }
 
 # pivot guide
-# The units named in GUIDE_UNITS are held to one inclusive region, a square at GUIDE_DENSITY
-# around the pivot centre, so the B stepping's flag register sits beside the pivot floor.
+# The units and registers named in GUIDE_UNITS are held to one inclusive region, a square at
+# GUIDE_DENSITY around the pivot centre, so the B stepping's flag sits beside the pivot floor.
 set guide_cells {}
 set guide_area 0.0
 foreach inst [$block getInsts] {
   foreach unit $::env(GUIDE_UNITS) {
-    if {[string first "$unit." [$inst getName]] == 0} {
+    if {[string match "$unit.*" [$inst getName]] || [string match "$unit\\\[*" [$inst getName]]} {
       lappend guide_cells $inst
       set master [$inst getMaster]
       set guide_area [expr {$guide_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

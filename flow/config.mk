@@ -38,7 +38,11 @@ export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL   := met2
 export TAP_CELL             := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE         := 14
-export GUIDE_UNITS          := u_rsqrt u_regs
+# The region holds the pivot unit and the interrupt status register, which the B stepping's flag
+# joins. With the whole register file in it, the settings that leave it for the east half of the
+# column piled its cells against the region's east edge, and the global route ran one track over
+# in 12 gcells along that edge (36 with the region a fifth larger).
+export GUIDE_UNITS          := u_rsqrt u_regs.irq_status
 export GUIDE_DENSITY        := 0.35
 
 # power grid
