@@ -38,12 +38,13 @@ module jd_tb;
   localparam int      SLOT_LAG_MAX        = 40;
 
   // Case images
-  localparam int CASES         = 5;
+  localparam int CASES         = 6;
   localparam int CASE_K16_A    = 0;
   localparam int CASE_K16_B    = 1;
   localparam int CASE_K1       = 2;
   localparam int CASE_K5       = 3;
   localparam int CASE_SPREAD   = 4;
+  localparam int CASE_CODES    = 5;
   localparam int EST_MAX       = 256 + 64 * 16;
   localparam int SMP_MAX       = 704;
   localparam int OUT_MAX       = 352;
@@ -254,7 +255,8 @@ module jd_tb;
   // Case images
   // Every image word carries a marker bit above the data, set before loading and cleared by each line of the
   // file, so the loaded length is the index of the first marked word and a missing file shows as length 0.
-  string       case_name [CASES] = '{"k16_a", "k16_b", "k1", "k5", "spread"};
+  string       case_name [CASES] = '{"k16_a", "k16_b", "k1", "k5", "spread", "k10_codes"};
+  string       case_folder [CASES] = '{"tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases", "tb/cases"};
   logic [65:0]  est_image [CASES * EST_MAX];
   logic [193:0] smp_image [CASES * SMP_MAX];
   logic [33:0]  out_image [CASES * OUT_MAX];
@@ -268,7 +270,7 @@ module jd_tb;
 
   task automatic load_case(int c);
     string folder;
-    folder = {"tests/cases/", case_name[c], "/"};
+    folder = {case_folder[c], "/", case_name[c], "/"};
     for (int i = 0; i < EST_MAX; i++) est_image[c * EST_MAX + i] = {2'b10, 64'h0};
     for (int i = 0; i < SMP_MAX; i++) smp_image[c * SMP_MAX + i] = {2'b10, 192'h0};
     for (int i = 0; i < OUT_MAX; i++) out_image[c * OUT_MAX + i] = {2'b10, 32'h0};
@@ -1404,6 +1406,13 @@ module jd_tb;
     wait_solved(200000, "5 users", end_cycle);
     close_slot("5 users", 1'b0, 1'b0);
     wait_drained(20000, "settings");
+    check_settings();
+
+    // Chips of every value at every position, codes past K set, and LOADING other than 16
+    run_case(CASE_CODES);
+    wait_solved(200000, "free chips", end_cycle);
+    close_slot("free chips", 1'b0, 1'b0);
+    wait_drained(20000, "free chips");
     check_settings();
   endtask
 
