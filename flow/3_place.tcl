@@ -4,6 +4,11 @@ set stage_input $::env(FLOW_DIR)/3_1_place_gp.odb
 source flow/load.tcl
 source flow/checks.tcl
 
+# port buffers
+# Every port that switches gets a buffer of its own, so that the chip sees one known load and
+# drive at the block's edge. Clock ports and scan_mode, held by case analysis, are left out.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -61,7 +61,10 @@ report_worst_slack -min
 report_tns -min
 
 # repair on global routes
+# Routed wires run longer than placement's estimate. The first global route of the full
+# netlist showed 683 slew and capacitance misses that the placement stages had not seen.
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Sizing closes most misses without adding cells to the crowded gcells. Buffers follow only
 # where it falls short: a full repair put 16,868 buffers in for one failing endpoint.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup,swap

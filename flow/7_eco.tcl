@@ -23,6 +23,14 @@ foreach inst [$block getInsts] {
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 remove_fillers
+
+# The decap cells fill every gap but are core cells, which remove_fillers keeps, so the ECO's
+# cells found no free site. They are taken out with the fill and placed again after the edit.
+foreach inst [$block getInsts] {
+  if {[string match FILL_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -122,6 +130,8 @@ foreach net [dict values $touched] {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
 
+# Fill closes the tie cells' gaps, as in the route stage, so their padding ends here.
+set_placement_padding -masters $::env(TIE_CELL) -left 0 -right 0
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 clear_npc_decap $::env(DECAP_TWINS)
 global_connect
