@@ -77,7 +77,7 @@ HANDOFF   ?= $(FLOW_DIR)/7_eco
 VIEWS_DIR := $(FLOW_DIR)/views
 export HANDOFF VIEWS_DIR
 
-.PHONY: cts route-global route final gds views eco-timing clock-report
+.PHONY: cts route-global route final gds views eco-timing clock-report doc-images
 
 cts: $(FLOW_DIR)/4_cts.odb
 route-global: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/congestion.png
@@ -152,3 +152,13 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt $
 clock-report: $(HANDOFF).odb
 	set -o pipefail; CLOCK_REPORT_DB=$(HANDOFF) $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl 2>&1 \
 		| tee $(FLOW_LOGS)/clock_report.log
+
+# Pictures for the README and the run records, reduced from the last run's own. They are
+# committed, so each document that shows one names the commit of the run that drew it.
+DOC_IMAGES := doc/images
+
+doc-images: $(FLOW_DIR)/route.png $(FLOW_DIR)/congestion.png $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(DOC_IMAGES)
+	convert $(FLOW_DIR)/route.png -resize 900x -colors 64 $(DOC_IMAGES)/layout.png
+	convert $(FLOW_DIR)/congestion.png -colors 32 $(DOC_IMAGES)/congestion_first_route.png
+	convert $(FLOW_DIR)/3_place_units.png -colors 64 $(DOC_IMAGES)/placement_units.png

@@ -38,3 +38,33 @@ detailed router's markers.
      -
      - 867,682
      - `01-first-synthesis.rst`
+   * - layout, pivot region with the register file
+     - 6ac2e7a
+     - global route
+     - +1.16
+     - 0.00
+     - +0.03
+     - 12
+     -
+     - 1,237,682
+     - `02-first-layout.rst`
+   * - layout, pivot unit and interrupt status in the region
+     - b83247e
+     - detailed route
+     - +0.48 (final)
+     - 0.00
+     - +0.04
+     - 3
+     - 0
+     - 1,218,252
+     - `02-first-layout.rst`
+   * - layout, port buffers and repair on the global routes
+     - 8b5ac6d
+     - timing ECO, GDS
+     - +0.86
+     - 0.00
+     - +0.06
+     - 2
+     - 0
+     - 1,215,515
+     - `02-first-layout.rst`
