@@ -29,7 +29,7 @@ unit:
 	$(MAKE) -C tests/unit/periph
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_1_place_gp.def --out $(BUILD)/signoff/early
