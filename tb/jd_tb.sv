@@ -256,7 +256,7 @@ module jd_tb;
   // Every image word carries a marker bit above the data, set before loading and cleared by each line of the
   // file, so the loaded length is the index of the first marked word and a missing file shows as length 0.
   string       case_name [CASES] = '{"k16_a", "k16_b", "k1", "k5", "spread", "k10_codes"};
-  string       case_folder [CASES] = '{"tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases", "tb/cases"};
+  string       case_folder [CASES] = '{"tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases"};
   logic [65:0]  est_image [CASES * EST_MAX];
   logic [193:0] smp_image [CASES * SMP_MAX];
   logic [33:0]  out_image [CASES * OUT_MAX];
