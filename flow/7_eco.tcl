@@ -69,7 +69,7 @@ foreach pin [dict keys $pins] {
 puts "antenna pins: $number buffered"
 
 # repair on extracted parasitics
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

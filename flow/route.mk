@@ -63,6 +63,9 @@ export RCX_FAST := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 # as on the global routes.
 export ECO_SETUP_MARGIN := 0.0
 export ECO_HOLD_MARGIN  := -0.001
+# Sign-off's own extraction read 0.76 ns of slew on an SRAM data pin where the flow's read 0.63, so
+# the ECO mends slews to 20% under the limit.
+export ECO_SLEW_MARGIN  := 20
 export ECO_DELAY_CELL   := sky130_fd_sc_hd__dlygate4sd3_1
 export ECO_ANTENNA_BUFFER := sky130_fd_sc_hd__buf_16
 
