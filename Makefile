@@ -36,5 +36,12 @@ signoff-early: place-global
 
 test: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares scan-sim xprop-sim
 
-signoff: gds views
+# The project's own checks on the final layout run first, so that a sign-off failure still leaves them.
+FINAL_CHECKS := $(BUILD)/checks_final
+
+signoff: gds views clock-report
+	$(MAKE) check-floorplan
+	$(MAKE) check-spares SPARES_DEF=$(BUILD)/flow/7_eco.def
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS)
 	signoff run $(SIGNOFF_CONFIG)
