@@ -38,6 +38,7 @@ lanes:
 	$(MAKE) LANES=7 CASES="k5 k16_a"
 
 $(BENCH): $(FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_back -Mdir $(dir $@) $(CELL_MODELS) $(FILES)
 
 images: $(foreach case,$(CASES),$(BUILD)/images/$(case)/params.hex)

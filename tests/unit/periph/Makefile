@@ -20,15 +20,19 @@ OUT_FILES := $(RTL)/jd_sram512.sv $(RTL)/jd_sram256.sv $(RTL)/jd_out_engine.sv $
 all: apb streams out seq
 
 $(BUILD)/apb/Vtb_apb: $(APB_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_apb -Mdir $(BUILD)/apb $(CELL_MODELS) $(APB_FILES)
 
 $(BUILD)/streams/Vtb_streams: $(STREAM_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_streams -Mdir $(BUILD)/streams $(STREAM_FILES)
 
 $(BUILD)/seq/Vtb_seq: $(RTL)/jd_sequencer.sv tb_seq.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_seq -Mdir $(BUILD)/seq $^
 
 $(BUILD)/out/Vtb_out: $(OUT_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_out -Mdir $(BUILD)/out $(OUT_FILES)
 
 # each seed starts from another random state of every flop
