@@ -207,7 +207,7 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
        tree and gave false paths of -2.7 ns.
      - serious
      - The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``.
-     - Placement timing (``make place``), not yet rerun on the change
+     - Placement timing (``make place``) and sign-off's slack check in the first whole sign-off run
    * - 28
      - The window's load index and word stayed non-zero after the shadow loads, so they would have
        been ORed into the window requests of the next unit.

@@ -1174,3 +1174,11 @@ review as well:
   `Cycle budget`_, and the slot still fits the limit.
 * The outline follows the netlist's area, and its channels widen to keep it within 2.2:1 (see
   `Outline and utilization`_).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1d40b3d, the RTL of the first whole sign-off of the routed block. That run
+asked for no RTL change: timing was met in both modes at every corner, and coverage and mutants were
+above their bars. From here on an RTL change needs a reason from a report, a review or a failing test,
+and the B stepping's changes stay a patch in ``eco/`` that the build applies to a copy.

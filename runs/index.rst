@@ -68,3 +68,13 @@ detailed router's markers.
      - 0
      - 1,215,515
      - `02-first-layout.rst`
+   * - first whole sign-off
+     - 8b5ac6d
+     - sign-off, one slew miss
+     - +0.987 (sign-off)
+     - 0.00
+     - +0.054 (sign-off)
+     - 2
+     - 0
+     - 1,215,515
+     - `03-first-signoff.rst`
