@@ -7,38 +7,73 @@ Cholesky factor, forms the banded block-Toeplitz MMSE system, factors it and sol
 It is one flat hard block in sky130hd at 75 MHz with ten SRAM macros, closed with spare cells so that a
 B stepping can change metal only.
 
-The layout picture is not committed yet (no placement of the full design so far).
+![Routed layout](doc/images/layout.png)
+
+The ten SRAMs stand in three rows with the logic in the centre column between them. The picture is the
+timing ECO's database of the run at commit 8b5ac6d, drawn by `make doc-images`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures are from the whole sign-off run on the layout of commit 8b5ac6d (`runs/03-first-signoff.rst`),
+except where the table names another source.
+
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock (ss, 1.60 V, 100 C, 5% OCV) | 13.333 ns, setup slack >= 0 | not yet run | |
-| APB clock | 20 ns | not yet run | |
-| Hold at ff | >= 0 with 50 ps uncertainty | not yet run | |
-| Slot time at six lanes | <= 80,000 cycles | not yet run | |
-| Standard cells | about 37,000 | not yet run | |
-| Utilization at placement start | 45% of the placeable area | not yet run | |
-| Static IR drop | <= 3% per rail | not yet run | |
-| Spare cells | >= 3% of cell area, a group within 150 um of every flop | not yet run | |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.987 ns (`func`), +9.62 ns (`shift`) | met |
+| APB clock | 20 ns, asynchronous | met in the same run | met |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | +0.054 ns | met |
+| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | met |
+| Standard cells | about 37,000 | 84,566 after synthesis (`runs/01-first-synthesis.rst`) | **open** |
+| Outline | about 2:1 | 3,637.7 x 1,661.9 um (2.19:1) | met |
+| Utilization at the start of placement | 45% of the placeable area | 44.8% (floorplan check) | met |
+| Static IR drop | <= 3% per rail | 0.064% | met |
+| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.23%, farthest flop 73.4 um (spare check) | met |
+| Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met |
+| DRC, LVS, antennas | clean | clean | met |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | one SRAM data pin 8 ps over the slew limit in the whole run; none over on the ECO of commit 4ead88f (electrical and slack checks only, setup +0.749 ns, hold +0.043 ns) | met on that ECO, whole run to repeat |
+| Coverage, lines and branches | >= 90% | 98.7%, 97.3% | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | met |
 
 ## Status
 
-Closed: nothing yet. Open: everything below the specification, which is written together with its
-reference model (`model/`, `make model-test`). The block is not signed off.
+The block is **not signed off**. The last whole sign-off run ended in SIGNOFF FAIL on one slew miss,
+which the timing ECO has mended since, and the synthesized cell count is 2.3 times the statement of
+work's estimate. The cell count stands in `signoff/pending` with its figure. The RTL is frozen at
+commit 1d40b3d.
+
+Closed:
+
+- The RTL, its testbench (12 runs, every one passing in Verilator and in the four-state simulator),
+  the reference model and the unit tests.
+- The flow from synthesis through placement, clock trees, routing and the timing ECO to GDS and the
+  hand-off views (`make views`: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC).
+- Scan: eight chains, shifted through in simulation on the final netlist (`make scan-sim`), and the
+  four-state reset check on the final netlist (`make xprop-sim`).
+- The second review's three cases (pivot scale, settings while busy, first-beat flags), with their
+  tests.
+
+Open:
+
+- The cell count (84,566 against about 37,000). The five-lane count follows the plan's lane rule, and
+  no function was padded or cut.
+- A whole sign-off run on the layout with the mended ECO, from a clean checkout (`make signoff`).
+- The B stepping's layout. Its RTL patch and trial netlist are in `eco/`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the testbench and mutants through sign-off, the flow through global placement, equivalence of that netlist with the RTL, early sign-off of the placed design and the floorplan check |
-| `make signoff` | Rebuilds the block from a clean checkout to GDS and runs the whole sign-off |
+| `make test` | What CI runs: the testbench, mutants and coverage through sign-off, the model and unit tests, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the placed design, and the floorplan, spare, scan and reset checks |
+| `make signoff` | Rebuilds the block from a clean checkout to GDS and the hand-off views and runs the whole sign-off |
 | `make model-test` | The reference model against a double-precision MMSE solution |
 | `make bench` | Every testbench run in Verilator |
+| `make scan-sim SCAN_NETLIST=build/flow/7_eco.v` | Scan shift through every chain of the final netlist |
+| `make clock-report` | Insertion delay and skew of each clock, and the port registers' offsets |
 
 The flow needs the sign-off command `signoff`, the sky130A kit in `$PDK_ROOT`, OpenROAD, Yosys,
 Verilator and KLayout, and the synthesis, place-and-route, simulation and equivalence tools that
-`tools/README.rst` names with their versions. `build/` is a scratch folder and is never committed.
+`tools/README.rst` names with their versions and steps. `build/` is a scratch folder and is never
+committed.
 
 ## Documents
 
@@ -46,4 +81,5 @@ Verilator and KLayout, and the synthesis, place-and-route, simulation and equiva
   the B stepping.
 - `doc/interface.rst`: ports, registers and their behaviour.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `tb/README.rst`: the testbench, its runs and what it does not check.
 - `runs/`: the table of runs and a record of each run that decided something.
