@@ -55,6 +55,26 @@ with the same margin just under zero as the global route (at zero the repair pad
 narrowly), and ends the tie cells' padding before refilling, which had failed the placement check with
 283 padding faults.
 
+Worst path at placement
+-----------------------
+
+The worst core path after placement with timing repair is a lane multiplier's partial-product adder, a
+ripple of eleven full adders from the operand register into ``u_cmul``'s upper sum, with 1.14 ns left
+at the slow corner and ideal clocks (``reports/3_setup_clk.rpt``)::
+
+    Startpoint: u_lanes.g_lane[1].u_lane.s3_b_im[7]$_DFF_P_
+    Endpoint: u_lanes.g_lane[1].u_lane.u_cmul.ri_hi[16]$_DFF_P_
+       0.89    2.92 v u_lanes.g_lane[1].u_lane._15547_/COUT (sky130_fd_sc_hd__fa_2)
+       ...
+       0.79   11.07 v u_lanes.g_lane[1].u_lane._15635_/COUT (sky130_fd_sc_hd__fa_2)
+              11.32   data arrival time
+              12.45   data required time
+               1.14   slack (MET)
+
+The APB clock has 8.32 ns left on its worst path. The stages that the B stepping touches keep at
+least 3.92 ns (the scan enable of ``u_rsqrt.square[13]``) and 5.45 ns on the pivot's own data path,
+above the 3 ns that the specification reserves (``reports/3_bstep.rpt``).
+
 Results
 -------
 
