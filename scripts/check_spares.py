@@ -145,29 +145,36 @@ class Netlist:
         return None, gated
 
     def through_buffers_back(self, net):
+        """Source net of a net behind buffers and inverters, and whether an odd count of inverters lies between."""
+        inverted = False
         for _ in range(64):
             if net is None or net in self.ports or net not in self.driver:
-                return net
+                return net, inverted
             source = self.driver[net][0]
-            if not BUFFER.match(self.master(source)) or "inv" in self.master(source):
-                return net
+            master = self.master(source)
+            if not BUFFER.match(master):
+                return net, inverted
+            if "inv" in master:
+                inverted = not inverted
             net = self.net_of.get((source, "A"))
-        return net
+        return net, inverted
 
     def forward_loads(self, net):
+        """Loads of a net beyond buffers and inverters, each with whether it sees the net inverted."""
         found = []
-        pending = [net]
+        pending = [(net, False)]
         for _ in range(4096):
             if not pending:
                 break
-            current = pending.pop()
-            found.extend(("PIN", p) for p in self.ports.get(current, []))
+            current, inverted = pending.pop()
+            found.extend(("PIN", p, inverted) for p in self.ports.get(current, []))
             for instance, pin in self.loads.get(current, []):
                 master = self.master(instance)
-                if BUFFER.match(master) and "inv" not in master and pin == "A":
-                    pending.append(self.net_of.get((instance, "X")))
+                if BUFFER.match(master) and pin == "A":
+                    output = "Y" if "inv" in master else "X"
+                    pending.append((self.net_of.get((instance, output)), inverted != ("inv" in master)))
                 else:
-                    found.append((instance, pin))
+                    found.append((instance, pin, inverted))
         return found
 
 
@@ -309,13 +316,14 @@ def check(netlist, cells, options, checker):
         if root not in ("clk", "pclk") or not sharing:
             off_leaf.append(f"{name} ({root}, {len(sharing)} other flops on its leaf)")
 
-        source = netlist.through_buffers_back(netlist.net_of.get((name, "SCD")))
+        # A link may pass through buffers and pairs of inverters that timing repair put in.
+        source, inverted = netlist.through_buffers_back(netlist.net_of.get((name, "SCD")))
         from_port = source in netlist.ports and any(p.startswith("scan_in") for p in netlist.ports[source])
         from_flop = source in netlist.driver and netlist.driver[source][1] == "Q" and \
             bool(SCAN_FLOP.match(netlist.master(netlist.driver[source][0])))
         sinks = netlist.forward_loads(netlist.net_of.get((name, "Q")))
-        to_chain = any((i == "PIN" and p.startswith("scan_out")) or p == "SCD" for i, p in sinks)
-        if not ((from_port or from_flop) and to_chain):
+        to_chain = any(((i == "PIN" and p.startswith("scan_out")) or p == "SCD") and not odd for i, p, odd in sinks)
+        if not ((from_port or from_flop) and not inverted and to_chain):
             off_chain.append(name)
     checker.expect(not off_leaf, "every spare flop sits on an existing leaf of clk or pclk",
                    f"{len(off_leaf)}, e.g. {off_leaf[:3]}")
