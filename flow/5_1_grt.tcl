@@ -48,7 +48,9 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # first route
 # The router keeps writing its congestion report to the last file named, so the first route's
 # report, drawn in congestion.png, is copied away at once.
+clear_congestion_report $flow_dir/5_1_congestion_latest.rpt
 global_route -congestion_report_file $flow_dir/5_1_congestion_latest.rpt -allow_congestion -verbose
+finish_congestion_report $flow_dir/5_1_congestion_latest.rpt
 file copy -force $flow_dir/5_1_congestion_latest.rpt $flow_dir/5_1_congestion.rpt
 write_guides $flow_dir/5_1_first.guide
 
@@ -77,7 +79,9 @@ detailed_placement
 # The repair buffers crowd the busiest gcells. Improving the placement on the global routes
 # halved the overflowing gcell edges of one full-netlist route (37 to 18) and gained 0.18 ns.
 improve_placement
+clear_congestion_report $flow_dir/5_1_congestion_final.rpt
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
+finish_congestion_report $flow_dir/5_1_congestion_final.rpt
 
 # antennas
 # The kit's LEF counts a diode's diffusion as gate area too, so a diode cures a net for the
@@ -92,8 +96,10 @@ check_placement
 # The incremental routes stop after a few passes. A full route with more rounds clears most of
 # what is left, and the cells of each gcell still over capacity then get a free site on both
 # sides, so that their pins spread into the neighbouring gcells.
+clear_congestion_report $flow_dir/5_1_congestion_final.rpt
 global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
   -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+finish_congestion_report $flow_dir/5_1_congestion_final.rpt
 for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
   set hot [overflow_boxes $flow_dir/5_1_congestion_final.rpt]
   puts "overflowing gcell edges before spreading round $round: [llength $hot]"
@@ -106,7 +112,9 @@ for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
   detailed_placement
   set_placement_padding -instances $crowded -left 0 -right 0
   separate_npc_pairs
+  clear_congestion_report $flow_dir/5_1_congestion_final.rpt
   global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
+  finish_congestion_report $flow_dir/5_1_congestion_final.rpt
 }
 check_placement
 check_antennas

@@ -128,7 +128,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "nets routed again: [dict size $touched]"
+clear_congestion_report $flow_dir/7_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+finish_congestion_report $flow_dir/7_eco_congestion.rpt
 
 # Fill closes the tie cells' gaps, as in the route stage, so their padding ends here.
 set_placement_padding -masters $::env(TIE_CELL) -left 0 -right 0

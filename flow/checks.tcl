@@ -83,3 +83,30 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# A global route that ends without overflow stores no congestion markers, and its report file then
+# repeats the markers of the route before it. Each reporting route therefore starts with the old
+# markers and the old report gone, so that the report it writes holds its own overflow and nothing
+# else; a route that writes no report leaves no file, and the checks that read it stop.
+proc clear_congestion_report {report_file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $report_file
+}
+
+# After a reporting route: a route that stored no markers writes no report, so an empty one is
+# written in its place, and a missing report beside stored markers stops the stage.
+proc finish_congestion_report {report_file} {
+  if {[file exists $report_file]} {
+    return
+  }
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+    error "global route stored [$category getMarkerCount] congestion markers but wrote no $report_file"
+  }
+  set report [open $report_file w]
+  puts $report "# global route left no overflow: it stored no congestion markers"
+  close $report
+}
