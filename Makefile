@@ -36,12 +36,15 @@ signoff-early: place-global
 
 test: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares scan-sim xprop-sim
 
-# The project's own checks on the final layout run first, so that a sign-off failure still leaves them.
+# Every check runs, the project's own on the final layout and then the sign-off command, and the
+# target fails if any of them failed.
 FINAL_CHECKS := $(BUILD)/checks_final
 
 signoff: gds views clock-report
-	$(MAKE) check-floorplan
-	$(MAKE) check-spares SPARES_DEF=$(BUILD)/flow/7_eco.def
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS)
-	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS)
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-spares SPARES_DEF=$(BUILD)/flow/7_eco.def || failed="$$failed check-spares"; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed scan-sim"; \
+	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xprop-sim"; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
