@@ -42,6 +42,81 @@ foreach clock_port {clk pclk} {
   }
 }
 
+# spare flops on shared leaves
+# The builder gives a spare flop that lies apart from its cluster a leaf buffer of its own. Each such
+# flop moves to the leaf of the nearest functional flop on the same clock net, and the emptied leaf
+# buffer goes, so that every spare flop sits on a leaf that real registers use.
+proc original_clock {net_name} {
+  return [regsub {^clknet_leaf_[0-9]+_} $net_name {}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match spare_* [$inst getName]] || [$clock_pin getNet] eq "NULL" ||
+      ![regexp {__s?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  dict lappend leaves [original_clock [$net getName]] [list $net $x $y]
+}
+
+set dbu [$block getDefUnits]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdfxtp* [$inst getName]]} {
+    lappend spare_flops $inst
+  }
+}
+set moved 0
+foreach inst $spare_flops {
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set shared 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" &&
+        ![string match spare_* [[$iterm getInst] getName]]} {
+      set shared 1
+      break
+    }
+  }
+  if {$shared || ![dict exists $leaves [original_clock [$leaf getName]]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach candidate [dict get $leaves [original_clock [$leaf getName]]] {
+    lassign $candidate net cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+  puts [format "spare flop %s moved from %s to %s, %.1f um away" [$inst getName] [$leaf getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  set loads 0
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $driver ne ""} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "spare flops moved to shared leaves: $moved"
+
 detailed_placement
 check_placement
 
