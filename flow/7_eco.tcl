@@ -84,6 +84,36 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
 }
 puts "delay cells for hold: $number"
 
+# Hold into the SRAMs is judged at sign-off from typical-only views, at the typical corner as well
+# as the fast one, which the flow does not load, and by an extraction that reads these short nets
+# differently: the first clean-checkout sign-off found a data pin 8 ps short at the typical corner
+# where the flow read 25 ps to spare at the fast one. Each SRAM input with less than the macro hold
+# margin at the fast corner, and setup to spare at the slow one, gets a delay cell of its own.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend macro_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+set number 0
+foreach path [find_timing_paths -to [get_pins $macro_pins] -path_delay min -corner fast \
+                -slack_max $::env(ECO_MACRO_HOLD_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set setup [get_property [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] slack]
+  if {$setup < $::env(ECO_MACRO_SETUP_FLOOR)} {
+    puts [format "macro pin %s left: hold %.3f ns, setup only %.3f ns" $pin [get_property $path slack] $setup]
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [get_pins $pin] \
+    -buffer_name eco_macro_hold_$number -net_name eco_macro_hold_$number
+  incr number
+}
+puts "delay cells for hold into the SRAMs: $number"
+
 # Only new and resized cells may move in legalization.
 set changed {}
 foreach inst [$block getInsts] {

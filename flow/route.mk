@@ -67,6 +67,11 @@ export ECO_HOLD_MARGIN  := -0.001
 # the ECO mends slews to 20% under the limit.
 export ECO_SLEW_MARGIN  := 20
 export ECO_DELAY_CELL   := sky130_fd_sc_hd__dlygate4sd3_1
+# SRAM inputs keep this much hold slack at the fast corner in the flow (see 7_eco.tcl): sign-off
+# read 28 ps less than the flow on them at the fast corner and 33 ps less at the typical one. A
+# delay cell goes in only where setup keeps 2 ns.
+export ECO_MACRO_HOLD_MARGIN := 0.08
+export ECO_MACRO_SETUP_FLOOR := 2.0
 export ECO_ANTENNA_BUFFER := sky130_fd_sc_hd__buf_16
 
 # pictures and the antenna check, by the open tool, which reads the DEF
