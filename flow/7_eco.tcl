@@ -134,7 +134,55 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells: [llength $changed]"
-separate_npc_pairs
+
+# npc pairs
+# A clashing pair with no free site beside it, which separate_npc_pairs leaves, broke npc.2 in
+# sign-off's DRC (the first clean-checkout run of commit fdf876d). Such a pair gets a site of
+# padding on both cells, and the legalizer moves them apart while every other cell stays locked.
+proc npc_stuck_pairs {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set pairs {}
+  dict for {y cells} $rows {
+    set cells [lmap cell [lsort -integer -index 0 $cells] {lindex $cell 1}]
+    foreach left [lrange $cells 0 end-1] right [lrange $cells 1 end] {
+      if {[npc_clash $left $right]} {
+        lappend pairs [list $left $right]
+      }
+    }
+  }
+  return $pairs
+}
+
+if {[separate_npc_pairs] > 0} {
+  set free {}
+  foreach pair [npc_stuck_pairs] {
+    foreach inst $pair {
+      dict set free [$inst getName] $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -instances [get_cells [dict keys $free]] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells [dict keys $free]] -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "npc: [dict size $free] cells of stuck pairs placed again"
+  if {[llength [npc_stuck_pairs]] > 0} {
+    error "npc: abutting clashing pairs remain: [lmap pair [npc_stuck_pairs] {lmap inst $pair {$inst getName}}]"
+  }
+}
 
 # The wires of every net on a new, resized or moved cell are routed again.
 set touched {}
