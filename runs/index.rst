@@ -78,3 +78,23 @@ detailed router's markers.
      - 0
      - 1,215,515
      - `03-first-signoff.rst`
+   * - clean checkout, spare flops on shared leaves
+     - 6cb8dca
+     - sign-off, one hold miss into an SRAM (-8 ps at tt), stopped in DRC
+     - +0.78 (flow)
+     - 0.00
+     - -0.008 (sign-off, tt)
+     - 0
+     - 0
+     - 1,215,580
+     - `04-clean-signoff.rst`
+   * - clean checkout, delay cells on SRAM inputs
+     - fdf876d
+     - sign-off, one npc.2 notch
+     - +0.908 (sign-off)
+     - 0.00
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 1,215,990
+     - `04-clean-signoff.rst`

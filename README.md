@@ -10,54 +10,66 @@ B stepping can change metal only.
 ![Routed layout](doc/images/layout.png)
 
 The ten SRAMs stand in three rows with the logic in the centre column between them. The picture is the
-timing ECO's database of the run at commit 8b5ac6d, drawn by `make doc-images`.
+detailed route's final DEF of the run at commit 4586ab9, before the timing ECO's 41 delay cells and
+two moved cells, drawn by `make doc-images`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the layout of commit 8b5ac6d (`runs/03-first-signoff.rst`),
-except where the table names another source.
+Figures are from the whole sign-off of `make signoff` run from a clean checkout of commit fdf876d
+(`runs/04-clean-signoff.rst`), except where the table names another source.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.987 ns (`func`), +9.62 ns (`shift`) | met |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.908 ns | met |
 | APB clock | 20 ns, asynchronous | met in the same run | met |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | +0.054 ns | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.028 ns | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.65 ns, 0.149 ns (bound 0.5 ns) | met |
 | Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | met |
 | Standard cells | about 37,000 | 84,566 after synthesis (`runs/01-first-synthesis.rst`) | **open** |
 | Outline | about 2:1 | 3,637.7 x 1,661.9 um (2.19:1) | met |
 | Utilization at the start of placement | 45% of the placeable area | 44.8% (floorplan check) | met |
-| Static IR drop | <= 3% per rail | 0.064% | met |
-| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.23%, farthest flop 73.4 um (spare check) | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | met |
+| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 69.5 um (spare check on the final layout) | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met |
-| DRC, LVS, antennas | clean | clean | met |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | one SRAM data pin 8 ps over the slew limit in the whole run; none over on the ECO of commit 4ead88f (electrical and slack checks only, setup +0.749 ns, hold +0.043 ns) | met on that ECO, whole run to repeat |
+| LVS, antennas, electrical | clean | clean | met |
+| DRC | clean | one npc.2 notch; the ECO of commit 4586ab9 mends it, whole run of that layout not finished | **open** |
 | Coverage, lines and branches | >= 90% | 98.7%, 97.3% | met |
 | Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | met |
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run ended in SIGNOFF FAIL on one slew miss,
-which the timing ECO has mended since, and the synthesized cell count is 2.3 times the statement of
-work's estimate. The cell count stands in `signoff/pending` with its figure. The RTL is frozen at
-commit 1d40b3d.
+The block is **not signed off**. `make signoff` from a clean checkout of commit fdf876d rebuilt the
+block to GDS, passed the project's own checks on the final layout, and ended in SIGNOFF FAIL on one
+DRC notch (npc.2) between two abutting cells; every other check passed, the lock and the size check
+among them. The timing ECO now moves such a pair apart (commit 4586ab9); the whole sign-off of that
+layout is the next run. The synthesized cell count is 2.3 times the statement of work's estimate and
+stands in `signoff/pending` with its figure. The RTL is frozen at commit 1d40b3d.
 
 Closed:
 
 - The RTL, its testbench (12 runs, every one passing in Verilator and in the four-state simulator),
   the reference model and the unit tests.
 - The flow from synthesis through placement, clock trees, routing and the timing ECO to GDS and the
-  hand-off views (`make views`: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC).
+  hand-off views (`make views`: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC). Two builds of
+  one commit, in the working checkout and in a clean clone, gave the same DEF and netlist.
 - Scan: eight chains, shifted through in simulation on the final netlist (`make scan-sim`), and the
   four-state reset check on the final netlist (`make xprop-sim`).
+- Timing, electrical, LVS, antennas, IR drop, power, clocks, crossings and equivalence in the whole
+  sign-off of commit fdf876d.
 - The second review's three cases (pivot scale, settings while busy, first-beat flags), with their
   tests.
 
 Open:
 
+- DRC on the layout of commit 4586ab9, whose whole sign-off has not finished.
 - The cell count (84,566 against about 37,000). The five-lane count follows the plan's lane rule, and
   no function was padded or cut.
-- A whole sign-off run on the layout with the mended ECO, from a clean checkout (`make signoff`).
+- The route stage still leaves an npc pair that has no free site beside it; only the timing ECO
+  mends it.
 - The B stepping's layout. Its RTL patch and trial netlist are in `eco/`.
+
+CI (`make test` through `.ci/run`) passed on a clean clone of commit 6cb8dca with an empty `HOME` in
+28 minutes, with a whole sign-off sharing the machine; alone it took 14 minutes before.
 
 ## Using the repository
 
