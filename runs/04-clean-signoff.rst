@@ -114,7 +114,15 @@ Sign-off figures of the second run, ECO database of commit fdf876d:
 Layout of commit 4586ab9
 ------------------------
 
-A whole sign-off of this layout, built in the working checkout, has been started with ``--record``; its
-result is not in this record yet. The own checks passed on it.
+The whole sign-off of this layout, built in the working checkout, ran with ``--record`` in 73 minutes
+and passed::
 
+    PASS  slack        45 of 45 items passed, 749 s
+    PASS  lvs          11 of 11 items passed, 2528 s
+    PASS  drc          3 of 3 items passed, 4375 s
+    figures: ... power_mw=187.91 period_ns=13.333 setup_slack_ns=0.9082 hold_slack_ns=0.027833 ...
+    SIGNOFF PASS joint_detector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Its figures equal the fdf876d run's to the shown digits (hold +0.0278 ns, IR 0.064%, clock skew
+0.65 ns, port register offset 0.149 ns), and ``runs/signoff.csv`` holds them. The own checks passed on
+it as well. A clean-checkout ``make signoff`` of this commit has not been run.

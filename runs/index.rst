@@ -98,3 +98,13 @@ detailed router's markers.
      - 0
      - 1,215,990
      - `04-clean-signoff.rst`
+   * - ECO moves npc pairs apart, whole sign-off
+     - 4586ab9
+     - SIGNOFF PASS
+     - +0.908 (sign-off)
+     - 0.00
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 1,215,990
+     - `04-clean-signoff.rst`

@@ -15,8 +15,10 @@ two moved cells, drawn by `make doc-images`.
 
 ## Targets and results
 
-Figures are from the whole sign-off of `make signoff` run from a clean checkout of commit fdf876d
-(`runs/04-clean-signoff.rst`), except where the table names another source.
+Figures are from the whole sign-off, SIGNOFF PASS, of the layout of commit 4586ab9, run with
+`--record` (`runs/04-clean-signoff.rst`, `runs/signoff.csv`), except where the table names another
+source. The run before it, `make signoff` from a clean checkout of commit fdf876d, gave the same
+figures and one DRC notch, which 4586ab9 mends.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -32,18 +34,19 @@ Figures are from the whole sign-off of `make signoff` run from a clean checkout 
 | Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 69.5 um (spare check on the final layout) | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met |
 | LVS, antennas, electrical | clean | clean | met |
-| DRC | clean | one npc.2 notch; the ECO of commit 4586ab9 mends it, whole run of that layout not finished | **open** |
+| DRC | clean | clean | met |
 | Coverage, lines and branches | >= 90% | 98.7%, 97.3% | met |
 | Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | met |
 
 ## Status
 
-The block is **not signed off**. `make signoff` from a clean checkout of commit fdf876d rebuilt the
-block to GDS, passed the project's own checks on the final layout, and ended in SIGNOFF FAIL on one
-DRC notch (npc.2) between two abutting cells; every other check passed, the lock and the size check
-among them. The timing ECO now moves such a pair apart (commit 4586ab9); the whole sign-off of that
-layout is the next run. The synthesized cell count is 2.3 times the statement of work's estimate and
-stands in `signoff/pending` with its figure. The RTL is frozen at commit 1d40b3d.
+The whole sign-off of the layout of commit 4586ab9 ended in **SIGNOFF PASS**: 29 checks passed in
+both modes at every corner, the lock and the size check among them, with nothing pending under them.
+That layout was built in the working checkout; the clean-checkout `make signoff` of its parent
+fdf876d rebuilt the same flow to GDS, passed the project's own checks on the final layout, and failed
+only on one DRC notch that 4586ab9 mends. The own checks passed on the 4586ab9 layout too. The
+synthesized cell count is 2.3 times the statement of work's estimate and stands in `signoff/pending`
+with its figure, with the locked size that misstates it. The RTL is frozen at commit 1d40b3d.
 
 Closed:
 
@@ -54,14 +57,15 @@ Closed:
   one commit, in the working checkout and in a clean clone, gave the same DEF and netlist.
 - Scan: eight chains, shifted through in simulation on the final netlist (`make scan-sim`), and the
   four-state reset check on the final netlist (`make xprop-sim`).
-- Timing, electrical, LVS, antennas, IR drop, power, clocks, crossings and equivalence in the whole
-  sign-off of commit fdf876d.
+- The whole sign-off: timing, electrical, DRC, LVS, antennas, IR drop, power, clocks, crossings,
+  equivalence, coverage and mutants.
 - The second review's three cases (pivot scale, settings while busy, first-beat flags), with their
   tests.
 
 Open:
 
-- DRC on the layout of commit 4586ab9, whose whole sign-off has not finished.
+- A clean-checkout `make signoff` of commit 4586ab9 itself has not been run; the one of fdf876d
+  differs from it only by the ECO's npc step.
 - The cell count (84,566 against about 37,000). The five-lane count follows the plan's lane rule, and
   no function was padded or cut.
 - The route stage still leaves an npc pair that has no free site beside it; only the timing ECO
