@@ -69,3 +69,8 @@ load_ff = 10
 figure = "slot_cycles_at_six_lanes"
 value = "bench_slot_cycles * bench_lanes / 6"
 max = 80000
+
+# Outline at RTL freeze, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6050000
