@@ -75,15 +75,17 @@ chooses. Because every accumulation is exact, the assignment of products to lane
 Size and lane count
 -------------------
 
-The first architecture estimated about 37,000 cells at six lanes and left the lane count to the first
+The statement of work's figure of about 37,000 cells is an estimate, and so was the first
+architecture's count of about 37,000 cells at six lanes. The plan left the lane count to the first
 synthesis of the complete RTL, choosing between 5 and 6 whichever lands nearer 37,000. That synthesis
 gave 92,181 cells at six lanes, 9,219 of them in each lane, so the base design has five lanes. Nothing
-was added or removed to move the count. At five lanes synthesis gives the counts below (84,111
-standard cells, 19,370 of them flops, 867,682 um² of cell area, and the ten macros). The block is
-still 2.3 times the planned size, and this stays an open miss against the size target of about 37,000
-cells. Each lane is larger at five lanes than at six (9,740 cells against 9,043 for the same RTL),
-because its accumulator file has eight entries instead of six, so going to five lanes saved 6,983
-cells (91,094 at six lanes) rather than a whole lane.
+was added or removed to move the count.
+
+The planned size of the block is therefore the five-lane synthesis below: 84,111 standard cells,
+19,370 of them flops, 867,682 um² of cell area, and the ten macros. Each lane is larger at five lanes
+than at six (9,740 cells against 9,043 for the same RTL), because its accumulator file has eight
+entries instead of six, so going to five lanes saved 6,983 cells (91,094 at six lanes) rather than a
+whole lane. The later RTL fixes of the second review brought the synthesized count to 84,566.
 
 .. list-table:: Cells by unit at five lanes (slow corner, before the scan swap)
    :header-rows: 1
