@@ -3,6 +3,9 @@
 set stage_input $::env(FLOW_DIR)/3_1_place_gp.odb
 source flow/load.tcl
 source flow/checks.tcl
+source flow/npc_spacing.tcl
+
+pad_npc_masters
 
 # port buffers
 # Every port that switches gets a buffer of its own, so that the chip sees one known load and
@@ -30,7 +33,7 @@ file mkdir $reports
 foreach clock {clk pclk} {
   report_checks -path_delay max -corner slow -path_group $clock -format full_clock_expanded \
     > $reports/3_setup_$clock.rpt
-  report_checks -path_delay min -corner fast -path_group $clock -format full_clock_expanded \
+  report_checks -path_delay min -path_group $clock -format full_clock_expanded \
     > $reports/3_hold_$clock.rpt
 }
 # The B stepping's gates need 3 ns of setup slack on the stages they touch.

@@ -3,9 +3,9 @@
 set stage_input $::env(PLACED_DB)
 source flow/load.tcl
 source flow/checks.tcl
+source flow/npc_spacing.tcl
 
-# A tie cell that abuts some cells breaks npc.2 in the GDS, so it keeps a site free on both sides.
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+pad_npc_masters
 
 estimate_parasitics -placement
 
@@ -127,7 +127,7 @@ estimate_parasitics -placement
 
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -153,7 +153,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5
-report_checks -path_delay min -corner fast -group_path_count 5
+report_checks -path_delay min -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_tns -max

@@ -6,7 +6,7 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/npc_spacing.tcl
 
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+pad_npc_masters
 
 proc overflow_boxes {report_file} {
   set report [open $report_file]
@@ -56,7 +56,7 @@ write_guides $flow_dir/5_1_first.guide
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5
-report_checks -path_delay min -corner fast -group_path_count 5
+report_checks -path_delay min -group_path_count 5
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -78,7 +78,10 @@ detailed_placement
 
 # The repair buffers crowd the busiest gcells. Improving the placement on the global routes
 # halved the overflowing gcell edges of one full-netlist route (37 to 18) and gained 0.18 ns.
+# The improvement moves tie cells to their pins without the npc padding, so the legalizer
+# runs once more after it.
 improve_placement
+detailed_placement
 clear_congestion_report $flow_dir/5_1_congestion_final.rpt
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
 finish_congestion_report $flow_dir/5_1_congestion_final.rpt
@@ -110,7 +113,7 @@ for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
   set crowded [cells_in_boxes $hot $::env(GRT_SPREAD_REACH)]
   set_placement_padding -instances $crowded -left 1 -right 1
   detailed_placement
-  set_placement_padding -instances $crowded -left 0 -right 0
+  restore_npc_padding $crowded
   separate_npc_pairs
   clear_congestion_report $flow_dir/5_1_congestion_final.rpt
   global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
@@ -123,7 +126,7 @@ check_antennas
 estimate_parasitics -global_routing
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5
-report_checks -path_delay min -corner fast -group_path_count 5
+report_checks -path_delay min -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_tns -max

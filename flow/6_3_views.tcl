@@ -1,27 +1,77 @@
-# Timing view of one corner, and the abstract
+# One hand-off view a session: typical extraction, the abstract, a corner's timing model or a mode's SDC
 
-set corner $::env(VIEW_CORNER)
-set views $::env(VIEWS_DIR)
+set step $::env(VIEW_STEP)
 set design $::env(DESIGN)
-set flow_dir $::env(FLOW_DIR)
+read_db $::env(VIEW_DB).odb
 
-read_db $::env(HANDOFF).odb
-foreach lib $::env([string toupper $corner]_LIBS) {
-  read_liberty $lib
+proc read_corner {} {
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  read_spef $::env(VIEW_SPEF)
 }
 
-# The view's SDC has no set_driving_cell, so the clock port's driver does not end up in
-# every arc of the model.
-set ::clock_tree_built 1
-read_sdc $views/$design.views.sdc
-read_spef $::env(HANDOFF).$corner.spef
+switch $step {
+  extract {
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
+    write_spef $::env(VIEW_OUT)
+  }
 
-report_worst_slack -max
-report_worst_slack -min
+  abstract {
+    # The writer's default bloat merges the met5 straps into one obstruction over the whole
+    # block, which would keep the chip's own routes off met5 between them. Its met5 shapes are
+    # therefore taken from a second abstract without bloat, and every other layer stays as
+    # the default writes it.
+    set coarse $::env(VIEW_OUT).coarse
+    set fine $::env(VIEW_OUT).fine
+    write_abstract_lef $coarse
+    write_abstract_lef -bloat_factor 1 $fine
 
-write_timing_model -library_name ${design}_$::env(VIEW_LIBRARY) -cell_name $design \
-  $views/${design}__$::env(VIEW_LIBRARY).lib
+    proc obstruction_rects {file layer} {
+      set handle [open $file]
+      set lines [split [read $handle] \n]
+      close $handle
+      set start [lsearch -exact $lines "  OBS"]
+      set at [lsearch -exact [lrange $lines $start end] "    LAYER $layer ;"]
+      if {$start < 0 || $at < 0} {
+        error "$file has no $layer obstruction"
+      }
+      set first [expr {$start + $at + 1}]
+      set last $first
+      while {[string match "     RECT *" [lindex $lines $last]]} {
+        incr last
+      }
+      return [list $lines $first $last]
+    }
+    lassign [obstruction_rects $coarse met5] lines first last
+    lassign [obstruction_rects $fine met5] fine_lines fine_first fine_last
+    set rects [lrange $fine_lines $fine_first [expr {$fine_last - 1}]]
+    set lines [lreplace $lines $first [expr {$last - 1}] {*}$rects]
+    puts "abstract: met5 obstruction of [expr {$last - $first}] rectangles replaced by [llength $rects]"
 
-if {$corner eq "slow"} {
-  write_abstract_lef $views/$design.lef
+    set handle [open $::env(VIEW_OUT) w]
+    puts -nonewline $handle [join $lines \n]
+    close $handle
+    file delete $coarse $fine
+  }
+
+  model {
+    # The model's SDC has no set_driving_cell, since the writer would count the clock port's
+    # driver into every arc of the model.
+    read_corner
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -library_name ${design}_$::env(VIEW_LIBRARY) -cell_name $design $::env(VIEW_OUT)
+  }
+
+  sdc {
+    read_corner
+    write_sdc $::env(VIEW_OUT)
+  }
+
+  default {
+    error "unknown view step $step"
+  }
 }

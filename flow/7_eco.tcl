@@ -6,7 +6,7 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/npc_spacing.tcl
 
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   read_spef -corner $corner $flow_dir/6_final.$corner.spef
 }
 report_worst_slack -max
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+pad_npc_masters
 remove_fillers
 
 # The decap cells fill every gap but are core cells, which remove_fillers keeps, so the ECO's
@@ -83,36 +83,6 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
   incr number
 }
 puts "delay cells for hold: $number"
-
-# Hold into the SRAMs is judged at sign-off from typical-only views, at the typical corner as well
-# as the fast one, which the flow does not load, and by an extraction that reads these short nets
-# differently: the first clean-checkout sign-off found a data pin 8 ps short at the typical corner
-# where the flow read 25 ps to spare at the fast one. Each SRAM input with less than the macro hold
-# margin at the fast corner, and setup to spare at the slow one, gets a delay cell of its own.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend macro_pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-}
-set number 0
-foreach path [find_timing_paths -to [get_pins $macro_pins] -path_delay min -corner fast \
-                -slack_max $::env(ECO_MACRO_HOLD_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
-  set pin [get_full_name [get_property $path endpoint]]
-  set setup [get_property [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] slack]
-  if {$setup < $::env(ECO_MACRO_SETUP_FLOOR)} {
-    puts [format "macro pin %s left: hold %.3f ns, setup only %.3f ns" $pin [get_property $path slack] $setup]
-    continue
-  }
-  insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [get_pins $pin] \
-    -buffer_name eco_macro_hold_$number -net_name eco_macro_hold_$number
-  incr number
-}
-puts "delay cells for hold into the SRAMs: $number"
 
 # Only new and resized cells may move in legalization.
 set changed {}
@@ -210,8 +180,8 @@ clear_congestion_report $flow_dir/7_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
 finish_congestion_report $flow_dir/7_eco_congestion.rpt
 
-# Fill closes the tie cells' gaps, as in the route stage, so their padding ends here.
-set_placement_padding -masters $::env(TIE_CELL) -left 0 -right 0
+# Fill closes the padded gaps, as in the route stage, so the padding ends here.
+pad_npc_masters 0
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 clear_npc_decap $::env(DECAP_TWINS)
 global_connect
@@ -251,23 +221,5 @@ write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)] $flo
 write_verilog -include_pwr_gnd -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)] \
   $flow_dir/7_eco.pg.v
 
-# parasitics and timing of the result
-foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $flow_dir/7_eco.$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_eco.$corner.spef
-}
-report_clock_skew
-report_clock_skew -hold
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
 report_design_area
-
 write_sdc $flow_dir/7_eco.sdc

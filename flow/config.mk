@@ -14,6 +14,7 @@ export CELL_LEF  := $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
 SRAM_LIBS        := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 export SLOW_LIBS := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export TYP_LIBS  := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 export FAST_LIBS := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 export DONT_USE  := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
 
@@ -29,6 +30,8 @@ export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
 export SIGNAL_RC_LAYER   := met2
 export CLOCK_RC_LAYER    := met3
+# resistance of one cut in ohms, from the SKY130 PDK documentation's table of the metal stack
+export CUT_RESISTANCE    := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # floorplan
 # An empty COLUMN_WIDTH sizes the centre column from the netlist's cell area.
@@ -56,6 +59,11 @@ export TOP_STRAP_PITCH  := 54.4
 export PLACE_DENSITY       ?= 0.45
 export PLACE_SEED          ?= 1
 export FENCE_JOIN_DISTANCE := 40
+
+# legalization
+# The npc pairs and the padding that keeps them apart come from the cells' GDS (flow/npc_pairs.py).
+export TIE_CELL  := sky130_fd_sc_hd__conb_1
+export NPC_PAIRS := $(FLOW_DIR)/npc_pairs.tcl
 
 # spare cells
 export SPARE_CELLS         := sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nor2_4 \

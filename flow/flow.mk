@@ -42,7 +42,7 @@ define draw_pictures
 	python3 flow/unit_map.py --def $(FLOW_DIR)/3_place.def --png $(FLOW_DIR)/3_place_units.png
 endef
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def flow/3_place.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def $(NPC_PAIRS) flow/3_place.tcl flow/npc_spacing.tcl
 	$(call run_stage,flow/3_place.tcl,3_place)
 	$(draw_pictures)
 
@@ -62,3 +62,4 @@ equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
 	$(MAKE) equiv NETLIST_UNDER_TEST=$(FLOW_DIR)/3_1_place_gp.v
 
 -include flow/route.mk
+-include flow/views.mk

@@ -13,12 +13,12 @@ if {[info exists stage_input]} {
   }
 }
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+# every corner that sign-off times
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 if {![info exists stage_input]} {

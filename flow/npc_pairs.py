@@ -73,6 +73,7 @@ def main():
                 right_cells.setdefault(key(left), (left, []))[1].append((name, flip))
 
     pairs = []
+    pair_keys = []
     for (_, width), (left_side, left_names) in left_cells.items():
         left_alone = left_side.space_check(spacing).polygons(1)
         for right_side, right_names in right_cells.values():
@@ -84,13 +85,34 @@ def main():
                     continue
                 for (left_name, left_flip), (right_name, right_flip) in itertools.product(left_names, right_names):
                     pairs.append(f"  {{{left_name} {left_flip} {right_name} {right_flip} {gap}}} 1")
+                    if gap == 0:
+                        pair_keys.append((left_name, left_flip, right_name, right_flip))
+
+    # Padding rule for the legalizer. Each pair is broken by a site of padding on one of its two
+    # facing sides, and the side that breaks the most pairs is taken first. Padding does not follow
+    # a cell's orientation, and placement improvement mirrors cells, so mirrored pairs count too.
+    unflipped = sorted({(left, right) for left, _, right, _ in pair_keys})
+    padding = {}
+    while unflipped:
+        sides = {}
+        for left, right in unflipped:
+            sides[(left, "right")] = sides.get((left, "right"), 0) + 1
+            sides[(right, "left")] = sides.get((right, "left"), 0) + 1
+        master, side = max(sorted(sides), key=lambda item: sides[item])
+        padding.setdefault(master, set()).add(side)
+        unflipped = [(left, right) for left, right in unflipped
+                     if not (side == "right" and left == master) and not (side == "left" and right == master)]
 
     with open(args.out, "w") as out:
         out.write("set npc_pairs [dict create \\\n")
         out.write(" \\\n".join(pairs))
         out.write("\n]\n")
+        out.write("set npc_padding [dict create \\\n")
+        out.write(" \\\n".join(f"  {master} {{{int('left' in sides)} {int('right' in sides)}}}"
+                                for master, sides in sorted(padding.items())))
+        out.write("\n]\n")
     print(f"{args.out}: {len(edges)} cells with npc, {len(pairs)} neighbour pairs closer than "
-          f"{SPACING_UM} um")
+          f"{SPACING_UM} um, padding on {len(padding)} masters")
 
 
 if __name__ == "__main__":

@@ -5,6 +5,26 @@
 # has the free site and keeps a legal neighbour on its other side.
 source $::env(NPC_PAIRS)
 
+# Padding from the same rule keeps the legalizer from making such pairs: one site on the side of
+# each listed master that faces a clashing neighbour.
+proc pad_npc_masters {{on 1}} {
+  global npc_padding
+  dict for {master sides} $npc_padding {
+    lassign $sides left right
+    set_placement_padding -masters $master -left [expr {$on * $left}] -right [expr {$on * $right}]
+  }
+}
+
+# Instance padding overrides the master's, so padded instances go back to their master's rule.
+proc restore_npc_padding {insts} {
+  global npc_padding
+  foreach inst $insts {
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    lassign [expr {[dict exists $npc_padding $master] ? [dict get $npc_padding $master] : {0 0}}] left right
+    set_placement_padding -instances $inst -left $left -right $right
+  }
+}
+
 proc npc_flip {inst} {
   return [expr {[$inst getOrient] in {MY R180} ? 1 : 0}]
 }
@@ -87,6 +107,8 @@ proc separate_npc_pairs {} {
       }
 
       if {$done} {
+        puts "npc: [$left getName] ([[$left getMaster] getName]) and [$right getName]\
+          ([[$right getMaster] getName]) pulled apart"
         incr moved
       } else {
         puts "npc: [$left getName] and [$right getName] abut with no free site beside them"

@@ -6,10 +6,6 @@ export PLACED_DB
 # wire estimates, kohm/um and pF/um
 export LAYER_RC := met1 8.93e-4 1.87e-4 met2 8.93e-4 1.72e-4 met3 1.57e-4 1.89e-4 met4 1.57e-4 1.67e-4
 
-# legalization
-export TIE_CELL  := sky130_fd_sc_hd__conb_1
-export NPC_PAIRS := $(FLOW_DIR)/npc_pairs.tcl
-
 # clock tree
 export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -52,9 +48,15 @@ export DECAP_TWINS := sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__fill_8 sky130_fd
                       sky130_fd_sc_hd__fill_4
 
 # extraction
-RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-export RCX_SLOW := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
-export RCX_FAST := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+# The open extractor runs on the routed DEF with the kit's max, nom and min rules, as sign-off's
+# extraction does. The router's own extraction read 5.6% more capacitance with the same rules (15%
+# more on the median net) and 0.12 ns less setup slack on the worst path (run record on
+# correlation), so it is not used.
+RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
+EXTRACTOR ?= openroad
+export RCX_RULES := slow $(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+                    typ $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre \
+                    fast $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 # timing ECO
 # The routed design is repaired only toward zero, so that the ECO touches few cells. A hold
@@ -67,11 +69,6 @@ export ECO_HOLD_MARGIN  := -0.001
 # the ECO mends slews to 20% under the limit.
 export ECO_SLEW_MARGIN  := 20
 export ECO_DELAY_CELL   := sky130_fd_sc_hd__dlygate4sd3_1
-# SRAM inputs keep this much hold slack at the fast corner in the flow (see 7_eco.tcl): sign-off
-# read 28 ps less than the flow on them at the fast corner and 33 ps less at the typical one. A
-# delay cell goes in only where setup keeps 2 ns.
-export ECO_MACRO_HOLD_MARGIN := 0.08
-export ECO_MACRO_SETUP_FLOOR := 2.0
 export ECO_ANTENNA_BUFFER := sky130_fd_sc_hd__buf_16
 
 # pictures and the antenna check, by the open tool, which reads the DEF
@@ -82,20 +79,17 @@ export PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_
 
 # hand-off views, from the database after the timing ECO
 HANDOFF   ?= $(FLOW_DIR)/7_eco
-VIEWS_DIR := $(FLOW_DIR)/views
-export HANDOFF VIEWS_DIR
 
-.PHONY: cts route-global route final gds views eco-timing clock-report doc-images
+.PHONY: cts route-global route final gds eco-timing clock-report doc-images timing-report
 
 cts: $(FLOW_DIR)/4_cts.odb
 route-global: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/congestion.png
 route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt $(FLOW_DIR)/route.png
 gds: $(FLOW_DIR)/6_final.gds $(HANDOFF).gds
-views: $(VIEWS_DIR)/.done
 eco-timing: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.antenna.rpt
 
-$(FLOW_DIR)/4_cts.odb: $(PLACED_DB) flow/4_cts.tcl
+$(FLOW_DIR)/4_cts.odb: $(PLACED_DB) $(NPC_PAIRS) flow/4_cts.tcl flow/npc_spacing.tcl
 	$(call run_stage,flow/4_cts.tcl,4_cts)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(NPC_PAIRS) flow/5_1_grt.tcl flow/npc_spacing.tcl
@@ -133,29 +127,43 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds.py
 		--gds $(SC_DIR)/gds/sky130_fd_sc_hd.gds \
 		$(foreach sram,$(SRAMS),--gds $(SRAM_DIR)/gds/$(sram).gds) 2>&1 | tee $(FLOW_LOGS)/$*_gds.log
 
-# Each corner's timing view is written in a session of its own, so that no other corner's
-# delays leak into it.
-define run_view
-	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; VIEW_CORNER=$(1) VIEW_LIBRARY=$(2) $(PNR) $(PNR_FLAGS) flow/6_3_views.tcl 2>&1 \
-		| tee $(FLOW_LOGS)/6_3_views_$(1).log
-endef
-
-$(VIEWS_DIR)/.done: $(HANDOFF).odb $(HANDOFF).gds flow/6_3_views.tcl $(SDC_FILE)
-	@mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' $(SDC_FILE) > $(VIEWS_DIR)/$(DESIGN).views.sdc
-	$(call run_view,slow,ss_100C_1v60)
-	$(call run_view,fast,ff_n40C_1v95)
-	cp $(HANDOFF).gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(HANDOFF).v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(HANDOFF).sdc $(VIEWS_DIR)/$(DESIGN).sdc
-	cp $(HANDOFF).slow.spef $(VIEWS_DIR)/$(DESIGN).max.spef
-	cp $(HANDOFF).fast.spef $(VIEWS_DIR)/$(DESIGN).min.spef
-	touch $@
-
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.antenna.rpt $(NPC_PAIRS) flow/7_eco.tcl \
-		flow/npc_spacing.tcl
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.antenna.rpt \
+		$(NPC_PAIRS) flow/7_eco.tcl flow/npc_spacing.tcl
 	$(call run_stage,flow/7_eco.tcl,7_eco)
+
+# Parasitics at every corner, by the open extractor on the routed DEF
+.PRECIOUS: %.slow.spef %.typ.spef %.fast.spef
+%.slow.spef %.typ.spef %.fast.spef &: %.odb flow/extract.tcl
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; EXTRACT_DEF=$*.def EXTRACT_PREFIX=$* $(EXTRACTOR) -no_splash -exit -threads $(PNR_THREADS) \
+		flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$(notdir $*)_extract.log
+
+# Worst slack of each check at every corner in each mode, with the open extractor's parasitics
+timing-report: $(FLOW_DIR)/7_eco.timing.func.rpt $(FLOW_DIR)/7_eco.timing.shift.rpt
+
+%.timing.func.rpt %.timing.shift.rpt &: %.odb %.slow.spef flow/timing_report.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(FLOW_LOGS)
+	for mode in func shift; do \
+		set -o pipefail; REPORT_DB=$* REPORT_MODE=$$mode REPORT_FILE=$*.timing.$$mode.rpt SDC_FILE=constraints/$$mode.sdc \
+			$(PNR) $(PNR_FLAGS) flow/timing_report.tcl 2>&1 | tee $(FLOW_LOGS)/$(notdir $*)_timing_$$mode.log || exit 1; \
+	done
+
+# The flow's figures against sign-off's on the same layout: hold within 10 ps and setup within
+# 50 ps at every corner in both modes. The bad case moves one hold figure by 20 ps.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+TIMING_REPORTS  = $(FLOW_DIR)/7_eco.timing.func.rpt $(FLOW_DIR)/7_eco.timing.shift.rpt
+
+.PHONY: timing-correlation timing-correlation-bad
+
+timing-correlation: $(TIMING_REPORTS)
+	python3 scripts/compare_timing.py --flow $(TIMING_REPORTS) --signoff $(SIGNOFF_REPORT)
+
+timing-correlation-bad: $(TIMING_REPORTS)
+	@mkdir -p $(BUILD)/checks/timing_bad
+	awk '$$1 == "fast" && $$2 == "hold" {$$3 = sprintf("%.4f", $$3 + 0.020)} {print}' \
+		$(FLOW_DIR)/7_eco.timing.func.rpt > $(BUILD)/checks/timing_bad/func.rpt
+	! python3 scripts/compare_timing.py --flow $(BUILD)/checks/timing_bad/func.rpt \
+		$(FLOW_DIR)/7_eco.timing.shift.rpt --signoff $(SIGNOFF_REPORT)
 
 clock-report: $(HANDOFF).odb
 	set -o pipefail; CLOCK_REPORT_DB=$(HANDOFF) $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl 2>&1 \

@@ -6,5 +6,8 @@
 foreach {layer resistance capacitance} $::env(LAYER_RC) {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
 set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)

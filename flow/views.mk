@@ -1,0 +1,165 @@
+# Hand-off views of a finished layout, and the B stepping's report on it
+
+# The base revision hands off the timing ECO's database. Another stage prefix (HANDOFF=...) gets
+# a views folder of its own beside the base's.
+BASE_HANDOFF := $(FLOW_DIR)/7_eco
+HANDOFF      ?= $(BASE_HANDOFF)
+VIEWS_DIR    ?= $(FLOW_DIR)/views$(if $(filter-out $(BASE_HANDOFF),$(HANDOFF)),_$(notdir $(HANDOFF)))
+VIEWS_WORK   := $(VIEWS_DIR)/work
+export HANDOFF VIEWS_DIR
+
+# corners
+export TYP_LIBS ?= $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+RCX_TYPICAL     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+VIEW_MODES      := func shift
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v .pg.v .max.spef .nom.spef .min.spef \
+	__ss_100C_1v60.lib __tt_025C_1v80.lib __ff_n40C_1v95.lib $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+
+.PHONY: views bstep-report bstep-report-bad
+
+views: $(VIEWS_DIR)/manifest.txt
+
+$(VIEWS_DIR)/manifest.txt: $(VIEW_FILES)
+	cd $(VIEWS_DIR) && for file in $(notdir $(VIEW_FILES)); do \
+		printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $$file; \
+	done > $(notdir $@)
+	cat $@
+
+# Each view is written in a session of its own, so that no other corner's delays leak into a model.
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs
+	set -o pipefail; VIEW_DB=$(HANDOFF) $(2) $(PNR) $(PNR_FLAGS) flow/6_3_views.tcl 2>&1 \
+		| tee $(VIEWS_DIR)/logs/$(1).log
+endef
+
+# layout, netlists and extracted parasitics
+$(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(HANDOFF).v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).pg.v: $(HANDOFF).pg.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).max.spef: $(HANDOFF).slow.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).min.spef: $(HANDOFF).fast.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# A flow that extracts the typical corner itself (a typ entry in RCX_RULES) hands it over like the
+# others. Otherwise it is extracted here, by the same router extraction as the slow and fast ones.
+ifneq ($(filter typ,$(RCX_RULES)),)
+$(VIEWS_DIR)/$(DESIGN).nom.spef: $(HANDOFF).typ.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+else
+$(VIEWS_DIR)/$(DESIGN).nom.spef: $(HANDOFF).odb flow/6_3_views.tcl
+	$(call run_view,extract_nom,VIEW_STEP=extract VIEW_RULES=$(RCX_TYPICAL) VIEW_OUT=$@)
+endif
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF).odb flow/6_3_views.tcl
+	$(call run_view,abstract,VIEW_STEP=abstract VIEW_OUT=$@)
+
+# Each mode's constraints as the slow corner resolves them, with the reference pins of the port
+# budgets written out, so that they stand without the sign-off helper.
+$(VIEWS_DIR)/$(DESIGN).%.sdc: constraints/%.sdc $(HANDOFF).odb $(VIEWS_DIR)/$(DESIGN).max.spef \
+		flow/6_3_views.tcl
+	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$< \
+		VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).max.spef VIEW_OUT=$@)
+
+# timing models of the functional mode
+$(VIEWS_WORK)/model.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	sed '/set_driving_cell/d' $< > $@
+
+MODEL_INPUTS := $(HANDOFF).odb $(VIEWS_WORK)/model.sdc flow/6_3_views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)__ss_100C_1v60.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).max.spef
+	$(call run_view,model_ss_100C_1v60,VIEW_STEP=model VIEW_LIBRARY=ss_100C_1v60 VIEW_LIBS="$(SLOW_LIBS)" \
+		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).max.spef VIEW_OUT=$@)
+
+$(VIEWS_DIR)/$(DESIGN)__tt_025C_1v80.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).nom.spef
+	$(call run_view,model_tt_025C_1v80,VIEW_STEP=model VIEW_LIBRARY=tt_025C_1v80 VIEW_LIBS="$(TYP_LIBS)" \
+		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).nom.spef VIEW_OUT=$@)
+
+$(VIEWS_DIR)/$(DESIGN)__ff_n40C_1v95.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).min.spef
+	$(call run_view,model_ff_n40C_1v95,VIEW_STEP=model VIEW_LIBRARY=ff_n40C_1v95 VIEW_LIBS="$(FAST_LIBS)" \
+		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).min.spef VIEW_OUT=$@)
+
+# B stepping report
+# Setup on the paths that the pivot floor and the FLOOR flag touch must keep 3 ns at the slow
+# corner, and spare groups must stand ready at both. Every part runs even when one misses, and
+# the target fails at the end if any part did not pass.
+BSTEP_REPORT_DIR     ?= $(FLOW_DIR)/bstep_report
+BSTEP_REPORT         ?= $(FLOW_DIR)/bstep_report.txt
+BSTEP_REPORT_BAR     ?= 3.0
+BSTEP_REPORT_NETLIST ?= $(HANDOFF).v
+BSTEP_REPORT_PARTS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 spares netlist
+BSTEP_REPORT_ENV      = BSTEP_DB=$(HANDOFF) BSTEP_SDC=constraints/func.sdc BSTEP_SETUP_CORNER=ss_100C_1v60 \
+	BSTEP_SETUP_BAR=$(BSTEP_REPORT_BAR) BSTEP_SPARE_REACH=50 BSTEP_TABLE_GROUPS=3 BSTEP_FLAG_GROUPS=2
+
+# A part that stops leaves no result line, which the summary reads as a miss.
+define bstep_report_part
+	@mkdir -p $(dir $(1))
+	@rm -f $(1).txt
+	-$(BSTEP_REPORT_ENV) BSTEP_OUT=$(1).txt $(2) $(PNR) $(PNR_FLAGS) scripts/bstep_report.tcl > $(1).log 2>&1
+endef
+
+define bstep_report_summary
+	@for part in $(2); do \
+		cat $(1)/$$part.txt 2>/dev/null; \
+		grep -q '^result: ' $(1)/$$part.txt 2>/dev/null \
+			|| echo "$$part: stopped before its result, see $(1)/$$part.log"; \
+		echo; \
+	done > $(3)
+	@cat $(3)
+	@failed=""; \
+	for part in $(2); do \
+		grep -qx 'result: pass' $(1)/$$part.txt 2>/dev/null || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bstep report: missed or did not run:$$failed"; exit 1; fi
+endef
+
+BSTEP_REPORT_INPUTS := $(HANDOFF).odb $(HANDOFF).slow.spef $(HANDOFF).fast.spef \
+	$(VIEWS_DIR)/$(DESIGN).nom.spef $(BSTEP_REPORT_NETLIST) scripts/bstep_report.tcl constraints/func.sdc
+
+bstep-report: $(BSTEP_REPORT_INPUTS)
+	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/ss_100C_1v60,BSTEP_PART=timing BSTEP_CORNER=ss_100C_1v60 \
+		BSTEP_LIBS="$(SLOW_LIBS)" BSTEP_SPEF=$(HANDOFF).slow.spef)
+	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/tt_025C_1v80,BSTEP_PART=timing BSTEP_CORNER=tt_025C_1v80 \
+		BSTEP_LIBS="$(TYP_LIBS)" BSTEP_SPEF=$(VIEWS_DIR)/$(DESIGN).nom.spef)
+	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/ff_n40C_1v95,BSTEP_PART=timing BSTEP_CORNER=ff_n40C_1v95 \
+		BSTEP_LIBS="$(FAST_LIBS)" BSTEP_SPEF=$(HANDOFF).fast.spef)
+	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/spares,BSTEP_PART=spares)
+	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/netlist,BSTEP_PART=netlist BSTEP_LIBS="$(SLOW_LIBS)" \
+		BSTEP_NETLIST=$(BSTEP_REPORT_NETLIST))
+	$(call bstep_report_summary,$(BSTEP_REPORT_DIR),$(BSTEP_REPORT_PARTS),$(BSTEP_REPORT))
+
+# Two bad inputs, each of which must be refused for its own reason: the final netlist without the
+# IRQ_STATUS bit 3 flop, and a setup bar of 20 ns, which no path of a 13.333 ns clock keeps.
+BSTEP_REPORT_BAD := $(FLOW_DIR)/bstep_report_bad
+
+bstep-report-bad: $(BSTEP_REPORT_INPUTS)
+	@mkdir -p $(BSTEP_REPORT_BAD)
+	awk '/^ sky130_fd_sc_hd__[a-z0-9_]+ \\u_regs\.irq_status\[3\]\$$/ {skip = 1} !skip {print} \
+		skip && /\);$$/ {skip = 0}' $(BSTEP_REPORT_NETLIST) > $(BSTEP_REPORT_BAD)/$(DESIGN).v
+	! grep -q 'u_regs\.irq_status\[3\]\$$' $(BSTEP_REPORT_BAD)/$(DESIGN).v
+	$(call bstep_report_part,$(BSTEP_REPORT_BAD)/netlist,BSTEP_PART=netlist BSTEP_LIBS="$(SLOW_LIBS)" \
+		BSTEP_NETLIST=$(BSTEP_REPORT_BAD)/$(DESIGN).v)
+	$(call bstep_report_part,$(BSTEP_REPORT_BAD)/ss_100C_1v60,BSTEP_PART=timing BSTEP_CORNER=ss_100C_1v60 \
+		BSTEP_LIBS="$(SLOW_LIBS)" BSTEP_SPEF=$(HANDOFF).slow.spef BSTEP_SETUP_BAR=20.0)
+	for part in netlist ss_100C_1v60; do \
+		grep -q '^result: miss' $(BSTEP_REPORT_BAD)/$$part.txt || exit 1; \
+	done
+	grep -q 'MISS 0 registers named u_regs.irq_status\[3\]' $(BSTEP_REPORT_BAD)/netlist.txt
+	grep -q 'MISS scaled pivot to table stage: setup .* under the bar of 20.000 ns' \
+		$(BSTEP_REPORT_BAD)/ss_100C_1v60.txt
+	@echo "bstep report: both bad inputs refused"
