@@ -2,13 +2,10 @@
 
 set ::clock_tree_built 1
 set stage_input $::env(FLOW_DIR)/6_final.odb
+set stage_spef $::env(FLOW_DIR)/6_final
 source flow/load.tcl
 source flow/checks.tcl
 source flow/npc_spacing.tcl
-
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $flow_dir/6_final.$corner.spef
-}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -13,9 +13,10 @@ if {[info exists stage_input]} {
   }
 }
 
-# every corner that sign-off times
-define_corners slow typ fast
-foreach corner {slow typ fast} {
+# every corner that sign-off times, or those that FLOW_CORNERS names
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow typ fast}}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIBS) {
     read_liberty -corner $corner $lib
   }
@@ -24,6 +25,14 @@ foreach corner {slow typ fast} {
 if {![info exists stage_input]} {
   read_verilog $::env(NETLIST)
   link_design $design
+}
+
+# Extracted parasitics go in ahead of the constraints, because the port budgets count from the
+# register nearest the mean clock arrival, which the SDC finds as it is read.
+if {[info exists stage_spef]} {
+  foreach corner $corners {
+    read_spef -corner $corner $stage_spef.$corner.spef
+  }
 }
 
 read_sdc $::env(SDC_FILE)

@@ -138,14 +138,22 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(F
 	set -o pipefail; EXTRACT_DEF=$*.def EXTRACT_PREFIX=$* $(EXTRACTOR) -no_splash -exit -threads $(PNR_THREADS) \
 		flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$(notdir $*)_extract.log
 
-# Worst slack of each check at every corner in each mode, with the open extractor's parasitics
+# Worst slack of each check at every corner in each mode, with the open extractor's parasitics.
+# Each corner is timed in a session of its own with its SPEF read ahead of the SDC, as sign-off
+# does: the port budgets count from the register nearest the mean clock arrival, and with every
+# corner loaded, or the SDC read on estimated wires, that register changed and typical setup read
+# 79 ps and then 49 ps below sign-off's.
 timing-report: $(FLOW_DIR)/7_eco.timing.func.rpt $(FLOW_DIR)/7_eco.timing.shift.rpt
 
 %.timing.func.rpt %.timing.shift.rpt &: %.odb %.slow.spef flow/timing_report.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(FLOW_LOGS)
-	for mode in func shift; do \
-		set -o pipefail; REPORT_DB=$* REPORT_MODE=$$mode REPORT_FILE=$*.timing.$$mode.rpt SDC_FILE=constraints/$$mode.sdc \
-			$(PNR) $(PNR_FLAGS) flow/timing_report.tcl 2>&1 | tee $(FLOW_LOGS)/$(notdir $*)_timing_$$mode.log || exit 1; \
+	set -o pipefail; for mode in func shift; do \
+		echo "# mode $$mode, $(notdir $*), SDC $$mode.sdc" > $*.timing.$$mode.rpt; \
+		for corner in slow typ fast; do \
+			REPORT_DB=$* REPORT_FILE=$*.timing.$$mode.rpt SDC_FILE=constraints/$$mode.sdc FLOW_CORNERS=$$corner \
+				$(PNR) $(PNR_FLAGS) flow/timing_report.tcl 2>&1 | tee $(FLOW_LOGS)/$(notdir $*)_timing_$$mode.$$corner.log \
+				|| { rm -f $*.timing.$$mode.rpt; exit 1; }; \
+		done; \
 	done
 
 # The flow's figures against sign-off's on the same layout: hold within 10 ps and setup within

@@ -1,17 +1,13 @@
-# Timing of a routed database in one mode, on the open extractor's parasitics at every corner
+# Timing of a routed database in one mode at the corners loaded, on the open extractor's parasitics
 
 set ::clock_tree_built 1
 set stage_input $::env(REPORT_DB).odb
+set stage_spef $::env(REPORT_DB)
 source flow/load.tcl
 
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $::env(REPORT_DB).$corner.spef
-}
-
 # worst slack of each check at each corner, one line each, for the comparison with sign-off
-set out [open $::env(REPORT_FILE) w]
-puts $out "# mode $::env(REPORT_MODE), [file tail $::env(REPORT_DB)], SDC [file tail $::env(SDC_FILE)]"
-foreach corner {slow typ fast} {
+set out [open $::env(REPORT_FILE) a]
+foreach corner $corners {
   foreach {check delay} {setup max hold min} {
     set worst ""
     set endpoint ""
@@ -32,7 +28,7 @@ close $out
 
 report_clock_skew
 report_clock_skew -hold
-foreach corner {slow typ fast} {
+foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded
   report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded
 }
