@@ -16,6 +16,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include tests/checks.mk
+include eco/bstep.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 

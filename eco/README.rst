@@ -5,8 +5,9 @@ The B stepping floors small factorization pivots and records that it did so. A p
 magnitude bits are zero is replaced by 256 in front of the reciprocal table, so it reads entry 1 and
 the Newton step works on 256, and a valid floored pivot sets the sticky flag IRQ_STATUS.FLOOR, which
 software clears by writing one and can route to ``irq`` through IRQ_ENABLE bit 3. The base revision
-ships without either change, so its RTL stays as it is and the change lives here as patches, which
-the build applies in name order to a copy of ``rtl/``.
+ships without either change, so its RTL stays as it is and the change lives here as patches.
+``make bstep-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/bstep/src`` and applies every patch
+there in name order, and it stops on a rejected hunk or one that needs fuzz.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,9 @@ the build applies in name order to a copy of ``rtl/``.
    * - ``02_floor_flag.patch``
      - ``joint_detector``: ``floor_event`` of ``u_rsqrt`` drives the FLOOR set input of ``u_regs``,
        which the base ties low
+   * - ``03_bench_floor.patch``
+     - ``jd_tb``: the floor run in a new ``tb/jd_tb_floor.svh``, with its include and the ``+floor``
+       switch, and ``tb/gen_floor_case.py``, which writes its cases
 
 The register file needs no change. IRQ_STATUS bit 3 is a flop in the base revision already, with its
 write-one clear, its read select and its term of the interrupt, and only its set input is constant
@@ -111,5 +115,94 @@ IRQ_STATUS reads 0x0B after the slot (SOLVED, DRAINED and FLOOR) and FLOOR clear
 The base block on the same slot matches the model without the floor and leaves FLOOR clear, and each
 revision fails the other's expectation.
 
-Not run yet: the top-level testbench's own runs on the B stepping, a floored pivot in the block
-factor, and the sign-off of the B stepping's layout.
+Testbench on the B stepping
+---------------------------
+
+``design_b.json`` is the B stepping's design file for sign-off. It is written from ``design.json`` by
+``eco/design_b.py`` (``make design_b.json``) and names the patched copy, so ``make bstep-src`` must run
+first. ``make bstep-bench`` builds the patched testbench in Verilator under ``build/bstep/bench`` and
+runs it like ``make bench``, with the same pass rule.
+
+Every base run is kept. Sign-off allows twelve runs and the base has twelve, so the floor run is
+appended to ``one_user`` (``+test=one_user +floor``) and runs in the same simulation after its slot.
+It takes three slots, each compared word by word with the model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Slot
+     - Stimulus
+     - Checked
+   * - ``floor_edge``
+     - the model test's interferer slot (seed 100) with 4 users and 14 dB, covariance pivots from 266 up
+     - symbols equal to the base's, FLOOR clear after the slot
+   * - ``floor_20db``
+     - the model test's 20 dB interferer slot (16 users), whose covariance pivots 1 to 7 lie below 256
+     - symbols of the model with the floor on, ``irq`` raised by FLOOR alone while PHASE is 2,
+       IRQ_STATUS 0x8 and then 0x9 at SOLVED, ``irq`` low with every other enable, FLOOR kept by a
+       write of 0 and by clears of the other bits, cleared by writing 0x8
+   * - ``k1``
+     - the committed case, after FLOOR is cleared
+     - symbols of ``out.hex``, FLOOR clear with its enable set
+
+``tb/gen_floor_case.py`` writes both floor cases into the copy with ``run_slot(..., floor=True)`` of the
+model, and it fails if the 20 dB slot has no pivot below 256 or changes fewer than half of its words, or
+if the edge slot has no pivot from 256 to 511 or any word that differs from the base. In the 20 dB slot
+the floor changes all 352 words. It also writes ``floor_20db_base`` with the base symbols, which
+``make bstep-bench-bad`` uses. That target must see the floor run fail twice: on the base RTL, where
+``irq`` never rises for FLOOR, and on the B stepping against the base symbols, where word 0 differs.
+
+The sign-off run ``h2_b`` (design, bench, coverage and mutants, on the patches applied to commit
+4b12497) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Check
+     - Bar
+     - Result
+   * - Runs
+     - 12, 40 s together
+     - all twelve pass, 19.1 s together
+   * - Lines
+     - 90%
+     - 98.7% (2,494 of 2,526)
+   * - Branches
+     - 90%
+     - 97.3% (993 of 1,021)
+   * - Mutants over all modules
+     - 26 of 30
+     - 28 of 30 (93.3%)
+   * - Mutants in control logic
+     - 14 of 20
+     - 17 of 20 (85%)
+
+The survivors are the five of the base draw, which ``tb/README.rst`` explains. The patches do not move
+the draw, and the two mutants that sign-off sets aside there (10 and 16) are set aside only when the
+configuration holds ``scan_en`` and ``scan_mode`` at 0 under ``[[inserted]]``, as the base's does.
+Without that entry both survive and the draw scores 26 of 30.
+
+No drawn mutant falls in the floor logic. ``make bstep-faults`` therefore puts five faults of its own
+into copies of the patched RTL, and the floor run must fail on each. All five are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - First failure
+   * - write-one clear of FLOOR ignored
+     - IRQ_STATUS reads 0x8 after FLOOR is cleared
+   * - IRQ_ENABLE bit 3 ignored in ``irq``
+     - no ``irq`` for FLOOR
+   * - ``pivot_table`` takes the unfloored pivot
+     - word 0 of ``floor_20db``
+   * - ``floor_event`` without the valid bit
+     - FLOOR set after the ``k1`` slot of ``one_user``
+   * - floor below 512 instead of 256
+     - word 0 of ``floor_edge``
+
+Not run yet: a floored pivot in the block factor, the four-state runs of the B stepping in the
+simulator, and the sign-off of the B stepping's layout.

@@ -50,7 +50,7 @@ ECO_RTL = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 synth-eco: $(SYNTH_NETLIST) $(wildcard eco/*.patch)
 	rm -rf $(ECO_DIR)/src
 	mkdir -p $(ECO_DIR)/src
-	cp -r rtl $(ECO_DIR)/src/
+	cp -r rtl tb model $(ECO_DIR)/src/
 	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
 		SYNTH_LIKE=$(abspath $(SYNTH_DIR)/choices.txt)

@@ -81,6 +81,7 @@ $(BUILD)/eco/all.done: $(wildcard $(RTL)/*.sv) $(wildcard $(ROOT)/eco/*.patch)
 	rm -rf $(BUILD)/eco/all
 	mkdir -p $(BUILD)/eco/all
 	cp -r $(RTL) $(BUILD)/eco/all/rtl
+	cp -r $(ROOT)/tb $(ROOT)/model $(BUILD)/eco/all/
 	for patch in $(sort $(wildcard $(ROOT)/eco/*.patch)); do patch -p1 -F0 -d $(BUILD)/eco/all < $$patch || exit 1; done
 	touch $@
 
