@@ -70,7 +70,7 @@
       "+test=apb_reset",
       "+test=reset_min +seed=1",
       "+test=registers",
-      "+test=spread",
+      "+test=saturation",
       "+test=framing",
       "+test=settings"
     ],

@@ -69,3 +69,9 @@ bench-sim:
 	    printf '%-26s %-5s %s\n' $$run $$verdict "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
 	done | tee $(BENCH_DIR)/sim-summary.txt; \
 	! grep -q ' FAIL ' $(BENCH_DIR)/sim-summary.txt
+
+# Planted faults in copies of the RTL, each run through every run of design.json; the script fails
+# when an outcome differs from the one that tb/README.rst records (about 17 minutes).
+.PHONY: bench-mutants
+bench-mutants:
+	python3 tb/bench_mutants.py

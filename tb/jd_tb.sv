@@ -38,13 +38,15 @@ module jd_tb;
   localparam int      SLOT_LAG_MAX        = 40;
 
   // Case images
-  localparam int CASES         = 6;
+  localparam int CASES         = 8;
   localparam int CASE_K16_A    = 0;
   localparam int CASE_K16_B    = 1;
   localparam int CASE_K1       = 2;
   localparam int CASE_K5       = 3;
   localparam int CASE_SPREAD   = 4;
   localparam int CASE_CODES    = 5;
+  localparam int CASE_STRONG   = 6;
+  localparam int CASE_WEAK     = 7;
   localparam int EST_MAX       = 256 + 64 * 16;
   localparam int SMP_MAX       = 704;
   localparam int OUT_MAX       = 352;
@@ -56,6 +58,7 @@ module jd_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   real  clk_period_ns;
+  real  clk_first_rise_ns;
   real  pclk_phase_ns;
 
   // Streams
@@ -128,6 +131,7 @@ module jd_tb;
     clk_period_ns = 13.333;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    clk_first_rise_ns = clk_period_ns - high_ns;
     forever begin
       #(clk_period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
@@ -255,8 +259,9 @@ module jd_tb;
   // Case images
   // Every image word carries a marker bit above the data, set before loading and cleared by each line of the
   // file, so the loaded length is the index of the first marked word and a missing file shows as length 0.
-  string       case_name [CASES] = '{"k16_a", "k16_b", "k1", "k5", "spread", "k10_codes"};
-  string       case_folder [CASES] = '{"tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases"};
+  string       case_name [CASES] = '{"k16_a", "k16_b", "k1", "k5", "spread", "k10_codes", "sat_strong", "sat_weak"};
+  string       case_folder [CASES] = '{"tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases", "tests/cases",
+                                       "tests/cases", "tests/cases"};
   logic [65:0]  est_image [CASES * EST_MAX];
   logic [193:0] smp_image [CASES * SMP_MAX];
   logic [33:0]  out_image [CASES * OUT_MAX];
@@ -509,6 +514,7 @@ module jd_tb;
   logic        answer_error;
   bit          answer_aborted;
   int          answer_waits;
+  realtime     answer_setup_edge;
 
   // Every call hands its transfer to this one process, which also checks the answer and keeps the
   // register model, so that the code inlined at each call stays small.
@@ -569,6 +575,7 @@ module jd_tb;
       apb_paddr = addr;
       apb_pwdata = write ? wdata : random32(RNG_APB);
       @(posedge pclk);
+      answer_setup_edge = $realtime;
       if (presetn !== 1'b1) begin
         aborted = 1'b1;
       end else begin
@@ -800,6 +807,31 @@ module jd_tb;
     #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
+
+    // reset_min starts with both resets at their minimum lengths, so that a random start state of the
+    // design meets them at their shortest. An internal reset that starts low sees no falling edge, so its
+    // flops reset at their first clock edge, and outputs are judged from the edge after it.
+    if (test_name == "reset_min") begin
+      fork
+        #(APB_RESET_MIN_NS) presetn = 1'b1;
+        begin
+          #(CORE_RESET_MIN_NS);
+          core_reset_end();
+        end
+        begin
+          @(posedge pclk);
+          #0.1;
+          apb_live = 1'b1;
+        end
+        begin
+          repeat (2) @(posedge clk);
+          #0.1;
+          core_live = 1'b1;
+        end
+      join
+      wait_until_ready();
+      return;
+    end
     repeat (2) @(posedge clk);
     core_live = 1'b1;
     repeat (2) @(posedge pclk);
@@ -1149,6 +1181,17 @@ module jd_tb;
     single_slot(CASE_SPREAD, "spread");
   endtask
 
+  // The spread slot clips nothing at the largest-diagonal scale. The strong-user slot then saturates T0's
+  // diagonal, the operand, combiner and readout clamps and the reciprocal's clamp, and has negative block
+  // pivots. The weak-estimate slot clamps the forward preloads and saturates the matched filter's combiner.
+  task automatic test_saturation();
+    watchdog_cycles = 260000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    single_slot(CASE_SPREAD, "spread");
+    single_slot(CASE_STRONG, "strong user");
+    single_slot(CASE_WEAK, "weak estimates");
+  endtask
+
   task automatic flush_sources();
     est_queue.delete();
     smp_queue.delete();
@@ -1378,10 +1421,217 @@ module jd_tb;
     expect_register(ADDR_STATUS, 32'h0000_FF00, 32'h0000_FF00, "STATUS.FRAMING after a clean slot");
   endtask
 
+  // Transfers at the end of back substitution
+  // These are timed from the bench's own clocks. A transfer whose setup is sampled at pclk edge P reaches
+  // the register file a fixed number of core cycles after the first clk edge past P, and a slot held for its
+  // last sample beat ends a fixed number of cycles after that beat is taken. So the offset q from that clk
+  // edge to the edge where the beat is taken decides the core cycle in which the access lands.
+  localparam int END_READ  = 0;
+  localparam int END_USERS = 1;
+  localparam int END_START = 2;
+
+  // The block still works on the beats it has for some 1,600 cycles, so the last beat is offered only
+  // once it waits for that beat alone.
+  localparam int HELD_CYCLES = 3000;
+
+  // Number of the first rising clk edge after t, counted as clk_cycles counts them
+  function automatic longint clk_edge_after(realtime t);
+    if (t < clk_first_rise_ns) return 1;
+    return longint'($floor((t - clk_first_rise_ns) / clk_period_ns)) + 2;
+  endfunction
+
+  // A setup edge within a nanosecond of a clk edge is not used, because its request would meet the
+  // synchronizer's clock edge in the same time step.
+  function automatic bit clk_edge_clear(realtime t);
+    real phase;
+    phase = t - clk_first_rise_ns - clk_period_ns * $floor((t - clk_first_rise_ns) / clk_period_ns);
+    return phase > 1.0 && phase < clk_period_ns - 1.0;
+  endfunction
+
+  // While the block waits for the held beat, smp_ready is high in every cycle or in every other one.
+  // ready_parity gives 2 for every cycle, else the parity of the edges that end a cycle with ready high.
+  task automatic ready_parity(output int parity);
+    bit level [8];
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      #0.1;
+      level[i] = smp_ready === 1'b1;
+    end
+    parity = -1;
+    if (level.and()) parity = 2;
+    for (int p = 0; p < 2; p++) begin
+      bit alternate;
+      alternate = 1'b1;
+      for (int i = 0; i < 8; i++) alternate &= level[i] == ((i % 2) == p);
+      if (alternate) parity = int'((clk_cycles - 7 + p + 1) % 2);
+    end
+    if (parity < 0) fatal("end of slot: smp_ready follows no pattern while the block waits for the last beat");
+  endtask
+
+  // Offers the held last sample beat so that it is taken at clk edge number, and checks that it was.
+  task automatic take_last_sample(logic [192:0] beat, longint number);
+    int taken;
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (clk_cycles < number - 2);
+    smp_queue.push_back(beat);
+    taken = smp_taken;
+    @(posedge clk);
+    #0.1;
+    @(posedge clk);
+    #0.1;
+    if (smp_taken != taken + 1 || clk_cycles != number) fatal($sformatf("end of slot: last beat not taken at edge %0d", number));
+  endtask
+
+  // Which side of the slot's end a STATUS read landed on: -1 BUSY still set, 0 BUSY clear with the slot not
+  // yet counted in SLOTS, which is only the cycle between BUSY falling and SOLVED rising, and 1 counted.
+  function automatic int end_side(logic [31:0] status);
+    if (status[0]) return -1;
+    return (int'(status[31:16]) == model_slots) ? 0 : 1;
+  endfunction
+
+  // One k1 slot held for its last sample beat. The beat is offered q core cycles after the first clk edge
+  // past the setup edge of the closing transfer. kind selects a STATUS read, a USERS write of value or a
+  // START of the next k1 slot. side is the read's end_side, or -1 for a refused write and 0 for an accepted one.
+  task automatic end_of_slot(int kind, int q, logic [31:0] value, output int side);
+    logic [192:0] last_beat;
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    int waits;
+    realtime setup_edge;
+    longint end_cycle;
+    int taken;
+    int parity;
+    program_case(CASE_K1);
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    last_beat = smp_queue.pop_back();
+    expect_outputs(CASE_K1, 1'b1);
+    taken = smp_taken;
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    while (smp_taken < taken + case_smp_beats[CASE_K1] - 1) @(posedge clk);
+    wait_clk(HELD_CYCLES);
+    ready_parity(parity);
+
+    setup_edge = pclk_phase_ns + 20.0 * $ceil(($realtime + clk_period_ns * (40 - q) - pclk_phase_ns) / 20.0);
+    while (!clk_edge_clear(setup_edge) || (parity < 2 && (clk_edge_after(setup_edge) + q) % 2 != parity)) begin
+      setup_edge += 20.0;
+    end
+    take_last_sample(last_beat, clk_edge_after(setup_edge) + q);
+    if (kind == END_START) begin
+      queue_est(CASE_K1, 0);
+      queue_smp(CASE_K1, 0);
+      expect_outputs(CASE_K1, 1'b1);
+      est_credit += case_est_beats[CASE_K1];
+      smp_credit += case_smp_beats[CASE_K1];
+    end
+    #(setup_edge - 25.0 - $realtime);
+    case (kind)
+      END_READ:  apb_transfer(1'b0, ADDR_STATUS, 32'h0, rdata, error, aborted, waits);
+      END_USERS: apb_transfer(1'b1, ADDR_USERS, value, rdata, error, aborted, waits);
+      default:   apb_transfer(1'b1, ADDR_CTRL, 32'h1, rdata, error, aborted, waits);
+    endcase
+    if (answer_setup_edge - setup_edge > 0.01 || setup_edge - answer_setup_edge > 0.01 || aborted || (kind == END_READ && error)) begin
+      fatal($sformatf("end of slot: transfer sampled at %t, not at %t as planned", answer_setup_edge, setup_edge));
+    end
+    side = (kind == END_READ) ? end_side(rdata) : (error ? -1 : 0);
+    if (kind == END_USERS && !error) model_users = value[4:0];
+    wait_solved(40000, "slot held for its last sample", end_cycle);
+    if (kind != END_START) begin
+      close_slot("slot held for its last sample", 1'b0, 1'b0);
+      return;
+    end
+
+    // The next slot already runs, so SOLVED is cleared without closing the inputs.
+    if (error) fail("START written between BUSY falling and SOLVED rising was refused");
+    inputs_closed = 1'b0;
+    expect_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_SOLVED, 32'h1D, "IRQ_STATUS after the slot that START ended");
+    apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_SOLVED);
+    model_slots++;
+  endtask
+
+  // Finds the offset q at which a transfer lands in the cycle between BUSY falling and SOLVED rising, then
+  // writes USERS and then CTRL.START in that cycle.
+  task automatic settings_at_solved();
+    logic [192:0] last_beat;
+    logic [31:0] status;
+    longint end_cycle;
+    longint offered;
+    int taken;
+    int parity;
+    int lo;
+    int hi;
+    int q;
+    int side;
+    int x;
+
+    // Bracket from STATUS reads polled after the last beat
+    lo = -1000000;
+    hi = 1000000;
+    program_case(CASE_K1);
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
+    last_beat = smp_queue.pop_back();
+    expect_outputs(CASE_K1, 1'b1);
+    taken = smp_taken;
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    while (smp_taken < taken + case_smp_beats[CASE_K1] - 1) @(posedge clk);
+    wait_clk(HELD_CYCLES);
+    ready_parity(parity);
+    offered = clk_cycles + 4;
+    if (parity < 2 && offered % 2 != parity) offered++;
+    take_last_sample(last_beat, offered);
+    do begin
+      apb_read(ADDR_STATUS, status);
+      x = int'(offered - clk_edge_after(answer_setup_edge));
+      if (clk_edge_clear(answer_setup_edge)) begin
+        side = end_side(status);
+        if (side < 0 && x - 1 < hi) hi = x - 1;
+        if (side == 0) begin
+          lo = x;
+          hi = x;
+        end
+        if (side > 0 && x + 1 > lo) lo = x + 1;
+      end else begin
+        @(negedge pclk);
+      end
+    end while (status[0]);
+    if (lo < -100000 || hi > 100000) fatal($sformatf("end of slot: polling gave no bound (%0d to %0d)", lo, hi));
+    wait_solved(40000, "first slot held for its last sample", end_cycle);
+    close_slot("first slot held for its last sample", 1'b0, 1'b0);
+    note($sformatf("end of slot: offsets %0d to %0d after polling", lo, hi));
+
+    // Search with one read a slot, ending on a read that lands in the cycle itself
+    side = 1;
+    for (int trial = 0; trial < 8 && side != 0; trial++) begin
+      if (lo > hi) fatal($sformatf("end of slot: no offset left (%0d to %0d), the slot's length moved", lo, hi));
+      q = lo + (hi - lo) / 2;
+      end_of_slot(END_READ, q, 32'h0, side);
+      if (side < 0) hi = q - 1;
+      if (side > 0) lo = q + 1;
+    end
+    if (side != 0) fatal("end of slot: no read landed between BUSY falling and SOLVED rising");
+    note($sformatf("end of slot: a transfer at offset %0d lands between BUSY falling and SOLVED rising", q));
+
+    // USERS written in that cycle is taken, and the ending slot keeps K = 1
+    end_of_slot(END_USERS, q, 32'd16, side);
+    if (side != 0) fail("USERS written between BUSY falling and SOLVED rising was refused");
+    check_settings();
+
+    // START in that cycle begins the next slot
+    end_of_slot(END_START, q, 32'h0, side);
+    wait_solved(40000, "slot started between BUSY falling and SOLVED rising", end_cycle);
+    close_slot("slot started between BUSY falling and SOLVED rising", 1'b0, 1'b0);
+    wait_drained(20000, "slots at the end of back substitution");
+    check_settings();
+  endtask
+
   task automatic test_settings();
     longint end_cycle;
     logic [31:0] status;
-    watchdog_cycles = 260000;
+    watchdog_cycles = 420000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 15;
     run_case(CASE_K16_A);
@@ -1414,6 +1664,10 @@ module jd_tb;
     close_slot("free chips", 1'b0, 1'b0);
     wait_drained(20000, "free chips");
     check_settings();
+
+    // Settings written in the cycle where back substitution ends
+    sym_ready_percent = 100;
+    settings_at_solved();
   endtask
 
   task automatic test_core_reset();
@@ -1545,6 +1799,53 @@ module jd_tb;
     end
   endtask
 
+  // Minimum resets asserted in steps of step_ns from the setup edge of a LOADING write, over the whole
+  // crossing and its answer, each from both phases of pclk against clk. The first transfer after the reset
+  // reads USERS, which no access of the cut write could answer.
+  task automatic reset_in_crossing(int kind, real step_ns);
+    string kind_name [3] = '{"core reset", "APB reset", "both resets"};
+    logic [31:0] data;
+    logic [31:0] old_loading;
+    logic [31:0] new_loading;
+    logic error;
+    bit aborted;
+    int waits;
+    int trials;
+    trials = 0;
+    for (real offset = 0.5; offset < 170.0; offset += step_ns) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        old_loading = {16'h0, model_loading};
+        new_loading = {16'h0, 16'h5A00 ^ 16'(trials)};
+        @(posedge pclk);
+        if (phase == 1) @(posedge pclk);
+        fork
+          apb_transfer(1'b1, ADDR_LOADING, new_loading, data, error, aborted, waits);
+          reset_pulse(kind, 20.0 + offset);
+        join
+        apb_now = 1'b1;
+        if (kind == 1) begin
+          expect_register(ADDR_USERS, {27'h0, model_users}, 32'hFFFF_FFFF,
+                          $sformatf("USERS in the first cycle after an APB reset %0.1f ns into a LOADING write", offset));
+        end else begin
+          apb_transfer(1'b0, ADDR_USERS, 32'h0, data, error, aborted, waits);
+        end
+        wait_until_ready();
+        apb_read(ADDR_LOADING, data);
+        if (kind != 1 && data !== 32'h0) begin
+          fail($sformatf("%s %0.1f ns into a LOADING write: LOADING %h after reset", kind_name[kind], offset, data));
+        end
+        if (kind == 1 && data !== old_loading && data !== new_loading) begin
+          fail($sformatf("APB reset %0.1f ns into a LOADING write: LOADING %h, neither %h nor %h", offset, data,
+                         old_loading, new_loading));
+        end
+        if (kind != 1) model_reset();
+        model_loading = data[15:0];
+        trials++;
+      end
+    end
+    note($sformatf("%s at minimum length in %0d places of a write's crossing: checked", kind_name[kind], trials));
+  endtask
+
   task automatic test_reset_min();
     string kind_name [3] = '{"core reset", "APB reset", "both resets"};
     logic [31:0] data;
@@ -1622,6 +1923,10 @@ module jd_tb;
     end
     check_settings();
 
+    // Minimum resets across each core cycle of the crossing
+    for (int kind = 0; kind < 3; kind++) reset_in_crossing(kind, 1.0);
+    check_settings();
+
     // Recovery
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     model_slots = 0;
@@ -1649,6 +1954,7 @@ module jd_tb;
       "backpressure": test_backpressure();
       "sym_stall":    test_sym_stall();
       "spread":       test_spread();
+      "saturation":   test_saturation();
       "registers":    test_registers();
       "framing":      test_framing();
       "settings":     test_settings();
