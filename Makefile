@@ -37,15 +37,28 @@ signoff-early: place-global
 
 test: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares scan-sim xprop-sim
 
-# Every check runs, the project's own on the final layout and then the sign-off command, and the
-# target fails if any of them failed.
-FINAL_CHECKS := $(BUILD)/checks_final
+# Both revisions are rebuilt and judged: the base to GDS, its views and the project's own checks on
+# the final layout, then sign-off; the B stepping's ECO on that layout, its views, equivalence, XOR
+# and report, then sign-off. Every step runs, and the target fails at the end naming what failed.
+FINAL_CHECKS     := $(BUILD)/checks_final
+SIGNOFF_CONFIG_B := signoff/$(DESIGN)_b.toml
+SIGNOFF_FLAGS    ?=
 
-signoff: gds views clock-report
+signoff: gds views clock-report timing-report
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-spares SPARES_DEF=$(BUILD)/flow/7_eco.def || failed="$$failed check-spares"; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed scan-sim"; \
 	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(BUILD)/flow/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xprop-sim"; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) bstep-report || failed="$$failed bstep-report"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) timing-correlation || failed="$$failed timing-correlation"; \
+	if $(MAKE) bstep bstep-src design_b.json; then \
+		$(MAKE) views HANDOFF=$(BUILD)/bstep/8_bstep || failed="$$failed views-b"; \
+		$(MAKE) equiv-bstep || failed="$$failed equiv-bstep"; \
+		$(MAKE) xor-check || failed="$$failed xor-check"; \
+		signoff run $(SIGNOFF_CONFIG_B) $(SIGNOFF_FLAGS) || failed="$$failed signoff-b"; \
+	else \
+		failed="$$failed bstep"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -222,3 +222,25 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
      - Both channels widen in steps of two global-route cells until the outline is within 2.2:1 (A
        156 um, B 218 um, 2.19:1).
      - ``make floorplan``, ``make check-floorplan``
+   * - 30
+     - The flow timed hold at the fast corner only, on the router's own extraction, which had no cut
+       resistance and 15% more capacitance per net than sign-off's. An SRAM data pin that the flow
+       passed with 25 ps missed hold by 8 ps at sign-off's typical corner.
+     - serious
+     - Every stage loads all three corners, routed DEFs are extracted as sign-off extracts them, and
+       the reports time one corner a session. The fixed SRAM margin and its delay cells are gone.
+     - ``make timing-report timing-correlation`` (run record on timing correlation)
+   * - 31
+     - Legalization put cells whose npc shapes leave a notch narrower than npc.2 side by side, and
+       only the timing ECO moved them apart, once a pair with no free site broke the rule.
+     - serious
+     - A padding rule from the cells' GDS (one site on both sides of ``and2_0`` and ``conb_1``)
+       applies at every legalization, and the global route stage legalizes again after placement
+       improvement. The ECO's npc step finds no pair.
+     - ECO log (``npc: 0 abutting pairs``) and sign-off's DRC on the layout of commit e78de59
+   * - 32
+     - The specification held that the matched filter's combiner never saturates. A part of -2048
+       rotated by a chip reaches +2048 and is clamped (49 such sums in ``sat_weak``).
+     - minor
+     - The RTL and the model already clamp alike, and the specification says so.
+     - ``test=saturation``

@@ -346,8 +346,9 @@ exactly in 17 bits per part, and Q3 turns ``d`` into the lane's first operand. A
 the values 0 to 3 and stands for ``j^c`` (0 is +1, 1 is +j, 2 is -1, 3 is -j). ``rot`` multiplies by
 ``j^(-c)``, the conjugate of the chip, in despreading (matched filter and correlation blocks), and by
 ``j^c`` when a combined response is formed. Both rotations only swap and negate parts, so they are
-exact. With ``sc = 4`` the combiner output never saturates, because the sum of sixteen 12-bit values
-shifted by four is within the 12-bit range.
+exact. With ``sc = 4`` the combiner output saturates only at one value: a part of -2048 that a
+chip negates becomes +2048, and the sixteen-sample sum shifted by four can then reach +2048, which
+Q3 clamps to +2047, as the model does (the ``sat_weak`` case holds 49 such sums).
 
 Reciprocal square root
 ----------------------
