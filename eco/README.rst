@@ -23,7 +23,8 @@ there in name order, and it stops on a rejected hunk or one that needs fuzz.
        which the base ties low
    * - ``03_bench_floor.patch``
      - ``jd_tb``: the floor run in a new ``tb/jd_tb_floor.svh``, with its include and the ``+floor``
-       switch, and ``tb/gen_floor_case.py``, which writes its cases
+       switch, the saturation run's slots with the floored symbols and FLOOR, and
+       ``tb/gen_floor_case.py``, which writes the cases of both
 
 The register file needs no change. IRQ_STATUS bit 3 is a flop in the base revision already, with its
 write-one clear, its read select and its term of the interrupt, and only its set input is constant
@@ -123,9 +124,60 @@ Testbench on the B stepping
 first. ``make bstep-bench`` builds the patched testbench in Verilator under ``build/bstep/bench`` and
 runs it like ``make bench``, with the same pass rule.
 
-Every base run is kept. Sign-off allows twelve runs and the base has twelve, so the floor run is
-appended to ``one_user`` (``+test=one_user +floor``) and runs in the same simulation after its slot.
-It takes three slots, each compared word by word with the model:
+Every base run is kept, with the base's stimulus. Sign-off allows twelve runs and the base has twelve, so
+the floor run is appended to ``one_user`` (``+test=one_user +floor``) and runs in the same simulation
+after its slot. Apart from the slots of the saturation and floor runs, every slot is a committed case
+read unchanged and must leave FLOOR clear. ``tb/gen_floor_case.py`` checks that the model with the floor
+gives the committed symbols and floors no pivot in each of those cases (``k16_a``, ``k16_b``, ``k1``,
+``k5`` and ``k10_codes``).
+
+Saturation run
+~~~~~~~~~~~~~~
+
+``saturation`` runs ``spread``, ``sat_strong`` and ``sat_weak`` as on the base, but the floor changes
+``sat_strong``. Its block factor has six negative pivots, which clamp to 0 on both revisions. The B
+stepping floors the first of them (column 9 of 32) to 256, and every block pivot after it then comes out
+0 too, so 23 pivots are floored. Every symbol of the slot is then full scale (127 or -128), and 351 of its
+352 output words differ from the base's, so in that slot the word check sees only signs and ``sym_last``.
+
+The patched bench therefore reads all three slots of the run again from cases that
+``tb/gen_floor_case.py`` writes into ``build/bstep/src/tests/cases`` at ``make bstep-src``. Each keeps the
+committed stimulus, its symbols come from ``run_slot(..., floor=True)``, and its ``floor.hex`` holds the
+number of floored pivots. The generator first checks that the model without the floor gives the committed
+symbols, and it fails if ``sat_strong`` no longer floors a block pivot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Slot
+     - Floored pivots
+     - Words that differ from the base
+     - FLOOR read after the slot
+   * - ``spread``
+     - 0
+     - 0 of 176
+     - clear
+   * - ``sat_strong``
+     - 23, all in the block factor
+     - 351 of 352
+     - set, then cleared
+   * - ``sat_weak``
+     - 0
+     - 0 of 44
+     - clear
+
+The bench expects FLOOR in IRQ_STATUS after SOLVED exactly when the slot's count is not zero. FLOOR is
+not expected to stay set into the next slot. After every slot the bench writes the IRQ_STATUS value it
+read back to the register, and that write of one clears FLOOR, so a read after it must find FLOOR clear
+before the next slot starts. ``sat_weak`` then checks again that FLOOR stays clear through a slot with no floored pivot.
+In ``jd_tb.sv`` the patch only makes the FLOOR test of the slot check follow a flag and calls the
+saturation slots in ``tb/jd_tb_floor.svh`` in place of the plain ones.
+
+Floor run
+~~~~~~~~~
+
+The floor run takes three slots, each compared word by word with the model:
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +198,69 @@ It takes three slots, each compared word by word with the model:
      - the committed case, after FLOOR is cleared
      - symbols of ``out.hex``, FLOOR clear with its enable set
 
-``tb/gen_floor_case.py`` writes both floor cases into the copy with ``run_slot(..., floor=True)`` of the
-model, and it fails if the 20 dB slot has no pivot below 256 or changes fewer than half of its words, or
-if the edge slot has no pivot from 256 to 511 or any word that differs from the base. In the 20 dB slot
-the floor changes all 352 words. It also writes ``floor_20db_base`` with the base symbols, which
-``make bstep-bench-bad`` uses. That target must see the floor run fail twice: on the base RTL, where
-``irq`` never rises for FLOOR, and on the B stepping against the base symbols, where word 0 differs.
+``tb/gen_floor_case.py`` writes both floor cases with the model's floor on, and it fails if the 20 dB slot
+has no pivot below 256 or changes fewer than half of its words, or if the edge slot has no pivot from 256
+to 511 or any word that differs from the base. In the 20 dB slot the floor changes all 352 words.
 
-The sign-off run ``h2_b`` (design, bench, coverage and mutants, on the patches applied to commit
-4b12497) gave:
+Checks that must fail
+~~~~~~~~~~~~~~~~~~~~~
+
+The generator also writes ``floor_20db_base`` and, under ``base_symbols``, the three saturation slots with
+the base symbols and a count of 0. ``make bstep-bench-bad`` must see six failures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad case
+     - First failures
+   * - floor run on the base RTL
+     - no ``irq`` for FLOOR
+   * - floor run on the B stepping against ``floor_20db_base``
+     - word 0 of ``floor_20db``
+   * - saturation run on the base RTL
+     - word 0 of ``sat_strong``, and IRQ_STATUS 0x1 after it where FLOOR should be 1
+   * - saturation run on the B stepping against ``base_symbols``
+     - word 0 of ``sat_strong``, and IRQ_STATUS 0x9 after it where FLOOR should be 0
+   * - saturation run on the committed cases, which have no ``floor.hex``
+     - no floor count for ``spread``, and the run stops
+   * - the generator on a copy of the committed cases with ``k1`` and ``sat_strong`` swapped and one
+       word of ``spread`` changed
+     - ``spread`` differs from the model, ``sat_strong`` floors no block pivot, the floor acts on ``k1``
+
+No drawn mutant falls in the floor logic. ``make bstep-faults`` therefore puts five faults of its own
+into copies of the patched RTL. The floor run must fail on each, and the saturation run on each but the
+ignored enable, because it never enables FLOOR. All nine are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fault
+     - First failure, floor run
+     - First failure, saturation run
+   * - write-one clear of FLOOR ignored
+     - IRQ_STATUS reads 0x8 after FLOOR is cleared
+     - FLOOR still set after ``sat_strong``
+   * - IRQ_ENABLE bit 3 ignored in ``irq``
+     - no ``irq`` for FLOOR
+     - not run
+   * - ``pivot_table`` takes the unfloored pivot
+     - word 0 of ``floor_20db``
+     - word 0 of ``sat_strong``
+   * - ``floor_event`` without the valid bit
+     - FLOOR set after the ``k1`` slot of ``one_user``
+     - FLOOR set after ``spread``
+   * - floor below 512 instead of 256
+     - word 0 of ``floor_edge``
+     - word 0 of ``sat_strong``
+
+Results
+~~~~~~~
+
+All twelve runs pass in ``make bstep-bench`` (34.5 s together on a loaded machine, ``saturation`` 3.6 s of
+it), and the base's ``make bench`` still passes. The sign-off run ``h5_b`` (design, bench, coverage and
+mutants, on the patches applied to commit ee3a523) gave:
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +271,13 @@ The sign-off run ``h2_b`` (design, bench, coverage and mutants, on the patches a
      - Result
    * - Runs
      - 12, 40 s together
-     - all twelve pass, 19.1 s together
+     - all twelve pass, 34.4 s together
    * - Lines
      - 90%
-     - 98.7% (2,494 of 2,526)
+     - 99.4% (2,512 of 2,526)
    * - Branches
      - 90%
-     - 97.3% (993 of 1,021)
+     - 98.9% (1,010 of 1,021)
    * - Mutants over all modules
      - 26 of 30
      - 28 of 30 (93.3%)
@@ -179,30 +285,13 @@ The sign-off run ``h2_b`` (design, bench, coverage and mutants, on the patches a
      - 14 of 20
      - 17 of 20 (85%)
 
-The survivors are the five of the base draw, which ``tb/README.rst`` explains. The patches do not move
-the draw, and the two mutants that sign-off sets aside there (10 and 16) are set aside only when the
-configuration holds ``scan_en`` and ``scan_mode`` at 0 under ``[[inserted]]``, as the base's does.
-Without that entry both survive and the draw scores 26 of 30.
+The coverage equals the base's. The survivors are the five of the base draw, which ``tb/README.rst``
+explains. The patches do not move the draw, and the two mutants that sign-off sets aside there (10 and
+16) are set aside only when the configuration holds ``scan_en`` and ``scan_mode`` at 0 under
+``[[inserted]]``, as the base's does. Without that entry both survive and the draw scores 26 of 30.
 
-No drawn mutant falls in the floor logic. ``make bstep-faults`` therefore puts five faults of its own
-into copies of the patched RTL, and the floor run must fail on each. All five are caught:
+The runs take 34.4 s of the 40 s that sign-off allows, against 19.1 s in ``h2_b``, before the base added
+the saturation run and lengthened ``settings`` and ``reset_min``, so little room is left for another slot.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Fault
-     - First failure
-   * - write-one clear of FLOOR ignored
-     - IRQ_STATUS reads 0x8 after FLOOR is cleared
-   * - IRQ_ENABLE bit 3 ignored in ``irq``
-     - no ``irq`` for FLOOR
-   * - ``pivot_table`` takes the unfloored pivot
-     - word 0 of ``floor_20db``
-   * - ``floor_event`` without the valid bit
-     - FLOOR set after the ``k1`` slot of ``one_user``
-   * - floor below 512 instead of 256
-     - word 0 of ``floor_edge``
-
-Not run yet: a floored pivot in the block factor, the four-state runs of the B stepping in the
-simulator, and the sign-off of the B stepping's layout.
+Not run yet: the four-state runs of the B stepping in the simulator, and the sign-off of the B
+stepping's layout.

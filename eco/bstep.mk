@@ -10,7 +10,7 @@ BSTEP_BENCH_PATCH := eco/03_bench_floor.patch
 # Patched copy
 # Every patch must apply in name order with no fuzz. Offsets are allowed, because the base bench
 # keeps moving under the bench patch.
-$(BSTEP_SRC)/.done: $(BSTEP_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.py model/*.py)
+$(BSTEP_SRC)/.done: $(BSTEP_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.py model/*.py tests/cases/*/*.hex)
 	rm -rf $(BSTEP_SRC)
 	mkdir -p $(BSTEP_SRC)
 	cp -r rtl tb model $(BSTEP_SRC)/
@@ -21,7 +21,7 @@ $(BSTEP_SRC)/.done: $(BSTEP_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.py model/*
 	done
 	cat $(BSTEP_SRC)/patch.log
 	! grep -q -i -E 'fuzz|reject|FAILED' $(BSTEP_SRC)/patch.log
-	$(MODEL_ENV) python3 $(BSTEP_SRC)/tb/gen_floor_case.py
+	$(MODEL_ENV) python3 $(BSTEP_SRC)/tb/gen_floor_case.py --base tests/cases
 	touch $@
 
 bstep-src: $(BSTEP_SRC)/.done
@@ -47,7 +47,9 @@ bstep-bench: design_b.json $(BSTEP_SRC)/.done
 	$(BSTEP_BENCH) bench
 
 # The floor run must fail on the base RTL, where FLOOR never rises and the symbols are the base's,
-# and on the B stepping against the base symbols of the floor case.
+# and on the B stepping against the base symbols of the floor case. The saturation run must fail the
+# same two ways in sat_strong, and on cases without a floor count. The case generator must refuse
+# committed cases with k1 and sat_strong swapped and one word of spread changed.
 BSTEP_BAD := $(BSTEP_BENCH_DIR)/bad
 
 bstep-bench-bad: bstep-bench-build
@@ -62,12 +64,51 @@ bstep-bench-bad: bstep-bench-build
 	    +period_ns=$(BENCH_PERIOD) > $(BSTEP_BAD)/base_symbols.log 2>&1 || true
 	grep -q '^BENCH FAIL' $(BSTEP_BAD)/base_symbols.log
 	grep -m1 '^ERROR.*(floor_20db) word' $(BSTEP_BAD)/base_symbols.log
-	@echo "the floor run failed on the base RTL and on the base symbols, as it must"
+	$(BSTEP_BAD)/verilator/V$(BENCH_TOP) +test=saturation +period_ns=$(BENCH_PERIOD) > $(BSTEP_BAD)/saturation_base_rtl.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BSTEP_BAD)/saturation_base_rtl.log
+	grep -m1 '^ERROR.*strong user: IRQ_STATUS .*FLOOR should be 1' $(BSTEP_BAD)/saturation_base_rtl.log
+	grep -m1 '^ERROR.*(sat_strong) word' $(BSTEP_BAD)/saturation_base_rtl.log
+	$(BSTEP_BENCH_DIR)/verilator/V$(BENCH_TOP) +test=saturation +saturation_cases=$(BSTEP_SRC)/tests/cases/base_symbols \
+	    +period_ns=$(BENCH_PERIOD) > $(BSTEP_BAD)/saturation_base_symbols.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BSTEP_BAD)/saturation_base_symbols.log
+	grep -m1 '^ERROR.*strong user: IRQ_STATUS .*FLOOR should be 0' $(BSTEP_BAD)/saturation_base_symbols.log
+	grep -m1 '^ERROR.*(sat_strong) word' $(BSTEP_BAD)/saturation_base_symbols.log
+	$(BSTEP_BENCH_DIR)/verilator/V$(BENCH_TOP) +test=saturation +saturation_cases=tests/cases +period_ns=$(BENCH_PERIOD) \
+	    > $(BSTEP_BAD)/saturation_no_count.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BSTEP_BAD)/saturation_no_count.log
+	grep -m1 '^ERROR.*case spread: no floor count' $(BSTEP_BAD)/saturation_no_count.log
+	rm -rf $(BSTEP_BAD)/committed
+	cp -r tests/cases $(BSTEP_BAD)/committed
+	mv $(BSTEP_BAD)/committed/k1 $(BSTEP_BAD)/committed/k1_moved
+	mv $(BSTEP_BAD)/committed/sat_strong $(BSTEP_BAD)/committed/k1
+	mv $(BSTEP_BAD)/committed/k1_moved $(BSTEP_BAD)/committed/sat_strong
+	sed -i '2y/0123456789abcdef/123456789abcdef0/' $(BSTEP_BAD)/committed/spread/out.hex
+	! $(MODEL_ENV) python3 $(BSTEP_SRC)/tb/gen_floor_case.py --base $(BSTEP_BAD)/committed --cases $(BSTEP_BAD)/generated \
+	    > $(BSTEP_BAD)/generator.log 2>&1
+	grep -m1 '^FAIL spread: the committed symbols differ' $(BSTEP_BAD)/generator.log
+	grep -m1 '^FAIL sat_strong: no block pivot floored' $(BSTEP_BAD)/generator.log
+	grep -m1 '^FAIL k1: the floor acts' $(BSTEP_BAD)/generator.log
+	@echo "the floor and saturation runs failed on the base RTL and on the base symbols, the saturation run"
+	@echo "without floor counts, and the case generator on wrong committed cases, as they must"
 
-# Faults of the floor logic, which no drawn mutant reaches. The floor run must fail on each.
+# Faults of the floor logic, which no drawn mutant reaches. The floor run must fail on each, and the
+# saturation run on each but the ignored enable, because it never enables FLOOR.
+BSTEP_SATURATION_FAULTS := clear_ignored table_unfloored event_without_valid floor_below_512
+
 bstep-faults: design_b.json $(BSTEP_SRC)/.done
 	bash eco/floor_faults.sh $(BSTEP_SRC) $(BSTEP_BENCH_DIR)/faults $(BENCH_VERILATOR) $(BSTEP_INC) $(BENCH_MODELS) \
 	    -v $(BENCH_CELLS)
+	@missed=0; \
+	for fault in $(BSTEP_SATURATION_FAULTS); do \
+	    dir=$(BSTEP_BENCH_DIR)/faults/$$fault; \
+	    $$dir/verilator/V$(BENCH_TOP) +test=saturation +period_ns=$(BENCH_PERIOD) > $$dir/saturation.log 2>&1; \
+	    if grep -q '^BENCH FAIL' $$dir/saturation.log; then \
+	        echo "$$fault in saturation: caught, $$(grep -m1 '^ERROR' $$dir/saturation.log | cut -c1-140)"; \
+	    else \
+	        echo "$$fault in saturation: NOT caught"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	exit $$missed
 
 # Rewrites the bench patch against the current tb/ and model/. Its hunks may need fuzz here, and the
 # rewritten patch must then apply without. The folder goes again when the copy is rebuilt.
