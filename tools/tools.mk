@@ -4,6 +4,8 @@
 SYNTH         := gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT  := tools/synth.tcl
+# the B stepping's changed logic, on the spare masters alone
+BSTEP_LOGIC_SCRIPT := tools/bstep_logic.tcl
 
 # Place and route
 PNR         := laypnr
@@ -16,6 +18,8 @@ SIM              := poppy sim
 SIM_FLAGS        := --timescale 1ns/1ps
 SIM_THREADS      ?= 2
 SIM_THREAD_FLAGS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+# random two-state start of the design, for the bench's random-start run
+SIM_RANDOM_START := --two-state=random:7 --two-state-module joint_detector
 
 # Equivalence
 EQUIV         := eqcheck
