@@ -13,6 +13,7 @@ THREADS  ?= 8
 include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk
+include flow/bstep.mk
 include tb/bench.mk
 include model/model.mk
 include tests/checks.mk
