@@ -108,3 +108,13 @@ detailed router's markers.
      - 0
      - 1,215,990
      - `04-clean-signoff.rst`
+   * - clean checkout, correlated flow and npc padding
+     - c1712be
+     - SIGNOFF PASS
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.022 (sign-off)
+     - 0
+     - 0
+     - 1,218,176
+     - `06-clean-signoff-c1712be.rst`

@@ -15,72 +15,81 @@ two moved cells, drawn by `make doc-images`.
 
 ## Targets and results
 
-Figures are from the whole sign-off, SIGNOFF PASS, of the layout of commit 4586ab9, run with
-`--record` (`runs/04-clean-signoff.rst`, `runs/signoff.csv`), except where the table names another
-source. The run before it, `make signoff` from a clean checkout of commit fdf876d, gave the same
-figures and one DRC notch, which 4586ab9 mends.
+Base revision figures are from `make signoff` in a clean checkout of commit c1712be, which ended in
+**SIGNOFF PASS** with `--record` (`runs/06-clean-signoff-c1712be.rst`, `runs/signoff.csv`), except
+where the table names another source. The B stepping's column is from sign-off's `slack`,
+`electrical`, `frozen`, `equiv` and `rtl` checks on its layout of commit 48e3aca; its whole sign-off
+was still running when this README was written.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.908 ns | met |
-| APB clock | 20 ns, asynchronous | met in the same run | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.028 ns | met |
-| Clock skew, port registers' offset | sign-off's bounds | 0.65 ns, 0.149 ns (bound 0.5 ns) | met |
-| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | met |
-| Standard cells | about 37,000 | 84,566 after synthesis (`runs/01-first-synthesis.rst`) | **open** |
-| Outline | about 2:1 | 3,637.7 x 1,661.9 um (2.19:1) | met |
-| Utilization at the start of placement | 45% of the placeable area | 44.8% (floorplan check) | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | met |
-| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 69.5 um (spare check on the final layout) | met |
-| Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met |
-| LVS, antennas, electrical | clean | clean | met |
-| DRC | clean | clean | met |
-| Coverage, lines and branches | >= 90% | 98.7%, 97.3% | met |
-| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | met |
+| Target | Specification | Base revision | B stepping | Status |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.304 ns | +0.316 ns | met |
+| APB clock | 20 ns, asynchronous | met in the same run | met | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | met |
+| B stepping's paths at ss | >= 3 ns setup | +5.33 ns before the change | +3.19 ns | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns (bound 0.5 ns) | same tree | met |
+| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | met |
+| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,566 after synthesis | 28 spares used, none added | met |
+| Outline | about 2:1, at most 6,050,000 um2 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2 | frozen | met |
+| Utilization at the start of placement | 45% of the placeable area | 44.8% (floorplan check) | frozen | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | | met |
+| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 89.1 um | 28 of 2,175 free spares used | met |
+| Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
+| XOR through li1 against the base | no difference | | no difference (`make xor-check`) | met |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
+| LVS, antennas, electrical, DRC | clean | clean | electrical clean; DRC and LVS in the whole run | met (base) |
+| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% (bench only) | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% (bench only) | met |
+| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | met |
 
 ## Status
 
-The whole sign-off of the layout of commit 4586ab9 ended in **SIGNOFF PASS**: 29 checks passed in
-both modes at every corner, the lock and the size check among them, with nothing pending under them.
-That layout was built in the working checkout; the clean-checkout `make signoff` of its parent
-fdf876d rebuilt the same flow to GDS, passed the project's own checks on the final layout, and failed
-only on one DRC notch that 4586ab9 mends. The own checks passed on the 4586ab9 layout too. The
-synthesized cell count is 2.3 times the statement of work's estimate and stands in `signoff/pending`
-with its figure, with the locked size that misstates it. The RTL is frozen at commit 1d40b3d.
+The base revision is closed: a clean-checkout `make signoff` of commit c1712be passed the whole
+sign-off in both modes at every corner, every own check on the final layout (floorplan, spares, scan,
+reset, the B stepping's report) and the timing correlation. The flow now times all three corners on
+sign-off's own extraction, the timing ECO needs no hold delay cell, and the placer keeps npc pairs
+apart, so the ECO's npc step finds nothing. The RTL is frozen at commit 1d40b3d.
+
+The B stepping is built as a metal-only ECO on that routed database (`make bstep`, `eco/`). Its bench
+passes every run, and sign-off's timing, electrical, frozen, equivalence and rtl checks pass on its
+layout. That target was committed after c1712be, so the clean-checkout run stopped at it
+(`failed: bstep`), and the B stepping's whole sign-off runs in the working checkout on the identical
+base.
 
 Closed:
 
-- The RTL, its testbench (12 runs, every one passing in Verilator and in the four-state simulator),
-  the reference model and the unit tests.
-- The flow from synthesis through placement, clock trees, routing and the timing ECO to GDS and the
-  hand-off views (`make views`: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC). Two builds of
-  one commit, in the working checkout and in a clean clone, gave the same DEF and netlist.
-- Scan: eight chains, shifted through in simulation on the final netlist (`make scan-sim`), and the
-  four-state reset check on the final netlist (`make xprop-sim`).
-- The whole sign-off: timing, electrical, DRC, LVS, antennas, IR drop, power, clocks, crossings,
-  equivalence, coverage and mutants.
-- The second review's three cases (pivot scale, settings while busy, first-beat flags), with their
-  tests.
+- The RTL, the base testbench (12 runs, a saturation run among them), the B stepping's bench, the
+  reference model and the unit tests.
+- The flow from synthesis to GDS, the timing ECO and the hand-off views (`make views`: GDS, LEF,
+  Liberty at ss, tt and ff, netlists, SPEF per corner and the SDC of each mode), for either revision
+  (`HANDOFF=build/bstep/8_bstep`).
+- Timing correlation between the flow and sign-off (`runs/05-timing-correlation.rst`).
+- The B stepping's layout: 28 placed spares, 58 nets routed again, every other net's wiring held,
+  no cell added, moved or resized, XOR clean through li1, proved equivalent to the patched RTL.
 
 Open:
 
-- A clean-checkout `make signoff` of commit 4586ab9 itself has not been run; the one of fdf876d
-  differs from it only by the ECO's npc step.
-- The cell count (84,566 against about 37,000). The five-lane count follows the plan's lane rule, and
-  no function was padded or cut.
-- The route stage still leaves an npc pair that has no free site beside it; only the timing ECO
-  mends it.
-- The B stepping's layout. Its RTL patch and trial netlist are in `eco/`.
+- The B stepping's whole sign-off (DRC and LVS among it) and its `--release` run, and release 1.0,
+  whose clean-checkout `make signoff` of both levels has not been run.
+- The frozen check of the B stepping lists 28 nets under `except`: the li1-to-met1 vias on the pins
+  that it reconnects count as li1 changes, though the li1 layer is unchanged by XOR. The list must be
+  refreshed after any rebuild of the base.
+- `doc/integration.rst` still gives the figures of the layout of commit 4586ab9.
+- Weaknesses listed in `tb/README.rst` and `eco/README.rst`: three clamps covered but not seen by a
+  planted fault, FLOOR checked only after SOLVED, no small positive block pivot floored in any run,
+  the ID register the same in both revisions.
 
 CI (`make test` through `.ci/run`) passed on a clean clone of commit 6cb8dca with an empty `HOME` in
-28 minutes, with a whole sign-off sharing the machine; alone it took 14 minutes before.
+28 minutes; it was not run again on the commits since.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs: the testbench, mutants and coverage through sign-off, the model and unit tests, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the placed design, and the floorplan, spare, scan and reset checks |
-| `make signoff` | Rebuilds the block from a clean checkout to GDS and the hand-off views and runs the whole sign-off |
+| `make signoff` | Rebuilds both revisions from a clean checkout to GDS and the hand-off views, runs the own checks and the whole sign-off of each, and fails at the end naming what failed |
+| `make bstep` | The B stepping's metal-only ECO on the routed base |
+| `make timing-report timing-correlation` | The flow's worst slack at every corner, and its comparison with a sign-off report |
 | `make model-test` | The reference model against a double-precision MMSE solution |
 | `make bench` | Every testbench run in Verilator |
 | `make scan-sim SCAN_NETLIST=build/flow/7_eco.v` | Scan shift through every chain of the final netlist |
