@@ -1,0 +1,458 @@
+Joint detector integration
+==========================
+
+The joint detector is one flat hard block, ``joint_detector``, of 3,637.68 x 1,661.92 um in sky130hd
+with its ten SRAM macros inside. All of its signal pins are on met2, on the south and north edges of
+its centre column, and its supply comes in on met5 straps that cross the whole block from east to
+west. The chip carries three instances, one for each carrier. Each instance is complete in itself,
+with its own streams, its own APB slave and its own interrupt, and shares only clocks, resets, test
+pins and supplies with the others.
+
+The figures below come from the layout of commit 4586ab9, which is the database of the timing ECO
+stage (``build/flow/7_eco``) that passed the whole sign-off (*Rebuild from a clean checkout and
+whole sign-off*, Layout of commit 4586ab9). Figures of the hand-off views and of the B stepping's
+report come from ``make views`` and ``make bstep-report`` on that same database. Each table says
+which of these made its figures, and a figure from anywhere else names its own source.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base revision into ``build/flow/views``, one session
+a view, and ``manifest.txt`` there lists each file with its size and SHA-256. With ``HANDOFF`` set to
+another stage prefix the same target writes that layout's views into ``build/flow/views_NAME``,
+where NAME is the prefix's file name. That is how the B stepping's views will be made once its
+layout exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``joint_detector.gds``
+     - The timing ECO stage's GDS. Pin shapes are also on each metal's drawing datatype, so the
+       chip's wires meet them.
+   * - Abstract
+     - ``joint_detector.lef``
+     - Outline, pins and obstructions. On met5 only the supply straps are obstructed (see `Routing
+       over the block`_).
+   * - Timing models
+     - ``joint_detector__ss_100C_1v60.lib``, ``__tt_025C_1v80.lib``, ``__ff_n40C_1v95.lib``
+     - The functional mode at each corner, with the clock tree delays inside. Each is written from
+       that corner's parasitics alone, and from the functional constraints without
+       ``set_driving_cell``, so that no port driver is folded into the arcs.
+   * - Netlists
+     - ``joint_detector.v``, ``joint_detector.pg.v``
+     - Without and with supply pins. Fill and decap cells are left out.
+   * - Parasitics
+     - ``joint_detector.max.spef``, ``.nom.spef``, ``.min.spef``
+     - Max RC for ss, nominal RC for tt and min RC for ff, from the kit's calibre rules
+   * - Constraints
+     - ``joint_detector.func.sdc``, ``joint_detector.shift.sdc``
+     - Each mode as the slow corner resolves it, with the port budgets' reference pins written out,
+       so that the files stand without the sign-off helper
+
+The flow's timer read the slack below on the views' own parasitics, in the sessions that wrote the
+models (functional mode, no port drivers). Sign-off, with its own extraction, read +0.908 ns of setup
+and +0.028 ns of hold on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+   * - ss, 1.60 V, 100 C
+     - +0.78
+     - +0.23
+   * - tt, 1.80 V, 25 C
+     - +2.95
+     - +0.08
+   * - ff, 1.95 V, -40 C
+     - +3.40
+     - +0.02
+
+The models cover the functional mode only, so the chip times scan shift flat, with the netlist, the
+parasitics and ``joint_detector.shift.sdc``.
+
+Outline
+-------
+
+The outline runs from (0, 0) to (3,637.68, 1,661.92) um, 6.05 mm² in all. The SRAMs stand in three
+rows inside a ring of 15.18 um on the east and west and 19.04 um on the south and north, with the
+logic in a centre column between them. The block's cells and wells stay at least 15 um inside the
+outline (15.0 um east and west, 18.9 um south and north in the abstract), and its metal below met5
+at least 3.5 um inside on every side, apart from the pins and the wires that reach them.
+
+The block can be placed as drawn (R0) or mirrored about its vertical axis (MY), which keeps the
+straps at their heights. Mirroring about the horizontal axis (MX or R180) moves every strap by
+8.16 um against a chip grid that was lined up with an unmirrored instance, because the lowest strap
+is 44.64 um from the south edge and the highest 36.48 um from the north edge.
+
+Pins
+----
+
+The 401 signal pins all sit on met2 at the south and north edges, each 0.14 x 0.485 um and at least
+0.92 um from its neighbour, centre to centre. The east and west edges carry no signal pin. Positions
+are from the timing ECO stage's DEF of the layout of commit 4586ab9, and the LEF and DEF give each
+pin exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 16 30
+
+   * - Edge
+     - Ports
+     - In, out
+     - x span (um)
+   * - South
+     - ``est_valid``, ``est_first``, ``est_data[63:0]``, ``est_ready``
+     - 66, 1
+     - 1,451.99 to 1,538.47
+   * - South
+     - ``smp_valid``, ``smp_first``, ``smp_data[191:0]``, ``smp_ready``
+     - 194, 1
+     - 1,543.07 to 1,936.83
+   * - South
+     - ``scan_out[7:0]``, among the sample pins
+     - 0, 8
+     - 1,536.63 to 1,982.83
+   * - South
+     - ``clk``, ``scan_en``, ``rst_n``, ``scan_mode``
+     - 4, 0
+     - 1,847.59, 2,095.99, 2,337.95, 2,375.67
+   * - South
+     - ``scan_in[7:0]``
+     - 8, 0
+     - 2,918.47 to 2,928.59
+   * - North
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 47, 34
+     - 2,140.15 to 2,366.47
+   * - North
+     - ``sym_ready``, ``sym_valid``, ``sym_last``, ``sym_data[31:0]``, among the APB pins
+     - 1, 34
+     - 2,350.83 to 2,388.55
+   * - North
+     - ``pclk``, ``irq``, ``presetn``
+     - 2, 1
+     - 2,276.31, 2,360.03, 2,372.91
+
+The north edge packs 119 pins into 248 um and the south edge 282 pins into 1,477 um, so the chip
+needs a routing channel beside both spans for the fan-out. Every port that switches has a buffer of
+its own inside the block, so the chip sees one known cell at each pin.
+
+Supply
+------
+
+VDD and VSS come in on met5 straps only, 3.2 um wide, which run the whole width of the block and
+alternate every 27.2 um. The SRAMs' ``vccd1`` and ``vssd1`` are on the same nets, so the block has
+one supply. Inside, the straps meet met4 straps over the standard cells and the SRAMs' met4 supply
+bars. Heights are lower edges, from the abstract of the layout of commit 4586ab9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 24 22 16
+
+   * - Net
+     - Layer
+     - Straps
+     - Lowest, highest (um)
+     - Pitch of the net (um)
+     - Width (um)
+   * - VSS
+     - met5
+     - 30
+     - 44.64, 1,622.24
+     - 54.4
+     - 3.2
+   * - VDD
+     - met5
+     - 29
+     - 71.84, 1,595.04
+     - 54.4
+     - 3.2
+
+Each strap is a pin of its net from edge to edge. Since sky130 has no metal above met5, the chip
+cannot drop onto the straps from above and must meet their ends at the east and west edges. It can
+do that with met5 stubs onto a ring of its own on met4 beside each edge, or with its own met5
+straps at the same heights running straight on. Feeding both ends matters, as the next table shows.
+
+IR drop
+~~~~~~~
+
+Sign-off computes the block's static drop with every met5 strap as an ideal source, which is how the
+chip's grid meets the block, and found 1.16 mV (0.064%) per rail on the workload run of the layout of
+commit 4586ab9, against the block's limit of 3% (*Joint detector specification*, Power grid). That
+figure leaves out the straps' own resistance along x. The chip sees it because it can feed a strap
+only at its ends, and a strap is 32.4 ohm from end to end (0.0285 ohm per square in the technology
+LEF, 1,137 squares). The rest of the table is our hand estimate, not a run. It takes the sign-off's
+187.9 mW at 1.80 V, that is 104 mA, shared evenly by the 29 VDD straps (3.6 mA each), and the same
+on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Case, one instance
+     - Drop on each rail
+   * - Inside the block, ideal straps (sign-off)
+     - 1.16 mV
+   * - Along the straps, fed at both ends, current spread evenly
+     - 15 mV (estimate)
+   * - Along the straps, fed at both ends, current all at the centre column
+     - 29 mV (estimate)
+   * - Along the straps, fed at one end
+     - 58 mV (estimate)
+
+So with both ends fed, the block takes about 16 to 30 mV of each rail's budget in the chip, and the
+chip's own drop up to the strap ends comes on top. The three instances draw about 313 mA together
+on the workload. The straps' current limit is far off, since one strap end carries about 2 mA and
+met5 allows 10.17 mA per um of width (about 32 mA for a strap).
+
+Routing over the block
+----------------------
+
+The abstract obstructs li1 to met4 over the whole block right up to the pins, so the chip routes
+nothing over the block below met5 and reaches each pin from outside the outline. On met5 the abstract
+obstructs only the straps. The chip may therefore route east to west on met5 between them,
+but never north to south, which would cut the straps. On the block's met5 grid (3.4 um pitch, the
+first track 1.7 um above the block's origin) there are five tracks in each 24 um gap between
+straps, 12 below the lowest strap and 10 above the highest, 312 in all. A chip whose met5 grid lies
+on the same offset uses exactly these tracks.
+
+The block's extraction saw no metal above its met4 wires except the straps, so a chip wire over the
+block adds coupling that neither the block's parasitics nor its models hold. We would keep such
+routes to static or slow signals, or time the chip flat with a new extraction. The straps' ends
+at the east and west edges belong to the supply joint and need to stay clear of signal routes.
+
+The block needs no placement halo of its own, since its cells and wells keep 15 um or more from its
+outline. The room outside it is for the chip: the supply joint along the east and west edges, and the
+pin fan-out along the south and north edges.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other, and every crossing between them is inside the
+block behind a two-flop synchronizer. Both run at 40 ns in scan shift. Insertion delay is the mean
+clock arrival at the block's registers from the sign-off of the layout of commit 4586ab9, and pin
+capacitance is from the ss model of ``make views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 14 34 20
+
+   * - Clock
+     - Pin
+     - Period
+     - Insertion at ss, tt, ff (ns)
+     - Pin capacitance
+   * - ``clk``
+     - south, x 1,847.59 um
+     - 13.333 ns
+     - 5.48, 3.02, 2.00
+     - 23.7 fF
+   * - ``pclk``
+     - north, x 2,276.31 um
+     - 20 ns
+     - 0.83, 0.48, 0.33
+     - 11.2 fF
+
+The constraints assume 0.4 ns of setup and 0.05 ns of hold uncertainty on both clocks. The tree of
+``clk`` has 0.65 ns of skew inside the block, and its port registers lie within 0.149 ns of the mean
+arrival (sign-off, same layout).
+
+The chip's tree must see the ``clk`` pin as a sink with the block's insertion behind it. The timing
+models carry that insertion, so a chip timed with them gets the windows right. For example, at ss
+``smp_data[0]`` may arrive as late as 3.75 ns after the capturing edge of ``clk`` at the pin (a
+setup time of -3.75 ns) and must be held 4.43 ns after it, and ``sym_data[0]`` changes about 6.7 ns
+after the pin's edge. A chip flop that feeds or reads the streams therefore wants its clock about as
+late as the block's registers get theirs, some 5.5 ns after the block's pin at ss.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two flops of their own clock. In scan
+mode the synchronizers are bypassed. The minimum lengths come from *Joint detector interface*,
+Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - Reset
+     - Pin
+     - Active
+     - Minimum low
+     - Clears
+   * - ``rst_n``
+     - south, x 2,337.95 um
+     - low
+     - 60 ns
+     - the core and a running slot
+   * - ``presetn``
+     - north, x 2,372.91 um
+     - low
+     - 20 ns
+     - the APB side and ``irq``
+
+The block's constraints bound each reset pin at 6.667 ns to the registers' asynchronous pins and
+drop its hold check. The timing models leave out exceptions with ``-to``, so they keep an ordinary
+setup and hold check on both pins, and at ss ``rst_n`` shows 5.33 ns of hold at the pin. The chip
+should not repair that. It should constrain the reset pins as the block does, as asynchronous inputs
+with the 6.667 ns bound on assertion and no hold check.
+
+Port budgets
+------------
+
+The budgets of the functional mode are in ``constraints/func.sdc``. Each is the time left to the
+chip outside the block, counted from the mean clock arrival at the block's registers, so it already
+allows for the block's insertion delay. Every minimum is 0 ns. Input pins are driven by a
+``sky130_fd_sc_hd__buf_2`` and outputs loaded with 10 fF in the block's own timing, with a slew limit
+of 0.75 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - Ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``smp_*``
+     - ``clk``
+     - 8.7
+     - 8.7
+   * - ``est_*``
+     - ``clk``
+     - 6.0
+     - 6.0
+   * - ``sym_*``
+     - ``clk``
+     - 5.3
+     - 5.3
+   * - ``apb_*``, ``irq``
+     - ``pclk``
+     - 10.0
+     - 10.0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` (30% of the period)
+     - ``clk``
+     - 4.0
+     - 4.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 6.0
+     - 6.0
+
+For example, a sample beat may reach the pin up to 8.7 ns after the clock edge at the block's
+registers, which leaves the block 13.333 - 8.7 - 0.4 = 4.23 ns to its first flop. The models hold
+the layout's real delays, which are shorter than the budgets allow. The budgets are the contract,
+though, and the block's sign-off holds only within them. In scan shift the data ports keep these
+budgets and the scan ports get 12 ns each (``constraints/shift.sdc``).
+
+Test pins
+---------
+
+``scan_mode`` is static and ``scan_en`` switches only while the tester holds the clocks. Both are low
+in functional mode and high in shift. Each instance has eight chains: chains 0 to 5 on ``clk`` with
+2,809 flops each, chain 6 with 2,808, and chain 7 on ``pclk`` with 143 (``scan_chains.txt`` of the
+global placement stage). The chip's three instances bring 24 chains.
+
+Three instances
+---------------
+
+The three instances use the same views, since they are one cell. Each needs its own stream
+connections, its own APB select and its own ``irq``. They can share ``clk``, ``pclk``, the resets and
+the test pins, provided the chip's tree gives each ``clk`` pin the same arrival. Together they draw
+about 564 mW on the workload (three times 187.9 mW, sign-off of the layout of commit 4586ab9), of
+which 271 mW goes to the SRAMs.
+
+Because the B stepping keeps the cell name, all three instances change together when the chip
+takes it. A chip that carried both revisions at once would need the B stepping renamed.
+
+Base revision and B stepping
+----------------------------
+
+The B stepping floors small factorization pivots and records that it did so (*B stepping*, and
+*Joint detector specification*, Spare cells and the B stepping). It is a metal-only
+change that uses spare cells that the base layout already holds, so the outline, the pins, the
+supply and the abstract's pins stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision
+     - B stepping
+   * - Pivot with ``P[15:8] = 0``
+     - used as it is, so whole whitening rows are zeroed. With an interferer 20 dB above the noise
+       that costs 13.5 dB.
+     - replaced by 256, which brings the same case to 0.28 dB
+   * - IRQ_STATUS bit 3, FLOOR
+     - reads 0. Its write-one clear and its enable work.
+     - set when a valid pivot is floored, cleared by writing one
+   * - ID register
+     - 0x4A44_0105
+     - 0x4A44_0105, so software cannot tell the revisions apart by ID
+   * - Views
+     - ``build/flow/views``
+     - ``make views HANDOFF=...`` on its layout, not built yet
+   * - Sign-off
+     - SIGNOFF PASS (layout of commit 4586ab9)
+     - not run
+
+``make bstep-report`` measures how ready the base layout is for the change. Setup must keep 3 ns at
+ss on the paths that the change touches, and at least three spare groups must lie within 50 um of
+the table stage and two beside the FLOOR flop. The run on the layout of commit 4586ab9 met every bar:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths, setup and hold slack (ns)
+     - ss
+     - tt
+     - ff
+   * - Scaled pivot to the table stage
+     - +4.666, +0.742
+     - +8.792, +0.331
+     - +10.435, +0.179
+   * - Into IRQ_STATUS bit 3
+     - +8.000, +1.317
+     - +10.426, +0.622
+     - +11.373, +0.328
+
+Spare groups ``spare_0`` to ``spare_2`` lie 24 to 49 um from the centre of the table stage, and
+``spare_3`` and ``spare_4`` 9 and 25 um from the FLOOR flop, with their flops on an ungated ``clk``
+leaf. Each group has an inverter, a NAND2, a NOR2, an AOI21 and a MUX2 of drive 4, a scan flop and a
+tie cell. The FLOOR flop lies about 630 um from the table stage, so the set term's wire crosses that
+distance. Into the flop the base has 8 ns of setup to spare at ss, which leaves room for that wire.
+
+Estimates
+---------
+
+The SRAMs have typical views only (tt, 1.8 V, 25 C). The block's timing at ss and ff therefore uses
+the typical view for every SRAM with twice the cell derate (0.90 early, 1.10 late), so the block's own
+margins on paths into and out of the SRAMs at ss and ff are estimates. Hold into the SRAMs was the
+margin that failed in an earlier sign-off (*Rebuild from a clean checkout and whole sign-off*,
+First run, commit 6cb8dca). The models' port arcs go from pins to flops and pass through no SRAM,
+so they do not rest on those views.
+
+The SRAMs' power, 90.4 mW of the 187.9 mW per instance, comes from their typical views and the 5 mW a
+macro that the specification assumes. The supply currents and the IR drop figures above rest on it.
+
+The typical parasitics of the views come from the flow's own extraction with the kit's nominal
+rules. Sign-off extracts its own, so the models' typical arcs and the sign-off's typical figures
+can differ, as the two extractions did by about 30 ps of hold on the SRAM inputs in that run.
+
+Not checked
+-----------
+
+The views have not been read into a chip-level flow, and no timing or IR run covers the three
+instances in a chip. No router has used the met5 tracks that the abstract leaves open. The drop along
+the straps is a hand estimate. The B stepping has no layout or views yet.
