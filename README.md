@@ -10,8 +10,8 @@ B stepping can change metal only.
 ![Routed layout](doc/images/layout.png)
 
 The ten SRAMs stand in three rows with the logic in the centre column between them. The picture is the
-detailed route's final DEF of the run at commit 4586ab9, before the timing ECO's 41 delay cells and
-two moved cells, drawn by `make doc-images`.
+detailed route's final DEF of the layout of commit c1712be (the same in the working checkout and the
+clean clone), before the timing ECO's 172 cells, drawn by `make doc-images`.
 
 ## Targets and results
 
