@@ -79,8 +79,8 @@ Open:
   planted fault, FLOOR checked only after SOLVED, no small positive block pivot floored in any run,
   the ID register the same in both revisions.
 
-CI (`make test` through `.ci/run`) passed on a clean clone of commit 6cb8dca with an empty `HOME` in
-28 minutes; it was not run again on the commits since.
+CI (`make test` through `.ci/run`) passed on a clean clone of commit 9545b88 with an empty `HOME` in
+about 45 minutes, with the B stepping's whole sign-off sharing the machine.
 
 ## Using the repository
 
