@@ -80,7 +80,7 @@ Open:
   the ID register the same in both revisions.
 
 CI (`make test` through `.ci/run`) passed on a clean clone of commit 9545b88 with an empty `HOME` in
-about 45 minutes, with the B stepping's whole sign-off sharing the machine.
+28 minutes, with the B stepping's whole sign-off sharing the machine.
 
 ## Using the repository
 
