@@ -15,3 +15,19 @@ joint_detector,slot_cycles_at_six_lanes,65946.7
 joint_detector,synth_cells,84566
 joint_detector,timed_endpoints,84342
 joint_detector,wire_length_um,6.39744e+06
+joint_detector_b,bench_lanes,5
+joint_detector_b,bench_slot_cycles,79136
+joint_detector_b,cell_area_um2,1.21818e+06
+joint_detector_b,core_area_um2,5.85771e+06
+joint_detector_b,die_area_um2,6.04553e+06
+joint_detector_b,excepted_endpoints,6064
+joint_detector_b,exceptions,16
+joint_detector_b,hold_slack_ns,0.022689
+joint_detector_b,max_delays_ns,26.667
+joint_detector_b,period_ns,13.333
+joint_detector_b,power_mw,188.522
+joint_detector_b,setup_slack_ns,0.316041
+joint_detector_b,slot_cycles_at_six_lanes,65946.7
+joint_detector_b,synth_cells,85163
+joint_detector_b,timed_endpoints,84342
+joint_detector_b,wire_length_um,6.40096e+06

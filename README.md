@@ -17,9 +17,8 @@ clean clone), before the timing ECO's 172 cells, drawn by `make doc-images`.
 
 Base revision figures are from `make signoff` in a clean checkout of commit c1712be, which ended in
 **SIGNOFF PASS** with `--record` (`runs/06-clean-signoff-c1712be.rst`, `runs/signoff.csv`), except
-where the table names another source. The B stepping's column is from sign-off's `slack`,
-`electrical`, `frozen`, `equiv` and `rtl` checks on its layout of commit 48e3aca; its whole sign-off
-was still running when this README was written.
+where the table names another source. The B stepping's column is from its whole sign-off,
+**SIGNOFF PASS** with `--record`, on its layout of commit 48e3aca (`runs/07-bstep-signoff.rst`).
 
 | Target | Specification | Base revision | B stepping | Status |
 |---|---|---|---|---|
@@ -37,9 +36,9 @@ was still running when this README was written.
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
 | XOR through li1 against the base | no difference | | no difference (`make xor-check`) | met |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
-| LVS, antennas, electrical, DRC | clean | clean | electrical clean; DRC and LVS in the whole run | met (base) |
-| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% (bench only) | met |
-| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% (bench only) | met |
+| LVS, antennas, electrical, DRC | clean | clean | clean | met |
+| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | met |
 | Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | met |
 
 ## Status
@@ -50,11 +49,9 @@ reset, the B stepping's report) and the timing correlation. The flow now times a
 sign-off's own extraction, the timing ECO needs no hold delay cell, and the placer keeps npc pairs
 apart, so the ECO's npc step finds nothing. The RTL is frozen at commit 1d40b3d.
 
-The B stepping is built as a metal-only ECO on that routed database (`make bstep`, `eco/`). Its bench
-passes every run, and sign-off's timing, electrical, frozen, equivalence and rtl checks pass on its
-layout. That target was committed after c1712be, so the clean-checkout run stopped at it
-(`failed: bstep`), and the B stepping's whole sign-off runs in the working checkout on the identical
-base.
+The B stepping is built as a metal-only ECO on that routed database (`make bstep`, `eco/`), and its
+whole sign-off in the working checkout ended in SIGNOFF PASS (30 checks). That target was committed after c1712be, so the clean-checkout run stopped at it
+(`failed: bstep`), and the B stepping's sign-off ran in the working checkout on the identical base.
 
 Closed:
 
@@ -69,8 +66,8 @@ Closed:
 
 Open:
 
-- The B stepping's whole sign-off (DRC and LVS among it) and its `--release` run, and release 1.0,
-  whose clean-checkout `make signoff` of both levels has not been run.
+- Release 1.0: the clean-checkout `make signoff` of both levels together and the `--release` runs
+  have not been run.
 - The frozen check of the B stepping lists 28 nets under `except`: the li1-to-met1 vias on the pins
   that it reconnects count as li1 changes, though the li1 layer is unchanged by XOR. The list must be
   refreshed after any rebuild of the base.
