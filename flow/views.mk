@@ -163,3 +163,14 @@ bstep-report-bad: $(BSTEP_REPORT_INPUTS)
 	grep -q 'MISS scaled pivot to table stage: setup .* under the bar of 20.000 ns' \
 		$(BSTEP_REPORT_BAD)/ss_100C_1v60.txt
 	@echo "bstep report: both bad inputs refused"
+
+# The figures that the integration notes quote, each printed with the file that it came from:
+# abstract, DEF, views, scan chains, the clock report and a sign-off report of the same layout.
+INTEGRATION_FIGURES := $(VIEWS_DIR)/integration_figures.txt
+.PHONY: integration-figures
+integration-figures: $(VIEWS_DIR)/manifest.txt
+	$(MAKE) clock-report
+	set -o pipefail; python3 scripts/integration_figures.py --lef $(VIEWS_DIR)/$(DESIGN).lef \
+		--def $(HANDOFF).def --views $(VIEWS_DIR) --chains $(FLOW_DIR)/scan_chains.txt \
+		--tech-lef $(TECH_LEF) --clock-log $(FLOW_LOGS)/clock_report.log --signoff $(SIGNOFF_REPORT) \
+		| tee $(INTEGRATION_FIGURES)

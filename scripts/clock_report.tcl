@@ -2,13 +2,14 @@
 
 set ::clock_tree_built 1
 set stage_input $::env(CLOCK_REPORT_DB).odb
-source flow/load.tcl
-# Before routing there is no extraction, and the global routes stand in for it.
+# After routing, every corner's extraction goes in ahead of the constraints (load.tcl), as sign-off
+# reads them. Before routing there is no extraction, and the global routes stand in for it.
 if {[file exists $::env(CLOCK_REPORT_DB).slow.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CLOCK_REPORT_DB).$corner.spef
-  }
-  puts "parasitics: extracted"
+  set stage_spef $::env(CLOCK_REPORT_DB)
+}
+source flow/load.tcl
+if {[info exists stage_spef]} {
+  puts "parasitics: extracted, [join $corners {, }]"
 } else {
   estimate_parasitics -global_routing
   puts "parasitics: estimated on global routes"
