@@ -58,6 +58,7 @@ signoff: gds views clock-report timing-report
 		$(MAKE) views HANDOFF=$(BUILD)/bstep/8_bstep || failed="$$failed views-b"; \
 		$(MAKE) equiv-bstep || failed="$$failed equiv-bstep"; \
 		$(MAKE) xor-check || failed="$$failed xor-check"; \
+		$(MAKE) bstep-except-check || failed="$$failed bstep-except-check"; \
 		signoff run $(SIGNOFF_CONFIG_B) $(SIGNOFF_FLAGS) || failed="$$failed signoff-b"; \
 	else \
 		failed="$$failed bstep"; \

@@ -9,7 +9,7 @@ BSTEP_STEM      := $(BSTEP_BUILD)/8_bstep
 BSTEP_REPORTS   := $(BSTEP_BUILD)/reports
 BSTEP_SYNTH_RTL  = $(addprefix $(BSTEP_SYNTH_DIR)/src/,$(RTL_FILES))
 
-.PHONY: bstep bstep-synth bstep-logic-bad bstep-wires-bad bstep-drc-bad equiv-bstep equiv-bstep-bad xor-check xor-check-bad
+.PHONY: bstep bstep-synth bstep-logic-bad bstep-wires-bad bstep-drc-bad equiv-bstep equiv-bstep-bad xor-check xor-check-bad bstep-except-check bstep-except-check-bad
 
 bstep: $(BSTEP_STEM).odb $(BSTEP_BUILD)/8_bstep_wires.rpt $(BSTEP_STEM).gds $(BSTEP_REPORTS)/.done \
 	$(BSTEP_SYNTH_DIR)/.done
@@ -174,3 +174,17 @@ xor-check-bad: $(BSTEP_STEM).gds $(BSTEP_BASE).gds
 		--top $(DESIGN) --threads $(XOR_THREADS) --report $(BSTEP_BUILD)/bad/xor.rpt > $(BSTEP_BUILD)/bad/xor.log 2>&1
 	cat $(BSTEP_BUILD)/bad/xor.log
 	grep -q '^FAIL' $(BSTEP_BUILD)/bad/xor.log
+
+# The names under [frozen] except in the B stepping's configuration are nets that this build's ECO
+# touches; a base rebuild that renamed them would leave the list stale.
+bstep-except-check: $(BSTEP_BUILD)/8_bstep_touched.txt
+	python3 scripts/check_frozen_except.py --config $(SIGNOFF_CONFIG_B) --touched $<
+
+# A configuration with one name that the ECO does not touch must fail.
+bstep-except-check-bad: $(BSTEP_BUILD)/8_bstep_touched.txt
+	@mkdir -p $(BSTEP_BUILD)/bad
+	sed 's/^except = \[$$/except = [\n  "net_not_touched_by_the_eco",/' $(SIGNOFF_CONFIG_B) > $(BSTEP_BUILD)/bad/except.toml
+	! python3 scripts/check_frozen_except.py --config $(BSTEP_BUILD)/bad/except.toml --touched $< \
+		> $(BSTEP_BUILD)/bad/except.log
+	cat $(BSTEP_BUILD)/bad/except.log
+	grep -q '^FAIL net_not_touched_by_the_eco' $(BSTEP_BUILD)/bad/except.log
