@@ -1,10 +1,12 @@
 # Hand-off views of a finished layout, and the B stepping's report on it
 
 # The base revision hands off the timing ECO's database. Another stage prefix (HANDOFF=...) gets
-# a views folder of its own beside the base's.
+# a views folder of its own beside the base's. The folder always follows HANDOFF: it is exported, so
+# a conditional assignment would let a sub-make take its caller's folder (make signoff's B stepping
+# views once overwrote the base's that way).
 BASE_HANDOFF := $(FLOW_DIR)/7_eco
 HANDOFF      ?= $(BASE_HANDOFF)
-VIEWS_DIR    ?= $(FLOW_DIR)/views$(if $(filter-out $(BASE_HANDOFF),$(HANDOFF)),_$(notdir $(HANDOFF)))
+VIEWS_DIR    := $(FLOW_DIR)/views$(if $(filter-out $(BASE_HANDOFF),$(HANDOFF)),_$(notdir $(HANDOFF)))
 VIEWS_WORK   := $(VIEWS_DIR)/work
 export HANDOFF VIEWS_DIR
 
