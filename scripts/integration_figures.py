@@ -208,6 +208,44 @@ def liberty_figures(views):
             out(f"{corner}_{clock}_pin_cap_fF", f"{float(cap.group(1)) * scale:.1f}", path)
 
 
+def table_values(block, kind):
+    """Every number of the tables of one kind (rise_constraint, cell_rise, ...) in a timing group."""
+    numbers = []
+    for table in re.finditer(rf"\b{kind}\s*\([^)]*\)\s*{{(.*?)}}", block, re.S):
+        values = re.search(r"values\s*\((.*?)\)\s*;", table.group(1), re.S)
+        if values:
+            numbers += [float(v) for v in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", values.group(1))]
+    return numbers
+
+
+def port_windows(views, corner="ss_100C_1v60", pins=("smp_data[0]", "est_data[0]", "sym_data[0]", "rst_n", "apb_pwdata[0]", "apb_prdata[0]")):
+    """The worst setup and hold of an input pin, and the range of an output pin's delay, at one corner."""
+    path = os.path.join(views, f"joint_detector__{corner}.lib")
+    text = read_text(path)
+    for pin in pins:
+        start = text.find(f'pin("{pin}")')
+        if start < 0:
+            fail(f"{path}: no pin {pin}")
+            continue
+        end = text.find("pin(", start + 5)
+        block = text[start:end if end > 0 else len(text)]
+        groups = {}
+        for timing in re.finditer(r"timing_type\s*:\s*(\w+)\s*;(.*?)(?=timing\(\)|\Z)", block, re.S):
+            groups.setdefault(timing.group(1), []).append(timing.group(2))
+        if "setup_rising" in groups and "hold_rising" in groups:
+            setup = [v for g in groups["setup_rising"] for k in ("rise_constraint", "fall_constraint")
+                     for v in table_values(g, k)]
+            hold = [v for g in groups["hold_rising"] for k in ("rise_constraint", "fall_constraint")
+                    for v in table_values(g, k)]
+            out(f"{corner}_{pin}_setup_hold_worst_ns", f"{max(setup):.2f}, {max(hold):.2f}", path)
+        elif "rising_edge" in groups:
+            delay = [v for g in groups["rising_edge"] for k in ("cell_rise", "cell_fall")
+                     for v in table_values(g, k)]
+            out(f"{corner}_{pin}_clock_to_output_ns", f"{min(delay):.2f} to {max(delay):.2f}", path)
+        else:
+            fail(f"{path}: pin {pin} has no setup and hold or clock-to-output arcs")
+
+
 def views_slack(views):
     logs = os.path.join(views, "logs")
     for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
@@ -285,6 +323,7 @@ def main():
     chain_figures(args.chains)
     liberty_figures(args.views)
     views_slack(args.views)
+    port_windows(args.views)
     if args.clock_log:
         clock_figures(args.clock_log)
     if args.signoff:
