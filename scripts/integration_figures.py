@@ -278,7 +278,9 @@ def met5_resistance(path, width, height):
 
 def clock_figures(path):
     text = read_text(path)
-    lines = [line for line in text.splitlines() if re.search(r"\b(insertion|skew|offset)\b", line)]
+    lines = [line for line in text.splitlines()
+             if re.match(r"(clock\s+corner|(clk|pclk)\s+(slow|typ|fast))\s", line)
+             or re.search(r"\b(insertion|skew|offset)\b", line)]
     if not lines:
         fail(f"{path}: no insertion, skew or offset lines")
     for line in lines:
