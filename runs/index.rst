@@ -118,3 +118,33 @@ detailed router's markers.
      - 0
      - 1,218,176
      - `06-clean-signoff-c1712be.rst`
+   * - B stepping, metal-only ECO on the c1712be base, whole sign-off
+     - 48e3aca
+     - SIGNOFF PASS
+     - +0.316 (sign-off)
+     - 0.00
+     - +0.023 (sign-off)
+     -
+     - 0
+     - 1,218,176
+     - `07-bstep-signoff.rst`
+   * - release 1.0, clean checkout, base with release bars
+     - 9b26ece
+     - SIGNOFF PASS (``--release``)
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.022 (sign-off)
+     - 0
+     - 0
+     - 1,218,176
+     - `08-release-1.0.rst`
+   * - release 1.0, same run, B stepping with release bars
+     - 9b26ece
+     - SIGNOFF PASS (``--release``)
+     - +0.316 (sign-off)
+     - 0.00
+     - +0.023 (sign-off)
+     -
+     - 0
+     - 1,218,176
+     - `08-release-1.0.rst`
