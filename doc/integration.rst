@@ -8,11 +8,14 @@ west. The chip carries three instances, one for each carrier. Each instance is c
 with its own streams, its own APB slave and its own interrupt, and shares only clocks, resets, test
 pins and supplies with the others.
 
-The figures below come from the layout of commit 4586ab9, which is the database of the timing ECO
-stage (``build/flow/7_eco``) that passed the whole sign-off (*Rebuild from a clean checkout and
-whole sign-off*, Layout of commit 4586ab9). Figures of the hand-off views and of the B stepping's
-report come from ``make views`` and ``make bstep-report`` on that same database. Each table says
-which of these made its figures, and a figure from anywhere else names its own source.
+The figures below come from release 1.0, commit 9b26ece: the clean-checkout ``make signoff`` of that
+commit (*Release 1.0*), which rebuilt the base layout (the timing ECO stage, ``build/flow/7_eco``) and
+the B stepping's (``build/bstep/8_bstep``), wrote both revisions' views and signed both off. Figures
+of the layout and the views were printed, each with the file that it came from, by the script behind
+``make integration-figures`` (added after the release) on that build, whose output is kept in the
+run's record (*Release 1.0*, figures); clock arrivals, power and IR drop come from the sign-off report,
+and those of the B stepping's report from ``make bstep-report`` in the same run. Each table says which of these made its figures, and a figure from
+anywhere else names its own source.
 
 Views
 -----
@@ -20,8 +23,8 @@ Views
 ``make views`` writes the hand-off views of the base revision into ``build/flow/views``, one session
 a view, and ``manifest.txt`` there lists each file with its size and SHA-256. With ``HANDOFF`` set to
 another stage prefix the same target writes that layout's views into ``build/flow/views_NAME``,
-where NAME is the prefix's file name. That is how the B stepping's views will be made once its
-layout exists.
+where NAME is the prefix's file name: ``make views HANDOFF=build/bstep/8_bstep`` writes the B
+stepping's into ``build/flow/views_8_bstep``, and ``make signoff`` writes both.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +58,8 @@ layout exists.
        so that the files stand without the sign-off helper
 
 The flow's timer read the slack below on the views' own parasitics, in the sessions that wrote the
-models (functional mode, no port drivers). Sign-off, with its own extraction, read +0.908 ns of setup
-and +0.028 ns of hold on the same layout.
+models (functional mode, no port drivers), to two decimals. Sign-off, with its own extraction and the
+port drivers, read +0.304 ns of setup at ss and +0.022 ns of hold at ff on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +69,13 @@ and +0.028 ns of hold on the same layout.
      - Worst setup slack (ns)
      - Worst hold slack (ns)
    * - ss, 1.60 V, 100 C
-     - +0.78
-     - +0.23
+     - +0.30
+     - +0.09
    * - tt, 1.80 V, 25 C
-     - +2.95
-     - +0.08
+     - +3.02
+     - +0.06
    * - ff, 1.95 V, -40 C
-     - +3.40
+     - +3.53
      - +0.02
 
 The models cover the functional mode only, so the chip times scan shift flat, with the netlist, the
@@ -83,9 +86,10 @@ Outline
 
 The outline runs from (0, 0) to (3,637.68, 1,661.92) um, 6.05 mm² in all. The SRAMs stand in three
 rows inside a ring of 15.18 um on the east and west and 19.04 um on the south and north, with the
-logic in a centre column between them. The block's cells and wells stay at least 15 um inside the
-outline (15.0 um east and west, 18.9 um south and north in the abstract), and its metal below met5
-at least 3.5 um inside on every side, apart from the pins and the wires that reach them.
+logic in a centre column between them. The block's cells and wells stay at least 14.99 um inside the
+outline on the east and west and 18.85 um on the south and north (the abstract's li1, nwell and pwell
+obstructions). Its metal below met5 keeps 8.36 um from the west edge and 2.84 um from the east edge
+(met3), and reaches the south and north edges only at the pins and the wires that meet them.
 
 The block can be placed as drawn (R0) or mirrored about its vertical axis (MY), which keeps the
 straps at their heights. Mirroring about the horizontal axis (MX or R180) moves every strap by
@@ -97,8 +101,8 @@ Pins
 
 The 401 signal pins all sit on met2 at the south and north edges, each 0.14 x 0.485 um and at least
 0.92 um from its neighbour, centre to centre. The east and west edges carry no signal pin. Positions
-are from the timing ECO stage's DEF of the layout of commit 4586ab9, and the LEF and DEF give each
-pin exactly.
+are from the timing ECO stage's DEF of release 1.0, and the LEF and DEF give each pin exactly. The B
+stepping keeps every pin where it is.
 
 .. list-table::
    :header-rows: 1
@@ -111,19 +115,19 @@ pin exactly.
    * - South
      - ``est_valid``, ``est_first``, ``est_data[63:0]``, ``est_ready``
      - 66, 1
-     - 1,451.99 to 1,538.47
+     - 1,451.99 to 1,541.23
    * - South
      - ``smp_valid``, ``smp_first``, ``smp_data[191:0]``, ``smp_ready``
      - 194, 1
-     - 1,543.07 to 1,936.83
+     - 1,546.75 to 1,942.35
    * - South
      - ``scan_out[7:0]``, among the sample pins
      - 0, 8
-     - 1,536.63 to 1,982.83
+     - 1,534.79 to 1,984.67
    * - South
      - ``clk``, ``scan_en``, ``rst_n``, ``scan_mode``
      - 4, 0
-     - 1,847.59, 2,095.99, 2,337.95, 2,375.67
+     - 1,849.43, 2,096.91, 2,334.27, 2,374.75
    * - South
      - ``scan_in[7:0]``
      - 8, 0
@@ -132,17 +136,17 @@ pin exactly.
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
        ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - 47, 34
-     - 2,140.15 to 2,366.47
+     - 2,141.99 to 2,366.47
    * - North
      - ``sym_ready``, ``sym_valid``, ``sym_last``, ``sym_data[31:0]``, among the APB pins
      - 1, 34
-     - 2,350.83 to 2,388.55
+     - 2,346.23 to 2,388.55
    * - North
      - ``pclk``, ``irq``, ``presetn``
      - 2, 1
-     - 2,276.31, 2,360.03, 2,372.91
+     - 2,274.47, 2,371.07, 2,375.67
 
-The north edge packs 119 pins into 248 um and the south edge 282 pins into 1,477 um, so the chip
+The north edge packs 119 pins into 247 um and the south edge 282 pins into 1,477 um, so the chip
 needs a routing channel beside both spans for the fan-out. Every port that switches has a buffer of
 its own inside the block, so the chip sees one known cell at each pin.
 
@@ -152,7 +156,7 @@ Supply
 VDD and VSS come in on met5 straps only, 3.2 um wide, which run the whole width of the block and
 alternate every 27.2 um. The SRAMs' ``vccd1`` and ``vssd1`` are on the same nets, so the block has
 one supply. Inside, the straps meet met4 straps over the standard cells and the SRAMs' met4 supply
-bars. Heights are lower edges, from the abstract of the layout of commit 4586ab9.
+bars. Heights are lower edges, from the abstract of release 1.0, which the B stepping shares.
 
 .. list-table::
    :header-rows: 1
@@ -186,13 +190,14 @@ IR drop
 ~~~~~~~
 
 Sign-off computes the block's static drop with every met5 strap as an ideal source, which is how the
-chip's grid meets the block, and found 1.16 mV (0.064%) per rail on the workload run of the layout of
-commit 4586ab9, against the block's limit of 3% (*Joint detector specification*, Power grid). That
+chip's grid meets the block, and found 1.16 mV (0.064%) per rail on the workload run of release 1.0,
+against the block's limit of 3% (*Joint detector specification*, Power grid). That
 figure leaves out the straps' own resistance along x. The chip sees it because it can feed a strap
 only at its ends, and a strap is 32.4 ohm from end to end (0.0285 ohm per square in the technology
-LEF, 1,137 squares). The rest of the table is our hand estimate, not a run. It takes the sign-off's
-187.9 mW at 1.80 V, that is 104 mA, shared evenly by the 29 VDD straps (3.6 mA each), and the same
-on VSS.
+LEF, 1,137 squares). The rest of the table is a hand estimate, not a run. It takes the sign-off's
+188.5 mW at 1.80 V, that is 105 mA, shared evenly by the 29 VDD straps (3.6 mA each), and the same
+on VSS: fed at both ends with the current spread evenly, the drop at a strap's middle is I R / 8; with
+the current all at the middle, I R / 4; fed at one end, I R / 2.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +215,7 @@ on VSS.
      - 58 mV (estimate)
 
 So with both ends fed, the block takes about 16 to 30 mV of each rail's budget in the chip, and the
-chip's own drop up to the strap ends comes on top. The three instances draw about 313 mA together
+chip's own drop up to the strap ends comes on top. The three instances draw about 314 mA together
 on the workload. The straps' current limit is far off, since one strap end carries about 2 mA and
 met5 allows 10.17 mA per um of width (about 32 mA for a strap).
 
@@ -239,8 +244,9 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other, and every crossing between them is inside the
 block behind a two-flop synchronizer. Both run at 40 ns in scan shift. Insertion delay is the mean
-clock arrival at the block's registers from the sign-off of the layout of commit 4586ab9, and pin
-capacitance is from the ss model of ``make views``.
+clock arrival at the block's registers from the sign-off of release 1.0 (the flow's clock report,
+with the typical corner's extraction read as it now is, agrees within 2 ps), and pin capacitance is
+from the ss model of ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -252,26 +258,27 @@ capacitance is from the ss model of ``make views``.
      - Insertion at ss, tt, ff (ns)
      - Pin capacitance
    * - ``clk``
-     - south, x 1,847.59 um
+     - south, x 1,849.43 um
      - 13.333 ns
-     - 5.48, 3.02, 2.00
-     - 23.7 fF
+     - 5.23, 2.88, 1.90
+     - 10.5 fF
    * - ``pclk``
-     - north, x 2,276.31 um
+     - north, x 2,274.47 um
      - 20 ns
-     - 0.83, 0.48, 0.33
-     - 11.2 fF
+     - 0.81, 0.46, 0.32
+     - 11.8 fF
 
 The constraints assume 0.4 ns of setup and 0.05 ns of hold uncertainty on both clocks. The tree of
-``clk`` has 0.65 ns of skew inside the block, and its port registers lie within 0.149 ns of the mean
-arrival (sign-off, same layout).
+``clk`` has 0.78 ns of skew inside the block at ss, and its port registers lie within 0.295 ns of the
+mean arrival (sign-off, same layout), inside the 0.3 ns that the flow's clock report allows them.
 
 The chip's tree must see the ``clk`` pin as a sink with the block's insertion behind it. The timing
 models carry that insertion, so a chip timed with them gets the windows right. For example, at ss
-``smp_data[0]`` may arrive as late as 3.75 ns after the capturing edge of ``clk`` at the pin (a
-setup time of -3.75 ns) and must be held 4.43 ns after it, and ``sym_data[0]`` changes about 6.7 ns
-after the pin's edge. A chip flop that feeds or reads the streams therefore wants its clock about as
-late as the block's registers get theirs, some 5.5 ns after the block's pin at ss.
+``smp_data[0]`` may arrive as late as 2.63 ns after the capturing edge of ``clk`` at the pin (a
+setup time of -2.63 ns, the worst of its table) and must be held up to 4.27 ns after it, and
+``sym_data[0]`` changes 6.67 to 10.65 ns after the pin's edge over the model's slews and loads. A chip
+flop that feeds or reads the streams therefore wants its clock about as late as the block's registers
+get theirs, some 5.2 ns after the block's pin at ss.
 
 Resets
 ------
@@ -302,7 +309,7 @@ Clocks and resets.
 
 The block's constraints bound each reset pin at 6.667 ns to the registers' asynchronous pins and
 drop its hold check. The timing models leave out exceptions with ``-to``, so they keep an ordinary
-setup and hold check on both pins, and at ss ``rst_n`` shows 5.33 ns of hold at the pin. The chip
+setup and hold check on both pins, and at ss ``rst_n`` shows up to 5.86 ns of hold at the pin. The chip
 should not repair that. It should constrain the reset pins as the block does, as asynchronous inputs
 with the 6.667 ns bound on assertion and no hold check.
 
@@ -359,8 +366,9 @@ Test pins
 
 ``scan_mode`` is static and ``scan_en`` switches only while the tester holds the clocks. Both are low
 in functional mode and high in shift. Each instance has eight chains: chains 0 to 5 on ``clk`` with
-2,809 flops each, chain 6 with 2,808, and chain 7 on ``pclk`` with 143 (``scan_chains.txt`` of the
-global placement stage). The chip's three instances bring 24 chains.
+2,809 flops each, chain 6 with 2,807, and chain 7 on ``pclk`` with 144 (``scan_chains.txt`` of release
+1.0; the spare flops are on the chains). The B stepping uses no spare flop and reconnects no scan
+link, so its chains are the base's. The chip's three instances bring 24 chains.
 
 Three instances
 ---------------
@@ -368,8 +376,8 @@ Three instances
 The three instances use the same views, since they are one cell. Each needs its own stream
 connections, its own APB select and its own ``irq``. They can share ``clk``, ``pclk``, the resets and
 the test pins, provided the chip's tree gives each ``clk`` pin the same arrival. Together they draw
-about 564 mW on the workload (three times 187.9 mW, sign-off of the layout of commit 4586ab9), of
-which 271 mW goes to the SRAMs.
+about 566 mW on the workload (three times 188.5 mW, sign-off of release 1.0), of which 271 mW goes
+to the SRAMs.
 
 Because the B stepping keeps the cell name, all three instances change together when the chip
 takes it. A chip that carried both revisions at once would need the B stepping renamed.
@@ -401,14 +409,19 @@ supply and the abstract's pins stay as they are.
      - 0x4A44_0105, so software cannot tell the revisions apart by ID
    * - Views
      - ``build/flow/views``
-     - ``make views HANDOFF=...`` on its layout, not built yet
+     - ``build/flow/views_8_bstep``, with the base's outline, pins and straps. Its models read
+       +0.32 ns of setup and +0.09 ns of hold at ss (base +0.30, +0.09), and the same at tt and ff.
+   * - Changed paths at ss (setup, flow's timer)
+     - +5.33 ns into the table stage before the change
+     - +3.19 ns, through the new nets into ``u_rsqrt.square[8]``
    * - Sign-off
-     - SIGNOFF PASS (layout of commit 4586ab9)
-     - not run
+     - SIGNOFF PASS with ``--release`` (release 1.0)
+     - SIGNOFF PASS with ``--release`` (release 1.0)
 
 ``make bstep-report`` measures how ready the base layout is for the change. Setup must keep 3 ns at
 ss on the paths that the change touches, and at least three spare groups must lie within 50 um of
-the table stage and two beside the FLOOR flop. The run on the layout of commit 4586ab9 met every bar:
+the table stage and two beside the FLOOR flop. The run on the base layout of release 1.0 met every
+bar, on the same extraction as the flow's timing:
 
 .. list-table::
    :header-rows: 1
@@ -419,19 +432,19 @@ the table stage and two beside the FLOOR flop. The run on the layout of commit 4
      - tt
      - ff
    * - Scaled pivot to the table stage
-     - +4.666, +0.742
-     - +8.792, +0.331
-     - +10.435, +0.179
+     - +5.328, +0.713
+     - +9.198, +0.336
+     - +10.660, +0.182
    * - Into IRQ_STATUS bit 3
-     - +8.000, +1.317
-     - +10.426, +0.622
-     - +11.373, +0.328
+     - +7.617, +1.245
+     - +10.279, +0.590
+     - +11.287, +0.315
 
-Spare groups ``spare_0`` to ``spare_2`` lie 24 to 49 um from the centre of the table stage, and
-``spare_3`` and ``spare_4`` 9 and 25 um from the FLOOR flop, with their flops on an ungated ``clk``
+Spare groups ``spare_0`` to ``spare_2`` lie 27 to 50 um from the centre of the table stage, and
+``spare_3`` and ``spare_4`` 10 and 21 um from the FLOOR flop, with their flops on an ungated ``clk``
 leaf. Each group has an inverter, a NAND2, a NOR2, an AOI21 and a MUX2 of drive 4, a scan flop and a
 tie cell. The FLOOR flop lies about 630 um from the table stage, so the set term's wire crosses that
-distance. Into the flop the base has 8 ns of setup to spare at ss, which leaves room for that wire.
+distance. Into the flop the base has 7.6 ns of setup to spare at ss, which leaves room for that wire.
 
 Estimates
 ---------
@@ -443,16 +456,25 @@ margin that failed in an earlier sign-off (*Rebuild from a clean checkout and wh
 First run, commit 6cb8dca). The models' port arcs go from pins to flops and pass through no SRAM,
 so they do not rest on those views.
 
-The SRAMs' power, 90.4 mW of the 187.9 mW per instance, comes from their typical views and the 5 mW a
+The SRAMs' power, 90.4 mW of the 188.5 mW per instance, comes from their typical views and the 5 mW a
 macro that the specification assumes. The supply currents and the IR drop figures above rest on it.
 
-The typical parasitics of the views come from the flow's own extraction with the kit's nominal
-rules. Sign-off extracts its own, so the models' typical arcs and the sign-off's typical figures
-can differ, as the two extractions did by about 30 ps of hold on the SRAM inputs in that run.
+The parasitics of the views come from the flow's extraction, which uses the same open extractor and
+the kit's max, nominal and min rules as sign-off's own. On the release's base layout the flow's worst
+setup and hold equalled sign-off's within 2 ps at every corner in both modes (``make
+timing-correlation``, *Release 1.0*). The models themselves were not compared with sign-off.
 
 Not checked
 -----------
 
 The views have not been read into a chip-level flow, and no timing or IR run covers the three
 instances in a chip. No router has used the met5 tracks that the abstract leaves open. The drop along
-the straps is a hand estimate. The B stepping has no layout or views yet.
+the straps is a hand estimate. The B stepping's views have been read only by the figures script and
+the flow's own timer.
+
+In the release run, ``make signoff`` wrote the B stepping's views into the base's folder, over the
+base's, because the folder's name was passed down from the calling make. The sign-off of either
+revision reads no view, so its results stand, and the base's views had been written and listed
+(``manifest.txt``) before they were overwritten. The views folder now always follows ``HANDOFF``,
+and the base's views were written again from the release's database after the fix; their checksums
+are in *Release 1.0*.
