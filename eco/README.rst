@@ -293,5 +293,6 @@ explains. The patches do not move the draw, and the two mutants that sign-off se
 The runs take 34.4 s of the 40 s that sign-off allows, against 19.1 s in ``h2_b``, before the base added
 the saturation run and lengthened ``settings`` and ``reset_min``, so little room is left for another slot.
 
-Not run yet: the four-state runs of the B stepping in the simulator, and the sign-off of the B
-stepping's layout.
+The B stepping's layout has since been signed off whole, last in the release 1.0 run with the release
+bars (run record *Release 1.0*): SIGNOFF PASS, with the same coverage and mutant scores as above. Not
+run yet: the four-state runs of the B stepping in the simulator.
