@@ -77,10 +77,16 @@ Open and weak:
   reconnects count as li1 changes, though the li1 layer is unchanged by XOR. The list held for the
   release's rebuild; `make bstep-except-check` (after the release) now fails on a stale name.
 - Setup at ss has +0.304 ns, the smallest margin of the block.
+- The B stepping's bench took 47 s in its release sign-off, over the 40 s that sign-off advises for
+  the bench (a note, not a failure; the base's took 39.8 s), so its gate-level and mutant runs are slow
+  and little room is left for another slot.
 - Weaknesses listed in `tb/README.rst` and `eco/README.rst`: surviving mutants with their reasons,
   three clamps covered but not seen by a planted fault, FLOOR checked only after SOLVED, no small
   positive block pivot floored in any run, the ID register the same in both revisions.
 - SRAM timing and power rest on typical-only views; IR drop is static with ideal met5 straps.
+- Sign-off's notes in both revisions: its rtl check rests 1,039 to 1,040 of 58,617 compare points on
+  20,000 random cycles, not a full proof; its crossing search leaves out the shift mode, and the
+  `rst_n` crossing is listed with a reason and not verified.
 
 CI (`make test` through `.ci/run`) passed on a clean clone of commit ce8460a with an empty `HOME` in
 34 minutes, with the release run's B sign-off sharing the machine.
