@@ -166,7 +166,8 @@ whole run.
 After the run, ``scripts/check_frozen_except.py`` (``make bstep-except-check``, added after the
 release) read the release's touched nets: all 27 plain names under ``except`` are nets that the ECO
 touched. With one name that the ECO does not touch added to a copy of the configuration, it failed,
-as it must. Its first version compared the DEF's escaped names with the configuration's plain ones
+as it must. Both ``make bstep-except-check`` and ``make bstep-except-check-bad`` were then run on this
+build from a checkout of commit ce8460a, and passed. Its first version compared the DEF's escaped names with the configuration's plain ones
 and called ten listed nets stale; it now drops the escapes.
 
 Hand-off views
