@@ -21,6 +21,13 @@ set floorplan_args [list --cell-area $cell_area --tcl $geometry --json $flow_dir
 if {$::env(COLUMN_WIDTH) ne ""} {
   lappend floorplan_args --column-width $::env(COLUMN_WIDTH)
 }
+# the level's parameter set, and a starting utilization in place of the set's for outline trials
+if {[info exists ::env(FLOORPLAN_SET)] && $::env(FLOORPLAN_SET) ne ""} {
+  lappend floorplan_args --set $::env(FLOORPLAN_SET)
+}
+if {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) ne ""} {
+  lappend floorplan_args --target-utilization $::env(FLOORPLAN_UTILIZATION)
+}
 puts [exec python3 flow/floorplan.py {*}$floorplan_args]
 source $geometry
 

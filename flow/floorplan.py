@@ -38,6 +38,37 @@ HALO_Y = 2.72
 FENCE_ROWS = 6
 FENCE_MARGIN = 12.0
 
+# Channel track budgets (specification, Routing channels): the signals between a macro and the
+# centre column run in the channels on met1 and met3. Each macro's port 0 brings 75 signals and
+# each channel half takes 25 more for clock, scan, reset and repeaters.
+MET1_PITCH = 0.34
+MET3_PITCH = 0.68
+PORT0_SIGNALS = 75
+CHANNEL_EXTRA_TRACKS = 25
+# A fence strip is the halo and six rows of interface registers. Their rails and pins take met1
+# there, so a strip counts only its met3 tracks.
+FENCE_STRIP = round(HALO_Y + FENCE_ROWS * ROW_HEIGHT, 3)
+
+# Parameter sets. "base" is the released revision's geometry (release 1.0), whose channels start
+# at the specification's widths and widen together to keep the outline within its aspect ratio.
+# "compact" is the derivative: channels sized from the track budgets with fence strips counted on
+# met3 only and at most 70% of the free tracks used, the column solved for its own starting
+# utilization, and the outline held to its locked area and aspect bounds.
+PARAMETER_SETS = {
+    "base": {
+        "channels": "fixed", "channel_a": CHANNEL_A, "channel_b": CHANNEL_B,
+        "target_utilization": TARGET_UTILIZATION, "utilization_tolerance": 0.015,
+        "utilization_ceiling": 0.62, "min_aspect": 1.8, "max_aspect": MAX_ASPECT,
+        "max_die_area": None, "max_track_use": None,
+    },
+    "compact": {
+        "channels": "budget", "channel_a": None, "channel_b": None,
+        "target_utilization": 0.56, "utilization_tolerance": 0.015,
+        "utilization_ceiling": 0.62, "min_aspect": 1.8, "max_aspect": 2.4,
+        "max_die_area": 5300000.0, "max_track_use": 0.70,
+    },
+}
+
 SRAM512 = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM256 = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -152,20 +183,130 @@ def subtract(rect, holes):
     return pieces
 
 
-def plan_outline(cell_area=None, column_width=None):
+def channel_demand(row_pairs):
+    """Signals that the busier half of a channel carries: port 0 of each macro that faces it."""
+    halves = []
+    for side in ("west", "east"):
+        count = 0
+        for row, facing in row_pairs:
+            names = ROWS[row]
+            middle = names.index(None)
+            count += sum(1 for name in (names[:middle] if side == "west" else names[middle + 1:])
+                         if name and name != "u_sym")
+        halves.append(count * PORT0_SIGNALS + CHANNEL_EXTRA_TRACKS)
+    return max(halves)
+
+
+# The rows whose port 0 faces each channel: channel B lies between the south and middle rows,
+# channel A between the middle and north rows (the middle row's port 1 faces A).
+CHANNEL_ROWS = {"A": [("north", "south")], "B": [("south", "north"), ("middle", "south")]}
+
+
+def budget_width(channel, max_use):
+    """Narrowest channel whose free tracks the demand uses to at most max_use."""
+    demand = channel_demand(CHANNEL_ROWS[channel])
+    strips = len(CHANNEL_ROWS[channel]) * FENCE_STRIP
+    return (demand / max_use + strips / MET1_PITCH) / (1.0 / MET1_PITCH + 1.0 / MET3_PITCH)
+
+
+def channel_tracks(plan):
+    """Track table of each channel half as built: the channel's width between the macro rows,
+    what the fence strips take from met1, the free tracks and the share that the demand uses."""
+    rows = {}
+    for macro in plan["macros"]:
+        rows.setdefault(macro["row"], []).append(macro)
+    fences = {f["macro"]: f["box"] for f in plan["fences"]}
+    table = []
+    for channel, low_row, high_row in (("B", "south", "middle"), ("A", "middle", "north")):
+        low = max(m["box"][3] for m in rows[low_row] if m["name"] != "u_sym")
+        high = min(m["box"][1] for m in rows[high_row] if m["name"] != "u_sym")
+        met1_low, met1_high = low, high
+        for macro in rows[low_row] + rows[high_row]:
+            box = fences.get(macro["name"])
+            if box is None or macro["name"] == "u_sym":
+                continue
+            if low - 0.01 <= box[1] and box[3] <= high + 0.01:
+                if macro["row"] == low_row:
+                    met1_low = max(met1_low, box[3])
+                else:
+                    met1_high = min(met1_high, box[1])
+        width = round(high - low, 3)
+        free_met1 = max(0.0, met1_high - met1_low)
+        met1 = int(free_met1 / MET1_PITCH)
+        met3 = int(width / MET3_PITCH)
+        demand = channel_demand(CHANNEL_ROWS[channel])
+        table.append({"channel": channel, "width": width, "fence_strips": round(width - free_met1, 3),
+                      "met1_tracks": met1, "met3_tracks": met3, "demand": demand,
+                      "use": round(demand / (met1 + met3), 4)})
+    return table
+
+
+def plan_outline(cell_area=None, column_width=None, parameter_set="base", target_utilization=None):
     """The floorplan at the target utilization, with channels widened as far as the
-    outline needs to stay within MAX_ASPECT. A netlist larger than planned would else
-    stretch the die along x alone, since the macro rows fix its height."""
+    outline needs to stay within its aspect ratio. A netlist larger than planned would else
+    stretch the die along x alone, since the macro rows fix its height. Budgeted channels
+    grow a row at a time until no channel half uses more than its share of the free tracks."""
+    params = dict(PARAMETER_SETS[parameter_set])
+    if target_utilization is not None:
+        params["target_utilization"] = target_utilization
+    if params["channels"] == "budget":
+        params["channel_a"] = round(budget_width("A", params["max_track_use"]), 3)
+        params["channel_b"] = round(budget_width("B", params["max_track_use"]), 3)
     extra = 0.0
     while True:
-        plan = build(cell_area, column_width, extra)
+        plan = build(cell_area, column_width, extra, params)
+        plan["parameter_set"] = parameter_set
+        plan["parameters"] = params
+        plan["channel_tracks"] = channel_tracks(plan)
+        if params["max_track_use"] is not None:
+            over = [row for row in plan["channel_tracks"] if row["use"] > params["max_track_use"]]
+            if over:
+                for row in over:
+                    key = "channel_" + row["channel"].lower()
+                    params[key] = round(params[key] + ROW_HEIGHT, 3)
+                continue
+        if params["channels"] == "budget":
+            plan = balance_channels(plan, cell_area, column_width, extra, params, parameter_set)
         die = plan["die"]
-        if (die[2] - die[0]) / (die[3] - die[1]) <= MAX_ASPECT or column_width is not None:
+        if (die[2] - die[0]) / (die[3] - die[1]) <= params["max_aspect"] or column_width is not None:
             return plan
         extra += CHANNEL_STEP
 
 
-def build(cell_area=None, column_width=None, extra=0.0):
+def balance_channels(plan, cell_area, column_width, extra, params, parameter_set):
+    """The north edge sits on the few row boundaries that meet the gcell rule, so channel A may
+    come out wider than its budget. Lifting the middle row by whole gcells moves that slack into
+    channel B; the lift that leaves the lowest use in the busier channel is kept."""
+    best = plan
+    lift = GCELL
+    while True:
+        trial = dict(params, middle_lift=round(lift, 3))
+        candidate = build(cell_area, column_width, extra, trial)
+        candidate["parameter_set"] = parameter_set
+        candidate["parameters"] = trial
+        candidate["channel_tracks"] = channel_tracks(candidate)
+        if candidate["channel_a"] < params["channel_a"] - 1e-6:
+            return best
+        if max(r["use"] for r in candidate["channel_tracks"]) < max(r["use"] for r in best["channel_tracks"]):
+            best = candidate
+        lift += GCELL
+
+
+def outline_problems(plan):
+    """Bounds of the parameter set that the outline misses."""
+    params = plan["parameters"]
+    die = plan["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    problems = []
+    if not params["min_aspect"] <= width / height <= params["max_aspect"]:
+        problems.append(f"aspect {width / height:.3f} outside {params['min_aspect']} to {params['max_aspect']}")
+    if params["max_die_area"] is not None and width * height > params["max_die_area"]:
+        problems.append(f"die area {width * height:.0f} um2 over {params['max_die_area']:.0f}")
+    return problems
+
+
+def build(cell_area=None, column_width=None, extra=0.0, params=None):
+    params = params or PARAMETER_SETS["base"]
     lefs = {master: read_macro_lef(master) for master in (SRAM512, SRAM256)}
     big = lefs[SRAM512]
     sym = lefs[SRAM256]
@@ -174,8 +315,12 @@ def build(cell_area=None, column_width=None, extra=0.0):
     core_x0 = snap(RING, SITE_WIDTH, "up")
     core_y0 = row_edge(RING, h)
     south_y = core_y0
-    middle_y = align_top(south_y + h + CHANNEL_B + extra / 2, h)
-    core_y1 = row_edge(middle_y + 2 * h + CHANNEL_A + extra / 2, 0.0)
+    middle_y = align_top(south_y + h + params["channel_b"] + extra / 2, h)
+    core_y1 = row_edge(middle_y + 2 * h + params["channel_a"] + extra / 2, 0.0)
+    # A budgeted plan may lift the middle row by whole gcells into the slack that the north
+    # edge's grid leaves in channel A (plan_outline chooses the lift).
+    if params.get("middle_lift"):
+        middle_y = round(middle_y + params["middle_lift"], 3)
     north_y = round(core_y1 - h, 3)
     channel_b = round(middle_y - (south_y + h), 3)
     channel_a = round(north_y - (middle_y + h), 3)
@@ -185,7 +330,7 @@ def build(cell_area=None, column_width=None, extra=0.0):
 
     # Solve the column width for the target utilization over the column and the opening.
     if column_width is None and cell_area:
-        placeable = cell_area / TARGET_UTILIZATION
+        placeable = cell_area / params["target_utilization"]
         column_width = (placeable + opening_loss * north_height) / (column_height + north_height)
     if column_width is None:
         column_width = DEFAULT_COLUMN_WIDTH
@@ -268,7 +413,7 @@ def build(cell_area=None, column_width=None, extra=0.0):
         "macros": macros, "placeable": placeable, "placeable_area": round(placeable_area, 1),
         "fences": fences, "channels": channels, "pins": pins, "pivot_centre": pivot_centre,
         "halo": (HALO_X, HALO_Y), "ring": RING, "macro_gap": MACRO_GAP,
-        "target_utilization": TARGET_UTILIZATION, "cell_area": cell_area,
+        "target_utilization": params["target_utilization"], "cell_area": cell_area,
     }
 
 
@@ -312,10 +457,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 that sizes the column")
     parser.add_argument("--column-width", type=float, help="fixed centre column width in um")
+    parser.add_argument("--set", dest="parameter_set", default="base", choices=sorted(PARAMETER_SETS),
+                        help="geometry parameter set: the released base or the compact derivative")
+    parser.add_argument("--target-utilization", type=float,
+                        help="starting utilization in place of the set's, for outline trials")
     parser.add_argument("--tcl", help="write the geometry as Tcl here")
     parser.add_argument("--json", help="write the geometry as JSON here")
     args = parser.parse_args()
-    plan = plan_outline(args.cell_area, args.column_width)
+    plan = plan_outline(args.cell_area, args.column_width, args.parameter_set, args.target_utilization)
+    problems = outline_problems(plan)
     if args.tcl:
         write_tcl(plan, args.tcl)
     if args.json:
@@ -325,7 +475,13 @@ def main():
     print(f"die {die[2]:.2f} x {die[3]:.2f} um, centre column {plan['column_width']:.2f} um, "
           f"channel A {plan['channel_a']:.2f} um, channel B {plan['channel_b']:.2f} um, "
           f"placeable {plan['placeable_area']:.0f} um2")
-    return 0
+    for row in plan["channel_tracks"]:
+        print(f"channel {row['channel']}: {row['width']:.2f} um, fence strips {row['fence_strips']:.2f} um, "
+              f"{row['met1_tracks']} met1 + {row['met3_tracks']} met3 free tracks, "
+              f"{row['demand']} signals in the busier half, {100 * row['use']:.1f}% used")
+    for problem in problems:
+        print(f"outline outside the {args.parameter_set} set's bounds: {problem}")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

@@ -19,9 +19,7 @@ DELAY = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
 CLOCK_PASS = {"CLK": "GCLK", "A": ("X", "Y")}
 
-UTILIZATION_TOLERANCE = 0.015
 FENCE_REACH = 8.0
-UTILIZATION_CEILING = 0.62
 CHAIN_SPREAD = 0.02
 
 
@@ -135,16 +133,24 @@ class Checker:
         (self.passes if condition else self.failures).append(what + (f": {detail}" if detail and not condition else ""))
 
 
-def check(design, plan, settings, sizes, checker):
+def check(design, plan, settings, sizes, checker, parameter_set="base"):
     components = design["components"]
     die = design["die"]
+    # The bounds come from the level's parameter set, not from the plan under test.
+    params = dict(floorplan.PARAMETER_SETS[parameter_set])
+    checker.expect(plan.get("parameter_set", "base") == parameter_set, "plan drawn with the level's parameter set",
+                   f"{plan.get('parameter_set', 'base')} against {parameter_set}")
 
     # outline and macros
     checker.expect(all(abs(a - b) < 0.01 for a, b in zip(die, plan["die"])),
                    "die matches the floorplan", f"{die} against {plan['die']}")
     width, height = die[2] - die[0], die[3] - die[1]
-    checker.expect(1.8 <= width / height <= floorplan.MAX_ASPECT + 0.005, "outline is about 2:1",
+    checker.expect(params["min_aspect"] <= width / height <= params["max_aspect"] + 0.005,
+                   f"outline between {params['min_aspect']}:1 and {params['max_aspect']}:1",
                    f"{width:.0f} x {height:.0f}")
+    if params["max_die_area"] is not None:
+        checker.expect(width * height <= params["max_die_area"], f"die area at most {params['max_die_area']:.0f} um2",
+                       f"{width * height:.0f} um2")
     placed_macros = {name: c for name, c in components.items() if c["master"].startswith("sky130_sram_")}
     checker.expect(len(placed_macros) == len(plan["macros"]), "ten macros placed",
                    f"{len(placed_macros)} in the DEF")
@@ -184,18 +190,34 @@ def check(design, plan, settings, sizes, checker):
                 if gap < 2 * plan["macro_gap"]:
                     checker.expect(gap >= floorplan.MACRO_GAP - 0.5, "60 um between macros in a row",
                                    f"{gap:.2f} um")
-    checker.expect(plan["channel_a"] >= floorplan.CHANNEL_A, "channel A width", f"{plan['channel_a']}")
-    checker.expect(plan["channel_b"] >= floorplan.CHANNEL_B, "channel B width", f"{plan['channel_b']}")
+    if params["channels"] == "fixed":
+        checker.expect(plan["channel_a"] >= params["channel_a"], "channel A width", f"{plan['channel_a']}")
+        checker.expect(plan["channel_b"] >= params["channel_b"], "channel B width", f"{plan['channel_b']}")
+    else:
+        # Channels from the track budgets: each channel as placed, with its fence strips counted
+        # on met3 only, must leave the busier half's demand within the set's share of the tracks.
+        for row in floorplan.channel_tracks(plan):
+            checker.expect(row["use"] <= params["max_track_use"],
+                           f"channel {row['channel']} uses at most {100 * params['max_track_use']:.0f}% of its free tracks",
+                           f"{100 * row['use']:.1f}% of {row['met1_tracks']} + {row['met3_tracks']}")
+            print(f"channel {row['channel']}: {row['width']:.2f} um, fence strips {row['fence_strips']:.2f} um, "
+                  f"{row['met1_tracks']} met1 + {row['met3_tracks']} met3 tracks, {row['demand']} signals, "
+                  f"{100 * row['use']:.1f}% used")
 
     # utilization over the placeable area
     start = plan["cell_area"] / plan["placeable_area"] if plan["cell_area"] else 0.0
-    checker.expect(abs(start - floorplan.TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   "placement starts at 45% of the placeable area", f"{100 * start:.1f}%")
+    target = plan.get("target_utilization", params["target_utilization"])
+    checker.expect(abs(target - params["target_utilization"]) < 1e-9,
+                   "the plan's target is the set's", f"{target} against {params['target_utilization']}")
+    checker.expect(abs(start - params["target_utilization"]) <= params["utilization_tolerance"],
+                   f"placement starts at {100 * params['target_utilization']:.0f}% of the placeable area",
+                   f"{100 * start:.1f}%")
     cells = {name: c for name, c in components.items()
              if not c["master"].startswith("sky130_sram_") and not PHYSICAL.match(c["master"])}
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
     now = area / plan["placeable_area"]
-    checker.expect(now <= UTILIZATION_CEILING, "utilization after placement stays routable",
+    checker.expect(now <= params["utilization_ceiling"],
+                   f"utilization after placement stays at most {100 * params['utilization_ceiling']:.0f}%",
                    f"{100 * now:.1f}%")
     print(f"utilization over the placeable area: {100 * start:.1f}% at the start, {100 * now:.1f}% now")
 
@@ -351,6 +373,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan", required=True, help="floorplan.json written by flow/floorplan.py")
     parser.add_argument("--config", required=True, help="the flow's settings (flow/config.mk)")
+    parser.add_argument("--set", dest="parameter_set", default="base", choices=sorted(floorplan.PARAMETER_SETS),
+                        help="the level's floorplan parameter set")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -361,7 +385,7 @@ def main():
     design = read_def(args.def_path)
     checker = Checker()
     try:
-        check(design, plan, settings, sizes, checker)
+        check(design, plan, settings, sizes, checker, args.parameter_set)
     except (KeyError, ValueError, TypeError, AttributeError) as error:
         checker.expect(False, "the inputs can be read", repr(error))
 
