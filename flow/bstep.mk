@@ -1,8 +1,8 @@
 # B stepping: metal-only ECO on the routed base layout
 
-BSTEP_BUILD     := $(BUILD)/bstep
+BSTEP_BUILD     := $(LEVEL_BUILD)/bstep
 BSTEP_BASE      ?= $(FLOW_DIR)/7_eco
-BSTEP_SYNTH_DIR := $(BSTEP_BUILD)/synth
+BSTEP_SYNTH_DIR := $(BUILD)/bstep/synth
 BSTEP_LOGIC_DIR := $(BSTEP_BUILD)/logic
 BSTEP_LOGS      := $(BSTEP_BUILD)/logs
 BSTEP_STEM      := $(BSTEP_BUILD)/8_bstep

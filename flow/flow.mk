@@ -17,7 +17,7 @@ define run_stage
 		|| { rm -f $@; exit 1; }
 endef
 
-.PHONY: floorplan pdn place-global place picture check-floorplan check-floorplan-bad equiv-placed
+.PHONY: floorplan pdn place-global place picture check-floorplan check-floorplan-bad check-floorplan-compact-bad equiv-placed
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 pdn: $(FLOW_DIR)/2_2_pdn.odb
@@ -25,7 +25,8 @@ place-global: $(FLOW_DIR)/3_1_place_gp.def
 place: $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(KIT_DIR)/.done flow/2_1_floorplan.tcl \
-		flow/floorplan.py flow/scan_swap.tcl flow/load.tcl flow/checks.tcl flow/netlist.tcl flow/config.mk
+		flow/floorplan.py flow/scan_swap.tcl flow/load.tcl flow/checks.tcl flow/netlist.tcl flow/config.mk \
+		$(if $(filter compact,$(LEVEL)),flow/compact.mk)
 	$(call run_stage,flow/2_1_floorplan.tcl,2_1_floorplan)
 
 $(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/2_2_pdn.tcl
@@ -51,12 +52,22 @@ picture: $(FLOW_DIR)/3_place.odb
 
 check-floorplan: $(FLOW_DIR)/3_1_place_gp.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_1_place_gp.def --plan $(FLOW_DIR)/floorplan.json \
-		--config flow/config.mk
+		--config flow/config.mk --set $(FLOORPLAN_SET)
 
 # The bad case must be refused, so this target passes only when the check fails.
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/bad.def \
-		--plan tests/cases/floorplan_bad/floorplan.json --config flow/config.mk
+		--plan tests/cases/floorplan_bad/floorplan.json --config flow/config.mk --set base
+
+# The compact set's bounds must refuse the base's placed layout: its outline is over the area
+# bound and its cells start placement far below the derivative's utilization.
+check-floorplan-compact-bad:
+	$(MAKE) LEVEL=base place-global
+	! python3 scripts/check_floorplan.py --def $(BUILD)/flow/3_1_place_gp.def --plan $(BUILD)/flow/floorplan.json \
+		--config flow/config.mk --set compact > $(BUILD)/checks/floorplan_compact_bad.log
+	cat $(BUILD)/checks/floorplan_compact_bad.log
+	grep -q '^FAIL  die area at most 5300000 um2' $(BUILD)/checks/floorplan_compact_bad.log
+	grep -q '^FAIL  placement starts at 58% of the placeable area' $(BUILD)/checks/floorplan_compact_bad.log
 
 equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
 	$(MAKE) equiv NETLIST_UNDER_TEST=$(FLOW_DIR)/3_1_place_gp.v

@@ -35,7 +35,7 @@ export GRT_SPREAD_REACH     := 7
 # Overflowing gcell edges that detailed routing accepts from the global route. A few edges one
 # track over the adjusted capacity still have physical tracks free: three such edges on the first
 # route of the full netlist routed with no violation.
-export GRT_OVERFLOW_LIMIT   := 3
+export GRT_OVERFLOW_LIMIT   ?= 3
 
 # detailed route
 export ROUTE_SEED           := 1
@@ -158,7 +158,7 @@ timing-report: $(FLOW_DIR)/7_eco.timing.func.rpt $(FLOW_DIR)/7_eco.timing.shift.
 
 # The flow's figures against sign-off's on the same layout: hold within 10 ps and setup within
 # 50 ps at every corner in both modes. The bad case moves one hold figure by 20 ps.
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+# SIGNOFF_REPORT is the level's sign-off report (flow/levels.mk).
 TIMING_REPORTS  = $(FLOW_DIR)/7_eco.timing.func.rpt $(FLOW_DIR)/7_eco.timing.shift.rpt
 
 .PHONY: timing-correlation timing-correlation-bad
@@ -167,10 +167,10 @@ timing-correlation: $(TIMING_REPORTS)
 	python3 scripts/compare_timing.py --flow $(TIMING_REPORTS) --signoff $(SIGNOFF_REPORT)
 
 timing-correlation-bad: $(TIMING_REPORTS)
-	@mkdir -p $(BUILD)/checks/timing_bad
+	@mkdir -p $(LEVEL_BUILD)/checks/timing_bad
 	awk '$$1 == "fast" && $$2 == "hold" {$$3 = sprintf("%.4f", $$3 + 0.020)} {print}' \
-		$(FLOW_DIR)/7_eco.timing.func.rpt > $(BUILD)/checks/timing_bad/func.rpt
-	! python3 scripts/compare_timing.py --flow $(BUILD)/checks/timing_bad/func.rpt \
+		$(FLOW_DIR)/7_eco.timing.func.rpt > $(LEVEL_BUILD)/checks/timing_bad/func.rpt
+	! python3 scripts/compare_timing.py --flow $(LEVEL_BUILD)/checks/timing_bad/func.rpt \
 		$(FLOW_DIR)/7_eco.timing.shift.rpt --signoff $(SIGNOFF_REPORT)
 
 clock-report: $(HANDOFF).odb
@@ -178,11 +178,12 @@ clock-report: $(HANDOFF).odb
 		| tee $(FLOW_LOGS)/clock_report.log
 
 # Pictures for the README and the run records, reduced from the last run's own. They are
-# committed, so each document that shows one names the commit of the run that drew it.
+# committed, so each document that shows one names the commit of the run that drew it. Another
+# level's pictures carry its suffix.
 DOC_IMAGES := doc/images
 
 doc-images: $(FLOW_DIR)/route.png $(FLOW_DIR)/congestion.png $(FLOW_DIR)/3_place.odb
 	@mkdir -p $(DOC_IMAGES)
-	convert $(FLOW_DIR)/route.png -resize 900x -colors 64 $(DOC_IMAGES)/layout.png
-	convert $(FLOW_DIR)/congestion.png -colors 32 $(DOC_IMAGES)/congestion_first_route.png
-	convert $(FLOW_DIR)/3_place_units.png -colors 64 $(DOC_IMAGES)/placement_units.png
+	convert $(FLOW_DIR)/route.png -resize 900x -colors 64 $(DOC_IMAGES)/layout$(LEVEL_SUFFIX).png
+	convert $(FLOW_DIR)/congestion.png -colors 32 $(DOC_IMAGES)/congestion_first_route$(LEVEL_SUFFIX).png
+	convert $(FLOW_DIR)/3_place_units.png -colors 64 $(DOC_IMAGES)/placement_units$(LEVEL_SUFFIX).png

@@ -1,6 +1,6 @@
 # Project checks outside sign-off: spare cells, scan shift, reset with unknown states
 
-CHECKS_DIR     := $(BUILD)/checks
+CHECKS_DIR     := $(LEVEL_BUILD)/checks
 CHECKS_THREADS ?= 2
 CHECKS_KIT     := $(PDK_ROOT)/sky130A/libs.ref
 CHECKS_CELLS   := $(CHECKS_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
@@ -12,7 +12,7 @@ CHECKS_RTL     := $(if $(wildcard design.json),$(shell python3 -c 'import json; 
 .PHONY: check-spares check-spares-bad scan-sim scan-sim-bad xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-bad
 
 # spare cells
-SPARES_DEF ?= $(BUILD)/flow/3_1_place_gp.def
+SPARES_DEF ?= $(FLOW_DIR)/3_1_place_gp.def
 
 check-spares: $(SPARES_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -36,7 +36,7 @@ check-spares-bad: $(SPARES_DEF)
 	done
 
 # scan shift
-SCAN_NETLIST ?= $(BUILD)/flow/3_1_place_gp.v
+SCAN_NETLIST ?= $(FLOW_DIR)/3_1_place_gp.v
 SCAN_REPORT  ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_SEED    ?= 1
 

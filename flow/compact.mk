@@ -1,0 +1,17 @@
+# Flow settings of the compact derivative, beside the shared ones in flow/config.mk and
+# flow/route.mk. The floorplan takes the "compact" parameter set of flow/floorplan.py.
+#
+# The outline is the 56% trial of the outline trials' run record: the largest die under the
+# locked area bound at the macro rows' height, and the one trial whose global route came close to
+# none over. 58% and 60% overflowed on 46 and 25 edges.
+
+# Global placement spreads the cells to this density. The derivative starts at 55.7% of the
+# placeable area, so it spreads them to a little above that, as the base spreads its 44.8% to 0.45.
+export PLACE_DENSITY := 0.58
+
+# The derivative's final global route leaves four gcell edges one track over the adjusted
+# capacity, all in the centre of the logic column where the Cholesky, covariance and lane units
+# meet, and every one with physical tracks free (the router's GRT-9010). No edge is over its
+# physical tracks. The spreading rounds move the cells around them but not the wires that pass
+# through, and a smaller met3 reserve gave nine (outline trials' run record).
+export GRT_OVERFLOW_LIMIT := 4
