@@ -2,6 +2,8 @@
 
 set step $::env(VIEW_STEP)
 set design $::env(DESIGN)
+# the level's cell name in the views (the base keeps the design's own)
+set cell [expr {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne "" ? $::env(VIEW_CELL) : $design}]
 read_db $::env(VIEW_DB).odb
 
 proc read_corner {} {
@@ -50,6 +52,18 @@ switch $step {
     set rects [lrange $fine_lines $fine_first [expr {$fine_last - 1}]]
     set lines [lreplace $lines $first [expr {$last - 1}] {*}$rects]
     puts "abstract: met5 obstruction of [expr {$last - $first}] rectangles replaced by [llength $rects]"
+    if {$cell ne $design} {
+      set renamed 0
+      foreach keyword {MACRO END} {
+        set at [lsearch -exact $lines "$keyword $design"]
+        if {$at < 0} {
+          error "abstract has no line '$keyword $design'"
+        }
+        lset lines $at "$keyword $cell"
+        incr renamed
+      }
+      puts "abstract: macro $design written as $cell ($renamed lines)"
+    }
 
     set handle [open $::env(VIEW_OUT) w]
     puts -nonewline $handle [join $lines \n]
@@ -63,12 +77,26 @@ switch $step {
     read_corner
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -library_name ${design}_$::env(VIEW_LIBRARY) -cell_name $design $::env(VIEW_OUT)
+    write_timing_model -library_name ${cell}_$::env(VIEW_LIBRARY) -cell_name $cell $::env(VIEW_OUT)
   }
 
   sdc {
     read_corner
     write_sdc $::env(VIEW_OUT)
+    if {$cell ne $design} {
+      set handle [open $::env(VIEW_OUT)]
+      set lines [split [read $handle] \n]
+      close $handle
+      set at [lsearch -exact $lines "current_design $design"]
+      if {$at < 0} {
+        error "constraints have no line 'current_design $design'"
+      }
+      lset lines $at "current_design $cell"
+      set handle [open $::env(VIEW_OUT) w]
+      puts -nonewline $handle [join $lines \n]
+      close $handle
+      puts "sdc: current design $design written as $cell"
+    }
   }
 
   default {

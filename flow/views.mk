@@ -15,7 +15,10 @@ export TYP_LIBS ?= $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 RCX_TYPICAL     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 VIEW_MODES      := func shift
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v .pg.v .max.spef .nom.spef .min.spef \
+# The views carry the level's cell name (VIEW_NAME, flow/levels.mk): the base's are the flow's own
+# files, and another level's are copies with the top cell, LEF macro, netlist module and SPEF design
+# renamed, and timing models written under that name.
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(VIEW_NAME), .gds .lef .v .pg.v .max.spef .nom.spef .min.spef \
 	__ss_100C_1v60.lib __tt_025C_1v80.lib __ff_n40C_1v95.lib $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
 
 .PHONY: views bstep-report bstep-report-bad
@@ -31,51 +34,53 @@ $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES)
 # Each view is written in a session of its own, so that no other corner's delays leak into a model.
 define run_view
 	@mkdir -p $(VIEWS_DIR)/logs
-	set -o pipefail; VIEW_DB=$(HANDOFF) $(2) $(PNR) $(PNR_FLAGS) flow/6_3_views.tcl 2>&1 \
+	set -o pipefail; VIEW_DB=$(HANDOFF) VIEW_CELL=$(VIEW_NAME) $(2) $(PNR) $(PNR_FLAGS) flow/6_3_views.tcl 2>&1 \
 		| tee $(VIEWS_DIR)/logs/$(1).log
 endef
 
+# Copy a flow file into the views under the level's cell name: a plain copy for the base, and a
+# renamed copy otherwise.
+define view_copy
+	@mkdir -p $(VIEWS_DIR)
+	$(if $(filter $(DESIGN),$(VIEW_NAME)),cp $(1) $(2),$(PYTHON_EXE) scripts/rename_view.py --from $(DESIGN) \
+		--to $(VIEW_NAME) --in $(1) --out $(2))
+endef
+
 # layout, netlists and extracted parasitics
-$(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF).gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(HANDOFF).gds
+	$(call view_copy,$<,$@)
 
-$(VIEWS_DIR)/$(DESIGN).v: $(HANDOFF).v
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME).v: $(HANDOFF).v
+	$(call view_copy,$<,$@)
 
-$(VIEWS_DIR)/$(DESIGN).pg.v: $(HANDOFF).pg.v
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME).pg.v: $(HANDOFF).pg.v
+	$(call view_copy,$<,$@)
 
-$(VIEWS_DIR)/$(DESIGN).max.spef: $(HANDOFF).slow.spef
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME).max.spef: $(HANDOFF).slow.spef
+	$(call view_copy,$<,$@)
 
-$(VIEWS_DIR)/$(DESIGN).min.spef: $(HANDOFF).fast.spef
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME).min.spef: $(HANDOFF).fast.spef
+	$(call view_copy,$<,$@)
 
 # A flow that extracts the typical corner itself (a typ entry in RCX_RULES) hands it over like the
 # others. Otherwise it is extracted here, by the same router extraction as the slow and fast ones.
 ifneq ($(filter typ,$(RCX_RULES)),)
-$(VIEWS_DIR)/$(DESIGN).nom.spef: $(HANDOFF).typ.spef
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME).nom.spef: $(HANDOFF).typ.spef
+	$(call view_copy,$<,$@)
 else
-$(VIEWS_DIR)/$(DESIGN).nom.spef: $(HANDOFF).odb flow/6_3_views.tcl
+$(VIEWS_DIR)/$(VIEW_NAME).nom.spef: $(HANDOFF).odb flow/6_3_views.tcl
 	$(call run_view,extract_nom,VIEW_STEP=extract VIEW_RULES=$(RCX_TYPICAL) VIEW_OUT=$@)
 endif
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF).odb flow/6_3_views.tcl
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(HANDOFF).odb flow/6_3_views.tcl
 	$(call run_view,abstract,VIEW_STEP=abstract VIEW_OUT=$@)
 
 # Each mode's constraints as the slow corner resolves them, with the reference pins of the port
 # budgets written out, so that they stand without the sign-off helper.
-$(VIEWS_DIR)/$(DESIGN).%.sdc: constraints/%.sdc $(HANDOFF).odb $(VIEWS_DIR)/$(DESIGN).max.spef \
+$(VIEWS_DIR)/$(VIEW_NAME).%.sdc: constraints/%.sdc $(HANDOFF).odb $(VIEWS_DIR)/$(VIEW_NAME).max.spef \
 		flow/6_3_views.tcl
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$< \
-		VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).max.spef VIEW_OUT=$@)
+		VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).max.spef VIEW_OUT=$@)
 
 # timing models of the functional mode
 $(VIEWS_WORK)/model.sdc: constraints/func.sdc
@@ -84,17 +89,39 @@ $(VIEWS_WORK)/model.sdc: constraints/func.sdc
 
 MODEL_INPUTS := $(HANDOFF).odb $(VIEWS_WORK)/model.sdc flow/6_3_views.tcl
 
-$(VIEWS_DIR)/$(DESIGN)__ss_100C_1v60.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).max.spef
+$(VIEWS_DIR)/$(VIEW_NAME)__ss_100C_1v60.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW_NAME).max.spef
 	$(call run_view,model_ss_100C_1v60,VIEW_STEP=model VIEW_LIBRARY=ss_100C_1v60 VIEW_LIBS="$(SLOW_LIBS)" \
-		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).max.spef VIEW_OUT=$@)
+		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).max.spef VIEW_OUT=$@)
 
-$(VIEWS_DIR)/$(DESIGN)__tt_025C_1v80.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).nom.spef
+$(VIEWS_DIR)/$(VIEW_NAME)__tt_025C_1v80.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW_NAME).nom.spef
 	$(call run_view,model_tt_025C_1v80,VIEW_STEP=model VIEW_LIBRARY=tt_025C_1v80 VIEW_LIBS="$(TYP_LIBS)" \
-		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).nom.spef VIEW_OUT=$@)
+		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).nom.spef VIEW_OUT=$@)
 
-$(VIEWS_DIR)/$(DESIGN)__ff_n40C_1v95.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).min.spef
+$(VIEWS_DIR)/$(VIEW_NAME)__ff_n40C_1v95.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW_NAME).min.spef
 	$(call run_view,model_ff_n40C_1v95,VIEW_STEP=model VIEW_LIBRARY=ff_n40C_1v95 VIEW_LIBS="$(FAST_LIBS)" \
-		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).min.spef VIEW_OUT=$@)
+		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).min.spef VIEW_OUT=$@)
+
+# Each view names the block by the level's cell name. The bad case is the folder with its LEF
+# macro given another name, which must be refused for that view alone.
+VIEW_NAMES_BAD := $(VIEWS_DIR)_names_bad
+
+.PHONY: check-view-names check-view-names-bad
+
+check-view-names: $(VIEWS_DIR)/manifest.txt
+	set -o pipefail; $(PYTHON_EXE) scripts/check_view_names.py --views $(VIEWS_DIR) --name $(VIEW_NAME) \
+		| tee $(VIEWS_DIR)/names.log
+
+check-view-names-bad: $(VIEWS_DIR)/manifest.txt
+	rm -rf $(VIEW_NAMES_BAD) && mkdir -p $(VIEW_NAMES_BAD)
+	for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEW_NAMES_BAD)/$$file; done
+	rm $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef
+	sed 's/^\(MACRO\|END\) $(VIEW_NAME)$$/\1 $(VIEW_NAME)_other/' $(VIEWS_DIR)/$(VIEW_NAME).lef \
+		> $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef
+	! $(PYTHON_EXE) scripts/check_view_names.py --views $(VIEW_NAMES_BAD) --name $(VIEW_NAME) \
+		> $(VIEW_NAMES_BAD)/names.log
+	cat $(VIEW_NAMES_BAD)/names.log
+	grep -q '^FAIL $(VIEW_NAME).lef: names' $(VIEW_NAMES_BAD)/names.log
+	test $$(grep -c '^FAIL' $(VIEW_NAMES_BAD)/names.log) -eq 1
 
 # B stepping report
 # Setup on the paths that the pivot floor and the FLOOR flag touch must keep 3 ns at the slow
@@ -131,13 +158,13 @@ define bstep_report_summary
 endef
 
 BSTEP_REPORT_INPUTS := $(HANDOFF).odb $(HANDOFF).slow.spef $(HANDOFF).fast.spef \
-	$(VIEWS_DIR)/$(DESIGN).nom.spef $(BSTEP_REPORT_NETLIST) scripts/bstep_report.tcl constraints/func.sdc
+	$(VIEWS_DIR)/$(VIEW_NAME).nom.spef $(BSTEP_REPORT_NETLIST) scripts/bstep_report.tcl constraints/func.sdc
 
 bstep-report: $(BSTEP_REPORT_INPUTS)
 	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/ss_100C_1v60,BSTEP_PART=timing BSTEP_CORNER=ss_100C_1v60 \
 		BSTEP_LIBS="$(SLOW_LIBS)" BSTEP_SPEF=$(HANDOFF).slow.spef)
 	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/tt_025C_1v80,BSTEP_PART=timing BSTEP_CORNER=tt_025C_1v80 \
-		BSTEP_LIBS="$(TYP_LIBS)" BSTEP_SPEF=$(VIEWS_DIR)/$(DESIGN).nom.spef)
+		BSTEP_LIBS="$(TYP_LIBS)" BSTEP_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).nom.spef)
 	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/ff_n40C_1v95,BSTEP_PART=timing BSTEP_CORNER=ff_n40C_1v95 \
 		BSTEP_LIBS="$(FAST_LIBS)" BSTEP_SPEF=$(HANDOFF).fast.spef)
 	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/spares,BSTEP_PART=spares)
@@ -172,7 +199,7 @@ INTEGRATION_FIGURES := $(VIEWS_DIR)/integration_figures.txt
 .PHONY: integration-figures
 integration-figures: $(VIEWS_DIR)/manifest.txt
 	$(MAKE) clock-report
-	set -o pipefail; python3 scripts/integration_figures.py --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	set -o pipefail; python3 scripts/integration_figures.py --lef $(VIEWS_DIR)/$(VIEW_NAME).lef \
 		--def $(HANDOFF).def --views $(VIEWS_DIR) --chains $(FLOW_DIR)/scan_chains.txt \
 		--tech-lef $(TECH_LEF) --clock-log $(FLOW_LOGS)/clock_report.log --signoff $(SIGNOFF_REPORT) \
 		| tee $(INTEGRATION_FIGURES)
