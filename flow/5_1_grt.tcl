@@ -97,8 +97,11 @@ check_placement
 
 # final route
 # The incremental routes stop after a few passes. A full route with more rounds clears most of
-# what is left, and the cells of each gcell still over capacity then get a free site on both
-# sides, so that their pins spread into the neighbouring gcells.
+# what is left, and the cells of each gcell still over capacity then get free sites on both
+# sides, so that their pins spread into the neighbouring gcells. The padding is taken off again
+# after each legalization, so a round that pads by as much as the one before finds the room
+# already made and moves nothing (the compact derivative's first outline stayed at four edges
+# over from round 1 on): each round pads by one site more than the one before.
 clear_congestion_report $flow_dir/5_1_congestion_final.rpt
 global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
   -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
@@ -111,7 +114,7 @@ for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
   set crowded [cells_in_boxes $hot $::env(GRT_SPREAD_REACH)]
-  set_placement_padding -instances $crowded -left 1 -right 1
+  set_placement_padding -instances $crowded -left [expr {$round + 1}] -right [expr {$round + 1}]
   detailed_placement
   restore_npc_padding $crowded
   separate_npc_pairs
