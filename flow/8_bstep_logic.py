@@ -55,8 +55,14 @@ FUNCTIONS = {
 }
 
 
-def gate_list():
-    """Gates of the floor and the flag: (master, name, pins), with 1'b0 for a pin left on the tie."""
+def gate_list(flag_select="status"):
+    """Gates of the floor and the flag: (master, name, pins), with 1'b0 for a pin left on the tie.
+
+    The MUX2 beside the status register ORs the flag's set term into the register's next state.
+    With flag_select "status" (the base's B stepping) the next state selects itself, so its driver
+    takes the MUX2's select and A1; with "flag" the set term selects itself and the next state
+    takes A0 alone. Both give next | set.
+    """
     gates = [
         ("nor2_4", "zero_15_14", {"A": "pivot_scaled[15]", "B": "pivot_scaled[14]", "Y": "zero_15_14"}),
         ("nor2_4", "zero_13_12", {"A": "pivot_scaled[13]", "B": "pivot_scaled[12]", "Y": "zero_13_12"}),
@@ -80,6 +86,8 @@ def gate_list():
         ("inv_4", "floor_event_n", {"A": "floor_event", "Y": "floor_event_n"}),
         ("inv_4", "floor_event_far", {"A": "floor_event_n", "Y": "floor_event_far"}),
         ("mux2_4", "floor_set", {"A0": "floor_event_far", "A1": "status_next", "S": "status_next",
+                                 "X": "floor_next"} if flag_select == "status" else
+                                {"A0": "status_next", "A1": "floor_event_far", "S": "floor_event_far",
                                  "X": "floor_next"}),
     ]
     # The low bits are masked close to the pivot register, whose outputs are drive-1 flops, and
@@ -188,7 +196,7 @@ def cut_module(args):
 
 def build_gates(args):
     reference = evaluate(*read_netlist(args.reference))
-    gates = gate_list()
+    gates = gate_list(args.flag_select)
     if args.plant:
         # bit 8 selected by the wrong pair of zero bits
         for master, name, pins in gates:
@@ -215,6 +223,8 @@ def main():
     parser.add_argument("--regfile", help="patched jd_regfile.sv")
     parser.add_argument("--reference", help="synthesized module (gates)")
     parser.add_argument("--plant", action="store_true", help="write the gate list with one wrong select")
+    parser.add_argument("--flag-select", choices=["status", "flag"], default="status",
+                        help="which input selects in the MUX2 that ORs the flag into the status register")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return cut_module(args) if args.mode == "module" else build_gates(args)

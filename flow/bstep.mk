@@ -44,14 +44,20 @@ $(BSTEP_SYNTH_DIR)/.done: $(BSTEP_SYNTH_DIR)/src/.done $(SYNTH_NETLIST)
 # must equal that netlist on every input.
 BSTEP_COMBINATIONAL := $(filter-out %sdfxtp_2,$(SPARE_CELLS))
 
-$(BSTEP_LOGIC_DIR)/bstep_logic.v: $(BSTEP_SYNTH_DIR)/src/.done flow/8_bstep_logic.py $(BSTEP_LOGIC_SCRIPT)
+# Which input of the MUX2 beside the status register selects (flow/8_bstep_logic.py): a level may
+# move the select onto the flag's strong wire (flow/compact.mk).
+BSTEP_FLAG_SELECT ?= status
+
+$(BSTEP_LOGIC_DIR)/bstep_logic.v: $(BSTEP_SYNTH_DIR)/src/.done flow/8_bstep_logic.py $(BSTEP_LOGIC_SCRIPT) \
+		$(if $(filter compact,$(LEVEL)),flow/compact.mk)
 	@mkdir -p $(BSTEP_LOGIC_DIR)
 	python3 flow/8_bstep_logic.py module --rsqrt $(BSTEP_SYNTH_DIR)/src/rtl/jd_rsqrt.sv \
 		--top $(BSTEP_SYNTH_DIR)/src/rtl/joint_detector.sv --regfile $(BSTEP_SYNTH_DIR)/src/rtl/jd_regfile.sv \
 		--out $(BSTEP_LOGIC_DIR)/bstep_logic.sv
 	set -o pipefail; $(SYNTH) $(BSTEP_LOGIC_SCRIPT) $(BSTEP_LOGIC_DIR)/bstep_logic_synth.v \
 		$(BSTEP_LOGIC_DIR)/bstep_logic.sv $(BSTEP_COMBINATIONAL) 2>&1 | tee $(BSTEP_LOGIC_DIR)/synth.log
-	python3 flow/8_bstep_logic.py gates --reference $(BSTEP_LOGIC_DIR)/bstep_logic_synth.v --out $@
+	python3 flow/8_bstep_logic.py gates --reference $(BSTEP_LOGIC_DIR)/bstep_logic_synth.v \
+		--flag-select $(BSTEP_FLAG_SELECT) --out $@
 
 # A gate list with one select on the wrong net must be refused.
 bstep-logic-bad: $(BSTEP_LOGIC_DIR)/bstep_logic.v

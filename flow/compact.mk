@@ -15,3 +15,10 @@ export PLACE_DENSITY := 0.58
 # physical tracks. The spreading rounds move the cells around them but not the wires that pass
 # through, and a smaller met3 reserve gave nine (outline trials' run record).
 export GRT_OVERFLOW_LIMIT := 4
+
+# B stepping. The spare MUX2 that ORs the flag into the interrupt status register stands 22 um
+# from the register's next-state gate (an a21boi_0) here, against 8 um in the base. With that
+# gate driving the MUX2's select and A1, as in the base's B stepping, its output slew reached
+# 0.89 ns at the slow corner against the 0.75 ns limit. The flag's set term, which arrives on a
+# spare inv_4, takes the select and A1 instead, and the weak gate drives A0 alone.
+export BSTEP_FLAG_SELECT := flag
