@@ -74,3 +74,4 @@ equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
 
 -include flow/route.mk
 -include flow/views.mk
+-include flow/trials.mk
