@@ -202,4 +202,5 @@ integration-figures: $(VIEWS_DIR)/manifest.txt
 	set -o pipefail; python3 scripts/integration_figures.py --lef $(VIEWS_DIR)/$(VIEW_NAME).lef \
 		--def $(HANDOFF).def --views $(VIEWS_DIR) --chains $(FLOW_DIR)/scan_chains.txt \
 		--tech-lef $(TECH_LEF) --clock-log $(FLOW_LOGS)/clock_report.log --signoff $(SIGNOFF_REPORT) \
+		--name $(VIEW_NAME) \
 		| tee $(INTEGRATION_FIGURES)

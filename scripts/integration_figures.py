@@ -104,6 +104,9 @@ def lef_figures(path):
 
 
 # --------------------------------------------------------------------------------------------------
+# the views' cell name (--name): the base's, or another level's
+VIEW_NAME = "joint_detector"
+
 PIN_GROUPS = [
     ("est", r"est_"), ("smp", r"smp_"), ("sym", r"sym_"), ("apb", r"apb_"),
     ("scan_in", r"scan_in\["), ("scan_out", r"scan_out\["),
@@ -193,7 +196,7 @@ def chain_figures(path):
 
 def liberty_figures(views):
     for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
-        path = os.path.join(views, f"joint_detector__{corner}.lib")
+        path = os.path.join(views, f"{VIEW_NAME}__{corner}.lib")
         text = read_text(path)
         if not text:
             continue
@@ -220,7 +223,7 @@ def table_values(block, kind):
 
 def port_windows(views, corner="ss_100C_1v60", pins=("smp_data[0]", "est_data[0]", "sym_data[0]", "rst_n", "apb_pwdata[0]", "apb_prdata[0]")):
     """The worst setup and hold of an input pin, and the range of an output pin's delay, at one corner."""
-    path = os.path.join(views, f"joint_detector__{corner}.lib")
+    path = os.path.join(views, f"{VIEW_NAME}__{corner}.lib")
     text = read_text(path)
     for pin in pins:
         start = text.find(f'pin("{pin}")')
@@ -312,7 +315,10 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--clock-log")
     parser.add_argument("--signoff")
+    parser.add_argument("--name", default="joint_detector", help="the views' cell name")
     args = parser.parse_args()
+    global VIEW_NAME
+    VIEW_NAME = args.name
 
     size = lef_figures(args.lef)
     if size:
