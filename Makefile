@@ -75,7 +75,13 @@ signoff: signoff-shared
 
 BSTEP_NETLIST_FINAL = $(BSTEP_STEM).v
 
+# The chains take turns at sign-off itself: one whole sign-off of this block peaks near 19 GB in
+# its main process and 35 GB on the machine with a flow beside it, so two at once would not fit in
+# 48 GB. Everything else in the chains runs side by side.
+SIGNOFF_TURN := flock $(abspath $(SIGNOFF_LOGS))/signoff.lock
+
 signoff-level: gds views clock-report timing-report
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-spares SPARES_DEF=$(FLOW_DIR)/7_eco.def || failed="$$failed check-spares"; \
@@ -83,7 +89,7 @@ signoff-level: gds views clock-report timing-report
 	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(FLOW_DIR)/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xprop-sim"; \
 	$(MAKE) bstep-report || failed="$$failed bstep-report"; \
 	$(MAKE) check-view-names || failed="$$failed check-view-names"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(SIGNOFF_TURN) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) timing-correlation || failed="$$failed timing-correlation"; \
 	if $(MAKE) bstep bstep-src design_b.json; then \
 		$(MAKE) views HANDOFF=$(BSTEP_STEM) || failed="$$failed views-b"; \
@@ -95,7 +101,7 @@ signoff-level: gds views clock-report timing-report
 			CHECKS_DIR=$(FINAL_CHECKS)_b || failed="$$failed scan-sim-b"; \
 		$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(BSTEP_NETLIST_FINAL) CHECKS_DIR=$(FINAL_CHECKS)_b \
 			|| failed="$$failed xprop-sim-b"; \
-		signoff run $(SIGNOFF_CONFIG_B) $(SIGNOFF_FLAGS) || failed="$$failed signoff-b"; \
+		$(SIGNOFF_TURN) signoff run $(SIGNOFF_CONFIG_B) $(SIGNOFF_FLAGS) || failed="$$failed signoff-b"; \
 	else \
 		failed="$$failed bstep"; \
 	fi; \

@@ -1,6 +1,9 @@
 # Clock tree, routing, final views and the timing ECO
 
-PLACED_DB ?= $(FLOW_DIR)/3_place.odb
+# A simple assignment: the value is exported, and a sub-make for another level or folder must not
+# take its caller's from the environment (the outline trials' first run clocked the base's placement
+# that way). A value on the command line still wins.
+PLACED_DB := $(FLOW_DIR)/3_place.odb
 export PLACED_DB
 
 # wire estimates, kohm/um and pF/um
@@ -78,7 +81,7 @@ export PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.
 export PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # hand-off views, from the database after the timing ECO
-HANDOFF   ?= $(FLOW_DIR)/7_eco
+HANDOFF   := $(FLOW_DIR)/7_eco
 
 .PHONY: cts route-global route final gds eco-timing clock-report doc-images timing-report
 

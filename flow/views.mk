@@ -5,7 +5,7 @@
 # a conditional assignment would let a sub-make take its caller's folder (make signoff's B stepping
 # views once overwrote the base's that way).
 BASE_HANDOFF := $(FLOW_DIR)/7_eco
-HANDOFF      ?= $(BASE_HANDOFF)
+HANDOFF      := $(BASE_HANDOFF)
 VIEWS_DIR    := $(FLOW_DIR)/views$(if $(filter-out $(BASE_HANDOFF),$(HANDOFF)),_$(notdir $(HANDOFF)))
 VIEWS_WORK   := $(VIEWS_DIR)/work
 export HANDOFF VIEWS_DIR
