@@ -37,9 +37,11 @@ signoff-function:
 signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_place_gp.def --out $(BUILD)/signoff/early$(LEVEL_SUFFIX)
 
-# The derivative's flow through global placement, its floorplan check and its early sign-off
+# The derivative's flow through global placement, its floorplan check and its early sign-off, and
+# the derivative's floorplan bounds seen to refuse the base's placed layout
 test-compact:
 	$(MAKE) LEVEL=compact place-global check-floorplan signoff-early
+	$(MAKE) check-floorplan-compact-bad
 
 test: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares scan-sim xprop-sim \
 	test-compact

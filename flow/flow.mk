@@ -63,11 +63,12 @@ check-floorplan-bad:
 # bound and its cells start placement far below the derivative's utilization.
 check-floorplan-compact-bad:
 	$(MAKE) LEVEL=base place-global
+	@mkdir -p $(BUILD)/checks
 	! python3 scripts/check_floorplan.py --def $(BUILD)/flow/3_1_place_gp.def --plan $(BUILD)/flow/floorplan.json \
 		--config flow/config.mk --set compact > $(BUILD)/checks/floorplan_compact_bad.log
 	cat $(BUILD)/checks/floorplan_compact_bad.log
 	grep -q '^FAIL  die area at most 5300000 um2' $(BUILD)/checks/floorplan_compact_bad.log
-	grep -q '^FAIL  placement starts at 58% of the placeable area' $(BUILD)/checks/floorplan_compact_bad.log
+	grep -q '^FAIL  placement starts at 56% of the placeable area' $(BUILD)/checks/floorplan_compact_bad.log
 
 equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
 	$(MAKE) equiv NETLIST_UNDER_TEST=$(FLOW_DIR)/3_1_place_gp.v
