@@ -1049,6 +1049,50 @@ At five lanes channel B (218.18 um) has 817 usable tracks and channel A (156.04 
 row's port 1 faces channel A and its tie cells sit at its pins. The centre column at five lanes has
 3,244 met2 and 1,622 met4 vertical tracks, which is far more than the column's north-south traffic.
 
+Channels of the compact derivative
+----------------------------------
+
+The compact derivative (``joint_detector_compact``, the ``compact`` parameter set of the floorplan
+script) sizes its channels from the same budget, with two changes. A fence strip (the halo and six
+rows of interface registers, 19.04 um in the budget) carries the registers' rails and pins on met1, so it counts
+only its met3 tracks; and at most 70% of the free tracks may be used, counted without the 85% factor.
+Channel B has a fence strip on each side, channel A one. The narrowest widths are 130.63 um (B) and
+69.36 um (A); the north edge sits on the few row boundaries that meet the macros' gcell rule, so the
+script lifts the middle row by whole gcells (13.8 um) into channel B and builds B = 149.18 um and
+A = 80.88 um. The busier half sets each channel's demand. The last two columns are the final global
+route of the derivative's layout, cut across the middle of each half (``scripts/channel_usage.py``):
+wires on met1 and met3, and their share of the free tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 14 14 12 22
+
+   * - Channel
+     - Width
+     - Fence strips, as built
+     - Free tracks, met1 + met3
+     - Demand
+     - Use (budget)
+     - Global route, west / east half
+   * - B
+     - 149.18 um
+     - 43.10 um
+     - 311 + 219
+     - 325
+     - 61.3%
+     - 93 + 62 (29.2%) / 67 + 52 (22.5%)
+   * - A
+     - 80.88 um
+     - 21.38 um
+     - 175 + 118
+     - 175
+     - 59.7%
+     - 46 + 27 (24.9%) / 39 + 27 (22.5%)
+
+The global route uses about half of what the budget allows: port 0's 75 signals do not all leave a
+macro's channel side, and repeaters share tracks with them. The derivative's congestion lies in the
+centre column, not in the channels (run record *Compact derivative and its B stepping*).
+
 Power grid
 ==========
 
