@@ -4,7 +4,8 @@ Design review
 
 The architecture was reviewed before design work by working concrete cases through it, and reviewed
 again when three decisions changed it (rows 14 to 16). Writing the specification found four more
-faults (rows 17 to 20), and the first integration of the complete RTL found the rest. Each row gives
+faults (rows 17 to 20), and the first integration of the complete RTL found the rest up to row 32.
+Rows 33 to 37 come from the review of the compact derivative's plan. Each row gives
 the failing case, its severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Runs named ``test=...`` are the testbench runs of ``design.json``, the model test is
 ``make model-test``, and a unit test is named by its folder under ``tests/unit`` and its target, so
@@ -244,3 +245,41 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
      - minor
      - The RTL and the model already clamp alike, and the specification says so.
      - ``test=saturation``
+   * - 33
+     - An outline of 5,000,000 um2 could not hold the ten macros (2,751,559 um2), their halos and the
+       logic at any routable density: the three-row plan with the specification's channels gave a
+       1,091 um column, 69% at the start of placement and about 85% at the end.
+     - serious
+     - The derivative's bound is 5,300,000 um2. The released block keeps 45%; only the derivative
+       has another outline, 5,297,711 um2 at 55.7%.
+     - Outline trials with their floorplan figures, first and final global routes and congestion map
+       (run record *Compact derivative and its B stepping*, ``make outline-trials``)
+   * - 34
+     - The track budgets counted the fence strips along channel B as free met1 tracks; sized from
+       that budget, channel B would shrink to 87 um with 230 usable tracks for 325 signals.
+     - serious
+     - The compact set counts fence strips on met3 only and uses at most 70% of the free tracks.
+     - The channel table of the specification (*Channels of the compact derivative*), the floorplan
+       check's track rows (``make LEVEL=compact check-floorplan``) and ``scripts/channel_usage.py``
+       on the global route
+   * - 35
+     - The derivative is a new GDS, so release 1.0's B stepping cannot serve it, and the B-stepping
+       report shows slack and spare distance but not the free tracks that the rerouted nets need.
+     - serious
+     - The derivative has its own B stepping: the same ECO stage, its own frozen configuration,
+       equivalence, XOR through li1 and sign-off. On the derivative one spare stood farther from a
+       weak gate than in the base, and the stage's own timing check refused the first ECO on slew;
+       the derivative puts the flag's OR select on the flag's strong wire.
+     - The derivative B stepping's ECO timing stage, equivalence, XOR and sign-off in ``make
+       signoff``
+   * - 36
+     - The locked limits bounded only the area, so a 2.50:1 outline would pass.
+     - minor
+     - A locked goal holds the aspect between 1.8 and 2.4; the compact set checks it too.
+     - Sign-off's goals check; ``make check-floorplan-compact-bad``
+   * - 37
+     - The derivative's views would carry the cell name ``joint_detector``, like release 1.0's of
+       another size, so a library holding both keeps whichever it reads last.
+     - minor
+     - The derivative's views carry ``joint_detector_compact``; the RTL top is unchanged.
+     - ``make LEVEL=compact check-view-names`` and its bad case ``check-view-names-bad``

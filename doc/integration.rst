@@ -446,6 +446,89 @@ leaf. Each group has an inverter, a NAND2, a NOR2, an AOI21 and a MUX2 of drive 
 tie cell. The FLOOR flop lies about 630 um from the table stage, so the set term's wire crosses that
 distance. Into the flop the base has 7.6 ns of setup to spare at ss, which leaves room for that wire.
 
+Compact derivative
+------------------
+
+``joint_detector_compact`` is the same design, RTL top ``joint_detector``, laid out in a smaller
+outline for the chip that carries three instances. Its views carry the name ``joint_detector_compact``
+(GDS top cell, LEF macro, Liberty cells, netlist module, SPEF design and each SDC's current design);
+``make LEVEL=compact views`` writes them into ``build/compact/flow/views`` and ``make LEVEL=compact
+views HANDOFF=build/compact/bstep/8_bstep`` its B stepping's into ``build/compact/flow/views_8_bstep``.
+The figures below are from the derivative's build in the working checkout and its sign-off (run
+record *Compact derivative and its B stepping*; ``make LEVEL=compact integration-figures``, kept as
+the record's figures file).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base revision (release 1.0)
+     - Compact derivative
+   * - Outline (LEF), area
+     - 3,637.68 x 1,661.92 um, 6,045,533 um2
+     - 3,490.48 x 1,517.76 um, 5,297,711 um2 (12.4% less)
+   * - Macro arrangement
+     - ten SRAMs in three rows, logic in the centre column
+     - the same rows and orientations; channels sized from the track budgets (A 80.88 um, B 149.18
+       um); the die 147.2 um narrower and 144.16 um lower
+   * - Signal pins
+     - 401 on met2, 0.14 x 0.485 um, 0.92 um apart at the closest
+     - the same pins, sides, layer and sizes
+   * - North edge, from x
+     - 2,141.99 to 2,388.55 um (119 pins)
+     - 1,894.51 to 2,241.35 um
+   * - South edge, from x
+     - 1,451.99 to 2,928.59 um (282 pins)
+     - 1,451.99 to 2,781.39 um
+   * - ``est_*``, ``smp_*`` (south)
+     - 1,451.99 to 1,541.23; 1,546.75 to 1,942.35 um
+     - 1,451.99 to 1,513.63; 1,515.47 to 2,058.27 um
+   * - ``apb_*``, ``sym_*`` (north)
+     - 2,141.99 to 2,366.47; 2,346.23 to 2,388.55 um
+     - 1,894.51 to 2,204.55; 2,187.99 to 2,241.35 um
+   * - ``scan_in*``, ``scan_out*`` (south)
+     - 2,918.47 to 2,928.59; 1,534.79 to 1,984.67 um
+     - 2,771.27 to 2,781.39; 1,505.35 to 1,910.15 um
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` (south)
+     - 1,849.43; 2,334.27; 2,096.91; 2,374.75 um
+     - 1,786.87; 2,222.95; 2,022.39; 2,228.47 um
+   * - ``pclk``, ``presetn``, ``irq`` (north)
+     - 2,274.47; 2,375.67; 2,371.07 um
+     - 2,077.59; 2,229.39; 2,216.51 um
+   * - met5 straps, VDD and VSS
+     - 29 and 30, 3.2 um wide, 54.4 um pitch
+     - 27 and 27, same width and pitch; lowest VSS at 44.64 um, lowest VDD at 71.84 um
+   * - ``clk`` pin capacitance, ss
+     - 10.5 fF
+     - 23.5 fF
+   * - ``clk`` insertion at ss (mean, spread), port registers' offset
+     - 5.231 ns (4.782 to 5.558), 0.296 ns
+     - 4.228 ns (3.959 to 4.399), 0.199 ns
+   * - Setup, hold (sign-off, worst corner)
+     - +0.304 ns at ss, +0.022 ns at ff
+     - +0.780 ns at ss, +0.059 ns at ff
+   * - Power, static IR drop
+     - 188.5 mW, 0.064%
+     - 186.0 mW, 0.061%
+   * - ``smp_data[0]`` setup, hold at the pin (ss model)
+     - -2.63, 4.27 ns
+     - -2.35, 3.65 ns
+   * - ``sym_data[0]`` clock to output (ss model)
+     - 6.67 to 10.65 ns
+     - 4.99 to 8.96 ns
+
+What differs for the chip: the outline and every pin's x position (the pins keep their order, sides,
+layer and spacing, so a chip that places both revisions routes to each by its own LEF); the number of
+met5 straps and their offsets from the north edge (28.32 um to the top VDD strap, 55.52 um to the top
+VSS strap); a shorter clock insertion, so a chip that balances its own registers to the block's port
+registers uses the derivative's models; and the port windows above, which move by up to 1.7 ns
+at ss. The port budgets, modes, clocks, resets and scan chains (the same eight chains and lengths) are
+the base's. The derivative's B stepping is the base's change on the derivative's spares, with the
+OR into IRQ_STATUS bit 3 selected by the flag's wire (the derivative's spare stands 22 um from the
+status register's next-state gate); its changed paths have +2.79 ns of setup at ss after the change.
+The derivative's views, like the base's, have not been read into a chip-level flow.
+
 Estimates
 ---------
 
