@@ -148,3 +148,33 @@ detailed router's markers.
      - 0
      - 1,218,176
      - `08-release-1.0.rst`
+   * - compact derivative, outline trials u56, u58, u60, u56m
+     - 8abdc52
+     - global route
+     - +0.64, +0.76, +0.63, +0.61 (flow)
+     - 0.00
+     - +0.02 to +0.05 (flow)
+     - final 4, 42, 88, 9 edges
+     -
+     -
+     - `09-compact-derivative.rst`
+   * - compact derivative, u56 outline, working checkout
+     - 96d2328
+     - SIGNOFF PASS
+     - +0.780 (sign-off)
+     - 0.00
+     - +0.059 (sign-off)
+     - 4 edges, one track over
+     - 0
+     - 1,202,412
+     - `09-compact-derivative.rst`
+   * - compact derivative's B stepping, working checkout
+     - 96d2328
+     - sign-off killed for memory after LVS and rtl passed
+     - +0.779 (flow)
+     - 0.00
+     - +0.174 at ss (flow)
+     -
+     - 0
+     - 1,202,412
+     - `09-compact-derivative.rst`
