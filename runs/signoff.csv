@@ -48,3 +48,20 @@ joint_detector_compact,slot_cycles_at_six_lanes,65946.7
 joint_detector_compact,synth_cells,84566
 joint_detector_compact,timed_endpoints,84342
 joint_detector_compact,wire_length_um,5.89926e+06
+joint_detector_compact_b,bench_lanes,5
+joint_detector_compact_b,bench_slot_cycles,79136
+joint_detector_compact_b,cell_area_um2,1.20241e+06
+joint_detector_compact_b,core_area_um2,5.11987e+06
+joint_detector_compact_b,die_area_um2,5.29771e+06
+joint_detector_compact_b,die_aspect,2.29976
+joint_detector_compact_b,excepted_endpoints,6064
+joint_detector_compact_b,exceptions,16
+joint_detector_compact_b,hold_slack_ns,0.058153
+joint_detector_compact_b,max_delays_ns,26.667
+joint_detector_compact_b,period_ns,13.333
+joint_detector_compact_b,power_mw,185.957
+joint_detector_compact_b,setup_slack_ns,0.77992
+joint_detector_compact_b,slot_cycles_at_six_lanes,65946.7
+joint_detector_compact_b,synth_cells,85163
+joint_detector_compact_b,timed_endpoints,84342
+joint_detector_compact_b,wire_length_um,5.90269e+06
