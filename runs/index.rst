@@ -178,3 +178,23 @@ detailed router's markers.
      - 0
      - 1,202,412
      - `09-compact-derivative.rst`
+   * - compact derivative's B stepping, working checkout, recorded
+     - 96d2328
+     - SIGNOFF PASS
+     - +0.780 (sign-off)
+     - 0.00
+     - +0.058 (sign-off)
+     -
+     - 0
+     - 1,202,412
+     - `09-compact-derivative.rst`
+   * - release 1.1 candidate, clean checkout, four levels with release bars
+     - 3c0c5af
+     - base and B stepping SIGNOFF PASS; derivative and its B stepping FAIL on the record check only
+     - +0.304, +0.316, +0.780, +0.780 (sign-off)
+     - 0.00
+     - +0.022, +0.023, +0.059, +0.058 (sign-off)
+     -
+     - 0
+     - 1,218,176 and 1,202,412
+     - `10-release-1.1-candidate.rst`

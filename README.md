@@ -26,16 +26,18 @@ commit 96d2328 (run record *Compact derivative and its B stepping*).
 ## Release 1.1
 
 Release 1.1 adds the compact derivative and its B stepping and leaves the released design unchanged.
-**Its candidate is commit 3c0c5af.** `make signoff SIGNOFF_FLAGS=--release` was started on a fresh
-clone of that commit with an empty build folder and an empty `HOME` at 16:56 UTC on 2026-12-24;
-the run had not ended when this README was written; its outcome is recorded in `runs/` when it ends.
+**Release 1.1 is not yet made: its candidate run failed one check, and a run of the fixed commit is
+still to come.**
 
-Before that run, in the working checkout: the derivative's layout passed its own checks and gave
-**SIGNOFF PASS** (29 checks); its B stepping passed equivalence, the XOR through li1, the frozen
-check and its own checks, while its whole sign-off was killed for memory beside the release run's;
-and a rebuild of the base and its B stepping with the new flow equalled release 1.0's final DEF,
-netlists, LEF, Liberty and SDC byte for byte, and its GDS record for record apart from header dates
-(run record *Compact derivative and its B stepping*, with the checksums).
+`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of the candidate, commit 3c0c5af, with an
+empty build folder and an empty `HOME` (run record *Release 1.1 candidate run*). It rebuilt all four
+levels in two chains. The base (30 checks) and its B stepping (31 checks) gave **SIGNOFF PASS** with
+the release bars, in 233 minutes in all, and the rebuilt base and B stepping equal release 1.0's files (24 of 24: DEF, netlists,
+LEF, Liberty and SDC byte for byte, GDS apart from header dates). The derivative passed all its own
+checks and 29 sign-off checks, but failed the record check: `runs/signoff.csv` at that commit held no
+rows for the derivative. Its B stepping passed 30 sign-off checks and failed the record check for the same reason. Its rows, and its B stepping's from a recorded whole
+sign-off (SIGNOFF PASS, 30 checks), are committed since commit b062cdb. The same run of a commit
+from b062cdb on is release 1.1's remaining step.
 
 ## Release 1.0
 
@@ -49,29 +51,29 @@ release bars. Both sign-offs ended in **SIGNOFF PASS** with the release bars (ba
 ## Targets and results
 
 The base and B stepping columns are from the release 1.0 run, each revision's from its own sign-off
-report. The compact derivative's column is from its sign-off in the working checkout and its B
-stepping's from the flow's own checks on that build (run record *Compact derivative and its B
-stepping*), except where a cell names another source.
+report. The compact derivative's and its B stepping's columns are from their recorded sign-offs in
+the working checkout (run record *Compact derivative and its B stepping*; the release 1.1 candidate
+run repeated the derivative's figures exactly), except where a cell names another source.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | Status |
 |---|---|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.304 ns | +0.316 ns | +0.780 ns | +0.779 ns (flow) | met |
-| APB clock | 20 ns, asynchronous | met in the same run | met | met | | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | +0.059 ns | +0.174 ns at ss (flow) | met |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.304 ns | +0.316 ns | +0.780 ns | +0.780 ns | met |
+| APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | +0.059 ns | +0.058 ns | met |
 | B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.33 ns before the change (`make bstep-report`) | +3.19 ns after it (flow's timer on the B layout) | +5.07 ns before the change | +2.79 ns after it (flow) | met |
-| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | 0.44 ns, 0.199 ns | met |
 | Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | met |
 | Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,566 after synthesis | 28 spares used, none added | 84,566 | 28 spares used, none added | met |
 | Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2 | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2 | frozen | met |
 | Utilization at the start of placement | base 45% of the placeable area; derivative its outline's (56% +- 1.5 in its floorplan set) | 44.8% (floorplan check) | frozen | 55.7% (floorplan check) | frozen | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | met |
 | Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 89.1 um | 28 of 2,175 free spares used | 3.26%, spare check passed | 28 of 2,175 free spares used | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
 | XOR through li1 against its base | no difference | | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ | | no difference; the same layers above li1 differ | met |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker against the patched RTL | met |
-| LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | frozen against its base passed; LVS passed; DRC not reported (run killed) | open for the compact B stepping |
-| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | | met |
-| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | | met |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
+| LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | met |
+| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
 | Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | within 1.4 ps | | met |
 | Scan shift through every chain, four-state reset check | pass | pass | pass (run on release 1.0's B netlist after the release) | pass | pass | met |
 | Views carry the level's cell name | `joint_detector_compact` for the derivative | | | 12 of 12 (`make LEVEL=compact check-view-names`) | 12 of 12 | met |
@@ -88,8 +90,9 @@ Closed:
   and SDC byte for byte, and their GDS record for record apart from header dates
   (`scripts/compare_builds.py`, checksums in the run record).
 - The compact derivative's outline (5,297,711 um2, 2.30:1) after four outline trials, its layout,
-  own checks, view names and SIGNOFF PASS in the working checkout; its B stepping's ECO,
-  equivalence, XOR through li1, frozen exceptions and own checks.
+  own checks, view names and recorded SIGNOFF PASS (29 checks); its B stepping's ECO, equivalence,
+  XOR through li1, frozen exceptions, own checks and recorded SIGNOFF PASS (30 checks), all in the
+  working checkout and repeated, but for the record check, by the candidate's clean-checkout run.
 - The own checks (scan shift through every chain, four-state reset check) on every B stepping's
   final netlist in `make signoff`, and once on release 1.0's B stepping: passed.
 - The RTL (frozen at commit 1d40b3d), the base testbench (12 runs, a saturation run among them), the B
@@ -100,10 +103,11 @@ Closed:
 
 Open and weak:
 
-- Release 1.1's clean-checkout run: see *Release 1.1* above.
-- The compact B stepping's whole sign-off in the working checkout was killed by the kernel for
-  memory while the release run's sign-off ran beside it (LVS and rtl had passed, DRC had not
-  reported); its sign-off is the release run's.
+- Release 1.1: the clean-checkout `make signoff --release` of a commit that holds the derivative's
+  record rows (b062cdb or later) has not been run; the candidate's run failed the derivative's record
+  check only (see *Release 1.1*).
+- A first whole sign-off of the compact B stepping was killed by the kernel for memory beside
+  another sign-off; the recorded one that passed ran alone.
 - The derivative's final global route leaves 4 gcell edges one track over the adjusted capacity,
   each with physical tracks free; its route stage allows 4 where the base's allows 3. Detailed
   routing ended with 0 violations. Three other outlines and a smaller met3 reserve did worse.
@@ -133,7 +137,8 @@ commit 3c0c5af with an empty `HOME` in 22.5 minutes (1,353 s), with the release 
 two sign-offs sharing the machine.
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, and the
-derivative's from its working-checkout runs with the flow files of commit 96d2328; the README itself
+derivative's and its B stepping's from their working-checkout runs with the flow files of commit
+96d2328; the README itself
 is of a later commit, which changes no file that the layout or sign-off reads.
 
 ## Using the repository
