@@ -138,8 +138,8 @@ two sign-offs sharing the machine.
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, and the
 derivative's and its B stepping's from their working-checkout runs with the flow files of commit
-96d2328; the README itself
-is of a later commit, which changes no file that the layout or sign-off reads.
+96d2328. The README itself is of a later commit. That commit changes no file that the layout reads, and
+for sign-off it only adds the derivative's record rows to `runs/signoff.csv`.
 
 ## Using the repository
 
