@@ -62,6 +62,13 @@ switch $step {
         lset lines $at "$keyword $cell"
         incr renamed
       }
+      # FOREIGN names the layout's top cell, which the views' GDS carries under the level's name
+      set at [lsearch -exact $lines "  FOREIGN $design 0 0 ;"]
+      if {$at < 0} {
+        error "abstract has no line 'FOREIGN $design 0 0'"
+      }
+      lset lines $at "  FOREIGN $cell 0 0 ;"
+      incr renamed
       puts "abstract: macro $design written as $cell ($renamed lines)"
     }
 

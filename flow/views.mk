@@ -101,9 +101,12 @@ $(VIEWS_DIR)/$(VIEW_NAME)__ff_n40C_1v95.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW
 	$(call run_view,model_ff_n40C_1v95,VIEW_STEP=model VIEW_LIBRARY=ff_n40C_1v95 VIEW_LIBS="$(FAST_LIBS)" \
 		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).min.spef VIEW_OUT=$@)
 
-# Each view names the block by the level's cell name. The bad case is the folder with its LEF
-# macro given another name, which must be refused for that view alone.
+# Each view names the block by the level's cell name. The bad cases are the folder with its LEF
+# macro given another name, and then with only the LEF's FOREIGN cell given another name; each must
+# be refused for that view alone.
 VIEW_NAMES_BAD := $(VIEWS_DIR)_names_bad
+VIEW_NAMES_BAD_EDITS := 's/^\(MACRO\|END\) $(VIEW_NAME)$$/\1 $(VIEW_NAME)_other/' \
+	's/^\(  FOREIGN\) $(VIEW_NAME) /\1 $(VIEW_NAME)_other /'
 
 .PHONY: check-view-names check-view-names-bad
 
@@ -115,13 +118,16 @@ check-view-names-bad: $(VIEWS_DIR)/manifest.txt
 	rm -rf $(VIEW_NAMES_BAD) && mkdir -p $(VIEW_NAMES_BAD)
 	for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEW_NAMES_BAD)/$$file; done
 	rm $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef
-	sed 's/^\(MACRO\|END\) $(VIEW_NAME)$$/\1 $(VIEW_NAME)_other/' $(VIEWS_DIR)/$(VIEW_NAME).lef \
-		> $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef
-	! $(PYTHON_EXE) scripts/check_view_names.py --views $(VIEW_NAMES_BAD) --name $(VIEW_NAME) \
-		> $(VIEW_NAMES_BAD)/names.log
-	cat $(VIEW_NAMES_BAD)/names.log
-	grep -q '^FAIL $(VIEW_NAME).lef: names' $(VIEW_NAMES_BAD)/names.log
-	test $$(grep -c '^FAIL' $(VIEW_NAMES_BAD)/names.log) -eq 1
+	for edit in $(VIEW_NAMES_BAD_EDITS); do \
+		sed "$$edit" $(VIEWS_DIR)/$(VIEW_NAME).lef > $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef || exit 1; \
+		! cmp -s $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef || exit 1; \
+		! $(PYTHON_EXE) scripts/check_view_names.py --views $(VIEW_NAMES_BAD) --name $(VIEW_NAME) \
+			> $(VIEW_NAMES_BAD)/names.log || exit 1; \
+		cat $(VIEW_NAMES_BAD)/names.log; \
+		grep -q '^FAIL $(VIEW_NAME).lef: names' $(VIEW_NAMES_BAD)/names.log || exit 1; \
+		test $$(grep -c '^FAIL' $(VIEW_NAMES_BAD)/names.log) -eq 1 || exit 1; \
+		echo "refused as expected: $$edit"; \
+	done
 
 # B stepping report
 # Setup on the paths that the pivot floor and the FLOOR flag touch must keep 3 ns at the slow

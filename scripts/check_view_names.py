@@ -2,7 +2,7 @@
 """Holds a level's hand-off views to its cell name.
 
 Reads each view in the folder and finds the name that it gives the block: the GDS top cell, the
-LEF macro, each Liberty library's cell, the netlists' module, each SPEF's design and each mode's SDC current design. Every one
+LEF macro and the layout cell that its FOREIGN names, each Liberty library's cell, the netlists' module, each SPEF's design and each mode's SDC current design. Every one
 must equal the expected name, every expected view must be there, and no view may be left
 unread. Prints one line a view and fails on any mismatch.
 """
@@ -25,7 +25,8 @@ def names_in(path):
         return [cell.name for cell in layout.top_cells()]
     text = open(path).read()
     if path.endswith(".lef"):
-        return re.findall(r"^MACRO (\S+)", text, re.M)
+        # the macro's name, and the layout cell that FOREIGN names for it
+        return re.findall(r"^MACRO (\S+)", text, re.M) + re.findall(r"^\s*FOREIGN (\S+)", text, re.M)
     if path.endswith(".v"):
         return re.findall(r"^module (\S+)", text, re.M)
     if path.endswith(".spef"):
@@ -58,8 +59,9 @@ def main():
             failures += 1
             continue
         read.add(os.path.basename(path))
-        if names != [args.name]:
-            print(f"FAIL {os.path.basename(path)}: names {names}, expected [{args.name}]")
+        expected = [args.name] * (2 if path.endswith(".lef") else 1)
+        if names != expected:
+            print(f"FAIL {os.path.basename(path)}: names {names}, expected {expected}")
             failures += 1
         else:
             print(f"pass {os.path.basename(path)}: {args.name}")

@@ -3,7 +3,7 @@
 
 The flow builds every level under the RTL top's name; a level with another footprint hands off
 its views under its own cell name. By the file's ending this renames the GDS top cell, the
-netlist's module, the SPEF's design name, or the LEF's macro. Exactly the expected number of
+netlist's module, the SPEF's design name, or the LEF's macro and its FOREIGN cell. Exactly the expected number of
 places must change, or nothing is written and the script fails.
 """
 
@@ -20,8 +20,8 @@ def rename_text(text, kind, old, new):
         pattern, want = re.compile(rf'^\*DESIGN "{re.escape(old)}"$', re.M), 1
         text, count = pattern.subn(f'*DESIGN "{new}"', text)
     elif kind == "lef":
-        pattern, want = re.compile(rf"^(MACRO|END) {re.escape(old)}$", re.M), 2
-        text, count = pattern.subn(lambda m: f"{m.group(1)} {new}", text)
+        pattern, want = re.compile(rf"^(MACRO|END|  FOREIGN) {re.escape(old)}( 0 0 ;)?$", re.M), 3
+        text, count = pattern.subn(lambda m: f"{m.group(1)} {new}{m.group(2) or ''}", text)
     else:
         raise ValueError(kind)
     if count != want:
