@@ -451,7 +451,8 @@ Compact derivative
 
 ``joint_detector_compact`` is the same design, RTL top ``joint_detector``, laid out in a smaller
 outline for the chip that carries three instances. Its views carry the name ``joint_detector_compact``
-(GDS top cell, LEF macro, Liberty cells, netlist module, SPEF design and each SDC's current design);
+(GDS top cell, LEF macro and the layout cell that its ``FOREIGN`` names, Liberty cells, netlist
+module, SPEF design and each SDC's current design);
 ``make LEVEL=compact views`` writes them into ``build/compact/flow/views`` and ``make LEVEL=compact
 views HANDOFF=build/compact/bstep/8_bstep`` its B stepping's into ``build/compact/flow/views_8_bstep``.
 The figures below are from the derivative's build in the working checkout and its sign-off (run
@@ -527,7 +528,30 @@ at ss. The port budgets, modes, clocks, resets and scan chains (the same eight c
 the base's. The derivative's B stepping is the base's change on the derivative's spares, with the
 OR into IRQ_STATUS bit 3 selected by the flag's wire (the derivative's spare stands 22 um from the
 status register's next-state gate); its changed paths have +2.79 ns of setup at ss after the change.
-The derivative's views, like the base's, have not been read into a chip-level flow.
+Views of the derivative written before commit 3299e26 name ``FOREIGN joint_detector`` in the LEF
+while their GDS top cell is ``joint_detector_compact``; a chip-level GDS merge would then look for
+the base's cell. ``make LEVEL=compact check-view-names`` now refuses such a LEF.
+
+Chip-level read
+---------------
+
+``make chip-read`` (``LEVEL=compact`` for the derivative) writes a top, ``jd_chip_read``, that
+instantiates the level's block three times from its LEF pins (``scripts/chip_top.py``; ``clk`` and
+``pclk`` shared, every other pin to a top port of its own), and reads it in the place-and-route
+tool at each corner with the abstract, the cell library and the block's timing model of that corner
+(``flow/chip_read.tcl``). It places the three blocks in one column, 100 um apart, and checks that
+each is a ``BLOCK`` macro inside the die without overlap and that timing reaches the same pins of
+each instance through the model. ``make check-view-pins`` holds the LEF, the three models and both
+netlists to one pin list with the same directions and supplies. Both have a bad case
+(``chip-read-bad``: the abstract as class ``CORE``; ``check-view-pins-bad``: a model pin renamed, a
+netlist port turned), each refused.
+
+On every level's views, the three instances placed and timed at ss, tt and ff: 318 of the 320
+data inputs and all 79 outputs of each instance have a path through the model. ``scan_en`` and
+``scan_mode`` have none, since the models are of the functional mode, where both are held; the chip
+times them with the netlist and the shift mode's constraints. This read is a first check that the
+views load and link; it routes nothing, and runs no chip-level timing with real port delays, no
+IR and no GDS merge.
 
 Estimates
 ---------
@@ -550,8 +574,9 @@ timing-correlation``, *Release 1.0*). The models themselves were not compared wi
 Not checked
 -----------
 
-The views have not been read into a chip-level flow, and no timing or IR run covers the three
-instances in a chip. No router has used the met5 tracks that the abstract leaves open. The drop along
+The views have been read into a chip-level top only as far as the chip-level read above (link,
+placement, timing through the models at zero outside delay); no routing, timing with real port
+delays or IR run covers the three instances in a chip. No router has used the met5 tracks that the abstract leaves open. The drop along
 the straps is a hand estimate. The B stepping's views have been read only by the figures script and
 the flow's own timer.
 

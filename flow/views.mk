@@ -210,3 +210,71 @@ integration-figures: $(VIEWS_DIR)/manifest.txt
 		--tech-lef $(TECH_LEF) --clock-log $(FLOW_LOGS)/clock_report.log --signoff $(SIGNOFF_REPORT) \
 		--name $(VIEW_NAME) \
 		| tee $(INTEGRATION_FIGURES)
+
+# Pin lists: the LEF, the three timing models and both netlists give the same pins. The bad cases
+# are the folder with one model pin renamed, and with one netlist port turned to an output; each
+# must be refused for that view alone.
+VIEW_PINS_BAD := $(VIEWS_DIR)_pins_bad
+.PHONY: check-view-pins check-view-pins-bad
+
+check-view-pins: $(VIEWS_DIR)/manifest.txt
+	set -o pipefail; python3 scripts/check_view_pins.py --views $(VIEWS_DIR) --name $(VIEW_NAME) \
+		| tee $(VIEWS_DIR)/pins.log
+
+check-view-pins-bad: $(VIEWS_DIR)/manifest.txt
+	rm -rf $(VIEW_PINS_BAD) && mkdir -p $(VIEW_PINS_BAD)
+	for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEW_PINS_BAD)/$$file; done
+	for bad in '__ss_100C_1v60.lib s/^    pin("apb_penable") {/    pin("apb_penablx") {/' \
+			'.v s/^ input apb_pwrite;/ output apb_pwrite;/'; do \
+		view=$(VIEW_NAME)$${bad%% *}; edit=$${bad#* }; \
+		rm -f $(VIEW_PINS_BAD)/$$view; \
+		sed "$$edit" $(VIEWS_DIR)/$$view > $(VIEW_PINS_BAD)/$$view || exit 1; \
+		! cmp -s $(VIEWS_DIR)/$$view $(VIEW_PINS_BAD)/$$view || exit 1; \
+		! python3 scripts/check_view_pins.py --views $(VIEW_PINS_BAD) --name $(VIEW_NAME) \
+			> $(VIEW_PINS_BAD)/pins.log || exit 1; \
+		cat $(VIEW_PINS_BAD)/pins.log; \
+		grep -q "^FAIL $$view: " $(VIEW_PINS_BAD)/pins.log || exit 1; \
+		test $$(grep -c '^FAIL' $(VIEW_PINS_BAD)/pins.log) -eq 1 || exit 1; \
+		echo "refused as expected: $$view, $$edit"; \
+		rm $(VIEW_PINS_BAD)/$$view; ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEW_PINS_BAD)/$$view; \
+	done
+
+# Chip-level read: a top with CHIP_COUNT instances of the block, placed in one column from the
+# abstract and timed at each corner through that corner's model (flow/chip_read.tcl). The bad case
+# is the abstract with its macro class turned to CORE, which must be refused.
+CHIP_READ_DIR := $(VIEWS_DIR)_chip_read
+CHIP_COUNT    ?= 3
+CHIP_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: chip-read chip-read-bad
+
+# $(1) folder, $(2) LEF, $(3) corner
+define chip_read_corner
+	-CHIP_CELL=$(VIEW_NAME) CHIP_COUNT=$(CHIP_COUNT) CHIP_LEF=$(2) CHIP_TOP=$(1)/top.v \
+		CHIP_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(3).lib $(VIEWS_DIR)/$(VIEW_NAME)__$(3).lib" \
+		$(PNR) $(PNR_FLAGS) flow/chip_read.tcl > $(1)/$(3).log 2>&1
+	@grep -E '^(block|die|placed|timing|FAIL|result):' $(1)/$(3).log | sed 's/^/$(3) /'
+endef
+
+chip-read: $(VIEWS_DIR)/manifest.txt scripts/chip_top.py flow/chip_read.tcl
+	rm -rf $(CHIP_READ_DIR) && mkdir -p $(CHIP_READ_DIR)
+	python3 scripts/chip_top.py --lef $(VIEWS_DIR)/$(VIEW_NAME).lef --cell $(VIEW_NAME) --count $(CHIP_COUNT) \
+		--out $(CHIP_READ_DIR)/top.v
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,ss_100C_1v60)
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,tt_025C_1v80)
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,ff_n40C_1v95)
+	@failed=""; for corner in $(CHIP_CORNERS); do \
+		grep -qx 'result: pass' $(CHIP_READ_DIR)/$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "chip read: failed or did not finish at$$failed"; exit 1; fi; \
+	echo "chip read: $(CHIP_COUNT) instances of $(VIEW_NAME) read, placed and timed at $(CHIP_CORNERS)"
+
+chip-read-bad: $(VIEWS_DIR)/manifest.txt scripts/chip_top.py flow/chip_read.tcl
+	rm -rf $(CHIP_READ_DIR)_bad && mkdir -p $(CHIP_READ_DIR)_bad
+	sed 's/^  CLASS BLOCK ;/  CLASS CORE ;/' $(VIEWS_DIR)/$(VIEW_NAME).lef > $(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef
+	! cmp -s $(VIEWS_DIR)/$(VIEW_NAME).lef $(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef
+	python3 scripts/chip_top.py --lef $(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef --cell $(VIEW_NAME) \
+		--count $(CHIP_COUNT) --out $(CHIP_READ_DIR)_bad/top.v
+	$(call chip_read_corner,$(CHIP_READ_DIR)_bad,$(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef,ss_100C_1v60)
+	! grep -qx 'result: pass' $(CHIP_READ_DIR)_bad/ss_100C_1v60.log
+	grep -q '^FAIL macro class CORE' $(CHIP_READ_DIR)_bad/ss_100C_1v60.log
+	@echo "chip read: the abstract of class CORE refused as expected"
