@@ -457,7 +457,10 @@ module, SPEF design and each SDC's current design);
 views HANDOFF=build/compact/bstep/8_bstep`` its B stepping's into ``build/compact/flow/views_8_bstep``.
 The figures below are from the derivative's build in the working checkout and its sign-off (run
 record *Compact derivative and its B stepping*; ``make LEVEL=compact integration-figures``, kept as
-the record's figures file).
+the record's figures file). Release 1.1 rebuilt the same
+layout (its final DEF, netlists and GDS equal, run record *Release 1.1*), and its views differ from
+the candidate run's only in the LEF's ``FOREIGN`` line and in the dates that the SPEF and GDS
+writers stamp.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +549,8 @@ netlists to one pin list with the same directions and supplies. Both have a bad 
 (``chip-read-bad``: the abstract as class ``CORE``; ``check-view-pins-bad``: a model pin renamed, a
 netlist port turned), each refused.
 
-On every level's views, the three instances placed and timed at ss, tt and ff: 318 of the 320
+On the release 1.1 run's views of all four levels (run record *Release 1.1*), the three instances
+placed and timed at ss, tt and ff: 318 of the 320
 data inputs and all 79 outputs of each instance have a path through the model. ``scan_en`` and
 ``scan_mode`` have none, since the models are of the functional mode, where both are held; the chip
 times them with the netlist and the shift mode's constraints. This read is a first check that the

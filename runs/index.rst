@@ -198,3 +198,13 @@ detailed router's markers.
      - 0
      - 1,218,176 and 1,202,412
      - `10-release-1.1-candidate.rst`
+   * - release 1.1, clean checkout, four levels with release bars
+     - 3299e26
+     - all four SIGNOFF PASS (30, 31, 30, 31 checks); base and B stepping equal release 1.0's files
+     - +0.304, +0.316, +0.780, +0.780 (sign-off)
+     - 0.00
+     - +0.022, +0.023, +0.059, +0.058 (sign-off)
+     -
+     - 0
+     - 1,218,176 and 1,202,412
+     - `11-release-1.1.rst`

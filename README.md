@@ -25,19 +25,20 @@ commit 96d2328 (run record *Compact derivative and its B stepping*).
 
 ## Release 1.1
 
-Release 1.1 adds the compact derivative and its B stepping and leaves the released design unchanged.
-**Release 1.1 is not yet made: its candidate run failed one check, and a run of the fixed commit is
-still to come.**
+**Release 1.1 is commit 3299e26.** It adds the compact derivative and its B stepping and leaves the
+released design unchanged. `make signoff SIGNOFF_FLAGS=--release` ran once in a fresh clone of that
+commit with an empty build folder and an empty `HOME` (run record *Release 1.1*). It rebuilt all four
+levels in two chains, ran the own checks on each final layout and netlist, built each B stepping as a
+metal-only ECO on its base, proved it, XORed it through li1 against its base, and signed off each
+level with the release bars: **SIGNOFF PASS** for the base (30 checks), its B stepping (31), the
+derivative (30) and the derivative's B stepping (31). The target exited 0 after 196 minutes. The
+rebuilt base and B stepping equal release 1.0's files (24 of 24: DEF, netlists, LEF, Liberty and SDC
+byte for byte, GDS apart from header dates).
 
-`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of the candidate, commit 3c0c5af, with an
-empty build folder and an empty `HOME` (run record *Release 1.1 candidate run*). It rebuilt all four
-levels in two chains. The base (30 checks) and its B stepping (31 checks) gave **SIGNOFF PASS** with
-the release bars, in 233 minutes in all, and the rebuilt base and B stepping equal release 1.0's files (24 of 24: DEF, netlists,
-LEF, Liberty and SDC byte for byte, GDS apart from header dates). The derivative passed all its own
-checks and 29 sign-off checks, but failed the record check: `runs/signoff.csv` at that commit held no
-rows for the derivative. Its B stepping passed 30 sign-off checks and failed the record check for the same reason. Its rows, and its B stepping's from a recorded whole
-sign-off (SIGNOFF PASS, 30 checks), are committed since commit b062cdb. The same run of a commit
-from b062cdb on is release 1.1's remaining step.
+The candidate before it, commit 3c0c5af, failed only the derivative's record check, for want of its
+rows in `runs/signoff.csv` (run record *Release 1.1 candidate run*). Commit 3299e26 also names the
+derivative's layout cell in its LEF's `FOREIGN` line, which had kept the base's name; views of the
+derivative written before that commit must not be used.
 
 ## Release 1.0
 
@@ -51,9 +52,10 @@ release bars. Both sign-offs ended in **SIGNOFF PASS** with the release bars (ba
 ## Targets and results
 
 The base and B stepping columns are from the release 1.0 run, each revision's from its own sign-off
-report. The compact derivative's and its B stepping's columns are from their recorded sign-offs in
-the working checkout (run record *Compact derivative and its B stepping*; the release 1.1 candidate
-run repeated the derivative's figures exactly), except where a cell names another source.
+report; the release 1.1 run repeated them. The compact derivative's and its B stepping's columns are
+from the release 1.1 run's sign-off reports (run record *Release 1.1*), which equal their earlier
+recorded sign-offs (*Compact derivative and its B stepping*), except where a cell names another
+source.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | Status |
 |---|---|---|---|---|---|---|
@@ -76,7 +78,7 @@ run repeated the derivative's figures exactly), except where a cell names anothe
 | Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
 | Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | within 1.4 ps | | met |
 | Scan shift through every chain, four-state reset check | pass | pass | pass (run on release 1.0's B netlist after the release) | pass | pass | met |
-| Views carry the level's cell name | `joint_detector_compact` for the derivative | | | 12 of 12 (`make LEVEL=compact check-view-names`) | 12 of 12 | met |
+| Views carry the level's cell name | `joint_detector_compact` for the derivative | | | 12 of 12, the LEF's `MACRO` and `FOREIGN` included (`make LEVEL=compact check-view-names`) | 12 of 12 | met |
 
 ## Status
 
@@ -85,14 +87,21 @@ Closed:
 - Release 1.0 (commit 9b26ece): both revisions signed off with the release bars from one
   clean-checkout `make signoff`, with the own checks, the timing correlation, the B stepping's
   equivalence and the XOR through li1.
-- The released design unchanged by release 1.1's flow: base and B stepping rebuilt with the
-  floorplan parameter sets, levels and view naming equal release 1.0's DEF, netlists, LEF, Liberty
-  and SDC byte for byte, and their GDS record for record apart from header dates
-  (`scripts/compare_builds.py`, checksums in the run record).
+- Release 1.1 (commit 3299e26): all four levels signed off with the release bars from one
+  clean-checkout `make signoff` in 196 minutes, with the own checks on every level, the timing
+  correlation, both B steppings' equivalence and XOR through li1.
+- The released design unchanged by release 1.1: base and B stepping rebuilt by the release 1.1 run
+  equal release 1.0's DEF, netlists, LEF, Liberty and SDC byte for byte, and their GDS record for
+  record apart from header dates (`scripts/compare_builds.py`, checksums in the run record
+  *Release 1.1*).
 - The compact derivative's outline (5,297,711 um2, 2.30:1) after four outline trials, its layout,
-  own checks, view names and recorded SIGNOFF PASS (29 checks); its B stepping's ECO, equivalence,
-  XOR through li1, frozen exceptions, own checks and recorded SIGNOFF PASS (30 checks), all in the
-  working checkout and repeated, but for the record check, by the candidate's clean-checkout run.
+  own checks, view names and SIGNOFF PASS; its B stepping's ECO, equivalence, XOR through li1,
+  frozen exceptions, own checks and SIGNOFF PASS.
+- The views of every level name the level's cell in the GDS top cell, LEF macro and `FOREIGN`,
+  Liberty, netlists, SPEF and SDC (`make check-view-names`), give one pin list across LEF, models and
+  netlists (`make check-view-pins`), and load into a chip-level top of three instances that places
+  and times them through the models at every corner (`make chip-read`); each check's bad case is
+  refused. The last two were added after release 1.1 and run on its build.
 - The own checks (scan shift through every chain, four-state reset check) on every B stepping's
   final netlist in `make signoff`, and once on release 1.0's B stepping: passed.
 - The RTL (frozen at commit 1d40b3d), the base testbench (12 runs, a saturation run among them), the B
@@ -103,9 +112,6 @@ Closed:
 
 Open and weak:
 
-- Release 1.1: the clean-checkout `make signoff --release` of a commit that holds the derivative's
-  record rows (b062cdb or later) has not been run; the candidate's run failed the derivative's record
-  check only (see *Release 1.1*).
 - A first whole sign-off of the compact B stepping was killed by the kernel for memory beside
   another sign-off; the recorded one that passed ran alone.
 - The derivative's final global route leaves 4 gcell edges one track over the adjusted capacity,
@@ -115,13 +121,12 @@ Open and weak:
   base's +3.19); the 3 ns reserve is met on the layout before the change (+5.07 ns). It ORs the flag
   into IRQ_STATUS with the select on the flag's wire, unlike the base's B stepping, because one
   spare stands 22 um from a drive-0 gate.
-- CI took 22.5 minutes with sign-offs and the release run's flows on the machine, not on an idle one.
 - The B stepping's frozen checks list 28 (base) and 25 (derivative) names under `except`: the
   li1-to-met1 vias on the pins that each reconnects count as li1 changes, though the li1 layer is
   unchanged by XOR. `make bstep-except-check` fails on a stale name.
 - Setup at ss has +0.304 ns in the base, the smallest margin of the released block.
-- The B stepping's bench took 47 s in its release sign-off, over the 40 s that sign-off advises for
-  the bench (a note, not a failure; the base's took 39.8 s).
+- The B stepping's bench took 47 s in its release 1.0 sign-off and 44 s in release 1.1's, over the
+  40 s that sign-off advises for the bench (a note, not a failure).
 - Weaknesses listed in `tb/README.rst` and `eco/README.rst`: surviving mutants with their reasons,
   three clamps covered but not seen by a planted fault, FLOOR checked only after SOLVED, no small
   positive block pivot floored in any run, the ID register the same in both revisions.
@@ -129,17 +134,23 @@ Open and weak:
 - Sign-off's notes at every level: its rtl check rests about 1,038 of 58,617 compare points on
   20,000 random cycles, not a full proof; its crossing search leaves out the shift mode, and the
   `rst_n` crossing is listed with a reason and not verified.
-- The views of either outline have not been read into a chip-level flow.
+- The views have been read into a chip-level top only as far as link, placement and timing through
+  the models at zero outside delay; no chip has routed to them, merged their GDS or run chip-level
+  timing with real port delays or IR. The models carry no arc for `scan_en` and `scan_mode`
+  (functional mode).
+- Before commit 3299e26 the derivative's LEF named `FOREIGN joint_detector`; the view-name check
+  read only the `MACRO` line and passed it.
 
 CI (`make test` through `.ci/run`, now with the derivative's flow through global placement, its
 floorplan check and early sign-off, and the compact bounds' bad case) passed on a clean clone of
 commit 3c0c5af with an empty `HOME` in 22.5 minutes (1,353 s), with the release run's flows and
 two sign-offs sharing the machine.
 
-The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, and the
-derivative's and its B stepping's from their working-checkout runs with the flow files of commit
-96d2328. The README itself is of a later commit. That commit changes no file that the layout reads, and
-for sign-off it only adds the derivative's record rows to `runs/signoff.csv`.
+The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
+the release 1.1 run of commit 3299e26, and the derivative's and its B stepping's from the release 1.1
+run. The README itself is of a later commit, which adds only the view-pin check, the chip-level
+read and records; the steps that build the layouts and views, and sign-off's inputs, are those of
+release 1.1.
 
 ## Using the repository
 
@@ -149,7 +160,9 @@ for sign-off it only adds the derivative's record rows to `runs/signoff.csv`.
 | `make signoff` | Rebuilds all four levels (base, B stepping, compact derivative, its B stepping) from a clean checkout to GDS and the hand-off views in two chains side by side (sign-offs take turns for memory), runs the own checks and the whole sign-off of each, and fails at the end naming what failed in which chain |
 | `make LEVEL=compact TARGET` | Any layout target for the compact derivative, in `build/compact` |
 | `make outline-trials` | The derivative's outline trials to global route, with their table |
-| `make check-view-names` | Every view carries the level's cell name (`-bad`: a renamed LEF macro must fail) |
+| `make check-view-names` | Every view carries the level's cell name, the LEF's `FOREIGN` included (`-bad`: a renamed LEF macro, and a renamed `FOREIGN` alone, must each fail) |
+| `make check-view-pins` | The LEF, the three timing models and both netlists give one pin list with the same directions and supplies (`-bad`: a renamed model pin, and a netlist port turned to an output, must each fail) |
+| `make chip-read` | Reads three instances of the level's block into a chip-level top from the abstract and each corner's model, places them and times them (`-bad`: an abstract of class CORE must fail) |
 | `make bstep` | The B stepping's metal-only ECO on the routed base |
 | `make timing-report timing-correlation` | The flow's worst slack at every corner, and its comparison with a sign-off report |
 | `make model-test` | The reference model against a double-precision MMSE solution |
