@@ -141,10 +141,11 @@ Open and weak:
 - Before commit 3299e26 the derivative's LEF named `FOREIGN joint_detector`; the view-name check
   read only the `MACRO` line and passed it.
 
-CI (`make test` through `.ci/run`, now with the derivative's flow through global placement, its
+CI (`make test` through `.ci/run`, with the derivative's flow through global placement, its
 floorplan check and early sign-off, and the compact bounds' bad case) passed on a clean clone of
-commit 3c0c5af with an empty `HOME` in 22.5 minutes (1,353 s), with the release run's flows and
-two sign-offs sharing the machine.
+commit ea1312a with an empty `HOME` in 18.6 minutes (1,115 s), from 00:42 UTC on 2026-12-25, on a
+machine otherwise idle but for the view checks and build comparison on the release 1.1 build (one
+or two threads each) during its first quarter hour.
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
 the release 1.1 run of commit 3299e26, and the derivative's and its B stepping's from the release 1.1
