@@ -68,6 +68,16 @@ set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   set like [list -like $::env(SYNTH_LIKE)]
 }
+# The 90 MHz grade
+# The estimate's default tree is a fraction of a nanosecond, so the lanes' adder chains looked met by
+# synthesis and missed by 1.9 ns in the layout. The grade's build is told the tree that the base's
+# layout has at the slow corner (5.23 ns of insertion, no growth with size) and the clock skew of
+# GRADE_SKEW, plus 2% for the scan flops' input mux, so that sums and products get faster carry
+# networks where the layout will need them.
+if {[info exists ::env(SYNTH_GRADE)] && $::env(SYNTH_GRADE) eq "fast"} {
+  set_layout_estimate -figures [list latency 5230 latency_growth 0 skew $::env(SYNTH_GRADE_SKEW) derate 0.02]
+}
+
 synthesize -effort high -goal speed -stages $out_dir/stages {*}$like
 
 # Netlist and reports

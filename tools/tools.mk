@@ -4,6 +4,8 @@
 SYNTH         := gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT  := tools/synth.tcl
+# the 90 MHz grade's estimate of the clock skew, as a share of the tree's insertion (0.78 of 5.23 ns)
+export SYNTH_GRADE_SKEW := 0.15
 # the B stepping's changed logic, on the spare masters alone
 BSTEP_LOGIC_SCRIPT := tools/bstep_logic.tcl
 
