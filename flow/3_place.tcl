@@ -12,6 +12,11 @@ pad_npc_masters
 # drive at the block's edge. Clock ports and scan_mode, held by case analysis, are left out.
 buffer_ports -inputs -outputs
 
+# core reset distribution, where the level builds one
+if {$::env(RESET_TREE_ROOT) ne ""} {
+  source flow/reset_tree.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -2,7 +2,7 @@
 
 BSTEP_BUILD     := $(LEVEL_BUILD)/bstep
 BSTEP_BASE      ?= $(FLOW_DIR)/7_eco
-BSTEP_SYNTH_DIR := $(BUILD)/bstep/synth
+BSTEP_SYNTH_DIR := $(LEVEL_SYNTH:%/synth=%/bstep/synth)
 BSTEP_LOGIC_DIR := $(BSTEP_BUILD)/logic
 BSTEP_LOGS      := $(BSTEP_BUILD)/logs
 BSTEP_STEM      := $(BSTEP_BUILD)/8_bstep
@@ -49,7 +49,7 @@ BSTEP_COMBINATIONAL := $(filter-out %sdfxtp_2,$(SPARE_CELLS))
 BSTEP_FLAG_SELECT ?= status
 
 $(BSTEP_LOGIC_DIR)/bstep_logic.v: $(BSTEP_SYNTH_DIR)/src/.done flow/8_bstep_logic.py $(BSTEP_LOGIC_SCRIPT) \
-		$(if $(filter compact,$(LEVEL)),flow/compact.mk)
+		$(filter flow/compact.mk flow/fast.mk,flow/$(LEVEL).mk)
 	@mkdir -p $(BSTEP_LOGIC_DIR)
 	python3 flow/8_bstep_logic.py module --rsqrt $(BSTEP_SYNTH_DIR)/src/rtl/jd_rsqrt.sv \
 		--top $(BSTEP_SYNTH_DIR)/src/rtl/joint_detector.sv --regfile $(BSTEP_SYNTH_DIR)/src/rtl/jd_regfile.sv \
@@ -142,7 +142,7 @@ $(BSTEP_REPORTS)/.done: $(BSTEP_STEM).odb $(BSTEP_STEM).slow.spef $(BSTEP_BASE).
 	set -o pipefail; for corner in slow typ fast; do \
 		for stem in $(BSTEP_STEM) $(BSTEP_BASE); do \
 			BSTEP_STEM=$$stem BSTEP_REPORT=$(BSTEP_REPORTS)/$$(basename $$stem)_timing.rpt FLOW_CORNERS=$$corner \
-				SDC_FILE=constraints/func.sdc $(PNR) $(PNR_FLAGS) flow/8_bstep_timing.tcl 2>&1 \
+				SDC_FILE=$(CONSTRAINTS)/func.sdc $(PNR) $(PNR_FLAGS) flow/8_bstep_timing.tcl 2>&1 \
 				| tee $(BSTEP_LOGS)/timing_$$(basename $$stem)_$$corner.log || exit 1; \
 		done; \
 	done
@@ -168,7 +168,7 @@ equiv-bstep-bad: $(BSTEP_STEM).odb $(BSTEP_SYNTH_DIR)/.done
 XOR_THREADS ?= 4
 
 xor-check: $(BSTEP_STEM).gds $(BSTEP_BASE).gds
-	set -o pipefail; $(PYTHON_EXE) scripts/xor_check.py --base $(BSTEP_BASE).gds --eco $(BSTEP_STEM).gds \
+	set -o pipefail; $(HEAVY_TURN) $(PYTHON_EXE) scripts/xor_check.py --base $(BSTEP_BASE).gds --eco $(BSTEP_STEM).gds \
 		--top $(DESIGN) --threads $(XOR_THREADS) --report $(BSTEP_BUILD)/xor.rpt 2>&1 | tee $(BSTEP_LOGS)/xor.log
 
 # A copy of the B stepping's GDS with one standard cell moved by a site must fail.

@@ -21,8 +21,7 @@ export DONT_USE  := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_
 # inputs
 export DESIGN   := joint_detector
 export FLOW_DIR ?= $(BUILD)/flow
-export NETLIST  ?= $(BUILD)/synth/$(DESIGN).synth.v
-export SDC_FILE ?= $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
+export SDC_FILE := $(CONSTRAINTS)/flow.sdc
 
 # routing layers
 # met5 is left to the power grid and to the chip's own routes over the block.
@@ -84,6 +83,13 @@ export SCAN_CHAINS        := 8
 export SCAN_PCLK_CHAIN    := 7
 export SCAN_STRIPE        := 60
 export SYNC_FIRST_PATTERN := (^|\.)(meta)(\$$|\[|$$)
+
+# core reset distribution (flow/reset_tree.tcl), empty where slew repair buffers the reset
+export RESET_TREE_ROOT         ?=
+export RESET_TREE_FANOUT       ?= 24
+export RESET_TREE_SPAN         ?= 120
+export RESET_TREE_LEAF_BUFFER  ?= sky130_fd_sc_hd__buf_8
+export RESET_TREE_TRUNK_BUFFER ?= sky130_fd_sc_hd__buf_16
 
 # placement timing repair
 export SETUP_MARGIN := 0.1

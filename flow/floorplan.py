@@ -54,6 +54,13 @@ FENCE_STRIP = round(HALO_Y + FENCE_ROWS * ROW_HEIGHT, 3)
 # "compact" is the derivative: channels sized from the track budgets with fence strips counted on
 # met3 only and at most 70% of the free tracks used, the column solved for its own starting
 # utilization, and the outline held to its locked area and aspect bounds.
+# "fast" is the 90 MHz grade, a drop-in for the base: the base's column width and channels are
+# fixed, so the outline, macro rows and pin ranges are release 1.0's, and placement starts at
+# whatever utilization the grade's netlist gives in that outline.
+BASE_OUTLINE = (3637.68, 1661.92)
+BASE_COLUMN_WIDTH = 1497.76
+# the channel widening that release 1.0's aspect rule settled on (eight steps)
+BASE_EXTRA = 8 * CHANNEL_STEP
 PARAMETER_SETS = {
     "base": {
         "channels": "fixed", "channel_a": CHANNEL_A, "channel_b": CHANNEL_B,
@@ -66,6 +73,13 @@ PARAMETER_SETS = {
         "target_utilization": 0.56, "utilization_tolerance": 0.015,
         "utilization_ceiling": 0.62, "min_aspect": 1.8, "max_aspect": 2.4,
         "max_die_area": 5300000.0, "max_track_use": 0.70,
+    },
+    "fast": {
+        "channels": "fixed", "channel_a": CHANNEL_A, "channel_b": CHANNEL_B,
+        "target_utilization": None, "utilization_tolerance": None,
+        "utilization_ceiling": 0.62, "min_aspect": 1.8, "max_aspect": MAX_ASPECT,
+        "max_die_area": None, "max_track_use": None,
+        "column_width": BASE_COLUMN_WIDTH, "extra": BASE_EXTRA, "outline": BASE_OUTLINE,
     },
 }
 
@@ -249,6 +263,14 @@ def plan_outline(cell_area=None, column_width=None, parameter_set="base", target
     params = dict(PARAMETER_SETS[parameter_set])
     if target_utilization is not None:
         params["target_utilization"] = target_utilization
+    if params.get("outline"):
+        plan = build(cell_area, params["column_width"], params["extra"], params)
+        plan["parameter_set"] = parameter_set
+        plan["parameters"] = params
+        plan["channel_tracks"] = channel_tracks(plan)
+        if cell_area:
+            plan["target_utilization"] = round(cell_area / plan["placeable_area"], 4)
+        return plan
     if params["channels"] == "budget":
         params["channel_a"] = round(budget_width("A", params["max_track_use"]), 3)
         params["channel_b"] = round(budget_width("B", params["max_track_use"]), 3)
@@ -302,6 +324,10 @@ def outline_problems(plan):
         problems.append(f"aspect {width / height:.3f} outside {params['min_aspect']} to {params['max_aspect']}")
     if params["max_die_area"] is not None and width * height > params["max_die_area"]:
         problems.append(f"die area {width * height:.0f} um2 over {params['max_die_area']:.0f}")
+    if params.get("outline") and any(abs(a - b) > 0.005 for a, b in zip((width, height), params["outline"])):
+        problems.append(f"outline {width:.2f} x {height:.2f} um is not the base's {params['outline']}")
+    if plan.get("target_utilization") and plan["target_utilization"] > params["utilization_ceiling"]:
+        problems.append(f"starting utilization {100 * plan['target_utilization']:.1f}% over the ceiling")
     return problems
 
 
@@ -458,7 +484,7 @@ def main():
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 that sizes the column")
     parser.add_argument("--column-width", type=float, help="fixed centre column width in um")
     parser.add_argument("--set", dest="parameter_set", default="base", choices=sorted(PARAMETER_SETS),
-                        help="geometry parameter set: the released base or the compact derivative")
+                        help="geometry parameter set: the released base, the compact derivative or the fast grade")
     parser.add_argument("--target-utilization", type=float,
                         help="starting utilization in place of the set's, for outline trials")
     parser.add_argument("--tcl", help="write the geometry as Tcl here")

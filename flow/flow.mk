@@ -9,15 +9,17 @@ PICTURE   ?= openroad
 FLOW_LOGS := $(FLOW_DIR)/logs
 
 # Run one stage script, keep its log, and fail on any constraint that matched nothing.
-# A failed check removes the stage's database, so the next run repeats the stage.
+# A failed check removes the stage's database, so the next run repeats the stage. A third argument
+# goes ahead of the command (make signoff's turn at a heavy step).
 define run_stage
 	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
+	set -o pipefail; $(3) $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
 	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(FLOW_LOGS)/$(2).log \
 		|| { rm -f $@; exit 1; }
 endef
 
-.PHONY: floorplan pdn place-global place picture check-floorplan check-floorplan-bad check-floorplan-compact-bad equiv-placed
+.PHONY: floorplan pdn place-global place picture check-floorplan check-floorplan-bad check-floorplan-compact-bad \
+	check-floorplan-fast-bad equiv-placed
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 pdn: $(FLOW_DIR)/2_2_pdn.odb
@@ -26,7 +28,7 @@ place: $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(KIT_DIR)/.done flow/2_1_floorplan.tcl \
 		flow/floorplan.py flow/scan_swap.tcl flow/load.tcl flow/checks.tcl flow/netlist.tcl flow/config.mk \
-		$(if $(filter compact,$(LEVEL)),flow/compact.mk)
+		$(filter flow/compact.mk flow/fast.mk,flow/$(LEVEL).mk)
 	$(call run_stage,flow/2_1_floorplan.tcl,2_1_floorplan)
 
 $(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/2_2_pdn.tcl
@@ -69,6 +71,16 @@ check-floorplan-compact-bad:
 	cat $(BUILD)/checks/floorplan_compact_bad.log
 	grep -q '^FAIL  die area at most 5300000 um2' $(BUILD)/checks/floorplan_compact_bad.log
 	grep -q '^FAIL  placement starts at 56% of the placeable area' $(BUILD)/checks/floorplan_compact_bad.log
+
+# The grade's set must refuse the derivative's placed layout, whose outline is not the base's.
+check-floorplan-fast-bad:
+	$(MAKE) LEVEL=compact place-global
+	@mkdir -p $(BUILD)/checks
+	! python3 scripts/check_floorplan.py --def $(BUILD)/compact/flow/3_1_place_gp.def \
+		--plan $(BUILD)/compact/flow/floorplan.json --config flow/config.mk --set fast \
+		> $(BUILD)/checks/floorplan_fast_bad.log
+	cat $(BUILD)/checks/floorplan_fast_bad.log
+	grep -q '^FAIL  outline is the base' $(BUILD)/checks/floorplan_fast_bad.log
 
 equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
 	$(MAKE) equiv NETLIST_UNDER_TEST=$(FLOW_DIR)/3_1_place_gp.v

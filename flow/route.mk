@@ -9,11 +9,14 @@ export PLACED_DB
 # wire estimates, kohm/um and pF/um
 export LAYER_RC := met1 8.93e-4 1.87e-4 met2 8.93e-4 1.72e-4 met3 1.57e-4 1.89e-4 met4 1.57e-4 1.67e-4
 
+# make signoff's turn at a heavy step (detailed routing), empty elsewhere
+HEAVY_TURN ?=
+
 # clock tree
 export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
-export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE     := 20
-export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUFFERS          ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE     ?= 20
+export CTS_CLUSTER_DIAMETER ?= 60
 # Skew that the tree builder may spend on timing. This bound keeps the port registers
 # within 2% of the period (267 ps) of the mean arrival.
 export CTS_MAX_SKEW         := 0.25
@@ -109,7 +112,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/5_1_grt.odb flow/congestion.py
 		2>&1 | tee $(FLOW_LOGS)/congestion.log
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/5_2_route.tcl flow/npc_spacing.tcl
-	$(call run_stage,flow/5_2_route.tcl,5_2_route)
+	$(call run_stage,flow/5_2_route.tcl,5_2_route,$(HEAVY_TURN))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/6_1_final.tcl
 	$(call run_stage,flow/6_1_final.tcl,6_1_final)
@@ -148,12 +151,12 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(F
 # 79 ps and then 49 ps below sign-off's.
 timing-report: $(FLOW_DIR)/7_eco.timing.func.rpt $(FLOW_DIR)/7_eco.timing.shift.rpt
 
-%.timing.func.rpt %.timing.shift.rpt &: %.odb %.slow.spef flow/timing_report.tcl constraints/func.sdc constraints/shift.sdc
+%.timing.func.rpt %.timing.shift.rpt &: %.odb %.slow.spef flow/timing_report.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; for mode in func shift; do \
 		echo "# mode $$mode, $(notdir $*), SDC $$mode.sdc" > $*.timing.$$mode.rpt; \
 		for corner in slow typ fast; do \
-			REPORT_DB=$* REPORT_FILE=$*.timing.$$mode.rpt SDC_FILE=constraints/$$mode.sdc FLOW_CORNERS=$$corner \
+			REPORT_DB=$* REPORT_FILE=$*.timing.$$mode.rpt SDC_FILE=$(CONSTRAINTS)/$$mode.sdc FLOW_CORNERS=$$corner \
 				$(PNR) $(PNR_FLAGS) flow/timing_report.tcl 2>&1 | tee $(FLOW_LOGS)/$(notdir $*)_timing_$$mode.$$corner.log \
 				|| { rm -f $*.timing.$$mode.rpt; exit 1; }; \
 		done; \
@@ -190,3 +193,21 @@ doc-images: $(FLOW_DIR)/route.png $(FLOW_DIR)/congestion.png $(FLOW_DIR)/3_place
 	convert $(FLOW_DIR)/route.png -resize 900x -colors 64 $(DOC_IMAGES)/layout$(LEVEL_SUFFIX).png
 	convert $(FLOW_DIR)/congestion.png -colors 32 $(DOC_IMAGES)/congestion_first_route$(LEVEL_SUFFIX).png
 	convert $(FLOW_DIR)/3_place_units.png -colors 64 $(DOC_IMAGES)/placement_units$(LEVEL_SUFFIX).png
+
+# Setup endpoints by path class at the slow corner: by default release 1.0's routed base with
+# sign-off's extraction, timed against the 90 MHz grade's constraints. A placed database times on
+# the placement estimate (PATH_CLASS_SPEF empty).
+PATH_CLASS_DB    ?= $(BUILD)/flow/7_eco
+PATH_CLASS_SPEF  ?= $(BUILD)/signoff/joint_detector/parasitics/ss_100C_1v60.spef
+PATH_CLASS_SDC   ?= constraints/fast/func.sdc
+PATH_CLASS_SLACK ?= 0
+PATH_CLASS_DIR   ?= $(BUILD)/path_classes/$(notdir $(PATH_CLASS_DB))
+.PHONY: path-classes
+
+path-classes: $(PATH_CLASS_DB).odb scripts/path_classes.tcl scripts/path_classes.py
+	@mkdir -p $(PATH_CLASS_DIR)
+	set -o pipefail; PC_DB=$(PATH_CLASS_DB).odb PC_SPEF=$(PATH_CLASS_SPEF) PC_SDC=$(PATH_CLASS_SDC) \
+		PC_SLACK=$(PATH_CLASS_SLACK) PC_OUT=$(PATH_CLASS_DIR)/endpoints.tsv PC_FLOOR=$(PATH_CLASS_DIR)/floor.tsv \
+		$(PNR) $(PNR_FLAGS) scripts/path_classes.tcl 2>&1 | tee $(PATH_CLASS_DIR)/path_classes.log
+	set -o pipefail; python3 scripts/path_classes.py $(PATH_CLASS_DIR)/endpoints.tsv \
+		--floor $(PATH_CLASS_DIR)/floor.tsv | tee $(PATH_CLASS_DIR)/table.txt

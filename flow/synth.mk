@@ -1,7 +1,7 @@
 # Synthesis, kit copies and equivalence
 
-SYNTH_DIR     ?= $(BUILD)/synth
-SYNTH_SDC     ?= constraints/func.sdc
+SYNTH_DIR     ?= $(LEVEL_SYNTH)
+SYNTH_SDC     ?= $(CONSTRAINTS)/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 SYNTH_LIKE    ?=
 KIT_DIR       ?= $(BUILD)/kit

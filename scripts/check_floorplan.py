@@ -207,11 +207,21 @@ def check(design, plan, settings, sizes, checker, parameter_set="base"):
     # utilization over the placeable area
     start = plan["cell_area"] / plan["placeable_area"] if plan["cell_area"] else 0.0
     target = plan.get("target_utilization", params["target_utilization"])
-    checker.expect(abs(target - params["target_utilization"]) < 1e-9,
-                   "the plan's target is the set's", f"{target} against {params['target_utilization']}")
-    checker.expect(abs(start - params["target_utilization"]) <= params["utilization_tolerance"],
-                   f"placement starts at {100 * params['target_utilization']:.0f}% of the placeable area",
-                   f"{100 * start:.1f}%")
+    if params.get("outline"):
+        # A fixed outline takes its start from the netlist, which must leave room under the ceiling.
+        checker.expect(all(abs(a - b) < 0.005 for a, b in zip((width, height), params["outline"])),
+                       "outline is the base's", f"{width:.2f} x {height:.2f} against {params['outline']}")
+        checker.expect(abs(target - start) < 1e-3, "the plan's start is the netlist's",
+                       f"{target} against {start:.4f}")
+        checker.expect(0.0 < start < params["utilization_ceiling"],
+                       f"placement starts under {100 * params['utilization_ceiling']:.0f}% of the placeable area",
+                       f"{100 * start:.1f}%")
+    else:
+        checker.expect(abs(target - params["target_utilization"]) < 1e-9,
+                       "the plan's target is the set's", f"{target} against {params['target_utilization']}")
+        checker.expect(abs(start - params["target_utilization"]) <= params["utilization_tolerance"],
+                       f"placement starts at {100 * params['target_utilization']:.0f}% of the placeable area",
+                       f"{100 * start:.1f}%")
     cells = {name: c for name, c in components.items()
              if not c["master"].startswith("sky130_sram_") and not PHYSICAL.match(c["master"])}
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())

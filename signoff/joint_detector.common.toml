@@ -1,46 +1,7 @@
-# What every level of the joint detector shares with the base: the modes and their SDC, the port
-# budgets in scan shift, the macros, the scan ports that the layout inserts, and the crossings.
-# Each level's configuration includes it beside its locked limits, so the base, the compact
-# derivative and their B steppings are judged against the same constraints.
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The data ports keep their functional budgets in scan shift
-[[timing.port]]
-name = "smp_*"
-modes = ["shift"]
-input_ns = [0.0, 8.7]
-output_ns = [0.0, 8.7]
-
-[[timing.port]]
-name = "est_*"
-modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-
-[[timing.port]]
-name = "sym_*"
-modes = ["shift"]
-input_ns = [0.0, 5.3]
-output_ns = [0.0, 5.3]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "irq"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
+# What every level of the joint detector shares: the scan port budgets, the macros, the scan ports
+# that the layout inserts, and the crossings. Each level's configuration includes it beside its
+# locked limits and the modes of its clock (signoff/joint_detector.modes.toml for the 75 MHz levels,
+# signoff/joint_detector_fast.modes.toml for the 90 MHz grade).
 
 # Scan ports carry 30% of their clock's period in both modes
 [[timing.port]]

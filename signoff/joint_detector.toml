@@ -1,5 +1,6 @@
 # Base revision (release 1.0)
-include = ["signoff/joint_detector.limits.toml", "signoff/joint_detector.common.toml"]
+include = ["signoff/joint_detector.limits.toml", "signoff/joint_detector.modes.toml",
+           "signoff/joint_detector.common.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,6 @@
 # B stepping: the base layout with the pivot floor and the FLOOR flag wired into placed spares
-include = ["signoff/joint_detector.limits.toml", "signoff/joint_detector.common.toml"]
+include = ["signoff/joint_detector.limits.toml", "signoff/joint_detector.modes.toml",
+           "signoff/joint_detector.common.toml"]
 design = "design_b.json"
 
 # The synthesized netlist is the patched RTL's, so equiv compares the metal fix with it.

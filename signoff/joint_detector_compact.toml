@@ -1,5 +1,6 @@
 # Compact derivative: the base's RTL, top, constraints, macros and crossings in a smaller outline
-include = ["signoff/joint_detector_compact.limits.toml", "signoff/joint_detector.common.toml"]
+include = ["signoff/joint_detector_compact.limits.toml", "signoff/joint_detector.modes.toml",
+           "signoff/joint_detector.common.toml"]
 design = "design.json"
 
 [files]

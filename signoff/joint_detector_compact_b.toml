@@ -1,6 +1,7 @@
 # B stepping of the compact derivative: the derivative's layout with the pivot floor and the FLOOR
 # flag wired into its placed spares, by the same metal-only ECO stage as the base's B stepping
-include = ["signoff/joint_detector_compact.limits.toml", "signoff/joint_detector.common.toml"]
+include = ["signoff/joint_detector_compact.limits.toml", "signoff/joint_detector.modes.toml",
+           "signoff/joint_detector.common.toml"]
 design = "design_b.json"
 
 # The synthesized netlist is the patched RTL's, so equiv compares the metal fix with it.
