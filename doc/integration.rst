@@ -46,6 +46,11 @@ stepping's into ``build/flow/views_8_bstep``, and ``make signoff`` writes both.
      - The functional mode at each corner, with the clock tree delays inside. Each is written from
        that corner's parasitics alone, and from the functional constraints without
        ``set_driving_cell``, so that no port driver is folded into the arcs.
+   * - Shift models
+     - ``joint_detector__shift__ss_100C_1v60.lib``, ``__shift__ff_n40C_1v95.lib``
+     - The scan shift mode at ss and ff, written in the same way from the shift constraints. The
+       cell is ``joint_detector`` and the library carries the mode, as in
+       ``joint_detector_shift_ss_100C_1v60``.
    * - Netlists
      - ``joint_detector.v``, ``joint_detector.pg.v``
      - Without and with supply pins. Fill and decap cells are left out.
@@ -78,8 +83,31 @@ port drivers, read +0.304 ns of setup at ss and +0.022 ns of hold at ff on the s
      - +3.53
      - +0.02
 
-The models cover the functional mode only, so the chip times scan shift flat, with the netlist, the
-parasitics and ``joint_detector.shift.sdc``.
+The shift models hold a setup and a hold check on every data input and on each ``scan_in`` bit
+against its chain's clock (``clk`` for bits 0 to 6, ``pclk`` for bit 7), an arc from the clock to
+every output, ``scan_out`` included, and the clock tree delays. They are written with ``scan_en``
+left free, as the flow's own constraints leave it, so they also hold its setup and hold checks at
+the scan flops against ``clk`` and ``pclk``, and a chip can time its scan enable tree into the block.
+``scan_mode`` has no arc, since the tester holds it at 1 for the whole test. There is no arc from
+``scan_in`` to ``scan_out``,
+because every chain runs through the block's flops. The shift models differ from the functional ones
+only at the reset pins. ``rst_n`` and ``presetn`` keep a setup check and lose their hold check, as
+the shift constraints bound them and drop hold, and in shift ``rst_n`` is checked against both
+clocks. A model holds its delays from the clock pins and has no period of its own, so the scan
+ports' arcs equal those of the functional models at the same corner. In the sessions that wrote the
+base's shift models, the timer read +9.67 ns of setup and +0.09 ns of hold at ss, and +16.33 ns of
+setup and +0.02 ns of hold at ff.
+
+A chip times its scan shift with the shift models at ss and ff in place of the functional ones, with
+both clocks at 40 ns, each instance's ``scan_mode`` held at 1 by case analysis, and the reset pins
+constrained as the block's shift constraints do. There is no tt shift model. The B
+steppings' views get their shift models when ``make views HANDOFF=...`` next writes them.
+
+``make check-view-lef`` holds the level's abstract to the base's (``VIEW_LEF_REFERENCE``). The
+outline, every pin with its shapes, the supply pins and the met5 obstructions must match, while the
+macro name and the obstructions below met5 may differ. It is meant for a level that stands in for
+the base, and it builds no view, so ``make views`` comes first. Its bad case,
+``check-view-lef-bad``, moves one pin by 0.46 um and must be refused for that pin alone.
 
 Outline
 -------
@@ -541,21 +569,33 @@ Chip-level read
 ``make chip-read`` (``LEVEL=compact`` for the derivative) writes a top, ``jd_chip_read``, that
 instantiates the level's block three times from its LEF pins (``scripts/chip_top.py``; ``clk`` and
 ``pclk`` shared, every other pin to a top port of its own), and reads it in the place-and-route
-tool at each corner with the abstract, the cell library and the block's timing model of that corner
-(``flow/chip_read.tcl``). It places the three blocks in one column, 100 um apart, and checks that
+tool with the abstract, the cell library and one of the block's timing models
+(``flow/chip_read.tcl``). It does so five times, for the functional mode at ss, tt and ff and for the
+shift mode at ss and ff. It places the three blocks in one column, 100 um apart, and checks that
 each is a ``BLOCK`` macro inside the die without overlap and that timing reaches the same pins of
-each instance through the model. ``make check-view-pins`` holds the LEF, the three models and both
-netlists to one pin list with the same directions and supplies. Both have a bad case
-(``chip-read-bad``: the abstract as class ``CORE``; ``check-view-pins-bad``: a model pin renamed, a
-netlist port turned), each refused.
+each instance through the model. The functional read takes the level's own ``clk`` period. For the
+shift mode the top has constraints of its own, with both clocks at 40 ns and every instance's
+``scan_mode`` held at 1, and the read must also find a check on ``scan_en`` and on each ``scan_in``
+bit and an arc from its clock to each ``scan_out`` bit.
+
+``make check-view-pins`` holds the LEF, the five models and both netlists to one pin list with the
+same directions and supplies, and ``make check-view-names`` holds each model's cell to the level's
+name and its library to the cell, mode and corner. Each check has bad cases that must be refused.
+``chip-read-bad`` gives the abstract class ``CORE``, and then the slow shift model another cell
+name. ``check-view-pins-bad`` renames a model pin, turns a netlist port and leaves out the fast
+shift model. ``check-view-names-bad`` renames the macro, the ``FOREIGN`` cell and the slow shift
+model's cell, and gives the fast shift model a library name without the mode.
 
 On the release 1.1 run's views of all four levels (run record *Release 1.1*), the three instances
 placed and timed at ss, tt and ff: 318 of the 320
-data inputs and all 79 outputs of each instance have a path through the model. ``scan_en`` and
-``scan_mode`` have none, since the models are of the functional mode, where both are held; the chip
-times them with the netlist and the shift mode's constraints. This read is a first check that the
-views load and link; it routes nothing, and runs no chip-level timing with real port delays, no
-IR and no GDS merge.
+data inputs and all 79 outputs of each instance have a path through the model. The base's and the
+derivative's views in the working checkout, with their shift models, give the same counts in both
+modes. In the shift mode all 8 ``scan_in`` bits of each instance have a check (7 on ``clk``, 1 on
+``pclk``), all 8 ``scan_out`` bits an arc from their clock, and ``scan_en`` a check. In the
+functional mode ``scan_en`` and ``scan_mode`` have no path, since the functional models hold both
+low, and ``scan_mode`` has none in either mode. This read is a first check that the views load
+and link; it routes nothing, and runs no chip-level timing with real port delays, no IR and no GDS
+merge.
 
 Estimates
 ---------

@@ -1,13 +1,15 @@
-# Chip-level read of a level's hand-off views: the abstract and the slow corner's timing model, in a
-# top that places CHIP_COUNT instances of the block in one column.
+# Chip-level read of a level's hand-off views: the abstract and one corner's timing model of one
+# mode, in a top that places CHIP_COUNT instances of the block in one column.
 #
 # Passes when every instance links to the block as a BLOCK macro, the instances lie inside the die
-# without overlap, and timing at the slow corner reaches the same number of each instance's input
-# and output pins through the model, more than none. Prints one result line, 'result: pass' or
-# 'result: fail', after the figures.
+# without overlap, and timing reaches the same number of each instance's input and output pins
+# through the model, more than none. In the shift mode every scan input must also have a check and
+# every scan output an arc from its clock. Prints one result line, 'result: pass' or 'result: fail',
+# after the figures.
 
 set cell $::env(CHIP_CELL)
 set count $::env(CHIP_COUNT)
+set mode $::env(CHIP_MODE)
 set gap 100.0
 set failures {}
 
@@ -19,6 +21,13 @@ foreach lib $::env(CHIP_LIBS) {
 }
 read_verilog $::env(CHIP_TOP)
 link_design jd_chip_read
+
+set model [get_lib_cells -quiet */$cell]
+if {[llength $model] == 0} {
+  lappend failures "no Liberty cell $cell in the models read"
+} else {
+  puts "model: $cell from library [get_name [get_property $model library]], $mode mode"
+}
 
 set db [ord::get_db]
 set master [$db findMaster $cell]
@@ -68,10 +77,24 @@ if {[llength $boxes] != $count} {
   lappend failures "[llength $boxes] of $count instances placed"
 }
 
-# Both clocks at their periods, every other top port at zero delay against each, so that each pin
-# of the model that has an arc or a check is reached.
-create_clock -name clk -period 13.333 [get_ports clk]
-create_clock -name pclk -period 20.0 [get_ports pclk]
+# Both clocks at the mode's periods, every other top port at zero delay against each, so that each
+# pin of the model that has an arc or a check is reached.
+switch $mode {
+  func {
+    create_clock -name clk -period $::env(CHIP_CLK_PERIOD) [get_ports clk]
+    create_clock -name pclk -period 20.0 [get_ports pclk]
+  }
+  shift {
+    # The tester shifts both clocks at 40 ns and holds every instance's scan_mode high. scan_en
+    # stays free, since the shift models carry its checks.
+    create_clock -name clk -period 40.0 [get_ports clk]
+    create_clock -name pclk -period 40.0 [get_ports pclk]
+    set_case_analysis 1 [get_ports u*_scan_mode]
+  }
+  default {
+    error "unknown mode $mode"
+  }
+}
 set_clock_groups -asynchronous -group clk -group pclk
 set data_in [get_ports -filter "direction == input" u*]
 set data_out [get_ports -filter "direction == output" u*]
@@ -87,23 +110,42 @@ for {set k 0} {$k < $count} {incr k} {
   set all_in 0
   set all_out 0
   set unreached {}
+  set scan_in {}
+  set scan_out {}
+  set scan_pins 0
+  set setup_slacks {}
+  set hold_slacks {}
   foreach pin [get_pins u$k/*] {
     set name [get_property $pin lib_pin_name]
     if {$name eq "clk" || $name eq "pclk"} {
       continue
     }
     set direction [get_property $pin direction]
+    set scan [expr {$mode eq "shift" && [regexp {^scan_(in|out)\[[0-9]+\]$} $name]}]
+    incr scan_pins $scan
     if {$direction eq "input"} {
       incr all_in
-      if {[llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+      set paths [find_timing_paths -to $pin -path_delay max]
+      if {[llength $paths] > 0} {
         incr timed_in
+        if {$scan} {
+          lappend scan_in [get_name [get_property [lindex $paths 0] endpoint_clock]]
+          lappend setup_slacks [get_property [lindex $paths 0] slack]
+          lappend hold_slacks {*}[lmap path [find_timing_paths -to $pin -path_delay min] {get_property $path slack}]
+        }
       } else {
         lappend unreached $name
       }
     } elseif {$direction eq "output"} {
       incr all_out
-      if {[llength [find_timing_paths -through $pin -path_delay max]] > 0} {
+      set paths [find_timing_paths -through $pin -path_delay max]
+      if {[llength $paths] > 0} {
         incr timed_out
+        if {$scan} {
+          lappend scan_out [get_name [get_property [lindex $paths 0] startpoint_clock]]
+          lappend setup_slacks [get_property [lindex $paths 0] slack]
+          lappend hold_slacks {*}[lmap path [find_timing_paths -through $pin -path_delay min] {get_property $path slack}]
+        }
       } else {
         lappend unreached $name
       }
@@ -114,6 +156,25 @@ for {set k 0} {$k < $count} {incr k} {
   puts "timing: u$k inputs $timed_in of $all_in reached, outputs $timed_out of $all_out, worst setup slack $slack ns at zero outside delay"
   puts "timing: u$k pins without a path: [lsort $unreached]"
   lappend counts [list $timed_in $timed_out]
+
+  # scan chain ends
+  if {$mode eq "shift"} {
+    set setup_slack [expr {[llength $setup_slacks] ? [format "%.3f ns" [tcl::mathfunc::min {*}$setup_slacks]] : "none"}]
+    set hold_slack [expr {[llength $hold_slacks] ? [format "%.3f ns" [tcl::mathfunc::min {*}$hold_slacks]] : "none"}]
+    set clocks_in [lmap clock [lsort -unique $scan_in] {list $clock [llength [lsearch -all $scan_in $clock]]}]
+    set clocks_out [lmap clock [lsort -unique $scan_out] {list $clock [llength [lsearch -all $scan_out $clock]]}]
+    puts "scan: u$k $scan_pins chain ends, scan_in [llength $scan_in] with a check ([join $clocks_in {, }]),\
+      scan_out [llength $scan_out] with a clock arc ([join $clocks_out {, }]),\
+      worst setup slack $setup_slack, hold $hold_slack"
+    if {[llength [find_timing_paths -to [get_pins u$k/scan_en] -path_delay max]] == 0} {
+      lappend failures "u$k: scan_en has no check in the shift mode"
+    } else {
+      puts "scan: u$k scan_en has a check"
+    }
+    if {$scan_pins == 0 || [llength $scan_in] + [llength $scan_out] != $scan_pins} {
+      lappend failures "u$k: [expr {$scan_pins - [llength $scan_in] - [llength $scan_out]}] of $scan_pins chain ends without a check or an arc in the shift mode"
+    }
+  }
 }
 if {[llength [lsort -unique $counts]] != 1} {
   lappend failures "instances differ in timed pins: $counts"

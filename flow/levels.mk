@@ -25,6 +25,7 @@ endif
 
 # The 90 MHz grade has constraints and a synthesis of its own; the other levels share the base's.
 CONSTRAINTS        := constraints$(if $(filter fast,$(LEVEL)),/fast)
+CLK_PERIOD         := $(if $(filter fast,$(LEVEL)),11.111,13.333)
 LEVEL_SYNTH        := $(BUILD)$(if $(filter fast,$(LEVEL)),/fast)/synth
 export SYNTH_GRADE := $(filter fast,$(LEVEL))
 export NETLIST     := $(LEVEL_SYNTH)/$(DESIGN).synth.v

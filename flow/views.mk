@@ -14,12 +14,15 @@ export HANDOFF VIEWS_DIR
 export TYP_LIBS ?= $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 RCX_TYPICAL     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 VIEW_MODES      := func shift
+SHIFT_CORNERS   := ss_100C_1v60 ff_n40C_1v95
 
 # The views carry the level's cell name (VIEW_NAME, flow/levels.mk): the base's are the flow's own
 # files, and another level's are copies with the top cell, LEF macro, netlist module and SPEF design
-# renamed, and timing models written under that name.
+# renamed, and timing models written under that name. The shift models come last, so that the
+# manifest of a released folder keeps its lines and gains theirs below.
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(VIEW_NAME), .gds .lef .v .pg.v .max.spef .nom.spef .min.spef \
-	__ss_100C_1v60.lib __tt_025C_1v80.lib __ff_n40C_1v95.lib $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+	__ss_100C_1v60.lib __tt_025C_1v80.lib __ff_n40C_1v95.lib $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
+	$(foreach corner,$(SHIFT_CORNERS),__shift__$(corner).lib))
 
 .PHONY: views bstep-report bstep-report-bad
 
@@ -77,13 +80,13 @@ $(VIEWS_DIR)/$(VIEW_NAME).lef: $(HANDOFF).odb flow/6_3_views.tcl
 
 # Each mode's constraints as the slow corner resolves them, with the reference pins of the port
 # budgets written out, so that they stand without the sign-off helper.
-$(VIEWS_DIR)/$(VIEW_NAME).%.sdc: constraints/%.sdc $(HANDOFF).odb $(VIEWS_DIR)/$(VIEW_NAME).max.spef \
+$(VIEWS_DIR)/$(VIEW_NAME).%.sdc: $(CONSTRAINTS)/%.sdc $(HANDOFF).odb $(VIEWS_DIR)/$(VIEW_NAME).max.spef \
 		flow/6_3_views.tcl
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$< \
 		VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).max.spef VIEW_OUT=$@)
 
 # timing models of the functional mode
-$(VIEWS_WORK)/model.sdc: constraints/func.sdc
+$(VIEWS_WORK)/model.sdc: $(CONSTRAINTS)/func.sdc
 	@mkdir -p $(VIEWS_WORK)
 	sed '/set_driving_cell/d' $< > $@
 
@@ -101,12 +104,38 @@ $(VIEWS_DIR)/$(VIEW_NAME)__ff_n40C_1v95.lib: $(MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW
 	$(call run_view,model_ff_n40C_1v95,VIEW_STEP=model VIEW_LIBRARY=ff_n40C_1v95 VIEW_LIBS="$(FAST_LIBS)" \
 		VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).min.spef VIEW_OUT=$@)
 
+# timing models of the scan shift mode
+# Their logs are named so that they sort after the functional models' logs, which the integration
+# figures pick by corner alone.
+# scan_en is left free here, as the flow's own constraints leave it, so that the models carry its
+# setup and hold checks at the scan flops and a chip can time its scan enable tree into the block.
+# scan_mode stays held, since the tester keeps it high for the whole test.
+$(VIEWS_WORK)/model_shift.sdc: $(CONSTRAINTS)/shift.sdc
+	@mkdir -p $(VIEWS_WORK)
+	sed '/set_driving_cell/d; /^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
+	! grep -q 'get_ports scan_en\]$$' $@
+
+SHIFT_MODEL_INPUTS := $(HANDOFF).odb $(VIEWS_WORK)/model_shift.sdc flow/6_3_views.tcl
+
+$(VIEWS_DIR)/$(VIEW_NAME)__shift__ss_100C_1v60.lib: $(SHIFT_MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW_NAME).max.spef
+	$(call run_view,shift_model_ss_100C_1v60,VIEW_STEP=model VIEW_LIBRARY=shift_ss_100C_1v60 \
+		VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$(VIEWS_WORK)/model_shift.sdc \
+		VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).max.spef VIEW_OUT=$@)
+
+$(VIEWS_DIR)/$(VIEW_NAME)__shift__ff_n40C_1v95.lib: $(SHIFT_MODEL_INPUTS) $(VIEWS_DIR)/$(VIEW_NAME).min.spef
+	$(call run_view,shift_model_ff_n40C_1v95,VIEW_STEP=model VIEW_LIBRARY=shift_ff_n40C_1v95 \
+		VIEW_LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEWS_WORK)/model_shift.sdc \
+		VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME).min.spef VIEW_OUT=$@)
+
 # Each view names the block by the level's cell name. The bad cases are the folder with its LEF
-# macro given another name, and then with only the LEF's FOREIGN cell given another name; each must
-# be refused for that view alone.
+# macro given another name, with only the LEF's FOREIGN cell given another name, with the slow shift
+# model's cell given another name, and with the fast shift model's library named like a functional
+# one; each must be refused for that view alone.
 VIEW_NAMES_BAD := $(VIEWS_DIR)_names_bad
-VIEW_NAMES_BAD_EDITS := 's/^\(MACRO\|END\) $(VIEW_NAME)$$/\1 $(VIEW_NAME)_other/' \
-	's/^\(  FOREIGN\) $(VIEW_NAME) /\1 $(VIEW_NAME)_other /'
+VIEW_NAMES_BAD_EDITS := '.lef s/^\(MACRO\|END\) $(VIEW_NAME)$$/\1 $(VIEW_NAME)_other/' \
+	'.lef s/^\(  FOREIGN\) $(VIEW_NAME) /\1 $(VIEW_NAME)_other /' \
+	'__shift__ss_100C_1v60.lib s/^\(  cell ("\)$(VIEW_NAME)")/\1$(VIEW_NAME)_other")/' \
+	'__shift__ff_n40C_1v95.lib s/^library ($(VIEW_NAME)_shift_/library ($(VIEW_NAME)_/'
 
 .PHONY: check-view-names check-view-names-bad
 
@@ -117,16 +146,18 @@ check-view-names: $(VIEWS_DIR)/manifest.txt
 check-view-names-bad: $(VIEWS_DIR)/manifest.txt
 	rm -rf $(VIEW_NAMES_BAD) && mkdir -p $(VIEW_NAMES_BAD)
 	for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEW_NAMES_BAD)/$$file; done
-	rm $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef
-	for edit in $(VIEW_NAMES_BAD_EDITS); do \
-		sed "$$edit" $(VIEWS_DIR)/$(VIEW_NAME).lef > $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef || exit 1; \
-		! cmp -s $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_NAMES_BAD)/$(VIEW_NAME).lef || exit 1; \
+	for bad in $(VIEW_NAMES_BAD_EDITS); do \
+		view=$(VIEW_NAME)$${bad%% *}; edit=$${bad#* }; \
+		rm -f $(VIEW_NAMES_BAD)/$$view; \
+		sed "$$edit" $(VIEWS_DIR)/$$view > $(VIEW_NAMES_BAD)/$$view || exit 1; \
+		! cmp -s $(VIEWS_DIR)/$$view $(VIEW_NAMES_BAD)/$$view || exit 1; \
 		! $(PYTHON_EXE) scripts/check_view_names.py --views $(VIEW_NAMES_BAD) --name $(VIEW_NAME) \
 			> $(VIEW_NAMES_BAD)/names.log || exit 1; \
 		cat $(VIEW_NAMES_BAD)/names.log; \
-		grep -q '^FAIL $(VIEW_NAME).lef: names' $(VIEW_NAMES_BAD)/names.log || exit 1; \
+		grep -q "^FAIL $$view: names" $(VIEW_NAMES_BAD)/names.log || exit 1; \
 		test $$(grep -c '^FAIL' $(VIEW_NAMES_BAD)/names.log) -eq 1 || exit 1; \
-		echo "refused as expected: $$edit"; \
+		echo "refused as expected: $$view, $$edit"; \
+		rm $(VIEW_NAMES_BAD)/$$view; ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEW_NAMES_BAD)/$$view; \
 	done
 
 # B stepping report
@@ -138,7 +169,7 @@ BSTEP_REPORT         ?= $(FLOW_DIR)/bstep_report.txt
 BSTEP_REPORT_BAR     ?= 3.0
 BSTEP_REPORT_NETLIST ?= $(HANDOFF).v
 BSTEP_REPORT_PARTS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 spares netlist
-BSTEP_REPORT_ENV      = BSTEP_DB=$(HANDOFF) BSTEP_SDC=constraints/func.sdc BSTEP_SETUP_CORNER=ss_100C_1v60 \
+BSTEP_REPORT_ENV      = BSTEP_DB=$(HANDOFF) BSTEP_SDC=$(CONSTRAINTS)/func.sdc BSTEP_SETUP_CORNER=ss_100C_1v60 \
 	BSTEP_SETUP_BAR=$(BSTEP_REPORT_BAR) BSTEP_SPARE_REACH=50 BSTEP_TABLE_GROUPS=3 BSTEP_FLAG_GROUPS=2
 
 # A part that stops leaves no result line, which the summary reads as a miss.
@@ -164,7 +195,7 @@ define bstep_report_summary
 endef
 
 BSTEP_REPORT_INPUTS := $(HANDOFF).odb $(HANDOFF).slow.spef $(HANDOFF).fast.spef \
-	$(VIEWS_DIR)/$(VIEW_NAME).nom.spef $(BSTEP_REPORT_NETLIST) scripts/bstep_report.tcl constraints/func.sdc
+	$(VIEWS_DIR)/$(VIEW_NAME).nom.spef $(BSTEP_REPORT_NETLIST) scripts/bstep_report.tcl $(CONSTRAINTS)/func.sdc
 
 bstep-report: $(BSTEP_REPORT_INPUTS)
 	$(call bstep_report_part,$(BSTEP_REPORT_DIR)/ss_100C_1v60,BSTEP_PART=timing BSTEP_CORNER=ss_100C_1v60 \
@@ -211,9 +242,9 @@ integration-figures: $(VIEWS_DIR)/manifest.txt
 		--name $(VIEW_NAME) \
 		| tee $(INTEGRATION_FIGURES)
 
-# Pin lists: the LEF, the three timing models and both netlists give the same pins. The bad cases
-# are the folder with one model pin renamed, and with one netlist port turned to an output; each
-# must be refused for that view alone.
+# Pin lists: the LEF, the five timing models and both netlists give the same pins. The bad cases
+# are the folder with one model pin renamed, with one netlist port turned to an output, and without
+# the fast shift model; each must be refused for that view alone.
 VIEW_PINS_BAD := $(VIEWS_DIR)_pins_bad
 .PHONY: check-view-pins check-view-pins-bad
 
@@ -238,35 +269,79 @@ check-view-pins-bad: $(VIEWS_DIR)/manifest.txt
 		echo "refused as expected: $$view, $$edit"; \
 		rm $(VIEW_PINS_BAD)/$$view; ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEW_PINS_BAD)/$$view; \
 	done
+	rm $(VIEW_PINS_BAD)/$(VIEW_NAME)__shift__ff_n40C_1v95.lib
+	! python3 scripts/check_view_pins.py --views $(VIEW_PINS_BAD) --name $(VIEW_NAME) > $(VIEW_PINS_BAD)/pins.log
+	cat $(VIEW_PINS_BAD)/pins.log
+	grep -q '^FAIL $(VIEW_NAME)__shift__ff_n40C_1v95.lib: missing' $(VIEW_PINS_BAD)/pins.log
+	test $$(grep -c '^FAIL' $(VIEW_PINS_BAD)/pins.log) -eq 1
+	@echo "refused as expected: $(VIEW_NAME)__shift__ff_n40C_1v95.lib missing"
+
+# Abstract against the base's: a grade that stands in for the base keeps its outline, pins, supply
+# pins and met5 straps, and may differ only in its name and in the obstructions below met5. The
+# check reads the views folder as it stands and builds nothing, so make views comes first. The bad
+# case is the level's own LEF with one pin moved by 0.46 um, held to the level's own LEF so that
+# the move is the only difference at any level; it must be refused for that pin alone.
+VIEW_LEF_REFERENCE ?= $(BUILD)/flow/views/$(DESIGN).lef
+VIEW_LEF_BAD       := $(VIEWS_DIR)_lef_bad
+VIEW_LEF_BAD_PIN   := apb_pwrite
+.PHONY: check-view-lef check-view-lef-bad
+
+check-view-lef: scripts/check_view_lef.py
+	set -o pipefail; python3 scripts/check_view_lef.py --lef $(VIEWS_DIR)/$(VIEW_NAME).lef \
+		--reference $(VIEW_LEF_REFERENCE) | tee $(VIEWS_DIR)/lef.log
+
+check-view-lef-bad: scripts/check_view_lef.py
+	rm -rf $(VIEW_LEF_BAD) && mkdir -p $(VIEW_LEF_BAD)
+	awk -v pin=$(VIEW_LEF_BAD_PIN) -v move=0.46 '$$0 == "  PIN " pin {inside = 1} \
+		inside && $$1 == "RECT" && !moved {$$0 = sprintf("        RECT  %.3f %s %.3f %s ;", $$2 + move, $$3, \
+		$$4 + move, $$5); moved = 1} $$0 == "  END " pin {inside = 0} {print}' \
+		$(VIEWS_DIR)/$(VIEW_NAME).lef > $(VIEW_LEF_BAD)/$(VIEW_NAME).lef
+	! cmp -s $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_LEF_BAD)/$(VIEW_NAME).lef
+	! python3 scripts/check_view_lef.py --lef $(VIEW_LEF_BAD)/$(VIEW_NAME).lef \
+		--reference $(VIEWS_DIR)/$(VIEW_NAME).lef > $(VIEW_LEF_BAD)/lef.log
+	cat $(VIEW_LEF_BAD)/lef.log
+	grep -q '^FAIL signal pins: 1 of [0-9]* pins differ: $(VIEW_LEF_BAD_PIN) shapes' $(VIEW_LEF_BAD)/lef.log
+	test $$(grep -c '^FAIL' $(VIEW_LEF_BAD)/lef.log) -eq 1
+	@echo "view lef: $(VIEW_LEF_BAD_PIN) moved by 0.46 um refused as expected"
 
 # Chip-level read: a top with CHIP_COUNT instances of the block, placed in one column from the
-# abstract and timed at each corner through that corner's model (flow/chip_read.tcl). The bad case
-# is the abstract with its macro class turned to CORE, which must be refused.
+# abstract and timed through one model a session (flow/chip_read.tcl): the functional mode at each
+# corner, and the shift mode at ss and ff. The bad cases are the abstract with its macro class
+# turned to CORE, and the slow shift model with its cell given another name; each must be refused.
 CHIP_READ_DIR := $(VIEWS_DIR)_chip_read
 CHIP_COUNT    ?= 3
 CHIP_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CHIP_READS    := $(addprefix func_,$(CHIP_CORNERS)) $(addprefix shift_,$(SHIFT_CORNERS))
 .PHONY: chip-read chip-read-bad
 
-# $(1) folder, $(2) LEF, $(3) corner
+# $(1) folder, $(2) LEF, $(3) mode, $(4) corner, $(5) model
 define chip_read_corner
-	-CHIP_CELL=$(VIEW_NAME) CHIP_COUNT=$(CHIP_COUNT) CHIP_LEF=$(2) CHIP_TOP=$(1)/top.v \
-		CHIP_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(3).lib $(VIEWS_DIR)/$(VIEW_NAME)__$(3).lib" \
-		$(PNR) $(PNR_FLAGS) flow/chip_read.tcl > $(1)/$(3).log 2>&1
-	@grep -E '^(block|die|placed|timing|FAIL|result):' $(1)/$(3).log | sed 's/^/$(3) /'
+	-CHIP_CELL=$(VIEW_NAME) CHIP_COUNT=$(CHIP_COUNT) CHIP_LEF=$(2) CHIP_TOP=$(1)/top.v CHIP_MODE=$(3) \
+		CHIP_CLK_PERIOD=$(CLK_PERIOD) \
+		CHIP_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(4).lib $(5)" \
+		$(PNR) $(PNR_FLAGS) flow/chip_read.tcl > $(1)/$(3)_$(4).log 2>&1
+	@grep -E '^(model|block|die|placed|timing|scan|FAIL|result):' $(1)/$(3)_$(4).log | sed 's/^/$(3) $(4) /'
 endef
 
 chip-read: $(VIEWS_DIR)/manifest.txt scripts/chip_top.py flow/chip_read.tcl
 	rm -rf $(CHIP_READ_DIR) && mkdir -p $(CHIP_READ_DIR)
 	python3 scripts/chip_top.py --lef $(VIEWS_DIR)/$(VIEW_NAME).lef --cell $(VIEW_NAME) --count $(CHIP_COUNT) \
 		--out $(CHIP_READ_DIR)/top.v
-	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,ss_100C_1v60)
-	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,tt_025C_1v80)
-	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,ff_n40C_1v95)
-	@failed=""; for corner in $(CHIP_CORNERS); do \
-		grep -qx 'result: pass' $(CHIP_READ_DIR)/$$corner.log || failed="$$failed $$corner"; \
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,func,ss_100C_1v60,\
+		$(VIEWS_DIR)/$(VIEW_NAME)__ss_100C_1v60.lib)
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,func,tt_025C_1v80,\
+		$(VIEWS_DIR)/$(VIEW_NAME)__tt_025C_1v80.lib)
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,func,ff_n40C_1v95,\
+		$(VIEWS_DIR)/$(VIEW_NAME)__ff_n40C_1v95.lib)
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,shift,ss_100C_1v60,\
+		$(VIEWS_DIR)/$(VIEW_NAME)__shift__ss_100C_1v60.lib)
+	$(call chip_read_corner,$(CHIP_READ_DIR),$(VIEWS_DIR)/$(VIEW_NAME).lef,shift,ff_n40C_1v95,\
+		$(VIEWS_DIR)/$(VIEW_NAME)__shift__ff_n40C_1v95.lib)
+	@failed=""; for read in $(CHIP_READS); do \
+		grep -qx 'result: pass' $(CHIP_READ_DIR)/$$read.log || failed="$$failed $$read"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "chip read: failed or did not finish at$$failed"; exit 1; fi; \
-	echo "chip read: $(CHIP_COUNT) instances of $(VIEW_NAME) read, placed and timed at $(CHIP_CORNERS)"
+	echo "chip read: $(CHIP_COUNT) instances of $(VIEW_NAME) read, placed and timed at $(CHIP_READS)"
 
 chip-read-bad: $(VIEWS_DIR)/manifest.txt scripts/chip_top.py flow/chip_read.tcl
 	rm -rf $(CHIP_READ_DIR)_bad && mkdir -p $(CHIP_READ_DIR)_bad
@@ -274,7 +349,16 @@ chip-read-bad: $(VIEWS_DIR)/manifest.txt scripts/chip_top.py flow/chip_read.tcl
 	! cmp -s $(VIEWS_DIR)/$(VIEW_NAME).lef $(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef
 	python3 scripts/chip_top.py --lef $(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef --cell $(VIEW_NAME) \
 		--count $(CHIP_COUNT) --out $(CHIP_READ_DIR)_bad/top.v
-	$(call chip_read_corner,$(CHIP_READ_DIR)_bad,$(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef,ss_100C_1v60)
-	! grep -qx 'result: pass' $(CHIP_READ_DIR)_bad/ss_100C_1v60.log
-	grep -q '^FAIL macro class CORE' $(CHIP_READ_DIR)_bad/ss_100C_1v60.log
+	$(call chip_read_corner,$(CHIP_READ_DIR)_bad,$(CHIP_READ_DIR)_bad/$(VIEW_NAME).lef,func,ss_100C_1v60,\
+		$(VIEWS_DIR)/$(VIEW_NAME)__ss_100C_1v60.lib)
+	! grep -qx 'result: pass' $(CHIP_READ_DIR)_bad/func_ss_100C_1v60.log
+	grep -q '^FAIL macro class CORE' $(CHIP_READ_DIR)_bad/func_ss_100C_1v60.log
 	@echo "chip read: the abstract of class CORE refused as expected"
+	sed 's/^\(  cell ("\)$(VIEW_NAME)")/\1$(VIEW_NAME)_other")/' $(VIEWS_DIR)/$(VIEW_NAME)__shift__ss_100C_1v60.lib \
+		> $(CHIP_READ_DIR)_bad/$(VIEW_NAME)__shift__ss_100C_1v60.lib
+	! cmp -s $(VIEWS_DIR)/$(VIEW_NAME)__shift__ss_100C_1v60.lib $(CHIP_READ_DIR)_bad/$(VIEW_NAME)__shift__ss_100C_1v60.lib
+	$(call chip_read_corner,$(CHIP_READ_DIR)_bad,$(VIEWS_DIR)/$(VIEW_NAME).lef,shift,ss_100C_1v60,\
+		$(CHIP_READ_DIR)_bad/$(VIEW_NAME)__shift__ss_100C_1v60.lib)
+	! grep -qx 'result: pass' $(CHIP_READ_DIR)_bad/shift_ss_100C_1v60.log
+	grep -q '^FAIL no Liberty cell $(VIEW_NAME) in the models read' $(CHIP_READ_DIR)_bad/shift_ss_100C_1v60.log
+	@echo "chip read: the shift model of another cell name refused as expected"

@@ -4,7 +4,8 @@
 Reads each view in the folder and finds the name that it gives the block: the GDS top cell, the
 LEF macro and the layout cell that its FOREIGN names, each Liberty library's cell, the netlists' module, each SPEF's design and each mode's SDC current design. Every one
 must equal the expected name, every expected view must be there, and no view may be left
-unread. Prints one line a view and fails on any mismatch.
+unread. A Liberty library itself is named after the cell, the mode (shift models only) and the
+corner, as its file is. Prints one line a view and fails on any mismatch.
 """
 
 import argparse
@@ -14,7 +15,8 @@ import re
 import sys
 
 SUFFIXES = [".gds", ".lef", ".v", ".pg.v", ".max.spef", ".nom.spef", ".min.spef",
-            "__ss_100C_1v60.lib", "__tt_025C_1v80.lib", "__ff_n40C_1v95.lib", ".func.sdc", ".shift.sdc"]
+            "__ss_100C_1v60.lib", "__tt_025C_1v80.lib", "__ff_n40C_1v95.lib", ".func.sdc", ".shift.sdc",
+            "__shift__ss_100C_1v60.lib", "__shift__ff_n40C_1v95.lib"]
 
 
 def names_in(path):
@@ -34,8 +36,17 @@ def names_in(path):
     if path.endswith(".sdc"):
         return re.findall(r"^current_design (\S+)", text, re.M)
     if path.endswith(".lib"):
-        return re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
+        # the library's name, then its cell's
+        return re.findall(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M) \
+            + re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
     return None
+
+
+def expected_names(name, suffix):
+    if suffix.endswith(".lib"):
+        # __shift__ss_100C_1v60.lib holds library NAME_shift_ss_100C_1v60
+        return [name + suffix[:-len(".lib")].replace("__", "_"), name]
+    return [name] * (2 if suffix == ".lef" else 1)
 
 
 def main():
@@ -59,10 +70,13 @@ def main():
             failures += 1
             continue
         read.add(os.path.basename(path))
-        expected = [args.name] * (2 if path.endswith(".lef") else 1)
+        expected = expected_names(args.name, suffix)
         if names != expected:
             print(f"FAIL {os.path.basename(path)}: names {names}, expected {expected}")
             failures += 1
+        elif suffix.endswith(".lib"):
+            print(f"pass {os.path.basename(path)}: {args.name} in library {expected[0]}")
+            passes += 1
         else:
             print(f"pass {os.path.basename(path)}: {args.name}")
             passes += 1

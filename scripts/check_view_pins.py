@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Holds a level's hand-off views to one pin list.
 
-A chip that places the block reads its abstract (LEF), its timing models (Liberty, one a corner)
-and its netlists (with and without supplies). Each view is read on its own here: the signal pins,
+A chip that places the block reads its abstract (LEF), its timing models (Liberty, one a corner
+for the functional mode and one for each of the shift mode's corners) and its netlists (with and without supplies). Each view is read on its own here: the signal pins,
 bit by bit, with their directions, and the supply pins. Every view must give the same signal pins
 with the same directions as the LEF, and the LEF's supplies must be the Liberty models' pg_pins and
 the supply netlist's extra ports. Prints one line a view and fails on any difference, on a view
@@ -14,7 +14,7 @@ import os
 import re
 import sys
 
-LIB_CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+LIB_MODELS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95", "shift__ss_100C_1v60", "shift__ff_n40C_1v95"]
 
 
 def bits(name, msb, lsb):
@@ -153,7 +153,7 @@ def main():
               f"({sum(d == 'input' for d in signals.values())} in, "
               f"{sum(d == 'output' for d in signals.values())} out), supplies {sorted(supplies)}")
 
-    views = [(f"{args.name}__{corner}.lib", "lib") for corner in LIB_CORNERS]
+    views = [(f"{args.name}__{model}.lib", "lib") for model in LIB_MODELS]
     views += [(f"{args.name}.v", "v"), (f"{args.name}.pg.v", "pg.v")]
     for file, kind in views:
         path = os.path.join(args.views, file)
@@ -164,6 +164,9 @@ def main():
                 ports = verilog_ports(path, args.name)
                 got = {n: d for n, d in ports.items() if n not in supplies}
                 got_supplies = {n: d for n, d in ports.items() if n in supplies}
+        except FileNotFoundError:
+            fail(f"{file}: missing")
+            continue
         except (OSError, ValueError) as error:
             fail(f"{file}: {error}")
             continue
