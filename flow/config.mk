@@ -45,7 +45,7 @@ export TAP_DISTANCE         := 14
 # column piled its cells against the region's east edge, and the global route ran one track over
 # in 12 gcells along that edge (36 with the region a fifth larger).
 export GUIDE_UNITS          := u_rsqrt u_regs.irq_status
-export GUIDE_DENSITY        := 0.35
+export GUIDE_DENSITY        ?= 0.35
 
 # power grid
 export RAIL_WIDTH       := 0.48
@@ -84,12 +84,18 @@ export SCAN_PCLK_CHAIN    := 7
 export SCAN_STRIPE        := 60
 export SYNC_FIRST_PATTERN := (^|\.)(meta)(\$$|\[|$$)
 
+# the B stepping's global route adjustments, empty for the flow's own (flow/8_bstep.tcl)
+export BSTEP_LAYER_ADJUSTMENTS ?=
+export BSTEP_ALLOW_CONGESTION  ?=
+
 # core reset distribution (flow/reset_tree.tcl), empty where slew repair buffers the reset
 export RESET_TREE_ROOT         ?=
 export RESET_TREE_FANOUT       ?= 24
 export RESET_TREE_SPAN         ?= 120
 export RESET_TREE_LEAF_BUFFER  ?= sky130_fd_sc_hd__buf_8
 export RESET_TREE_TRUNK_BUFFER ?= sky130_fd_sc_hd__buf_16
+export RESET_TREE_TRUNK_FANOUT ?= 8
+export RESET_TREE_TRUNK_SPAN   ?= 480
 
 # placement timing repair
 export SETUP_MARGIN := 0.1

@@ -45,7 +45,8 @@ define draw_pictures
 	python3 flow/unit_map.py --def $(FLOW_DIR)/3_place.def --png $(FLOW_DIR)/3_place_units.png
 endef
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def $(NPC_PAIRS) flow/3_place.tcl flow/npc_spacing.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_place_gp.def $(NPC_PAIRS) flow/3_place.tcl flow/npc_spacing.tcl \
+		flow/reset_tree.tcl
 	$(call run_stage,flow/3_place.tcl,3_place)
 	$(draw_pictures)
 

@@ -5,15 +5,17 @@
 # the buffers of the reset's fanout are taken out, and every net of it with more than
 # RESET_TREE_FANOUT loads gets a tree of its own: the loads are split by location into clusters of at
 # most that many pins within RESET_TREE_SPAN um, each cluster gets a buffer at its centre, and the
-# buffers are clustered again, over four times the span, until the net's driver sees few loads. The
-# tree's buffers and the nets below them are held, so that repair neither sizes them down nor
-# chains buffers into them; only the net at each tree's root is left to repair.
+# buffers are clustered again until the net's driver sees few loads. The tree's buffers and the nets
+# below them are held, so that repair neither sizes them down nor chains buffers into them; only the
+# net at each tree's root is left to repair.
 
 set reset_root $::env(RESET_TREE_ROOT)
 set reset_fanout $::env(RESET_TREE_FANOUT)
 set reset_span $::env(RESET_TREE_SPAN)
 set reset_leaf_buffer $::env(RESET_TREE_LEAF_BUFFER)
 set reset_trunk_buffer $::env(RESET_TREE_TRUNK_BUFFER)
+set reset_trunk_fanout $::env(RESET_TREE_TRUNK_FANOUT)
+set reset_trunk_span $::env(RESET_TREE_TRUNK_SPAN)
 
 proc pin_location {iterm} {
   set dbu [[ord::get_db_block] getDefUnits]
@@ -151,19 +153,29 @@ puts "reset tree: [llength $cone_buffers] buffers of the fanout removed"
 set wide [reset_wide_nets $reset_root $reset_fanout]
 
 # leaves, then trunks until each driver sees few loads
+# A trunk level takes clusters of RESET_TREE_TRUNK_FANOUT buffers within twice the span below it, up
+# to RESET_TREE_TRUNK_SPAN, since a wider trunk net missed the slew limit (0.99 ns at ss) once
+# extracted. The net at the top, from the driver to the last trunk level, is left to repair.
 set reset_buffers 0
 set reset_tree_cells {}
 foreach net $wide {
   set loads [expr {[llength [$net getITerms]] - 1}]
   set leaves [buffer_clusters $net $reset_fanout $reset_span $reset_leaf_buffer leaf]
   set level 0
-  set trunk_span [expr {4 * $reset_span}]
-  while {[llength [$net getITerms]] - 1 > $reset_fanout / 2} {
-    buffer_clusters $net [expr {$reset_fanout / 2}] $trunk_span $reset_trunk_buffer trunk$level
-    set trunk_span [expr {4 * $trunk_span}]
+  set span $reset_span
+  set previous $loads
+  while {[llength [$net getITerms]] - 1 > $reset_trunk_fanout} {
+    set span [expr {min(2 * $span, $reset_trunk_span)}]
+    buffer_clusters $net $reset_trunk_fanout $span $reset_trunk_buffer trunk$level
     incr level
+    set now [expr {[llength [$net getITerms]] - 1}]
+    if {$now >= $previous} {
+      break
+    }
+    set previous $now
   }
-  puts [format "reset tree: %s, %d loads, %d leaf buffers, %d trunk levels" [$net getName] $loads $leaves $level]
+  puts [format "reset tree: %s, %d loads, %d leaf buffers, %d trunk levels, %d loads left at the top" \
+    [$net getName] $loads $leaves $level [expr {[llength [$net getITerms]] - 1}]]
 }
 set held_cells {}
 set held_nets {}
