@@ -1,9 +1,9 @@
 # Joint detector build
 #
 # make test      what CI runs on every landing (bench, flow through global placement, equivalence, early
-#                sign-off, for the base and the compact derivative)
-# make signoff   rebuild from a clean checkout to GDS and run the whole sign-off of all four levels
-# LEVEL=compact  runs a layout target for the compact derivative (flow/levels.mk)
+#                sign-off, for the base, the compact derivative and the 90 MHz grade)
+# make signoff   rebuild from a clean checkout to GDS and run the whole sign-off of all six levels
+# LEVEL=compact  runs a layout target for the compact derivative, LEVEL=fast for the grade (flow/levels.mk)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -22,7 +22,8 @@ include model/model.mk
 include tests/checks.mk
 include eco/bstep.mk
 
-.PHONY: test signoff signoff-level signoff-shared signoff-function signoff-early unit test-compact
+.PHONY: test test-base test-base-serial test-levels signoff signoff-level signoff-shared signoff-function signoff-early unit test-compact \
+	test-fast
 
 # Unit tests of each group of units against the model's memory images
 unit:
@@ -43,32 +44,60 @@ test-compact:
 	$(MAKE) LEVEL=compact place-global check-floorplan signoff-early
 	$(MAKE) check-floorplan-compact-bad
 
-test: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares scan-sim xprop-sim \
-	test-compact
+# The grade's synthesis, flow through global placement, equivalence of its placed netlist, floorplan
+# check and early sign-off, and the grade's floorplan bounds seen to refuse the derivative's outline
+test-fast:
+	$(MAKE) LEVEL=fast synth place-global check-floorplan equiv-placed signoff-early
+	$(MAKE) check-floorplan-fast-bad
 
-# Four levels are rebuilt and judged in two chains side by side: the base and its B stepping, and
-# the compact derivative and its B stepping. In each chain the level goes to GDS, its views and the
-# project's own checks on the final layout, then sign-off; the B stepping's ECO on that layout, its
-# views, equivalence, XOR, the own checks on its netlist, then sign-off. Every step runs, and the
-# target fails at the end naming what failed in which chain. Each chain's output goes to its log.
+# The base's checks run beside the derivative's and then the grade's. The kit views and the base's
+# placement, which the derivative's bad case reads, come first; each group runs its targets in order.
+test-base: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares \
+	scan-sim xprop-sim
+
+test-levels:
+	$(MAKE) -j1 test-compact
+	$(MAKE) -j1 test-fast
+
+test-base-serial:
+	$(MAKE) -j1 test-base
+
+test: $(KIT_DIR)/.done
+	$(MAKE) -j1 place-global
+	$(MAKE) -j2 test-base-serial test-levels
+
+# Six levels are rebuilt and judged in three chains side by side: the base, the compact derivative
+# and the 90 MHz grade, each followed by its B stepping. In each chain the level goes to GDS, its
+# views and the project's own checks on the final layout, then sign-off; the B stepping's ECO on that
+# layout, its views, equivalence, XOR, the own checks on its netlist, then sign-off. Every step runs,
+# and the target fails at the end naming what failed in which chain. Each chain's output goes to its
+# log.
 FINAL_CHECKS  := $(LEVEL_BUILD)/checks_final
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/logs
 
-# what both chains read, built once ahead of them. Each chain starts without this make's hand-off
+# what the chains read, built once ahead of them. Each chain starts without this make's hand-off
 # database and views folder (flow/views.mk exports them), so that it takes its own level's.
-signoff-shared: $(NETLIST) $(KIT_DIR)/.done bstep-synth bstep-src design_b.json
+signoff-shared: $(NETLIST) $(KIT_DIR)/.done bstep-synth bstep-src design_b.json design_fast.json
+
+# the 90 MHz grade's design descriptions, generated from the 75 MHz ones
+design_fast.json design_fast_b.json &: design.json design_b.json scripts/design_fast.py
+	python3 scripts/design_fast.py
 
 signoff: signoff-shared
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/signoff_*.failed
 	@pids=""; \
 	for level in $(LEVELS); do \
-		env -u HANDOFF -u VIEWS_DIR $(MAKE) LEVEL=$$level signoff-level > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 & \
+		env -u HANDOFF -u VIEWS_DIR HEAVY_TURN="$(HEAVY_TURN_RUN)" \
+			$(MAKE) LEVEL=$$level signoff-level > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 & \
 		pids="$$pids $$!"; \
 		echo "chain $$level: $(SIGNOFF_LOGS)/signoff_$$level.log"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	env -u HANDOFF -u VIEWS_DIR $(MAKE) LEVEL=fast check-view-lef > $(SIGNOFF_LOGS)/check_view_lef.log 2>&1 \
+		|| echo "fast: check-view-lef" > $(SIGNOFF_LOGS)/signoff_lef.failed; \
+	grep -E '^(pass|FAIL|view lef)' $(SIGNOFF_LOGS)/check_view_lef.log; \
 	for level in $(LEVELS); do \
 		echo "== chain $$level"; grep -E '^(SIGNOFF [A-Z]+|failed)' $(SIGNOFF_LOGS)/signoff_$$level.log; \
 	done; \
@@ -77,10 +106,12 @@ signoff: signoff-shared
 
 BSTEP_NETLIST_FINAL = $(BSTEP_STEM).v
 
-# The chains take turns at sign-off itself: one whole sign-off of this block peaks near 19 GB in
-# its main process and 35 GB on the machine with a flow beside it, so two at once would not fit in
-# 48 GB. Everything else in the chains runs side by side.
-SIGNOFF_TURN := flock $(abspath $(SIGNOFF_LOGS))/signoff.lock
+# The chains take turns at the heavy steps. One whole sign-off of this block peaks near 19 GB in its
+# main process and release 1.1 reached 36.4 GB with one sign-off beside the other chain's steps, so
+# sign-offs run one at a time, and sign-off, detailed routing and the XOR share two slots, which
+# leaves a sign-off beside at most one other heavy step. Everything else runs side by side.
+HEAVY_TURN_RUN := scripts/heavy_turn.sh $(abspath $(SIGNOFF_LOGS))
+SIGNOFF_TURN   := flock $(abspath $(SIGNOFF_LOGS))/signoff.lock $(HEAVY_TURN_RUN)
 
 signoff-level: gds views clock-report timing-report
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -91,11 +122,15 @@ signoff-level: gds views clock-report timing-report
 	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(FLOW_DIR)/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xprop-sim"; \
 	$(MAKE) bstep-report || failed="$$failed bstep-report"; \
 	$(MAKE) check-view-names || failed="$$failed check-view-names"; \
+	$(MAKE) check-view-pins || failed="$$failed check-view-pins"; \
+	$(MAKE) chip-read || failed="$$failed chip-read"; \
 	$(SIGNOFF_TURN) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) timing-correlation || failed="$$failed timing-correlation"; \
 	if $(MAKE) bstep bstep-src design_b.json; then \
 		$(MAKE) views HANDOFF=$(BSTEP_STEM) || failed="$$failed views-b"; \
 		$(MAKE) check-view-names HANDOFF=$(BSTEP_STEM) || failed="$$failed check-view-names-b"; \
+		$(MAKE) check-view-pins HANDOFF=$(BSTEP_STEM) || failed="$$failed check-view-pins-b"; \
+		$(MAKE) chip-read HANDOFF=$(BSTEP_STEM) || failed="$$failed chip-read-b"; \
 		$(MAKE) equiv-bstep || failed="$$failed equiv-bstep"; \
 		$(MAKE) xor-check || failed="$$failed xor-check"; \
 		$(MAKE) bstep-except-check || failed="$$failed bstep-except-check"; \
