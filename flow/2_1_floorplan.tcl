@@ -165,12 +165,45 @@ foreach inst $guide_cells {
 puts [format "guide_pivot: %d cells, %.0f um square" [llength $guide_cells] [expr {2 * $half}]]
 
 # pins
-foreach region $pin_regions {
-  lassign $region edge low high patterns
-  set_io_pin_constraint -region $edge:$low-$high -pin_names [get_ports $patterns]
+# A level that stands in for another keeps its pin shapes and positions (PIN_MAP, written by
+# scripts/pin_map.py); every signal port must be on the map.
+if {$::env(PIN_MAP) ne ""} {
+  set handle [open $::env(PIN_MAP)]
+  set mapped 0
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    # The shape goes in as drawn: the placer centres a pin on the manufacturing grid, which moved
+    # the base's south pins 2 nm off the die.
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin map names $name, which is no port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr mapped
+  }
+  close $handle
+  set signal_ports [llength [get_ports -filter "direction != inout"]]
+  if {$mapped != $signal_ports} {
+    error "pin map places $mapped pins, the design has $signal_ports signal ports"
+  }
+  puts "pins: $mapped placed from $::env(PIN_MAP)"
+} else {
+  foreach region $pin_regions {
+    lassign $region edge low high patterns
+    set_io_pin_constraint -region $edge:$low-$high -pin_names [get_ports $patterns]
+  }
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \

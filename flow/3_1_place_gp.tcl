@@ -13,13 +13,15 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 source $flow_dir/floorplan.tcl
 
-# pins again, now that the cells have places
-foreach region $pin_regions {
-  lassign $region edge low high patterns
-  set_io_pin_constraint -region $edge:$low-$high -pin_names [get_ports $patterns]
+# pins again, now that the cells have places, unless the level keeps another layout's (PIN_MAP)
+if {$::env(PIN_MAP) eq ""} {
+  foreach region $pin_regions {
+    lassign $region edge low high patterns
+    set_io_pin_constraint -region $edge:$low-$high -pin_names [get_ports $patterns]
+  }
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # The global placer leaves some cells in the channels, halos and fences, most of them
 # gates in front of the interface registers. Those near a fence join it, and the

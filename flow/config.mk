@@ -38,6 +38,8 @@ export COLUMN_WIDTH         ?=
 export PLACE_SITE           := unithd
 export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL   := met2
+# another layout's pin shapes and positions to keep (scripts/pin_map.py), empty to place them here
+export PIN_MAP              ?=
 export TAP_CELL             := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE         := 14
 # The region holds the pivot unit and the interrupt status register, which the B stepping's flag

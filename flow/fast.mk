@@ -2,6 +2,11 @@
 # The floorplan takes the "fast" parameter set of flow/floorplan.py: the base's outline, macros and
 # pin ranges, with placement starting at whatever the grade's netlist fills of them.
 
+# The pins keep the base's shapes and positions, from release 1.0's routed DEF. Placed afresh from
+# the base's pin ranges, 392 of the 401 moved to other tracks, and the abstract would not stand in
+# for the base's.
+export PIN_MAP := flow/pins_base.tsv
+
 # Global placement spreads the cells to a little above the grade's starting utilization, as the
 # base spreads its 44.8% to 0.45.
 export PLACE_DENSITY := 0.48

@@ -28,7 +28,7 @@ place: $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(KIT_DIR)/.done flow/2_1_floorplan.tcl \
 		flow/floorplan.py flow/scan_swap.tcl flow/load.tcl flow/checks.tcl flow/netlist.tcl flow/config.mk \
-		$(filter flow/compact.mk flow/fast.mk,flow/$(LEVEL).mk)
+		$(filter flow/compact.mk flow/fast.mk,flow/$(LEVEL).mk) $(PIN_MAP)
 	$(call run_stage,flow/2_1_floorplan.tcl,2_1_floorplan)
 
 $(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/2_2_pdn.tcl
