@@ -34,7 +34,12 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+# A level may give the ECO's global route adjustments of its own (BSTEP_LAYER_ADJUSTMENTS).
+set adjustments $::env(LAYER_ADJUSTMENTS)
+if {[info exists ::env(BSTEP_LAYER_ADJUSTMENTS)] && $::env(BSTEP_LAYER_ADJUSTMENTS) ne ""} {
+  set adjustments $::env(BSTEP_LAYER_ADJUSTMENTS)
+}
+foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -122,7 +127,13 @@ foreach net [dict values $touched] {
 }
 
 clear_congestion_report $out_dir/8_bstep_congestion.rpt
-global_route -end_incremental -congestion_report_file $out_dir/8_bstep_congestion.rpt
+# A level may let the detailed router take gcell edges that the global route leaves one track over
+# (BSTEP_ALLOW_CONGESTION); the router's own check below still has to find no violation.
+set congestion {}
+if {[info exists ::env(BSTEP_ALLOW_CONGESTION)] && $::env(BSTEP_ALLOW_CONGESTION) eq "1"} {
+  set congestion -allow_congestion
+}
+global_route -end_incremental -congestion_report_file $out_dir/8_bstep_congestion.rpt {*}$congestion
 finish_congestion_report $out_dir/8_bstep_congestion.rpt
 
 # route

@@ -73,9 +73,19 @@ $(BSTEP_BUILD)/8_bstep_query.txt: $(BSTEP_BASE).odb flow/8_bstep_query.tcl
 	set -o pipefail; BSTEP_BASE=$(BSTEP_BASE).odb BSTEP_QUERY=$@ $(PNR) $(PNR_FLAGS) flow/8_bstep_query.tcl \
 		2>&1 | tee $(BSTEP_LOGS)/8_bstep_query.log
 
-$(BSTEP_BUILD)/8_bstep_edits.txt: $(BSTEP_BUILD)/8_bstep_query.txt $(BSTEP_LOGIC_DIR)/bstep_logic.v flow/8_bstep_plan.py
+# Spares whose output the held wiring shuts in, as the router finds them in the layout rule below
+BSTEP_NO_ACCESS := $(BSTEP_BUILD)/8_bstep_no_access.txt
+BSTEP_ATTEMPTS  ?= 6
+
+$(BSTEP_NO_ACCESS):
+	@mkdir -p $(dir $@)
+	touch $@
+
+$(BSTEP_BUILD)/8_bstep_edits.txt: $(BSTEP_BUILD)/8_bstep_query.txt $(BSTEP_LOGIC_DIR)/bstep_logic.v flow/8_bstep_plan.py \
+		$(BSTEP_NO_ACCESS)
 	python3 flow/8_bstep_plan.py --query $< --logic $(BSTEP_LOGIC_DIR)/bstep_logic.v --edits $@ \
-		--touched $(BSTEP_BUILD)/8_bstep_touched.txt --report $(BSTEP_BUILD)/8_bstep_plan.rpt
+		--touched $(BSTEP_BUILD)/8_bstep_touched.txt --report $(BSTEP_BUILD)/8_bstep_plan.rpt \
+		--exclude $(BSTEP_NO_ACCESS)
 
 # Layout
 # The router sees every net that the edits leave alone as special wiring, and only the touched
@@ -84,11 +94,23 @@ $(BSTEP_BUILD)/8_bstep_held.def: $(BSTEP_BUILD)/8_bstep_edits.txt $(BSTEP_BASE).
 	python3 flow/8_bstep_def.py hold --base $(BSTEP_BASE).def --touched $(BSTEP_BUILD)/8_bstep_touched.txt \
 		--tech-lef $(TECH_LEF) --out $@
 
+# Where the held wiring leaves a chosen spare's output with no access point, the router stops
+# (DRT-0073). The spares it names are left out, and the plan, the held DEF and the route are made
+# again, up to BSTEP_ATTEMPTS times.
 $(BSTEP_BUILD)/8_bstep_routed.def: $(BSTEP_BUILD)/8_bstep_held.def flow/8_bstep.tcl
 	@mkdir -p $(BSTEP_LOGS)
 	set -o pipefail; BSTEP_HELD_DEF=$< BSTEP_DIR=$(BSTEP_BUILD) BSTEP_EDITS=$(BSTEP_BUILD)/8_bstep_edits.txt \
 		BSTEP_TOUCHED=$(BSTEP_BUILD)/8_bstep_touched.txt \
-		$(PNR) $(PNR_FLAGS) flow/8_bstep.tcl 2>&1 | tee $(BSTEP_LOGS)/8_bstep.log || { rm -f $@; exit 1; }
+		$(PNR) $(PNR_FLAGS) flow/8_bstep.tcl 2>&1 | tee $(BSTEP_LOGS)/8_bstep.log && exit 0; \
+	rm -f $@; \
+	blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[A-Za-z0-9_]*\)\/.*/\1/p' \
+		$(BSTEP_LOGS)/8_bstep.log | sort -u); \
+	attempt=$${BSTEP_ATTEMPT:-1}; \
+	if [ -z "$$blocked" ] || [ $$attempt -ge $(BSTEP_ATTEMPTS) ]; then exit 1; fi; \
+	echo "attempt $$attempt: no access to the output of $$blocked, planned again without them"; \
+	echo "$$blocked" >> $(BSTEP_NO_ACCESS); \
+	cp $(BSTEP_LOGS)/8_bstep.log $(BSTEP_LOGS)/8_bstep_attempt$$attempt.log; \
+	BSTEP_ATTEMPT=$$((attempt + 1)) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $@
 
 $(BSTEP_STEM).def: $(BSTEP_BUILD)/8_bstep_routed.def flow/8_bstep_def.py
 	python3 flow/8_bstep_def.py splice --base $(BSTEP_BASE).def --touched $(BSTEP_BUILD)/8_bstep_touched.txt \
