@@ -30,6 +30,7 @@ EQUIV_WALL_S  ?= 3600
 EQUIV_RUN     := tools/equiv.py
 
 # Options of the router's own, beyond OpenROAD's commands. The tree builder spends skew on timing
-# only up to -max_skew, and the detailed router cures antennas with metal bridges.
-export CTS_TOOL_ARGS   = -max_skew $(CTS_MAX_SKEW)
+# only up to -max_skew, bounds the slew at register clock pins where a level sets CTS_MAX_SINK_SLEW,
+# and the detailed router cures antennas with metal bridges.
+export CTS_TOOL_ARGS   = -max_skew $(CTS_MAX_SKEW) $(if $(CTS_MAX_SINK_SLEW),-max_sink_slew $(CTS_MAX_SINK_SLEW))
 export ROUTE_TOOL_ARGS := -bridge_antennas
