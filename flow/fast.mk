@@ -18,13 +18,17 @@ export GUIDE_DENSITY := 0.25
 
 # Clock tree
 # The lanes' clock gates hang their 3,500-register trees below leaves of the main tree, and the
-# rest of the tree is balanced against them, so the depth to the gates sets the insertion. The
-# base's clusters of 20 within 60 um gave 15 to 17 levels on the grade's placements; clusters of up
-# to 64 sinks within 200 um, built of the two larger clock buffers, gave 10 to 15 levels and 3.8 to
-# 4.7 ns at clock tree synthesis on three placements (run record of the grade).
-export CTS_CLUSTER_SIZE     := 64
-export CTS_CLUSTER_DIAMETER := 200
-export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# rest of the tree is balanced against them, so the depth to the gates sets the insertion, and it
+# moves by up to five levels between placements of the same netlist. The base's clusters of 20
+# within 60 um gave 15 to 18 levels and up to 5.6 ns at clock tree synthesis on the grade's
+# placements. Clusters of up to 40 sinks within 150 um, built of the largest clock buffer alone,
+# gave 14 levels and 4.0 to 4.4 ns on the final placement. Larger clusters of 64 within 200 um were
+# shallower on some placements but left 208 ps of clock slew at tt in sign-off, over its 150 ps, so
+# the builder holds the register pins to 0.22 ns at ss (177 ps at ss at the tree stage).
+export CTS_CLUSTER_SIZE     := 40
+export CTS_CLUSTER_DIAMETER := 150
+export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SINK_SLEW    := 0.22
 
 # Core reset distribution (flow/reset_tree.tcl)
 # Trees of leaf clusters of 24 pins within 120 um took the worst recovery check at global route

@@ -20,6 +20,8 @@ export CTS_CLUSTER_DIAMETER ?= 60
 # Skew that the tree builder may spend on timing. This bound keeps the port registers
 # within 2% of the period (267 ps) of the mean arrival.
 export CTS_MAX_SKEW         := 0.25
+# a bound on the slew at register clock pins, empty for the builder's own aim
+export CTS_MAX_SINK_SLEW    ?=
 export SCAN_EN_FANOUT       := 24
 export SLEW_MARGIN          := 10
 export CAP_MARGIN           := 10

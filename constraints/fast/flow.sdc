@@ -87,6 +87,14 @@ set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
 # in place of the crossing bound below, which would otherwise leave its tree under 2 ns.
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
+# B stepping reserve
+# The B stepping's gates join the paths from the scaled pivot to the table stage, which must keep 3 ns
+# of setup at 11.111 ns before the change. Timed as the clock alone, repair left them at +2.46 ns, so
+# the flow holds them to 7.6 ns, which leaves 3.5 ns of the period. Sign-off's constraints keep the
+# clock's own check.
+set_max_delay 7.6 -from [get_cells {u_rsqrt.pivot_scaled*}] \
+  -to [get_cells {u_rsqrt.pivot_table* u_rsqrt.estimate* u_rsqrt.square*}]
+
 # Clock domain crossings
 # clk and pclk are asynchronous. Every crossing enters a two-flop synchronizer or a held register
 # that one qualifies, so we bound each path to half the core period and drop its hold check,
