@@ -69,6 +69,70 @@ foreach blockage [$block getBlockages] {
 # Spares go where the legal flops are, and the chains follow the final places.
 source flow/spares.tcl
 detailed_placement
+
+# With the channels soft, that legalization can push a gate that straddled the column's edge into
+# a channel (one on the grade). Such a gate goes back inside the nearest placeable area. Buffers and
+# ties may stay, as may fence members and gates within reach of a fence.
+set returned 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] ||
+      [string match spare_* [$inst getName]] ||
+      [regexp {__(buf|bufbuf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp|conb)_\d+$} $master] ||
+      [regexp {__(tapvpwrvgnd|fill|decap|diode)} $master]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set in_channel 0
+  foreach channel $channels {
+    if {[distance_to_box $x $y $channel] == 0.0} {
+      set in_channel 1
+    }
+  }
+  set near_fence 0
+  foreach fence $fences {
+    if {[distance_to_box $x $y [lindex $fence 2]] <= 8.0} {
+      set near_fence 1
+    }
+  }
+  if {!$in_channel || $near_fence} {
+    continue
+  }
+  set best ""
+  foreach area $placeable {
+    set distance [distance_to_box $x $y $area]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $area]
+    }
+  }
+  lassign [lindex $best 1] ax0 ay0 ax1 ay1
+  set box [$inst getBBox]
+  set half_width [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
+  set half_height [expr {([$box yMax] - [$box yMin]) / 2.0 / $dbu}]
+  set new_x [expr {min(max($x, $ax0 + $half_width), $ax1 - $half_width) - $half_width}]
+  set new_y [expr {min(max($y, $ay0 + $half_height), $ay1 - $half_height) - $half_height}]
+  $inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
+  incr returned
+}
+puts "gates returned from the channels: $returned"
+if {$returned > 0} {
+  # The channels are hard again for this legalization alone, or it puts the gate back.
+  proc set_blockages_soft {soft} {
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+      set new [odb::dbBlockage_create $block {*}$bounds]
+      if {$soft} {
+        $new setSoft
+      }
+    }
+  }
+  set_blockages_soft 0
+  detailed_placement
+  set_blockages_soft 1
+}
 source flow/scan_stitch.tcl
 global_connect
 check_placement -verbose
