@@ -121,6 +121,7 @@ signoff-level: gds views clock-report timing-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed scan-sim"; \
 	$(MAKE) xprop-sim-netlist XPROP_NETLIST=$(FLOW_DIR)/7_eco.v CHECKS_DIR=$(FINAL_CHECKS) || failed="$$failed xprop-sim"; \
 	$(MAKE) bstep-report || failed="$$failed bstep-report"; \
+	$(MAKE) check-opens || failed="$$failed check-opens"; \
 	$(MAKE) check-view-names || failed="$$failed check-view-names"; \
 	$(MAKE) check-view-pins || failed="$$failed check-view-pins"; \
 	$(MAKE) chip-read || failed="$$failed chip-read"; \
@@ -128,6 +129,7 @@ signoff-level: gds views clock-report timing-report
 	$(MAKE) timing-correlation || failed="$$failed timing-correlation"; \
 	if $(MAKE) bstep bstep-src design_b.json; then \
 		$(MAKE) views HANDOFF=$(BSTEP_STEM) || failed="$$failed views-b"; \
+		$(MAKE) check-opens HANDOFF=$(BSTEP_STEM) || failed="$$failed check-opens-b"; \
 		$(MAKE) check-view-names HANDOFF=$(BSTEP_STEM) || failed="$$failed check-view-names-b"; \
 		$(MAKE) check-view-pins HANDOFF=$(BSTEP_STEM) || failed="$$failed check-view-pins-b"; \
 		$(MAKE) chip-read HANDOFF=$(BSTEP_STEM) || failed="$$failed chip-read-b"; \

@@ -166,6 +166,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# So are the nets that the extraction of the routed layout found open (scripts/check_opens.py). The
+# detailed router can leave a pin off its net without a violation, as on one net of the grade.
+set opens 0
+if {[info exists ::env(ECO_OPENS)] && [file exists $::env(ECO_OPENS)]} {
+  set handle [open $::env(ECO_OPENS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "open net $name not found"
+    }
+    dict set touched [$net getName] $net
+    incr opens
+  }
+  close $handle
+}
+puts "open nets routed again: $opens"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -71,6 +71,8 @@ export RCX_RULES := slow $(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 # margin of 0.05 ns put 1,796 delay cells in for the ends below it. At zero the repair still pads
 # ends that meet hold narrowly (495 of them, 271 cells), which a margin just under zero leaves out,
 # as on the global routes.
+# nets of the routed layout that its extraction finds open, routed again by the ECO
+export ECO_OPENS = $(FLOW_DIR)/6_final.opens.txt
 export ECO_SETUP_MARGIN := 0.0
 export ECO_HOLD_MARGIN  := -0.001
 # Sign-off's own extraction read 0.76 ns of slew on an SRAM data pin where the flow's read 0.63, so
@@ -136,8 +138,25 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds.py
 		$(foreach sram,$(SRAMS),--gds $(SRAM_DIR)/gds/$(sram).gds) 2>&1 | tee $(FLOW_LOGS)/$*_gds.log
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.antenna.rpt \
-		$(NPC_PAIRS) flow/7_eco.tcl flow/npc_spacing.tcl
+		$(FLOW_DIR)/6_final.opens.txt $(NPC_PAIRS) flow/7_eco.tcl flow/npc_spacing.tcl
 	$(call run_stage,flow/7_eco.tcl,7_eco)
+
+# Nets that the routed layout's extraction finds open, which the timing ECO routes again. The list
+# may hold nets; the hand-off's own list must be empty (check-opens).
+$(FLOW_DIR)/6_final.opens.txt: $(FLOW_DIR)/6_final.slow.spef scripts/check_opens.py
+	python3 scripts/check_opens.py $< --list $@ | tail -5; test -f $@
+
+.PHONY: check-opens check-opens-bad
+check-opens: $(HANDOFF).slow.spef scripts/check_opens.py
+	python3 scripts/check_opens.py $(HANDOFF).slow.spef
+
+# The slow extraction with one resistor of a two-pin net taken out must be refused.
+check-opens-bad: $(HANDOFF).slow.spef scripts/check_opens.py
+	@mkdir -p $(LEVEL_BUILD)/checks/opens_bad
+	python3 scripts/check_opens.py $(HANDOFF).slow.spef --plant $(LEVEL_BUILD)/checks/opens_bad/cut.spef
+	! python3 scripts/check_opens.py $(LEVEL_BUILD)/checks/opens_bad/cut.spef > $(LEVEL_BUILD)/checks/opens_bad/opens.log
+	tail -3 $(LEVEL_BUILD)/checks/opens_bad/opens.log
+	grep -q '^FAIL open net' $(LEVEL_BUILD)/checks/opens_bad/opens.log
 
 # Parasitics at every corner, by the open extractor on the routed DEF
 .PRECIOUS: %.slow.spef %.typ.spef %.fast.spef
