@@ -120,15 +120,15 @@ def main():
     parser.add_argument("--edits", required=True, help="edit list for the layout stage")
     parser.add_argument("--touched", required=True, help="nets whose pins the edits change")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--exclude", help="spares to leave out, one name a line (the router found no "
-                        "access to their output under the held wiring)")
+    parser.add_argument("--exclude", help="spares to leave out, one a line, each name followed by the "
+                        "reason that the router gave")
     args = parser.parse_args()
 
     spares, registers, nets = read_query(args.query)
     excluded = []
     if args.exclude:
         with open(args.exclude) as handle:
-            names = {line.strip() for line in handle if line.strip()}
+            names = {line.split()[0] for line in handle if line.strip()}
         unknown = names - {spare["name"] for spare in spares}
         if unknown:
             raise ValueError(f"excluded spares not in the query: {sorted(unknown)}")
@@ -431,7 +431,7 @@ def main():
     with open(args.report, "w") as report:
         report.write(f"gates: {len(gates)} on free spares, {len(spares)} free before\n")
         if excluded:
-            report.write(f"spares left out for want of access to their output: {' '.join(excluded)}\n")
+            report.write(f"spares left out after the router's findings: {' '.join(excluded)}\n")
         report.write(f"moved loads: {sum(len(p) for p in loads_of.values())}\n")
         report.write(f"weighted wire estimate: {cost(places):.1f} um\n\n")
         report.write(f"{'gate':<24} {'master':<26} {'spare':<22} {'x':>9} {'y':>9} {'longest hop':>13}\n")

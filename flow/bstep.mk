@@ -73,19 +73,19 @@ $(BSTEP_BUILD)/8_bstep_query.txt: $(BSTEP_BASE).odb flow/8_bstep_query.tcl
 	set -o pipefail; BSTEP_BASE=$(BSTEP_BASE).odb BSTEP_QUERY=$@ $(PNR) $(PNR_FLAGS) flow/8_bstep_query.tcl \
 		2>&1 | tee $(BSTEP_LOGS)/8_bstep_query.log
 
-# Spares whose output the held wiring shuts in, as the router finds them in the layout rule below
-BSTEP_NO_ACCESS := $(BSTEP_BUILD)/8_bstep_no_access.txt
-BSTEP_ATTEMPTS  ?= 6
+# Spares that the plan leaves out, with the reason, as the router finds them in the layout rule below
+BSTEP_LEFT_OUT := $(BSTEP_BUILD)/8_bstep_left_out.txt
+BSTEP_ATTEMPTS ?= 6
 
-$(BSTEP_NO_ACCESS):
+$(BSTEP_LEFT_OUT):
 	@mkdir -p $(dir $@)
 	touch $@
 
 $(BSTEP_BUILD)/8_bstep_edits.txt: $(BSTEP_BUILD)/8_bstep_query.txt $(BSTEP_LOGIC_DIR)/bstep_logic.v flow/8_bstep_plan.py \
-		$(BSTEP_NO_ACCESS)
+		$(BSTEP_LEFT_OUT)
 	python3 flow/8_bstep_plan.py --query $< --logic $(BSTEP_LOGIC_DIR)/bstep_logic.v --edits $@ \
 		--touched $(BSTEP_BUILD)/8_bstep_touched.txt --report $(BSTEP_BUILD)/8_bstep_plan.rpt \
-		--exclude $(BSTEP_NO_ACCESS)
+		--exclude $(BSTEP_LEFT_OUT)
 
 # Layout
 # The router sees every net that the edits leave alone as special wiring, and only the touched
@@ -95,20 +95,28 @@ $(BSTEP_BUILD)/8_bstep_held.def: $(BSTEP_BUILD)/8_bstep_edits.txt $(BSTEP_BASE).
 		--tech-lef $(TECH_LEF) --out $@
 
 # Where the held wiring leaves a chosen spare's output with no access point, the router stops
-# (DRT-0073). The spares it names are left out, and the plan, the held DEF and the route are made
-# again, up to BSTEP_ATTEMPTS times.
+# (DRT-0073); where the new wires crowd each other beside the spares, it ends with violations among
+# them. Either way the spares that drive the nets it names are left out, and the plan, the held DEF
+# and the route are made again, up to BSTEP_ATTEMPTS times.
 $(BSTEP_BUILD)/8_bstep_routed.def: $(BSTEP_BUILD)/8_bstep_held.def flow/8_bstep.tcl
 	@mkdir -p $(BSTEP_LOGS)
 	set -o pipefail; BSTEP_HELD_DEF=$< BSTEP_DIR=$(BSTEP_BUILD) BSTEP_EDITS=$(BSTEP_BUILD)/8_bstep_edits.txt \
 		BSTEP_TOUCHED=$(BSTEP_BUILD)/8_bstep_touched.txt \
 		$(PNR) $(PNR_FLAGS) flow/8_bstep.tcl 2>&1 | tee $(BSTEP_LOGS)/8_bstep.log && exit 0; \
 	rm -f $@; \
-	blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[A-Za-z0-9_]*\)\/.*/\1/p' \
-		$(BSTEP_LOGS)/8_bstep.log | sort -u); \
 	attempt=$${BSTEP_ATTEMPT:-1}; \
+	blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[A-Za-z0-9_]*\)\/.*/\1/p' \
+		$(BSTEP_LOGS)/8_bstep.log | sort -u | sed 's/$$/ no access to its output/'); \
+	if [ -z "$$blocked" ] && grep -q '^router violations: [1-9]' $(BSTEP_LOGS)/8_bstep.log; then \
+		nets=$$(sed -n 's/^\s*srcs: //p' $(BSTEP_BUILD)/8_bstep_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u); \
+		blocked=$$(for net in $$nets; do \
+			awk -v net="$$net" '$$1 == "connect" && ($$3 == "Y" || $$3 == "X") && $$4 == net {print $$2}' \
+				$(BSTEP_BUILD)/8_bstep_edits.txt; \
+		done | sort -u | sed 's/$$/ its output did not route clean/'); \
+	fi; \
 	if [ -z "$$blocked" ] || [ $$attempt -ge $(BSTEP_ATTEMPTS) ]; then exit 1; fi; \
-	echo "attempt $$attempt: no access to the output of $$blocked, planned again without them"; \
-	echo "$$blocked" >> $(BSTEP_NO_ACCESS); \
+	echo "attempt $$attempt: left out of the plan:"; echo "$$blocked"; \
+	echo "$$blocked" >> $(BSTEP_LEFT_OUT); \
 	cp $(BSTEP_LOGS)/8_bstep.log $(BSTEP_LOGS)/8_bstep_attempt$$attempt.log; \
 	BSTEP_ATTEMPT=$$((attempt + 1)) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $@
 
