@@ -55,6 +55,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", nargs=4, metavar=("NAME", "FIGURES", "FLOW", "SET"), required=True)
     parser.add_argument("--after", nargs=4, metavar=("NAME", "FIGURES", "FLOW", "SET"), required=True)
+    parser.add_argument("--netlists", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="synthesized netlists, for the count of adder cells")
+    parser.add_argument("--power-mhz", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="core clock of each level's power figure, named beside it")
     args = parser.parse_args()
     levels = []
     for name, path, flow, parameter_set in (args.before, args.after):
@@ -69,6 +73,20 @@ def main():
     def sig(key, fmt):
         return lambda path, f, c, u: fmt(float(need(f, "signoff." + key, path)))
 
+    row("Core clock period (ns)", sig("period_clk_ns", lambda v: f"{v:.3f}"))
+    row("Setup WNS at ss (ns), TNS", lambda path, f, c, u: "{:+.3f}, {}".format(
+        float(need(f, "signoff.setup_slack_func_ss_100C_1v60_ns", path)),
+        "0 (no failing endpoint)" if float(need(f, "signoff.setup_slack_func_ss_100C_1v60_ns", path)) >= 0
+        else "see the sign-off report"))
+    row("Synthesized cells", sig("synth_cells", lambda v: f"{v:,.0f}"))
+    if args.netlists:
+        counts = []
+        for netlist in args.netlists:
+            text = open(netlist).read()
+            counts.append({kind: len(re.findall(rf"sky130_fd_sc_hd__{kind}_\d+ ", text))
+                           for kind in ("fa", "ha", "maj3")})
+        rows.append(["Adder cells in synthesis (full adders, half adders, maj3)"] +
+                    [f"{c['fa']:,}, {c['ha']:,}, {c['maj3']:,}" for c in counts])
     row("Outline (um)", lambda path, f, c, u: need(f, "outline_um", path))
     row("Die area (um2)", lambda path, f, c, u: need(f, "outline_area_um2", path))
     row("Aspect", sig("die_aspect", lambda v: f"{v:.2f}") if all("signoff.die_aspect" in lv[2] for lv in levels)
@@ -93,7 +111,11 @@ def main():
             row(f"Setup / hold, {mode} {corner} (ns)", lambda path, f, c, u, mode=mode, corner=corner:
                 "{:+.3f} / {:+.3f}".format(float(need(f, f"signoff.setup_slack_{mode}_{corner}_ns", path)),
                                            float(need(f, f"signoff.hold_slack_{mode}_{corner}_ns", path))))
-    row("Power (mW)", sig("power_mw", lambda v: f"{v:.2f}"))
+    if args.power_mhz:
+        rows.append(["Power (mW)"] + ["{:.2f} at {} MHz".format(float(need(lv[2], "signoff.power_mw", lv[1])), mhz)
+                                      for lv, mhz in zip(levels, args.power_mhz)])
+    else:
+        row("Power (mW)", sig("power_mw", lambda v: f"{v:.2f}"))
     row("Static IR drop", lambda path, f, c, u: "{:.3f}% ({:.2f} mV)".format(
         float(need(f, "signoff.ir_drop_pct", path)), float(need(f, "signoff.ir_drop_mv", path))))
 
