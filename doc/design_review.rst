@@ -5,7 +5,8 @@ Design review
 The architecture was reviewed before design work by working concrete cases through it, and reviewed
 again when three decisions changed it (rows 14 to 16). Writing the specification found four more
 faults (rows 17 to 20), and the first integration of the complete RTL found the rest up to row 32.
-Rows 33 to 37 come from the review of the compact derivative's plan. Each row gives
+Rows 33 to 37 come from the review of the compact derivative's plan, and rows 38 to 42 from the
+review of the 90 MHz grade's plan. Each row gives
 the failing case, its severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Runs named ``test=...`` are the testbench runs of ``design.json``, the model test is
 ``make model-test``, and a unit test is named by its folder under ``tests/unit`` and its target, so
@@ -283,3 +284,47 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
      - minor
      - The derivative's views carry ``joint_detector_compact``; the RTL top is unchanged.
      - ``make LEVEL=compact check-view-names`` and its bad case ``check-view-names-bad``
+   * - 38
+     - The plan put the worst adder chain's miss at 11.111 ns at 1.7 ns, from a flow timing of the
+       routed base. Sign-off's +0.304 ns at 13.333 ns is -1.918 ns at 11.111 ns, so adders sized to
+       remove two of the ten full adders would leave the worst lane endpoints short.
+     - serious
+     - The miss is taken from sign-off's parasitics: release 1.0's routed base timed against the
+       grade's constraints has 1,192 failing endpoints, 629 of them lane adder chains down to
+       -1.919 ns, and 231 covariance operand selects that the plan did not list. The grade's
+       synthesis is told the base layout's clock tree, so its carry networks are built for the time
+       the layout leaves (3,379 full adders against 3,790).
+     - The path-class table (``make path-classes``) and the grade's attempts at placement and global
+       route (run record *90 MHz grade*), and its sign-off's slack check
+   * - 39
+     - The floor's paths keep +5.33 ns (base) and +5.07 ns (compact) at 13.333 ns, which is +3.11
+       and +2.85 ns at 11.111 ns against the 3 ns reserve, yet they were not on the list of paths to
+       watch, and the B-stepping report and the ECO's timing stage read the base's constraints.
+     - serious
+     - Both read the level's constraints (``$(CONSTRAINTS)``), so on the grade they time at
+       11.111 ns, and the grade's floor paths are held to 3 ns there.
+     - ``make LEVEL=fast bstep-report`` and the grade's B-stepping timing stage
+   * - 40
+     - The base's floorplan set solves the column for 45% +- 1.5, and the faster adders add area, so
+       the set either fails the band or widens the die past 6,050,000 um2.
+     - serious
+     - The grade has a set of its own (``fast``) that fixes the base's column width and channels, so
+       the outline is the base's, and takes the start from its netlist under the 62% ceiling.
+     - ``make LEVEL=fast check-floorplan``, ``make check-floorplan-fast-bad`` and the grade's global
+       routes
+   * - 41
+     - The limits bounded only the area and aspect, so a grade that broke the chip's floorplan would
+       pass, and no check compared pins or straps with the base's abstract.
+     - serious
+     - Locked goals hold the die's width and height to the base's. ``make check-view-lef`` holds the
+       grade's LEF to the base's outline, pins, supply pins and met5 obstructions, apart from the
+       cell name and the obstructions below met5.
+     - Sign-off's goals check; ``make LEVEL=fast check-view-lef`` and its bad case, a pin moved by
+       0.46 um
+   * - 42
+     - A third chain in ``make signoff`` adds its flow, detailed route and XOR beside a sign-off,
+       where release 1.1 already reached 36.4 GB with two chains.
+     - serious
+     - Sign-offs take one lock, and sign-off, detailed routing and the XOR share two slots, so a
+       sign-off runs beside at most one other heavy step.
+     - The release run's time and memory record, and CI's time

@@ -563,6 +563,89 @@ Views of the derivative written before commit 3299e26 name ``FOREIGN joint_detec
 while their GDS top cell is ``joint_detector_compact``; a chip-level GDS merge would then look for
 the base's cell. ``make LEVEL=compact check-view-names`` now refuses such a LEF.
 
+90 MHz grade
+------------
+
+``joint_detector_fast`` is the same design, RTL top ``joint_detector``, closed at 11.111 ns for a chip
+whose baseband clock runs at 90 MHz. At five lanes a slot takes 0.88 ms in place of 1.06 ms. It
+stands in for the base: its abstract has the base's outline, the base's 401 signal pins with the same
+shapes on the same tracks, and the base's supply pins and met5 straps, so a chip floorplan made for
+the base takes it unchanged. ``make LEVEL=fast check-view-lef`` holds its LEF to the base's, apart
+from the cell name and the obstructions below met5, which differ. Its views carry the name
+``joint_detector_fast`` (``make LEVEL=fast views`` writes them into ``build/fast/flow/views``; its B
+stepping's into ``build/fast/flow/views_8_bstep``).
+
+The grade's budgets keep each stream's share of the period, since the logic outside the block runs
+on the same faster clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Constraint
+     - Base (13.333 ns)
+     - 90 MHz grade (11.111 ns)
+   * - Sample stream, both ways (65%)
+     - 8.7 ns
+     - 7.25 ns
+   * - Estimate stream (45%)
+     - 6.0 ns
+     - 5.0 ns
+   * - Symbol stream (40%)
+     - 5.3 ns
+     - 4.42 ns
+   * - APB and ``irq``, ``pclk``
+     - 10 ns, 20 ns
+     - 10 ns, 20 ns
+   * - Scan ports in the functional mode (30%)
+     - 4.0 ns on ``clk``, 6.0 ns on ``pclk``
+     - 3.333 ns on ``clk``, 6.0 ns on ``pclk``
+   * - Scan shift
+     - 40 ns, data ports at their functional budgets
+     - 40 ns, data ports at the grade's budgets
+   * - Crossings and reset pins (half the core period)
+     - 6.667 ns
+     - 5.556 ns
+
+The figures below are from the grade's build in the working checkout and its sign-off (run record
+*90 MHz grade and its B stepping*, ``make LEVEL=fast integration-figures``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base revision (release 1.0)
+     - 90 MHz grade
+   * - ``clk`` insertion at ss (mean, spread), port registers' offset
+     - 5.231 ns (4.782 to 5.558), 0.296 ns
+     - 4.640 ns (4.170 to 4.946), 0.278 ns
+   * - ``clk`` insertion at tt and ff (mean)
+     - 2.878 ns, 1.899 ns
+     - 2.590 ns, 1.729 ns
+   * - ``clk`` pin capacitance, ss
+     - 10.5 fF
+     - 10.7 fF
+   * - Setup, hold (sign-off, worst corner)
+     - +0.304 ns at ss (13.333 ns), +0.022 ns at ff
+     - +0.483 ns at ss (11.111 ns), +0.053 ns at ff
+   * - Power, static IR drop
+     - 188.5 mW at 75 MHz, 0.064%
+     - 215.5 mW at 90 MHz, 0.070%
+   * - ``smp_data[0]`` setup, hold at the pin (ss model)
+     - -2.63, 4.27 ns
+     - -2.69, 4.02 ns
+   * - ``sym_data[0]`` clock to output (ss model)
+     - 6.67 to 10.65 ns
+     - 5.79 to 9.74 ns
+
+What differs for the chip: the ``clk`` period and the stream budgets above, the cell name, and the
+timing models, whose windows follow the grade's shorter clock insertion (about 0.6 ns less at ss), so
+a chip flop that feeds or reads the streams wants its clock about 4.6 ns after the block's pin at ss
+in place of 5.2 ns. Power rises with the clock, by 27 mW. The outline, pins, supply and routing over
+the block are the base's. The grade has its own B stepping, built by the same metal-only stage on
+its own layout.
+
 Chip-level read
 ---------------
 

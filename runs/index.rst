@@ -208,3 +208,33 @@ detailed router's markers.
      - 0
      - 1,218,176 and 1,202,412
      - `11-release-1.1.rst`
+   * - 90 MHz grade: release 1.0's base timed at 11.111 ns with sign-off's parasitics
+     - 5459b1b
+     - path-class table
+     - -1.919 (1,192 endpoints)
+     - -666.2
+     -
+     -
+     -
+     - 1,218,176
+     - `12-fast-grade.rst`
+   * - 90 MHz grade, synthesis and tree attempts a to final4, working checkout
+     - 97cf136 to cc5622d
+     - global route; final2 and final4 to sign-off
+     - +0.11 to +1.09 at global route (flow)
+     - 0.00
+     - +0.01 to +0.07 (flow)
+     - final 0 to 9 edges
+     - 0
+     - 873,959 to 907,544 (synthesis)
+     - `12-fast-grade.rst`
+   * - 90 MHz grade, final5, working checkout
+     - 5459b1b
+     - sign-off: 29 checks passed, record without rows
+     - +0.483 (sign-off)
+     - 0.00
+     - +0.053 (sign-off)
+     - 1 edge, one track over
+     - 0
+     - 1,215,205
+     - `12-fast-grade.rst`
