@@ -236,8 +236,9 @@ layout are ``doc/images/placement_units_fast.png``, ``congestion_first_route_fas
 routing ended with 0 violations.
 
 ``signoff run signoff/joint_detector_fast.toml`` (working checkout, 37 minutes) passed 29 checks and
-failed only ``record``, for want of the grade's rows in ``runs/signoff.csv``; the run with
-``--record`` that adds them is in the next section. From its report::
+failed only ``record``, for want of the grade's rows in ``runs/signoff.csv``. The same run with
+``--record`` (09:05 to 09:50 UTC) gave **SIGNOFF PASS**, 29 checks, with the same figures, and wrote
+the rows. From its report::
 
     PASS  slack        45 of 45 items passed
     PASS  clocks       16 of 16 items passed
@@ -377,6 +378,16 @@ read passed. Its ``[frozen]`` exceptions are the 32 nets whose li1-to-met1 vias 
 found by comparing the two DEFs' vias on the 60 touched nets and matching the 32 changes that
 sign-off's frozen check named on a run with ``bstep_*`` alone; ``make LEVEL=fast bstep-except-check``
 passes and its bad case is refused.
+
+``signoff run signoff/joint_detector_fast_b.toml --record`` (working checkout, 08:22 to 09:05 UTC)
+gave **SIGNOFF PASS**, 30 checks, and wrote the B stepping's rows into ``runs/signoff.csv``::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS joint_detector_fast_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    setup_slack_ns 0.487336, hold_slack_ns 0.053044, power_mw 215.531, ir_drop_pct 0.0699
+
+Its bench took 34 s.
 
 Shift-mode models
 -----------------

@@ -238,3 +238,23 @@ detailed router's markers.
      - 0
      - 1,215,205
      - `12-fast-grade.rst`
+   * - 90 MHz grade's B stepping, working checkout, recorded
+     - e1357af
+     - SIGNOFF PASS
+     - +0.487 (sign-off)
+     - 0.00
+     - +0.053 (sign-off)
+     -
+     - 0
+     - 1,215,205
+     - `12-fast-grade.rst`
+   * - 90 MHz grade, final5, working checkout, recorded
+     - e1357af
+     - SIGNOFF PASS
+     - +0.483 (sign-off)
+     - 0.00
+     - +0.053 (sign-off)
+     - 1 edge, one track over
+     - 0
+     - 1,215,205
+     - `12-fast-grade.rst`

@@ -6,8 +6,9 @@ covariance from the midamble residuals, whitens the channel taps and the data wi
 Cholesky factor, forms the banded block-Toeplitz MMSE system, factors it and solves both data halves.
 It is one flat hard block in sky130hd at 75 MHz with ten SRAM macros, closed with spare cells so that a
 B stepping can change metal only. The same design also comes as a compact derivative,
-`joint_detector_compact`, in a 12% smaller outline for a chip that carries three instances, with a B
-stepping of its own.
+`joint_detector_compact`, in a 12% smaller outline for a chip that carries three instances, and as a
+90 MHz grade, `joint_detector_fast`, closed at 11.111 ns in the base's outline with the base's pins
+and met5 straps, each with a B stepping of its own.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -22,6 +23,24 @@ The compact derivative keeps the rows and orientations; its channels are sized f
 and its centre column is 147 um narrower (3,490.48 x 1,517.76 um). The picture is its detailed route's
 final DEF, drawn by `make LEVEL=compact doc-images` from the derivative's build with the flow files of
 commit 96d2328 (run record *Compact derivative and its B stepping*).
+
+![Routed layout of the 90 MHz grade](doc/images/layout_fast.png)
+
+The 90 MHz grade keeps the base's outline, macro rows and pins; its pivot region is larger, and its
+clock tree has fewer levels. The picture is its detailed route's final DEF, drawn by `make LEVEL=fast
+doc-images` from the grade's build with the flow files of commit 5459b1b (run record *90 MHz grade and
+its B stepping*).
+
+## Release 1.2 (not yet released)
+
+Release 1.2 adds the 90 MHz grade and its B stepping, and shift-mode timing models for every level.
+The grade and its B stepping are built and signed off in the working checkout with the flow files of
+commit 5459b1b and the configurations of commit e1357af (run record *90 MHz grade and its B
+stepping*): the grade gave **SIGNOFF PASS** (29 checks) and its B stepping **SIGNOFF PASS** (30
+checks), each in a run with `--record` that wrote its rows into `runs/signoff.csv`. The clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` of six levels that makes the release, its time and memory peak, and the
+byte-for-byte comparison of the four released levels with release 1.1 have not been run. Release
+1.1 stays the current release.
 
 ## Release 1.1
 
@@ -55,30 +74,34 @@ The base and B stepping columns are from the release 1.0 run, each revision's fr
 report; the release 1.1 run repeated them. The compact derivative's and its B stepping's columns are
 from the release 1.1 run's sign-off reports (run record *Release 1.1*), which equal their earlier
 recorded sign-offs (*Compact derivative and its B stepping*), except where a cell names another
-source.
+source. The 90 MHz grade's and its B stepping's columns are from their sign-offs in the working
+checkout (run record *90 MHz grade and its B stepping*), not yet from a release run.
 
-| Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | Status |
-|---|---|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | setup slack +0.304 ns | +0.316 ns | +0.780 ns | +0.780 ns | met |
-| APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | +0.059 ns | +0.058 ns | met |
-| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.33 ns before the change (`make bstep-report`) | +3.19 ns after it (flow's timer on the B layout) | +5.07 ns before the change | +2.79 ns after it (flow) | met |
-| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | 0.44 ns, 0.199 ns | met |
-| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | met |
-| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,566 after synthesis | 28 spares used, none added | 84,566 | 28 spares used, none added | met |
-| Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2 | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2 | frozen | met |
-| Utilization at the start of placement | base 45% of the placeable area; derivative its outline's (56% +- 1.5 in its floorplan set) | 44.8% (floorplan check) | frozen | 55.7% (floorplan check) | frozen | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | met |
-| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 89.1 um | 28 of 2,175 free spares used | 3.26%, spare check passed | 28 of 2,175 free spares used | met |
-| Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
-| XOR through li1 against its base | no difference | | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ | | no difference; the same layers above li1 differ | met |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
-| LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | met |
-| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | met |
-| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
-| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | within 1.4 ps | | met |
-| Scan shift through every chain, four-state reset check | pass | pass | pass (run on release 1.0's B netlist after the release) | pass | pass | met |
-| Views carry the level's cell name | `joint_detector_compact` for the derivative | | | 12 of 12, the LEF's `MACRO` and `FOREIGN` included (`make LEVEL=compact check-view-names`) | 12 of 12 | met |
+| Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | 90 MHz grade | Grade B stepping | Status |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.304 ns | +0.316 ns | +0.780 ns | +0.780 ns | +0.483 ns at 11.111 ns | +0.487 ns at 11.111 ns | met |
+| APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met | met | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | +0.059 ns | +0.058 ns | +0.053 ns | +0.053 ns | met |
+| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.33 ns before the change (`make bstep-report`) | +3.19 ns after it (flow's timer on the B layout) | +5.07 ns before the change | +2.79 ns after it (flow) | +4.27 ns before the change at 11.111 ns (`make LEVEL=fast bstep-report`) | +2.08 ns after it (flow) | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | 0.44 ns, 0.199 ns | 0.78 ns, 0.278 ns | 0.78 ns, 0.279 ns | met |
+| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | same | same | met |
+| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,566 after synthesis | 28 spares used, none added | 84,566 | 28 spares used, none added | 86,288 after synthesis | 28 spares used, none added | met |
+| Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2 | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2 | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
+| Utilization at the start of placement | base 45% of the placeable area; derivative its outline's (56% +- 1.5 in its floorplan set) | 44.8% (floorplan check) | frozen | 55.7% (floorplan check) | frozen | 45.1%, 46.9% after placement (grade's set: the netlist's start, at most 62%) | frozen | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | 0.070% (1.26 mV) | met |
+| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 89.1 um | 28 of 2,175 free spares used | 3.26%, spare check passed | 28 of 2,175 free spares used | 3.42%, farthest flop 73.2 um | 28 of 2,192 free spares used | met |
+| Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
+| XOR through li1 against its base | no difference | | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ | | no difference; the same layers above li1 differ |  | no difference; mcon, met1 to met4 and via to via3 differ | met |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
+| LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | clean | clean; frozen against the grade passed | met |
+| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
+| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | within 1.4 ps | | within 1.6 ps |  | met |
+| Scan shift through every chain, four-state reset check | pass | pass | pass (run on release 1.0's B netlist after the release) | pass | pass | pass | pass | met |
+| Views carry the level's cell name | `joint_detector_compact` for the derivative | | | 12 of 12, the LEF's `MACRO` and `FOREIGN` included (`make LEVEL=compact check-view-names`) | 12 of 12 | 14 of 14, shift models included | 14 of 14 | met |
+| Grade's clock tree against the base's | less insertion and skew (the grade's plan) | | | | | insertion mean 4.64, 2.59, 1.73 ns against 5.23, 2.88, 1.90 at ss, tt, ff; skew 0.776, 0.378, 0.221 ns against 0.776, 0.431, 0.280 | unchanged | insertion met; skew met at tt and ff, equal at ss |
+| Abstract against the base's | grade: outline, pins, supply pins and met5 as the base's | | | | | 4 of 4 groups match (`make LEVEL=fast check-view-lef`) | | met |
+| Shift-mode timing models | every level | ss and ff | ss and ff | ss and ff | ss and ff | ss and ff | ss and ff | met |
 
 ## Status
 
@@ -110,7 +133,32 @@ Closed:
   views`, `make LEVEL=compact views`; `HANDOFF=.../bstep/8_bstep` for a B stepping's). The
   integration notes (`doc/integration.rst`) give both outlines' figures and pin maps.
 
+- The 90 MHz grade (working checkout, flow files of commit 5459b1b): the path-class table of release
+  1.0 at 11.111 ns, its own synthesis settings, floorplan set, clock tree and reset distribution,
+  the base's pins kept from release 1.0's DEF, and SIGNOFF PASS (setup +0.483 ns at ss at 11.111
+  ns, hold +0.053 ns); every own check on its final layout; its B stepping's ECO, equivalence, XOR
+  through li1, frozen exceptions, own checks and SIGNOFF PASS (run record *90 MHz grade and its B
+  stepping*). Neither has yet been signed off with the release bars.
+- Shift-mode timing models at ss and ff for every level, taken in by the view-name, view-pin and
+  chip-level read checks; the grade's abstract held to the base's (`make check-view-lef`); a check
+  for open nets on the extraction (`make check-opens`), with the timing ECO routing such nets again.
+
 Open and weak:
+
+- Release 1.2 is not released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of six
+  levels in three chains, with the heavy steps taking turns, has not run, so its time, memory peak,
+  release-bar sign-offs of the grade and its B stepping, and the byte-for-byte comparison of the four
+  released levels are open. The base's layout rebuilt with this work's scripts (before the pin map
+  and the channel return in global placement) equalled release 1.0's DEFs and netlists in the
+  working checkout.
+- The grade's skew at ss equals the base's (0.776 ns); its insertion is lower at every corner and its
+  skew lower at tt and ff. The reciprocal unit's gated branch arrives last, 0.3 ns after most of the
+  registers. The tree's depth and routed skew move between placements of the same netlist.
+- The grade's B stepping keeps +2.08 ns of setup on the changed paths after the change (the reserve
+  before it is +4.27 ns at 11.111 ns); its plan left out three spares beside the pivot whose new
+  wiring did not route clean.
+- The grade's B-stepping plan and its flow hold the table stage to 7.6 ns in the flow's constraints
+  only; sign-off times the plain period.
 
 - A first whole sign-off of the compact B stepping was killed by the kernel for memory beside
   another sign-off; the recorded one that passed ran alone.
@@ -136,34 +184,35 @@ Open and weak:
   `rst_n` crossing is listed with a reason and not verified.
 - The views have been read into a chip-level top only as far as link, placement and timing through
   the models at zero outside delay; no chip has routed to them, merged their GDS or run chip-level
-  timing with real port delays or IR. The models carry no arc for `scan_en` and `scan_mode`
-  (functional mode).
+  timing with real port delays or IR. `scan_mode` has no arc in any model, and `scan_en` has arcs
+  only in the shift-mode models; there is no tt shift model.
 - Before commit 3299e26 the derivative's LEF named `FOREIGN joint_detector`; the view-name check
   read only the `MACRO` line and passed it.
 
-CI (`make test` through `.ci/run`, with the derivative's flow through global placement, its
-floorplan check and early sign-off, and the compact bounds' bad case) passed on a clean clone of
-commit ea1312a with an empty `HOME` in 18.6 minutes (1,115 s), from 00:42 UTC on 2026-12-25, on a
-machine otherwise idle but for the view checks and build comparison on the release 1.1 build (one
-or two threads each) during its first quarter hour.
+CI (`make test` through `.ci/run`) now also runs the grade's synthesis, flow through global
+placement, floorplan check, equivalence of its placed netlist, early sign-off and the grade set's bad
+case, beside the base's checks. The last CI pass before them was on commit ea1312a in 18.6 minutes; CI with the grade has not yet been timed.
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
 the release 1.1 run of commit 3299e26, and the derivative's and its B stepping's from the release 1.1
-run. The README itself is of a later commit, which adds only the view-pin check, the chip-level
-read and records; the steps that build the layouts and views, and sign-off's inputs, are those of
-release 1.1.
+run. The grade's and its B stepping's are from their sign-offs in the working checkout with the flow
+files of commit 5459b1b. The README itself is of a later commit, which adds only records and
+documents to those flow files.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the testbench, mutants and coverage through sign-off, the model and unit tests, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the placed design, and the floorplan, spare, scan and reset checks, for the base and (through global placement, floorplan check and early sign-off) the compact derivative |
-| `make signoff` | Rebuilds all four levels (base, B stepping, compact derivative, its B stepping) from a clean checkout to GDS and the hand-off views in two chains side by side (sign-offs take turns for memory), runs the own checks and the whole sign-off of each, and fails at the end naming what failed in which chain |
-| `make LEVEL=compact TARGET` | Any layout target for the compact derivative, in `build/compact` |
+| `make test` | What CI runs: the testbench, mutants and coverage through sign-off, the model and unit tests, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the placed design, and the floorplan, spare, scan and reset checks, for the base; through global placement, floorplan check and early sign-off for the compact derivative; and the same with synthesis and the placed netlist's equivalence for the 90 MHz grade |
+| `make signoff` | Rebuilds all six levels (base, compact derivative, 90 MHz grade and the B stepping of each) from a clean checkout to GDS and the hand-off views in three chains side by side (sign-offs one at a time, and sign-off, detailed routing and the XOR in two shared slots), runs the own checks and the whole sign-off of each, and fails at the end naming what failed in which chain |
+| `make LEVEL=compact TARGET`, `make LEVEL=fast TARGET` | Any layout target for the compact derivative, in `build/compact`, or for the 90 MHz grade, in `build/fast` |
+| `make path-classes` | Setup endpoints by path class at ss: by default release 1.0's routed base with sign-off's parasitics against the grade's constraints |
+| `make LEVEL=fast check-view-lef` | The grade's abstract against the base's: outline, pins, supply pins and met5 (`-bad`: a pin moved by 0.46 um must fail) |
+| `make check-opens` | No net of the hand-off's extraction is in parts (`-bad`: one resistor taken out must fail) |
 | `make outline-trials` | The derivative's outline trials to global route, with their table |
 | `make check-view-names` | Every view carries the level's cell name, the LEF's `FOREIGN` included (`-bad`: a renamed LEF macro, and a renamed `FOREIGN` alone, must each fail) |
-| `make check-view-pins` | The LEF, the three timing models and both netlists give one pin list with the same directions and supplies (`-bad`: a renamed model pin, and a netlist port turned to an output, must each fail) |
-| `make chip-read` | Reads three instances of the level's block into a chip-level top from the abstract and each corner's model, places them and times them (`-bad`: an abstract of class CORE must fail) |
+| `make check-view-pins` | The LEF, the five timing models and both netlists give one pin list with the same directions and supplies (`-bad`: a renamed model pin, a netlist port turned to an output and a missing shift model must each fail) |
+| `make chip-read` | Reads three instances of the level's block into a chip-level top from the abstract and each model, functional at ss, tt and ff and shift at ss and ff, places them and times them (`-bad`: an abstract of class CORE, and a shift model of another cell, must fail) |
 | `make bstep` | The B stepping's metal-only ECO on the routed base |
 | `make timing-report timing-correlation` | The flow's worst slack at every corner, and its comparison with a sign-off report |
 | `make model-test` | The reference model against a double-precision MMSE solution |
@@ -184,8 +233,10 @@ committed.
   the B stepping.
 - `doc/interface.rst`: ports, registers and their behaviour.
 - `doc/integration.rst`: what a chip needs to carry the block: outline, pins, supply, clocks, resets,
-  port budgets, IR share, the three instances, and base revision against B stepping.
+  port budgets, IR share, the three instances, base revision against B stepping, the compact
+  derivative and the 90 MHz grade.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `tb/README.rst`: the testbench, its runs and what it does not check.
 - `runs/`: the table of runs and a record of each run that decided something (the compact
-  derivative's in *Compact derivative and its B stepping*).
+  derivative's in *Compact derivative and its B stepping*, the 90 MHz grade's in *90 MHz grade and
+  its B stepping*).
