@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Holds a build's released results to a reference build of the release commit.
 
-For each released file of the base revision and its B stepping (final DEF, netlists, LEF, Liberty,
-SDC and GDS), prints the size and SHA-256 in both builds. Every file but the GDS must be byte for
+For each released file of a level and its B stepping (final DEF, netlists, LEF, Liberty, SDC and
+GDS; the base by default, the compact derivative with --level compact), prints the size and SHA-256
+in both builds. Every file but the GDS must be byte for
 byte the same; each GDS must hold the same records, and may differ only in the dates of its library
 and structure headers (scripts/gds_same.py). A file missing from either build fails.
 """
@@ -13,32 +14,23 @@ import os
 import subprocess
 import sys
 
-FILES = [
-    "flow/7_eco.def",
-    "flow/7_eco.v",
-    "flow/7_eco.pg.v",
-    "flow/views/joint_detector.lef",
-    "flow/views/joint_detector.v",
-    "flow/views/joint_detector.pg.v",
-    "flow/views/joint_detector__ss_100C_1v60.lib",
-    "flow/views/joint_detector__tt_025C_1v80.lib",
-    "flow/views/joint_detector__ff_n40C_1v95.lib",
-    "flow/views/joint_detector.func.sdc",
-    "flow/views/joint_detector.shift.sdc",
-    "flow/7_eco.gds",
-    "flow/views/joint_detector.gds",
-    "bstep/8_bstep.def",
-    "bstep/8_bstep.v",
-    "bstep/8_bstep.pg.v",
-    "bstep/8_bstep.gds",
-    "flow/views_8_bstep/joint_detector.lef",
-    "flow/views_8_bstep/joint_detector.v",
-    "flow/views_8_bstep/joint_detector.pg.v",
-    "flow/views_8_bstep/joint_detector__ss_100C_1v60.lib",
-    "flow/views_8_bstep/joint_detector__tt_025C_1v80.lib",
-    "flow/views_8_bstep/joint_detector__ff_n40C_1v95.lib",
-    "flow/views_8_bstep/joint_detector.gds",
-]
+def level_files(cell, root):
+    """The released files of one level, named by its cell, under its folder of the build."""
+    files = [f"{root}flow/7_eco.def", f"{root}flow/7_eco.v", f"{root}flow/7_eco.pg.v"]
+    for views in ("views", "views_8_bstep"):
+        files += [f"{root}flow/{views}/{cell}{suffix}" for suffix in (
+            ".lef", ".v", ".pg.v", "__ss_100C_1v60.lib", "__tt_025C_1v80.lib", "__ff_n40C_1v95.lib",
+            ".func.sdc", ".shift.sdc", ".gds")]
+    files += [f"{root}bstep/8_bstep{suffix}" for suffix in (".def", ".v", ".pg.v", ".gds")]
+    files.append(f"{root}flow/7_eco.gds")
+    return files
+
+
+LEVELS = {
+    "base": ("joint_detector", ""),
+    "compact": ("joint_detector_compact", "compact/"),
+}
+
 
 
 def sha256(path):
@@ -53,8 +45,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="the build under test")
     parser.add_argument("--reference", required=True, help="a build of the release commit")
-    parser.add_argument("--files", nargs="*", default=FILES, help="paths under both builds")
+    parser.add_argument("--files", nargs="*", default=None, help="paths under both builds")
+    parser.add_argument("--level", choices=sorted(LEVELS),
+                        help="compare this level's released files (the base's list is the default)")
     args = parser.parse_args()
+    if args.files is None:
+        args.files = level_files(*LEVELS[args.level or "base"])
     failures = 0
     for name in args.files:
         ours = os.path.join(args.build, name)
