@@ -2,10 +2,10 @@
 """Holds a build's released results to a reference build of the release commit.
 
 For each released file of a level and its B stepping (final DEF, netlists, LEF, Liberty, SDC and
-GDS; the base by default, the compact derivative with --level compact), prints the size and SHA-256
-in both builds. Every file but the GDS must be byte for
-byte the same; each GDS must hold the same records, and may differ only in the dates of its library
-and structure headers (scripts/gds_same.py). A file missing from either build fails.
+GDS; the base by default, the compact derivative or the 90 MHz grade with --level), prints the size
+and SHA-256 in both builds. Every file but the GDS must be byte for byte the same; each GDS must hold
+the same records, and may differ only in the dates of its library and structure headers
+(scripts/gds_same.py). A file missing from either build fails.
 """
 
 import argparse
@@ -29,6 +29,7 @@ def level_files(cell, root):
 LEVELS = {
     "base": ("joint_detector", ""),
     "compact": ("joint_detector_compact", "compact/"),
+    "fast": ("joint_detector_fast", "fast/"),
 }
 
 
