@@ -608,7 +608,8 @@ on the same faster clock:
      - 5.556 ns
 
 The figures below are from the grade's build in the working checkout and its sign-off (run record
-*90 MHz grade and its B stepping*, ``make LEVEL=fast integration-figures``).
+*90 MHz grade and its B stepping*, ``make LEVEL=fast integration-figures``). The release 1.2 run
+rebuilt the same final DEF, netlists, views and GDS records (run record *Release 1.2*).
 
 .. list-table::
    :header-rows: 1

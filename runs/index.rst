@@ -258,3 +258,14 @@ detailed router's markers.
      - 0
      - 1,215,205
      - `12-fast-grade.rst`
+   * - release 1.2, clean checkout, six levels with release bars
+     - c1a825f
+     - all six SIGNOFF PASS (30, 31, 30, 31, 30, 31 checks); base, derivative and their B steppings
+       equal release 1.1's files
+     - +0.304, +0.316, +0.780, +0.780 at 13.333; +0.483, +0.487 at 11.111 (sign-off)
+     - 0.00
+     - +0.022, +0.023, +0.059, +0.058, +0.053, +0.053 (sign-off)
+     -
+     - 0
+     - 1,218,176, 1,202,412 and 1,215,205
+     - `13-release-1.2.rst`

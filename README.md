@@ -31,16 +31,20 @@ clock tree has fewer levels. The picture is its detailed route's final DEF, draw
 doc-images` from the grade's build with the flow files of commit 5459b1b (run record *90 MHz grade and
 its B stepping*).
 
-## Release 1.2 (not yet released)
+## Release 1.2
 
-Release 1.2 adds the 90 MHz grade and its B stepping, and shift-mode timing models for every level.
-The grade and its B stepping are built and signed off in the working checkout with the flow files of
-commit 5459b1b and the configurations of commit e1357af (run record *90 MHz grade and its B
-stepping*): the grade gave **SIGNOFF PASS** (29 checks) and its B stepping **SIGNOFF PASS** (30
-checks), each in a run with `--record` that wrote its rows into `runs/signoff.csv`. The clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` of six levels that makes the release, its time and memory peak, and the
-byte-for-byte comparison of the four released levels with release 1.1 have not been run. Release
-1.1 stays the current release.
+**Release 1.2 is commit c1a825f.** It adds the 90 MHz grade and its B stepping, and shift-mode
+timing models at ss and ff for every level, and leaves the four released levels unchanged. `make
+signoff SIGNOFF_FLAGS=--release` ran once in a fresh clone of that commit with an empty build folder
+and an empty `HOME` (run record *Release 1.2*). It rebuilt all six levels in three chains, ran the
+own checks on each final layout and netlist, built each B stepping as a metal-only ECO on its base,
+proved it, XORed it through li1 against its base, and signed off each level with the release bars:
+**SIGNOFF PASS** for the base (30 checks), its B stepping (31), the derivative (30), its B stepping
+(31), the grade (30) and the grade's B stepping (31). The target exited 0 after 277 minutes; the
+machine's used memory peaked at 36.7 GB. The rebuilt base, derivative and their B steppings equal
+release 1.1's files (26 of 26 for each: DEF, netlists, LEF, Liberty and SDC byte for byte, GDS
+apart from header dates), and the grade's and its B stepping's files equal those of their recorded
+sign-offs in the working checkout (26 of 26).
 
 ## Release 1.1
 
@@ -74,8 +78,10 @@ The base and B stepping columns are from the release 1.0 run, each revision's fr
 report; the release 1.1 run repeated them. The compact derivative's and its B stepping's columns are
 from the release 1.1 run's sign-off reports (run record *Release 1.1*), which equal their earlier
 recorded sign-offs (*Compact derivative and its B stepping*), except where a cell names another
-source. The 90 MHz grade's and its B stepping's columns are from their sign-offs in the working
-checkout (run record *90 MHz grade and its B stepping*), not yet from a release run.
+source. The 90 MHz grade's and its B stepping's columns are from the release 1.2 run's sign-off
+reports (run record *Release 1.2*), which equal their recorded sign-offs in the working checkout
+(*90 MHz grade and its B stepping*), except where a cell names another source. The release 1.2 run
+repeated the other four levels' figures.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | 90 MHz grade | Grade B stepping | Status |
 |---|---|---|---|---|---|---|---|---|
@@ -83,7 +89,7 @@ checkout (run record *90 MHz grade and its B stepping*), not yet from a release 
 | APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met | met | met |
 | Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | +0.059 ns | +0.058 ns | +0.053 ns | +0.053 ns | met |
 | B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.33 ns before the change (`make bstep-report`) | +3.19 ns after it (flow's timer on the B layout) | +5.07 ns before the change | +2.79 ns after it (flow) | +4.27 ns before the change at 11.111 ns (`make LEVEL=fast bstep-report`) | +2.08 ns after it (flow) | met |
-| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | 0.44 ns, 0.199 ns | 0.78 ns, 0.278 ns | 0.78 ns, 0.279 ns | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | 0.44 ns, 0.199 ns | 0.78 ns, 0.278 ns | 0.79 ns, 0.279 ns | met |
 | Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | same | same | met |
 | Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,566 after synthesis | 28 spares used, none added | 84,566 | 28 spares used, none added | 86,288 after synthesis | 28 spares used, none added | met |
 | Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2 | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2 | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
@@ -113,6 +119,14 @@ Closed:
 - Release 1.1 (commit 3299e26): all four levels signed off with the release bars from one
   clean-checkout `make signoff` in 196 minutes, with the own checks on every level, the timing
   correlation, both B steppings' equivalence and XOR through li1.
+- Release 1.2 (commit c1a825f): all six levels signed off with the release bars from one
+  clean-checkout `make signoff` in 277 minutes (memory peak 36.7 GB), with the own checks on every
+  level and B stepping, the timing correlation, the three B steppings' equivalence and XOR through
+  li1, and the grade's abstract against the base's.
+- The released design unchanged by release 1.2: the base, the derivative and their B steppings
+  rebuilt by the release 1.2 run equal release 1.1's final DEF, netlists, LEF, Liberty and SDC byte
+  for byte, and their GDS record for record apart from header dates (`scripts/compare_builds.py
+  --level base` and `--level compact`, checksums in *Release 1.2, identity*).
 - The released design unchanged by release 1.1: base and B stepping rebuilt by the release 1.1 run
   equal release 1.0's DEF, netlists, LEF, Liberty and SDC byte for byte, and their GDS record for
   record apart from header dates (`scripts/compare_builds.py`, checksums in the run record
@@ -133,27 +147,22 @@ Closed:
   views`, `make LEVEL=compact views`; `HANDOFF=.../bstep/8_bstep` for a B stepping's). The
   integration notes (`doc/integration.rst`) give both outlines' figures and pin maps.
 
-- The 90 MHz grade (working checkout, flow files of commit 5459b1b): the path-class table of release
-  1.0 at 11.111 ns, its own synthesis settings, floorplan set, clock tree and reset distribution,
-  the base's pins kept from release 1.0's DEF, and SIGNOFF PASS (setup +0.483 ns at ss at 11.111
-  ns, hold +0.053 ns); every own check on its final layout; its B stepping's ECO, equivalence, XOR
-  through li1, frozen exceptions, own checks and SIGNOFF PASS (run record *90 MHz grade and its B
-  stepping*). Neither has yet been signed off with the release bars.
+- The 90 MHz grade: the path-class table of release 1.0 at 11.111 ns, its own synthesis settings,
+  floorplan set, clock tree and reset distribution, the base's pins kept from release 1.0's DEF, and
+  SIGNOFF PASS with the release bars (setup +0.483 ns at ss at 11.111 ns, hold +0.053 ns); every own
+  check on its final layout; its B stepping's ECO, equivalence, XOR through li1, frozen exceptions,
+  own checks and SIGNOFF PASS with the release bars (run records *90 MHz grade and its B stepping*
+  and *Release 1.2*).
 - Shift-mode timing models at ss and ff for every level, taken in by the view-name, view-pin and
   chip-level read checks; the grade's abstract held to the base's (`make check-view-lef`); a check
   for open nets on the extraction (`make check-opens`), with the timing ECO routing such nets again.
 
 Open and weak:
 
-- Release 1.2 is not released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of six
-  levels in three chains, with the heavy steps taking turns, has not run, so its time, memory peak,
-  release-bar sign-offs of the grade and its B stepping, and the byte-for-byte comparison of the four
-  released levels are open. The base's layout rebuilt with this work's scripts (before the pin map
-  and the channel return in global placement) equalled release 1.0's DEFs and netlists in the
-  working checkout.
 - The grade's skew at ss equals the base's (0.776 ns); its insertion is lower at every corner and its
   skew lower at tt and ff. The reciprocal unit's gated branch arrives last, 0.3 ns after most of the
-  registers. The tree's depth and routed skew move between placements of the same netlist.
+  registers. The tree's depth and routed skew move between placements of the same netlist. The
+  grade's B stepping reads 0.790 ns at ss with its tree and held wiring unchanged; not traced.
 - The grade's B stepping keeps +2.08 ns of setup on the changed paths after the change (the reserve
   before it is +4.27 ns at 11.111 ns); its plan left out three spares beside the pivot whose new
   wiring did not route clean.
@@ -174,7 +183,8 @@ Open and weak:
   unchanged by XOR. `make bstep-except-check` fails on a stale name.
 - Setup at ss has +0.304 ns in the base, the smallest margin of the released block.
 - The B stepping's bench took 47 s in its release 1.0 sign-off and 44 s in release 1.1's, over the
-  40 s that sign-off advises for the bench (a note, not a failure).
+  40 s that sign-off advises for the bench (a note, not a failure); in the release 1.2 run the
+  bench took 30 to 42 s across the six sign-offs.
 - Weaknesses listed in `tb/README.rst` and `eco/README.rst`: surviving mutants with their reasons,
   three clamps covered but not seen by a planted fault, FLOOR checked only after SOLVED, no small
   positive block pivot floored in any run, the ID register the same in both revisions.
@@ -196,10 +206,10 @@ in 19.8 minutes (1,188 s), from 09:50 UTC on 2026-12-25, on a machine otherwise 
 layout picture drawn in its first minutes.
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
-the release 1.1 run of commit 3299e26, and the derivative's and its B stepping's from the release 1.1
-run. The grade's and its B stepping's are from their sign-offs in the working checkout with the flow
-files of commit 5459b1b. The README itself is of a later commit, which adds only records and
-documents to those flow files.
+the release 1.1 run of commit 3299e26 and the release 1.2 run of commit c1a825f; the derivative's and
+its B stepping's are from the release 1.1 run, repeated by the release 1.2 run; the grade's and its B
+stepping's are from the release 1.2 run. The README itself is of a later commit, which adds only
+records, documents and the comparison script's `--level` option to commit c1a825f.
 
 ## Using the repository
 
