@@ -90,7 +90,7 @@ export PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_
 # hand-off views, from the database after the timing ECO
 HANDOFF   := $(FLOW_DIR)/7_eco
 
-.PHONY: cts route-global route final gds eco-timing clock-report doc-images timing-report
+.PHONY: cts route-global route final gds eco-timing clock-report clock-sinks doc-images timing-report
 
 cts: $(FLOW_DIR)/4_cts.odb
 route-global: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/congestion.png
@@ -203,6 +203,11 @@ timing-correlation-bad: $(TIMING_REPORTS)
 clock-report: $(HANDOFF).odb
 	set -o pipefail; CLOCK_REPORT_DB=$(HANDOFF) $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl 2>&1 \
 		| tee $(FLOW_LOGS)/clock_report.log
+
+# The latest and earliest sinks of clk at ss, and the leaf net of each, for tracing the skew
+clock-sinks: $(HANDOFF).odb
+	set -o pipefail; CLOCK_REPORT_DB=$(HANDOFF) $(PNR) $(PNR_FLAGS) scripts/clock_sinks.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/clock_sinks.log
 
 # Pictures for the README and the run records, reduced from the last run's own. They are
 # committed, so each document that shows one names the commit of the run that drew it. Another
