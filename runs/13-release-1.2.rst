@@ -178,8 +178,15 @@ From each level's sign-off report in this run.
      - 0, 0
 
 The grade's B stepping reads 0.790 ns of skew at ss against the grade's 0.776 ns, with its clock
-tree and every held net's wiring unchanged by the ECO (its wiring check passed); the cause was not
-traced. The base's B stepping reads 0.775 against 0.776.
+tree and every held net's wiring unchanged by the ECO (its wiring check passed). The base's B
+stepping reads 0.775 against 0.776. Traced on this run's build after the run (commit of this record):
+``make LEVEL=fast clock-sinks`` on both hand-offs gives the same latest sinks, the reciprocal unit's
+pivot registers on the leaf net ``clknet_leaf_10_u_rsqrt__0001_``, at 4.946 ns on the grade and
+4.962 ns on its B stepping, while the earliest sinks move by 3 ps. In the flow's slow extraction
+that leaf net's capacitance rises from 41.9 to 45.8 fF, all of it coupling (18.1 to 22.6 fF) to
+the B stepping's new wires beside it: ``u_rsqrt.pivot_scaled[10]`` and ``[1]``, which now also
+reach spares, ``bstep_upper_11_8``, ``bstep_zero_15_14`` and the tie of spare group 2. The flow's
+clock report on the B stepping gives 0.789 ns, against sign-off's 0.790.
 
 The four released levels' figures equal those of the release 1.1 run to the digits shown, and the
 grade's and its B stepping's equal those of their recorded sign-offs in the working checkout (run

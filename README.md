@@ -162,7 +162,9 @@ Open and weak:
 - The grade's skew at ss equals the base's (0.776 ns); its insertion is lower at every corner and its
   skew lower at tt and ff. The reciprocal unit's gated branch arrives last, 0.3 ns after most of the
   registers. The tree's depth and routed skew move between placements of the same netlist. The
-  grade's B stepping reads 0.790 ns at ss with its tree and held wiring unchanged; not traced.
+  grade's B stepping reads 0.790 ns at ss with its tree and held wiring unchanged: the new wires
+  of the ECO couple 4.5 fF more onto the reciprocal unit's latest leaf net, whose sinks then arrive
+  16 ps later (`make LEVEL=fast clock-sinks`, run record *Release 1.2*).
 - The grade's B stepping keeps +2.08 ns of setup on the changed paths after the change (the reserve
   before it is +4.27 ns at 11.111 ns); its plan left out three spares beside the pivot whose new
   wiring did not route clean.
