@@ -211,7 +211,8 @@ The base and B stepping figures above are from the release 1.0 run of commit 9b2
 the release 1.1 run of commit 3299e26 and the release 1.2 run of commit c1a825f; the derivative's and
 its B stepping's are from the release 1.1 run, repeated by the release 1.2 run; the grade's and its B
 stepping's are from the release 1.2 run. The README itself is of a later commit, which adds only
-records, documents and the comparison script's `--level` option to commit c1a825f.
+records, documents, the comparison script's `--level` option and `make clock-sinks` to commit
+c1a825f.
 
 ## Using the repository
 
@@ -235,6 +236,7 @@ records, documents and the comparison script's `--level` option to commit c1a825
 | `make integration-figures` | The layout, view and clock figures that `doc/integration.rst` quotes, each with its source file |
 | `make bstep-except-check` | The B stepping's frozen exceptions name only nets that its ECO touches |
 | `make clock-report` | Insertion delay and skew of each clock, and the port registers' offsets |
+| `make clock-sinks` | The latest and earliest sinks of `clk` at ss with their leaf nets and arrivals, for tracing a skew figure; refuses a database without extraction |
 
 The flow needs the sign-off command `signoff`, the sky130A kit in `$PDK_ROOT`, OpenROAD, Yosys,
 Verilator and KLayout, and the synthesis, place-and-route, simulation and equivalence tools that
