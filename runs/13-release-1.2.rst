@@ -222,7 +222,10 @@ What this release does not close
 
 - The grade's clock skew at ss (0.776 ns) equals the base's instead of falling below it; its
   insertion is lower at every corner and its skew lower at tt and ff (run record *90 MHz grade and
-  its B stepping*).
+  its B stepping*). ``make LEVEL=fast clock-sinks`` on this run's grade puts its two ends on the
+  reciprocal unit's pivot registers behind its clock gate (leaf ``clknet_leaf_10_u_rsqrt__0001_``,
+  4.946 ns) and on the result buffer's read-data registers of the ungated tree (leaf
+  ``clknet_leaf_236_clk``, 4.170 ns).
 - The grade's B stepping keeps +2.08 ns of setup on the changed paths after the change, under the
   3 ns that the layout reserves before it (+4.27 ns).
 - The tree's depth and routed skew move between placements of the same netlist, so an upstream
