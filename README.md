@@ -204,8 +204,8 @@ Open and weak:
 CI (`make test` through `.ci/run`) now also runs the grade's synthesis, flow through global
 placement, floorplan check, equivalence of its placed netlist, early sign-off and the grade set's bad
 case, beside the base's checks. It passed on a clean clone of commit a16f760 with an empty `HOME`
-in 15.7 minutes (939 s), from 15:13 UTC on 2026-12-25, on a machine idle but for a few timing queries of seconds, and before that
-on commit a13abef in 19.8 minutes (1,188 s).
+in 15.7 minutes (939 s), from 15:13 UTC on 2026-12-25, on a machine idle but for a few timing
+queries of seconds, and before that on commit a13abef in 19.8 minutes (1,188 s).
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
 the release 1.1 run of commit 3299e26 and the release 1.2 run of commit c1a825f; the derivative's and
