@@ -203,11 +203,12 @@ one where ``apb_pready`` is high on a read without error, and ``apb_pslverr`` is
    * - Case
      - Wait states (``apb_pready`` low cycles in the access phase)
    * - normal read or write
-     - 6 or 7, and 8 when it follows the previous transfer at once
+     - 6 or 7, also when it follows the previous transfer at once
    * - first transfer after an APB reset
      - up to 10
    * - core in reset
-     - exactly 1, with ``apb_pslverr``
+     - exactly 1, with ``apb_pslverr`` (2 for a transfer started in the first cycle after ``presetn``
+       rises)
 
 A transfer ends with ``apb_pslverr``, no register changes and read data 0 when:
 
@@ -234,7 +235,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4A44_0105
+     - 0x4A44_0100 + LANES (0x4A44_0105 at five lanes)
      - [31:16] 0x4A44, [15:8] version 0x01, [7:4] 0, [3:0] LANES (5 in the base design)
    * - 0x004
      - CTRL
@@ -343,7 +344,7 @@ flag clears two ``pclk`` edges later. A transfer whose setup cycle is the first 
 served normally. Between the two either answer may come. After ``presetn`` rises, the bridge leaves
 reset on the second ``pclk`` edge. A transfer that the master starts in the first cycle after the rise
 is picked up then, even if it is already in its access phase, and is served normally with up to 10
-wait states.
+wait states. If ``presetn`` rises in the same cycle as ``rst_n``, either answer may come.
 
 Requests that meet
 ------------------
@@ -372,4 +373,5 @@ Requests that meet
    * - Mid-stream first flags on both streams in one cycle
      - FRAMING counts both.
    * - Access in the first ``pclk`` cycle after a reset ends
-     - ``apb_pslverr`` after a core reset, a normal answer after an APB reset.
+     - ``apb_pslverr`` after a core reset, a normal answer after an APB reset, either answer when both
+       end in the same cycle.
