@@ -63,15 +63,15 @@
     "plusargs": [
       "+test=workload",
       "+test=one_user",
-      "+test=fewer_users",
-      "+test=backpressure +seed=1",
+      "+test=sym_registered +seed=1",
       "+test=sym_stall",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=reset_unbegun +seed=1",
       "+test=reset_min +seed=1",
       "+test=registers",
       "+test=saturation",
       "+test=framing",
+      "+test=short_stream +seed=1",
       "+test=settings"
     ],
     "timescale": "1ns/1ps"

@@ -138,7 +138,8 @@ reset and until CTRL.START, and afterwards high only while the phase that consum
 interface queue has room for two more beats and the slot still needs them. A source therefore sees
 ready fall one or two cycles after the block stops taking beats, and no beat is ever lost. CTRL.START
 tells each interface how many beats the slot takes (256 + 64 K estimate beats with K from USERS, and
-704 sample beats), so a beat of the next slot is never accepted before that slot's own START.
+704 sample beats), so a beat of the next slot is accepted before that slot's own START only after a
+framing error (see below).
 
 .. list-table::
    :header-rows: 1
@@ -159,24 +160,48 @@ uses them. For example, the first two channel beats usually arrive during the re
 the queue through the covariance phase. Beats dropped while the interface waits for a first flag do not
 count against the slot's total.
 
-CTRL.START makes each interface wait for a first flag. While it waits, every beat at the head of its
-queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. This happens only
-while the phase that consumes the stream runs, because ready is low at other times. After a core
-reset, for example, a source that resumes in the middle of its stream is held until the next START
-and is then drained up to its next first flag. The first flagged beat starts the slot's stream. A
-flagged beat that arrives after that, in the middle of the stream, is a framing error. The beat is
-used as ordinary data, STATUS.FRAMING counts it (saturating at 255) and IRQ_STATUS.FRAMING is set.
-The slot completes, but its symbols are undefined.
+CTRL.START makes each interface wait for the slot's first flagged beat. While it waits, every beat at
+the head of its queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. This
+happens only while the phase that consumes the stream runs, because ready is low at other times.
+
+The sources are expected to carry on through a core reset, so the streams of a slot that the reset
+abandons still arrive afterwards. To tell them from the next slot's, each interface keeps a stream
+record: the number of slots started whose first beat it has not yet accepted. A core reset leaves the
+record as it is, and an APB reset clears it. At the next START the interface drops the rest of a
+stream that had begun, up to its next first flag, and then one whole stream (its flagged beat and
+every beat up to the next flagged beat) for each abandoned slot whose stream had not begun. The
+flagged beat after that starts the new slot's stream. For example, a core reset in PHASE 2 abandons a
+slot whose estimate stream has begun and whose sample stream has not. The next START then drains the
+rest of that estimate stream in PHASE 1 and the whole sample stream in PHASE 6, each with
+IRQ_STATUS.DISCARD, and the new slot gets its own streams. The record holds up to three abandoned
+slots, and a START beyond that is counted as a framing error. Software that restarts the sources as
+well asserts ``presetn`` together with ``rst_n``, which empties the record.
+
+A flagged beat that arrives before the slot has taken all its beats ends the slot's stream early.
+This is a framing error. STATUS.FRAMING counts it (saturating at 255), IRQ_STATUS.FRAMING is set, and
+the slot's missing beats are replaced by zeros, so the slot completes with its 22 K words, whose
+values are undefined. The flagged beat is kept for the next slot: it and at most one more beat of
+its stream are accepted before the next START, ready then stays low until that START, and the START
+takes the kept beat as the new slot's first. A stream that is short, for example by a lost beat,
+therefore costs only its own slot. If a core reset comes while a kept beat is in the block, the beat
+is lost, and the next slot started after the reset gets zeros for that whole stream at once (a
+framing error). The rest of the lost stream is drained at the START after that.
+
+A flag on a beat inside an otherwise whole stream looks the same as a short stream followed by the
+next one. That stream is then split in two, two slots end with a framing error, and each later slot
+takes the stream of the slot before it. Only restarting the sources, with both resets, recovers from
+this.
 
 Output stream
 -------------
 
-``sym_ready`` goes straight into a flip-flop, so the block learns of a transfer one cycle after it. To
-avoid sending a word twice, ``sym_valid`` is never high in two cycles in a row. A word is shown for one
-cycle and followed by a cycle with ``sym_valid`` low. If ``sym_ready`` was low in the shown cycle, the
-same word is shown again after the gap. ``sym_data`` and ``sym_last`` do not change between the cycle a
-word is first shown and the cycle it is taken, gaps included. The output rate is at most one word every
-two cycles, which sends a 16-user slot (352 words) in 704 cycles.
+The symbol port is a plain valid/ready source. ``sym_valid``, ``sym_data`` and ``sym_last`` come from
+the output register, and ``sym_ready`` acts on that register in the cycle in which it arrives. A word
+moves in a cycle where ``sym_valid`` and ``sym_ready`` are both high. Once ``sym_valid`` is high it stays
+high, with ``sym_data`` and ``sym_last`` unchanged, until the word moves, and the next word can follow
+in the next cycle. A decoder may therefore wait for ``sym_valid`` before it raises ``sym_ready``. The
+output engine supplies one word every two cycles, which sends a 16-user slot (352 words) in about
+704 cycles.
 
 Words leave in the order of the specification: half 1, then half 2, each user by user and each user's
 symbols in order. ``sym_last`` marks word ``11 K - 1`` of each half. IRQ_STATUS.DRAINED is set when the
@@ -289,7 +314,9 @@ Unused bits read 0 and are ignored on writes. The STATUS fields are:
 * PHASE is 0 idle, 1 residual load, 2 covariance, 3 channel, 4 correlation, 5 block factor, 6 matched
   filter and 7 substitution. While a slot waits before its correlation or matched filter phase for the
   previous slot's symbols, PHASE already shows 4 or 6, and DRAIN is set.
-* FRAMING counts mid-stream first flags of both streams since the core reset, saturating at 255.
+* FRAMING counts framing errors of both streams since the core reset (first flags before a slot has
+  all its beats, kept beats lost in a core reset and STARTs beyond the stream record), saturating at
+  255.
 * SLOTS counts solved slots since the core reset and wraps.
 
 USERS, LOADING and CODE are the slot's settings themselves, and there are no separate working
@@ -329,14 +356,15 @@ detector specification*, Clocks, resets and modes).
      - 60 ns
      - Every core register returns to its reset value (USERS 16, LOADING 0, CODE 0, IRQ_STATUS and
        IRQ_ENABLE 0, counters 0), a running slot is abandoned, both input readies and ``sym_valid`` go
-       low and queued symbols are lost. The APB side stays up. A transfer in flight ends with
+       low and queued symbols are lost. The stream record (see `Input streams`_) is kept. The APB side
+       stays up. A transfer in flight ends with
        ``apb_pslverr`` unless the core had already answered it, every new transfer ends with
        ``apb_pslverr``, and ``irq`` falls within 3 ``pclk`` cycles.
    * - ``presetn``
      - 20 ns
      - The bridge returns to idle and ``irq`` is low. A transfer in flight is abandoned. If its request
        had already reached the core, that one register access still completes (so a write may land),
-       but nothing is returned. The core and a running slot carry on.
+       but nothing is returned. The stream record is cleared. The core and a running slot carry on.
 
 After ``rst_n`` rises, the core domain leaves reset on the second ``clk`` edge and the core-in-reset
 flag clears two ``pclk`` edges later. A transfer whose setup cycle is the first ``pclk`` cycle after
@@ -365,7 +393,9 @@ Requests that meet
      - Accepted. The new slot runs and holds before its correlation phase until the previous slot's
        solutions have all moved into the output queue.
    * - Next slot's beats offered while the previous slot's last input phase runs
-     - Not accepted. Each START opens the stream for exactly that slot's beats.
+     - Not accepted. Each START opens the stream for exactly that slot's beats, unless the first of
+       them arrives before the previous slot has all its beats (a framing error, see `Input
+       streams`_).
    * - ``sym_ready`` low across a slot boundary
      - The block stalls as described under `Output stream`_ and never loses a symbol.
    * - IRQ_STATUS write-one clear in the cycle a bit is set

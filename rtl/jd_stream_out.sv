@@ -1,7 +1,7 @@
-// Output stream interface with a four-word queue and pin registers.
-// sym_ready goes straight into a flop, so a transfer is only known one cycle after
-// it happens. Each word is therefore shown for one cycle and followed by a gap; a
-// word that was not taken is shown again after the gap with the same data.
+// Output stream interface with a four-word queue and the output register.
+// The output register is a plain valid/ready source: it holds its word until sym_ready is
+// high and reloads in that same cycle, so sym_ready drives the register's load enable and the
+// queue's read side directly.
 module jd_stream_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,10 +25,9 @@ module jd_stream_out (
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
   logic [2:0]  count;
-  logic        ready_seen;
-  logic        held;
-  logic        held_slot_end;
-  logic        gone;
+  logic        slot_end;
+  logic        moved;
+  logic        free;
   logic        load;
 
   // queue
@@ -38,8 +37,9 @@ module jd_stream_out (
     end
   end
 
-  assign gone = held & ~sym_valid & ready_seen;
-  assign load = ~sym_valid & (gone | ~held) & (count != 3'd0);
+  assign moved = sym_valid & sym_ready;
+  assign free = ~sym_valid | sym_ready;
+  assign load = free & (count != 3'd0);
   assign word_pop = load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,30 +58,21 @@ module jd_stream_out (
     end
   end
 
-  // pin registers
+  // output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_seen <= 1'b0;
       sym_valid <= 1'b0;
-      held <= 1'b0;
-      held_slot_end <= 1'b0;
+      slot_end <= 1'b0;
       sym_last <= 1'b0;
       drained_event <= 1'b0;
     end else begin
-      ready_seen <= sym_ready;
-      drained_event <= gone & held_slot_end;
-      if (sym_valid) begin
-        sym_valid <= 1'b0;
-      end else if (load) begin
-        sym_valid <= 1'b1;
-        held <= 1'b1;
-        held_slot_end <= entry[read_slot][33];
+      drained_event <= moved & slot_end;
+      if (free) begin
+        sym_valid <= count != 3'd0;
+      end
+      if (load) begin
+        slot_end <= entry[read_slot][33];
         sym_last <= entry[read_slot][32];
-      end else if (gone) begin
-        held <= 1'b0;
-        held_slot_end <= 1'b0;
-      end else if (held) begin
-        sym_valid <= 1'b1;
       end
     end
   end
@@ -92,6 +83,6 @@ module jd_stream_out (
     end
   end
 
-  assign busy = held | (count != 3'd0);
+  assign busy = sym_valid | (count != 3'd0);
 
 endmodule

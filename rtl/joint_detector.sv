@@ -43,6 +43,7 @@ module joint_detector
   // resets
   logic rst_core_n;
   logic rst_apb_n;
+  logic rst_record_n;
 
   jd_reset_sync u_rst_core (
     .clk        (clk),
@@ -56,6 +57,14 @@ module joint_detector
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_apb_n)
+  );
+
+  // The input streams' record of started slots outlives a core reset and is cleared by the APB reset.
+  jd_reset_sync u_rst_record (
+    .clk        (clk),
+    .rst_n      (presetn),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (rst_record_n)
   );
 
   // scan chains are stitched in layout
@@ -220,6 +229,7 @@ module joint_detector
   ) u_smp_if (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .rst_record_n  (rst_record_n),
     .in_valid      (smp_valid),
     .in_first      (smp_first),
     .in_data       (smp_data),
@@ -239,6 +249,7 @@ module joint_detector
   ) u_est_if (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .rst_record_n  (rst_record_n),
     .in_valid      (est_valid),
     .in_first      (est_first),
     .in_data       (est_data),

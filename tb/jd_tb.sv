@@ -314,13 +314,15 @@ module jd_tb;
   logic [64:0] est_queue [$];
   int  est_gap_percent = 0;
   int  est_credit = 0;
+  bit  est_over_reported = 1'b0;   // once a START, as a shifted stream oversteps by whole streams
   int  est_taken = 0;
   bit  est_holding = 1'b0;
   bit  est_paused = 1'b0;
 
   always @(posedge clk) begin
     if (core_live && est_holding && est_ready === 1'b1) begin
-      if (est_credit <= 0) begin
+      if (est_credit <= 0 && !est_over_reported) begin
+        est_over_reported = 1'b1;
         fail($sformatf("estimate beat taken with no slot open (beat %h)", est_queue[0]));
       end
       est_credit--;
@@ -345,13 +347,15 @@ module jd_tb;
   logic [192:0] smp_queue [$];
   int  smp_gap_percent = 0;
   int  smp_credit = 0;
+  bit  smp_over_reported = 1'b0;
   int  smp_taken = 0;
   bit  smp_holding = 1'b0;
   bit  smp_paused = 1'b0;
 
   always @(posedge clk) begin
     if (core_live && smp_holding && smp_ready === 1'b1) begin
-      if (smp_credit <= 0) begin
+      if (smp_credit <= 0 && !smp_over_reported) begin
+        smp_over_reported = 1'b1;
         fail("sample beat taken with no slot open");
       end
       smp_credit--;
@@ -373,33 +377,33 @@ module jd_tb;
   end
 
   // Symbol sink and checker
-  // Every word is compared with the model in order. The block shows a word for one cycle and then leaves
-  // a gap. A word not taken is shown again right after the gap, and sym_data and sym_last hold from its
-  // first showing until it is taken.
+  // Every word is compared with the model in order. Once sym_valid is high, it stays high with the same
+  // sym_data and sym_last until a cycle with sym_ready high, where the word moves. The sink drives ready
+  // at random, holds it low, or with sym_follow answers each cycle's sym_valid one cycle later.
   logic [32:0] sym_expect [$];
   string       sym_label [$];
   bit          sym_care [$];
   int  sym_ready_percent = 100;
   bit  sym_hold_low = 1'b0;
+  bit  sym_follow = 1'b0;
   int  sym_taken = 0;
   bit  sym_pending = 1'b0;
   logic [32:0] sym_pending_word;
-  bit  sym_shown_1 = 1'b0;
-  bit  sym_shown_2 = 1'b0;
+  bit  sym_drop_reported = 1'b0;   // once a run, as a source that drops valid does so for every word
 
   always @(posedge clk) begin
     if (core_live && rst_n === 1'b1) begin
       if ($isunknown(sym_valid)) fail("sym_valid unknown");
-      if (sym_valid === 1'b1 && sym_shown_1) fail("sym_valid high in two cycles in a row");
-      if (sym_pending && {sym_last, sym_data} !== sym_pending_word) begin
+      if (sym_pending && sym_valid !== 1'b1) begin
+        if (!sym_drop_reported) fail($sformatf("sym_valid fell before symbol word %h was taken", sym_pending_word));
+        sym_drop_reported = 1'b1;
+      end else if (sym_pending && {sym_last, sym_data} !== sym_pending_word) begin
         fail($sformatf("symbol word %h changed to %h before it was taken", sym_pending_word, {sym_last, sym_data}));
       end
-      if (sym_pending && sym_shown_2 && !sym_shown_1 && sym_valid !== 1'b1) begin
-        fail("refused symbol word not shown again after the gap");
-      end
+      sym_pending = sym_valid === 1'b1 && sym_ready !== 1'b1;
+      sym_pending_word = {sym_last, sym_data};
       if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
         sym_taken++;
-        sym_pending = 1'b0;
         if (sym_expect.size() == 0) begin
           fail($sformatf("unexpected symbol word %h last %b", sym_data, sym_last));
         end else begin
@@ -411,18 +415,12 @@ module jd_tb;
           void'(sym_label.pop_front());
           void'(sym_care.pop_front());
         end
-      end else if (sym_valid === 1'b1) begin
-        sym_pending = 1'b1;
-        sym_pending_word = {sym_last, sym_data};
       end
-      sym_shown_2 = sym_shown_1;
-      sym_shown_1 = sym_valid === 1'b1;
     end else begin
       sym_pending = 1'b0;
-      sym_shown_1 = 1'b0;
-      sym_shown_2 = 1'b0;
     end
-    sym_ready <= !sym_hold_low && random_below(RNG_SYM, 100) < sym_ready_percent;
+    if (sym_follow) sym_ready <= sym_valid === 1'b1;
+    else sym_ready <= !sym_hold_low && random_below(RNG_SYM, 100) < sym_ready_percent;
   end
 
   // Port checks in the core domain
@@ -879,7 +877,9 @@ module jd_tb;
     end
   endtask
 
-  // Writes START and opens the inputs for the given number of beats.
+  // Writes START and opens the inputs for the given number of beats: the slot's stream and every beat that
+  // it drops ahead of it. A stream cut short by the next stream's first flag also opens that flag and the
+  // beat after it, which the block may hold for the next slot, so the next START opens two beats fewer.
   task automatic do_start_slot(int est_beats, int smp_beats);
     logic [31:0] rdata;
     logic error;
@@ -887,6 +887,8 @@ module jd_tb;
     int waits;
     est_credit += est_beats;
     smp_credit += smp_beats;
+    est_over_reported = 1'b0;
+    smp_over_reported = 1'b0;
     inputs_closed = 1'b0;
     apb_transfer(1'b1, ADDR_CTRL, 32'h1, rdata, error, aborted, waits);
     if (aborted || error !== 1'b0) fail("START refused");
@@ -1136,7 +1138,7 @@ module jd_tb;
 
   task automatic test_backpressure();
     longint end_cycle;
-    watchdog_cycles = 200000;
+    watchdog_cycles = clk_cycles + 200000;
     est_gap_percent = 35;
     smp_gap_percent = 35;
     sym_ready_percent = 45;
@@ -1150,6 +1152,7 @@ module jd_tb;
     wait_drained(40000, "backpressure");
   endtask
 
+  // The second slot has fewer users, so it also checks that the first slot's words keep their K.
   task automatic test_sym_stall();
     longint end_cycle;
     logic [31:0] status;
@@ -1159,7 +1162,7 @@ module jd_tb;
     run_case(CASE_K16_A);
     wait_solved(200000, "slot 1", end_cycle);
     close_slot("slot 1", 1'b0, 1'b0);
-    run_case(CASE_K16_B);
+    run_case(CASE_K5);
 
     // Hold the decoder off well past the next slot's load, covariance and channel phases.
     wait_clk(12000);
@@ -1173,6 +1176,28 @@ module jd_tb;
     wait_solved(200000, "slot 2", end_cycle);
     close_slot("slot 2", 1'b0, 1'b0);
     wait_drained(20000, "sym stall");
+    check_settings();
+  endtask
+
+  // A decoder that raises sym_ready in the cycle after it sees sym_valid, so every word waits a cycle
+  // with ready low first, then the backpressure slots with ready dropped and raised at random.
+  task automatic test_sym_registered();
+    longint end_cycle;
+    int words;
+    watchdog_cycles = 60000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    sym_follow = 1'b1;
+    run_case(CASE_K1);
+    wait_solved(40000, "registered ready", end_cycle);
+    close_slot("registered ready", 1'b0, 1'b0);
+    wait_drained(30000, "registered ready");
+    sym_follow = 1'b0;
+    test_backpressure();
+
+    // No word lost or sent twice
+    words = case_out_words[CASE_K1] * 2 + case_out_words[CASE_K5];
+    wait_clk(200);
+    if (sym_taken != words) fail($sformatf("%0d symbol words taken, %0d sent", sym_taken, words));
   endtask
 
   task automatic test_spread();
@@ -1330,11 +1355,17 @@ module jd_tb;
     check_settings();
   endtask
 
-  task automatic test_framing();
+  // Each cut stream counts one in STATUS.FRAMING, and a slot can cut one stream on each input, so the count
+  // saturates only after 127 slots of about 18,000 cycles. That takes about 30 s, more than sign-off allows
+  // for all runs together, so only the framing_saturation run goes that far.
+  task automatic test_framing(bit saturate);
     longint end_cycle;
-    logic [31:0] status;
     int consumed;
-    watchdog_cycles = 200000;
+    int est_left;
+    int smp_left;
+    int one_beat_slots;
+    one_beat_slots = saturate ? 127 : 2;
+    watchdog_cycles = 200000 + 20000 * one_beat_slots;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
 
     // Beats ahead of the first flag after reset
@@ -1350,21 +1381,21 @@ module jd_tb;
     wait_drained(20000, "discard after reset");
 
     // Estimate source resumes mid-stream after a core reset
+    // The sample source carries on too, with the abandoned slot's whole stream, which is dropped.
     run_case(CASE_K1);
     consumed = est_taken;
     while (est_taken < consumed + 100) @(posedge clk);
     core_reset(1.5 * CORE_RESET_MIN_NS);
-    smp_queue.delete();
-    smp_holding = 1'b0;
+    est_left = est_queue.size();
+    smp_left = smp_queue.size();
     wait_until_ready();
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     program_case(CASE_K1);
-    consumed = est_queue.size();
     queue_est(CASE_K1, 0);
     queue_smp(CASE_K1, 0);
     expect_outputs(CASE_K1, 1'b1);
     model_slots = 0;
-    start_slot(consumed + case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    start_slot(est_left + case_est_beats[CASE_K1], smp_left + case_smp_beats[CASE_K1]);
     wait_solved(40000, "estimates re-framed", end_cycle);
     close_slot("estimates re-framed", 1'b1, 1'b0);
     wait_drained(20000, "estimates re-framed");
@@ -1374,51 +1405,222 @@ module jd_tb;
     consumed = smp_taken;
     while (smp_taken < consumed + 300) @(posedge clk);
     core_reset(1.5 * CORE_RESET_MIN_NS);
-    est_queue.delete();
-    est_holding = 1'b0;
+    if (est_queue.size() != 0) fail($sformatf("%0d estimate beats left in the sample phase", est_queue.size()));
     wait_until_ready();
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     program_case(CASE_K1);
-    consumed = smp_queue.size();
+    smp_left = smp_queue.size();
     queue_est(CASE_K1, 0);
     queue_smp(CASE_K1, 0);
     expect_outputs(CASE_K1, 1'b1);
-    start_slot(case_est_beats[CASE_K1], consumed + case_smp_beats[CASE_K1]);
+    start_slot(case_est_beats[CASE_K1], smp_left + case_smp_beats[CASE_K1]);
     wait_solved(40000, "samples re-framed", end_cycle);
     close_slot("samples re-framed", 1'b1, 1'b0);
     wait_drained(20000, "samples re-framed");
 
-    // A first flag in the middle of each stream
+    // Streams cut short by the next stream's first flag
+    // The estimate stream lacks its last 40 beats and the sample stream its last 200. Single flagged beats
+    // follow for the one-beat slots, and then a clean slot's streams.
     program_case(CASE_K1);
     queue_est(CASE_K1, 0);
-    est_queue[est_queue.size() - 40][64] = 1'b1;
     queue_smp(CASE_K1, 0);
-    smp_queue[smp_queue.size() - 200][192] = 1'b1;
+    repeat (40) void'(est_queue.pop_back());
+    repeat (200) void'(smp_queue.pop_back());
+    est_left = est_queue.size();
+    smp_left = smp_queue.size();
+    for (int i = 0; i < one_beat_slots; i++) begin
+      est_queue.push_back({1'b1, random32(RNG_TEST), random32(RNG_TEST)});
+      smp_queue.push_back({1'b1, random_wide(RNG_TEST)});
+    end
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
     expect_outputs(CASE_K1, 1'b0);
-    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
-    wait_solved(40000, "mid-stream flags", end_cycle);
+    start_slot(est_left + 2, smp_left + 2);
+    wait_solved(40000, "cut streams", end_cycle);
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAMING);
     expect_irq(1'b1, "FRAMING enabled alone");
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
-    close_slot("mid-stream flags", 1'b0, 1'b1);
-    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after two mid-stream flags");
-    wait_drained(20000, "mid-stream flags");
+    close_slot("cut streams", 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after two cut streams");
 
-    // Enough mid-stream flags to saturate the count
+    // One-beat streams
+    // Each slot takes one flagged beat on each input, and the next flagged beat ends its streams. With
+    // saturate the count reads 254 before the last slot and 255, not 0, after it.
+    for (int i = 1; i <= one_beat_slots; i++) begin
+      expect_outputs(CASE_K1, 1'b0);
+      start_slot(1, 1);
+      wait_solved(40000, "one-beat streams", end_cycle);
+      close_slot("one-beat streams", 1'b0, 1'b1);
+      expect_register(ADDR_STATUS, {16'h0, 8'(2 + 2 * i > 255 ? 255 : 2 + 2 * i), 8'h0}, 32'h0000_FF00,
+                      $sformatf("STATUS.FRAMING after %0d one-beat slots", i));
+    end
+    wait_drained(20000, "one-beat streams");
+
+    // A clean slot afterwards, which starts with the two beats held since the last START
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1] - 2, case_smp_beats[CASE_K1] - 2);
+    wait_solved(40000, "after framing errors", end_cycle);
+    close_slot("after framing errors", 1'b0, 1'b0);
+    wait_drained(20000, "after framing errors");
+    expect_register(ADDR_STATUS, {16'h0, saturate ? 8'd255 : 8'(2 + 2 * one_beat_slots), 8'h0}, 32'h0000_FF00,
+                    "STATUS.FRAMING after a clean slot");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after the clean slot", est_queue.size(), smp_queue.size()));
+    end
+  endtask
+
+  // Core resets that abandon a slot before its streams have begun
+  // The sources hold slot A's streams and then slot B's, and carry on through the reset. Each input keeps
+  // the abandoned slot in its record, so B's START drops A's whole stream and B is solved from its own.
+  task automatic unbegun_slot(int a, int b, bit est_held);
+    longint end_cycle;
+    logic [31:0] status;
+    int est_before;
+    int smp_before;
+    int delay;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(a);
+    est_paused = est_held;
+    queue_est(a, 0);
+    queue_smp(a, 0);
+    queue_est(b, 0);
+    queue_smp(b, 0);
+    est_before = est_taken;
+    smp_before = smp_taken;
+    start_slot(case_est_beats[a], case_smp_beats[a]);
+
+    // Reset at a random point before the first estimate beat is offered, or else before the sample phase.
+    // The first sample beat is taken about 2,070 cycles after START at K = 1 and 3,230 at K = 2.
+    delay = est_held ? 8 + random_below(RNG_TEST, 600) : 20 + random_below(RNG_TEST, 1100 * case_users[a] + 600);
+    wait_clk(delay);
+    apb_read(ADDR_STATUS, status);
+    #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+    if (status[0] !== 1'b1 || status[7:4] < 4'd1 || status[7:4] > 4'd5) begin
+      fail($sformatf("STATUS %h before the reset: expected BUSY in PHASE 1 to 5", status));
+    end
+    core_reset(CORE_RESET_MIN_NS);
+    if (smp_taken != smp_before) fatal($sformatf("%0d sample beats taken before the reset, which came too late", smp_taken - smp_before));
+    if (est_held && est_taken != est_before) fatal("estimate beat taken from a held source");
+    note($sformatf("slot A (%s) reset %0d cycles after START in PHASE %0d with %0d of its estimate beats taken",
+                   case_name[a], delay, status[7:4], est_taken - est_before));
+    est_paused = 1'b0;
+    wait_until_ready();
+
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(b);
+    expect_outputs(b, 1'b1);
+    est_before = est_taken;
+    smp_before = smp_taken;
+    start_slot(est_queue.size(), smp_queue.size());
+    wait_solved(40000, "slot B after the reset", end_cycle);
+    close_slot("slot B after the reset", 1'b1, 1'b0);
+    wait_drained(20000, "slot B after the reset");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats of slot B left: B took a stream of A", est_queue.size(), smp_queue.size()));
+    end
+    note($sformatf("slot B (%s) took %0d estimate and %0d sample beats", case_name[b], est_taken - est_before, smp_taken - smp_before));
+  endtask
+
+  task automatic test_reset_unbegun();
+    longint end_cycle;
+    int first;
+    watchdog_cycles = 300000;
+    first = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
+    unbegun_slot(first, first == CASE_K1 ? CASE_WEAK : CASE_K1, 1'b0);
+    unbegun_slot(first == CASE_K1 ? CASE_WEAK : CASE_K1, first, 1'b1);
+
+    // An APB reset between the core reset and the next START clears the record, so that START takes the
+    // abandoned slot's streams as its own and leaves the next streams for the START after. A and B carry
+    // the same case here, so the words tell nothing and the beats left in the sources show which was taken.
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     program_case(CASE_K1);
+    est_paused = 1'b1;
     queue_est(CASE_K1, 0);
-    for (int i = 1; i < est_queue.size(); i++) est_queue[i][64] = 1'b1;
     queue_smp(CASE_K1, 0);
-    expect_outputs(CASE_K1, 1'b0);
+    queue_est(CASE_K1, 0);
+    queue_smp(CASE_K1, 0);
     start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
-    wait_solved(40000, "saturating flags", end_cycle);
-    close_slot("saturating flags", 1'b0, 1'b1);
-    expect_register(ADDR_STATUS, 32'h0000_FF00, 32'h0000_FF00, "STATUS.FRAMING saturated");
-    wait_drained(20000, "saturating flags");
+    wait_clk(8 + random_below(RNG_TEST, 600));
+    #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+    core_reset(CORE_RESET_MIN_NS);
+    est_paused = 1'b0;
+    wait_pclk(1 + random_below(RNG_TEST, 8));
+    #(0.1 + 0.37 * random_below(RNG_TEST, 50));
+    apb_reset(1.5 * APB_RESET_MIN_NS);
+    wait_until_ready();
 
-    // A clean slot afterwards
-    single_slot(CASE_K1, "after framing errors");
-    expect_register(ADDR_STATUS, 32'h0000_FF00, 32'h0000_FF00, "STATUS.FRAMING after a clean slot");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, "slot after both resets", end_cycle);
+    close_slot("slot after both resets", 1'b0, 1'b0);
+    wait_drained(20000, "slot after both resets");
+    if (est_queue.size() != case_est_beats[CASE_K1] || smp_queue.size() != case_smp_beats[CASE_K1]) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after the slot, expected one stream of each",
+                     est_queue.size(), smp_queue.size()));
+    end
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, "next slot", end_cycle);
+    close_slot("next slot", 1'b0, 1'b0);
+    wait_drained(20000, "next slot");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) fail("beats left after the next slot");
+  endtask
+
+  // Streams one beat short
+  // Slot a's stream on one input lacks its last beat, so b's first beat arrives while a still needs one.
+  // a ends there with its 22 K words, and b and c must be solved from their own streams. The estimate
+  // source also holds d's stream, which no START opens.
+  task automatic cut_by_one(bit samples, int first, int second, int framing_before);
+    longint end_cycle;
+    int order [4];
+    int est_beats;
+    int smp_beats;
+    string name [3] = '{"slot a, one beat short", "slot b", "slot c"};
+    order = '{first, second, first, second};
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    queue_est(order[0], 0);
+    if (!samples) void'(est_queue.pop_back());
+    queue_smp(order[0], 0);
+    if (samples) void'(smp_queue.pop_back());
+    for (int n = 1; n < 3; n++) begin
+      queue_est(order[n], 0);
+      queue_smp(order[n], 0);
+    end
+    queue_est(order[3], 0);
+
+    for (int n = 0; n < 3; n++) begin
+      program_case(order[n]);
+      expect_outputs(order[n], n != 0);
+      est_beats = case_est_beats[order[n]];
+      smp_beats = case_smp_beats[order[n]];
+      if (n == 0 && samples) smp_beats += 1;
+      if (n == 0 && !samples) est_beats += 1;
+      if (n == 1 && samples) smp_beats -= 2;
+      if (n == 1 && !samples) est_beats -= 2;
+      start_slot(est_beats, smp_beats);
+      wait_solved(40000, name[n], end_cycle);
+      close_slot(name[n], 1'b0, n == 0);
+      if (n == 0) begin
+        expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 1), 8'h0}, 32'h0000_FF00,
+                        $sformatf("STATUS.FRAMING after %s", name[n]));
+      end
+    end
+    wait_drained(20000, samples ? "short sample stream" : "short estimate stream");
+    if (est_queue.size() != case_est_beats[order[3]] || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left, expected slot d's %0d estimate beats alone",
+                     est_queue.size(), smp_queue.size(), case_est_beats[order[3]]));
+    end
+    flush_sources();
+  endtask
+
+  task automatic test_short_stream();
+    int first;
+    watchdog_cycles = 300000;
+    first = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
+    cut_by_one(1'b0, first, first == CASE_K1 ? CASE_WEAK : CASE_K1, 0);
+    cut_by_one(1'b1, first == CASE_K1 ? CASE_WEAK : CASE_K1, first, 1);
   endtask
 
   // Transfers at the end of back substitution
@@ -1677,6 +1879,8 @@ module jd_tb;
     bit aborted;
     int waits;
     int consumed;
+    int est_left;
+    int smp_left;
     watchdog_cycles = 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 10;
@@ -1708,14 +1912,25 @@ module jd_tb;
     // Access in the first pclk cycle after the release
     apb_now = 1'b1;
     apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, aborted, waits);
-    flush_sources();
     wait_until_ready();
     check_reset_values();
     expect_irq(1'b0, "after core reset");
+
+    // The sources carry on, so the next START drops the rest of the abandoned slot's estimates and its
+    // whole sample stream, which had not begun.
+    est_left = est_queue.size();
+    smp_left = smp_queue.size();
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 100;
     model_slots = 0;
-    single_slot(CASE_K5, "slot after core reset");
+    program_case(CASE_K5);
+    queue_est(CASE_K5, 0);
+    queue_smp(CASE_K5, 0);
+    expect_outputs(CASE_K5, 1'b1);
+    start_slot(est_left + case_est_beats[CASE_K5], smp_left + case_smp_beats[CASE_K5]);
+    wait_solved(200000, "slot after core reset", end_cycle);
+    close_slot("slot after core reset", 1'b1, 1'b0);
+    wait_drained(20000, "slot after core reset");
   endtask
 
   task automatic test_apb_reset();
@@ -1724,11 +1939,13 @@ module jd_tb;
     logic error;
     bit aborted;
     int waits;
-    watchdog_cycles = 200000;
+    int consumed;
+    watchdog_cycles = clk_cycles + 200000;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     sym_ready_percent = 60;
+    consumed = est_taken;
     run_case(CASE_K5);
-    while (est_taken < 200) @(posedge clk);
+    while (est_taken < consumed + 200) @(posedge clk);
 
     // Reset lands in the middle of an IRQ_ENABLE write
     @(posedge pclk);
@@ -1862,7 +2079,10 @@ module jd_tb;
     watchdog_cycles = 300000;
 
     // Minimum resets from a random state
-    for (int kind = 0; kind < 3; kind++) begin
+    // The core reset alone comes last. It may abandon a slot whose stream had not begun, which makes the
+    // block drop the next whole stream after a START, but the sources are emptied here. The APB resets in
+    // the sweeps below clear that record before the next START.
+    for (int kind = 2; kind >= 0; kind--) begin
       random_traffic();
       @(posedge clk);
       reset_pulse(kind, 0.1 + 0.37 * random_below(RNG_TEST, 30));
@@ -1956,10 +2176,14 @@ module jd_tb;
       "spread":       test_spread();
       "saturation":   test_saturation();
       "registers":    test_registers();
-      "framing":      test_framing();
+      "framing":      test_framing(1'b0);
+      "framing_saturation": test_framing(1'b1);
       "settings":     test_settings();
-      "core_reset":   test_core_reset();
+      "core_reset":   begin test_core_reset(); test_apb_reset(); end
       "apb_reset":    test_apb_reset();
+      "sym_registered": test_sym_registered();
+      "reset_unbegun": test_reset_unbegun();
+      "short_stream": test_short_stream();
       "reset_min":    test_reset_min();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
