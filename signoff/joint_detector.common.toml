@@ -83,6 +83,13 @@ reason = "APB reset pin, asserted asynchronously and released through two pclk f
 
 [[crossing]]
 scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_record.meta", "u_rst_record.released"]
+modes = ["func"]
+reason = "APB reset pin into the clk domain for the input streams' record, asserted asynchronously and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_rst_core.released"]
 to = ["u_bridge.u_core_flag.meta", "u_bridge.u_core_flag.released"]
 modes = ["func"]
