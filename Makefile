@@ -52,7 +52,7 @@ test-fast:
 
 # The base's checks run beside the derivative's and then the grade's. The kit views and the base's
 # placement, which the derivative's bad case reads, come first; each group runs its targets in order.
-test-base: model-test unit signoff-function place-global equiv-placed signoff-early check-floorplan check-spares \
+test-base: model-test unit signoff-function bench-extra place-global equiv-placed signoff-early check-floorplan check-spares \
 	scan-sim xprop-sim
 
 test-levels:

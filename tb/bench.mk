@@ -50,6 +50,23 @@ bench: bench-build
 	grep -h '^FIGURE' $(BENCH_DIR)/logs/*.log | tee -a $(BENCH_DIR)/summary.txt; \
 	! grep -q ' FAIL ' $(BENCH_DIR)/summary.txt
 
+# Runs beyond sign-off's twelve and its 40 s budget, with the same pass rule
+BENCH_EXTRA_RUNS := test=framing_saturation
+
+.PHONY: bench-extra
+bench-extra: bench-build
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_EXTRA_RUNS); do \
+	    log=$(BENCH_DIR)/logs/$$run.log; \
+	    $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -E '^(INFO|ERROR|FIGURE|BENCH)' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then verdict=pass; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-20s %-5s %s\n' $$run $$verdict "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Four-state runs in the simulator, same runs and verdict rule. reset_min runs once more from the random
 # two-state start of the design that SIM_RANDOM_START selects.
 BENCH_SIM_FILES := $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES)
