@@ -37,6 +37,23 @@ proc cells_in_boxes {boxes reach} {
   return [get_cells [lmap inst $found {$inst getName}]]
 }
 
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend snapshot $inst [$inst getOrient] {*}[$inst getLocation]
+    }
+  }
+  return $snapshot
+}
+
+proc placement_restore {snapshot} {
+  foreach {inst orient x y} $snapshot {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+}
+
 # layers
 # met5 belongs to the grid and to the chip's own routes over the block.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -102,13 +119,23 @@ check_placement
 # after each legalization, so a round that pads by as much as the one before finds the room
 # already made and moves nothing (the compact derivative's first outline stayed at four edges
 # over from round 1 on): each round pads by one site more than the one before.
+# The count does not fall from round to round (4, 2, 3, 4 on one netlist), so the placement of the
+# round with the fewest edges is kept and routed again at the end.
 clear_congestion_report $flow_dir/5_1_congestion_final.rpt
 global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
   -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
 finish_congestion_report $flow_dir/5_1_congestion_final.rpt
+set best_count [llength [overflow_boxes $flow_dir/5_1_congestion_final.rpt]]
+set best_round 0
+set best_placement [placement_snapshot]
 for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
   set hot [overflow_boxes $flow_dir/5_1_congestion_final.rpt]
   puts "overflowing gcell edges before spreading round $round: [llength $hot]"
+  if {[llength $hot] < $best_count} {
+    set best_count [llength $hot]
+    set best_round $round
+    set best_placement [placement_snapshot]
+  }
   if {[llength $hot] == 0} {
     break
   }
@@ -121,6 +148,17 @@ for {set round 0} {$round < $::env(GRT_SPREAD_ROUNDS)} {incr round} {
   clear_congestion_report $flow_dir/5_1_congestion_final.rpt
   global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
   finish_congestion_report $flow_dir/5_1_congestion_final.rpt
+}
+set final_count [llength [overflow_boxes $flow_dir/5_1_congestion_final.rpt]]
+puts "overflowing gcell edges after the last round: $final_count"
+if {$final_count > $best_count} {
+  puts "placement from before round $best_round restored ($best_count edges then)"
+  global_route -start_incremental
+  placement_restore $best_placement
+  clear_congestion_report $flow_dir/5_1_congestion_final.rpt
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_final.rpt
+  finish_congestion_report $flow_dir/5_1_congestion_final.rpt
+  puts "overflowing gcell edges after the restore: [llength [overflow_boxes $flow_dir/5_1_congestion_final.rpt]]"
 }
 check_placement
 check_antennas
