@@ -354,8 +354,8 @@ Reciprocal square root
 ----------------------
 
 The unit takes a pivot ``P`` (16 bits, unsigned) with a valid bit and returns the reciprocal
-``(r, t)`` with ``r * 2^-(t + 11)`` close to ``1 / sqrt(P)``. The mantissa ``r`` lies between 1024 and
-2047 for every pivot of 256 or more, so it always uses the full operand.
+``(r, t)`` with ``r * 2^-(t + 11)`` close to ``1 / sqrt(P)``. The mantissa ``r`` lies between 1017 and
+2047 for every pivot of 256 or more, and below 1024 only for ``P = 1013`` to 1023.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +387,8 @@ checking a generator: ``TABLE[1] = 1672``, ``TABLE[2] = 1295``, ``TABLE[3] = 109
 for ``i >= 1`` is between 1025 and 2040.
 
 The Newton step needs no saturation inside: ``P * y0^2`` stays below 1.35 times its nominal value
-for every pivot, so ``s2`` is below 22,100 and ``3 * 2^14 - s2`` is positive. The final clamp only acts
-where ``P`` is an exact power of four.
+for every pivot, so ``s2`` is below 22,100 and ``3 * 2^14 - s2`` is positive. The final clamp acts
+only for ``P = 16,384`` to 16,391.
 
 The valid bit travels with the pivot through all stages. The unit's result is both the scaling
 operand of the pivot loop (Q9 at every lane) and the reciprocal diagonal that the substitutions use.
@@ -473,7 +473,7 @@ accumulators first to find the largest, ``Dc``, and sets the covariance exponent
 
 ``e = ceil((bitlen(Dc) - 16) / 2)``
 
-(between -7 and 7). It then writes ``R(i, j) = Q4(C(i, j))`` to ``u_cov``. The largest diagonal word
+(between -8 and 7, and -8 only when ``Dc = 0``). It then writes ``R(i, j) = Q4(C(i, j))`` to ``u_cov``. The largest diagonal word
 then lies in ``[2^13, 2^15)``.
 
 Covariance factor and inverse
@@ -1124,7 +1124,8 @@ the model runs it with ``floor=True``.
 Fixed-point performance
 =======================
 
-The model test (``make model-test``) solves every case again in double precision, with the exact
+The cases set the received signal on each antenna to a total rms of 400 sample LSB (complex). The
+model test (``make model-test``) solves every case again in double precision, with the exact
 banded system and with the reuse of block row 1, and compares the soft symbols. The SINR is measured
 for each user against the symbols that were sent, after the best complex gain, and averaged over the
 users. The loss is the exact double-precision SINR minus that of the soft symbols.
@@ -1176,6 +1177,12 @@ more from the exact one), so the loss is the fixed-point loss. The 8-bit output 
 about 41 dB, and the rest comes from the 12-bit operands inside. The test fails when a case loses more
 than 0.5 dB or comes closer than 24 dB to the double-precision symbols, and it fails on a case file
 with one flipped bit (``make model-test`` runs that check first).
+
+The bounds hold, on average over slots, for a thermal noise of at least 12 sample LSB rms per part,
+the lowest level measured (run record *Input level of the fixed-point cases*). There 16-user slots
+with the interferer 10 dB above the noise lose 0.30 dB and agree with double precision by 26.4 dB,
+against 0.11 dB and 31.3 dB at the cases' level. A slot whose covariance pivot falls below 256 misses
+the bounds at any level, as described below for strong interferers.
 
 In the ``spread`` case antenna 0 is 20 dB down on every signal and on the interferer, so the first
 covariance diagonal is the smallest, and user 0 is 12 dB below user 1, so T0's first diagonal is the

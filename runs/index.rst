@@ -269,3 +269,13 @@ detailed router's markers.
      - 0
      - 1,218,176, 1,202,412 and 1,215,205
      - `13-release-1.2.rst`
+   * - input level of the fixed-point cases, 16 users, noise 12 to 24 LSB and the cases' level
+     - c4aeeda
+     - reference model, 200 slots per level, mean within the bounds down to 12 LSB
+     -
+     -
+     -
+     -
+     -
+     -
+     - `14-input-level.rst`
