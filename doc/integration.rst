@@ -325,12 +325,12 @@ Clocks and resets.
      - Minimum low
      - Clears
    * - ``rst_n``
-     - south, x 2,337.95 um
+     - south, x 2,334.27 um
      - low
      - 60 ns
      - the core and a running slot
    * - ``presetn``
-     - north, x 2,372.91 um
+     - north, x 2,375.67 um
      - low
      - 20 ns
      - the APB side and ``irq``
