@@ -454,8 +454,9 @@ CODE themselves, which refuse every write from START until back substitution end
 sees the values they held at START and no separate working copy is kept (see `Output queue and
 slot overlap`_ for the output engine's own copy of ``K``).
 
-A first-beat flag in the middle of a stream is a framing error. The beat is used as ordinary data
-(see *Joint detector interface*), so the slot runs to the end, but its memory contents and symbols
+A first-beat flag before a slot has all its beats is a framing error. It ends the slot's stream,
+whose missing beats are taken as zeros, and the flagged beat is kept for the next slot (see *Joint
+detector interface*, Input streams). The slot runs to the end, but its memory contents and symbols
 are undefined and the model does not predict them.
 
 Residual load and covariance
@@ -853,7 +854,7 @@ sequencer holds the next slot before its correlation phase until every word of `
 read, and before its matched filter until every word of ``u_mf`` has been read. The engine reads
 ``u_mf`` before ``u_corr``, so once the first hold has passed the second is always met, and it only
 costs its one cycle. A decoder that stalls thus stalls the block, and no symbol is lost. The output
-port sends at most one word every two cycles, so with a decoder that takes every word a 16-user slot
+engine supplies one word every two cycles, so with a decoder that takes every word a 16-user slot
 leaves in about 704 cycles, well inside the 3,296 cycles of the next slot's first three phases, and
 the hold never acts in steady state.
 
@@ -878,25 +879,32 @@ Clocks, resets and modes
      - APB side of the bridge and the interrupt output, asynchronous to ``clk``
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns for both clocks in both modes. The only
-crossings are the bridge's four-phase handshake, the interrupt and the core-in-reset flag, each
-through two-flop synchronizers. The held address, data and read-data registers of the bridge have no
+crossings are the bridge's four-phase handshake, the interrupt, the core-in-reset flag and the APB
+reset's release into the ``clk`` domain for the stream record, each through two-flop synchronizers. The held address, data and read-data registers of the bridge have no
 reset and are stable whenever the other side samples them.
 
 The core reset ``rst_n`` alone clears every ``clk`` flop with a reset: the sequencer, the units'
 control, the register file (every register to its reset value, so the slot's settings too), the
 stream interfaces (both readies fall) and the output engine, whose symbols still in the queue are
-lost. Memory contents stay but are never read before the next slot writes them. On the APB side the
+lost. The stream record of each input interface (the slots started whose first beat has not
+arrived, and whether the running stream has begun) is kept, so that the next START can drop the
+abandoned slots' streams, which the sources still deliver. Memory contents stay but are never read before the next slot writes them. On the APB side the
 core-in-reset flag is set at once, so the bridge ends every access with ``apb_pslverr``, drops a
 request in flight and changes no register, and ``irq`` falls once the cleared status has crossed
 into ``pclk``. The APB reset ``presetn`` alone clears the bridge's ``pclk`` side, the interrupt
-synchronizer and ``irq``. The core keeps running and a slot in progress completes. A register access
+synchronizer, ``irq`` and, through a synchronizer of its own in the ``clk`` domain, the stream
+record. The core keeps running and a slot in progress completes. A register access
 whose request had already reached the core still completes there, but its answer is dropped.
 
-Both resets are asserted asynchronously and released through two flops of their own clock, and
-``scan_mode`` bypasses both synchronizers. The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``,
+Both resets are asserted asynchronously and released through two flops of their own clock (the
+stream record's copy of ``presetn`` through two ``clk`` flops), and ``scan_mode`` bypasses every
+synchronizer. The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``,
 because synthesis once built it with a consensus term that case analysis on ``scan_mode`` cannot
 cut, and the timers then saw ``rst_n`` reach the whole reset tree in the ``func`` mode. Every control
-flop has an asynchronous reset, so no pipeline needs clock edges during a reset, and the minimum
+flop has an asynchronous reset except the input interfaces' valid pin registers and ready copies,
+whose last beat must reach the stream record at the next clock edge, in reset or after it (the
+queue behind them stays in reset until two edges after the release). No pipeline needs clock edges
+during a reset, and the minimum
 lengths come from the bridge alone. The
 core reset must last three ``pclk`` periods: the core-in-reset flag is set at once but passes one more
 flop in the ``pclk`` domain, the next edge drops the request and answers the transfer in flight with
