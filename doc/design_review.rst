@@ -62,7 +62,7 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
      - serious
      - Every loop runs over the programmed user count, so blocks, factor and substitutions are
        ``K x K``.
-     - ``test=one_user``, ``test=fewer_users``, ``back/fewer``
+     - ``test=one_user``, ``test=sym_stall`` (its second slot has fewer users), ``back/fewer``
    * - 7
      - The table index came from a normalized mantissa, so forcing it moved the estimate by at most
        two while the shift still scaled the result. A pivot of 2^12 gave a reciprocal about 64 times
@@ -133,13 +133,16 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
        the start of a new slot, and the block stayed out of step for good.
      - serious
      - Each stream has a first-beat flag. Beats before the first flag are discarded and counted in
-       IRQ_STATUS.DISCARD, and a flag in mid-stream is counted in STATUS.FRAMING.
-     - ``test=framing``, ``periph/streams``
+       IRQ_STATUS.DISCARD. Each interface keeps a record of the slots started whose first beat has
+       not arrived through a core reset, so the next START also drops whole streams of abandoned
+       slots. A flag before a slot has all its beats ends that slot's stream, is counted in
+       STATUS.FRAMING and is kept for the next slot.
+     - ``test=framing``, ``test=reset_unbegun``, ``test=short_stream``, ``periph/streams``
    * - 17
      - The data ring's refill for symbol pair ``p`` lands on 15 chips that pair ``p - 1`` still reads.
      - serious
      - A fill starts only after the previous pair has loaded its last window.
-     - ``test=workload``, ``test=backpressure``, ``front/whiten``
+     - ``test=workload``, ``test=sym_registered`` (its random-gap part), ``front/whiten``
    * - 18
      - Channel B west carries 300 port-0 signals (four macros of 75), not about 280.
      - minor
