@@ -40,8 +40,8 @@ module jd_stream_in #(
   logic [1:0]       count;
   logic [1:0]       count_next;
 
-  logic signed [2:0] owed;
-  logic signed [2:0] owed_armed;
+  logic signed [3:0] owed;
+  logic signed [3:0] owed_armed;
   logic             begun;
   logic             begun_armed;
   logic             hold;
@@ -84,8 +84,8 @@ module jd_stream_in #(
   // owed counts slots started whose first beat has not arrived, and reads -1 once the next slot's
   // first beat has arrived ahead of its START. begun tells that the running slot's stream has begun.
   // Both outlive a core reset, which loses a held beat but not the fact that it came.
-  assign lost = arm & ~hold & (owed == -3'sd1);
-  assign overflow = arm & ~hold & (owed == 3'sd3);
+  assign lost = arm & ~hold & (owed == -4'sd1);
+  assign overflow = arm & ~hold & (owed == 4'sd4);
 
   always_comb begin
     owed_armed = owed;
@@ -93,14 +93,14 @@ module jd_stream_in #(
     if (arm) begin
       begun_armed = hold | lost;
       if (hold | lost) begin
-        owed_armed = 3'sd0;
+        owed_armed = 4'sd0;
       end else if (!overflow) begin
-        owed_armed = owed + 3'sd1;
+        owed_armed = owed + 4'sd1;
       end
     end
   end
 
-  assign push_abandon = push_first & ~begun_armed & (owed_armed >= 3'sd2);
+  assign push_abandon = push_first & ~begun_armed & (owed_armed >= 4'sd2);
   assign push_next = push_first & begun_armed;
 
   always_ff @(posedge clk or negedge rst_record_n) begin
@@ -113,12 +113,12 @@ module jd_stream_in #(
 
   always_ff @(posedge clk or negedge rst_record_n) begin
     if (!rst_record_n) begin
-      owed <= 3'sd0;
+      owed <= 4'sd0;
     end else if (push_first) begin
-      if (!begun_armed && owed_armed < 3'sd2) begin
-        owed <= 3'sd0;
-      end else if (owed_armed != -3'sd1) begin
-        owed <= owed_armed - 3'sd1;
+      if (!begun_armed && owed_armed < 4'sd2) begin
+        owed <= 4'sd0;
+      end else if (owed_armed != -4'sd1) begin
+        owed <= owed_armed - 4'sd1;
       end else begin
         owed <= owed_armed;
       end

@@ -1521,10 +1521,104 @@ module jd_tb;
     note($sformatf("slot B (%s) took %0d estimate and %0d sample beats", case_name[b], est_taken - est_before, smp_taken - smp_before));
   endtask
 
+  // Slots started and abandoned by a core reset before any of their beats arrive. The estimate source holds
+  // its streams with valid low, and the sample source presents its streams, which no sample phase reaches.
+  task automatic abandon_unbegun(int slots, int c, string what);
+    logic [31:0] status;
+    int est_before;
+    int smp_before;
+    est_before = est_taken;
+    smp_before = smp_taken;
+    for (int n = 1; n <= slots; n++) begin
+      apb_write(ADDR_USERS, case_users[c]);
+      start_slot(0, 0);
+      wait_clk(8 + random_below(RNG_TEST, 600));
+      expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("IRQ_STATUS after START %0d of %s", n, what));
+      apb_read(ADDR_STATUS, status);
+      if (status[0] !== 1'b1 || status[7:4] !== 4'd1 || status[3] !== 1'b1 || status[15:8] !== 8'h0) begin
+        fail($sformatf("STATUS %h after START %0d of %s: expected BUSY, PHASE 1, WAIT_EST and FRAMING 0", status, n, what));
+      end
+      #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+      core_reset(CORE_RESET_MIN_NS);
+      wait_until_ready();
+    end
+    if (est_taken != est_before || smp_taken != smp_before) begin
+      fail($sformatf("%s: %0d estimate and %0d sample beats taken", what, est_taken - est_before, smp_taken - smp_before));
+    end
+  endtask
+
+  // Both resets together while the sources are emptied, which clears the stream record
+  task automatic restart_sources();
+    #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+    fork
+      core_reset(CORE_RESET_MIN_NS);
+      apb_reset(APB_RESET_MIN_NS + 0.5 * random_below(RNG_TEST, 40));
+      begin
+        #(5.0);
+        flush_sources();
+      end
+    join
+    est_paused = 1'b0;
+    smp_paused = 1'b0;
+    wait_until_ready();
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+  endtask
+
+  // The stream record at its limit
+  // With three slots abandoned, the next START drops three whole streams on each input and takes the fourth.
+  // A fourth abandoned slot is beyond the record, so the START after it is a framing error on each input.
+  // What that slot takes is not specified, so it is abandoned too, and both resets with the sources emptied
+  // bring the block back.
+  task automatic record_limit(int c, int other);
+    longint end_cycle;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    est_paused = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      queue_est(other, 0);
+      queue_smp(other, 0);
+    end
+    queue_est(c, 0);
+    queue_smp(c, 0);
+    abandon_unbegun(3, other, "three abandoned slots");
+    est_paused = 1'b0;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(c);
+    expect_outputs(c, 1'b1);
+    start_slot(est_queue.size(), smp_queue.size());
+    wait_solved(60000, "slot after three abandoned slots", end_cycle);
+    close_slot("slot after three abandoned slots", 1'b1, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0, 32'h0000_FF00, "STATUS.FRAMING after three abandoned slots");
+    wait_drained(20000, "slot after three abandoned slots");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after three abandoned slots", est_queue.size(), smp_queue.size()));
+    end
+
+    // Four abandoned slots, then the START beyond the record
+    restart_sources();
+    est_paused = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      queue_est(other, 0);
+      queue_smp(other, 0);
+    end
+    abandon_unbegun(4, other, "four abandoned slots");
+    apb_write(ADDR_USERS, case_users[other]);
+    start_slot(0, 0);
+    wait_clk(8 + random_below(RNG_TEST, 600));
+    expect_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAMING, 32'hFFFF_FFFF, "IRQ_STATUS after the START beyond the record");
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after the START beyond the record");
+
+    restart_sources();
+    run_case(c);
+    wait_solved(60000, "slot after both resets", end_cycle);
+    close_slot("slot after both resets", 1'b0, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0, 32'h0000_FF00, "STATUS.FRAMING after both resets");
+    wait_drained(20000, "slot after both resets");
+  endtask
+
   task automatic test_reset_unbegun();
     longint end_cycle;
     int first;
-    watchdog_cycles = 300000;
+    watchdog_cycles = 400000;
     first = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
     unbegun_slot(first, first == CASE_K1 ? CASE_WEAK : CASE_K1, 1'b0);
     unbegun_slot(first == CASE_K1 ? CASE_WEAK : CASE_K1, first, 1'b1);
@@ -1566,6 +1660,8 @@ module jd_tb;
     close_slot("next slot", 1'b0, 1'b0);
     wait_drained(20000, "next slot");
     if (est_queue.size() != 0 || smp_queue.size() != 0) fail("beats left after the next slot");
+
+    record_limit(first, first == CASE_K1 ? CASE_WEAK : CASE_K1);
   endtask
 
   // Streams one beat short
@@ -1615,12 +1711,86 @@ module jd_tb;
     flush_sources();
   endtask
 
+  // A core reset while beats kept for the next slot are in the block
+  // Slot a's stream on one input is one beat short, so a ends holding b's flagged beat. The reset loses it,
+  // so the next slot (b's settings) gets zeros on that input at once and takes none of the lost stream.
+  // c's START drops the rest of it and c is solved from its own streams.
+  task automatic reset_with_kept_beats(bit samples, int first, int second);
+    longint end_cycle;
+    int order [3];
+    int est_before;
+    int smp_before;
+    int kept;
+    string name [3] = '{"slot a, one beat short", "slot b after the reset", "slot c"};
+    string stream;
+    stream = samples ? "sample" : "estimate";
+    order = '{first, second, first};
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    queue_est(order[0], 0);
+    if (!samples) void'(est_queue.pop_back());
+    queue_smp(order[0], 0);
+    if (samples) void'(smp_queue.pop_back());
+    for (int n = 1; n < 3; n++) begin
+      queue_est(order[n], 0);
+      queue_smp(order[n], 0);
+    end
+
+    // Slot a ends on b's flagged beat
+    program_case(order[0]);
+    expect_outputs(order[0], 1'b0);
+    est_before = est_taken;
+    smp_before = smp_taken;
+    start_slot(case_est_beats[order[0]] + (samples ? 0 : 1), case_smp_beats[order[0]] + (samples ? 1 : 0));
+    wait_solved(40000, name[0], end_cycle);
+    close_slot(name[0], 1'b0, 1'b1);
+    if (samples) kept = smp_taken - smp_before - (case_smp_beats[order[0]] - 1);
+    else kept = est_taken - est_before - (case_est_beats[order[0]] - 1);
+    if (kept < 1) fail($sformatf("%s: b's flagged beat not taken when a ended", name[0]));
+
+    // Core reset with the kept beats inside, the sources carrying on
+    wait_clk(random_below(RNG_TEST, 1500));
+    #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+    core_reset(CORE_RESET_MIN_NS + 0.5 * random_below(RNG_TEST, 60));
+    note($sformatf("%s reset with %0d kept %0s beat(s) inside", name[0], kept, stream));
+    wait_until_ready();
+
+    // b gets zeros on the cut input and its own stream on the other
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(order[1]);
+    expect_outputs(order[1], 1'b0);
+    est_before = est_taken;
+    smp_before = smp_taken;
+    start_slot(samples ? case_est_beats[order[1]] : 0, samples ? 0 : case_smp_beats[order[1]]);
+    wait_solved(40000, name[1], end_cycle);
+    close_slot(name[1], 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, 32'h0000_0100, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[1]));
+    if ((samples ? smp_taken - smp_before : est_taken - est_before) != 0) begin
+      fail($sformatf("%s took beats of the stream lost in the reset", name[1]));
+    end
+
+    // c drops the rest of the lost stream
+    program_case(order[2]);
+    expect_outputs(order[2], 1'b1);
+    start_slot(est_queue.size(), smp_queue.size());
+    wait_solved(40000, name[2], end_cycle);
+    close_slot(name[2], 1'b1, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0000_0100, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[2]));
+    wait_drained(20000, {stream, " beats kept through a reset"});
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after slot c", est_queue.size(), smp_queue.size()));
+    end
+  endtask
+
   task automatic test_short_stream();
     int first;
-    watchdog_cycles = 300000;
+    int second;
+    watchdog_cycles = 600000;
     first = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
-    cut_by_one(1'b0, first, first == CASE_K1 ? CASE_WEAK : CASE_K1, 0);
-    cut_by_one(1'b1, first == CASE_K1 ? CASE_WEAK : CASE_K1, first, 1);
+    second = first == CASE_K1 ? CASE_WEAK : CASE_K1;
+    cut_by_one(1'b0, first, second, 0);
+    cut_by_one(1'b1, second, first, 1);
+    reset_with_kept_beats(1'b0, first, second);
+    reset_with_kept_beats(1'b1, second, first);
   endtask
 
   // Transfers at the end of back substitution
