@@ -22,3 +22,7 @@ export GRT_OVERFLOW_LIMIT := 4
 # 0.89 ns at the slow corner against the 0.75 ns limit. The flag's set term, which arrives on a
 # spare inv_4, takes the select and A1 instead, and the weak gate drives A0 alone.
 export BSTEP_FLAG_SELECT := flag
+
+# Pins
+# The derivative keeps release 1.1's pin shapes and positions, as its outline is held.
+export PIN_MAP := flow/pins_compact.tsv

@@ -38,8 +38,10 @@ export COLUMN_WIDTH         ?=
 export PLACE_SITE           := unithd
 export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL   := met2
-# another layout's pin shapes and positions to keep (scripts/pin_map.py), empty to place them here
-export PIN_MAP              ?=
+# The pins keep their released shapes and positions (scripts/pin_map.py): release 1.0's for the
+# base and the grade, release 1.1's for the compact derivative (flow/compact.mk). An empty map
+# places them here from the floorplan's pin ranges.
+export PIN_MAP              ?= flow/pins_base.tsv
 export TAP_CELL             := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE         := 14
 # The region holds the pivot unit and the interrupt status register, which the B stepping's flag

@@ -51,28 +51,33 @@ FENCE_STRIP = round(HALO_Y + FENCE_ROWS * ROW_HEIGHT, 3)
 
 # Parameter sets. "base" is the released revision's geometry (release 1.0), whose channels start
 # at the specification's widths and widen together to keep the outline within its aspect ratio.
+# Release 1.0's netlist set its column width and outline, and both are now held, so that a later
+# netlist keeps the footprint and changes only the utilization at which placement starts.
 # "compact" is the derivative: channels sized from the track budgets with fence strips counted on
 # met3 only and at most 70% of the free tracks used, the column solved for its own starting
-# utilization, and the outline held to its locked area and aspect bounds.
-# "fast" is the 90 MHz grade, a drop-in for the base: the base's column width and channels are
-# fixed, so the outline, macro rows and pin ranges are release 1.0's, and placement starts at
-# whatever utilization the grade's netlist gives in that outline.
+# utilization, and the outline held to its locked area and aspect bounds. Release 1.1's netlist
+# set its column and channels at 56%, and they are held the same way.
+# "fast" is the 90 MHz grade, a drop-in for the base with the base's outline.
 BASE_OUTLINE = (3637.68, 1661.92)
 BASE_COLUMN_WIDTH = 1497.76
 # the channel widening that release 1.0's aspect rule settled on (eight steps)
 BASE_EXTRA = 8 * CHANNEL_STEP
+COMPACT_OUTLINE = (3490.48, 1517.76)
+COMPACT_COLUMN_WIDTH = 1350.56
 PARAMETER_SETS = {
     "base": {
         "channels": "fixed", "channel_a": CHANNEL_A, "channel_b": CHANNEL_B,
-        "target_utilization": TARGET_UTILIZATION, "utilization_tolerance": 0.015,
+        "target_utilization": None, "utilization_tolerance": None,
         "utilization_ceiling": 0.62, "min_aspect": 1.8, "max_aspect": MAX_ASPECT,
         "max_die_area": None, "max_track_use": None,
+        "column_width": BASE_COLUMN_WIDTH, "extra": BASE_EXTRA, "outline": BASE_OUTLINE,
     },
     "compact": {
-        "channels": "budget", "channel_a": None, "channel_b": None,
-        "target_utilization": 0.56, "utilization_tolerance": 0.015,
+        "channels": "budget", "channel_a": 69.36, "channel_b": 130.625, "middle_lift": 13.8,
+        "target_utilization": None, "utilization_tolerance": None,
         "utilization_ceiling": 0.62, "min_aspect": 1.8, "max_aspect": 2.4,
         "max_die_area": 5300000.0, "max_track_use": 0.70,
+        "column_width": COMPACT_COLUMN_WIDTH, "extra": 0.0, "outline": COMPACT_OUTLINE,
     },
     "fast": {
         "channels": "fixed", "channel_a": CHANNEL_A, "channel_b": CHANNEL_B,

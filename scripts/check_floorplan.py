@@ -210,7 +210,7 @@ def check(design, plan, settings, sizes, checker, parameter_set="base"):
     if params.get("outline"):
         # A fixed outline takes its start from the netlist, which must leave room under the ceiling.
         checker.expect(all(abs(a - b) < 0.005 for a, b in zip((width, height), params["outline"])),
-                       "outline is the base's", f"{width:.2f} x {height:.2f} against {params['outline']}")
+                       "outline is the set's", f"{width:.2f} x {height:.2f} against {params['outline']}")
         checker.expect(abs(target - start) < 1e-3, "the plan's start is the netlist's",
                        f"{target} against {start:.4f}")
         checker.expect(0.0 < start < params["utilization_ceiling"],
