@@ -88,9 +88,14 @@ export SCAN_PCLK_CHAIN    := 7
 export SCAN_STRIPE        := 60
 export SYNC_FIRST_PATTERN := (^|\.)(meta)(\$$|\[|$$)
 
-# the B stepping's global route adjustments, empty for the flow's own (flow/8_bstep.tcl)
-export BSTEP_LAYER_ADJUSTMENTS ?=
-export BSTEP_ALLOW_CONGESTION  ?=
+# B stepping global route (flow/8_bstep.tcl)
+# The nets that the ECO leaves alone stand in its DEF as special wiring, which the router counts,
+# so the ECO takes no further reserve. On the mended stream ports' base the route still ran one
+# track over on one gcell edge beside the reciprocal unit, which the detailed router is let take;
+# its own check must still find no violation (after two plans that left out spares, the third
+# routed clean).
+export BSTEP_LAYER_ADJUSTMENTS ?= met1 0 met2 0 met3 0 met4 0
+export BSTEP_ALLOW_CONGESTION  ?= 1
 
 # core reset distribution (flow/reset_tree.tcl), empty where slew repair buffers the reset
 export RESET_TREE_ROOT         ?=
