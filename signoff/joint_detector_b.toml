@@ -22,30 +22,33 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net132904",
-  "net132905",
-  "net138611",
-  "spare_0_tie",
-  "spare_149_tie",
-  "spare_185_tie",
+  "net145213",
+  "net145214",
+  "net145216",
+  "spare_102_tie",
+  "spare_105_tie",
   "spare_1_tie",
-  "spare_220_tie",
-  "spare_243_tie",
+  "spare_203_tie",
+  "spare_253_tie",
+  "spare_265_tie",
+  "spare_274_tie",
+  "spare_288_tie",
   "spare_28_tie",
   "spare_2_tie",
-  "spare_303_tie",
-  "spare_351_tie",
-  "spare_36_tie",
-  "spare_3_tie",
-  "u_regs._0542_",
+  "spare_31_tie",
+  "spare_423_tie",
+  "spare_4_tie",
+  "u_regs._0538_",
   "u_rsqrt.pivot_scaled[0]",
-  "u_rsqrt.pivot_scaled[12]",
-  "u_rsqrt.pivot_scaled[14]",
+  "u_rsqrt.pivot_scaled[10]",
+  "u_rsqrt.pivot_scaled[13]",
   "u_rsqrt.pivot_scaled[15]",
+  "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
   "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
   "u_rsqrt.pivot_scaled[5]",
+  "u_rsqrt.pivot_scaled[6]",
   "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
   "u_rsqrt.valid_scaled",

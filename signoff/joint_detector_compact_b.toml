@@ -22,29 +22,34 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net124276",
-  "net124277",
+  "net132633",
+  "net132635",
+  "net132637",
+  "net132638",
+  "net132641",
   "spare_0_tie",
-  "spare_100_tie",
-  "spare_191_tie",
+  "spare_125_tie",
+  "spare_167_tie",
   "spare_1_tie",
-  "spare_220_tie",
-  "spare_259_tie",
+  "spare_214_tie",
+  "spare_225_tie",
+  "spare_286_tie",
   "spare_2_tie",
-  "spare_351_tie",
-  "spare_390_tie",
+  "spare_305_tie",
+  "spare_344_tie",
+  "spare_384_tie",
   "spare_3_tie",
-  "spare_430_tie",
-  "u_regs._0542_",
+  "spare_91_tie",
+  "u_regs._0538_",
   "u_rsqrt.pivot_scaled[0]",
-  "u_rsqrt.pivot_scaled[10]",
   "u_rsqrt.pivot_scaled[11]",
-  "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
+  "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
+  "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
-  "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
+  "u_rsqrt.valid_scaled",
 ]
 reason = "li1-to-met1 vias on the pins that the B stepping reconnects; the li1 layer itself is unchanged by XOR"

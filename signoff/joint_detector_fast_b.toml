@@ -23,37 +23,33 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net134704",
-  "net141667",
-  "spare_0_tie",
-  "spare_143_tie",
+  "net152258",
+  "spare_180_tie",
   "spare_1_tie",
-  "spare_228_tie",
-  "spare_261_tie",
-  "spare_287_tie",
+  "spare_201_tie",
+  "spare_226_tie",
+  "spare_26_tie",
   "spare_2_tie",
-  "spare_30_tie",
-  "spare_373_tie",
-  "spare_377_tie",
-  "spare_399_tie",
-  "spare_405_tie",
-  "spare_410_tie",
+  "spare_382_tie",
+  "spare_398_tie",
+  "spare_414_tie",
+  "spare_437_tie",
   "spare_4_tie",
   "u_regs._0593_",
+  "u_rsqrt._1204_",
   "u_rsqrt.pivot_scaled[0]",
-  "u_rsqrt.pivot_scaled[10]",
+  "u_rsqrt.pivot_scaled[11]",
   "u_rsqrt.pivot_scaled[12]",
   "u_rsqrt.pivot_scaled[13]",
   "u_rsqrt.pivot_scaled[14]",
   "u_rsqrt.pivot_scaled[15]",
   "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
-  "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
   "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
   "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
-  "u_rsqrt.pivot_scaled[9]",
+  "u_rsqrt.valid_scaled",
 ]
 reason = "li1-to-met1 vias on the pins that the B stepping reconnects; the li1 layer itself is unchanged by XOR"
