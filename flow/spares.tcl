@@ -89,22 +89,62 @@ for {set i 0} {$i < $::env(SPARE_IRQ_GROUPS)} {incr i} {
 }
 
 # Two groups among the APB flops, so that spare flops sit on pclk leaves as well.
+# A group within the status register's reach takes clk (below), so a pclk group that falls there
+# moves to the APB flop furthest from the register, and the next one at least 40 um from it. On the
+# mended stream ports' base the register lay 73 um from the APB flops' centre, and both groups there
+# had turned to clk.
+proc near_status {x y} {
+  global irq_places
+  foreach status $irq_places {
+    if {hypot($x - [lindex $status 0], $y - [lindex $status 1]) < $::env(SPARE_IRQ_REACH)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set apb_xs 0.0
 set apb_ys 0.0
-set apb_count 0
+set apb_flops {}
 foreach flop $flops {
   lassign $flop inst fx fy
   if {[clock_source $inst] eq "pclk"} {
     set apb_xs [expr {$apb_xs + $fx}]
     set apb_ys [expr {$apb_ys + $fy}]
-    incr apb_count
+    lappend apb_flops [list $fx $fy [expr {hypot($fx - $ix, $fy - $iy)}]]
   }
 }
-if {$apb_count == 0} {
+if {[llength $apb_flops] == 0} {
   error "no flop is clocked by pclk"
 }
+set apb_far [lsort -real -decreasing -index 2 $apb_flops]
+set pclk_seeds {}
 for {set i 0} {$i < $::env(SPARE_PCLK_GROUPS)} {incr i} {
-  lappend seeds [list [expr {$apb_xs / $apb_count + ($i - 0.5) * 40.0}] [expr {$apb_ys / $apb_count}] pclk]
+  set x [expr {$apb_xs / [llength $apb_flops] + ($i - 0.5) * 40.0}]
+  set y [expr {$apb_ys / [llength $apb_flops]}]
+  if {[near_status $x $y]} {
+    set found 0
+    foreach candidate $apb_far {
+      lassign $candidate fx fy
+      set apart 1
+      foreach taken $pclk_seeds {
+        if {hypot($fx - [lindex $taken 0], $fy - [lindex $taken 1]) < 40.0} {
+          set apart 0
+        }
+      }
+      if {$apart && ![near_status $fx $fy]} {
+        set x $fx
+        set y $fy
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no APB flop lies outside the status register's reach for a pclk spare group"
+    }
+  }
+  lappend pclk_seeds [list $x $y]
+  lappend seeds [list $x $y pclk]
 }
 
 # distance from every flop to its nearest group
@@ -174,10 +214,8 @@ set number 0
 foreach seed $seeds {
   lassign $seed x y clock_rule
   # Every group near the status register keeps its flop on an ungated clk leaf.
-  foreach status $irq_places {
-    if {hypot($x - [lindex $status 0], $y - [lindex $status 1]) < $::env(SPARE_IRQ_REACH)} {
-      set clock_rule clk
-    }
+  if {[near_status $x $y]} {
+    set clock_rule clk
   }
   set prefix spare_$number
   set group [region_group $x $y]
