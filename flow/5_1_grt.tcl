@@ -120,7 +120,9 @@ check_placement
 # already made and moves nothing (the compact derivative's first outline stayed at four edges
 # over from round 1 on): each round pads by one site more than the one before.
 # The count does not fall from round to round (4, 2, 3, 4 on one netlist), so the placement of the
-# round with the fewest edges is kept and routed again at the end.
+# round with the fewest edges is kept and routed again at the end. That route starts from the last
+# round's wires and need not give the same count (2 again on that netlist, 4 for a round of 1 on
+# another).
 clear_congestion_report $flow_dir/5_1_congestion_final.rpt
 global_route -congestion_report_file $flow_dir/5_1_congestion_final.rpt \
   -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose

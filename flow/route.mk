@@ -42,8 +42,9 @@ export GRT_SPREAD_ROUNDS    := 3
 export GRT_SPREAD_REACH     := 7
 # Overflowing gcell edges that detailed routing accepts from the global route. A few edges one
 # track over the adjusted capacity still have physical tracks free: three such edges on the first
-# route of the full netlist routed with no violation.
-export GRT_OVERFLOW_LIMIT   ?= 3
+# route of the full netlist routed with no violation, and so did four on the mended stream ports'
+# base, in 24 s of detailed routing.
+export GRT_OVERFLOW_LIMIT   ?= 5
 
 # detailed route
 export ROUTE_SEED           := 1
