@@ -14,7 +14,7 @@ export PLACE_DENSITY := 0.58
 # meet, and every one with physical tracks free (the router's GRT-9010). No edge is over its
 # physical tracks. The spreading rounds move the cells around them but not the wires that pass
 # through, and a smaller met3 reserve gave nine (outline trials' run record). Release 1.1's netlist
-# left four. The mended stream ports' netlist starts at 56.1% in the same outline and left seven,
+# left four. The mended stream ports' netlist starts at 55.8% in the same outline and left seven,
 # which detailed routing finished with no violation in 19 s, so the limit is eight.
 export GRT_OVERFLOW_LIMIT := 8
 
