@@ -22,33 +22,32 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net145213",
-  "net145214",
-  "net145216",
-  "spare_102_tie",
-  "spare_105_tie",
+  "net145215",
+  "net145218",
+  "net145219",
+  "spare_106_tie",
+  "spare_181_tie",
   "spare_1_tie",
-  "spare_203_tie",
+  "spare_234_tie",
   "spare_253_tie",
-  "spare_265_tie",
-  "spare_274_tie",
-  "spare_288_tie",
+  "spare_266_tie",
+  "spare_275_tie",
+  "spare_289_tie",
   "spare_28_tie",
   "spare_2_tie",
-  "spare_31_tie",
-  "spare_423_tie",
+  "spare_424_tie",
   "spare_4_tie",
   "u_regs._0538_",
   "u_rsqrt.pivot_scaled[0]",
   "u_rsqrt.pivot_scaled[10]",
+  "u_rsqrt.pivot_scaled[12]",
   "u_rsqrt.pivot_scaled[13]",
-  "u_rsqrt.pivot_scaled[15]",
   "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
   "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
-  "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
+  "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
   "u_rsqrt.valid_scaled",
