@@ -13,23 +13,36 @@ and met5 straps, each with a B stepping of its own.
 ![Routed layout](doc/images/layout.png)
 
 The ten SRAMs stand in three rows with the logic in the centre column between them. The picture is the
-detailed route's final DEF, before the timing ECO's 172 cells, drawn by `make doc-images`. It was made
-from the layout of commit c1712be, and the same picture drawn from the release 1.0 build is identical
-pixel for pixel.
+detailed route's final DEF, before the timing ECO's cells, drawn by `make doc-images` from the layout
+of the mended stream ports (RTL of commit 02528ef, flow of commit 98be5ad) in the working build.
 
 ![Routed layout of the compact derivative](doc/images/layout_compact.png)
 
 The compact derivative keeps the rows and orientations; its channels are sized from the track budgets
 and its centre column is 147 um narrower (3,490.48 x 1,517.76 um). The picture is its detailed route's
-final DEF, drawn by `make LEVEL=compact doc-images` from the derivative's build with the flow files of
-commit 96d2328 (run record *Compact derivative and its B stepping*).
+final DEF, drawn by `make LEVEL=compact doc-images` from the same working build.
 
 ![Routed layout of the 90 MHz grade](doc/images/layout_fast.png)
 
 The 90 MHz grade keeps the base's outline, macro rows and pins; its pivot region is larger, and its
 clock tree has fewer levels. The picture is its detailed route's final DEF, drawn by `make LEVEL=fast
-doc-images` from the grade's build with the flow files of commit 5459b1b (run record *90 MHz grade and
-its B stepping*).
+doc-images` from the same working build.
+
+## Stream port mend
+
+Three faults at the stream ports are mended in the RTL (commits 8d448e0 and 02528ef; run record
+*Stream port mend*). The symbol output is now a plain valid/ready source, so a decoder that waits
+for `sym_valid` receives every word. Each input interface keeps a record of the slots started whose
+first beat has not arrived through a core reset, so a slot started after a core reset is solved from
+its own streams. A first flag before a slot has all its beats ends that slot's stream and is kept for
+the next slot, so a short stream costs only its own slot. The testbench has a run for each fault
+(`sym_registered`, `reset_unbegun`, `short_stream`), each seen to fail on the RTL before the mend.
+
+Every level was laid out again from the mended RTL, with the released outlines and pins held (the
+base's and the grade's from release 1.0, the derivative's from release 1.1), and every B stepping
+was made again on its new base with the same patches. The whole sign-off of the six new layouts is
+under way in the working build; until its results stand here, the figures in *Targets and results*
+are those of the releases' layouts, made from the RTL before the mend.
 
 ## Release 1.2
 
