@@ -63,7 +63,7 @@ check-floorplan-bad:
 		--plan tests/cases/floorplan_bad/floorplan.json --config flow/config.mk --set base
 
 # The compact set's bounds must refuse the base's placed layout: its outline is over the area
-# bound and its cells start placement far below the derivative's utilization.
+# bound and is not the derivative's.
 check-floorplan-compact-bad:
 	$(MAKE) LEVEL=base place-global
 	@mkdir -p $(BUILD)/checks
@@ -71,7 +71,7 @@ check-floorplan-compact-bad:
 		--config flow/config.mk --set compact > $(BUILD)/checks/floorplan_compact_bad.log
 	cat $(BUILD)/checks/floorplan_compact_bad.log
 	grep -q '^FAIL  die area at most 5300000 um2' $(BUILD)/checks/floorplan_compact_bad.log
-	grep -q '^FAIL  placement starts at 56% of the placeable area' $(BUILD)/checks/floorplan_compact_bad.log
+	grep -q "^FAIL  outline is the set's" $(BUILD)/checks/floorplan_compact_bad.log
 
 # The grade's set must refuse the derivative's placed layout, whose outline is not the base's.
 check-floorplan-fast-bad:
@@ -81,7 +81,7 @@ check-floorplan-fast-bad:
 		--plan $(BUILD)/compact/flow/floorplan.json --config flow/config.mk --set fast \
 		> $(BUILD)/checks/floorplan_fast_bad.log
 	cat $(BUILD)/checks/floorplan_fast_bad.log
-	grep -q '^FAIL  outline is the base' $(BUILD)/checks/floorplan_fast_bad.log
+	grep -q "^FAIL  outline is the set's" $(BUILD)/checks/floorplan_fast_bad.log
 
 equiv-placed: $(FLOW_DIR)/3_1_place_gp.def
 	$(MAKE) equiv NETLIST_UNDER_TEST=$(FLOW_DIR)/3_1_place_gp.v
