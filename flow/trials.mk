@@ -4,7 +4,9 @@
 # solved for another starting utilization (and the placement density a little above it), or with
 # another global-route setting. The table of their figures is written by scripts/outline_trials.py
 # to build/compact/trials/trials.tsv. The derivative's own settings (flow/compact.mk) are the
-# chosen trial's.
+# chosen trial's. Since the derivative holds release 1.1's outline (flow/floorplan.py), the compact
+# set draws that outline at every starting utilization, so the trials give their recorded outlines
+# only at commit 02528ef or earlier.
 TRIALS_DIR     := $(BUILD)/compact/trials
 TRIALS_THREADS ?= 4
 # name, starting utilization, placement density, and any other settings
