@@ -33,21 +33,21 @@ joint_detector_b,timed_endpoints,84342
 joint_detector_b,wire_length_um,6.40096e+06
 joint_detector_compact,bench_lanes,5
 joint_detector_compact,bench_slot_cycles,79136
-joint_detector_compact,cell_area_um2,1.20241e+06
+joint_detector_compact,cell_area_um2,1.21217e+06
 joint_detector_compact,core_area_um2,5.11987e+06
 joint_detector_compact,die_area_um2,5.29771e+06
 joint_detector_compact,die_aspect,2.29976
-joint_detector_compact,excepted_endpoints,6064
+joint_detector_compact,excepted_endpoints,6116
 joint_detector_compact,exceptions,16
-joint_detector_compact,hold_slack_ns,0.058697
+joint_detector_compact,hold_slack_ns,0.054006
 joint_detector_compact,max_delays_ns,26.667
 joint_detector_compact,period_ns,13.333
-joint_detector_compact,power_mw,185.954
-joint_detector_compact,setup_slack_ns,0.779933
+joint_detector_compact,power_mw,189.305
+joint_detector_compact,setup_slack_ns,0.840803
 joint_detector_compact,slot_cycles_at_six_lanes,65946.7
-joint_detector_compact,synth_cells,84566
-joint_detector_compact,timed_endpoints,84342
-joint_detector_compact,wire_length_um,5.89926e+06
+joint_detector_compact,synth_cells,84829
+joint_detector_compact,timed_endpoints,84434
+joint_detector_compact,wire_length_um,5.92396e+06
 joint_detector_compact_b,bench_lanes,5
 joint_detector_compact_b,bench_slot_cycles,79136
 joint_detector_compact_b,cell_area_um2,1.20241e+06
