@@ -67,20 +67,20 @@ joint_detector_compact_b,timed_endpoints,84342
 joint_detector_compact_b,wire_length_um,5.90269e+06
 joint_detector_fast,bench_lanes,5
 joint_detector_fast,bench_slot_cycles,79137
-joint_detector_fast,cell_area_um2,1.21521e+06
+joint_detector_fast,cell_area_um2,1.22471e+06
 joint_detector_fast,core_area_um2,5.85771e+06
 joint_detector_fast,die_area_um2,6.04553e+06
-joint_detector_fast,excepted_endpoints,6064
+joint_detector_fast,excepted_endpoints,6116
 joint_detector_fast,exceptions,16
-joint_detector_fast,hold_slack_ns,0.052993
+joint_detector_fast,hold_slack_ns,0.005784
 joint_detector_fast,max_delays_ns,25.556
 joint_detector_fast,period_ns,11.111
-joint_detector_fast,power_mw,215.526
-joint_detector_fast,setup_slack_ns,0.483037
+joint_detector_fast,power_mw,219.146
+joint_detector_fast,setup_slack_ns,0.795083
 joint_detector_fast,slot_cycles_at_six_lanes,65947.5
-joint_detector_fast,synth_cells,86288
-joint_detector_fast,timed_endpoints,84350
-joint_detector_fast,wire_length_um,6.22654e+06
+joint_detector_fast,synth_cells,86247
+joint_detector_fast,timed_endpoints,84440
+joint_detector_fast,wire_length_um,6.34754e+06
 joint_detector_fast_b,bench_lanes,5
 joint_detector_fast_b,bench_slot_cycles,79137
 joint_detector_fast_b,cell_area_um2,1.21521e+06
