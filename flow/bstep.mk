@@ -73,13 +73,19 @@ $(BSTEP_BUILD)/8_bstep_query.txt: $(BSTEP_BASE).odb flow/8_bstep_query.tcl
 	set -o pipefail; BSTEP_BASE=$(BSTEP_BASE).odb BSTEP_QUERY=$@ $(PNR) $(PNR_FLAGS) flow/8_bstep_query.tcl \
 		2>&1 | tee $(BSTEP_LOGS)/8_bstep_query.log
 
-# Spares that the plan leaves out, with the reason, as the router finds them in the layout rule below
-BSTEP_LEFT_OUT := $(BSTEP_BUILD)/8_bstep_left_out.txt
+# Spares that the plan leaves out, with the reason, as the router finds them in the layout rule below.
+# The list belongs to one base layout, so a new base starts it again from the level's committed list.
+# The base's names twelve spares that did not route clean on an earlier layout of the mended base.
+# Without them its plan on the final base routed clean at the second attempt, but the pivot's
+# scaled bit 5 then drove one more spare input and reached 0.750 ns of slew, on the limit, which the
+# changed paths' check refused; with them the first plan meets every limit.
+BSTEP_LEFT_OUT      := $(BSTEP_BUILD)/8_bstep_left_out.txt
+BSTEP_LEFT_OUT_SEED := $(if $(filter base,$(LEVEL)),flow/bstep_left_out_base.txt)
 BSTEP_ATTEMPTS ?= 6
 
-$(BSTEP_LEFT_OUT):
+$(BSTEP_LEFT_OUT): $(BSTEP_BASE).odb $(BSTEP_LEFT_OUT_SEED)
 	@mkdir -p $(dir $@)
-	touch $@
+	cat /dev/null $(BSTEP_LEFT_OUT_SEED) > $@
 
 $(BSTEP_BUILD)/8_bstep_edits.txt: $(BSTEP_BUILD)/8_bstep_query.txt $(BSTEP_LOGIC_DIR)/bstep_logic.v flow/8_bstep_plan.py \
 		$(BSTEP_LEFT_OUT)
