@@ -1,20 +1,20 @@
 name,figure,value
 joint_detector,bench_lanes,5
 joint_detector,bench_slot_cycles,79136
-joint_detector,cell_area_um2,1.21818e+06
+joint_detector,cell_area_um2,1.22667e+06
 joint_detector,core_area_um2,5.85771e+06
 joint_detector,die_area_um2,6.04553e+06
-joint_detector,excepted_endpoints,6064
+joint_detector,excepted_endpoints,6116
 joint_detector,exceptions,16
-joint_detector,hold_slack_ns,0.022484
+joint_detector,hold_slack_ns,0.030303
 joint_detector,max_delays_ns,26.667
 joint_detector,period_ns,13.333
-joint_detector,power_mw,188.515
-joint_detector,setup_slack_ns,0.303777
+joint_detector,power_mw,190.888
+joint_detector,setup_slack_ns,0.791491
 joint_detector,slot_cycles_at_six_lanes,65946.7
-joint_detector,synth_cells,84566
-joint_detector,timed_endpoints,84342
-joint_detector,wire_length_um,6.39744e+06
+joint_detector,synth_cells,84829
+joint_detector,timed_endpoints,84434
+joint_detector,wire_length_um,6.42766e+06
 joint_detector_b,bench_lanes,5
 joint_detector_b,bench_slot_cycles,79136
 joint_detector_b,cell_area_um2,1.21818e+06
