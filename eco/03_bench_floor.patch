@@ -146,7 +146,7 @@ B stepping bench: the floor run and its case generator, included from jd_tb and 
 +    sys.exit(main())
 --- a/tb/jd_tb.sv
 +++ b/tb/jd_tb.sv
-@@ -930,6 +930,9 @@
+@@ -932,6 +932,9 @@
      end
    endtask
  
@@ -156,17 +156,18 @@ B stepping bench: the floor run and its case generator, included from jd_tb and 
    // Reads IRQ_STATUS after a slot, checks SOLVED and the expected error bits, and clears them.
    task automatic do_close_slot(string what, bit discard_expected, bit framing_expected);
      logic [31:0] status;
-@@ -938,7 +941,8 @@
+@@ -940,7 +943,9 @@
      if (status[IRQ_SOLVED] !== 1'b1) fail($sformatf("%s: IRQ_STATUS %h without SOLVED", what, status));
      if (status[IRQ_DISCARD] !== discard_expected) fail($sformatf("%s: IRQ_STATUS %h, DISCARD should be %b", what, status, discard_expected));
      if (status[IRQ_FRAMING] !== framing_expected) fail($sformatf("%s: IRQ_STATUS %h, FRAMING should be %b", what, status, framing_expected));
 -    if (status[IRQ_FLOOR] !== 1'b0 || status[31:5] !== 27'h0) fail($sformatf("%s: IRQ_STATUS %h has reserved bits set", what, status));
-+    if (status[IRQ_FLOOR] !== floor_expected) fail($sformatf("%s: IRQ_STATUS %h, FLOOR should be %b", what, status, floor_expected));
++    // A slot with a framing error runs on undefined data, whose pivots the floor may reach.
++    if (!framing_expected && status[IRQ_FLOOR] !== floor_expected) fail($sformatf("%s: IRQ_STATUS %h, FLOOR should be %b", what, status, floor_expected));
 +    if (status[31:5] !== 27'h0) fail($sformatf("%s: IRQ_STATUS %h has reserved bits set", what, status));
      apb_write(ADDR_IRQ_STATUS, status & ~(32'h1 << IRQ_DRAINED));
      if (model_irq_enable == 5'h1 << IRQ_SOLVED) do_expect_irq(1'b0, $sformatf("%s: SOLVED cleared", what));
      model_slots++;
-@@ -1187,9 +1191,9 @@
+@@ -1212,9 +1217,9 @@
    task automatic test_saturation();
      watchdog_cycles = 260000;
      apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
@@ -179,7 +180,7 @@ B stepping bench: the floor run and its case generator, included from jd_tb and 
    endtask
  
    task automatic flush_sources();
-@@ -1934,6 +1938,8 @@
+@@ -2324,6 +2329,8 @@
      single_slot(CASE_K1, "slot after minimum resets");
    endtask
  
@@ -188,7 +189,7 @@ B stepping bench: the floor run and its case generator, included from jd_tb and 
    initial begin
      $timeformat(-9, 1, " ns", 0);
      for (int s = 0; s < 5; s++) rng_state[s] = 32'h9E37_79B9 ^ (32'h0101_0101 * (s + 1));
-@@ -1963,6 +1969,7 @@
+@@ -2357,6 +2364,7 @@
        "reset_min":    test_reset_min();
        default:        fail($sformatf("unknown run %s", test_name));
      endcase
