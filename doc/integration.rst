@@ -17,6 +17,11 @@ run's record (*Release 1.0*, figures); clock arrivals, power and IR drop come fr
 and those of the B stepping's report from ``make bstep-report`` in the same run. Each table says which of these made its figures, and a figure from
 anywhere else names its own source.
 
+The layouts with the mended stream ports (run record *Stream port mend*) keep every level's
+outline, pins, supply pins, met5 straps and port budgets, so those figures hold for them as well.
+Their clock arrivals, power, IR drop and scan chain lengths differ from the releases' figures below,
+and that run record gives them.
+
 Views
 -----
 

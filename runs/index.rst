@@ -279,3 +279,13 @@ detailed router's markers.
      -
      -
      - `14-input-level.rst`
+   * - stream port mend, all six levels laid out again
+     - 8b2120a
+     - sign-off of the three bases (B steppings' sign-offs running)
+     - +0.791, +0.841 at 13.333; +0.795 at 11.111 (sign-off)
+     - 0.00
+     - +0.030, +0.054, +0.006 (sign-off)
+     - 4, 7, 0 (limits 5, 8, 10)
+     - 0
+     - 1,226,670, 1,212,171 and 1,224,710
+     - `15-stream-ports.rst`

@@ -40,9 +40,13 @@ the next slot, so a short stream costs only its own slot. The testbench has a ru
 
 Every level was laid out again from the mended RTL, with the released outlines and pins held (the
 base's and the grade's from release 1.0, the derivative's from release 1.1), and every B stepping
-was made again on its new base with the same patches. The whole sign-off of the six new layouts is
-under way in the working build; until its results stand here, the figures in *Targets and results*
-are those of the releases' layouts, made from the RTL before the mend.
+was made again on its new base with the same patches. In the working build, with `--record`, the
+base (setup +0.791 ns, hold +0.030 ns), the compact derivative (+0.841 ns, +0.054 ns) and the grade
+(+0.795 ns at 11.111 ns, +0.006 ns) each ended in **SIGNOFF PASS** (29 checks passed), with every own
+check passed. The B steppings' layouts, equivalence proofs, XORs through li1 and frozen exceptions
+pass; their whole sign-offs were running again after a fix to the B stepping's bench when this
+README was written. Until their results stand here, the figures in *Targets and results* are those
+of the releases' layouts, made from the RTL before the mend.
 
 ## Release 1.2
 
@@ -245,6 +249,7 @@ c1a825f.
 | `make timing-report timing-correlation` | The flow's worst slack at every corner, and its comparison with a sign-off report |
 | `make model-test` | The reference model against a double-precision MMSE solution |
 | `make bench` | Every testbench run in Verilator |
+| `make bench-extra` | The testbench runs beyond sign-off's twelve (`framing_saturation`), which `make test` calls |
 | `make scan-sim SCAN_NETLIST=build/flow/7_eco.v` | Scan shift through every chain of the final netlist |
 | `make integration-figures` | The layout, view and clock figures that `doc/integration.rst` quotes, each with its source file |
 | `make bstep-except-check` | The B stepping's frozen exceptions name only nets that its ECO touches |
