@@ -218,11 +218,12 @@ Open and weak:
 - Before commit 3299e26 the derivative's LEF named `FOREIGN joint_detector`; the view-name check
   read only the `MACRO` line and passed it.
 
-CI (`make test` through `.ci/run`) now also runs the grade's synthesis, flow through global
-placement, floorplan check, equivalence of its placed netlist, early sign-off and the grade set's bad
-case, beside the base's checks. It passed on a clean clone of commit a16f760 with an empty `HOME`
-in 15.7 minutes (939 s), from 15:13 UTC on 2026-12-25, on a machine idle but for a few timing
-queries of seconds, and before that on commit a13abef in 19.8 minutes (1,188 s).
+CI (`make test` through `.ci/run`) runs the base's checks, the derivative's and the grade's flows
+through global placement with their floorplan checks and early sign-offs, and the grade's synthesis
+and equivalence. It passed on a clean clone of commit 715e104 with an empty `HOME` in 23.6 minutes
+(1,415 s), from 04:02 UTC on 2026-12-26, beside a whole sign-off on the same machine; the later
+commits change only records, documents, comments, the B stepping's files and the sign-off record,
+none of which changes what `make test` runs or checks (not run again on them). Before that it passed on commit a16f760 in 15.7 minutes.
 
 The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
 the release 1.1 run of commit 3299e26 and the release 1.2 run of commit c1a825f; the derivative's and
