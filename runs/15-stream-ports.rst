@@ -211,7 +211,8 @@ Not done or not checked
   copied and that sign-off was stopped. The grade's first whole sign-off, run without ``--record``,
   passed every check but ``record``, whose figures were release 1.2's (setup +0.795 against +0.483
   ns). Every sign-off in the table above is a later run with ``--record``.
-- Two sign-offs ran side by side, with 24 GB of swap added to the machine's 47 GB; used memory
-  reached about 44 GB and swap about 14 GB.
+- Up to three sign-offs ran side by side, with 24 GB and then 40 GB of swap added to the machine's
+  47 GB. With three running, the kernel killed the grade's B-stepping sign-off for memory after 20
+  minutes (its bench, coverage and antenna checks had passed), and that sign-off ran again.
 - The integration document's figures (clock arrivals, power, IR drop, scan chain lengths) are still
   those of the released layouts.

@@ -242,7 +242,7 @@ c1a825f.
 | `make path-classes` | Setup endpoints by path class at ss: by default release 1.0's routed base with sign-off's parasitics against the grade's constraints |
 | `make LEVEL=fast check-view-lef` | The grade's abstract against the base's: outline, pins, supply pins and met5 (`-bad`: a pin moved by 0.46 um must fail) |
 | `make check-opens` | No net of the hand-off's extraction is in parts (`-bad`: one resistor taken out must fail) |
-| `make outline-trials` | The derivative's outline trials to global route, with their table |
+| `make outline-trials` | The derivative's outline trials to global route, with their table; since the derivative's outline is held, they give their recorded outlines only at commit 02528ef or earlier |
 | `make check-view-names` | Every view carries the level's cell name, the LEF's `FOREIGN` included (`-bad`: a renamed LEF macro, and a renamed `FOREIGN` alone, must each fail) |
 | `make check-view-pins` | The LEF, the five timing models and both netlists give one pin list with the same directions and supplies (`-bad`: a renamed model pin, a netlist port turned to an output and a missing shift model must each fail) |
 | `make chip-read` | Reads three instances of the level's block into a chip-level top from the abstract and each model, functional at ss, tt and ff and shift at ss and ff, places them and times them (`-bad`: an abstract of class CORE, and a shift model of another cell, must fail) |
