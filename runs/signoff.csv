@@ -17,20 +17,20 @@ joint_detector,timed_endpoints,84434
 joint_detector,wire_length_um,6.42766e+06
 joint_detector_b,bench_lanes,5
 joint_detector_b,bench_slot_cycles,79136
-joint_detector_b,cell_area_um2,1.21818e+06
+joint_detector_b,cell_area_um2,1.22667e+06
 joint_detector_b,core_area_um2,5.85771e+06
 joint_detector_b,die_area_um2,6.04553e+06
-joint_detector_b,excepted_endpoints,6064
+joint_detector_b,excepted_endpoints,6116
 joint_detector_b,exceptions,16
-joint_detector_b,hold_slack_ns,0.022689
+joint_detector_b,hold_slack_ns,0.03084
 joint_detector_b,max_delays_ns,26.667
 joint_detector_b,period_ns,13.333
-joint_detector_b,power_mw,188.522
-joint_detector_b,setup_slack_ns,0.316041
+joint_detector_b,power_mw,190.893
+joint_detector_b,setup_slack_ns,0.791491
 joint_detector_b,slot_cycles_at_six_lanes,65946.7
-joint_detector_b,synth_cells,85163
-joint_detector_b,timed_endpoints,84342
-joint_detector_b,wire_length_um,6.40096e+06
+joint_detector_b,synth_cells,84894
+joint_detector_b,timed_endpoints,84434
+joint_detector_b,wire_length_um,6.43153e+06
 joint_detector_compact,bench_lanes,5
 joint_detector_compact,bench_slot_cycles,79136
 joint_detector_compact,cell_area_um2,1.21217e+06
@@ -50,21 +50,21 @@ joint_detector_compact,timed_endpoints,84434
 joint_detector_compact,wire_length_um,5.92396e+06
 joint_detector_compact_b,bench_lanes,5
 joint_detector_compact_b,bench_slot_cycles,79136
-joint_detector_compact_b,cell_area_um2,1.20241e+06
+joint_detector_compact_b,cell_area_um2,1.21217e+06
 joint_detector_compact_b,core_area_um2,5.11987e+06
 joint_detector_compact_b,die_area_um2,5.29771e+06
 joint_detector_compact_b,die_aspect,2.29976
-joint_detector_compact_b,excepted_endpoints,6064
+joint_detector_compact_b,excepted_endpoints,6116
 joint_detector_compact_b,exceptions,16
-joint_detector_compact_b,hold_slack_ns,0.058153
+joint_detector_compact_b,hold_slack_ns,0.048408
 joint_detector_compact_b,max_delays_ns,26.667
 joint_detector_compact_b,period_ns,13.333
-joint_detector_compact_b,power_mw,185.957
-joint_detector_compact_b,setup_slack_ns,0.77992
+joint_detector_compact_b,power_mw,189.31
+joint_detector_compact_b,setup_slack_ns,0.841112
 joint_detector_compact_b,slot_cycles_at_six_lanes,65946.7
-joint_detector_compact_b,synth_cells,85163
-joint_detector_compact_b,timed_endpoints,84342
-joint_detector_compact_b,wire_length_um,5.90269e+06
+joint_detector_compact_b,synth_cells,84894
+joint_detector_compact_b,timed_endpoints,84434
+joint_detector_compact_b,wire_length_um,5.92744e+06
 joint_detector_fast,bench_lanes,5
 joint_detector_fast,bench_slot_cycles,79137
 joint_detector_fast,cell_area_um2,1.22471e+06
