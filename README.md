@@ -40,13 +40,12 @@ the next slot, so a short stream costs only its own slot. The testbench has a ru
 
 Every level was laid out again from the mended RTL, with the released outlines and pins held (the
 base's and the grade's from release 1.0, the derivative's from release 1.1), and every B stepping
-was made again on its new base with the same patches. In the working build, with `--record`, the
-base (setup +0.791 ns, hold +0.030 ns), the compact derivative (+0.841 ns, +0.054 ns) and the grade
-(+0.795 ns at 11.111 ns, +0.006 ns) each ended in **SIGNOFF PASS** (29 checks passed), with every own
-check passed. The B steppings' layouts, equivalence proofs, XORs through li1 and frozen exceptions
-pass; their whole sign-offs were running again after a fix to the B stepping's bench when this
-README was written. Until their results stand here, the figures in *Targets and results* are those
-of the releases' layouts, made from the RTL before the mend.
+was made again on its new base with the same RTL patches. In the working build, with `--record`,
+the base, the compact derivative, the grade and the B steppings of the base and the derivative each
+ended in **SIGNOFF PASS**, with every own check passed, and their figures stand in *Targets and
+results*. The grade's B stepping passed its own checks (equivalence, XOR through li1, frozen
+exceptions); its whole sign-off, run again after the kernel killed the first for memory, had not
+ended when this README was written.
 
 ## Release 1.2
 
@@ -91,39 +90,38 @@ release bars. Both sign-offs ended in **SIGNOFF PASS** with the release bars (ba
 
 ## Targets and results
 
-The base and B stepping columns are from the release 1.0 run, each revision's from its own sign-off
-report; the release 1.1 run repeated them. The compact derivative's and its B stepping's columns are
-from the release 1.1 run's sign-off reports (run record *Release 1.1*), which equal their earlier
-recorded sign-offs (*Compact derivative and its B stepping*), except where a cell names another
-source. The 90 MHz grade's and its B stepping's columns are from the release 1.2 run's sign-off
-reports (run record *Release 1.2*), which equal their recorded sign-offs in the working checkout
-(*90 MHz grade and its B stepping*), except where a cell names another source. The release 1.2 run
-repeated the other four levels' figures.
+Every column but the grade's B stepping's is from the whole sign-offs of the layouts with the
+mended stream ports, each run with `--record` in the working build on the layouts of the flow at
+commit ecc0fb4, the B steppings with the bench patch of commit 8b2120a (run record *Stream port
+mend*), except where a cell names another source. The grade's B stepping's column gives its own
+checks only, and its status is open until its sign-off ends. The releases' figures, from the layouts
+before the mend, stand in their run records.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | 90 MHz grade | Grade B stepping | Status |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.304 ns | +0.316 ns | +0.780 ns | +0.780 ns | +0.483 ns at 11.111 ns | +0.487 ns at 11.111 ns | met |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.791 ns | +0.791 ns | +0.841 ns | +0.841 ns | +0.795 ns at 11.111 ns | sign-off not finished | met |
 | APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met | met | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.022 ns | +0.023 ns | +0.059 ns | +0.058 ns | +0.053 ns | +0.053 ns | met |
-| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.33 ns before the change (`make bstep-report`) | +3.19 ns after it (flow's timer on the B layout) | +5.07 ns before the change | +2.79 ns after it (flow) | +4.27 ns before the change at 11.111 ns (`make LEVEL=fast bstep-report`) | +2.08 ns after it (flow) | met |
-| Clock skew, port registers' offset | sign-off's bounds | 0.78 ns, 0.295 ns | 0.78 ns, 0.298 ns | 0.44 ns, 0.199 ns | 0.44 ns, 0.199 ns | 0.78 ns, 0.278 ns | 0.79 ns, 0.279 ns | met |
-| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | same | same | met |
-| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,566 after synthesis | 28 spares used, none added | 84,566 | 28 spares used, none added | 86,288 after synthesis | 28 spares used, none added | met |
-| Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2 | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2 | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
-| Utilization at the start of placement | base 45% of the placeable area; derivative its outline's (56% +- 1.5 in its floorplan set) | 44.8% (floorplan check) | frozen | 55.7% (floorplan check) | frozen | 45.1%, 46.9% after placement (grade's set: the netlist's start, at most 62%) | frozen | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | 0.070% (1.26 mV) | met |
-| Spare cells | >= 3% of cell area, a group within 150 um of every flop | 3.22%, farthest flop 89.1 um | 28 of 2,175 free spares used | 3.26%, spare check passed | 28 of 2,175 free spares used | 3.42%, farthest flop 73.2 um | 28 of 2,192 free spares used | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.030 ns | +0.031 ns | +0.054 ns | +0.048 ns | +0.006 ns | sign-off not finished | met |
+| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.65 ns before the change (`make bstep-report`) | +3.40 ns after it (flow's timer on the B layout) | +5.56 ns before the change | +3.58 ns after it (flow) | +4.35 ns before the change at 11.111 ns (`make LEVEL=fast bstep-report`) | +2.33 ns after it (flow) | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.74 ns, 0.098 ns | 0.76 ns, 0.100 ns | 0.49 ns, 0.176 ns | 0.51 ns, 0.172 ns | 0.83 ns, 0.083 ns | sign-off not finished | met |
+| Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | 79,137 at five lanes (bench at 11.111 ns) | same | met |
+| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,839 after synthesis | 28 spares used, none added | 84,839 | 28 spares used, none added | 86,257 after synthesis | 28 spares used, none added | met |
+| Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2, release 1.0's, pins as release 1.0's | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2, release 1.1's, pins as release 1.1's | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
+| Utilization at the start of placement | the netlist's start in the held outline, at most 62% | 44.9%, 46.7% after placement (floorplan check) | frozen | 55.8%, 58.0% after placement | frozen | 45.2%, 47.0% after placement | frozen | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | sign-off not finished | met |
+| Spare cells | >= 3% of cell area, a group within 150 um of every flop | spare check 11 of 11, farthest flop 71.3 um | 28 of 2,168 free spares used | spare check 11 of 11, farthest flop 66.4 um | 28 of 2,180 free spares used | spare check 11 of 11, farthest flop 70.2 um | 28 of 2,195 free spares used | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
-| XOR through li1 against its base | no difference | | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ | | no difference; the same layers above li1 differ |  | no difference; mcon, met1 to met4 and via to via3 differ | met |
+| XOR through li1 against its base | no difference |  | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ |  | no difference; the same layers above li1 differ |  | no difference; the same layers above li1 differ | met |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
 | LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | clean | clean; frozen against the grade passed | met |
-| Coverage, lines and branches | >= 90% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | 99.4%, 98.9% | met |
-| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
-| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 2 ps at every corner, both modes (`make timing-correlation`) | | within 1.4 ps | | within 1.6 ps |  | met |
-| Scan shift through every chain, four-state reset check | pass | pass | pass (run on release 1.0's B netlist after the release) | pass | pass | pass | pass | met |
-| Views carry the level's cell name | `joint_detector_compact` for the derivative | | | 12 of 12, the LEF's `MACRO` and `FOREIGN` included (`make LEVEL=compact check-view-names`) | 12 of 12 | 14 of 14, shift models included | 14 of 14 | met |
-| Grade's clock tree against the base's | less insertion and skew (the grade's plan) | | | | | insertion mean 4.64, 2.59, 1.73 ns against 5.23, 2.88, 1.90 at ss, tt, ff; skew 0.776, 0.378, 0.221 ns against 0.776, 0.431, 0.280 | unchanged | insertion met; skew met at tt and ff, equal at ss |
-| Abstract against the base's | grade: outline, pins, supply pins and met5 as the base's | | | | | 4 of 4 groups match (`make LEVEL=fast check-view-lef`) | | met |
+| Power on the workload run | reported | 190.9 mW | 190.9 mW | 189.3 mW | 189.3 mW | 219.1 mW | sign-off not finished | reported |
+| Coverage, lines and branches | >= 90% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | sign-off not finished | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | sign-off not finished | met |
+| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 8.9 ps at every corner, both modes (`make timing-correlation`) |  | within 1.1 ps |  | within 1.7 ps |  | met |
+| Scan shift through every chain, four-state reset check | pass | pass | pass | pass | pass | pass | pass | met |
+| Views carry the level's cell name | `joint_detector_compact` for the derivative | 14 of 14 (`make check-view-names`) | 14 of 14 | 14 of 14, the LEF's `MACRO` and `FOREIGN` included | 14 of 14 | 14 of 14 | 14 of 14 | met |
+| Grade's clock tree against the base's | less insertion and skew (the grade's plan) |  |  |  |  | insertion mean 6.34, 3.54, 2.37 ns against the base's 4.56, 2.51, 1.66 at ss, tt, ff; skew 0.827, 0.424, 0.258 against 0.740, 0.325, 0.181 | unchanged | not met on the mended layouts |
+| Abstract against the base's | grade: outline, pins, supply pins and met5 as the base's |  |  |  |  | 4 of 4 groups match (`make LEVEL=fast check-view-lef`) |  | met |
 | Shift-mode timing models | every level | ss and ff | ss and ff | ss and ff | ss and ff | ss and ff | ss and ff | met |
 
 ## Status
