@@ -168,8 +168,9 @@ a recording run); the figures went into ``runs/signoff.csv``:
      - 0.070%
      - 0.826, 0.083
 
-The three B steppings' whole sign-offs, with the bench fix below, were started at 07:09 and 07:15
-UTC; their results are not in this record yet.
+The B steppings' whole sign-offs ran with the bench fix below. The base's and the derivative's ended
+in SIGNOFF PASS with 30 checks each (setup +0.791 and +0.841 ns, hold +0.031 and +0.048 ns). The
+grade's, run again after the kernel killed the first for memory, had not ended when this was written.
 
 The flow's timer agreed with sign-off within 8.9 ps on the base (setup at ff), 1.1 ps on the
 derivative and 1.7 ps on the grade, at every corner in both modes (``make timing-correlation``). The
