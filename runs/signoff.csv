@@ -83,17 +83,17 @@ joint_detector_fast,timed_endpoints,84440
 joint_detector_fast,wire_length_um,6.34754e+06
 joint_detector_fast_b,bench_lanes,5
 joint_detector_fast_b,bench_slot_cycles,79137
-joint_detector_fast_b,cell_area_um2,1.21521e+06
+joint_detector_fast_b,cell_area_um2,1.22471e+06
 joint_detector_fast_b,core_area_um2,5.85771e+06
 joint_detector_fast_b,die_area_um2,6.04553e+06
-joint_detector_fast_b,excepted_endpoints,6064
+joint_detector_fast_b,excepted_endpoints,6116
 joint_detector_fast_b,exceptions,16
-joint_detector_fast_b,hold_slack_ns,0.053044
+joint_detector_fast_b,hold_slack_ns,0.005784
 joint_detector_fast_b,max_delays_ns,25.556
 joint_detector_fast_b,period_ns,11.111
-joint_detector_fast_b,power_mw,215.531
-joint_detector_fast_b,setup_slack_ns,0.487336
+joint_detector_fast_b,power_mw,219.151
+joint_detector_fast_b,setup_slack_ns,0.79341
 joint_detector_fast_b,slot_cycles_at_six_lanes,65947.5
-joint_detector_fast_b,synth_cells,86318
-joint_detector_fast_b,timed_endpoints,84350
-joint_detector_fast_b,wire_length_um,6.23071e+06
+joint_detector_fast_b,synth_cells,86305
+joint_detector_fast_b,timed_endpoints,84440
+joint_detector_fast_b,wire_length_um,6.35124e+06
