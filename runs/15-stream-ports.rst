@@ -132,9 +132,10 @@ sign-offs ran again.
 Sign-off
 --------
 
-Each base level's whole sign-off ran once with ``--record -j 5`` in the working build, two at a
-time, and ended in SIGNOFF PASS with an empty list of checks not run (``record`` is not applicable in
-a recording run); the figures went into ``runs/signoff.csv``:
+Each level's whole sign-off ran with ``--record`` in the working build (the three bases from
+04:36 UTC, the B steppings from 07:09 UTC after the bench fix below), two or three at a time, and
+ended as below. Each report has an empty list of checks not run, and ``record`` is not applicable
+in a recording run. The figures went into ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,13 @@ a recording run); the figures went into ``runs/signoff.csv``:
      - 190.9
      - 0.064%
      - 0.741, 0.098
+   * - base B stepping
+     - PASS, 30 checks
+     - +0.791
+     - +0.031
+     - 190.9
+     - 0.064%
+     - 0.756, 0.100
    * - derivative
      - PASS, 29 checks
      - +0.841
@@ -160,17 +168,27 @@ a recording run); the figures went into ``runs/signoff.csv``:
      - 189.3
      - 0.061%
      - 0.486, 0.176
+   * - derivative B stepping
+     - PASS, 30 checks
+     - +0.841
+     - +0.048
+     - 189.3
+     - 0.061%
+     - 0.514, 0.172
    * - grade
-     - PASS, 29 checks (at 11.111 ns)
+     - PASS, 29 checks
      - +0.795
      - +0.006
      - 219.1
      - 0.070%
      - 0.826, 0.083
-
-The B steppings' whole sign-offs ran with the bench fix below. The base's and the derivative's ended
-in SIGNOFF PASS with 30 checks each (setup +0.791 and +0.841 ns, hold +0.031 and +0.048 ns). The
-grade's, run again after the kernel killed the first for memory, had not ended when this was written.
+   * - grade B stepping
+     - PASS, 30 checks
+     - +0.793
+     - +0.006
+     - 219.2
+     - 0.070%
+     - 0.834, 0.081
 
 The flow's timer agreed with sign-off within 8.9 ps on the base (setup at ff), 1.1 ps on the
 derivative and 1.7 ps on the grade, at every corner in both modes (``make timing-correlation``). The

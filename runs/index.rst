@@ -281,7 +281,7 @@ detailed router's markers.
      - `14-input-level.rst`
    * - stream port mend, all six levels laid out again
      - 8b2120a
-     - sign-off of the three bases (B steppings' sign-offs running)
+     - sign-off of all six levels, SIGNOFF PASS
      - +0.791, +0.841 at 13.333; +0.795 at 11.111 (sign-off)
      - 0.00
      - +0.030, +0.054, +0.006 (sign-off)

@@ -40,12 +40,9 @@ the next slot, so a short stream costs only its own slot. The testbench has a ru
 
 Every level was laid out again from the mended RTL, with the released outlines and pins held (the
 base's and the grade's from release 1.0, the derivative's from release 1.1), and every B stepping
-was made again on its new base with the same RTL patches. In the working build, with `--record`,
-the base, the compact derivative, the grade and the B steppings of the base and the derivative each
-ended in **SIGNOFF PASS**, with every own check passed, and their figures stand in *Targets and
-results*. The grade's B stepping passed its own checks (equivalence, XOR through li1, frozen
-exceptions); its whole sign-off, run again after the kernel killed the first for memory, had not
-ended when this README was written.
+was made again on its new base with the same RTL patches. All six whole sign-offs (base, compact
+derivative, 90 MHz grade and the B stepping of each) ended in **SIGNOFF PASS** in the working build,
+with `--record`, and their figures stand in *Targets and results*.
 
 ## Release 1.2
 
@@ -90,33 +87,32 @@ release bars. Both sign-offs ended in **SIGNOFF PASS** with the release bars (ba
 
 ## Targets and results
 
-Every column but the grade's B stepping's is from the whole sign-offs of the layouts with the
-mended stream ports, each run with `--record` in the working build on the layouts of the flow at
-commit ecc0fb4, the B steppings with the bench patch of commit 8b2120a (run record *Stream port
-mend*), except where a cell names another source. The grade's B stepping's column gives its own
-checks only, and its status is open until its sign-off ends. The releases' figures, from the layouts
-before the mend, stand in their run records.
+Every column is from the six whole sign-offs of the layouts with the mended stream ports, each run
+with `--record` in the working build on the layouts of the flow at commit ecc0fb4, the B steppings
+with the bench patch of commit 8b2120a (run record *Stream port mend*), except where a cell names
+another source. The releases' figures, from the layouts before the mend, stand in their run
+records.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | 90 MHz grade | Grade B stepping | Status |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.791 ns | +0.791 ns | +0.841 ns | +0.841 ns | +0.795 ns at 11.111 ns | sign-off not finished | met |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.791 ns | +0.791 ns | +0.841 ns | +0.841 ns | +0.795 ns at 11.111 ns | +0.793 ns at 11.111 ns | met |
 | APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met | met | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.030 ns | +0.031 ns | +0.054 ns | +0.048 ns | +0.006 ns | sign-off not finished | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.030 ns | +0.031 ns | +0.054 ns | +0.048 ns | +0.006 ns | +0.006 ns | met |
 | B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.65 ns before the change (`make bstep-report`) | +3.40 ns after it (flow's timer on the B layout) | +5.56 ns before the change | +3.58 ns after it (flow) | +4.35 ns before the change at 11.111 ns (`make LEVEL=fast bstep-report`) | +2.33 ns after it (flow) | met |
-| Clock skew, port registers' offset | sign-off's bounds | 0.74 ns, 0.098 ns | 0.76 ns, 0.100 ns | 0.49 ns, 0.176 ns | 0.51 ns, 0.172 ns | 0.83 ns, 0.083 ns | sign-off not finished | met |
+| Clock skew, port registers' offset | sign-off's bounds | 0.74 ns, 0.098 ns | 0.76 ns, 0.100 ns | 0.49 ns, 0.176 ns | 0.51 ns, 0.172 ns | 0.83 ns, 0.083 ns | 0.83 ns, 0.081 ns | met |
 | Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | 79,137 at five lanes (bench at 11.111 ns) | same | met |
 | Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 84,839 after synthesis | 28 spares used, none added | 84,839 | 28 spares used, none added | 86,257 after synthesis | 28 spares used, none added | met |
 | Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2, release 1.0's, pins as release 1.0's | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2, release 1.1's, pins as release 1.1's | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
 | Utilization at the start of placement | the netlist's start in the held outline, at most 62% | 44.9%, 46.7% after placement (floorplan check) | frozen | 55.8%, 58.0% after placement | frozen | 45.2%, 47.0% after placement | frozen | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | sign-off not finished | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | 0.070% (1.26 mV) | met |
 | Spare cells | >= 3% of cell area, a group within 150 um of every flop | spare check 11 of 11, farthest flop 71.3 um | 28 of 2,168 free spares used | spare check 11 of 11, farthest flop 66.4 um | 28 of 2,180 free spares used | spare check 11 of 11, farthest flop 70.2 um | 28 of 2,195 free spares used | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
 | XOR through li1 against its base | no difference |  | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ |  | no difference; the same layers above li1 differ |  | no difference; the same layers above li1 differ | met |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
 | LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | clean | clean; frozen against the grade passed | met |
-| Power on the workload run | reported | 190.9 mW | 190.9 mW | 189.3 mW | 189.3 mW | 219.1 mW | sign-off not finished | reported |
-| Coverage, lines and branches | >= 90% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | sign-off not finished | met |
-| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | sign-off not finished | met |
+| Power on the workload run | reported | 190.9 mW | 190.9 mW | 189.3 mW | 189.3 mW | 219.1 mW | 219.2 mW | reported |
+| Coverage, lines and branches | >= 90% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | 99.5%, 98.8% | met |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
 | Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 8.9 ps at every corner, both modes (`make timing-correlation`) |  | within 1.1 ps |  | within 1.7 ps |  | met |
 | Scan shift through every chain, four-state reset check | pass | pass | pass | pass | pass | pass | pass | met |
 | Views carry the level's cell name | `joint_detector_compact` for the derivative | 14 of 14 (`make check-view-names`) | 14 of 14 | 14 of 14, the LEF's `MACRO` and `FOREIGN` included | 14 of 14 | 14 of 14 | 14 of 14 | met |
@@ -128,6 +124,13 @@ before the mend, stand in their run records.
 
 Closed:
 
+- The stream port mend (commits 8d448e0 to ad43bf3, run record *Stream port mend*): the symbol output
+  as a valid/ready source, the stream record through a core reset and cut short streams, each with
+  a testbench run that failed on the RTL before the mend; all six levels laid out again from the
+  mended RTL with their released outlines and pins, each B stepping made again on its new base with
+  the same patches, and every level and B stepping signed off whole with **SIGNOFF PASS** (29 checks passed on each level and 30 on each B stepping, `--record`, working build), with the own checks on each: floorplan, spares, scan shift,
+  four-state reset, open nets, view names and pins, the chip-level read, the timing correlation,
+  and for the B steppings the equivalence proof, the XOR through li1 and the frozen exceptions.
 - Release 1.0 (commit 9b26ece): both revisions signed off with the release bars from one
   clean-checkout `make signoff`, with the own checks, the timing correlation, the B stepping's
   equivalence and the XOR through li1.
@@ -156,8 +159,9 @@ Closed:
   refused. The last two were added after release 1.1 and run on its build.
 - The own checks (scan shift through every chain, four-state reset check) on every B stepping's
   final netlist in `make signoff`, and once on release 1.0's B stepping: passed.
-- The RTL (frozen at commit 1d40b3d), the base testbench (12 runs, a saturation run among them), the B
-  stepping's bench, the reference model and the unit tests.
+- The RTL (stream ports mended at commit 02528ef), the base testbench (12 runs, a saturation run
+  among them, and `framing_saturation` in `make bench-extra`), the B stepping's bench, the reference
+  model and the unit tests.
 - The flow from synthesis to GDS, the timing ECO, and the hand-off views of every level (`make
   views`, `make LEVEL=compact views`; `HANDOFF=.../bstep/8_bstep` for a B stepping's). The
   integration notes (`doc/integration.rst`) give both outlines' figures and pin maps.
@@ -174,31 +178,53 @@ Closed:
 
 Open and weak:
 
-- The grade's skew at ss equals the base's (0.776 ns); its insertion is lower at every corner and its
-  skew lower at tt and ff. The reciprocal unit's gated branch arrives last, 0.3 ns after most of the
-  registers. The tree's depth and routed skew move between placements of the same netlist. The
-  grade's B stepping reads 0.790 ns at ss with its tree and held wiring unchanged: the new wires
-  of the ECO couple 4.5 fF more onto the reciprocal unit's latest leaf net, whose sinks then arrive
-  16 ps later (`make LEVEL=fast clock-sinks`, run record *Release 1.2*).
-- The grade's B stepping keeps +2.08 ns of setup on the changed paths after the change (the reserve
-  before it is +4.27 ns at 11.111 ns); its plan left out three spares beside the pivot whose new
-  wiring did not route clean.
+- The mended revision has had no clean-checkout `make signoff` and no `--release` run: its six
+  sign-offs ran in the working build, two or three at a time, and `runs/signoff.csv` holds their
+  figures.
+- A first flag on a beat inside an otherwise whole stream splits that stream: two slots end with a
+  framing error and later slots each take the previous slot's stream until the sources and both
+  resets restart them. The stream record holds three abandoned slots; an APB reset empties it, so an
+  APB reset between a core reset and the next START loses the record (*Joint detector interface*,
+  Input streams).
+- `doc/integration.rst` gives the releases' clock arrivals, power, IR drop and scan chain lengths;
+  the mended layouts' are in the run record *Stream port mend*. Outline, pins, supply pins, met5
+  straps and port budgets are unchanged.
+- The base's B-stepping plan leaves out twelve spares (`flow/bstep_left_out_base.txt`) that did not
+  route clean on an earlier layout of the mended base; without them the plan loads the pivot's
+  scaled bit 5 to 0.750 ns of slew, on the limit.
+- The B steppings' bench leaves IRQ_STATUS.FLOOR unchecked in slots with a framing error, whose zero
+  or undefined data may reach the floor.
+- The bench's runs took 23 to 26 s of simulation in these sign-offs, which ran two or
+  three at a time; sign-off advises 40 s. Alone in Verilator the twelve runs take 18 s.
+- *Joint detector specification*, Fixed-point performance: the bounds were measured down to 12 LSB
+  rms of thermal noise per part, where they still hold on average; the lower limit was not
+  measured, and the figures that first reported a loss at 12 LSB were not reproduced (run record
+  *Input level of the fixed-point cases*).
+- The grade's clock tree on its mended layout has more insertion than the base's (mean 6.34 ns at ss
+  against 4.56) and more skew (0.827 ns against 0.740), so the grade's plan of less insertion and
+  skew than the base is not met there; release 1.2's grade met it for insertion. The tree's depth
+  moves between placements of the same netlist. Timing closes (setup +0.795 ns at 11.111 ns).
+- The grade's B stepping keeps +2.33 ns of setup on the changed paths after the change (the reserve
+  before it is +4.35 ns at 11.111 ns).
 - The grade's B-stepping plan and its flow hold the table stage to 7.6 ns in the flow's constraints
   only; sign-off times the plain period.
 
 - A first whole sign-off of the compact B stepping was killed by the kernel for memory beside
   another sign-off; the recorded one that passed ran alone.
-- The derivative's final global route leaves 4 gcell edges one track over the adjusted capacity,
-  each with physical tracks free; its route stage allows 4 where the base's allows 3. Detailed
-  routing ended with 0 violations. Three other outlines and a smaller met3 reserve did worse.
-- The derivative's B stepping keeps +2.79 ns of setup on the changed paths after the change (the
-  base's +3.19); the 3 ns reserve is met on the layout before the change (+5.07 ns). It ORs the flag
-  into IRQ_STATUS with the select on the flag's wire, unlike the base's B stepping, because one
-  spare stands 22 um from a drive-0 gate.
-- The B stepping's frozen checks list 28 (base) and 25 (derivative) names under `except`: the
-  li1-to-met1 vias on the pins that each reconnects count as li1 changes, though the li1 layer is
-  unchanged by XOR. `make bstep-except-check` fails on a stale name.
-- Setup at ss has +0.304 ns in the base, the smallest margin of the released block.
+- The final global routes leave gcell edges one track over the adjusted capacity, each with physical
+  tracks free: 4 on the base (limit 5), 7 on the derivative (limit 8) and none on the grade (limit
+  10). The limits were raised on the mended netlists after trial routes of such layouts ended with
+  no violation; detailed routing of every final layout ended with 0 violations. The spreading
+  rounds keep the placement of the round with the fewest edges, whose second route need not repeat
+  that count.
+- The derivative's B stepping keeps +3.58 ns of setup on the changed paths after the change (the
+  base's +3.40). It ORs the flag into IRQ_STATUS with the select on the flag's wire, unlike the
+  base's B stepping.
+- The B steppings' frozen checks list 29 (base), 30 (derivative) and 29 (grade) names under
+  `except`: the li1-to-met1 vias on the pins that each reconnects count as li1 changes, though the
+  li1 layer is unchanged by XOR. `make bstep-except-check` fails on a stale name.
+- The smallest margins: setup +0.791 ns at ss on the 75 MHz levels (base),
+  and hold +0.006 ns (grade).
 - The B stepping's bench took 47 s in its release 1.0 sign-off and 44 s in release 1.1's, over the
   40 s that sign-off advises for the bench (a note, not a failure); in the release 1.2 run the
   bench took 30 to 42 s across the six sign-offs.
@@ -223,12 +249,9 @@ and equivalence. It passed on a clean clone of commit 715e104 with an empty `HOM
 commits change only records, documents, comments, the B stepping's files and the sign-off record,
 none of which changes what `make test` runs or checks (not run again on them). Before that it passed on commit a16f760 in 15.7 minutes.
 
-The base and B stepping figures above are from the release 1.0 run of commit 9b26ece, repeated by
-the release 1.1 run of commit 3299e26 and the release 1.2 run of commit c1a825f; the derivative's and
-its B stepping's are from the release 1.1 run, repeated by the release 1.2 run; the grade's and its B
-stepping's are from the release 1.2 run. The README itself is of a later commit, which adds only
-records, documents, the comparison script's `--level` option and `make clock-sinks` to commit
-c1a825f.
+The figures above are from the six sign-offs of the mended layouts in the working build; the
+README is of commit ad43bf3 or later, which adds only records and documents. The releases'
+figures are in their run records.
 
 ## Using the repository
 
