@@ -136,7 +136,10 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
        IRQ_STATUS.DISCARD. Each interface keeps a record of the slots started whose first beat has
        not arrived through a core reset, so the next START also drops whole streams of abandoned
        slots. A flag before a slot has all its beats ends that slot's stream, is counted in
-       STATUS.FRAMING and is kept for the next slot.
+       STATUS.FRAMING and is kept for the next slot. A next flag exactly as many beats later as the
+       cut slot was short shows a split whole stream, and the slot's own stream after it is dropped.
+       The record is emptied only while both resets are low, and a START beyond it makes every
+       later slot a framing error until then.
      - ``test=framing``, ``test=reset_unbegun``, ``test=short_stream``, ``periph/streams``
    * - 17
      - The data ring's refill for symbol pair ``p`` lands on 15 chips that pair ``p - 1`` still reads.

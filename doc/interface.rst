@@ -164,33 +164,51 @@ CTRL.START makes each interface wait for the slot's first flagged beat. While it
 the head of its queue without the flag is accepted and dropped, and IRQ_STATUS.DISCARD is set. This
 happens only while the phase that consumes the stream runs, because ready is low at other times.
 
-The sources are expected to carry on through a core reset, so the streams of a slot that the reset
-abandons still arrive afterwards. To tell them from the next slot's, each interface keeps a stream
-record: the number of slots started whose first beat it has not yet accepted. A core reset leaves the
-record as it is, and an APB reset clears it. At the next START the interface drops the rest of a
-stream that had begun, up to its next first flag, and then one whole stream (its flagged beat and
-every beat up to the next flagged beat) for each abandoned slot whose stream had not begun. The
+The sources are expected to carry on through either reset alone, so the streams of a slot that a core
+reset abandons still arrive afterwards. To tell them from the next slot's, each interface keeps a stream
+record: the number of slots started whose first beat it has not yet accepted. Either reset alone leaves
+the record as it is. It is emptied only while ``rst_n`` and ``presetn`` are both low, which is how
+software that restarts the sources as well resets the block. At the next START the interface drops the
+rest of a stream that had begun, up to its next first flag, and then one whole stream (its flagged beat
+and every beat up to the next flagged beat) for each abandoned slot whose stream had not begun. The
 flagged beat after that starts the new slot's stream. For example, a core reset in PHASE 2 abandons a
 slot whose estimate stream has begun and whose sample stream has not. The next START then drains the
 rest of that estimate stream in PHASE 1 and the whole sample stream in PHASE 6, each with
-IRQ_STATUS.DISCARD, and the new slot gets its own streams. The record holds up to three abandoned
-slots, and a START beyond that is counted as a framing error. Software that restarts the sources as
-well asserts ``presetn`` together with ``rst_n``, which empties the record.
+IRQ_STATUS.DISCARD, and the new slot gets its own streams.
+
+The record holds up to three abandoned slots. A START beyond that leaves the interface unable to tell
+the streams apart, so it is counted as a framing error, and from then on every START is a framing error
+on both inputs and the slot gets zeros for both streams at once, with both readies low, until both
+resets are asserted together.
 
 A flagged beat that arrives before the slot has taken all its beats ends the slot's stream early.
 This is a framing error. STATUS.FRAMING counts it (saturating at 255), IRQ_STATUS.FRAMING is set, and
 the slot's missing beats are replaced by zeros, so the slot completes with its 22 K words, whose
-values are undefined. The flagged beat is kept for the next slot: it and at most one more beat of
-its stream are accepted before the next START, ready then stays low until that START, and the START
-takes the kept beat as the new slot's first. A stream that is short, for example by a lost beat,
-therefore costs only its own slot. If a core reset comes while a kept beat is in the block, the beat
-is lost, and the next slot started after the reset gets zeros for that whole stream at once (a
-framing error). The rest of the lost stream is drained at the START after that.
+values are undefined. The flagged beat is kept for the next slot: it and at most one more beat are
+accepted before the next START (two first flags when the next stream is a single beat), ready then
+stays low until that START, and each START takes the next kept first beat as the new slot's first. A
+stream that is short, for example by a lost beat, therefore costs only its own slot. If a core reset
+comes while a kept beat is in the block, the beat is lost, and the next slot started after the reset
+gets zeros for that whole stream at once (a framing error). The rest of the lost stream is drained at
+the START after that.
 
-A flag on a beat inside an otherwise whole stream looks the same as a short stream followed by the
-next one. That stream is then split in two, two slots end with a framing error, and each later slot
-takes the stream of the slot before it. Only restarting the sources, with both resets, recovers from
-this.
+A flag on a beat inside an otherwise whole stream looks at first the same as a short stream followed
+by the next one, so the slot is cut there and the next slot starts from the flagged beat. The
+interface remembers how many beats the cut slot was missing. If the next flag then arrives exactly that
+many beats after the kept one, the two pieces were one whole stream, and the flag starts the next
+slot's own stream. That slot has already taken the wrong beats, so it is cut there as well, and its own
+stream is dropped at the START after it with IRQ_STATUS.DISCARD. For example, a spurious flag on beat
+100 of a 320-beat estimate stream costs slot a and slot b (each with a framing error), and slot c and
+every later slot take their own streams. When the piece after the kept flag is exactly as long as
+the whole stream of the slot it belongs to, the interface takes it as that slot's stream, also when a
+core reset lost the kept flag.
+
+Two rare cases end worse. A stream short by some beats followed by a stream exactly that many beats
+long (for example one beat short, then a single-beat stream) looks at the ports exactly like a flag
+inside a whole stream and is taken as one, so the slots after it are one stream late until both
+resets. If the slot after a spurious flag takes fewer beats than the rest of the split stream (the
+estimate stream with USERS lowered between slots), that slot completes from the rest without a framing
+error and with undefined symbols, and the slot after it is right.
 
 Output stream
 -------------
@@ -315,8 +333,8 @@ Unused bits read 0 and are ignored on writes. The STATUS fields are:
   filter and 7 substitution. While a slot waits before its correlation or matched filter phase for the
   previous slot's symbols, PHASE already shows 4 or 6, and DRAIN is set.
 * FRAMING counts framing errors of both streams since the core reset (first flags before a slot has
-  all its beats, kept beats lost in a core reset and STARTs beyond the stream record), saturating at
-  255.
+  all its beats, kept beats lost in a core reset, and every START from the first one beyond the
+  stream record until both resets), saturating at 255.
 * SLOTS counts solved slots since the core reset and wraps.
 
 USERS, LOADING and CODE are the slot's settings themselves, and there are no separate working
@@ -364,7 +382,11 @@ detector specification*, Clocks, resets and modes).
      - 20 ns
      - The bridge returns to idle and ``irq`` is low. A transfer in flight is abandoned. If its request
        had already reached the core, that one register access still completes (so a write may land),
-       but nothing is returned. The stream record is cleared. The core and a running slot carry on.
+       but nothing is returned. The stream record is kept. The core and a running slot carry on.
+   * - both
+     - 20 ns of overlap
+     - The effects of both, and the stream records of both inputs are emptied. This is the reset for
+       software that restarts the stream sources as well.
 
 After ``rst_n`` rises, the core domain leaves reset on the second ``clk`` edge and the core-in-reset
 flag clears two ``pclk`` edges later. A transfer whose setup cycle is the first ``pclk`` cycle after

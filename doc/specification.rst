@@ -455,8 +455,8 @@ sees the values they held at START and no separate working copy is kept (see `Ou
 slot overlap`_ for the output engine's own copy of ``K``).
 
 A first-beat flag before a slot has all its beats is a framing error. It ends the slot's stream,
-whose missing beats are taken as zeros, and the flagged beat is kept for the next slot (see *Joint
-detector interface*, Input streams). The slot runs to the end, but its memory contents and symbols
+whose missing beats are taken as zeros, and the flagged beat is kept for the next slot, unless a
+later flag shows that it split a whole stream (see *Joint detector interface*, Input streams). The slot runs to the end, but its memory contents and symbols
 are undefined and the model does not predict them.
 
 Residual load and covariance
@@ -879,26 +879,27 @@ Clocks, resets and modes
      - APB side of the bridge and the interrupt output, asynchronous to ``clk``
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns for both clocks in both modes. The only
-crossings are the bridge's four-phase handshake, the interrupt, the core-in-reset flag and the APB
-reset's release into the ``clk`` domain for the stream record, each through two-flop synchronizers. The held address, data and read-data registers of the bridge have no
+crossings are the bridge's four-phase handshake, the interrupt, the core-in-reset flag and the
+release of the stream record's reset (both reset pins ORed) into the ``clk`` domain, each through
+two-flop synchronizers. The held address, data and read-data registers of the bridge have no
 reset and are stable whenever the other side samples them.
 
 The core reset ``rst_n`` alone clears every ``clk`` flop with a reset: the sequencer, the units'
 control, the register file (every register to its reset value, so the slot's settings too), the
 stream interfaces (both readies fall) and the output engine, whose symbols still in the queue are
 lost. The stream record of each input interface (the slots started whose first beat has not
-arrived, and whether the running stream has begun) is kept, so that the next START can drop the
-abandoned slots' streams, which the sources still deliver. Memory contents stay but are never read before the next slot writes them. On the APB side the
+arrived, less the first beats that came ahead of their START, and the check of a cut stream) is kept,
+so that the next START can drop the abandoned slots' streams, which the sources still deliver. Memory contents stay but are never read before the next slot writes them. On the APB side the
 core-in-reset flag is set at once, so the bridge ends every access with ``apb_pslverr``, drops a
 request in flight and changes no register, and ``irq`` falls once the cleared status has crossed
 into ``pclk``. The APB reset ``presetn`` alone clears the bridge's ``pclk`` side, the interrupt
-synchronizer, ``irq`` and, through a synchronizer of its own in the ``clk`` domain, the stream
-record. The core keeps running and a slot in progress completes. A register access
+synchronizer and ``irq``. The core keeps running, a slot in progress completes and the stream record
+is kept. The record is cleared only while both resets are low: an instantiated
+``sky130_fd_sc_hd__or2_1`` of the two pins feeds a synchronizer of its own in the ``clk`` domain. A register access
 whose request had already reached the core still completes there, but its answer is dropped.
 
 Both resets are asserted asynchronously and released through two flops of their own clock (the
-stream record's copy of ``presetn`` through two ``clk`` flops), and ``scan_mode`` bypasses every
-synchronizer. The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``,
+stream record's reset through two ``clk`` flops), and ``scan_mode`` bypasses every synchronizer. The bypass is an instantiated ``sky130_fd_sc_hd__mux2_1``,
 because synthesis once built it with a consensus term that case analysis on ``scan_mode`` cannot
 cut, and the timers then saw ``rst_n`` reach the whole reset tree in the ``func`` mode. Every control
 flop has an asynchronous reset except the input interfaces' valid pin registers and ready copies,

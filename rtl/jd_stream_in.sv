@@ -1,9 +1,9 @@
 // Input stream interface with pin registers, a two-beat queue and first-beat framing.
 // START loads the number of beats the slot takes, and the registered ready pin never lets in more.
-// A count of the slots started whose first beat has not arrived is kept through a core reset, so
-// that whole streams of slots abandoned by the reset can be told from the next slot's and dropped.
-// A first flag in the middle of a stream ends the running slot's stream with zero beats and is held
-// for the next slot.
+// A record of the slots started whose first beat has not arrived is kept through either reset alone,
+// so that whole streams of slots abandoned by a core reset can be told from the next slot's and dropped.
+// A first flag in the middle of a stream ends the running slot's stream with zero beats and is kept
+// for the next slot, unless it turns out to have split a whole stream.
 module jd_stream_in #(
   parameter int WIDTH = 64,
   parameter int COUNT_WIDTH = 11
@@ -42,14 +42,26 @@ module jd_stream_in #(
 
   logic signed [3:0] owed;
   logic signed [3:0] owed_armed;
-  logic             begun;
-  logic             begun_armed;
-  logic             hold;
+  logic [1:0]       held;
   logic             lost;
   logic             overflow;
+  logic             overrun;
+  logic             stuck;
+
+  logic [COUNT_WIDTH-1:0] slot_length;
+  logic [COUNT_WIDTH-1:0] slot_length_armed;
+  logic [COUNT_WIDTH-1:0] piece_length;
+  logic [COUNT_WIDTH-1:0] piece_length_armed;
+  logic             piece_known;
+  logic             piece_known_armed;
+  logic [COUNT_WIDTH-1:0] position;
+  logic [COUNT_WIDTH-1:0] position_next;
+  logic [COUNT_WIDTH-1:0] gap;
+  logic             check;
 
   logic             push;
   logic             push_first;
+  logic             push_merge;
   logic             push_abandon;
   logic             push_next;
 
@@ -81,57 +93,76 @@ module jd_stream_in #(
   assign push_first = push & pin_first;
 
   // stream record
-  // owed counts slots started whose first beat has not arrived, and reads -1 once the next slot's
-  // first beat has arrived ahead of its START. begun tells that the running slot's stream has begun.
-  // Both outlive a core reset, which loses a held beat but not the fact that it came.
-  assign lost = arm & ~hold & (owed == -4'sd1);
-  assign overflow = arm & ~hold & (owed == 4'sd4);
+  // owed counts the slots started whose first beat has not arrived, less the first beats that came
+  // ahead of their START (down to -2). It outlives a core reset, which loses kept beats but not the
+  // fact that they came. A START beyond three abandoned slots leaves the count unknown, so from then
+  // on every slot gets zero streams until both resets empty the record.
+  assign overflow = arm & ~overrun & (owed == 4'sd4);
+  assign stuck = overrun | overflow;
+  assign owed_armed = (arm & ~stuck) ? owed + 4'sd1 : owed;
+  assign lost = arm & (stuck | ((owed_armed <= 4'sd0) & (held == 2'd0)));
 
-  always_comb begin
-    owed_armed = owed;
-    begun_armed = begun;
-    if (arm) begin
-      begun_armed = hold | lost;
-      if (hold | lost) begin
-        owed_armed = 4'sd0;
-      end else if (!overflow) begin
-        owed_armed = owed + 4'sd1;
-      end
-    end
-  end
+  // A flag that cut the running stream may have been a spurious one inside a whole stream. The
+  // stream it began is then checked: a next flag exactly as many beats in as the cut slot was short
+  // marks the two pieces as one whole stream, so that flag starts the following slot's own stream,
+  // which is dropped like an abandoned slot's. A piece that reaches the whole length of the slot it
+  // belongs to at that same beat is taken as that slot's stream, also when a core reset lost its start.
+  assign slot_length_armed = (arm & ~stuck) ? total : slot_length;
+  assign piece_length_armed = (arm & ~stuck & (owed_armed == 4'sd0)) ? total : piece_length;
+  assign piece_known_armed = (arm & ~stuck & (owed_armed == 4'sd0)) | piece_known;
+  assign position_next = (position == '1) ? position : position + 1'b1;
 
-  assign push_abandon = push_first & ~begun_armed & (owed_armed >= 4'sd2);
-  assign push_next = push_first & begun_armed;
-
-  always_ff @(posedge clk or negedge rst_record_n) begin
-    if (!rst_record_n) begin
-      begun <= 1'b0;
-    end else begin
-      begun <= begun_armed | (push_first & ~push_abandon);
-    end
-  end
+  assign push_merge = push_first & ~stuck & check & (position == gap);
+  assign push_abandon = push_first & ~stuck & ~push_merge & (owed_armed >= 4'sd2);
+  assign push_next = push_first & ~stuck & ~push_merge & (owed_armed <= 4'sd0);
 
   always_ff @(posedge clk or negedge rst_record_n) begin
     if (!rst_record_n) begin
       owed <= 4'sd0;
-    end else if (push_first) begin
-      if (!begun_armed && owed_armed < 4'sd2) begin
-        owed <= 4'sd0;
-      end else if (owed_armed != -4'sd1) begin
+      overrun <= 1'b0;
+    end else begin
+      overrun <= stuck;
+      if (push_first & ~stuck & ~push_merge) begin
         owed <= owed_armed - 4'sd1;
       end else begin
         owed <= owed_armed;
       end
-    end else begin
-      owed <= owed_armed;
     end
   end
 
+  always_ff @(posedge clk or negedge rst_record_n) begin
+    if (!rst_record_n) begin
+      slot_length <= '0;
+      piece_length <= '0;
+      piece_known <= 1'b0;
+      position <= '0;
+      gap <= '0;
+      check <= 1'b0;
+    end else begin
+      slot_length <= slot_length_armed;
+      piece_length <= piece_length_armed;
+      piece_known <= piece_known_armed;
+      if (push_first) begin
+        position <= {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
+        check <= push_next & (owed_armed == 4'sd0);
+        gap <= piece_length_armed - position;
+        piece_length <= slot_length_armed;
+        piece_known <= ~stuck & ~push_merge & (owed_armed == 4'sd1);
+      end else if (push) begin
+        position <= position_next;
+        if (piece_known_armed && (position_next == piece_length_armed) && (position_next == gap)) begin
+          check <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // first beats kept for slots not yet started
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold <= 1'b0;
+      held <= 2'd0;
     end else begin
-      hold <= (hold & ~arm) | push_next;
+      held <= held - {1'b0, arm & (held != 2'd0)} + {1'b0, push_next};
     end
   end
 
@@ -140,19 +171,20 @@ module jd_stream_in #(
   assign head_abandon = entry[read_slot][WIDTH+1];
   assign head_first = entry[read_slot][WIDTH];
 
-  // A flagged beat reaching the head of a running stream cuts it short.
-  assign cut = head_valid & head_first & ~head_abandon & synced & ~filling;
+  // A flagged beat reaching the head of a running stream cuts it short, also one that starts a
+  // stream to be dropped.
+  assign cut = head_valid & head_first & synced & ~filling;
   assign beat_valid = filling | (head_valid & ~head_abandon & (head_first ? ~synced : synced));
   assign beat_data = filling ? '0 : entry[read_slot][WIDTH-1:0];
 
   assign take = beat_take & beat_valid;
-  assign drop = head_valid & ~filling & (head_abandon | (~synced & ~head_first));
+  assign drop = head_valid & ~filling & ~synced & (head_abandon | ~head_first);
   assign pop = (take & ~filling) | drop;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_slot] <= {push_abandon, pin_first, pin_data};
+      entry[write_slot] <= {push_abandon | push_merge, pin_first, pin_data};
     end
   end
 
@@ -188,14 +220,14 @@ module jd_stream_in #(
   // ready pin
   // The beat in the pin register and one more beat under the current ready may still arrive, so
   // ready rises only when both fit in the queue and the slot still takes them all. It stays low
-  // while a next slot's first beat is held and while the slot is filled with zero beats.
+  // while a next slot's first beat is kept and while the slot is filled with zero beats.
   assign limit = (remaining_next > 2) ? 2'd2 : remaining_next[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= open & ~((hold & ~arm) | push_next) & ~((filling & ~arm) | lost | cut)
+      in_ready <= open & ~((held > {1'b0, arm}) | push_next) & ~((filling & ~arm) | lost | cut)
                   & ({1'b0, count_next} + {2'd0, in_ready} + 3'd1 <= {1'b0, limit});
     end
   end
@@ -224,7 +256,7 @@ module jd_stream_in #(
       framing_event <= 1'b0;
     end else begin
       discard_event <= drop;
-      framing_event <= cut | lost | overflow;
+      framing_event <= cut | lost;
     end
   end
 

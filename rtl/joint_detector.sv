@@ -59,10 +59,20 @@ module joint_detector
     .rst_sync_n (rst_apb_n)
   );
 
-  // The input streams' record of started slots outlives a core reset and is cleared by the APB reset.
+  // The input streams' record of started slots is cleared only while both resets are low, because
+  // the sources carry on through either reset alone. A kit gate keeps the two pins apart from any
+  // other logic in front of the synchronizer.
+  logic rst_both_n;
+
+  sky130_fd_sc_hd__or2_1 u_rst_both (
+    .A (rst_n),
+    .B (presetn),
+    .X (rst_both_n)
+  );
+
   jd_reset_sync u_rst_record (
     .clk        (clk),
-    .rst_n      (presetn),
+    .rst_n      (rst_both_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_record_n)
   );

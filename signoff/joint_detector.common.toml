@@ -83,10 +83,10 @@ reason = "APB reset pin, asserted asynchronously and released through two pclk f
 
 [[crossing]]
 scheme = "reset"
-from = ["presetn"]
+from = ["rst_n", "presetn"]
 to = ["u_rst_record.meta", "u_rst_record.released"]
 modes = ["func"]
-reason = "APB reset pin into the clk domain for the input streams' record, asserted asynchronously and released through two clk flops"
+reason = "both reset pins, ORed in one kit gate, into the clk domain for the input streams' record, asserted asynchronously while both are low and released through two clk flops"
 
 [[crossing]]
 scheme = "reset"
