@@ -71,9 +71,10 @@ module tb_streams;
   int held_valid_lost = 0;
   int valid_percent = 70;
 
-  task automatic push_stream(input int stream, input int length, input int first_index = 0);
+  task automatic push_stream(input int stream, input int length, input int first_index = 0,
+                             input int extra_first = -1);
     for (int i = 0; i < length; i++) begin
-      source.push_back({i == first_index, beat(stream, i)});
+      source.push_back({i == first_index || i == extra_first, beat(stream, i)});
     end
   endtask
 
@@ -247,6 +248,17 @@ module tb_streams;
     end
   endtask
 
+  // one slot from a clean count: arm, take its beats and check them
+  task automatic run_slot(input string name, input int beats, input int stream, input int start,
+                          input int count, input int zeros, input int expect_framing,
+                          input int expect_discards);
+    clear_counts();
+    start_slot(beats);
+    wait_taken(beats, 3000, name);
+    step(10);
+    check_taken(name, stream, start, count, zeros, expect_framing, expect_discards);
+  endtask
+
   task automatic clear_counts();
     taken = {};
     take_left = 0;
@@ -290,6 +302,7 @@ module tb_streams;
   initial begin
     int held;
     int wait_cycles;
+    int split;
 
     #40;
     rst_n = 1'b1;
@@ -486,6 +499,95 @@ module tb_streams;
     wait_taken(30, 1000, "after lost beats");
     step(10);
     check_taken("after lost beats", 15, 0, 30, 0, 0, 30 - held);
+
+    // A whole stream with a second flag at a random beat. b's own flag then
+    // comes exactly as many beats into the kept piece as a was short, so b is
+    // cut there and its stream is dropped at c's arm.
+    valid_percent = 70;
+    take_percent = 50;
+    split = 1 + $urandom % 39;
+    push_stream(30, 40, 0, split);
+    push_stream(31, 40);
+    push_stream(32, 40);
+    push_stream(33, 40);
+    run_slot("split a", 40, 30, 0, split, 40 - split, 1, 0);
+    run_slot("split b", 40, 30, split, 40 - split, split, 1, 0);
+    run_slot("split c", 40, 32, 0, 40, 0, 0, 40);
+    run_slot("split d", 40, 33, 0, 40, 0, 0, 0);
+
+    // same cut, next stream one beat short of the gap
+    split = 1 + $urandom % 38;
+    push_stream(34, split);
+    push_stream(35, 39 - split);
+    push_stream(36, 40);
+    push_stream(37, 40);
+    run_slot("short after cut a", 40, 34, 0, split, 40 - split, 1, 0);
+    run_slot("short after cut b", 40, 35, 0, 39 - split, split + 1, 1, 0);
+    run_slot("short after cut c", 40, 36, 0, 40, 0, 0, 0);
+    run_slot("short after cut d", 40, 37, 0, 40, 0, 0, 0);
+
+    // A one-beat stream behind a stream two beats short. The source runs at
+    // full rate for x so that both first beats are accepted before y's arm.
+    valid_percent = 100;
+    take_percent = 100;
+    push_stream(40, 38);
+    push_stream(41, 1);
+    push_stream(42, 40);
+    push_stream(43, 40);
+    push_stream(44, 40);
+    run_slot("two ahead x", 40, 40, 0, 38, 2, 1, 0);
+    step(20);
+    held = accepted - 38;
+    if (held != 2) fail($sformatf("two ahead: %0d first beats accepted before y's arm, expected 2", held));
+    valid_percent = 70;
+    take_percent = 50;
+    run_slot("two ahead y", 40, 41, 0, 1, 39, 1, 0);
+    run_slot("two ahead z", 40, 42, 0, 40, 0, 0, 0);
+    run_slot("two ahead w", 40, 43, 0, 40, 0, 0, 0);
+    run_slot("two ahead v", 40, 44, 0, 40, 0, 0, 0);
+
+    // two kept first beats lost in a core reset
+    valid_percent = 100;
+    take_percent = 100;
+    push_stream(45, 38);
+    push_stream(46, 1);
+    push_stream(47, 1);
+    run_slot("kept x", 40, 45, 0, 38, 2, 1, 0);
+    step(20);
+    held = accepted - 38;
+    if (held != 2) fail($sformatf("kept: %0d first beats accepted before y's arm, expected 2", held));
+    core_reset();
+    valid_percent = 70;
+    take_percent = 50;
+    run_slot("kept y", 40, 0, 0, 0, 40, 1, 0);
+    run_slot("kept z", 40, 0, 0, 0, 40, 1, 0);
+
+    // then a slot abandoned before its stream
+    clear_counts();
+    start_slot(40);
+    step(1 + $urandom % 30);
+    core_reset();
+    push_stream(48, 40);
+    push_stream(49, 40);
+    run_slot("kept after abandoned", 40, 49, 0, 40, 0, 0, 40);
+
+    // record overrun, kept through a core reset until the record reset
+    clear_counts();
+    for (int i = 0; i < 4; i++) begin
+      start_slot(30);
+      step(1 + $urandom % 10);
+      core_reset();
+    end
+    push_stream(50, 30);
+    push_stream(51, 30);
+    for (int arm_number = 5; arm_number <= 7; arm_number++) begin
+      if (arm_number == 7) core_reset();
+      run_slot($sformatf("overrun arm %0d", arm_number), 30, 0, 0, 0, 30, 1, 0);
+      if (accepted != 0) fail($sformatf("overrun arm %0d: %0d beats accepted", arm_number, accepted));
+    end
+    record_reset();
+    run_slot("after overrun", 30, 50, 0, 30, 0, 0, 0);
+    run_slot("after overrun next", 30, 51, 0, 30, 0, 0, 0);
     open = 1'b0;
 
     // output at random ready: order, last flags, no loss or repeat, drained event
