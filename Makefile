@@ -108,10 +108,14 @@ BSTEP_NETLIST_FINAL = $(BSTEP_STEM).v
 
 # The chains take turns at the heavy steps. One whole sign-off of this block peaks near 19 GB in its
 # main process and release 1.1 reached 36.4 GB with one sign-off beside the other chain's steps, so
-# sign-offs run one at a time, and sign-off, detailed routing and the XOR share two slots, which
-# leaves a sign-off beside at most one other heavy step. Everything else runs side by side.
+# by default sign-offs run one at a time, and sign-off, detailed routing and the XOR share two slots,
+# which leaves a sign-off beside at most one other heavy step. Everything else runs side by side.
+# Two sign-offs at once (SIGNOFF_SLOTS=2 HEAVY_SLOTS=3) need about 60 GB of memory and swap.
+SIGNOFF_SLOTS  ?= 1
+HEAVY_SLOTS    ?= 2
+export HEAVY_SLOTS
 HEAVY_TURN_RUN := scripts/heavy_turn.sh $(abspath $(SIGNOFF_LOGS))
-SIGNOFF_TURN   := flock $(abspath $(SIGNOFF_LOGS))/signoff.lock $(HEAVY_TURN_RUN)
+SIGNOFF_TURN   := scripts/heavy_turn.sh --kind signoff --slots $(SIGNOFF_SLOTS) $(abspath $(SIGNOFF_LOGS)) $(HEAVY_TURN_RUN)
 
 signoff-level: gds views clock-report timing-report
 	@mkdir -p $(SIGNOFF_LOGS)
