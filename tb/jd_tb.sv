@@ -868,6 +868,12 @@ module jd_tb;
     for (int i = 0; i < smp_beats; i++) smp_queue.push_back({1'b0, random_wide(RNG_TEST)});
   endtask
 
+  task automatic queue_random_streams(int est_beats, int smp_beats);
+    est_queue.push_back({1'b1, random32(RNG_TEST), random32(RNG_TEST)});
+    smp_queue.push_back({1'b1, random_wide(RNG_TEST)});
+    queue_junk(est_beats - 1, smp_beats - 1);
+  endtask
+
   task automatic expect_outputs(int c, bit care);
     slot_count++;
     for (int i = 0; i < case_out_words[c]; i++) begin
@@ -1444,11 +1450,13 @@ module jd_tb;
     expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after two cut streams");
 
     // One-beat streams
-    // Each slot takes one flagged beat on each input, and the next flagged beat ends its streams. With
-    // saturate the count reads 254 before the last slot and 255, not 0, after it.
+    // Each slot takes one flagged beat on each input, and the next flagged beat ends its streams. Two first
+    // beats are let in ahead of their STARTs at a time, by the cut and then by every second START, so the
+    // other STARTs let in none. With saturate the count reads 254 before the last slot and 255, not 0,
+    // after it.
     for (int i = 1; i <= one_beat_slots; i++) begin
       expect_outputs(CASE_K1, 1'b0);
-      start_slot(1, 1);
+      start_slot(i % 2 == 0 ? 2 : 0, i % 2 == 0 ? 2 : 0);
       wait_solved(40000, "one-beat streams", end_cycle);
       close_slot("one-beat streams", 1'b0, 1'b1);
       expect_register(ADDR_STATUS, {16'h0, 8'(2 + 2 * i > 255 ? 255 : 2 + 2 * i), 8'h0}, 32'h0000_FF00,
@@ -1456,9 +1464,9 @@ module jd_tb;
     end
     wait_drained(20000, "one-beat streams");
 
-    // A clean slot afterwards, which starts with the two beats held since the last START
+    // A clean slot afterwards, which starts with its first beat and, after an even count, the beat behind it
     expect_outputs(CASE_K1, 1'b1);
-    start_slot(case_est_beats[CASE_K1] - 2, case_smp_beats[CASE_K1] - 2);
+    start_slot(case_est_beats[CASE_K1] - 2 + one_beat_slots % 2, case_smp_beats[CASE_K1] - 2 + one_beat_slots % 2);
     wait_solved(40000, "after framing errors", end_cycle);
     close_slot("after framing errors", 1'b0, 1'b0);
     wait_drained(20000, "after framing errors");
@@ -1472,12 +1480,18 @@ module jd_tb;
   // Core resets that abandon a slot before its streams have begun
   // The sources hold slot A's streams and then slot B's, and carry on through the reset. Each input keeps
   // the abandoned slot in its record, so B's START drops A's whole stream and B is solved from its own.
-  task automatic unbegun_slot(int a, int b, bit est_held);
+  // An APB reset alone, while A runs or between the core reset and B's START, leaves the record as it is.
+  localparam int APB_NONE   = 0;
+  localparam int APB_BEFORE = 1;
+  localparam int APB_AFTER  = 2;
+
+  task automatic unbegun_slot(int a, int b, bit est_held, int apb_when);
     longint end_cycle;
     logic [31:0] status;
     int est_before;
     int smp_before;
     int delay;
+    int early;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     program_case(a);
     est_paused = est_held;
@@ -1492,7 +1506,16 @@ module jd_tb;
     // Reset at a random point before the first estimate beat is offered, or else before the sample phase.
     // The first sample beat is taken about 2,070 cycles after START at K = 1 and 3,230 at K = 2.
     delay = est_held ? 8 + random_below(RNG_TEST, 600) : 20 + random_below(RNG_TEST, 1100 * case_users[a] + 600);
-    wait_clk(delay);
+    if (apb_when == APB_BEFORE) begin
+      early = random_below(RNG_TEST, delay);
+      wait_clk(early);
+      #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+      apb_reset(APB_RESET_MIN_NS + 0.5 * random_below(RNG_TEST, 20));
+      note($sformatf("slot A (%s) APB reset alone %0d cycles after START", case_name[a], early));
+      wait_clk(delay - early);
+    end else begin
+      wait_clk(delay);
+    end
     apb_read(ADDR_STATUS, status);
     #(0.1 + 0.37 * random_below(RNG_TEST, 30));
     if (status[0] !== 1'b1 || status[7:4] < 4'd1 || status[7:4] > 4'd5) begin
@@ -1504,6 +1527,11 @@ module jd_tb;
     note($sformatf("slot A (%s) reset %0d cycles after START in PHASE %0d with %0d of its estimate beats taken",
                    case_name[a], delay, status[7:4], est_taken - est_before));
     est_paused = 1'b0;
+    if (apb_when == APB_AFTER) begin
+      wait_pclk(1 + random_below(RNG_TEST, 8));
+      #(0.1 + 0.37 * random_below(RNG_TEST, 50));
+      apb_reset(1.5 * APB_RESET_MIN_NS);
+    end
     wait_until_ready();
 
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
@@ -1566,11 +1594,15 @@ module jd_tb;
 
   // The stream record at its limit
   // With three slots abandoned, the next START drops three whole streams on each input and takes the fourth.
-  // A fourth abandoned slot is beyond the record, so the START after it is a framing error on each input.
-  // What that slot takes is not specified, so it is abandoned too, and both resets with the sources emptied
-  // bring the block back.
+  // A fourth abandoned slot is beyond the record, so the START after it is a framing error on each input,
+  // and so is every START after that until both resets. These slots get zeros on both inputs and take no
+  // beat, although the sources then present every stream. Both resets with the sources emptied bring the
+  // block back.
   task automatic record_limit(int c, int other);
     longint end_cycle;
+    int est_before;
+    int smp_before;
+    string name;
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     est_paused = 1'b1;
     for (int n = 0; n < 3; n++) begin
@@ -1593,7 +1625,7 @@ module jd_tb;
       fail($sformatf("%0d estimate and %0d sample beats left after three abandoned slots", est_queue.size(), smp_queue.size()));
     end
 
-    // Four abandoned slots, then the START beyond the record
+    // Four abandoned slots, then three STARTs beyond the record
     restart_sources();
     est_paused = 1'b1;
     for (int n = 0; n < 4; n++) begin
@@ -1601,11 +1633,32 @@ module jd_tb;
       queue_smp(other, 0);
     end
     abandon_unbegun(4, other, "four abandoned slots");
-    apb_write(ADDR_USERS, case_users[other]);
-    start_slot(0, 0);
-    wait_clk(8 + random_below(RNG_TEST, 600));
-    expect_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAMING, 32'hFFFF_FFFF, "IRQ_STATUS after the START beyond the record");
-    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after the START beyond the record");
+    for (int n = 0; n < 3; n++) begin
+      queue_est(c, 0);
+      queue_smp(c, 0);
+    end
+    est_before = est_taken;
+    smp_before = smp_taken;
+    est_paused = 1'b0;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    program_case(c);
+    for (int n = 1; n <= 3; n++) begin
+      name = $sformatf("slot %0d beyond the record", n);
+      expect_outputs(c, 1'b0);
+      start_slot(0, 0);
+      if (n == 1) begin
+        wait_clk(8 + random_below(RNG_TEST, 600));
+        expect_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAMING, 32'hFFFF_FFFF, "IRQ_STATUS after the START beyond the record");
+        expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, "STATUS.FRAMING after the START beyond the record");
+      end
+      wait_solved(40000, name, end_cycle);
+      close_slot(name, 1'b0, 1'b1);
+      expect_register(ADDR_STATUS, {16'h0, 8'(2 * n), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name));
+    end
+    wait_drained(20000, "slots beyond the record");
+    if (est_taken != est_before || smp_taken != smp_before) begin
+      fail($sformatf("slots beyond the record took %0d estimate and %0d sample beats", est_taken - est_before, smp_taken - smp_before));
+    end
 
     restart_sources();
     run_case(c);
@@ -1616,70 +1669,43 @@ module jd_tb;
   endtask
 
   task automatic test_reset_unbegun();
-    longint end_cycle;
     int first;
-    watchdog_cycles = 400000;
+    int second;
+    watchdog_cycles = 600000;
     first = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
-    unbegun_slot(first, first == CASE_K1 ? CASE_WEAK : CASE_K1, 1'b0);
-    unbegun_slot(first == CASE_K1 ? CASE_WEAK : CASE_K1, first, 1'b1);
+    second = first == CASE_K1 ? CASE_WEAK : CASE_K1;
+    unbegun_slot(first, second, 1'b0, APB_NONE);
+    unbegun_slot(second, first, 1'b1, APB_NONE);
 
-    // An APB reset between the core reset and the next START clears the record, so that START takes the
-    // abandoned slot's streams as its own and leaves the next streams for the START after. A and B carry
-    // the same case here, so the words tell nothing and the beats left in the sources show which was taken.
-    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
-    program_case(CASE_K1);
-    est_paused = 1'b1;
-    queue_est(CASE_K1, 0);
-    queue_smp(CASE_K1, 0);
-    queue_est(CASE_K1, 0);
-    queue_smp(CASE_K1, 0);
-    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
-    wait_clk(8 + random_below(RNG_TEST, 600));
-    #(0.1 + 0.37 * random_below(RNG_TEST, 30));
-    core_reset(CORE_RESET_MIN_NS);
-    est_paused = 1'b0;
-    wait_pclk(1 + random_below(RNG_TEST, 8));
-    #(0.1 + 0.37 * random_below(RNG_TEST, 50));
-    apb_reset(1.5 * APB_RESET_MIN_NS);
-    wait_until_ready();
+    // APB resets alone, the sources carrying on
+    cut_stream(1'b0, 3 + random_below(RNG_TEST, 30), 1'b1, first, second, 0);
+    reset_with_kept_beats(1'b0, 3 + random_below(RNG_TEST, 30), 1'b1, second, first);
+    unbegun_slot(first, second, 1'b0, APB_BEFORE);
+    unbegun_slot(second, first, 1'b0, APB_AFTER);
 
-    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
-    program_case(CASE_K1);
-    expect_outputs(CASE_K1, 1'b1);
-    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
-    wait_solved(40000, "slot after both resets", end_cycle);
-    close_slot("slot after both resets", 1'b0, 1'b0);
-    wait_drained(20000, "slot after both resets");
-    if (est_queue.size() != case_est_beats[CASE_K1] || smp_queue.size() != case_smp_beats[CASE_K1]) begin
-      fail($sformatf("%0d estimate and %0d sample beats left after the slot, expected one stream of each",
-                     est_queue.size(), smp_queue.size()));
-    end
-    expect_outputs(CASE_K1, 1'b1);
-    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
-    wait_solved(40000, "next slot", end_cycle);
-    close_slot("next slot", 1'b0, 1'b0);
-    wait_drained(20000, "next slot");
-    if (est_queue.size() != 0 || smp_queue.size() != 0) fail("beats left after the next slot");
-
-    record_limit(first, first == CASE_K1 ? CASE_WEAK : CASE_K1);
+    record_limit(first, second);
   endtask
 
-  // Streams one beat short
-  // Slot a's stream on one input lacks its last beat, so b's first beat arrives while a still needs one.
+  // Streams cut short
+  // Slot a's stream on one input lacks its last beats, so b's first beat arrives while a still needs them.
   // a ends there with its 22 K words, and b and c must be solved from their own streams. The estimate
-  // source also holds d's stream, which no START opens.
-  task automatic cut_by_one(bit samples, int first, int second, int framing_before);
+  // source also holds d's stream, which no START opens. With apb_pulse an APB reset comes while a's
+  // stream runs, which must change nothing.
+  task automatic cut_stream(bit samples, int missing, bit apb_pulse, int first, int second, int framing_before);
     longint end_cycle;
     int order [4];
     int est_beats;
     int smp_beats;
-    string name [3] = '{"slot a, one beat short", "slot b", "slot c"};
+    int taken_before;
+    int pulse_at;
+    string name [3];
+    name = '{$sformatf("slot a, %0d beat(s) short", missing), "slot b", "slot c"};
     order = '{first, second, first, second};
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     queue_est(order[0], 0);
-    if (!samples) void'(est_queue.pop_back());
+    if (!samples) repeat (missing) void'(est_queue.pop_back());
     queue_smp(order[0], 0);
-    if (samples) void'(smp_queue.pop_back());
+    if (samples) repeat (missing) void'(smp_queue.pop_back());
     for (int n = 1; n < 3; n++) begin
       queue_est(order[n], 0);
       queue_smp(order[n], 0);
@@ -1691,11 +1717,19 @@ module jd_tb;
       expect_outputs(order[n], n != 0);
       est_beats = case_est_beats[order[n]];
       smp_beats = case_smp_beats[order[n]];
-      if (n == 0 && samples) smp_beats += 1;
-      if (n == 0 && !samples) est_beats += 1;
+      if (n == 0 && samples) smp_beats += 2 - missing;
+      if (n == 0 && !samples) est_beats += 2 - missing;
       if (n == 1 && samples) smp_beats -= 2;
       if (n == 1 && !samples) est_beats -= 2;
+      taken_before = samples ? smp_taken : est_taken;
       start_slot(est_beats, smp_beats);
+      if (n == 0 && apb_pulse) begin
+        pulse_at = 1 + random_below(RNG_TEST, (samples ? smp_beats : est_beats) - 10);
+        while ((samples ? smp_taken : est_taken) < taken_before + pulse_at) @(posedge clk);
+        #(0.1 + 0.37 * random_below(RNG_TEST, 30));
+        apb_reset(APB_RESET_MIN_NS + 0.5 * random_below(RNG_TEST, 20));
+        note($sformatf("%s: APB reset alone after %0d of its %0s beats", name[0], pulse_at, samples ? "sample" : "estimate"));
+      end
       wait_solved(40000, name[n], end_cycle);
       close_slot(name[n], 1'b0, n == 0);
       if (n == 0) begin
@@ -1712,24 +1746,26 @@ module jd_tb;
   endtask
 
   // A core reset while beats kept for the next slot are in the block
-  // Slot a's stream on one input is one beat short, so a ends holding b's flagged beat. The reset loses it,
-  // so the next slot (b's settings) gets zeros on that input at once and takes none of the lost stream.
-  // c's START drops the rest of it and c is solved from its own streams.
-  task automatic reset_with_kept_beats(bit samples, int first, int second);
+  // Slot a's stream on one input is short, so a ends holding b's flagged beat. The reset loses it, so the
+  // next slot (b's settings) gets zeros on that input at once and takes none of the lost stream. c's START
+  // drops the rest of it and c is solved from its own streams. With apb_after an APB reset follows the
+  // core reset, which must change nothing.
+  task automatic reset_with_kept_beats(bit samples, int missing, bit apb_after, int first, int second);
     longint end_cycle;
     int order [3];
     int est_before;
     int smp_before;
     int kept;
-    string name [3] = '{"slot a, one beat short", "slot b after the reset", "slot c"};
+    string name [3];
     string stream;
+    name = '{$sformatf("slot a, %0d beat(s) short", missing), "slot b after the reset", "slot c"};
     stream = samples ? "sample" : "estimate";
     order = '{first, second, first};
     apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
     queue_est(order[0], 0);
-    if (!samples) void'(est_queue.pop_back());
+    if (!samples) repeat (missing) void'(est_queue.pop_back());
     queue_smp(order[0], 0);
-    if (samples) void'(smp_queue.pop_back());
+    if (samples) repeat (missing) void'(smp_queue.pop_back());
     for (int n = 1; n < 3; n++) begin
       queue_est(order[n], 0);
       queue_smp(order[n], 0);
@@ -1740,11 +1776,11 @@ module jd_tb;
     expect_outputs(order[0], 1'b0);
     est_before = est_taken;
     smp_before = smp_taken;
-    start_slot(case_est_beats[order[0]] + (samples ? 0 : 1), case_smp_beats[order[0]] + (samples ? 1 : 0));
+    start_slot(case_est_beats[order[0]] + (samples ? 0 : 2 - missing), case_smp_beats[order[0]] + (samples ? 2 - missing : 0));
     wait_solved(40000, name[0], end_cycle);
     close_slot(name[0], 1'b0, 1'b1);
-    if (samples) kept = smp_taken - smp_before - (case_smp_beats[order[0]] - 1);
-    else kept = est_taken - est_before - (case_est_beats[order[0]] - 1);
+    if (samples) kept = smp_taken - smp_before - (case_smp_beats[order[0]] - missing);
+    else kept = est_taken - est_before - (case_est_beats[order[0]] - missing);
     if (kept < 1) fail($sformatf("%s: b's flagged beat not taken when a ended", name[0]));
 
     // Core reset with the kept beats inside, the sources carrying on
@@ -1752,6 +1788,11 @@ module jd_tb;
     #(0.1 + 0.37 * random_below(RNG_TEST, 30));
     core_reset(CORE_RESET_MIN_NS + 0.5 * random_below(RNG_TEST, 60));
     note($sformatf("%s reset with %0d kept %0s beat(s) inside", name[0], kept, stream));
+    if (apb_after) begin
+      wait_pclk(1 + random_below(RNG_TEST, 8));
+      #(0.1 + 0.37 * random_below(RNG_TEST, 50));
+      apb_reset(APB_RESET_MIN_NS + 0.5 * random_below(RNG_TEST, 20));
+    end
     wait_until_ready();
 
     // b gets zeros on the cut input and its own stream on the other
@@ -1787,10 +1828,132 @@ module jd_tb;
     watchdog_cycles = 600000;
     first = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
     second = first == CASE_K1 ? CASE_WEAK : CASE_K1;
-    cut_by_one(1'b0, first, second, 0);
-    cut_by_one(1'b1, second, first, 1);
-    reset_with_kept_beats(1'b0, first, second);
-    reset_with_kept_beats(1'b1, second, first);
+    cut_stream(1'b0, 1, 1'b0, first, second, 0);
+    cut_stream(1'b1, 1, 1'b0, second, first, 1);
+    reset_with_kept_beats(1'b0, 1, 1'b0, first, second);
+    reset_with_kept_beats(1'b1, 1, 1'b0, second, first);
+  endtask
+
+  // A lost kept flag and a cut as long as the next stream
+  // a (sat_weak) lacks exactly as many estimate beats as b's whole k1 stream holds, so c's first flag comes
+  // at the cut's gap after b's lost flag. That piece is then b's whole stream, so c's START drops its rest
+  // (DISCARD) and c is solved from its own stream, which must not be dropped as b's.
+  task automatic test_kept_tie();
+    watchdog_cycles = 300000;
+    reset_with_kept_beats(1'b0, case_est_beats[CASE_K1], 1'b0, CASE_WEAK, CASE_K1);
+  endtask
+
+  // A first flag inside a whole stream
+  // Slot a's streams are whole, but beat k of each also carries the first flag, so a is cut there and b
+  // starts from that beat. b's own first flag then comes exactly as many beats after it as a was short,
+  // which marks the two pieces as one stream. b is cut at its own flag, and c's START drops the rest
+  // of b's streams (DISCARD). b's streams carry random data, which c would take if it were a slot late.
+  // Every slot has the same case, so that all estimate streams have one length.
+  task automatic flag_inside(int c, int est_at, int smp_at, int framing_before);
+    longint end_cycle;
+    int est_length;
+    int smp_length;
+    int est_base;
+    int smp_base;
+    string name [4] = '{"slot a, flag inside", "slot b", "slot c", "slot d"};
+    est_length = case_est_beats[c];
+    smp_length = case_smp_beats[c];
+    note($sformatf("%s streams, first flags also on estimate beat %0d and sample beat %0d of slot a", case_name[c], est_at, smp_at));
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    est_base = est_queue.size();
+    smp_base = smp_queue.size();
+    queue_est(c, 0);
+    queue_smp(c, 0);
+    est_queue[est_base + est_at][64] = 1'b1;
+    smp_queue[smp_base + smp_at][192] = 1'b1;
+    queue_random_streams(est_length, smp_length);
+    for (int n = 0; n < 2; n++) begin
+      queue_est(c, 0);
+      queue_smp(c, 0);
+    end
+    program_case(c);
+
+    // a and b are cut, each on both inputs
+    expect_outputs(c, 1'b0);
+    start_slot(est_at + 2, smp_at + 2);
+    wait_solved(40000, name[0], end_cycle);
+    close_slot(name[0], 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 2), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[0]));
+    expect_outputs(c, 1'b0);
+    start_slot(est_length - est_at, smp_length - smp_at);
+    wait_solved(40000, name[1], end_cycle);
+    close_slot(name[1], 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 4), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[1]));
+
+    // c drops the rest of b's streams, d takes its own
+    expect_outputs(c, 1'b1);
+    start_slot(2 * est_length - 2, 2 * smp_length - 2);
+    wait_solved(40000, name[2], end_cycle);
+    close_slot(name[2], 1'b1, 1'b0);
+    expect_outputs(c, 1'b1);
+    start_slot(est_length, smp_length);
+    wait_solved(40000, name[3], end_cycle);
+    close_slot(name[3], 1'b0, 1'b0);
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 4), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[3]));
+    wait_drained(20000, "flag inside a whole stream");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after slot d", est_queue.size(), smp_queue.size()));
+    end
+  endtask
+
+  // Flags at random beats, then on the second and the last beat of a stream. A flag on the last beat
+  // leaves b's own first flag directly behind it, so both arrive ahead of b's START.
+  task automatic test_flag_inside_stream();
+    int c;
+    watchdog_cycles = 600000;
+    c = random_below(RNG_TEST, 2) ? CASE_K1 : CASE_WEAK;
+    flag_inside(c, 1 + random_below(RNG_TEST, case_est_beats[c] - 1), 1 + random_below(RNG_TEST, case_smp_beats[c] - 1), 0);
+    c = c == CASE_K1 ? CASE_WEAK : CASE_K1;
+    flag_inside(c, case_est_beats[c] - 1, 1, 4);
+    flag_inside(c, 1, case_smp_beats[c] - 1, 8);
+  endtask
+
+  // A one-beat stream behind a cut stream
+  // Slot x's streams lack their last two beats, y's are a single flagged beat each, and z, w and v follow
+  // whole. x's START lets in y's and z's first beats, y's START lets in nothing, and z's START the rest of
+  // z's streams. x and y end with a framing error and z, w and v are solved from their own streams. w and v
+  // differ in K, so w would show taking v's estimate stream.
+  task automatic test_one_beat_stream();
+    longint end_cycle;
+    int order [5] = '{CASE_WEAK, CASE_K1, CASE_WEAK, CASE_K1, CASE_WEAK};
+    string name [5] = '{"slot x, two beats short", "slot y, one beat", "slot z", "slot w", "slot v"};
+    int est_beats;
+    int smp_beats;
+    watchdog_cycles = 300000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    queue_est(order[0], 0);
+    queue_smp(order[0], 0);
+    repeat (2) void'(est_queue.pop_back());
+    repeat (2) void'(smp_queue.pop_back());
+    queue_random_streams(1, 1);
+    for (int n = 2; n < 5; n++) begin
+      queue_est(order[n], 0);
+      queue_smp(order[n], 0);
+    end
+
+    for (int n = 0; n < 5; n++) begin
+      program_case(order[n]);
+      expect_outputs(order[n], n >= 2);
+      case (n)
+        0: begin est_beats = case_est_beats[order[0]]; smp_beats = case_smp_beats[order[0]]; end
+        1: begin est_beats = 0; smp_beats = 0; end
+        2: begin est_beats = case_est_beats[order[2]] - 1; smp_beats = case_smp_beats[order[2]] - 1; end
+        default: begin est_beats = case_est_beats[order[n]]; smp_beats = case_smp_beats[order[n]]; end
+      endcase
+      start_slot(est_beats, smp_beats);
+      wait_solved(40000, name[n], end_cycle);
+      close_slot(name[n], 1'b0, n < 2);
+      expect_register(ADDR_STATUS, {16'h0, 8'(n == 0 ? 2 : 4), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[n]));
+    end
+    wait_drained(20000, "one-beat stream behind a cut stream");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after slot v", est_queue.size(), smp_queue.size()));
+    end
   endtask
 
   // Transfers at the end of back substitution
@@ -2250,8 +2413,8 @@ module jd_tb;
 
     // Minimum resets from a random state
     // The core reset alone comes last. It may abandon a slot whose stream had not begun, which makes the
-    // block drop the next whole stream after a START, but the sources are emptied here. The APB resets in
-    // the sweeps below clear that record before the next START.
+    // block drop the next whole stream after a START, but the sources are emptied here. The pulses of both
+    // resets together in the sweeps below clear that record before the next START.
     for (int kind = 2; kind >= 0; kind--) begin
       random_traffic();
       @(posedge clk);
@@ -2354,6 +2517,9 @@ module jd_tb;
       "sym_registered": test_sym_registered();
       "reset_unbegun": test_reset_unbegun();
       "short_stream": test_short_stream();
+      "flag_inside_stream": test_flag_inside_stream();
+      "one_beat_stream": test_one_beat_stream();
+      "kept_tie":     test_kept_tie();
       "reset_min":    test_reset_min();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
