@@ -59,9 +59,9 @@ def gate_list(flag_select="status"):
     """Gates of the floor and the flag: (master, name, pins), with 1'b0 for a pin left on the tie.
 
     The MUX2 beside the status register ORs the flag's set term into the register's next state.
-    With flag_select "status" (the base's B stepping) the next state selects itself, so its driver
-    takes the MUX2's select and A1; with "flag" the set term selects itself and the next state
-    takes A0 alone. Both give next | set.
+    With flag_select "status" (the releases' B steppings of the base and the grade) the next state
+    selects itself, so its driver takes the MUX2's select and A1; with "flag" the set term selects
+    itself and the next state takes A0 alone. Both give next | set.
     """
     gates = [
         ("nor2_4", "zero_15_14", {"A": "pivot_scaled[15]", "B": "pivot_scaled[14]", "Y": "zero_15_14"}),

@@ -44,12 +44,16 @@ $(BSTEP_SYNTH_DIR)/.done: $(BSTEP_SYNTH_DIR)/src/.done $(SYNTH_NETLIST)
 # must equal that netlist on every input.
 BSTEP_COMBINATIONAL := $(filter-out %sdfxtp_2,$(SPARE_CELLS))
 
-# Which input of the MUX2 beside the status register selects (flow/8_bstep_logic.py): a level may
-# move the select onto the flag's strong wire (flow/compact.mk).
-BSTEP_FLAG_SELECT ?= status
+# Which input of the MUX2 beside the status register selects (flow/8_bstep_logic.py). Every level
+# selects on the flag's set term, which arrives on a spare inv_4, and the register's next-state gate
+# (an a21boi_0) drives A0 alone. With that weak gate on the select and A1 as well, the slew on its
+# wire reached 0.89 ns at the slow corner on the derivative's release 1.1 layout (22 um to the
+# MUX2), and 0.82 and 0.83 ns on the base and the grade after the stream framing mend (381 and
+# 255 um), against the 0.75 ns limit.
+BSTEP_FLAG_SELECT ?= flag
 
 $(BSTEP_LOGIC_DIR)/bstep_logic.v: $(BSTEP_SYNTH_DIR)/src/.done flow/8_bstep_logic.py $(BSTEP_LOGIC_SCRIPT) \
-		$(filter flow/compact.mk flow/fast.mk,flow/$(LEVEL).mk)
+		flow/bstep.mk $(filter flow/compact.mk flow/fast.mk,flow/$(LEVEL).mk)
 	@mkdir -p $(BSTEP_LOGIC_DIR)
 	python3 flow/8_bstep_logic.py module --rsqrt $(BSTEP_SYNTH_DIR)/src/rtl/jd_rsqrt.sv \
 		--top $(BSTEP_SYNTH_DIR)/src/rtl/joint_detector.sv --regfile $(BSTEP_SYNTH_DIR)/src/rtl/jd_regfile.sv \

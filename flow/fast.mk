@@ -16,12 +16,6 @@ export PLACE_DENSITY := 0.48
 # stepping's route on 11, so the region is sized for 0.25 (286 um against 242 um square).
 export GUIDE_DENSITY := 0.25
 
-# The grade's final global route on the mended stream ports' netlist left nine gcell edges one
-# track over the adjusted capacity around the Cholesky unit, each with physical tracks free (the
-# router's GRT-9010), and eight at best over the spreading rounds. A trial route of that layout
-# ended with no violation after 30 s of detailed routing, so the grade takes up to ten such edges.
-export GRT_OVERFLOW_LIMIT := 10
-
 # Clock tree
 # The lanes' clock gates hang their 3,500-register trees below leaves of the main tree, and the
 # rest of the tree is balanced against them, so the depth to the gates sets the insertion, and it

@@ -40,11 +40,12 @@ export LAYER_ADJUSTMENTS    := met1 0.25 met2 0.2 met3 0.1 met4 0.1
 export GRT_ITERATIONS       := 200
 export GRT_SPREAD_ROUNDS    := 3
 export GRT_SPREAD_REACH     := 7
-# Overflowing gcell edges that detailed routing accepts from the global route. A few edges one
-# track over the adjusted capacity still have physical tracks free: three such edges on the first
-# route of the full netlist routed with no violation, and so did four on the mended stream ports'
-# base, in 24 s of detailed routing.
-export GRT_OVERFLOW_LIMIT   ?= 5
+# Overflowing gcell edges that detailed routing accepts from the global route. A few edges one or
+# two tracks over the adjusted capacity still have physical tracks free (the router's GRT-9010), and
+# their count moves with every new netlist: 3 to 9 on the layouts so far, each of which detailed
+# routing finished with no violation in 19 to 30 s. One limit serves every level, and the detailed
+# route's violations and sign-off's DRC judge the result.
+export GRT_OVERFLOW_LIMIT   ?= 10
 
 # detailed route
 export ROUTE_SEED           := 1
