@@ -1128,7 +1128,9 @@ floor in front of the table lookup (a valid pivot with ``P[15:8] = 0`` reads ent
 Newton stages as 256) and the sticky flag IRQ_STATUS.FLOOR, set when the floor acts on a valid pivot,
 cleared by writing one, with a set in the same cycle as a clear winning. The base revision has the
 flag's write strobe and read select, and the bit reads 0. The RTL change is a patch in ``eco/`` and
-the model runs it with ``floor=True``.
+the model runs it with ``floor=True``. The nets that the B stepping taps (the 17 pivot registers'
+outputs and the next state of IRQ_STATUS bit 3) have drivers of at least the X2 size in the base
+layout, because the spares that load them may stand a few hundred um away.
 
 Fixed-point performance
 =======================

@@ -65,6 +65,38 @@ foreach pin [dict keys $pins] {
 }
 puts "antenna pins: $number buffered"
 
+# B stepping's taps
+# The B stepping loads the pivot registers' outputs and the next state of IRQ_STATUS bit 3 with
+# spare cells that may stand a few hundred um away. Driven by cells of the smallest size, those
+# wires reached 0.76 to 0.83 ns of slew against 0.75 ns on the layouts of the stream framing mend,
+# so each driver takes at least the X2 size of its cell here and keeps it.
+set taps {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {u_rsqrt.pivot_scaled\[*\]$*} $name] || [string match {u_rsqrt.valid_scaled$*} $name]} {
+    lappend taps $inst
+  } elseif {[string match {u_regs.irq_status\[3\]$*} $name]} {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend taps [$iterm getInst]
+      }
+    }
+  }
+}
+if {[llength $taps] != 18} {
+  error "B stepping's taps: [llength $taps] drivers found, 18 expected"
+}
+set upsized 0
+foreach inst $taps {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_[01]$} $master _2 stronger]} {
+    replace_cell [$inst getName] $stronger
+    incr upsized
+  }
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "B stepping's taps: $upsized of [llength $taps] drivers upsized"
+
 # repair on extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
