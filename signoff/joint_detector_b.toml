@@ -22,26 +22,24 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net145215",
-  "net145218",
-  "net145219",
-  "spare_106_tie",
-  "spare_181_tie",
+  "net123028",
+  "net123031",
+  "spare_131_tie",
   "spare_1_tie",
-  "spare_234_tie",
-  "spare_253_tie",
-  "spare_266_tie",
+  "spare_209_tie",
   "spare_275_tie",
-  "spare_289_tie",
-  "spare_28_tie",
+  "spare_286_tie",
+  "spare_288_tie",
   "spare_2_tie",
-  "spare_424_tie",
-  "spare_4_tie",
-  "u_regs._0538_",
-  "u_rsqrt.pivot_scaled[0]",
-  "u_rsqrt.pivot_scaled[10]",
+  "spare_307_tie",
+  "spare_34_tie",
+  "spare_408_tie",
+  "spare_425_tie",
+  "spare_427_tie",
   "u_rsqrt.pivot_scaled[12]",
   "u_rsqrt.pivot_scaled[13]",
+  "u_rsqrt.pivot_scaled[14]",
+  "u_rsqrt.pivot_scaled[15]",
   "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
   "u_rsqrt.pivot_scaled[3]",
@@ -50,6 +48,5 @@ except = [
   "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
-  "u_rsqrt.valid_scaled",
 ]
 reason = "li1-to-met1 vias on the pins that the B stepping reconnects; the li1 layer itself is unchanged by XOR"

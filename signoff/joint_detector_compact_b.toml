@@ -22,32 +22,34 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net132633",
-  "net132635",
-  "net132637",
-  "net132638",
-  "net132641",
-  "spare_0_tie",
-  "spare_125_tie",
-  "spare_167_tie",
-  "spare_1_tie",
-  "spare_214_tie",
-  "spare_225_tie",
-  "spare_286_tie",
+  "spare_175_tie",
+  "spare_196_tie",
+  "spare_257_tie",
+  "spare_292_tie",
   "spare_2_tie",
-  "spare_305_tie",
-  "spare_344_tie",
-  "spare_384_tie",
-  "spare_3_tie",
-  "spare_91_tie",
-  "u_regs._0538_",
+  "spare_307_tie",
+  "spare_321_tie",
+  "spare_393_tie",
+  "spare_416_tie",
+  "spare_418_tie",
+  "spare_436_tie",
+  "spare_73_tie",
+  "spare_86_tie",
+  "u_regs._0574_",
   "u_rsqrt.pivot_scaled[0]",
+  "u_rsqrt.pivot_scaled[10]",
   "u_rsqrt.pivot_scaled[11]",
+  "u_rsqrt.pivot_scaled[12]",
+  "u_rsqrt.pivot_scaled[13]",
+  "u_rsqrt.pivot_scaled[14]",
+  "u_rsqrt.pivot_scaled[15]",
+  "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
   "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
   "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
+  "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
   "u_rsqrt.valid_scaled",

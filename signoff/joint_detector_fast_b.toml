@@ -23,33 +23,31 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net152258",
-  "spare_180_tie",
+  "net129934",
+  "net129936",
+  "net136240",
+  "spare_0_tie",
+  "spare_182_tie",
   "spare_1_tie",
-  "spare_201_tie",
-  "spare_226_tie",
-  "spare_26_tie",
+  "spare_269_tie",
   "spare_2_tie",
-  "spare_382_tie",
-  "spare_398_tie",
-  "spare_414_tie",
-  "spare_437_tie",
-  "spare_4_tie",
-  "u_regs._0593_",
-  "u_rsqrt._1204_",
+  "spare_310_tie",
+  "spare_317_tie",
+  "spare_324_tie",
+  "spare_37_tie",
+  "spare_3_tie",
+  "u_rsqrt._0455_",
+  "u_rsqrt._0462_",
   "u_rsqrt.pivot_scaled[0]",
-  "u_rsqrt.pivot_scaled[11]",
-  "u_rsqrt.pivot_scaled[12]",
-  "u_rsqrt.pivot_scaled[13]",
   "u_rsqrt.pivot_scaled[14]",
-  "u_rsqrt.pivot_scaled[15]",
   "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
+  "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
-  "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
   "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
+  "u_rsqrt.pivot_scaled[9]",
   "u_rsqrt.valid_scaled",
 ]
 reason = "li1-to-met1 vias on the pins that the B stepping reconnects; the li1 layer itself is unchanged by XOR"
