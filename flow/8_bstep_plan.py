@@ -7,7 +7,7 @@ import re
 import sys
 
 TREE_CELL = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_\d+$")
-INVERTING = re.compile(r"__(inv|clkinv)[a-z0-9]*_\d+$")
+INVERTING = re.compile(r"__(inv|clkinv|bufinv)[a-z0-9]*_\d+$")
 INVERTER = "sky130_fd_sc_hd__inv_4"
 SCAN_PINS = {"SCD", "SCE"}
 CANDIDATES = 40
