@@ -37,7 +37,6 @@ except = [
   "spare_37_tie",
   "spare_3_tie",
   "u_rsqrt._0455_",
-  "u_rsqrt._0462_",
   "u_rsqrt.pivot_scaled[0]",
   "u_rsqrt.pivot_scaled[14]",
   "u_rsqrt.pivot_scaled[1]",
