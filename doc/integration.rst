@@ -8,19 +8,19 @@ west. The chip carries three instances, one for each carrier. Each instance is c
 with its own streams, its own APB slave and its own interrupt, and shares only clocks, resets, test
 pins and supplies with the others.
 
-The figures below come from release 1.0, commit 9b26ece: the clean-checkout ``make signoff`` of that
-commit (*Release 1.0*), which rebuilt the base layout (the timing ECO stage, ``build/flow/7_eco``) and
-the B stepping's (``build/bstep/8_bstep``), wrote both revisions' views and signed both off. Figures
-of the layout and the views were printed, each with the file that it came from, by the script behind
-``make integration-figures`` (added after the release) on that build, whose output is kept in the
-run's record (*Release 1.0*, figures); clock arrivals, power and IR drop come from the sign-off report,
-and those of the B stepping's report from ``make bstep-report`` in the same run. Each table says which of these made its figures, and a figure from
-anywhere else names its own source.
+The figures below come from the clean-checkout ``make signoff`` of commit 8fa847b (run record
+*Stream framing mend*), which rebuilt every level's layout (the timing ECO stage,
+``build/flow/7_eco``) and its B stepping (``build/bstep/8_bstep``), wrote their views and ran
+sign-off on all six. Figures of the layouts and the base levels' views were printed, each with the
+file that it came from, by ``make integration-figures`` on a build of the same commit. Its layouts,
+netlists, abstracts, timing models and constraints equal that run's, and its GDS and SPEF views
+differ only in the dates that their writers stamp. Clock arrivals, power and IR drop come from that
+run's sign-off reports, and the B-stepping figures from its B-stepping views, the B steppings'
+timing reports and ``make bstep-report``. Each table says which of these made its figures, and a
+figure from anywhere else names its own source.
 
-The layouts with the mended stream ports (run record *Stream port mend*) keep every level's
-outline, pins, supply pins, met5 straps and port budgets, so those figures hold for them as well.
-Their clock arrivals, power, IR drop and scan chain lengths differ from the releases' figures below,
-and that run record gives them.
+Every level keeps the outline, pins, supply pins and met5 straps of its release (base 1.0,
+derivative 1.1, grade 1.2), so a chip floorplan made for a release takes the new layout unchanged.
 
 Views
 -----
@@ -69,7 +69,10 @@ stepping's into ``build/flow/views_8_bstep``, and ``make signoff`` writes both.
 
 The flow's timer read the slack below on the views' own parasitics, in the sessions that wrote the
 models (functional mode, no port drivers), to two decimals. Sign-off, with its own extraction and the
-port drivers, read +0.304 ns of setup at ss and +0.022 ns of hold at ff on the same layout.
+port drivers, read +0.638 ns of setup at ss and +0.036 ns of hold at ff on the same layout. The
+-0.02 ns at ff is the hold of a few port registers (``scan_in[1]``, ``smp_data[5]``, ``smp_valid``)
+when their pins switch with an ideal edge. With the ``sky130_fd_sc_hd__buf_2`` driver of the block's
+own constraints they keep their hold, and the models carry these hold times to the pins.
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +82,14 @@ port drivers, read +0.304 ns of setup at ss and +0.022 ns of hold at ff on the s
      - Worst setup slack (ns)
      - Worst hold slack (ns)
    * - ss, 1.60 V, 100 C
-     - +0.30
-     - +0.09
+     - +0.64
+     - +0.19
    * - tt, 1.80 V, 25 C
-     - +3.02
-     - +0.06
+     - +2.95
+     - +0.10
    * - ff, 1.95 V, -40 C
-     - +3.53
-     - +0.02
+     - +3.44
+     - -0.02
 
 The shift models hold a setup and a hold check on every data input and on each ``scan_in`` bit
 against its chain's clock (``clk`` for bits 0 to 6, ``pclk`` for bit 7), an arc from the clock to
@@ -100,13 +103,13 @@ only at the reset pins. ``rst_n`` and ``presetn`` keep a setup check and lose th
 the shift constraints bound them and drop hold, and in shift ``rst_n`` is checked against both
 clocks. A model holds its delays from the clock pins and has no period of its own, so the scan
 ports' arcs equal those of the functional models at the same corner. In the sessions that wrote the
-base's shift models, the timer read +9.67 ns of setup and +0.09 ns of hold at ss, and +16.33 ns of
-setup and +0.02 ns of hold at ff.
+base's shift models, the timer read +8.98 ns of setup and +0.19 ns of hold at ss, and +16.08 ns of
+setup and -0.02 ns of hold at ff.
 
 A chip times its scan shift with the shift models at ss and ff in place of the functional ones, with
 both clocks at 40 ns, each instance's ``scan_mode`` held at 1 by case analysis, and the reset pins
-constrained as the block's shift constraints do. There is no tt shift model. The B
-steppings' views get their shift models when ``make views HANDOFF=...`` next writes them.
+constrained as the block's shift constraints do. There is no tt shift model. The B steppings'
+views carry shift models as well.
 
 ``make check-view-lef`` holds the level's abstract to the base's (``VIEW_LEF_REFERENCE``). The
 outline, every pin with its shapes, the supply pins and the met5 obstructions must match, while the
@@ -121,7 +124,7 @@ The outline runs from (0, 0) to (3,637.68, 1,661.92) um, 6.05 mm² in all. The S
 rows inside a ring of 15.18 um on the east and west and 19.04 um on the south and north, with the
 logic in a centre column between them. The block's cells and wells stay at least 14.99 um inside the
 outline on the east and west and 18.85 um on the south and north (the abstract's li1, nwell and pwell
-obstructions). Its metal below met5 keeps 8.36 um from the west edge and 2.84 um from the east edge
+obstructions). Its metal below met5 keeps 8.36 um from the west edge and 5.36 um from the east edge
 (met3), and reaches the south and north edges only at the pins and the wires that meet them.
 
 The block can be placed as drawn (R0) or mirrored about its vertical axis (MY), which keeps the
@@ -134,8 +137,8 @@ Pins
 
 The 401 signal pins all sit on met2 at the south and north edges, each 0.14 x 0.485 um and at least
 0.92 um from its neighbour, centre to centre. The east and west edges carry no signal pin. Positions
-are from the timing ECO stage's DEF of release 1.0, and the LEF and DEF give each pin exactly. The B
-stepping keeps every pin where it is.
+are from the timing ECO stage's DEF, and the LEF and DEF give each pin exactly. The B stepping keeps
+every pin where it is.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +192,7 @@ Supply
 VDD and VSS come in on met5 straps only, 3.2 um wide, which run the whole width of the block and
 alternate every 27.2 um. The SRAMs' ``vccd1`` and ``vssd1`` are on the same nets, so the block has
 one supply. Inside, the straps meet met4 straps over the standard cells and the SRAMs' met4 supply
-bars. Heights are lower edges, from the abstract of release 1.0, which the B stepping shares.
+bars. Heights are lower edges, from the base's abstract, which the B stepping shares.
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +226,14 @@ IR drop
 ~~~~~~~
 
 Sign-off computes the block's static drop with every met5 strap as an ideal source, which is how the
-chip's grid meets the block, and found 1.16 mV (0.064%) per rail on the workload run of release 1.0,
-against the block's limit of 3% (*Joint detector specification*, Power grid). That
-figure leaves out the straps' own resistance along x. The chip sees it because it can feed a strap
-only at its ends, and a strap is 32.4 ohm from end to end (0.0285 ohm per square in the technology
-LEF, 1,137 squares). The rest of the table is a hand estimate, not a run. It takes the sign-off's
-188.5 mW at 1.80 V, that is 105 mA, shared evenly by the 29 VDD straps (3.6 mA each), and the same
-on VSS: fed at both ends with the current spread evenly, the drop at a strap's middle is I R / 8; with
-the current all at the middle, I R / 4; fed at one end, I R / 2.
+chip's grid meets the block, and found 1.16 mV (0.064%) per rail on the workload run, against the
+block's limit of 3% (*Joint detector specification*, Power grid). That figure leaves out the straps'
+own resistance along x. The chip sees it because it can feed a strap only at its ends, and a strap is
+32.4 ohm from end to end (0.0285 ohm per square in the technology LEF, 1,137 squares). The rest of
+the table is a hand estimate, not a run. It takes the sign-off's 191.2 mW at 1.80 V, that is 106 mA,
+shared evenly by the 29 VDD straps (3.7 mA each), and the same on VSS: fed at both ends with the
+current spread evenly, the drop at a strap's middle is I R / 8; with the current all at the middle,
+I R / 4; fed at one end, I R / 2.
 
 .. list-table::
    :header-rows: 1
@@ -243,12 +246,12 @@ the current all at the middle, I R / 4; fed at one end, I R / 2.
    * - Along the straps, fed at both ends, current spread evenly
      - 15 mV (estimate)
    * - Along the straps, fed at both ends, current all at the centre column
-     - 29 mV (estimate)
+     - 30 mV (estimate)
    * - Along the straps, fed at one end
-     - 58 mV (estimate)
+     - 59 mV (estimate)
 
-So with both ends fed, the block takes about 16 to 30 mV of each rail's budget in the chip, and the
-chip's own drop up to the strap ends comes on top. The three instances draw about 314 mA together
+So with both ends fed, the block takes about 16 to 31 mV of each rail's budget in the chip, and the
+chip's own drop up to the strap ends comes on top. The three instances draw about 319 mA together
 on the workload. The straps' current limit is far off, since one strap end carries about 2 mA and
 met5 allows 10.17 mA per um of width (about 32 mA for a strap).
 
@@ -277,9 +280,8 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other, and every crossing between them is inside the
 block behind a two-flop synchronizer. Both run at 40 ns in scan shift. Insertion delay is the mean
-clock arrival at the block's registers from the sign-off of release 1.0 (the flow's clock report,
-with the typical corner's extraction read as it now is, agrees within 2 ps), and pin capacitance is
-from the ss model of ``make views``.
+clock arrival at the block's registers from sign-off (the flow's clock report agrees within 2 ps),
+and pin capacitance is from the ss model of ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -293,25 +295,27 @@ from the ss model of ``make views``.
    * - ``clk``
      - south, x 1,849.43 um
      - 13.333 ns
-     - 5.23, 2.88, 1.90
-     - 10.5 fF
+     - 6.12, 3.38, 2.24
+     - 38.0 fF
    * - ``pclk``
      - north, x 2,274.47 um
      - 20 ns
-     - 0.81, 0.46, 0.32
-     - 11.8 fF
+     - 0.78, 0.44, 0.30
+     - 13.8 fF
 
 The constraints assume 0.4 ns of setup and 0.05 ns of hold uncertainty on both clocks. The tree of
-``clk`` has 0.78 ns of skew inside the block at ss, and its port registers lie within 0.295 ns of the
-mean arrival (sign-off, same layout), inside the 0.3 ns that the flow's clock report allows them.
+``clk`` has 1.01 ns of skew inside the block at ss, and its port registers lie within 0.314 ns of the
+mean arrival (sign-off, same layout). That is inside sign-off's limit of 0.5 ns, but over the 0.3 ns
+that the flow's clock report allows them, by ``u_est_if.pin_valid``, whose clock arrives 5.81 ns
+after the pin's edge.
 
 The chip's tree must see the ``clk`` pin as a sink with the block's insertion behind it. The timing
 models carry that insertion, so a chip timed with them gets the windows right. For example, at ss
-``smp_data[0]`` may arrive as late as 2.63 ns after the capturing edge of ``clk`` at the pin (a
-setup time of -2.63 ns, the worst of its table) and must be held up to 4.27 ns after it, and
-``sym_data[0]`` changes 6.67 to 10.65 ns after the pin's edge over the model's slews and loads. A chip
+``smp_data[0]`` may arrive as late as 3.84 ns after the capturing edge of ``clk`` at the pin (a
+setup time of -3.84 ns, the worst of its table) and must be held up to 5.31 ns after it, and
+``sym_data[0]`` changes 7.22 to 11.15 ns after the pin's edge over the model's slews and loads. A chip
 flop that feeds or reads the streams therefore wants its clock about as late as the block's registers
-get theirs, some 5.2 ns after the block's pin at ss.
+get theirs, some 6.1 ns after the block's pin at ss.
 
 Resets
 ------
@@ -342,7 +346,7 @@ Clocks and resets.
 
 The block's constraints bound each reset pin at 6.667 ns to the registers' asynchronous pins and
 drop its hold check. The timing models leave out exceptions with ``-to``, so they keep an ordinary
-setup and hold check on both pins, and at ss ``rst_n`` shows up to 5.86 ns of hold at the pin. The chip
+setup and hold check on both pins, and at ss ``rst_n`` shows up to 5.97 ns of hold at the pin. The chip
 should not repair that. It should constrain the reset pins as the block does, as asynchronous inputs
 with the 6.667 ns bound on assertion and no hold check.
 
@@ -399,9 +403,9 @@ Test pins
 
 ``scan_mode`` is static and ``scan_en`` switches only while the tester holds the clocks. Both are low
 in functional mode and high in shift. Each instance has eight chains: chains 0 to 5 on ``clk`` with
-2,809 flops each, chain 6 with 2,807, and chain 7 on ``pclk`` with 144 (``scan_chains.txt`` of release
-1.0; the spare flops are on the chains). The B stepping uses no spare flop and reconnects no scan
-link, so its chains are the base's. The chip's three instances bring 24 chains.
+2,826 flops each, chain 6 with 2,822, and chain 7 on ``pclk`` with 144 (``scan_chains.txt``; the
+spare flops are on the chains). The B stepping uses no spare flop and reconnects no scan link, so
+its chains are the base's. The chip's three instances bring 24 chains.
 
 Three instances
 ---------------
@@ -409,8 +413,7 @@ Three instances
 The three instances use the same views, since they are one cell. Each needs its own stream
 connections, its own APB select and its own ``irq``. They can share ``clk``, ``pclk``, the resets and
 the test pins, provided the chip's tree gives each ``clk`` pin the same arrival. Together they draw
-about 566 mW on the workload (three times 188.5 mW, sign-off of release 1.0), of which 271 mW goes
-to the SRAMs.
+about 573 mW on the workload (three times 191.2 mW, sign-off), of which 271 mW goes to the SRAMs.
 
 Because the B stepping keeps the cell name, all three instances change together when the chip
 takes it. A chip that carried both revisions at once would need the B stepping renamed.
@@ -443,18 +446,19 @@ supply and the abstract's pins stay as they are.
    * - Views
      - ``build/flow/views``
      - ``build/flow/views_8_bstep``, with the base's outline, pins and straps. Its models read
-       +0.32 ns of setup and +0.09 ns of hold at ss (base +0.30, +0.09), and the same at tt and ff.
+       +0.64 ns of setup and +0.18 ns of hold at ss (base +0.64, +0.19), and the base's figures at
+       tt and ff.
    * - Changed paths at ss (setup, flow's timer)
-     - +5.33 ns into the table stage before the change
-     - +3.19 ns, through the new nets into ``u_rsqrt.square[8]``
+     - +5.66 ns into the table stage before the change
+     - +3.38 ns, through the new nets into ``u_rsqrt.estimate[4]``
    * - Sign-off
-     - SIGNOFF PASS with ``--release`` (release 1.0)
-     - SIGNOFF PASS with ``--release`` (release 1.0)
+     - SIGNOFF PASS, 34 checks
+     - SIGNOFF PASS, 34 checks
 
 ``make bstep-report`` measures how ready the base layout is for the change. Setup must keep 3 ns at
 ss on the paths that the change touches, and at least three spare groups must lie within 50 um of
-the table stage and two beside the FLOOR flop. The run on the base layout of release 1.0 met every
-bar, on the same extraction as the flow's timing:
+the table stage and two beside the FLOOR flop. The run on the base layout met every bar, on the
+same extraction as the flow's timing:
 
 .. list-table::
    :header-rows: 1
@@ -465,19 +469,23 @@ bar, on the same extraction as the flow's timing:
      - tt
      - ff
    * - Scaled pivot to the table stage
-     - +5.328, +0.713
-     - +9.198, +0.336
-     - +10.660, +0.182
+     - +5.656, +0.611
+     - +9.325, +0.272
+     - +10.788, +0.141
    * - Into IRQ_STATUS bit 3
-     - +7.617, +1.245
-     - +10.279, +0.590
-     - +11.287, +0.315
+     - +7.753, +1.274
+     - +10.430, +0.613
+     - +11.401, +0.344
 
-Spare groups ``spare_0`` to ``spare_2`` lie 27 to 50 um from the centre of the table stage, and
-``spare_3`` and ``spare_4`` 10 and 21 um from the FLOOR flop, with their flops on an ungated ``clk``
+Spare groups ``spare_0`` to ``spare_2`` lie 4 to 45 um from the centre of the table stage, and
+``spare_3`` and ``spare_4`` 20 and 26 um from the FLOOR flop, with their flops on an ungated ``clk``
 leaf. Each group has an inverter, a NAND2, a NOR2, an AOI21 and a MUX2 of drive 4, a scan flop and a
-tie cell. The FLOOR flop lies about 630 um from the table stage, so the set term's wire crosses that
-distance. Into the flop the base has 7.6 ns of setup to spare at ss, which leaves room for that wire.
+tie cell. The FLOOR flop lies about 640 um from the table stage, so the set term's wire crosses that
+distance. Into the flop the base has 7.8 ns of setup to spare at ss, which leaves room for that wire.
+
+On the derivative's and the grade's layouts only two spare groups lie within 50 um of the table
+stage, so ``make bstep-report`` misses that bar there. Their timing and the other bars are met
+(``build/compact/flow/bstep_report.txt`` and ``build/fast/flow/bstep_report.txt`` of the same run).
 
 Compact derivative
 ------------------
@@ -488,19 +496,16 @@ outline for the chip that carries three instances. Its views carry the name ``jo
 module, SPEF design and each SDC's current design);
 ``make LEVEL=compact views`` writes them into ``build/compact/flow/views`` and ``make LEVEL=compact
 views HANDOFF=build/compact/bstep/8_bstep`` its B stepping's into ``build/compact/flow/views_8_bstep``.
-The figures below are from the derivative's build in the working checkout and its sign-off (run
-record *Compact derivative and its B stepping*; ``make LEVEL=compact integration-figures``, kept as
-the record's figures file). Release 1.1 rebuilt the same
-layout (its final DEF, netlists and GDS equal, run record *Release 1.1*), and its views differ from
-the candidate run's only in the LEF's ``FOREIGN`` line and in the dates that the SPEF and GDS
-writers stamp.
+The figures below are from ``make LEVEL=compact integration-figures`` and ``make
+integration-figures`` and from the sign-off reports of the derivative and the base in the same run
+as above.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Base revision (release 1.0)
+     - Base revision
      - Compact derivative
    * - Outline (LEF), area
      - 3,637.68 x 1,661.92 um, 6,045,533 um2
@@ -537,33 +542,34 @@ writers stamp.
      - 29 and 30, 3.2 um wide, 54.4 um pitch
      - 27 and 27, same width and pitch; lowest VSS at 44.64 um, lowest VDD at 71.84 um
    * - ``clk`` pin capacitance, ss
-     - 10.5 fF
-     - 23.5 fF
+     - 38.0 fF
+     - 21.9 fF
    * - ``clk`` insertion at ss (mean, spread), port registers' offset
-     - 5.231 ns (4.782 to 5.558), 0.296 ns
-     - 4.228 ns (3.959 to 4.399), 0.199 ns
+     - 6.123 ns (5.567 to 6.574), 0.315 ns
+     - 6.205 ns (5.557 to 6.505), 0.119 ns
    * - Setup, hold (sign-off, worst corner)
-     - +0.304 ns at ss, +0.022 ns at ff
-     - +0.780 ns at ss, +0.059 ns at ff
+     - +0.638 ns at ss, +0.036 ns at ff
+     - +0.572 ns at ss, +0.022 ns at ff
    * - Power, static IR drop
-     - 188.5 mW, 0.064%
-     - 186.0 mW, 0.061%
+     - 191.2 mW, 0.064%
+     - 189.5 mW, 0.061%
    * - ``smp_data[0]`` setup, hold at the pin (ss model)
-     - -2.63, 4.27 ns
-     - -2.35, 3.65 ns
+     - -3.84, 5.31 ns
+     - -4.18, 5.68 ns
    * - ``sym_data[0]`` clock to output (ss model)
-     - 6.67 to 10.65 ns
-     - 4.99 to 8.96 ns
+     - 7.22 to 11.15 ns
+     - 7.18 to 11.04 ns
 
 What differs for the chip: the outline and every pin's x position (the pins keep their order, sides,
 layer and spacing, so a chip that places both revisions routes to each by its own LEF); the number of
 met5 straps and their offsets from the north edge (28.32 um to the top VDD strap, 55.52 um to the top
-VSS strap); a shorter clock insertion, so a chip that balances its own registers to the block's port
-registers uses the derivative's models; and the port windows above, which move by up to 1.7 ns
-at ss. The port budgets, modes, clocks, resets and scan chains (the same eight chains and lengths) are
-the base's. The derivative's B stepping is the base's change on the derivative's spares, with the
-OR into IRQ_STATUS bit 3 selected by the flag's wire (the derivative's spare stands 22 um from the
-status register's next-state gate); its changed paths have +2.79 ns of setup at ss after the change.
+VSS strap); a clock insertion about 0.08 ns longer at ss, so a chip that balances its own registers
+to the block's port registers uses the derivative's models; and the port windows above, which move
+by up to 0.4 ns at ss. The port budgets, modes, clocks and resets are the base's. The derivative has
+the same eight scan chains, with 2,824 flops on chain 6 and 142 on chain 7 (``scan_chains.txt``).
+The derivative's B stepping is the base's change on the derivative's spares. Its changed paths have
++3.95 ns of setup at ss after the change (the B stepping's timing report,
+``build/compact/bstep/reports/8_bstep_timing.rpt``).
 Views of the derivative written before commit 3299e26 name ``FOREIGN joint_detector`` in the LEF
 while their GDS top cell is ``joint_detector_compact``; a chip-level GDS merge would then look for
 the base's cell. ``make LEVEL=compact check-view-names`` now refuses such a LEF.
@@ -612,45 +618,48 @@ on the same faster clock:
      - 6.667 ns
      - 5.556 ns
 
-The figures below are from the grade's build in the working checkout and its sign-off (run record
-*90 MHz grade and its B stepping*, ``make LEVEL=fast integration-figures``). The release 1.2 run
-rebuilt the same final DEF, netlists, views and GDS records (run record *Release 1.2*).
+The figures below are from ``make LEVEL=fast integration-figures`` and ``make integration-figures``
+and from the sign-off reports of the grade and the base in the same run as above.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Base revision (release 1.0)
+     - Base revision
      - 90 MHz grade
    * - ``clk`` insertion at ss (mean, spread), port registers' offset
-     - 5.231 ns (4.782 to 5.558), 0.296 ns
-     - 4.640 ns (4.170 to 4.946), 0.278 ns
+     - 6.123 ns (5.567 to 6.574), 0.315 ns
+     - 5.419 ns (4.978 to 5.665), 0.284 ns
    * - ``clk`` insertion at tt and ff (mean)
-     - 2.878 ns, 1.899 ns
-     - 2.590 ns, 1.729 ns
+     - 3.384 ns, 2.241 ns
+     - 3.023 ns, 2.020 ns
    * - ``clk`` pin capacitance, ss
-     - 10.5 fF
-     - 10.7 fF
+     - 38.0 fF
+     - 30.8 fF
    * - Setup, hold (sign-off, worst corner)
-     - +0.304 ns at ss (13.333 ns), +0.022 ns at ff
-     - +0.483 ns at ss (11.111 ns), +0.053 ns at ff
+     - +0.638 ns at ss (13.333 ns), +0.036 ns at ff
+     - +0.507 ns at ss (11.111 ns), +0.032 ns at ff
    * - Power, static IR drop
-     - 188.5 mW at 75 MHz, 0.064%
-     - 215.5 mW at 90 MHz, 0.070%
+     - 191.2 mW at 75 MHz, 0.064%
+     - 219.6 mW at 90 MHz, 0.070%
    * - ``smp_data[0]`` setup, hold at the pin (ss model)
-     - -2.63, 4.27 ns
-     - -2.69, 4.02 ns
+     - -3.84, 5.31 ns
+     - -2.87, 4.53 ns
    * - ``sym_data[0]`` clock to output (ss model)
-     - 6.67 to 10.65 ns
-     - 5.79 to 9.74 ns
+     - 7.22 to 11.15 ns
+     - 6.14 to 10.09 ns
 
 What differs for the chip: the ``clk`` period and the stream budgets above, the cell name, and the
-timing models, whose windows follow the grade's shorter clock insertion (about 0.6 ns less at ss), so
-a chip flop that feeds or reads the streams wants its clock about 4.6 ns after the block's pin at ss
-in place of 5.2 ns. Power rises with the clock, by 27 mW. The outline, pins, supply and routing over
+timing models, whose windows follow the grade's shorter clock insertion (about 0.7 ns less at ss), so
+a chip flop that feeds or reads the streams wants its clock about 5.4 ns after the block's pin at ss
+in place of 6.1 ns. Power rises with the clock, by 28 mW. The outline, pins, supply and routing over
 the block are the base's. The grade has its own B stepping, built by the same metal-only stage on
-its own layout.
+its own layout. In that run the grade's B stepping failed its equivalence checks. The flow's check
+(``make LEVEL=fast equiv-bstep``) found no answer, and sign-off found the next states of 26 registers
+different from its synthesized netlist and of 28 from its RTL, with ``u_regs.irq_status[3]`` and
+``u_rsqrt.estimate`` among them. Its views are therefore not for hand-off. The other five levels
+passed sign-off.
 
 Chip-level read
 ---------------
@@ -675,16 +684,14 @@ name. ``check-view-pins-bad`` renames a model pin, turns a netlist port and leav
 shift model. ``check-view-names-bad`` renames the macro, the ``FOREIGN`` cell and the slow shift
 model's cell, and gives the fast shift model a library name without the mode.
 
-On the release 1.1 run's views of all four levels (run record *Release 1.1*), the three instances
-placed and timed at ss, tt and ff: 318 of the 320
-data inputs and all 79 outputs of each instance have a path through the model. The base's and the
-derivative's views in the working checkout, with their shift models, give the same counts in both
-modes. In the shift mode all 8 ``scan_in`` bits of each instance have a check (7 on ``clk``, 1 on
-``pclk``), all 8 ``scan_out`` bits an arc from their clock, and ``scan_en`` a check. In the
-functional mode ``scan_en`` and ``scan_mode`` have no path, since the functional models hold both
-low, and ``scan_mode`` has none in either mode. This read is a first check that the views load
-and link; it routes nothing, and runs no chip-level timing with real port delays, no IR and no GDS
-merge.
+On the views of all six levels, the three instances placed and timed at ss, tt and ff in the
+functional mode and at ss and ff in the shift mode. In each instance 318 of the 320 inputs (319 in
+the shift mode) and all 79 outputs have a path through the model. In the shift mode all 8
+``scan_in`` bits of each instance have a check (7 on ``clk``, 1 on ``pclk``), all 8 ``scan_out`` bits
+an arc from their clock, and ``scan_en`` a check. In the functional mode ``scan_en`` and
+``scan_mode`` have no path, since the functional models hold both low, and ``scan_mode`` has none in
+either mode. This read is a first check that the views load and link. It routes nothing, and runs no
+chip-level timing with real port delays, no IR and no GDS merge.
 
 Estimates
 ---------
@@ -696,26 +703,19 @@ margin that failed in an earlier sign-off (*Rebuild from a clean checkout and wh
 First run, commit 6cb8dca). The models' port arcs go from pins to flops and pass through no SRAM,
 so they do not rest on those views.
 
-The SRAMs' power, 90.4 mW of the 188.5 mW per instance, comes from their typical views and the 5 mW a
+The SRAMs' power, 90.4 mW of the 191.2 mW per instance, comes from their typical views and the 5 mW a
 macro that the specification assumes. The supply currents and the IR drop figures above rest on it.
 
 The parasitics of the views come from the flow's extraction, which uses the same open extractor and
-the kit's max, nominal and min rules as sign-off's own. On the release's base layout the flow's worst
-setup and hold equalled sign-off's within 2 ps at every corner in both modes (``make
-timing-correlation``, *Release 1.0*). The models themselves were not compared with sign-off.
+the kit's max, nominal and min rules as sign-off's own. On the base layout the flow's worst setup and
+hold equalled sign-off's within 3.2 ps at every corner in both modes (``make timing-correlation`` in
+the same run). The models themselves were not compared with sign-off.
 
 Not checked
 -----------
 
 The views have been read into a chip-level top only as far as the chip-level read above (link,
 placement, timing through the models at zero outside delay); no routing, timing with real port
-delays or IR run covers the three instances in a chip. No router has used the met5 tracks that the abstract leaves open. The drop along
-the straps is a hand estimate. The B stepping's views have been read only by the figures script and
-the flow's own timer.
-
-In the release run, ``make signoff`` wrote the B stepping's views into the base's folder, over the
-base's, because the folder's name was passed down from the calling make. The sign-off of either
-revision reads no view, so its results stand, and the base's views had been written and listed
-(``manifest.txt``) before they were overwritten. The views folder now always follows ``HANDOFF``,
-and the base's views were written again from the release's database after the fix; their checksums
-are in *Release 1.0*.
+delays or IR run covers the three instances in a chip. No router has used the met5 tracks that the
+abstract leaves open. The drop along the straps is a hand estimate. The B steppings' views have been
+read only by the chip-level read, the two view checks and the flow's own timer.

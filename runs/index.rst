@@ -289,3 +289,13 @@ detailed router's markers.
      - 0
      - 1,226,670, 1,212,171 and 1,224,710
      - `15-stream-ports.rst`
+   * - stream framing mend, clean-checkout ``make signoff`` of all six levels
+     - 8fa847b
+     - sign-off of all six levels: SIGNOFF PASS on five, the grade's B stepping failed (plan mended at d65ef6b)
+     - +0.638, +0.572 at 13.333; +0.507 at 11.111 (sign-off)
+     - 0.00
+     - +0.036, +0.022, +0.032 (sign-off)
+     - 6, 4, 1 (limit 10)
+     - 0
+     - 1,230,219, 1,221,533 and 1,226,910
+     - `16-stream-framing.rst`
