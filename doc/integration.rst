@@ -658,8 +658,11 @@ the block are the base's. The grade has its own B stepping, built by the same me
 its own layout. In that run the grade's B stepping failed its equivalence checks. The flow's check
 (``make LEVEL=fast equiv-bstep``) found no answer, and sign-off found the next states of 26 registers
 different from its synthesized netlist and of 28 from its RTL, with ``u_regs.irq_status[3]`` and
-``u_rsqrt.estimate`` among them. Its views are therefore not for hand-off. The other five levels
-passed sign-off.
+``u_rsqrt.estimate`` among them, because the plan had read a ``bufinv_8`` as a buffer. The plan is
+mended at commit d65ef6b, and the re-planned B stepping passed the equivalence check and its whole
+sign-off in the working build of that plan (setup +0.509 ns at 11.111 ns, hold +0.032 ns). Only its
+views from that build are fit for hand-off, and no clean-checkout run has built them yet. The other
+five levels passed sign-off in the clean run.
 
 Chip-level read
 ---------------

@@ -231,8 +231,11 @@ and the grade's now joins bit 11 at its register's output. In the working build 
 routed clean at its first plan (changed paths +2.46 ns at ss after the change), was proved equivalent
 to the patched RTL by the equivalence checker, passed the XOR through li1 and the frozen exceptions
 check, and its views, open nets, view names and pins and chip-level read passed; its frozen
-exceptions lost ``u_rsqrt._0462_``. Its sign-off in the working build was still running at the
-commit of this record.
+exceptions lost ``u_rsqrt._0462_``. Its whole sign-off in the working build (``--record``, commit 9e9e91a,
+15:45 to 16:41 UTC) ended in SIGNOFF PASS with 30 checks passed (lock included) and nothing unrun:
+setup +0.509 ns at ss at 11.111 ns, hold +0.032 ns, 219.6 mW, IR drop 0.070%, skew 0.687 ns and port
+offset 0.285 ns; its own checks (scan shift, four-state reset check) passed. No clean-checkout run of
+the mended plan has been made.
 
 *Spare groups at the table stage.* ``bstep-report`` found two spare groups within 50 um of the
 reciprocal unit's table stage centre on the derivative (spare_0 at 18.9 um, spare_1 at 28.3 um) and
@@ -254,8 +257,9 @@ the working build's, from which the pictures and the integration figures were dr
 Not done or not checked
 -----------------------
 
-- The record check was not applicable in the recording run, and no run has since compared against
-  the recorded figures. The lock check was not applicable in the clone, which had no copy of the
+- The record check was not applicable in the recording runs, and no run has since compared against
+  the recorded figures. The grade's B-stepping rows of ``runs/signoff.csv`` come from its re-planned
+  sign-off in the working build, the other five levels' from the clean run. The lock check was not applicable in the clone, which had no copy of the
   locked limits beside it; ``signoff lock`` in the working checkout of the same commit passed (38 of
   38 locked files the same). No ``--release`` run of this revision was made.
 - On the base the clock report puts one port register (``u_est_if.pin_valid``) 0.315 ns from the mean

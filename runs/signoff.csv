@@ -83,17 +83,17 @@ joint_detector_fast,timed_endpoints,85010
 joint_detector_fast,wire_length_um,6.34436e+06
 joint_detector_fast_b,bench_lanes,5
 joint_detector_fast_b,bench_slot_cycles,79137
-joint_detector_fast_b,cell_area_um2,1.22471e+06
+joint_detector_fast_b,cell_area_um2,1.22691e+06
 joint_detector_fast_b,core_area_um2,5.85771e+06
 joint_detector_fast_b,die_area_um2,6.04553e+06
-joint_detector_fast_b,excepted_endpoints,6116
+joint_detector_fast_b,excepted_endpoints,6488
 joint_detector_fast_b,exceptions,16
-joint_detector_fast_b,hold_slack_ns,0.005784
+joint_detector_fast_b,hold_slack_ns,0.032182
 joint_detector_fast_b,max_delays_ns,25.556
 joint_detector_fast_b,period_ns,11.111
-joint_detector_fast_b,power_mw,219.151
-joint_detector_fast_b,setup_slack_ns,0.79341
+joint_detector_fast_b,power_mw,219.614
+joint_detector_fast_b,setup_slack_ns,0.509248
 joint_detector_fast_b,slot_cycles_at_six_lanes,65947.5
-joint_detector_fast_b,synth_cells,86305
-joint_detector_fast_b,timed_endpoints,84440
-joint_detector_fast_b,wire_length_um,6.35124e+06
+joint_detector_fast_b,synth_cells,86982
+joint_detector_fast_b,timed_endpoints,85010
+joint_detector_fast_b,wire_length_um,6.34785e+06

@@ -53,8 +53,8 @@ minutes) gave SIGNOFF PASS for the base, its B stepping, the compact derivative,
 the grade. The grade's B stepping failed sign-off (gatesim, equiv, rtl, power and ir) and the flow's
 equivalence check: the B-stepping plan had taken a `bufinv_8` for a buffer and joined the pivot's
 bit 11 inverted. The plan is mended (commit d65ef6b), and the re-planned B stepping is proved
-equivalent to the patched RTL in the working build, where its sign-off was still running at this
-commit. The project's B-stepping report
+equivalent to the patched RTL in the working build, where its whole sign-off ended in SIGNOFF PASS
+(30 checks, `--record`: setup +0.509 ns at 11.111 ns, hold +0.032 ns). The project's B-stepping report
 also found two spare groups near the reciprocal unit's table stage on the derivative and the grade,
 where the specification asks for three; both misses stand in `signoff/pending`.
 
@@ -107,26 +107,27 @@ release bars. Both sign-offs ended in **SIGNOFF PASS** with the release bars (ba
 
 Every column is from the clean-checkout `make signoff` of commit 8fa847b (run record *Stream framing
 mend*), each level's sign-off report and own checks in that run, except where a cell names another
-source. The grade's B stepping failed in that run and was planned again after it (see *Status*). The releases' figures, from earlier layouts, stand in their run records.
+source. The grade's B stepping failed in that run and was planned again after it; its column is
+from its sign-off in the working build at commit 9e9e91a (see *Status*). The releases' figures, from earlier layouts, stand in their run records.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | 90 MHz grade | Grade B stepping | Status |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.638 ns | +0.643 ns | +0.572 ns | +0.571 ns | +0.507 ns at 11.111 ns | FBSETUP at 11.111 ns | met |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.638 ns | +0.643 ns | +0.572 ns | +0.571 ns | +0.507 ns at 11.111 ns | +0.509 ns at 11.111 ns (re-planned, working build) | met |
 | APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met | met | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.036 ns | +0.036 ns | +0.022 ns | +0.021 ns | +0.032 ns | failed in the clean run | met |
-| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.66 ns before the change (`make bstep-report`) | +3.38 ns after it (flow's timer on the B layout) | +5.93 ns before the change | +3.95 ns after it (flow) | +4.43 ns before the change at 11.111 ns | +1.80 ns after it (flow) | met before the change; the grade keeps less than 3 ns after it |
-| Clock skew, port registers' offset | sign-off's bounds | 1.006 ns, 0.314 ns | 1.024 ns, 0.317 ns | 0.946 ns, 0.119 ns | 0.953 ns, 0.122 ns | 0.686 ns, 0.284 ns | failed in the clean run | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.036 ns | +0.036 ns | +0.022 ns | +0.021 ns | +0.032 ns | +0.032 ns (working build) | met |
+| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.66 ns before the change (`make bstep-report`) | +3.38 ns after it (flow's timer on the B layout) | +5.93 ns before the change | +3.95 ns after it (flow) | +4.43 ns before the change at 11.111 ns | +2.46 ns after it (flow, re-planned) | met before the change; the grade keeps less than 3 ns after it |
+| Clock skew, port registers' offset | sign-off's bounds | 1.006 ns, 0.314 ns | 1.024 ns, 0.317 ns | 0.946 ns, 0.119 ns | 0.953 ns, 0.122 ns | 0.686 ns, 0.284 ns | 0.687 ns, 0.285 ns (working build) | met |
 | Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | 79,137 at five lanes (bench at 11.111 ns) | same | met |
 | Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 85,565 after synthesis | 28 spares used, none added | 85,565 | 28 spares used, none added | 86,758 after synthesis | 28 spares used, none added | met |
 | Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2, release 1.0's, pins as release 1.0's | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2, release 1.1's, pins as release 1.1's | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
 | Utilization at the start of placement | the netlist's start in the held outline, at most 62% | 45.3%, 47.1% after placement (floorplan check) | frozen | 56.3%, 58.5% after placement | frozen | 45.4%, 47.3% after placement | frozen | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | failed in the clean run | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | 0.070% (1.26 mV) (working build) | met |
 | Spare cells | >= 3% of cell area, a group within 150 um of every flop | spare check 11 of 11, farthest flop 71.3 um | 28 of 2,186 free spares used | spare check 11 of 11, farthest flop 66.6 um | 28 of 2,188 free spares used | spare check 11 of 11, farthest flop 66.8 um | 28 of 2,210 free spares used | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
-| XOR through li1 against its base | no difference |  | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ |  | no difference; the same layers above li1 differ |  | failed in the clean run | met |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | failed in the clean run; the re-planned B stepping proved by the equivalence checker in the working build | met but the grade's B stepping |
+| XOR through li1 against its base | no difference |  | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ |  | no difference; the same layers above li1 differ |  | no difference; the same layers above li1 differ (working build) | met |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | failed in the clean run; the re-planned B stepping proved by the equivalence checker and sign-off's equiv and rtl in the working build | met |
 | LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | clean | clean; frozen against the grade passed | met |
-| Power on the workload run | reported | 191.2 mW | 191.2 mW | 189.5 mW | 189.5 mW | 219.6 mW | failed in the clean run | reported |
+| Power on the workload run | reported | 191.2 mW | 191.2 mW | 189.5 mW | 189.5 mW | 219.6 mW | 219.6 mW (working build) | reported |
 | Coverage, lines and branches | >= 90% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | met |
 | Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
 | Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 3.2 ps at every corner, both modes (`make timing-correlation`) |  | within 1.7 ps |  | within 2.0 ps |  | met |
@@ -197,8 +198,8 @@ Closed:
 Open and weak:
 
 - **Not signed off.** The clean-checkout run of commit 8fa847b exited 2: the grade's B stepping
-  failed sign-off and the equivalence check (mended at commit d65ef6b, re-run in the working build
-  only), and `make bstep-report` missed its spare bar on the derivative and the grade. No
+  failed sign-off and the equivalence check (mended at commit d65ef6b; the re-planned B stepping
+  passed the equivalence check and its whole sign-off in the working build only), and `make bstep-report` missed its spare bar on the derivative and the grade. No
   clean-checkout run of the mended plan has been made. `signoff/pending` lists the two report misses
   (`bstep-report-compact`, `bstep-report-fast`): two spare groups within 50 um of the table stage
   centre, three needed. The groups are seeded 22.5 um apart around the centroid of the scaled pivot
@@ -239,8 +240,8 @@ Open and weak:
   on these layouts and was not on the last ones. On the base one port register
   (`u_est_if.pin_valid`) lies 0.315 ns from the mean arrival at ss, over the flow's own 0.3 ns bound
   (`make clock-report`); sign-off's bound of 0.5 ns is met. Timing closes at every level.
-- The grade's B stepping keeps +1.80 ns of setup on the changed paths after the change in the flow's
-  timer (the reserve before it is +4.43 ns at 11.111 ns).
+- The grade's re-planned B stepping keeps +2.46 ns of setup on the changed paths after the change in
+  the flow's timer (the reserve before it is +4.43 ns at 11.111 ns).
 - The grade's B-stepping plan and its flow hold the table stage to 7.6 ns in the flow's constraints
   only; sign-off times the plain period.
 
