@@ -178,8 +178,8 @@ IRQ_STATUS.DISCARD, and the new slot gets its own streams.
 
 The record holds up to three abandoned slots. A START beyond that leaves the interface unable to tell
 the streams apart, so it is counted as a framing error, and from then on every START is a framing error
-on both inputs and the slot gets zeros for both streams at once, with both readies low, until both
-resets are asserted together.
+on that input and the slot gets zeros for that stream at once, with its ready low, until both resets
+are asserted together.
 
 A flagged beat that arrives before the slot has taken all its beats ends the slot's stream early.
 This is a framing error. STATUS.FRAMING counts it (saturating at 255), IRQ_STATUS.FRAMING is set, and
@@ -199,16 +199,20 @@ many beats after the kept one, the two pieces were one whole stream, and the fla
 slot's own stream. That slot has already taken the wrong beats, so it is cut there as well, and its own
 stream is dropped at the START after it with IRQ_STATUS.DISCARD. For example, a spurious flag on beat
 100 of a 320-beat estimate stream costs slot a and slot b (each with a framing error), and slot c and
-every later slot take their own streams. When the piece after the kept flag is exactly as long as
+every later slot take their own streams, except in the third case below. When the piece after the kept flag is exactly as long as
 the whole stream of the slot it belongs to, the interface takes it as that slot's stream, also when a
 core reset lost the kept flag.
 
-Two rare cases end worse. A stream short by some beats followed by a stream exactly that many beats
+Three rare cases end worse. A stream short by some beats followed by a stream exactly that many beats
 long (for example one beat short, then a single-beat stream) looks at the ports exactly like a flag
 inside a whole stream and is taken as one, so the slots after it are one stream late until both
 resets. If the slot after a spurious flag takes fewer beats than the rest of the split stream (the
 estimate stream with USERS lowered between slots), that slot completes from the rest without a framing
-error and with undefined symbols, and the slot after it is right.
+error and with undefined symbols, and the slot after it is right. A flag inside a whole stream exactly
+as many beats before its end as the next slot's whole stream (possible only when USERS changes between
+the slots) looks the same as a stream short by that many beats followed by the next one, and is taken
+as one. The next slot then completes from the rest without a framing error, and the slots after it are
+one stream late until both resets.
 
 Output stream
 -------------

@@ -39,7 +39,7 @@ bc3997e; run record *Stream framing mend*). Each made every later slot take anot
   slot was missing, and a next flag exactly that many beats later shows a split whole stream.
 - An APB reset alone keeps the stream record, which is emptied only while both resets are low.
 - Two first beats accepted ahead of a START are both counted.
-- A START beyond the stream record stops both inputs with framing errors and zero streams until both
+- A START beyond the stream record stops that input with framing errors and zero streams until both
   resets, where it used to leave the record one slot short for good.
 
 The testbench has a check for each fault (`flag_inside_stream`, `one_beat_stream` and `kept_tie` in
@@ -210,11 +210,14 @@ Open and weak:
   run's figures; no run has compared against them since. Its lock check was not applicable, because
   the clone had no copy of the locked limits beside it; `signoff lock` in the working checkout of
   that commit passed (38 of 38 locked files the same). No `--release` run of this revision was made.
-- Two stream cases still end worse (*Joint detector interface*, Input streams): a stream short by
+- Three stream cases still end worse (*Joint detector interface*, Input streams): a stream short by
   some beats followed by a stream exactly that many beats long is taken as a flag inside a whole
-  stream, so later slots are one stream late until both resets; and a slot after a spurious flag that
-  takes fewer beats than the rest of the split stream completes from it without a framing error.
-  After a START beyond the stream record every slot is a framing error until both resets.
+  stream, so later slots are one stream late until both resets; a slot after a spurious flag that
+  takes fewer beats than the rest of the split stream completes from it without a framing error; and
+  a flag inside a whole stream exactly as many beats before its end as the next slot's whole stream
+  is taken as a short stream, so the next slot completes without a framing error and later slots are
+  one stream late until both resets. After a START beyond the stream record every slot is a framing
+  error on that input until both resets.
 - The tie of a split stream (a piece exactly as long as its slot's whole stream) is reached only
   after a core reset (`kept_tie`); a stream short by exactly the next slot's length with no reset is
   not run. The interface's overrun register cannot be told from a non-sticky one at its ports, so
