@@ -138,6 +138,8 @@ that covers it. Runs named ``test=...`` are the testbench runs of ``design.json`
        slots. A flag before a slot has all its beats ends that slot's stream, is counted in
        STATUS.FRAMING and is kept for the next slot. A next flag exactly as many beats later as the
        cut slot was short shows a split whole stream, and the slot's own stream after it is dropped.
+       A slot that takes all its beats before that flag is told by the next beat the source
+       presents, and is counted as a framing error.
        The record is emptied only while both resets are low, and a START beyond it makes every
        later slot a framing error until then.
      - ``test=framing``, ``test=reset_unbegun``, ``test=short_stream``, ``periph/streams``

@@ -199,20 +199,25 @@ many beats after the kept one, the two pieces were one whole stream, and the fla
 slot's own stream. That slot has already taken the wrong beats, so it is cut there as well, and its own
 stream is dropped at the START after it with IRQ_STATUS.DISCARD. For example, a spurious flag on beat
 100 of a 320-beat estimate stream costs slot a and slot b (each with a framing error), and slot c and
-every later slot take their own streams, except in the third case below. When the piece after the kept flag is exactly as long as
-the whole stream of the slot it belongs to, the interface takes it as that slot's stream, also when a
-core reset lost the kept flag.
+every later slot take their own streams, except in the second case below. When the piece after the
+kept flag is exactly as long as the whole stream of the slot it belongs to, the interface takes it as
+that slot's stream, also when a core reset lost the kept flag.
 
-Three rare cases end worse. A stream short by some beats followed by a stream exactly that many beats
+A slot that starts from the kept flag and needs fewer beats than are left of the split stream (the
+estimate stream with USERS lowered between slots) takes all its beats before the next flag arrives.
+The beat that the source presents after the slot's last one then decides: if it has no flag, the
+stream was split and the slot gets a framing error. That error is counted when the source presents
+the beat, which with a source at full rate is a few cycles after the slot's last beat, but can come
+after the slot's SOLVED or after the next START if the source holds back. The next slot takes its own
+stream either way.
+
+Two rare cases end worse. A stream short by some beats followed by a stream exactly that many beats
 long (for example one beat short, then a single-beat stream) looks at the ports exactly like a flag
 inside a whole stream and is taken as one, so the slots after it are one stream late until both
-resets. If the slot after a spurious flag takes fewer beats than the rest of the split stream (the
-estimate stream with USERS lowered between slots), that slot completes from the rest without a framing
-error and with undefined symbols, and the slot after it is right. A flag inside a whole stream exactly
-as many beats before its end as the next slot's whole stream (possible only when USERS changes between
-the slots) looks the same as a stream short by that many beats followed by the next one, and is taken
-as one. The next slot then completes from the rest without a framing error, and the slots after it are
-one stream late until both resets.
+resets. A flag inside a whole stream exactly as many beats before its end as the next slot's whole
+stream (possible only when USERS changes between the slots) looks the same as a stream short by that
+many beats followed by the next one, and is taken as one. The next slot then completes from the rest
+without a framing error, and the slots after it are one stream late until both resets.
 
 Output stream
 -------------

@@ -456,8 +456,10 @@ slot overlap`_ for the output engine's own copy of ``K``).
 
 A first-beat flag before a slot has all its beats is a framing error. It ends the slot's stream,
 whose missing beats are taken as zeros, and the flagged beat is kept for the next slot, unless a
-later flag shows that it split a whole stream (see *Joint detector interface*, Input streams). The slot runs to the end, but its memory contents and symbols
-are undefined and the model does not predict them.
+later flag shows that it split a whole stream (see *Joint detector interface*, Input streams). A
+slot that started from such a flag and took all its beats from the rest of the split stream is a
+framing error too, counted when the source presents the next beat. The slot runs to the end, but its
+memory contents and symbols are undefined and the model does not predict them.
 
 Residual load and covariance
 ----------------------------

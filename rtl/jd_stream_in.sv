@@ -58,6 +58,10 @@ module jd_stream_in #(
   logic [COUNT_WIDTH-1:0] position_next;
   logic [COUNT_WIDTH-1:0] gap;
   logic             check;
+  logic             watch;
+  logic             watch_arm;
+  logic             split_seen;
+  logic             split_due;
 
   logic             push;
   logic             push_first;
@@ -154,6 +158,24 @@ module jd_stream_in #(
           check <= 1'b0;
         end
       end
+    end
+  end
+
+  // A slot that started from the kept flag and took all its beats while the check is open has not
+  // met the next flag, because ready admits no beat beyond its count. The beat that the source presents
+  // next settles it, whatever ready is: without a flag the piece went on, so the stream was split and
+  // the slot gets a framing error. The rest is dropped at the next START as above.
+  assign watch_arm = push & ~push_first & check & piece_known_armed & synced & ~filling
+                     & (position_next == piece_length_armed) & (position_next != gap);
+  assign split_seen = watch & pin_valid & ~pin_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch <= 1'b0;
+      split_due <= 1'b0;
+    end else begin
+      watch <= watch_arm | (watch & ~pin_valid);
+      split_due <= split_seen | (split_due & (cut | lost));
     end
   end
 
@@ -256,7 +278,7 @@ module jd_stream_in #(
       framing_event <= 1'b0;
     end else begin
       discard_event <= drop;
-      framing_event <= cut | lost;
+      framing_event <= cut | lost | split_due;
     end
   end
 

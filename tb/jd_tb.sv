@@ -1956,6 +1956,74 @@ module jd_tb;
     end
   endtask
 
+  // A flag inside a stream, then a slot with fewer users
+  // Slot a (k5) has a whole estimate stream whose beat k also carries the first flag, with more than b's
+  // 320 beats after it. b (k1) takes its whole stream from the rest of a's and never meets the next flag.
+  // The unflagged beat that the source then presents marks b's stream as a piece, so b's framing error
+  // counts while b still runs. c's START drops the rest of a's stream and b's own (DISCARD). b's streams
+  // carry random data, which c would take if it were a slot late.
+  task automatic test_split_before_short_slot();
+    longint end_cycle;
+    int est_at;
+    int est_left;
+    int est_before;
+    string name [4] = '{"slot a, flag inside", "slot b, one user", "slot c", "slot d"};
+    watchdog_cycles = 200000;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    est_at = 1 + random_below(RNG_TEST, case_est_beats[CASE_K5] - case_est_beats[CASE_K1] - 2);
+    est_left = case_est_beats[CASE_K5] - est_at - case_est_beats[CASE_K1];
+    note($sformatf("%s estimate stream with a first flag also on beat %0d, %0d beats of it left after slot b",
+                   case_name[CASE_K5], est_at, est_left));
+    queue_est(CASE_K5, 0);
+    queue_smp(CASE_K5, 0);
+    est_queue[est_at][64] = 1'b1;
+    queue_random_streams(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    for (int n = 0; n < 2; n++) begin
+      queue_est(CASE_K1, 0);
+      queue_smp(CASE_K1, 0);
+    end
+
+    // a is cut at the flag
+    program_case(CASE_K5);
+    expect_outputs(CASE_K5, 1'b0);
+    start_slot(est_at + 2, case_smp_beats[CASE_K5]);
+    wait_solved(200000, name[0], end_cycle);
+    close_slot(name[0], 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, 32'h0000_0100, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[0]));
+
+    // b ends inside a's stream
+    // The count is read a few cycles after b's last estimate beat, while b still runs.
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b0);
+    est_before = est_taken;
+    start_slot(case_est_beats[CASE_K1] - 2, case_smp_beats[CASE_K1]);
+    while (est_taken < est_before + case_est_beats[CASE_K1] - 2) @(posedge clk);
+    wait_clk(40);
+    expect_register(ADDR_STATUS, 32'h0000_0201, 32'h0000_FF01,
+                    $sformatf("STATUS.FRAMING and BUSY after the last estimate beat of %s", name[1]));
+    wait_solved(40000, name[1], end_cycle);
+    close_slot(name[1], 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[1]));
+
+    // c drops the rest of a's estimate stream and b's, d takes its own
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(est_left + 2 * case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, name[2], end_cycle);
+    close_slot(name[2], 1'b1, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[2]));
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, name[3], end_cycle);
+    close_slot(name[3], 1'b0, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0000_0200, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[3]));
+    wait_drained(20000, "flag inside a stream before a slot with fewer users");
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after slot d", est_queue.size(), smp_queue.size()));
+    end
+  endtask
+
   // Transfers at the end of back substitution
   // These are timed from the bench's own clocks. A transfer whose setup is sampled at pclk edge P reaches
   // the register file a fixed number of core cycles after the first clk edge past P, and a slot held for its
@@ -2520,6 +2588,7 @@ module jd_tb;
       "flag_inside_stream": test_flag_inside_stream();
       "one_beat_stream": test_one_beat_stream();
       "kept_tie":     test_kept_tie();
+      "split_before_short_slot": test_split_before_short_slot();
       "reset_min":    test_reset_min();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
