@@ -42,10 +42,10 @@ export GRT_SPREAD_ROUNDS    := 3
 export GRT_SPREAD_REACH     := 7
 # Overflowing gcell edges that detailed routing accepts from the global route. A few edges one or
 # two tracks over the adjusted capacity still have physical tracks free (the router's GRT-9010), and
-# their count moves with every new netlist: 3 to 9 on the layouts so far, each of which detailed
-# routing finished with no violation in 19 to 30 s. One limit serves every level, and the detailed
-# route's violations and sign-off's DRC judge the result.
-export GRT_OVERFLOW_LIMIT   ?= 10
+# their count moves with every new netlist: 3 to 25 on the layouts so far, the most on the compact
+# derivative, and detailed routing finished each with no violation in 19 to 35 s. One limit serves
+# every level, and the detailed route's violations and sign-off's DRC judge the result.
+export GRT_OVERFLOW_LIMIT   ?= 30
 
 # detailed route
 export ROUTE_SEED           := 1

@@ -70,7 +70,7 @@ proc centroid {pattern} {
 # Each seed is {x y clock_rule}; clock_rule names a port whose ungated net must clock the spare flop.
 set seeds {}
 
-# Three groups at the pivot index stage and two at the interrupt status register,
+# Three groups at the pivot table stage and two at the interrupt status register,
 # ahead of the B stepping's pivot floor and sticky flag.
 lassign [centroid $::env(SPARE_PIVOT_PATTERN)] px py
 set step [expr {$::env(SPARE_PIVOT_REACH) / 2.0}]
