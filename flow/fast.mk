@@ -43,3 +43,9 @@ export RESET_TREE_ROOT := u_rst_core.released$$_DFF_PN0_
 # its own check must still find no violation.
 export BSTEP_LAYER_ADJUSTMENTS := met1 0 met2 0 met3 0 met4 0
 export BSTEP_ALLOW_CONGESTION  := 1
+
+# Spares
+# The grade's table stage lies in its tightest routing area. With the pivot groups 15 um apart there,
+# one group's MUX2 had no access point and the outputs of three more cells did not route clean, so the
+# B stepping took spares up to 173 um away and broke the slew limit. The groups stand 22.5 um apart.
+export SPARE_PIVOT_REACH := 45
