@@ -22,31 +22,35 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net123028",
-  "net123031",
-  "spare_131_tie",
+  "net134432",
+  "spare_133_tie",
   "spare_1_tie",
-  "spare_209_tie",
-  "spare_275_tie",
-  "spare_286_tie",
-  "spare_288_tie",
+  "spare_212_tie",
+  "spare_227_tie",
+  "spare_233_tie",
+  "spare_241_tie",
+  "spare_246_tie",
   "spare_2_tie",
-  "spare_307_tie",
-  "spare_34_tie",
-  "spare_408_tie",
-  "spare_425_tie",
-  "spare_427_tie",
+  "spare_363_tie",
+  "spare_377_tie",
+  "spare_381_tie",
+  "spare_388_tie",
+  "spare_39_tie",
+  "spare_84_tie",
+  "u_regs._0571_",
+  "u_rsqrt._0546_",
+  "u_rsqrt.pivot_scaled[0]",
+  "u_rsqrt.pivot_scaled[10]",
   "u_rsqrt.pivot_scaled[12]",
-  "u_rsqrt.pivot_scaled[13]",
   "u_rsqrt.pivot_scaled[14]",
   "u_rsqrt.pivot_scaled[15]",
-  "u_rsqrt.pivot_scaled[1]",
   "u_rsqrt.pivot_scaled[2]",
   "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
+  "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
-  "u_rsqrt.pivot_scaled[7]",
   "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
+  "u_rsqrt.valid_scaled",
 ]
 reason = "li1-to-met1 vias on the pins that the B stepping reconnects; the li1 layer itself is unchanged by XOR"

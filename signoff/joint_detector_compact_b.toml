@@ -22,21 +22,22 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "spare_175_tie",
-  "spare_196_tie",
-  "spare_257_tie",
-  "spare_292_tie",
+  "net133085",
+  "spare_0_tie",
+  "spare_120_tie",
+  "spare_160_tie",
+  "spare_1_tie",
+  "spare_201_tie",
+  "spare_204_tie",
+  "spare_280_tie",
   "spare_2_tie",
-  "spare_307_tie",
   "spare_321_tie",
-  "spare_393_tie",
-  "spare_416_tie",
-  "spare_418_tie",
-  "spare_436_tie",
-  "spare_73_tie",
-  "spare_86_tie",
-  "u_regs._0574_",
-  "u_rsqrt.pivot_scaled[0]",
+  "spare_34_tie",
+  "spare_353_tie",
+  "spare_3_tie",
+  "spare_91_tie",
+  "u_regs._0571_",
+  "u_rsqrt._0544_",
   "u_rsqrt.pivot_scaled[10]",
   "u_rsqrt.pivot_scaled[11]",
   "u_rsqrt.pivot_scaled[12]",
@@ -47,11 +48,8 @@ except = [
   "u_rsqrt.pivot_scaled[2]",
   "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
-  "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
   "u_rsqrt.pivot_scaled[7]",
-  "u_rsqrt.pivot_scaled[8]",
-  "u_rsqrt.pivot_scaled[9]",
   "u_rsqrt.valid_scaled",
 ]
 reason = "li1-to-met1 vias on the pins that the B stepping reconnects; the li1 layer itself is unchanged by XOR"
