@@ -46,6 +46,8 @@ export BSTEP_ALLOW_CONGESTION  := 1
 
 # Spares
 # The grade's table stage lies in its tightest routing area. With the pivot groups 15 um apart there,
-# one group's MUX2 had no access point and the outputs of three more cells did not route clean, so the
-# B stepping took spares up to 173 um away and broke the slew limit. The groups stand 22.5 um apart.
+# the B stepping's router left out five spare cells, the plan took spares up to 173 um away, and the
+# tapped pivot nets reached 1.00 ns of slew against 0.75 ns. With the groups 22.5 um apart it left
+# out eight, six of them of the same group, and met every limit. The wider spacing is kept for that
+# result; the layouts do not show that the spacing was the cause.
 export SPARE_PIVOT_REACH := 45

@@ -23,29 +23,31 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["li1"]
 except = [
   "bstep_*",
-  "net129934",
-  "net129936",
-  "net136240",
-  "spare_0_tie",
-  "spare_182_tie",
-  "spare_1_tie",
-  "spare_269_tie",
-  "spare_2_tie",
+  "net141812",
+  "spare_129_tie",
+  "spare_178_tie",
+  "spare_193_tie",
+  "spare_208_tie",
+  "spare_215_tie",
+  "spare_221_tie",
+  "spare_276_tie",
   "spare_310_tie",
-  "spare_317_tie",
-  "spare_324_tie",
+  "spare_312_tie",
   "spare_37_tie",
-  "spare_3_tie",
-  "u_rsqrt._0455_",
-  "u_rsqrt.pivot_scaled[0]",
+  "spare_38_tie",
+  "spare_39_tie",
+  "spare_403_tie",
+  "spare_42_tie",
+  "u_regs._0585_",
+  "u_rsqrt._0631_",
+  "u_rsqrt.pivot_scaled[13]",
   "u_rsqrt.pivot_scaled[14]",
-  "u_rsqrt.pivot_scaled[1]",
+  "u_rsqrt.pivot_scaled[15]",
   "u_rsqrt.pivot_scaled[2]",
-  "u_rsqrt.pivot_scaled[3]",
   "u_rsqrt.pivot_scaled[4]",
+  "u_rsqrt.pivot_scaled[5]",
   "u_rsqrt.pivot_scaled[6]",
   "u_rsqrt.pivot_scaled[7]",
-  "u_rsqrt.pivot_scaled[8]",
   "u_rsqrt.pivot_scaled[9]",
   "u_rsqrt.valid_scaled",
 ]
