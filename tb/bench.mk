@@ -52,7 +52,7 @@ bench: bench-build
 
 # Runs beyond sign-off's twelve and its 40 s budget, with the same pass rule
 BENCH_EXTRA_RUNS := test=framing_saturation test=flag_inside_stream,seed=1 test=one_beat_stream,seed=1 test=kept_tie,seed=1 \
-                    test=split_before_short_slot,seed=1
+                    test=split_before_short_slot,seed=1 test=split_held_source,seed=1
 
 .PHONY: bench-extra
 bench-extra: bench-build

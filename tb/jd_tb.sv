@@ -318,7 +318,10 @@ module jd_tb;
   int  est_taken = 0;
   bit  est_holding = 1'b0;
   bit  est_paused = 1'b0;
+  int  est_pause_at = -1;
 
+  // est_pause_at pauses the source on the edge that takes that beat. A test that set est_paused itself
+  // would be a cycle late, with the next beat already presented.
   always @(posedge clk) begin
     if (core_live && est_holding && est_ready === 1'b1) begin
       if (est_credit <= 0 && !est_over_reported) begin
@@ -329,6 +332,7 @@ module jd_tb;
       est_taken++;
       void'(est_queue.pop_front());
       est_holding = 1'b0;
+      if (est_taken == est_pause_at) est_paused = 1'b1;
     end
     if (!est_holding && !est_paused && est_queue.size() > 0 && random_below(RNG_EST, 100) >= est_gap_percent) begin
       est_holding = 1'b1;
@@ -2024,6 +2028,130 @@ module jd_tb;
     end
   endtask
 
+  // The same slots with the estimate source held back behind b's last beat
+  // b's framing error waits for the next beat that the source presents. Released after b's SOLVED, the
+  // error counts before c's START. Released after c's START, it counts while c drops the rest of a's
+  // stream. Either way c and d take their own streams.
+  localparam int SPLIT_COUNT_CYCLES = 40;
+
+  task automatic release_estimates(string what);
+    longint presented;
+    if (est_valid !== 1'b0) fail($sformatf("%s: estimate source not held", what));
+    est_pause_at = -1;
+    est_paused = 1'b0;
+    wait (est_valid === 1'b1);
+    presented = clk_cycles;
+    while (irq !== 1'b1 && clk_cycles < presented + SPLIT_COUNT_CYCLES) @(posedge clk);
+    if (irq !== 1'b1) begin
+      fail($sformatf("%s: no FRAMING irq within %0d cycles of the next estimate beat", what, SPLIT_COUNT_CYCLES));
+    end else begin
+      note($sformatf("%s: FRAMING irq %0d cycles after the next estimate beat", what, clk_cycles - presented));
+    end
+  endtask
+
+  task automatic split_held(bit past_start, int framing_before);
+    longint end_cycle;
+    logic [31:0] status;
+    int est_at;
+    int est_left;
+    int est_before;
+    string held;
+    string name [4];
+    held = past_start ? "source held past c's START" : "source held past b's SOLVED";
+    name = '{{"slot a, flag inside, ", held}, {"slot b, one user, ", held}, {"slot c, ", held}, {"slot d, ", held}};
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+    est_at = 1 + random_below(RNG_TEST, case_est_beats[CASE_K5] - case_est_beats[CASE_K1] - 2);
+    est_left = case_est_beats[CASE_K5] - est_at - case_est_beats[CASE_K1];
+    note($sformatf("%s estimate stream with a first flag also on beat %0d, %0d beats of it left after slot b, %s",
+                   case_name[CASE_K5], est_at, est_left, held));
+    queue_est(CASE_K5, 0);
+    queue_smp(CASE_K5, 0);
+    est_queue[est_at][64] = 1'b1;
+    queue_random_streams(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    for (int n = 0; n < 2; n++) begin
+      queue_est(CASE_K1, 0);
+      queue_smp(CASE_K1, 0);
+    end
+
+    // a is cut at the flag
+    program_case(CASE_K5);
+    expect_outputs(CASE_K5, 1'b0);
+    est_before = est_taken;
+    start_slot(est_at + 2, case_smp_beats[CASE_K5]);
+    wait_solved(200000, name[0], end_cycle);
+    close_slot(name[0], 1'b0, 1'b1);
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 1), 8'h0}, 32'h0000_FF00,
+                    $sformatf("STATUS.FRAMING after %s", name[0]));
+
+    // b ends inside a's stream, the source pausing behind its last beat
+    // The pause is counted from a's START, because a ends holding one or two of b's beats.
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b0);
+    est_pause_at = est_before + est_at + case_est_beats[CASE_K1];
+    start_slot(case_est_beats[CASE_K1] - 2, case_smp_beats[CASE_K1]);
+    wait_solved(40000, name[1], end_cycle);
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 1), 8'h0}, 32'h0000_FF00,
+                    $sformatf("STATUS.FRAMING at the SOLVED of %s", name[1]));
+    close_slot(name[1], 1'b0, 1'b0);
+    if (est_taken != est_pause_at) fail($sformatf("%s: source paused after beat %0d, not %0d", name[1], est_taken, est_pause_at));
+
+    // Released between the slots
+    if (!past_start) begin
+      wait_clk(random_below(RNG_TEST, 400));
+      apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAMING);
+      release_estimates(name[1]);
+      expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 2), 8'h0}, 32'h0000_FF01,
+                      $sformatf("STATUS.FRAMING and BUSY once the source of %s goes on", name[1]));
+      apb_read(ADDR_IRQ_STATUS, status);
+      if ((status & ~(32'h1 << IRQ_DRAINED)) !== 32'h1 << IRQ_FRAMING) begin
+        fail($sformatf("%s: IRQ_STATUS %h once the source goes on, expected FRAMING alone", name[1], status));
+      end
+      apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAMING);
+      apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+      expect_irq(1'b0, $sformatf("%s: FRAMING cleared", name[1]));
+    end
+
+    // c drops the rest of a's estimate stream and b's
+    // With the source released after c's START, irq shows FRAMING alone and c's end is polled.
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b1);
+    if (past_start) apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAMING);
+    start_slot(est_left + 2 * case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    if (past_start) begin
+      expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 1), 8'h0}, 32'h0000_FF00,
+                      $sformatf("STATUS.FRAMING after the START of %s", name[2]));
+      wait_clk(random_below(RNG_TEST, 400));
+      release_estimates(name[2]);
+      expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 2), 8'h1}, 32'h0000_FF01,
+                      $sformatf("STATUS.FRAMING and BUSY once the source of %s goes on", name[2]));
+    end
+    wait_solved(40000, name[2], end_cycle);
+    close_slot(name[2], 1'b1, past_start);
+    if (past_start) begin
+      apb_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_SOLVED);
+      expect_irq(1'b0, $sformatf("%s: FRAMING cleared", name[2]));
+    end
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 2), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[2]));
+
+    // d takes its own
+    program_case(CASE_K1);
+    expect_outputs(CASE_K1, 1'b1);
+    start_slot(case_est_beats[CASE_K1], case_smp_beats[CASE_K1]);
+    wait_solved(40000, name[3], end_cycle);
+    close_slot(name[3], 1'b0, 1'b0);
+    expect_register(ADDR_STATUS, {16'h0, 8'(framing_before + 2), 8'h0}, 32'h0000_FF00, $sformatf("STATUS.FRAMING after %s", name[3]));
+    wait_drained(20000, {"flag inside a stream before a slot with fewer users, ", held});
+    if (est_queue.size() != 0 || smp_queue.size() != 0) begin
+      fail($sformatf("%0d estimate and %0d sample beats left after %s", est_queue.size(), smp_queue.size(), name[3]));
+    end
+  endtask
+
+  task automatic test_split_held_source();
+    watchdog_cycles = 400000;
+    split_held(1'b0, 0);
+    split_held(1'b1, 2);
+  endtask
+
   // Transfers at the end of back substitution
   // These are timed from the bench's own clocks. A transfer whose setup is sampled at pclk edge P reaches
   // the register file a fixed number of core cycles after the first clk edge past P, and a slot held for its
@@ -2589,6 +2717,7 @@ module jd_tb;
       "one_beat_stream": test_one_beat_stream();
       "kept_tie":     test_kept_tie();
       "split_before_short_slot": test_split_before_short_slot();
+      "split_held_source": test_split_held_source();
       "reset_min":    test_reset_min();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
