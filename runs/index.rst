@@ -299,3 +299,13 @@ detailed router's markers.
      - 0
      - 1,230,219, 1,221,533 and 1,226,910
      - `16-stream-framing.rst`
+   * - split stream mend, clean-checkout ``make signoff`` of all six levels
+     - e1d53a2
+     - sign-off of all six levels: SIGNOFF PASS on every level
+     - +0.775, +0.626 at 13.333; +0.538 at 11.111 (sign-off)
+     - 0.00
+     - +0.025, +0.037, +0.033 (sign-off)
+     - 8, 25, 8 (limit 30)
+     - 0
+     - 1,236,903, 1,218,142 and 1,227,559
+     - `17-split-stream.rst`

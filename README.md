@@ -13,50 +13,52 @@ and met5 straps, each with a B stepping of its own.
 ![Routed layout](doc/images/layout.png)
 
 The ten SRAMs stand in three rows with the logic in the centre column between them. The picture is the
-detailed route's final DEF, before the timing ECO's cells, drawn by `make doc-images` from the layout
-of the stream framing mend (RTL of commit bc3997e, flow of commit 8fa847b) in the working build,
-whose final layouts the clean-checkout run of that commit rebuilt the same (run record *Stream framing
-mend*).
+detailed route's final DEF, before the timing ECO's cells, drawn by `make doc-images` in the build of
+the clean-checkout run of commit e1d53a2 (run record *Split stream mend*).
 
 ![Routed layout of the compact derivative](doc/images/layout_compact.png)
 
 The compact derivative keeps the rows and orientations; its channels are sized from the track budgets
 and its centre column is 147 um narrower (3,490.48 x 1,517.76 um). The picture is its detailed route's
-final DEF, drawn by `make LEVEL=compact doc-images` from the same working build.
+final DEF, drawn by `make LEVEL=compact doc-images` in the same build.
 
 ![Routed layout of the 90 MHz grade](doc/images/layout_fast.png)
 
 The 90 MHz grade keeps the base's outline, macro rows and pins; its pivot region is larger, and its
 clock tree has fewer levels. The picture is its detailed route's final DEF, drawn by `make LEVEL=fast
-doc-images` from the same working build.
+doc-images` in the same build.
 
-## Stream framing mend
+## Stream framing mends
 
-Four stream framing faults that the stream port mend left or opened are mended in the RTL (commit
-bc3997e; run record *Stream framing mend*). Each made every later slot take another slot's stream:
+Five stream framing faults that the stream port mend left or opened are mended in the RTL: four at
+commit bc3997e (run record *Stream framing mend*) and one at commit 8f80405 (run record *Split stream
+mend*). Each made a slot take another slot's stream, and the last one passed such a slot's symbols on
+without a framing error:
 
 - A flag inside a whole stream now costs two slots at most. The interface keeps how many beats a cut
   slot was missing, and a next flag exactly that many beats later shows a split whole stream.
+- A slot that starts from such a flag and takes all its beats from the rest of the split stream (the
+  estimate stream with USERS lowered between slots) ends with a framing error, counted when the
+  source presents the beat after its last one.
 - An APB reset alone keeps the stream record, which is emptied only while both resets are low.
 - Two first beats accepted ahead of a START are both counted.
 - A START beyond the stream record stops that input with framing errors and zero streams until both
   resets, where it used to leave the record one slot short for good.
 
-The testbench has a check for each fault (`flag_inside_stream`, `one_beat_stream` and `kept_tie` in
-`make bench-extra`, and new parts of `reset_unbegun` and `framing`), each seen to fail on the RTL
-before the mend. All six levels were laid out again with their released outlines and pins. Every B
-stepping now selects the status flag's MUX2 on the flag's wire, and the timing ECO gives the nets
-that the B stepping taps drivers of at least the X2 size.
+The testbench has a check for each fault (`flag_inside_stream`, `one_beat_stream`, `kept_tie` and
+`split_before_short_slot` in `make bench-extra`, and new parts of `reset_unbegun` and `framing`), each
+seen to fail on the RTL before its mend, and `split_held_source` checks when the last fault's error is
+counted with a source that holds back. All six levels were laid out again with their released outlines
+and pins. The spare groups for the B stepping's pivot floor are seeded on the reciprocal unit's table
+stage, every B stepping selects the status flag's MUX2 on the flag's wire, and the timing ECO gives
+the nets that the B stepping taps drivers of at least the X2 size.
 
-**The design is not signed off.** One `make signoff` from a clean checkout of commit 8fa847b (214
-minutes) gave SIGNOFF PASS for the base, its B stepping, the compact derivative, its B stepping and
-the grade. The grade's B stepping failed sign-off (gatesim, equiv, rtl, power and ir) and the flow's
-equivalence check: the B-stepping plan had taken a `bufinv_8` for a buffer and joined the pivot's
-bit 11 inverted. The plan is mended (commit d65ef6b), and the re-planned B stepping is proved
-equivalent to the patched RTL in the working build, where its whole sign-off ended in SIGNOFF PASS
-(30 checks, `--record`: setup +0.509 ns at 11.111 ns, hold +0.032 ns). The project's B-stepping report
-also found two spare groups near the reciprocal unit's table stage on the derivative and the grade,
-where the specification asks for three; both misses stand in `signoff/pending`.
+**The design is signed off.** One `make signoff` from a clean checkout of commit e1d53a2, with
+`--record`, gave SIGNOFF PASS at all six levels: the base (29 checks), its B stepping (30), the compact
+derivative (29), its B stepping (30), the grade (29) and the grade's B stepping (30), each with lock and
+no check failed or unrun, and every own check passed in each chain. The target exited 0 after 229
+minutes (run record *Split stream mend*). The RTL is that of commit 8f80405. No ECO script or patch
+became unneeded with the new layouts.
 
 The stream port mend before it (commits 8d448e0 to ad43bf3, run record *Stream port mend*) made the
 symbol output a valid/ready source, added the stream record for slots abandoned by a core reset, and
@@ -105,35 +107,35 @@ release bars. Both sign-offs ended in **SIGNOFF PASS** with the release bars (ba
 
 ## Targets and results
 
-Every column is from the clean-checkout `make signoff` of commit 8fa847b (run record *Stream framing
+Every column is from the clean-checkout `make signoff` of commit e1d53a2 (run record *Split stream
 mend*), each level's sign-off report and own checks in that run, except where a cell names another
-source. The grade's B stepping failed in that run and was planned again after it; its column is
-from its sign-off in the working build at commit 9e9e91a (see *Status*). The releases' figures, from earlier layouts, stand in their run records.
+source. The releases' figures, from earlier layouts, stand in their run records.
 
 | Target | Specification | Base revision | B stepping | Compact derivative | Compact B stepping | 90 MHz grade | Grade B stepping | Status |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.638 ns | +0.643 ns | +0.572 ns | +0.571 ns | +0.507 ns at 11.111 ns | +0.509 ns at 11.111 ns (re-planned, working build) | met |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns; grade 11.111 ns | setup slack +0.775 ns | +0.775 ns | +0.626 ns | +0.626 ns | +0.538 ns at 11.111 ns | +0.538 ns at 11.111 ns | met |
 | APB clock | 20 ns, asynchronous | met in the same run | met | met | met | met | met | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.036 ns | +0.036 ns | +0.022 ns | +0.021 ns | +0.032 ns | +0.032 ns (working build) | met |
-| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.66 ns before the change (`make bstep-report`) | +3.38 ns after it (flow's timer on the B layout) | +5.93 ns before the change | +3.95 ns after it (flow) | +4.43 ns before the change at 11.111 ns | +2.46 ns after it (flow, re-planned) | met before the change; the grade keeps less than 3 ns after it |
-| Clock skew, port registers' offset | sign-off's bounds | 1.006 ns, 0.314 ns | 1.024 ns, 0.317 ns | 0.946 ns, 0.119 ns | 0.953 ns, 0.122 ns | 0.686 ns, 0.284 ns | 0.687 ns, 0.285 ns (working build) | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.025 ns | +0.025 ns | +0.037 ns | +0.037 ns | +0.033 ns | +0.033 ns | met |
+| B stepping's paths at ss | >= 3 ns setup reserved in the layout | +5.59 ns before the change (`make bstep-report`) | +4.03 ns after it (flow's timer on the B layout) | +5.43 ns before the change | +3.47 ns after it (flow) | +4.30 ns before the change at 11.111 ns | +1.79 ns after it (flow) | met before the change; the grade keeps less than 3 ns after it |
+| Clock skew, port registers' offset | sign-off's bounds | 0.883 ns (`make clock-report`), 0.287 ns | offset 0.288 ns | 0.607 ns, 0.227 ns | offset 0.229 ns | 0.577 ns, 0.083 ns | offset 0.082 ns | met |
 | Slot time at six lanes | <= 80,000 cycles | 79,136 at five lanes, 65,947 scaled to six | same | same | same | 79,137 at five lanes (bench at 11.111 ns) | same | met |
-| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 85,565 after synthesis | 28 spares used, none added | 85,565 | 28 spares used, none added | 86,758 after synthesis | 28 spares used, none added | met |
+| Standard cells | about 37,000 (estimate); planned 84,111 (specification, Size and lane count) | 85,799 after synthesis | 28 spares used, none added | 85,799 | 28 spares used, none added | 86,939 after synthesis | 28 spares used, none added | met |
 | Outline | base: about 2:1, at most 6,050,000 um2; derivative: at most 5,300,000 um2, 1.8 to 2.4 | 3,637.7 x 1,661.9 um (2.19:1), 6,045,533 um2, release 1.0's, pins as release 1.0's | frozen | 3,490.5 x 1,517.8 um (2.30:1), 5,297,711 um2, release 1.1's, pins as release 1.1's | frozen | the base's: 3,637.7 x 1,661.9 um, 6,045,533 um2, pins and met5 straps as the base's | frozen | met |
-| Utilization at the start of placement | the netlist's start in the held outline, at most 62% | 45.3%, 47.1% after placement (floorplan check) | frozen | 56.3%, 58.5% after placement | frozen | 45.4%, 47.3% after placement | frozen | met |
-| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | 0.070% (1.26 mV) (working build) | met |
-| Spare cells | >= 3% of cell area, a group within 150 um of every flop | spare check 11 of 11, farthest flop 71.3 um | 28 of 2,186 free spares used | spare check 11 of 11, farthest flop 66.6 um | 28 of 2,188 free spares used | spare check 11 of 11, farthest flop 66.8 um | 28 of 2,210 free spares used | met |
+| Utilization at the start of placement | the netlist's start in the held outline, at most 62% | 45.3%, 47.1% after placement (floorplan check) | frozen | 56.3%, 58.6% after placement | frozen | 45.5%, 47.3% after placement | frozen | met |
+| Static IR drop | <= 3% per rail | 0.064% (1.16 mV) | 0.064% (1.16 mV) | 0.061% (1.11 mV) | 0.061% (1.11 mV) | 0.070% (1.26 mV) | 0.070% (1.26 mV) | met |
+| Spare cells | >= 3% of cell area, a group within 150 um of every flop | spare check 11 of 11, 3.21% of cell area, farthest flop 69.2 um | 28 of 2,188 free spares used | spare check 11 of 11, 3.26%, farthest flop 64.5 um | 28 of 2,200 free spares used | spare check 11 of 11, 3.25%, farthest flop 71.8 um | 28 of 2,202 free spares used | met |
+| Pivot spare groups | three within 50 um of the table stage centre (`make bstep-report`) | 3, at 10.6 to 26.0 um | | 3, at 13.4 to 24.0 um | | 3, at 14.3 to 31.0 um | | met |
 | Signal layers | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met1 to met4, met5 for the grid | met1 to met4 | met |
-| XOR through li1 against its base | no difference |  | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ |  | no difference; the same layers above li1 differ |  | no difference; the same layers above li1 differ (working build) | met |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | failed in the clean run; the re-planned B stepping proved by the equivalence checker and sign-off's equiv and rtl in the working build | met |
+| XOR through li1 against its base | no difference |  | no difference (`make xor-check`); mcon, met1 to met4 and via to via3 differ |  | no difference; the same layers above li1 differ |  | no difference; the same layers above li1 differ | met |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | sign-off's equiv and rtl | equivalence checker and sign-off's equiv and rtl, against the patched RTL | met |
 | LVS, antennas, electrical, DRC | clean | clean | clean; frozen against the base passed | clean | clean; frozen against its base passed | clean | clean; frozen against the grade passed | met |
-| Power on the workload run | reported | 191.2 mW | 191.2 mW | 189.5 mW | 189.5 mW | 219.6 mW | 219.6 mW (working build) | reported |
+| Power on the workload run | reported | 191.5 mW | 191.5 mW | 188.0 mW | 188.0 mW | 216.9 mW | 216.9 mW | reported |
 | Coverage, lines and branches | >= 90% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | met |
 | Mutants caught, all and control logic | 85%, 70% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | 93.3%, 85.0% | met |
-| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 3.2 ps at every corner, both modes (`make timing-correlation`) |  | within 1.7 ps |  | within 2.0 ps |  | met |
+| Flow against sign-off, same layout | hold within 10 ps, setup within 50 ps | within 1.7 ps at every corner, both modes (`make timing-correlation`) |  | hold within 1.0 ps, setup within 26.0 ps (at ff) |  | hold within 0.8 ps, setup within 43.9 ps (at tt) |  | met |
 | Scan shift through every chain, four-state reset check | pass | pass | pass | pass | pass | pass | pass | met |
 | Views carry the level's cell name | `joint_detector_compact` for the derivative | 14 of 14 (`make check-view-names`) | 14 of 14 | 14 of 14, the LEF's `MACRO` and `FOREIGN` included | 14 of 14 | 14 of 14 | 14 of 14 | met |
-| Grade's clock tree against the base's | less insertion and skew (the grade's plan) |  |  |  |  | insertion mean 5.42, 3.02, 2.02 ns against the base's 6.12, 3.38, 2.24 at ss, tt, ff; skew 0.687, 0.354, 0.212 against 1.007, 0.513, 0.305 (`make clock-report`) | unchanged | met on these layouts |
+| Grade's clock tree against the base's | less insertion and skew (the grade's plan) |  |  |  |  | insertion mean 4.07, 2.28, 1.52 ns against the base's 6.29, 3.47, 2.29 at ss, tt, ff; skew 0.577, 0.272, 0.174 against 0.883, 0.448, 0.265 (`make clock-report`) | unchanged | met on these layouts |
 | Abstract against the base's | grade: outline, pins, supply pins and met5 as the base's |  |  |  |  | 4 of 4 groups match (`make LEVEL=fast check-view-lef`) |  | met |
 | Shift-mode timing models | every level | ss and ff | ss and ff | ss and ff | ss and ff | ss and ff | ss and ff | met |
 
@@ -141,12 +143,16 @@ from its sign-off in the working build at commit 9e9e91a (see *Status*). The rel
 
 Closed:
 
-- The stream framing mend (commits bc3997e to 8fa847b, run record *Stream framing mend*): a flag
-  inside a whole stream, an APB reset alone, two first beats ahead of a START and a START beyond the
-  stream record no longer shift later slots, each with a testbench check that failed on the RTL before
-  the mend; the interface unit test extended with twelve planted faults caught; all six levels laid
-  out again; and one clean-checkout `make signoff` of commit 8fa847b that gave SIGNOFF PASS on five of
-  the six levels (the grade's B stepping and two own checks are open, below).
+- The stream framing mends (commits bc3997e to e1d53a2, run records *Stream framing mend* and *Split
+  stream mend*): a flag inside a whole stream, a slot that completes from the rest of a split stream,
+  an APB reset alone, two first beats ahead of a START and a START beyond the stream record no longer
+  shift later slots or pass undefined symbols on unreported, each with a testbench check that failed
+  on the RTL before its mend; all six levels laid out again; and one clean-checkout `make signoff` of
+  commit e1d53a2 that gave SIGNOFF PASS at all six levels, with every own check passing.
+- The spare groups for the pivot floor: three within 50 um of the table stage centre on every level
+  (`make bstep-report`), which the run of commit 8fa847b missed on the derivative and the grade.
+- The grade's B stepping, whose plan read a `bufinv_8` as a buffer in the run of commit 8fa847b
+  (mended at commit d65ef6b): proved equivalent and signed off in the clean-checkout run of e1d53a2.
 - The stream port mend (commits 8d448e0 to ad43bf3, run record *Stream port mend*): the symbol output
   as a valid/ready source, the stream record through a core reset and cut short streams, each with
   a testbench run that failed on the RTL before the mend.
@@ -197,73 +203,65 @@ Closed:
 
 Open and weak:
 
-- **Not signed off.** The clean-checkout run of commit 8fa847b exited 2: the grade's B stepping
-  failed sign-off and the equivalence check (mended at commit d65ef6b; the re-planned B stepping
-  passed the equivalence check and its whole sign-off in the working build only), and `make bstep-report` missed its spare bar on the derivative and the grade. No
-  clean-checkout run of the mended plan has been made. `signoff/pending` lists the two report misses
-  (`bstep-report-compact`, `bstep-report-fast`): two spare groups within 50 um of the table stage
-  centre, three needed. The groups are seeded 22.5 um apart around the centroid of the scaled pivot
-  and the table stage after global placement; seeding them on the table stage alone, closer
-  together, is the mend to try, and it needs a new layout and sign-off of all six levels.
-- The clean-checkout `make signoff` of commit 8fa847b ran with `--record`, because the new layouts
+- The clean-checkout `make signoff` of commit e1d53a2 ran with `--record`, because the new layouts
   moved the recorded figures, so its record check judged nothing and `runs/signoff.csv` holds that
-  run's figures; no run has compared against them since. Its lock check was not applicable, because
-  the clone had no copy of the locked limits beside it; `signoff lock` in the working checkout of
-  that commit passed (38 of 38 locked files the same). No `--release` run of this revision was made.
-- Three stream cases still end worse (*Joint detector interface*, Input streams): a stream short by
+  run's figures; no run has compared against them since. No `--release` run of this revision was
+  made, so no release bars were applied, and no release has been cut from it.
+- Two stream cases still end worse (*Joint detector interface*, Input streams): a stream short by
   some beats followed by a stream exactly that many beats long is taken as a flag inside a whole
-  stream, so later slots are one stream late until both resets; a slot after a spurious flag that
-  takes fewer beats than the rest of the split stream completes from it without a framing error; and
-  a flag inside a whole stream exactly as many beats before its end as the next slot's whole stream
-  is taken as a short stream, so the next slot completes without a framing error and later slots are
-  one stream late until both resets. After a START beyond the stream record every slot is a framing
-  error on that input until both resets.
+  stream, so later slots are one stream late until both resets; and a flag inside a whole stream
+  exactly as many beats before its end as the next slot's whole stream is taken as a short stream, so
+  the next slot completes without a framing error and later slots are one stream late until both
+  resets. No design can tell either from the look-alike single error with this stream format. After a
+  START beyond the stream record every slot is a framing error on that input until both resets.
 - The tie of a split stream (a piece exactly as long as its slot's whole stream) is reached only
   after a core reset (`kept_tie`); a stream short by exactly the next slot's length with no reset is
   not run. The interface's overrun register cannot be told from a non-sticky one at its ports, so
   no planted fault of it is caught.
-- `doc/integration.rst` gives the releases' clock arrivals, power, IR drop and scan chain lengths;
-  the mended layouts' are in the run record *Stream port mend*. Outline, pins, supply pins, met5
-  straps and port budgets are unchanged.
-- The base's B-stepping plan leaves out twelve spares (`flow/bstep_left_out_base.txt`) that did not
-  route clean on an earlier layout of the mended base; without them the plan loads the pivot's
-  scaled bit 5 to 0.750 ns of slew, on the limit.
+- The split detection of the last mend is reached only in `make bench-extra`
+  (`split_before_short_slot`, `split_held_source`), not in sign-off's twelve runs, and only with a
+  source at full rate or one that holds back for long; a source that holds back for a few cycles, or
+  across a core reset while the watch is armed, is not run.
+- The base's B-stepping plan still leaves out the twelve spares of `flow/bstep_left_out_base.txt`,
+  named by the router on an earlier layout of the mended base. On this layout the names are other
+  cells, five of them in the table-stage group `spare_0`; the plan met every limit without them.
+- The grade's B-stepping router left out eight spare cells, six of them in the table-stage group
+  `spare_2`, and the grade keeps +1.79 ns of setup on the changed paths after the change (flow's
+  timer; +4.30 ns before it at 11.111 ns). Its pivot groups stand 22.5 um apart, where 15 um had
+  broken the slew limit on one layout; the layouts do not show that the spacing was the cause.
 - The B steppings' bench leaves IRQ_STATUS.FLOOR unchecked in slots with a framing error, whose zero
   or undefined data may reach the floor.
-- Sign-off's bench check, its build included, took 49 to 102 s in the clean run's sign-offs, two at
-  a time; sign-off advises 40 s for the runs. On a loaded machine in Verilator the twelve runs took
-  25.9 s.
+- Sign-off's bench check, its build included, took 44 to 77 s in the clean run's sign-offs, two
+  at a time; sign-off advises 40 s for the runs. On a loaded machine in Verilator the twelve runs
+  took 24.3 to 29.7 s.
 - *Joint detector specification*, Fixed-point performance: the bounds were measured down to 12 LSB
   rms of thermal noise per part, where they still hold on average; the lower limit was not
   measured, and the figures that first reported a loss at 12 LSB were not reproduced (run record
   *Input level of the fixed-point cases*).
-- The clock trees moved with the new placements: mean insertion of `clk` at ss is 6.12 ns on the
-  base, 6.21 ns on the derivative and 5.42 ns on the grade, against 4.56, 4.90 and 6.34 ns on the
-  stream port mend's layouts, so the grade's plan of less insertion and skew than the base is met
-  on these layouts and was not on the last ones. On the base one port register
-  (`u_est_if.pin_valid`) lies 0.315 ns from the mean arrival at ss, over the flow's own 0.3 ns bound
-  (`make clock-report`); sign-off's bound of 0.5 ns is met. Timing closes at every level.
-- The grade's re-planned B stepping keeps +2.46 ns of setup on the changed paths after the change in
-  the flow's timer (the reserve before it is +4.43 ns at 11.111 ns).
+- The clock trees move with each new placement: mean insertion of `clk` at ss is 6.29 ns on the
+  base, 4.30 ns on the derivative and 4.07 ns on the grade, against 6.12, 6.21 and 5.42 ns on the
+  layouts of commit 8fa847b. Every port register now lies within the flow's own 0.3 ns of the mean
+  arrival (0.288, 0.227 and 0.083 ns at ss, `make clock-report`). Timing closes at every level.
 - The grade's B-stepping plan and its flow hold the table stage to 7.6 ns in the flow's constraints
   only; sign-off times the plain period.
 
-- A first whole sign-off of the compact B stepping was killed by the kernel for memory beside
-  another sign-off; the recorded one that passed ran alone.
-- The final global routes leave gcell edges one or two tracks over the adjusted capacity, each with
-  physical tracks free: 6 on the base, 4 on the derivative and 1 on the grade. One limit of 10 now
-  serves every level, after the count moved between 3 and 9 with each new netlist; detailed routing
-  of every final layout ended with 0 violations, and sign-off's DRC judges the result. The spreading
-  rounds keep the placement of the round with the fewest edges, whose second route need not repeat
-  that count.
-- The base and the derivative keep +3.38 and +3.95 ns of setup on the B stepping's changed paths
+- The final global routes leave gcell edges one track over the adjusted capacity, each with physical
+  tracks free: 8 on the base, 25 on the derivative and 8 on the grade. The derivative's count rose
+  from 4 to 25 with this netlist, and no trial brought it under 10 (run record *Split stream mend*),
+  so one limit of 30 now serves every level; detailed routing of every final layout ended with 0
+  violations in under 35 s, and sign-off's DRC judges the result. The spreading rounds keep the
+  placement of the round with the fewest edges, whose second route need not repeat that count.
+- The base and the derivative keep +4.03 and +3.47 ns of setup on the B stepping's changed paths
   after the change (flow's timer). Every B stepping ORs the flag into IRQ_STATUS with the select on
   the flag's wire, and the timing ECO gives the 18 tapped nets drivers of at least the X2 size.
-- The B steppings' frozen checks list 26 (base), 31 (derivative) and 26 (grade) names under
+- The B steppings' frozen checks list 30 (base), 29 (derivative) and 27 (grade) names under
   `except`: the li1-to-met1 vias on the pins that each reconnects count as li1 changes, though the
   li1 layer is unchanged by XOR. `make bstep-except-check` fails on a stale name.
-- The smallest margins: setup +0.571 ns at ss on the 75 MHz levels (compact B stepping), +0.507 ns at
-  11.111 ns (grade), and hold +0.021 ns (compact B stepping).
+- The timing correlation differs in setup by 43.9 ps at tt on the grade and by 26.0 ps at ff on the
+  derivative, against a bound of 50 ps; at ss, and for hold, every level agrees within 1.0 ps. The
+  cause of the tt and ff differences was not traced.
+- The smallest margins: setup +0.626 ns at ss on the 75 MHz levels (the derivative and its B
+  stepping), +0.538 ns at 11.111 ns (grade and its B stepping), and hold +0.025 ns (base and its B stepping).
 - The B stepping's bench took 47 s in its release 1.0 sign-off and 44 s in release 1.1's, over the
   40 s that sign-off advises for the bench (a note, not a failure); in the release 1.2 run the
   bench took 30 to 42 s across the six sign-offs.
@@ -283,14 +281,15 @@ Open and weak:
 
 CI (`make test` through `.ci/run`) runs the base's checks, the derivative's and the grade's flows
 through global placement with their floorplan checks and early sign-offs, and the grade's synthesis
-and equivalence. It passed on a clean clone of commit 8fa847b with an empty `HOME` in 26.2 minutes
-(1,569 s), from 12:19 UTC on 2026-12-26, beside two whole sign-offs of the clean-checkout run on the
-same machine; the later commits change only records, documents and pictures, none of which changes
-what `make test` runs or checks (not run again on them).
+and equivalence. It passed on a clean clone of commit e1d53a2 with an empty `HOME` in 26.2 minutes
+(1,573 s), from 19:07 UTC on 2026-12-26, beside the clean-checkout run's flows and first sign-offs
+on the same machine. The later commits add the bench run `split_held_source` to `make bench-extra`
+(it passed there in the working checkout) and otherwise only records, documents and pictures; CI was
+not run again on them.
 
-The figures above are from the clean-checkout `make signoff` of commit 8fa847b (run record *Stream
-framing mend*); the README is of a later commit, which adds only records, documents and pictures.
-The releases' figures are in their run records.
+The figures above are from the clean-checkout `make signoff` of commit e1d53a2 (run record *Split
+stream mend*); the README is of a later commit, which adds the bench run `split_held_source`,
+records, documents and pictures. The releases' figures are in their run records.
 
 ## Using the repository
 
@@ -310,7 +309,7 @@ The releases' figures are in their run records.
 | `make timing-report timing-correlation` | The flow's worst slack at every corner, and its comparison with a sign-off report |
 | `make model-test` | The reference model against a double-precision MMSE solution |
 | `make bench` | Every testbench run in Verilator |
-| `make bench-extra` | The testbench runs beyond sign-off's twelve (`framing_saturation`, `flag_inside_stream`, `one_beat_stream`, `kept_tie`), which `make test` calls |
+| `make bench-extra` | The testbench runs beyond sign-off's twelve (`framing_saturation`, `flag_inside_stream`, `one_beat_stream`, `kept_tie`, `split_before_short_slot`, `split_held_source`), which `make test` calls |
 | `make scan-sim SCAN_NETLIST=build/flow/7_eco.v` | Scan shift through every chain of the final netlist |
 | `make integration-figures` | The layout, view and clock figures that `doc/integration.rst` quotes, each with its source file |
 | `make bstep-except-check` | The B stepping's frozen exceptions name only nets that its ECO touches |
