@@ -8,16 +8,14 @@ west. The chip carries three instances, one for each carrier. Each instance is c
 with its own streams, its own APB slave and its own interrupt, and shares only clocks, resets, test
 pins and supplies with the others.
 
-The figures below come from the clean-checkout ``make signoff`` of commit 8fa847b (run record
-*Stream framing mend*), which rebuilt every level's layout (the timing ECO stage,
+The figures below come from the clean-checkout ``make signoff`` of commit e1d53a2 (run record
+*Split stream mend*), which rebuilt every level's layout (the timing ECO stage,
 ``build/flow/7_eco``) and its B stepping (``build/bstep/8_bstep``), wrote their views and ran
 sign-off on all six. Figures of the layouts and the base levels' views were printed, each with the
-file that it came from, by ``make integration-figures`` on a build of the same commit. Its layouts,
-netlists, abstracts, timing models and constraints equal that run's, and its GDS and SPEF views
-differ only in the dates that their writers stamp. Clock arrivals, power and IR drop come from that
-run's sign-off reports, and the B-stepping figures from its B-stepping views, the B steppings'
-timing reports and ``make bstep-report``. Each table says which of these made its figures, and a
-figure from anywhere else names its own source.
+file that it came from, by ``make integration-figures`` on that run's build. Clock arrivals, power
+and IR drop come from that run's sign-off reports, and the B-stepping figures from its B-stepping
+views, the B steppings' timing reports and ``make bstep-report``. Each table says which of these
+made its figures, and a figure from anywhere else names its own source.
 
 Every level keeps the outline, pins, supply pins and met5 straps of its release (base 1.0,
 derivative 1.1, grade 1.2), so a chip floorplan made for a release takes the new layout unchanged.
@@ -69,10 +67,11 @@ stepping's into ``build/flow/views_8_bstep``, and ``make signoff`` writes both.
 
 The flow's timer read the slack below on the views' own parasitics, in the sessions that wrote the
 models (functional mode, no port drivers), to two decimals. Sign-off, with its own extraction and the
-port drivers, read +0.638 ns of setup at ss and +0.036 ns of hold at ff on the same layout. The
--0.02 ns at ff is the hold of a few port registers (``scan_in[1]``, ``smp_data[5]``, ``smp_valid``)
-when their pins switch with an ideal edge. With the ``sky130_fd_sc_hd__buf_2`` driver of the block's
-own constraints they keep their hold, and the models carry these hold times to the pins.
+port drivers, read +0.775 ns of setup at ss and +0.025 ns of hold at ff on the same layout. The
+-0.17 ns at tt comes from the models' own session, in which every input pin switches on an ideal
+edge; its endpoint was not traced. Sign-off, with the ``sky130_fd_sc_hd__buf_2`` driver of the
+block's own constraints, read +0.065 ns of hold at tt on the same layout, and the models carry their
+hold times to the pins.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +81,14 @@ own constraints they keep their hold, and the models carry these hold times to t
      - Worst setup slack (ns)
      - Worst hold slack (ns)
    * - ss, 1.60 V, 100 C
-     - +0.64
-     - +0.19
+     - +0.77
+     - +0.15
    * - tt, 1.80 V, 25 C
-     - +2.95
-     - +0.10
+     - +2.96
+     - -0.17
    * - ff, 1.95 V, -40 C
-     - +3.44
-     - -0.02
+     - +3.39
+     - +0.02
 
 The shift models hold a setup and a hold check on every data input and on each ``scan_in`` bit
 against its chain's clock (``clk`` for bits 0 to 6, ``pclk`` for bit 7), an arc from the clock to
@@ -103,8 +102,8 @@ only at the reset pins. ``rst_n`` and ``presetn`` keep a setup check and lose th
 the shift constraints bound them and drop hold, and in shift ``rst_n`` is checked against both
 clocks. A model holds its delays from the clock pins and has no period of its own, so the scan
 ports' arcs equal those of the functional models at the same corner. In the sessions that wrote the
-base's shift models, the timer read +8.98 ns of setup and +0.19 ns of hold at ss, and +16.08 ns of
-setup and -0.02 ns of hold at ff.
+base's shift models, the timer read +9.31 ns of setup and +0.15 ns of hold at ss, and +16.25 ns of
+setup and +0.02 ns of hold at ff.
 
 A chip times its scan shift with the shift models at ss and ff in place of the functional ones, with
 both clocks at 40 ns, each instance's ``scan_mode`` held at 1 by case analysis, and the reset pins
@@ -124,7 +123,7 @@ The outline runs from (0, 0) to (3,637.68, 1,661.92) um, 6.05 mm² in all. The S
 rows inside a ring of 15.18 um on the east and west and 19.04 um on the south and north, with the
 logic in a centre column between them. The block's cells and wells stay at least 14.99 um inside the
 outline on the east and west and 18.85 um on the south and north (the abstract's li1, nwell and pwell
-obstructions). Its metal below met5 keeps 8.36 um from the west edge and 5.36 um from the east edge
+obstructions). Its metal below met5 keeps 7.43 um from the west edge and 2.84 um from the east edge
 (met3), and reaches the south and north edges only at the pins and the wires that meet them.
 
 The block can be placed as drawn (R0) or mirrored about its vertical axis (MY), which keeps the
@@ -230,7 +229,7 @@ chip's grid meets the block, and found 1.16 mV (0.064%) per rail on the workload
 block's limit of 3% (*Joint detector specification*, Power grid). That figure leaves out the straps'
 own resistance along x. The chip sees it because it can feed a strap only at its ends, and a strap is
 32.4 ohm from end to end (0.0285 ohm per square in the technology LEF, 1,137 squares). The rest of
-the table is a hand estimate, not a run. It takes the sign-off's 191.2 mW at 1.80 V, that is 106 mA,
+the table is a hand estimate, not a run. It takes the sign-off's 191.5 mW at 1.80 V, that is 106 mA,
 shared evenly by the 29 VDD straps (3.7 mA each), and the same on VSS: fed at both ends with the
 current spread evenly, the drop at a strap's middle is I R / 8; with the current all at the middle,
 I R / 4; fed at one end, I R / 2.
@@ -295,27 +294,26 @@ and pin capacitance is from the ss model of ``make views``.
    * - ``clk``
      - south, x 1,849.43 um
      - 13.333 ns
-     - 6.12, 3.38, 2.24
-     - 38.0 fF
+     - 6.29, 3.46, 2.29
+     - 21.9 fF
    * - ``pclk``
      - north, x 2,274.47 um
      - 20 ns
-     - 0.78, 0.44, 0.30
-     - 13.8 fF
+     - 0.87, 0.50, 0.34
+     - 17.5 fF
 
 The constraints assume 0.4 ns of setup and 0.05 ns of hold uncertainty on both clocks. The tree of
-``clk`` has 1.01 ns of skew inside the block at ss, and its port registers lie within 0.314 ns of the
-mean arrival (sign-off, same layout). That is inside sign-off's limit of 0.5 ns, but over the 0.3 ns
-that the flow's clock report allows them, by ``u_est_if.pin_valid``, whose clock arrives 5.81 ns
-after the pin's edge.
+``clk`` has 0.88 ns of skew inside the block at ss, and its port registers lie within 0.287 ns of the
+mean arrival (sign-off, same layout). That is inside sign-off's limit of 0.5 ns and inside the 0.3 ns
+that the flow's clock report allows them.
 
 The chip's tree must see the ``clk`` pin as a sink with the block's insertion behind it. The timing
 models carry that insertion, so a chip timed with them gets the windows right. For example, at ss
-``smp_data[0]`` may arrive as late as 3.84 ns after the capturing edge of ``clk`` at the pin (a
-setup time of -3.84 ns, the worst of its table) and must be held up to 5.31 ns after it, and
-``sym_data[0]`` changes 7.22 to 11.15 ns after the pin's edge over the model's slews and loads. A chip
+``smp_data[0]`` may arrive as late as 3.58 ns after the capturing edge of ``clk`` at the pin (a
+setup time of -3.58 ns, the worst of its table) and must be held up to 5.32 ns after it, and
+``sym_data[0]`` changes 7.41 to 11.42 ns after the pin's edge over the model's slews and loads. A chip
 flop that feeds or reads the streams therefore wants its clock about as late as the block's registers
-get theirs, some 6.1 ns after the block's pin at ss.
+get theirs, some 6.3 ns after the block's pin at ss.
 
 Resets
 ------
@@ -346,7 +344,7 @@ Clocks and resets.
 
 The block's constraints bound each reset pin at 6.667 ns to the registers' asynchronous pins and
 drop its hold check. The timing models leave out exceptions with ``-to``, so they keep an ordinary
-setup and hold check on both pins, and at ss ``rst_n`` shows up to 5.97 ns of hold at the pin. The chip
+setup and hold check on both pins, and at ss ``rst_n`` shows up to 5.09 ns of hold at the pin. The chip
 should not repair that. It should constrain the reset pins as the block does, as asynchronous inputs
 with the 6.667 ns bound on assertion and no hold check.
 
@@ -403,7 +401,7 @@ Test pins
 
 ``scan_mode`` is static and ``scan_en`` switches only while the tester holds the clocks. Both are low
 in functional mode and high in shift. Each instance has eight chains: chains 0 to 5 on ``clk`` with
-2,826 flops each, chain 6 with 2,822, and chain 7 on ``pclk`` with 144 (``scan_chains.txt``; the
+2,827 flops each, chain 6 with 2,822, and chain 7 on ``pclk`` with 142 (``scan_chains.txt``; the
 spare flops are on the chains). The B stepping uses no spare flop and reconnects no scan link, so
 its chains are the base's. The chip's three instances bring 24 chains.
 
@@ -413,7 +411,7 @@ Three instances
 The three instances use the same views, since they are one cell. Each needs its own stream
 connections, its own APB select and its own ``irq``. They can share ``clk``, ``pclk``, the resets and
 the test pins, provided the chip's tree gives each ``clk`` pin the same arrival. Together they draw
-about 573 mW on the workload (three times 191.2 mW, sign-off), of which 271 mW goes to the SRAMs.
+about 575 mW on the workload (three times 191.5 mW, sign-off), of which 271 mW goes to the SRAMs.
 
 Because the B stepping keeps the cell name, all three instances change together when the chip
 takes it. A chip that carried both revisions at once would need the B stepping renamed.
@@ -446,11 +444,11 @@ supply and the abstract's pins stay as they are.
    * - Views
      - ``build/flow/views``
      - ``build/flow/views_8_bstep``, with the base's outline, pins and straps. Its models read
-       +0.64 ns of setup and +0.18 ns of hold at ss (base +0.64, +0.19), and the base's figures at
+       +0.77 ns of setup and +0.15 ns of hold at ss (base +0.77, +0.15), and the base's figures at
        tt and ff.
    * - Changed paths at ss (setup, flow's timer)
-     - +5.66 ns into the table stage before the change
-     - +3.38 ns, through the new nets into ``u_rsqrt.estimate[4]``
+     - +5.59 ns into the table stage before the change
+     - +4.03 ns, through the new nets into ``u_rsqrt.square[9]``
    * - Sign-off
      - SIGNOFF PASS, 34 checks
      - SIGNOFF PASS, 34 checks
@@ -469,22 +467,23 @@ same extraction as the flow's timing:
      - tt
      - ff
    * - Scaled pivot to the table stage
-     - +5.656, +0.611
-     - +9.325, +0.272
-     - +10.788, +0.141
+     - +5.588, +0.634
+     - +9.264, +0.281
+     - +10.818, +0.152
    * - Into IRQ_STATUS bit 3
-     - +7.753, +1.274
-     - +10.430, +0.613
-     - +11.401, +0.344
+     - +8.510, +1.188
+     - +10.732, +0.579
+     - +11.581, +0.323
 
-Spare groups ``spare_0`` to ``spare_2`` lie 4 to 45 um from the centre of the table stage, and
-``spare_3`` and ``spare_4`` 20 and 26 um from the FLOOR flop, with their flops on an ungated ``clk``
-leaf. Each group has an inverter, a NAND2, a NOR2, an AOI21 and a MUX2 of drive 4, a scan flop and a
-tie cell. The FLOOR flop lies about 640 um from the table stage, so the set term's wire crosses that
-distance. Into the flop the base has 7.8 ns of setup to spare at ss, which leaves room for that wire.
+Spare groups ``spare_0`` to ``spare_2`` lie 11 to 26 um from the centre of the table stage, with
+their flops on a gated ``clk`` leaf, and ``spare_3`` and ``spare_4`` 24 and 10 um from the FLOOR flop,
+with their flops on an ungated ``clk`` leaf. Each group has an inverter, a NAND2, a NOR2, an AOI21
+and a MUX2 of drive 4, a scan flop and a tie cell. The FLOOR flop lies about 960 um from the table
+stage, so the set term's wire crosses that distance. Into the flop the base has 8.5 ns of setup to
+spare at ss, which leaves room for that wire.
 
-On the derivative's and the grade's layouts only two spare groups lie within 50 um of the table
-stage, so ``make bstep-report`` misses that bar there. Their timing and the other bars are met
+On the derivative's and the grade's layouts three spare groups lie within 50 um of the table stage
+as well, and ``make bstep-report`` met every bar there
 (``build/compact/flow/bstep_report.txt`` and ``build/fast/flow/bstep_report.txt`` of the same run).
 
 Compact derivative
@@ -542,33 +541,33 @@ as above.
      - 29 and 30, 3.2 um wide, 54.4 um pitch
      - 27 and 27, same width and pitch; lowest VSS at 44.64 um, lowest VDD at 71.84 um
    * - ``clk`` pin capacitance, ss
-     - 38.0 fF
      - 21.9 fF
+     - 13.7 fF
    * - ``clk`` insertion at ss (mean, spread), port registers' offset
-     - 6.123 ns (5.567 to 6.574), 0.315 ns
-     - 6.205 ns (5.557 to 6.505), 0.119 ns
+     - 6.293 ns (5.721 to 6.603), 0.288 ns
+     - 4.304 ns (3.986 to 4.593), 0.227 ns
    * - Setup, hold (sign-off, worst corner)
-     - +0.638 ns at ss, +0.036 ns at ff
-     - +0.572 ns at ss, +0.022 ns at ff
+     - +0.775 ns at ss, +0.025 ns at ff
+     - +0.626 ns at ss, +0.037 ns at ff
    * - Power, static IR drop
-     - 191.2 mW, 0.064%
-     - 189.5 mW, 0.061%
+     - 191.5 mW, 0.064%
+     - 188.0 mW, 0.061%
    * - ``smp_data[0]`` setup, hold at the pin (ss model)
-     - -3.84, 5.31 ns
-     - -4.18, 5.68 ns
+     - -3.58, 5.32 ns
+     - -2.02, 3.43 ns
    * - ``sym_data[0]`` clock to output (ss model)
-     - 7.22 to 11.15 ns
-     - 7.18 to 11.04 ns
+     - 7.41 to 11.42 ns
+     - 5.00 to 8.90 ns
 
 What differs for the chip: the outline and every pin's x position (the pins keep their order, sides,
 layer and spacing, so a chip that places both revisions routes to each by its own LEF); the number of
 met5 straps and their offsets from the north edge (28.32 um to the top VDD strap, 55.52 um to the top
-VSS strap); a clock insertion about 0.08 ns longer at ss, so a chip that balances its own registers
+VSS strap); a clock insertion about 2.0 ns shorter at ss, so a chip that balances its own registers
 to the block's port registers uses the derivative's models; and the port windows above, which move
-by up to 0.4 ns at ss. The port budgets, modes, clocks and resets are the base's. The derivative has
-the same eight scan chains, with 2,824 flops on chain 6 and 142 on chain 7 (``scan_chains.txt``).
+by up to 2.5 ns at ss. The port budgets, modes, clocks and resets are the base's. The derivative has
+the same eight scan chains, with 2,821 flops on chain 6 and 143 on chain 7 (``scan_chains.txt``).
 The derivative's B stepping is the base's change on the derivative's spares. Its changed paths have
-+3.95 ns of setup at ss after the change (the B stepping's timing report,
++3.47 ns of setup at ss after the change (the B stepping's timing report,
 ``build/compact/bstep/reports/8_bstep_timing.rpt``).
 Views of the derivative written before commit 3299e26 name ``FOREIGN joint_detector`` in the LEF
 while their GDS top cell is ``joint_detector_compact``; a chip-level GDS merge would then look for
@@ -629,40 +628,36 @@ and from the sign-off reports of the grade and the base in the same run as above
      - Base revision
      - 90 MHz grade
    * - ``clk`` insertion at ss (mean, spread), port registers' offset
-     - 6.123 ns (5.567 to 6.574), 0.315 ns
-     - 5.419 ns (4.978 to 5.665), 0.284 ns
+     - 6.293 ns (5.721 to 6.603), 0.288 ns
+     - 4.069 ns (3.656 to 4.234), 0.083 ns
    * - ``clk`` insertion at tt and ff (mean)
-     - 3.384 ns, 2.241 ns
-     - 3.023 ns, 2.020 ns
+     - 3.465 ns, 2.286 ns
+     - 2.276 ns, 1.523 ns
    * - ``clk`` pin capacitance, ss
-     - 38.0 fF
-     - 30.8 fF
+     - 21.9 fF
+     - 13.0 fF
    * - Setup, hold (sign-off, worst corner)
-     - +0.638 ns at ss (13.333 ns), +0.036 ns at ff
-     - +0.507 ns at ss (11.111 ns), +0.032 ns at ff
+     - +0.775 ns at ss (13.333 ns), +0.025 ns at ff
+     - +0.538 ns at ss (11.111 ns), +0.033 ns at ff
    * - Power, static IR drop
-     - 191.2 mW at 75 MHz, 0.064%
-     - 219.6 mW at 90 MHz, 0.070%
+     - 191.5 mW at 75 MHz, 0.064%
+     - 216.9 mW at 90 MHz, 0.070%
    * - ``smp_data[0]`` setup, hold at the pin (ss model)
-     - -3.84, 5.31 ns
-     - -2.87, 4.53 ns
+     - -3.58, 5.32 ns
+     - -2.16, 3.46 ns
    * - ``sym_data[0]`` clock to output (ss model)
-     - 7.22 to 11.15 ns
-     - 6.14 to 10.09 ns
+     - 7.41 to 11.42 ns
+     - 4.93 to 8.89 ns
 
 What differs for the chip: the ``clk`` period and the stream budgets above, the cell name, and the
-timing models, whose windows follow the grade's shorter clock insertion (about 0.7 ns less at ss), so
-a chip flop that feeds or reads the streams wants its clock about 5.4 ns after the block's pin at ss
-in place of 6.1 ns. Power rises with the clock, by 28 mW. The outline, pins, supply and routing over
+timing models, whose windows follow the grade's shorter clock insertion (about 2.2 ns less at ss), so
+a chip flop that feeds or reads the streams wants its clock about 4.1 ns after the block's pin at ss
+in place of 6.3 ns. Power rises with the clock, by 25 mW. The outline, pins, supply and routing over
 the block are the base's. The grade has its own B stepping, built by the same metal-only stage on
-its own layout. In that run the grade's B stepping failed its equivalence checks. The flow's check
-(``make LEVEL=fast equiv-bstep``) found no answer, and sign-off found the next states of 26 registers
-different from its synthesized netlist and of 28 from its RTL, with ``u_regs.irq_status[3]`` and
-``u_rsqrt.estimate`` among them, because the plan had read a ``bufinv_8`` as a buffer. The plan is
-mended at commit d65ef6b, and the re-planned B stepping passed the equivalence check and its whole
-sign-off in the working build of that plan (setup +0.509 ns at 11.111 ns, hold +0.032 ns). Only its
-views from that build are fit for hand-off, and no clean-checkout run has built them yet. The other
-five levels passed sign-off in the clean run.
+its own layout. In the clean run it passed the flow's equivalence check (``make LEVEL=fast
+equiv-bstep``) and its whole sign-off, SIGNOFF PASS with 34 checks (setup +0.538 ns at ss at
+11.111 ns, hold +0.033 ns at ff). Its changed paths have +1.79 ns of setup at ss after the change
+(``build/fast/bstep/reports/8_bstep_timing.rpt``). All six levels passed sign-off in that run.
 
 Chip-level read
 ---------------
@@ -706,12 +701,12 @@ margin that failed in an earlier sign-off (*Rebuild from a clean checkout and wh
 First run, commit 6cb8dca). The models' port arcs go from pins to flops and pass through no SRAM,
 so they do not rest on those views.
 
-The SRAMs' power, 90.4 mW of the 191.2 mW per instance, comes from their typical views and the 5 mW a
+The SRAMs' power, 90.4 mW of the 191.5 mW per instance, comes from their typical views and the 5 mW a
 macro that the specification assumes. The supply currents and the IR drop figures above rest on it.
 
 The parasitics of the views come from the flow's extraction, which uses the same open extractor and
 the kit's max, nominal and min rules as sign-off's own. On the base layout the flow's worst setup and
-hold equalled sign-off's within 3.2 ps at every corner in both modes (``make timing-correlation`` in
+hold equalled sign-off's within 1.7 ps at every corner in both modes (``make timing-correlation`` in
 the same run). The models themselves were not compared with sign-off.
 
 Not checked

@@ -222,3 +222,8 @@ Not done or not checked
 - The derivative's global route leaves 25 edges one track over; the limit of 30 rests on detailed
   routing and sign-off's DRC, not on a cause found in the placement.
 - No ECO script or patch became unneeded with these layouts.
+- The three pivot groups' spare flops take the clock net of their nearest flop, which on every level
+  is behind the reciprocal unit's clock gate, where the specification's Clocks section puts every
+  spare flop on an ungated leaf; no check judges those groups' clocks.
+- The base's timing models read -0.17 ns of hold at tt in their own session (the grade's -0.01 ns at
+  ff), against +0.065 and +0.033 ns in sign-off; the endpoints were not traced.

@@ -272,6 +272,14 @@ Open and weak:
 - Sign-off's notes at every level: its rtl check rests about 1,038 of 58,617 compare points on
   20,000 random cycles, not a full proof; its crossing search leaves out the shift mode, and the
   `rst_n` crossing is listed with a reason and not verified.
+- *Joint detector specification*, Clocks, has every spare flop on an ungated leaf, but the three
+  pivot groups at the table stage (`spare_0` to `spare_2`) take the clock net of their nearest flop,
+  which on every level is behind the reciprocal unit's clock gate (`make bstep-report`: "clk, gated").
+  The report and the spare check judge ungated leaves only for the groups beside the status register,
+  and the B steppings use no pivot-group flop.
+- The base's timing models read -0.17 ns of hold at tt in their own session, with ideal input edges,
+  and the grade's -0.01 ns at ff; sign-off read +0.065 ns and +0.033 ns there. The endpoints were not
+  traced (*Joint detector integration*, Views).
 - The views have been read into a chip-level top only as far as link, placement and timing through
   the models at zero outside delay; no chip has routed to them, merged their GDS or run chip-level
   timing with real port delays or IR. `scan_mode` has no arc in any model, and `scan_en` has arcs
